@@ -1,0 +1,148 @@
+Glenwood-CORR design review
+===========================
+
+The plan was reviewed by engineers who had no part in writing it, and who worked concrete cases through it and recomputed its budgets. The table keeps each fault that they could show, with its failing case, the fix now in the plan and the run that covers it, given as the ``+test`` name of a bench run or as a flow check, and marked next pass where that run does not exist yet.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 7 30 27 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - 1
+     - ``tstb_sync`` mid-step
+     - high
+     - A strobe acting at once in cycle 200 of a step makes a step of 456 cycles, and lag 0 with all samples at +3 reaches 456 x 9 = 4,104, past the 13-bit limit of 4,095. Loading the shift chain at a strobe in cycle 40 instead overwrites dump words 40 to 127, 528 sums over the six tiles.
+     - The strobe is registered and acts at the first step boundary at least 32 cycles later. Steps are always 256 cycles, and the integration ends there with its real step count and flag ``sync_end``.
+     - sync_phase
+   * - 2
+     - one domain's reset corrupts the FIFO and the configuration
+     - high
+     - A compute reset in mid-frame takes the write pointer from 9 (Gray 01101) to 0, three bits at once. The reader can then see 27 entries of which 4 are real, and all later frames are 23 words off. After the reset the compute side runs with run = 0 while CTRL still reads 1.
+     - Each reset, through its synchronized copy, clears both sides of the FIFO, the stream reader and the handshake. The fabric sends its whole configuration again after either reset, the FIFO restarts at a frame boundary, and each reset lasts at least 8 fclk cycles.
+     - reset_compute, reset_fabric, reset_both, reset_xfer
+   * - 3
+     - a stream read holds the bus
+     - high
+     - After reset (run = 0) a STREAM read waits for a word that never comes. AHB-Lite has a single master, so software cannot even write run to end the wait. During an integration of 833,333 steps the read would wait 1.6 s.
+     - A read waits only while a frame is in delivery, at most one dump window (about 51 fclk cycles). Otherwise it ends at once with ERROR, and a waiting read ends with ERROR when the compute domain enters reset.
+     - ahb_errors, reset_compute
+   * - 4
+     - BIST hand-over
+     - high
+     - The macro allows no operation in the cycle before or after BIST_EN changes. The engines hold MEN high in about 135 of 256 cycles, so ``bist_en`` at a random cycle often breaks that rule. After BIST the integration went on over the test pattern with no flag.
+     - Functional MEN is low for a cycle before BIST_EN reaches the macros and for a cycle after it falls, and the BIST MEN inputs are held low in the first and last cycle with BIST_EN high. BIST aborts the integration and the frame in delivery, which IRQ_STATUS and the next header (``bist``) report.
+     - bist, MEN assertion in corr_sram
+   * - 5
+     - reader misaligned after an overrun
+     - medium
+     - With INT_STEPS = 64 the reader stalls after 500 words, and frame I is abandoned with 16 of its words in the FIFO. A reader that counts 785 words takes 269 words of frame I+1 into frame I, and all later frames are 269 words off.
+     - STATUS gives the overrun flag and the index of the next stream word (0 is a header), and the next header carries ``overrun``.
+     - overrun
+   * - 6
+     - first-step flag and bank on the wrong step
+     - medium
+     - The dump of step s is written during step s+1. Taken from the current step, the write without read falls on the dump seen in step 0 of integration N+1, which is step 63 of N, and each frame holds only its last step.
+     - The flag and the bank are latched at the ``step_load`` of the dumped step and held through its dump window.
+     - sustained, settings
+   * - 7
+     - run never takes effect
+     - medium
+     - After reset the timer applied settings only at an integration start. With run = 0 no integration starts, so a write of run = 1 had no effect.
+     - run = 1 starts an integration at the first boundary at least 32 cycles after the compute side receives it. Clearing run and the other settings wait for the end of the running integration.
+     - sustained, reset_compute
+   * - 8
+     - FIFO storage missing from the crossings
+     - medium
+     - The 16 x 33 storage is written on cclk and read on fclk and had no bound. Timed as related clocks, 7.5 ns and 20 ns edges come within 2.5 ns of each other (37.5 ns and 40 ns), which the read path cannot meet.
+     - The storage read is listed with the crossings, qualified by the synchronized write pointer and bounded by ``set_max_delay 7.5 -ignore_clock_latency`` with the hold check removed.
+     - signoff crossings, signoff constrained
+   * - 9
+     - tile outline too small
+     - high
+     - About 3,600 scan flops of 63.5 um2 take 229,000 um2, 39% of a 730 x 800 um tile on their own. The whole tile needs 354,000 to 395,000 um2, 61 to 68% of that outline against the limit of 58%.
+     - The tile is planned at about 730 x 900 um (381,000 um2 of cells at 58%) and is resized from the first placement.
+     - tile placement and utilization check
+   * - 10
+     - partial load above 40%
+     - high
+     - With one sideband and autocorrelations only, an active tile still clocks its delay line and its whole 1,664-flop shift chain for half of each step, 69% of its clocked flops at full load. With about 2,700 ungated top flops, partial load came to 41 to 42% of full load.
+     - The shift chain is split into auto and cross halves, each with a root gate (53% of full-load clocked flops in an active tile). The top gates its engines, FIFO storage, BIST registers and level-count copy.
+     - bench runs partial and sustained, then partial and sustained power runs (next pass)
+   * - 11
+     - top strips too large
+     - medium
+     - A die of 2,400 x 2,150 um leaves about 0.98 mm2 beside the tiles and SRAMs for 0.21 to 0.24 mm2 of top cells, a utilization of 21 to 25% against 52%.
+     - The strips are sized from the top cell area at 52%, about 160 um together, in a die of about 2,310 x 2,300 um.
+     - top placement and utilization check
+   * - 12
+     - Metal5 direction
+     - medium
+     - Metal5 is horizontal in this kit. Tile straps on Metal5 alone run parallel to the Metal1 rails and join none of them, so the grid check fails. North-south nets of the spine cannot cross the SRAMs on Metal5 either.
+     - The tile grid has vertical Metal4 straps between the rails and the Metal5 straps. North-south nets of the spine pass through the gaps between SRAMs and the ends of the spine.
+     - grid and IR checks (next pass)
+   * - 13
+     - INT_STEPS range
+     - medium
+     - A value of 932,068 or more lets a full-scale lag-0 sum of 2,304 a step pass 2^31 - 1. A value under 20 abandons each frame, since a frame takes about 20 steps to read.
+     - A write outside 64 to 833,333 gets ERROR and leaves the register unchanged.
+     - ahb_errors
+   * - 14
+     - tiles reset during scan shift
+     - medium
+     - The tiles take their reset from a register stage behind the synchronizer, which the scan bypass of the synchronizer did not cover. As a scan flop it follows the shifted data, and the tiles are reset in mid-shift.
+     - ``scan_mode`` holds all resets inactive, the tile reset stage included.
+     - scan shift simulation (next pass)
+
+Later cases
+-----------
+
+Five further cases were found later by reading the plan, and were settled in the plan and the Glenwood-CORR interface in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 7 30 27 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - 15
+     - a sync just after an integration end discards a full integration
+     - high
+     - With INT_STEPS = 64, a sync arrives in step 2 of integration N+1. Ending N+1 after 3 steps would swap the halves, and the first dump of N+2 would overwrite frame N after 4 pause windows, with only about 160 of its 785 words read. A whole integration of 122.9 us is lost.
+     - An integration that a sync reaches before 64 steps restarts in the same half with no frame, and its final header carries ``restart``. Each integration that swaps the halves lasts at least 64 steps, which leaves at least 64 pause windows for a frame that needs about 20.
+     - sync_phase
+   * - 16
+     - a settings change corrupts the old integration's last dump or the new one's first step
+     - high
+     - Cross products are switched off between integrations N and N+1. The last step of N is dumped during step 0 of N+1, so gating the cross half by the new setting drops 64 sums in each of the six tiles. A delay change that acts a few cycles late puts samples of the old alignment into the first step of N+1.
+     - Settings apply from the first accumulate edge of the new integration. The feeders switch their delay taps two edges ahead, and ``cross_en`` travels with its sample and is latched into the tile with the dumped step.
+     - settings
+   * - 17
+     - stale FIFO words read as a good frame after an overrun
+     - high
+     - Frame I is abandoned at word 500 with 16 of its words in the FIFO. A reader at index 500 reads them and then 269 words of frame I+1, header included, and obtains a 785-word frame that passes a length check.
+     - FIFO words carry a header tag. A header read at an index other than 0 gets ERROR and stays in the FIFO with the index set to 0, and a non-header word at index 0 gets ERROR and is discarded. A reader that restarts at each ERROR realigns on the next header.
+     - overrun
+   * - 18
+     - blanking applied after the alignment delay
+     - high
+     - With DELAY giving LSB X 15 cycles and LSB Y none, a blanking pulse at edge E applied at the delay outputs removes X samples taken 15 cycles before E and passes the X samples taken during the pulse as valid.
+     - ``tstb_blank`` marks the port samples of the edge that samples it, and the mark travels with each sample through its alignment delay.
+     - settings, idle
+   * - 19
+     - a compute reset completes a waiting stream read with stale data
+     - medium
+     - A STREAM read waits on an empty FIFO with both pointers at 5 when ``crst_n`` falls. If the fabric saw the cleared write pointer before the reset copy, 0 against 5 would look like 27 entries, and the read would end OKAY with a stale storage word. The frame in delivery is lost in any case and the next header realigns the reader.
+     - The fabric copy of the compute reset is asserted synchronously, blocks pops and forces ERROR. The write pointer reaches the fabric through two more stages than that copy.
+     - reset_compute, reset_xfer

@@ -1,0 +1,777 @@
+Glenwood-CORR plan
+==================
+
+Glenwood-CORR is the lag correlator of a limb sounder's spectrometer chip, built as one hard macro in IHP SG13G2. It takes four 2-bit sample streams on the compute clock ``cclk`` (133.3 MHz), the X and Y polarizations of the lower (LSB) and upper (USB) sideband, one sample per stream per cycle. Each sideband feeds a chain of three copies of the hardened tile ``corr_tile``. The lag cells of a tile form XX, YY, XY and YX at 32 lags and sum them over steps of 256 cycles. Six read-modify-write engines add these step sums into 32-bit integration sums held in six two-port SRAMs, one for each tile. The fabric reads every finished integration as a frame through a 32-bit AHB-Lite slave on the fabric clock ``fclk`` (50 MHz).
+
+Behaviour at the ports and registers is specified in the Glenwood-CORR interface, which is referred to here by section.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - unit
+     - copies
+     - clock
+     - contents
+   * - feeder
+     - 2 (one a sideband)
+     - cclk
+     - port registers, alignment delays, blanking, level counters, broadcast register
+   * - tile (``corr_tile``)
+     - 6
+     - cclk
+     - delay line, 32 lag cells, shift chain, dump register, root clock gates
+   * - read-modify-write engine
+     - 6 (one a tile)
+     - cclk
+     - capture, address, read register, adder and write stage of one SRAM
+   * - SRAM (``corr_sram``)
+     - 6
+     - cclk
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, two halves of 128 words
+   * - integration timer
+     - 1
+     - cclk
+     - step and integration counters, step_load, dump and pause windows, start and sync rules
+   * - readout engine
+     - 1
+     - cclk
+     - reads the finished half in the pause windows and builds the frame
+   * - FIFO (``corr_fifo``)
+     - 1
+     - cclk and fclk
+     - 16 words of 33 bits, Gray-coded pointers
+   * - configuration transfer (``corr_cfg_xfer``)
+     - 1
+     - fclk and cclk
+     - request and acknowledge handshake of CTRL, INT_STEPS and DELAY
+   * - AHB-Lite slave (``corr_ahb``)
+     - 1
+     - fclk
+     - registers, stream reader, interrupt
+   * - BIST port
+     - 1
+     - cclk
+     - port registers at the east edge, hand-over control, read data select
+
+Sizes and widths
+----------------
+
+Throughput and lags
+~~~~~~~~~~~~~~~~~~~
+
+Each lag cell forms four products a cycle. The array therefore performs 6 tiles x 32 lags x 4 products = 768 multiply-accumulates a cycle, or 1.02e11 a second at 133.3 MHz. The sustained bench run measures this figure from the frames that it checks, and the goal is 768.
+
+LAGS, in the package ``corr_pkg``, sets the lags of a tile. It may be chosen from 24 to 32 after the first synthesis, taking the largest value at which the tile stays near its estimate of 18,000 cells. The throughput goal can only be met with 32 lags, since 24 lags give 6 x 24 x 4 = 576. This revision sets LAGS to 32 and sizes the tile outline from the cells that 32 lags need. The Glenwood-CORR interface (96 lags a sideband, frames of 785 words) is written for 32, and a change of LAGS changes it too.
+
+Widths
+~~~~~~
+
+A product of two samples is at most 9 in magnitude (Glenwood-CORR interface, Sample arithmetic). A step lasts 256 x 7.5 ns = 1.92 us. The longest integration of 1.6 s is 1.6 s / 1.92 us = 833,333 steps, and the shortest is 64 steps (122.9 us), which the readout budget sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - quantity
+     - largest value
+     - width
+   * - step sum of a lag cell
+     - 256 x 9 = 2,304
+     - 13 bits, two's complement (up to 4,095)
+   * - integration sum
+     - 833,333 x 2,304 = 1.92e9, below 2^31 = 2.15e9
+     - 32 bits, two's complement
+   * - level count
+     - 833,333 x 256 = 2.13e8, below 2^28 = 2.68e8
+     - 28 bits, zero-extended to 32 in the frame
+   * - steps in an integration
+     - 833,333, below 2^20
+     - 20 bits (INT_STEPS, header)
+   * - frame sequence number
+     - modulo 256
+     - 8 bits
+
+Data path
+---------
+
+Feeders
+~~~~~~~
+
+Each stream is sampled by a register at its west port and passes an alignment delay of d cycles (0 to 15, from DELAY) before the feeder output register. That register drives the delay-line input of tile 0 and, as the broadcast, all three tiles of the sideband. Each tile registers the broadcast at its edge, and the lag cells accumulate one cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - stage
+     - edge that captures port sample p(E)
+   * - port register
+     - E
+   * - alignment delay (none when d is 0)
+     - E + 1 to E + d
+   * - feeder output register (blanking, valid)
+     - E + 1 + d
+   * - tile input register
+     - E + 2 + d
+   * - accumulate
+     - E + 3 + d
+
+The sample used at accumulate edge A is thus p(A - 3 - d). A new delay applies from the first accumulate edge of the integration that carries it. The feeder output register switches to the new delay tap at edge A - 2 for that first edge.
+
+``tstb_blank`` marks the four port samples of the edge at which it is sampled. Because ``tstb_blank`` is registered at the east edge, its mark joins the samples at the head of the alignment delay, one stage after the port register. The mark is stored beside each sample and travels with it through the delay. A blanking pulse thus removes the samples taken during the pulse for any setting of DELAY. Applying the mark after the delay would invalidate the wrong samples whenever the X and Y delays of a sideband differ.
+
+At the feeder output a sideband is valid when an integration is running, the sideband is enabled, and neither its X nor its Y sample carries a mark. One valid bit per sideband travels with x and y, and a product counts when the sideband was valid at both of its samples. An invalid sideband presents data 00 with valid 0, and nothing downstream toggles. The exact rule is in Glenwood-CORR interface, Compute timing.
+
+The level counters count, for each stream and level code, the accumulate edges of the integration at which the sideband was valid and the sample of the stream had that code. They are aligned with the accumulate edges, and each count belongs to the integration that contains its edge. At the end of an integration the 16 counters are copied into a level-count copy, which the readout engine reads, and they restart from zero.
+
+Tiles
+~~~~~
+
+The delay line has one register a lag, carrying x, y and valid. Its first register is the input register of ``dly_in``, so the line crosses from one tile to the next through exactly one register, and lag j of tile t is lag 32 t + j of the sideband. The broadcast, ``step_load`` and ``cross_en`` are registered at the tile edge. Each broadcast stream feeds two of the four products at each of the 32 lags, 64 loads in all, so its input register is duplicated and kept through synthesis.
+
+A lag cell decodes its four products from the broadcast and its delay-line tap and adds them to four 13-bit accumulators in one cycle. The accumulators sit behind a gated enable (valid product or step load). At the last accumulate edge of a step the shift chain takes the sum of each accumulator, including the product of that edge, and the accumulator restarts at zero with no sample lost. The adder structure is chosen from placed timing. A ripple-carry adder is estimated at 5.7 ns of the 7.5 ns period with derate and uncertainty.
+
+The shift chain has an auto half (XX of lags 0 to 31, then YY) and a cross half (XY, then YX), each of 64 words of 13 bits behind a separate root clock gate. The dump register presents one word a cycle for 128 cycles, auto half first, with ``dump_valid``. A half with no valid product in its step, or a cross half whose step had ``cross_en`` low, does not shift, keeps ``dump_valid`` low and presents 0.
+
+``cross_en`` arrives with the broadcast sample that it applies to and is latched into the tile with ``step_load``. The cross half of a dumped step therefore follows the setting of that step, not the setting of the step in which it is dumped. This matters at the first step of an integration that changes the cross-product enable, when the last step of the previous integration is dumped under the new setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - cycle
+   * - ``step_load`` presented at the tile
+     - c
+   * - last accumulate edge of the step, shift chain loads
+     - end of c + 1
+   * - dump word i (0 to 127) on ``dump_data``
+     - c + 3 + i
+   * - capture of word i in the engine
+     - end of c + 3 + i
+   * - SRAM write of word i
+     - at most 7 cycles after word i leaves the dump register
+
+Step cycle n of step m is the cycle that begins at edge A(m) + n. Dump word i of step m leaves the tile in step cycle i of step m + 1.
+
+Read-modify-write engines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine adds the dump of its tile into the integrating half of its SRAM. Word i of a step goes to address 128 x bank + i. Port A reads the old sum, port B writes the new one, and the 13-bit word is sign-extended to 32 bits. The pipeline has these stages:
+
+#. capture of the dump word at the edge of the engine strip,
+#. address and read enable to port A,
+#. SRAM read,
+#. read register beside the SRAM pins,
+#. add,
+#. write through port B.
+
+These stages take 4 to 6 cycles, depending on which of them share a register, and the path from the dump register of the tile to the SRAM write must stay within 7 cycles. Each address is visited once a step and visits to one address are 256 cycles apart, so the pipeline needs no forwarding. The read data goes straight into a register at the macro pins with no logic in between, because the clock-to-output of the macro is 5.4 ns at the slow corner.
+
+The first-step flag and the bank belong to the dumped step. They are latched at the ``step_load`` of that step and held through its dump window one step later. For the dump of the first step of an integration the engine writes without reading, and a word with ``dump_valid`` low is written as zero. No clearing pass is needed. In later steps a word with ``dump_valid`` low adds zero and its read and write are skipped.
+
+Integration timer
+~~~~~~~~~~~~~~~~~
+
+The timer counts the cycles of a step, the steps of an integration and the finished integrations (the frame sequence number). Steps are always 256 cycles long and the step grid starts 16 edges after a compute reset (Glenwood-CORR interface, Compute timing). The timer sends ``step_load`` to all six tiles in the same cycle through pipelines of equal depth, gives the engines the first-step flag and the bank, and opens the dump and pause windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - window
+     - length
+     - SRAM ports
+   * - dump
+     - at most 136 cycles from the start of the step
+     - engines, port A read and port B write
+   * - pause
+     - at least 120 cycles, the rest of the step
+     - readout engine, port A read
+
+The dump window covers the 128 words, the engine latency of at most 7 cycles and one guard cycle, at most 136 cycles (1,020 ns, about 51 fclk cycles). The pause window then lasts at least 120 cycles (900 ns, 45 fclk cycles). The two windows do not overlap on port A.
+
+The following rules set the start and end of integrations. The exact edges are in Glenwood-CORR interface, Compute timing.
+
+Start
+   With no integration running, an integration starts at the first boundary at least 32 cycles after the compute side receives run = 1, or after BIST ends. The lead of 32 cycles covers the longest feeder latency (3 + 15 = 18 cycles) and the distribution of the new settings.
+
+End
+   An integration ends after INT_STEPS steps, when the dump of its last step has been written. The halves then swap, the frame becomes readable and the integration-done event goes to the fabric. While run is 1 the next integration starts at the boundary that follows the last step, with no gap.
+
+Settings
+   A change of the sideband enables, the cross-product enable, INT_STEPS or the alignment delays takes effect at the next integration start, including a restart, and applies from its first sample. Clearing run takes effect at the end of the running integration, after which none starts. The feeders switch their delay taps and valid rule two edges ahead of the first accumulate edge, and ``cross_en`` travels with its sample into the tile. The last step of the old integration is dumped and written with the old settings, and the first step of the new one is accumulated with the new settings.
+
+Sync
+   A rising ``tstb_sync`` acts at the first boundary at least 32 cycles after the edge that samples it. If the running integration has integrated 64 steps or more, it ends there with its real step count and flag ``sync_end``, and the next integration starts. If it has integrated fewer than 64 steps, it restarts in the same half. Its step count returns to zero, no frame is produced, the previous frame stays readable, and the frame that it finally produces carries flag ``restart``. A sync that acts at a boundary where the integration ends by count, or while no integration runs, has no effect.
+
+The restart rule keeps any integration that swaps the halves at least 64 steps long, which the readout budget relies on. Without it, a sync a few steps after an integration end would end a short integration and reuse the half of the previous frame before that frame could be read.
+
+Readout
+-------
+
+The readout engine reads the finished half of the six SRAMs through port A, in the pause windows only, and pushes the frame into the FIFO. A frame holds the header, the 768 sums in SRAM and word order, and the 16 level counts (Glenwood-CORR interface, Compute timing). The FIFO word is 33 bits wide, and bit 32 tags the header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - value
+   * - pause window
+     - at least 120 cycles = 900 ns = 45 fclk cycles
+   * - fabric read rate
+     - at most one STREAM word a fclk cycle
+   * - FIFO depth
+     - 16 words, which carry the reader into the next dump window
+   * - words delivered a step
+     - about 40, after the pointer synchronization delays
+   * - frame
+     - 785 words in about 20 steps (20 x 1.92 us = 38 us)
+   * - time until the half of the frame is written again
+     - at least 64 steps (64 x 1.92 us = 122.9 us)
+   * - margin
+     - about 3
+   * - slowest reader that keeps all frames at 64 steps
+     - 785 / 64 = 12.3 words a step, one word every 7.8 fclk cycles
+
+The half that holds a frame is next written by the first dump of the integration after next. The restart rule keeps that at least 64 steps after the frame becomes readable, also after a sync.
+
+A frame that has not been pushed completely when its half is needed again is abandoned. Its remaining words are not pushed, STATUS shows the overrun and the index of the next stream word, and the next header carries ``overrun``. A frame cut off by a fabric reset is handled in the same way. A frame cut off by BIST is reported with flag ``bist`` (Glenwood-CORR interface, Compute timing).
+
+The header tag realigns a reader after an overrun or a reset. A STREAM read that meets a header while the stream index is not 0 gets ERROR, leaves the header in the FIFO and sets the index to 0. A non-header word at index 0 gets ERROR and is discarded. A reader that restarts its frame at each ERROR resumes at the next header, and stale words of an abandoned frame cannot pass as part of a complete frame. A read waits only while a frame is in delivery and the FIFO is empty, which lasts at most one dump window, and otherwise ends with ERROR at once. The full table of STREAM outcomes is in Glenwood-CORR interface, AHB-Lite behaviour.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - macro
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, six instances behind the wrapper ``corr_sram``
+   * - size
+     - 702.83 x 136.97 um (96,267 um2)
+   * - ports
+     - two, both on ``cclk``. Port A reads (engine and readout), port B writes (engine)
+   * - signal pins
+     - bottom edge of the macro, Metal2, spread over its width
+   * - supply pins
+     - VDD!, VDDARRAY! and VSS! as vertical Metal4 stripes
+   * - blockage
+     - Metal1 to Metal4 over the whole macro
+   * - A_DLY, B_DLY
+     - tied to 1, as the datasheet requires
+   * - clock-to-output
+     - 5.4 ns at the slow corner
+   * - hold on address, data and enables
+     - about 1.0 ns at the slow corner and 0.37 ns at the fast corner
+
+Only the address, data and enable pins that switch in functional mode need hold buffers, about 320 pins over the six macros. Those buffers are placed beside the macros in the engine strips. The data and bit mask of port A and the bit mask of port B are constant. MEN is low whenever a port is not in use.
+
+BIST
+~~~~
+
+The ``bist_*`` inputs are registered at the east edge and drive the BIST pins of all six macros, and BIST_CLK is ``cclk``. The read data of the macro chosen by ``bist_sel`` passes a register beside the macro pins and an output register at the east edge. Data read at port sample edge P is thus on ``bist_a_dout`` and ``bist_b_dout`` after edge P + 3.
+
+The macro allows no operation in the cycle before and the cycle after BIST_EN changes. The hand-over follows this order:
+
+#. The registered ``bist_en`` rises. The engines and the readout engine drive functional MEN low.
+#. At least one cycle later BIST_EN reaches the macros. The BIST MEN inputs are held low in the first cycle with BIST_EN high.
+#. The BIST port owns the macros.
+#. The registered ``bist_en`` falls. The BIST MEN inputs are held low in the last cycle with BIST_EN high.
+#. Functional MEN stays low for at least one cycle after BIST_EN falls.
+
+An assertion in ``corr_sram`` checks that no MEN is high in the cycle before or after a change of BIST_EN. BIST aborts the running integration and the frame in delivery, and after it ends an integration starts by the start rule (Glenwood-CORR interface, BIST port).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 48
+
+   * - clock
+     - port
+     - func
+     - shift
+     - domain
+   * - cclk
+     - west
+     - 7.5 ns
+     - 40 ns
+     - tiles, feeders, engines, SRAMs, timer, readout, FIFO write side, BIST port, compute sides of the crossings
+   * - fclk
+     - east
+     - 20 ns
+     - 40 ns
+     - AHB-Lite slave, configuration registers, FIFO read side, fabric sides of the crossings
+
+The two clocks are asynchronous in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - setup uncertainty
+     - 0.225 ns on cclk, 0.6 ns on fclk
+   * - hold uncertainty
+     - 0.05 ns on both
+   * - on-chip variation
+     - 5% early and late on cells and nets
+   * - instances with a typical view only
+     - 10% (none planned, the SRAM has slow, typical and fast views)
+   * - setup corner
+     - slow, 1.08 V, 125 C
+   * - hold corners
+     - slow, and fast (1.32 V, -55 C)
+   * - power corner
+     - typical, 1.20 V, 25 C
+   * - compute-domain skew
+     - 0.6 ns between any two compute registers, tiles and top together, measured flat
+   * - clock fanout
+     - at most 8, clock gates included
+
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The ``clk`` pin of the tile is near the middle of its spine-facing edge. The five root gates (delay line, auto products, cross products, auto half and cross half of the shift chain) are placed beside the pin, ahead of any clock buffering, so that a closed gate stops its whole subtree. The input registers, the dump register and the control registers hang from the ungated root. Below each gate the tree is built with a fanout of at most 8 down to the lag-level gated enables and the registers. The insertion delay of the tile is taken from its timing views at each corner.
+
+Top clock trees
+~~~~~~~~~~~~~~~
+
+The compute tree starts at the ``cclk`` pin on the west edge and runs east along the centre strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its views, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. It also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
+
+The fabric tree starts at the ``fclk`` pin on the east edge and stays within the east end of the centre strip, where the AHB-Lite slave, the configuration registers, the FIFO read side and the fabric synchronizers are placed.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - crossing
+     - direction
+     - scheme
+   * - configuration (40 bits)
+     - fclk to cclk
+     - request and acknowledge handshake, data held in a holding register while a request is pending (``corr_cfg_xfer``)
+   * - integration-done, overrun and BIST events
+     - cclk to fclk
+     - toggle, two-stage synchronizer, edge detect (``corr_event_sync``)
+   * - running
+     - cclk to fclk
+     - level, two stages (``corr_sync``)
+   * - delivering
+     - cclk to fclk
+     - level, six stages, so that it falls only after the write pointer of the last word is visible
+   * - compute reset copy
+     - cclk to fclk
+     - two stages, asserted and released synchronously
+   * - fabric reset copy
+     - fclk to cclk
+     - two stages, asserted and released synchronously
+   * - FIFO write pointer
+     - cclk to fclk
+     - Gray code, four stages
+   * - FIFO read pointer
+     - fclk to cclk
+     - Gray code, four stages
+   * - FIFO storage
+     - cclk to fclk
+     - 16 x 33 flops written on cclk, read on fclk qualified by the synchronized write pointer
+   * - ``crst_n``, ``frst_n``
+     - pin to its domain
+     - asserted asynchronously, released by ``corr_rst_sync``
+
+Each crossing path, from its launching register to the first register of the other domain, is bounded by ``set_max_delay 7.5`` with ``-ignore_clock_latency`` and has its hold check removed by ``set_false_path -hold``. The bound is shorter than either clock period, so a Gray pointer has at most one bit in flight. The handshake data and the FIFO storage settle long before the request or write pointer that qualifies them has passed its stages (at least 15 ns on cclk and 60 ns on fclk). The reset pins are bounded in the same way from the pin to their synchronizers. No crossing is covered by a clock group or a full false path.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through two-stage synchronizers in their domain. The tiles are released from one further register stage, asserted with the compute reset and released one cycle after it, and all six tiles leave reset in the same cycle. ``scan_mode`` holds every reset inactive, the tile reset stage included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 60
+
+   * - reset
+     - pin
+     - minimum low time
+     - a reset of this domain alone
+   * - ``crst_n``
+     - west
+     - 8 fclk cycles (160 ns)
+     - clears the whole compute domain. Through its fabric copy it clears the FIFO read side and the stream index, and STREAM reads get ERROR. The fabric registers keep their contents and are sent again when the copy falls. Sequence numbers restart at 0.
+   * - ``frst_n``
+     - east
+     - 8 fclk cycles (160 ns)
+     - returns the fabric registers to their reset values. Through its compute copy it clears the FIFO write side, the readout engine (the frame in delivery is cut off) and the compute side of the handshake. The running integration ends at its count, after the reset configuration (run = 0) has arrived.
+   * - both
+     - both
+     - 8 fclk cycles (160 ns)
+     - everything except the SRAM contents and the FIFO storage, which have no reset
+
+The minimum length follows from the copy in the other domain. The fabric copy of the compute reset takes up to 3 fclk cycles to assert (two stages and the arrival phase), and then has to end a waiting STREAM read with the two-cycle ERROR response, 5 fclk cycles in all. The 8 cycles leave 3 cycles of margin. In the compute domain 160 ns is 21 cycles, against 3 cycles for the compute copy of a fabric reset and one to clear the FIFO write side, the readout engine and the handshake.
+
+The fabric copy of the compute reset blocks FIFO pops and forces ERROR on STREAM reads. When ``crst_n`` falls it clears the write pointer at once, and the cleared pointer reaches the fabric through four stages, two more than the copy. Pops are therefore blocked before the fabric can see a cleared write pointer against an old read pointer, and a waiting read cannot complete with a stale word. The read pointer and the compute copy of a fabric reset are ordered in the same way. After either reset ends the fabric sends its whole configuration again and the FIFO restarts at a frame boundary. The outcome of each interrupted transfer is given in Glenwood-CORR interface, Resets.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - mode
+     - clocks
+     - case analysis
+     - timing
+   * - func
+     - cclk 7.5 ns, fclk 20 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - setup at the slow corner, hold at the slow and fast corners
+   * - shift
+     - cclk 40 ns, fclk 40 ns
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - setup at the slow corner, hold at the slow and fast corners
+
+All flops are scan flops. A tile has four chains of about 900 flops on the tile scan ports, about 3,600 flops in all (160 in the delay line, 1,664 in the accumulators, 1,664 in the shift chain, and the input, dump and control registers). The top joins them into ten chains on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 52 22
+
+   * - chain
+     - clock
+     - path
+     - flops
+   * - 0 to 3
+     - cclk
+     - tile chain c of LSB tiles 0, 1 and 2 in series
+     - about 2,700
+   * - 4 to 7
+     - cclk
+     - tile chain c - 4 of USB tiles 0, 1 and 2 in series
+     - about 2,700
+   * - 8
+     - cclk
+     - compute registers of the top
+     - from scan insertion
+   * - 9
+     - fclk
+     - fabric registers of the top
+     - from scan insertion
+
+A chain stays in one clock domain, and no chain ends on the first stage of a synchronizer. ``scan_mode`` holds all resets inactive and turns all clock gates on through their test enables, so that all flops shift. A load of the longest tile chain takes 2,700 x 40 ns = 108 us.
+
+Floorplan
+---------
+
+The top is a rectangle built around a spine of SRAMs and engines, with the LSB tiles north of it and the USB tiles south. Samples enter on the west edge and tile 0 of each sideband is the westernmost. The delay line runs east.
+
+.. code-block:: text
+
+                                 north
+   +----------------+----------------+----------------+
+   | LSB tile 0 R0  | LSB tile 1 R0  | LSB tile 2 R0  |  900 um
+   +----------------+----------------+----------------+
+   |                north engine strip                |
+   |  SRAM 0 MX    ||   SRAM 1 MX    ||   SRAM 2 MX   |  137 um
+   | feeders  centre strip: timer, readout, FIFO  AHB |
+   |  SRAM 3 R0    ||   SRAM 4 R0    ||   SRAM 5 R0   |  137 um
+   |                south engine strip                |
+   +----------------+----------------+----------------+
+   | USB tile 0 MX  | USB tile 1 MX  | USB tile 2 MX  |  900 um
+   +----------------+----------------+----------------+
+   west: samples, cclk, crst_n        east: fclk, AHB,
+                                      strobes, BIST, scan
+
+Each SRAM sits under its tile with its engine in the strip between them, so the dump pins and the SRAM pins face each other across the engine strip. The north SRAM row is mirrored (MX) so that its pins face up, and the south row is R0 with its pins facing down. The feeders sit at the west end of the spine beside the sample pins, and the AHB-Lite slave and the FIFO read side at the east end.
+
+Sizes
+~~~~~
+
+The figures below are estimates from the cell counts. They are replaced by the cell areas of the first placement, and the outline joins the specification's limits as a die area goal when the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - item
+     - derivation
+     - size
+   * - scan flops of a tile
+     - 3,600 x 63.5 um2 (smallest scan flop with reset)
+     - 229,000 um2
+   * - cells of a tile
+     - flops, decode, adders, gates and trees
+     - 354,000 to 395,000 um2
+   * - tile core at 58%
+     - 354,000 / 0.58 to 395,000 / 0.58
+     - 610,000 to 681,000 um2
+   * - tile width
+     - SRAM width of 702.83 um and a margin for the engine
+     - 730 um
+   * - tile height
+     - 610,000 / 730 to 681,000 / 730 = 836 to 933 um
+     - 900 um (657,000 um2, 381,000 um2 of cells at 58%)
+   * - spine width
+     - 3 x 730 + 2 x 40
+     - 2,270 um
+   * - gap between SRAMs
+     - tile pitch 770 - 702.83
+     - 67 um
+   * - top cells at 52%
+     - 0.21 mm2 / 0.52
+     - 0.40 mm2 of free area
+   * - engine and centre strips together
+     - (0.40 - 0.03) mm2 / 2.27 mm
+     - about 160 um
+   * - die width
+     - 2,270 + 2 x 20 um at the die edges
+     - 2,310 um
+   * - die height
+     - 2 x 900 + 2 x 137 + 160 + 2 x 20 at the die edges = 2,274 um, with SRAM halos and row rounding
+     - about 2,300 um
+
+The top-level cells, about 9,000, are estimated at 0.21 to 0.24 mm2 including the hold buffers at the SRAM inputs. The free area is the core outside the tiles, the SRAMs, their halos and the gaps kept clear between SRAMs. The ends of the spine, between the outer SRAMs and the die edges, give about 0.03 mm2 of it and the strips the rest. The upper estimate of 0.24 mm2 would need strips of about 190 um together, and the die would grow by 30 um in height. The split of the 160 um among the three strips follows the cell area of the units in each strip.
+
+Channels and gaps
+~~~~~~~~~~~~~~~~~
+
+Channels between neighbouring tiles are at most 40 um wide, and the delay-line pins of the two tiles face each other across them. The SRAMs are centred under their tiles, and the 67 um gaps between them line up with the tile channels. The north-south nets of the spine (readout data, BIST and control) pass through these gaps and through the ends of the spine. The gaps are kept clear of logic for them.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - level and edge
+     - pins
+     - layer
+   * - top, west
+     - samples, ``cclk``, ``crst_n``
+     - Metal3
+   * - top, east
+     - AHB-Lite, ``fclk``, ``frst_n``, ``tstb_sync``, ``tstb_blank``, ``irq``, BIST port, scan ports (about 270 pins)
+     - Metal3
+   * - tile, spine-facing edge
+     - ``clk`` near the middle, ``rst_n``, broadcast, ``step_load``, ``cross_en``, dump bus, scan ports
+     - Metal2
+   * - tile, west
+     - ``dly_in_*``, near the spine-facing corner
+     - Metal3
+   * - tile, east
+     - ``dly_out_*``, near the spine-facing corner
+     - Metal3
+
+The top-level pins lie within the height of the spine on their edge, so that no signal of the top runs over a tile. The spine-facing edge is south in the tile view. In the mirrored USB tiles that edge faces north, and west and east are kept.
+
+Layers and routing
+~~~~~~~~~~~~~~~~~~
+
+Metal1, Metal3 and Metal5 run horizontally, and Metal2, Metal4 and TopMetal1 vertically. TopMetal2 runs horizontally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - signal routing
+     - supply
+     - restrictions
+   * - ``corr_tile``
+     - Metal1 to Metal4
+     - Metal1 rails, Metal4 and Metal5 straps, supply pins on Metal5
+     - Metal5 carries only the supply
+   * - ``corr_top``
+     - Metal1 to Metal5
+     - TopMetal1 and TopMetal2, Metal5 straps over the SRAMs
+     - no signal over a tile. Over an SRAM only east to west on Metal5
+
+The SRAMs block Metal1 to Metal4, so top-level signals cross them only east to west on Metal5, and north-south nets use the gaps and the ends of the spine.
+
+Tile port budgets
+-----------------
+
+The tile is hardened separately, and its ports carry budgets derived from the top floorplan. They count from the mean clock arrival at the port registers of the tile, as at the top. The minimum external delay is 0 ns, and the tile meets hold at its pins by itself. Each input is captured by a register at the tile edge and each output leaves from a register. These are planning budgets, and the flow may refine them from the first top placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 50
+
+   * - port group
+     - dir
+     - external delay
+     - reason
+   * - ``bc_x``, ``bc_y``, ``bc_valid``
+     - in
+     - 3.0 ns
+     - The broadcast leaves the feeder register at the west end of the spine and travels up to about 2.2 mm to the farthest tile pin. With repeaters that is about 2 ns at the slow corner, plus about 0.5 ns of clock-to-output.
+   * - ``step_load``, ``cross_en``
+     - in
+     - 3.0 ns
+     - same distance along the spine from the timer and the feeders
+   * - ``rst_n``
+     - in
+     - 3.0 ns
+     - from the tile reset register in the centre strip, and the release is timed as recovery
+   * - ``dly_in_*``
+     - in
+     - 2.0 ns
+     - from the last delay register of the neighbouring tile, across a channel of at most 40 um
+   * - ``dly_out_*``
+     - out
+     - 2.0 ns
+     - to the first delay register of the neighbouring tile, across the same channel
+   * - ``dump_data``, ``dump_valid``
+     - out
+     - 3.0 ns
+     - across the engine strip to the capture register of the engine
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10 ns, shift mode
+     - to the neighbouring tile or the top-level scan ports at 40 ns
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - none
+     - constant in each mode by case analysis
+   * - ``clk``
+     - in
+     - none
+     - insertion delay from the tile views
+
+The broadcast budget leaves 4.5 ns in the tile, less uncertainty and derate, for the route from the pin to the input register. The delay-line budgets count only the register beyond the far pin and the channel. Because the same tile sits on both sides of that path, its routes between pin and register on both edges must stay short, and the flat timing of the top checks the whole path. Its hold margin depends on the difference in clock arrival between the tiles, which the top-level tree holds within the flat skew.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - path
+     - budget
+     - plan
+   * - accumulate
+     - decode, 13-bit add and gated enable in 7.5 ns
+     - ripple carry estimated at 5.7 ns with derate and uncertainty, adder chosen from placed timing
+   * - SRAM read
+     - 7.5 - 5.4 x 1.05 - 0.225 = 1.6 ns left
+     - register beside the pins, no logic between
+   * - SRAM inputs, hold
+     - about 1.0 ns at the slow corner, 0.37 ns at the fast corner
+     - hold buffers beside the macros on about 320 pins
+   * - broadcast
+     - one cycle from the feeder register to the farthest tile (2.2 mm)
+     - 3.0 ns tile input budget, duplicated input register for the 64 loads
+   * - delay line between tiles
+     - 2.0 ns out, 2.0 ns in
+     - register at both pins, hold from the balanced tile clocks
+   * - dump to SRAM write
+     - at most 7 cycles
+     - 4 to 6 cycles
+   * - crossings
+     - 7.5 ns, no hold check
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+   * - top ports
+     - samples 3.0 ns, strobes 3.4 ns, AHB-Lite 10 ns in and 9 ns out, BIST 3.0 ns, ``irq`` 9 ns, scan 10 ns
+     - Glenwood-CORR interface, Top-level ports
+
+Power
+-----
+
+Clock gating
+~~~~~~~~~~~~
+
+All clock gates are instances of ``corr_clock_gate`` (``sg13g2_slgcp_1``), with the test enable on ``scan_mode``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 36 28
+
+   * - gate
+     - level
+     - enabled
+     - clocks
+   * - delay line
+     - tile root
+     - while a valid sample is in the delay line of the tile or at ``dly_in``
+     - 160 delay registers
+   * - auto products
+     - tile root
+     - while a valid product can occur, or at step load
+     - XX and YY accumulators
+   * - cross products
+     - tile root
+     - as the auto products, and only with ``cross_en``
+     - XY and YX accumulators
+   * - shift chain, auto half
+     - tile root
+     - while the auto half loads or shifts
+     - 832 flops
+   * - shift chain, cross half
+     - tile root
+     - while the cross half loads or shifts
+     - 832 flops
+   * - lag cell
+     - below a root gate
+     - valid product at that lag, or step load
+     - accumulators of the lag
+   * - engines
+     - top
+     - in the dump window
+     - engine registers
+   * - FIFO storage
+     - top
+     - on a write
+     - 16 x 33 flops
+   * - BIST registers
+     - top
+     - while ``bist_en`` is high
+     - BIST port registers
+   * - level-count copy
+     - top
+     - in the cycle of the copy
+     - 16 x 28 flops
+
+When cross products are disabled the operands of the XY and YX decode are held at zero. The cross decode and adders then stay still while the broadcast toggles.
+
+Targets
+~~~~~~~
+
+Standard-cell power at idle must be at most 15% of full load, and at partial load (one sideband, autocorrelations only) at most 40%. The three figures are taken at the typical corner with activity from the bench runs idle, partial and sustained.
+
+Idle means that all samples are blanked while ``cclk`` runs. The root gates close once the delay lines hold no valid sample and the last dump has shifted out, which leaves the ungated registers of each tile, the timer, the feeder port registers and the ungated top-level registers running. The estimate is about 10%.
+
+At partial load an active tile clocks its delay line every cycle, its auto accumulators every cycle and a shift chain half during the 129 cycles of load and shift. Counted in flop clocks a cycle, a tile at full load has 160 + 1,664 + 1,664 x 129 / 256 = 2,660. An active tile at partial load has 160 + 832 + 838 = 1,830 (69%) with one gate for the whole shift chain, and 160 + 832 + 419 = 1,411 (53%) with the chain split. The design review estimated partial load at 41 to 42% of full load with an ungated shift chain and about 2,700 ungated top flops, so both the split chain and the top's gated groups are needed to stay below 40%.
+
+Power grid
+~~~~~~~~~~
+
+The static IR-drop limit of 3% on each rail is shared as 1.5% in the tile and 1.5% at the top (18 mV each at 1.20 V), because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - level
+     - grid
+   * - ``corr_tile``
+     - Metal1 rails along the rows. Vertical Metal4 straps join the rails to horizontal Metal5 straps, which are the supply pins of the tile. The strap pitch is set from the power of the sustained run to meet 1.5%.
+   * - ``corr_top``
+     - Metal1 rails in the strips. Vertical TopMetal1 straps run over the whole die and join the tiles' Metal5 straps as a macro grid and the strips' rails through the via stack. Horizontal TopMetal2 straps lie over them. Over each SRAM, horizontal Metal5 straps cross its Metal4 supply pins (VDD! and VDDARRAY! to the core supply, VSS! to ground) and join TopMetal1 above.
+
+TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um (TM2.bR), in straps and rings alike, and the spacing is measured on the final layout.
