@@ -1,0 +1,137 @@
+module corr_feeder (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic [1:0]  smp_x,
+  input  logic [1:0]  smp_y,
+  input  logic        blank,
+  input  logic        run,
+  input  logic        enable,
+  input  logic [3:0]  delay_x,
+  input  logic [3:0]  delay_y,
+  input  logic        count_restart,
+  input  logic        count_copy,
+  input  logic        count_bank,
+  input  logic        read_bank,
+  input  logic [2:0]  read_sel,
+  output logic [1:0]  out_x,
+  output logic [1:0]  out_y,
+  output logic        out_valid,
+  output logic [27:0] count_word
+);
+
+  // port registers
+  logic [1:0] in_x;
+  logic [1:0] in_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_x <= '0;
+      in_y <= '0;
+    end else begin
+      in_x <= smp_x;
+      in_y <= smp_y;
+    end
+  end
+
+  // alignment delay, each entry the blank mark above the sample code
+  logic [15:1][2:0] shift_x;
+  logic [15:1][2:0] shift_y;
+  logic [15:0][2:0] line_x;
+  logic [15:0][2:0] line_y;
+
+  assign line_x = {shift_x, blank, in_x};
+  assign line_y = {shift_y, blank, in_y};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_x <= '0;
+      shift_y <= '0;
+    end else begin
+      shift_x <= line_x[14:0];
+      shift_y <= line_y[14:0];
+    end
+  end
+
+  logic [2:0] tap_x;
+  logic [2:0] tap_y;
+  logic       tap_valid;
+
+  assign tap_x     = line_x[delay_x];
+  assign tap_y     = line_y[delay_y];
+  assign tap_valid = run & enable & ~tap_x[2] & ~tap_y[2];
+
+  // feeder register, delay line input of tile 0 and broadcast to all three tiles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_x     <= '0;
+      out_y     <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      out_x     <= tap_valid ? tap_x[1:0] : 2'b00;
+      out_y     <= tap_valid ? tap_y[1:0] : 2'b00;
+      out_valid <= tap_valid;
+    end
+  end
+
+  // level counters, X levels 0 to 3 then Y
+  logic [7:0]       hit;
+  logic [7:0][27:0] level_count;
+
+  for (genvar l = 0; l < 4; l++) begin : g_hit
+    assign hit[l]     = out_valid && out_x == 2'(l);
+    assign hit[4 + l] = out_valid && out_y == 2'(l);
+  end
+
+  logic count_clk;
+
+  corr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (out_valid | count_restart),
+    .test_enable (scan_mode),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_count <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (count_restart) begin
+          level_count[i] <= 28'(hit[i]);
+        end else if (hit[i]) begin
+          level_count[i] <= level_count[i] + 28'd1;
+        end
+      end
+    end
+  end
+
+  // frame copies, one for each SRAM half, so a frame still in readout keeps its
+  // counts while the next integration ends
+  logic [1:0][27:0] copy_word;
+
+  for (genvar b = 0; b < 2; b++) begin : g_copy
+    logic             copy_clk;
+    logic [7:0][27:0] copy;
+
+    corr_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (count_copy && count_bank == 1'(b)),
+      .test_enable (scan_mode),
+      .gclk        (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= '0;
+      end else begin
+        copy <= level_count;
+      end
+    end
+
+    assign copy_word[b] = copy[read_sel];
+  end
+
+  assign count_word = read_bank ? copy_word[1] : copy_word[0];
+
+endmodule
