@@ -1,0 +1,226 @@
+Glenwood-CORR verification
+==========================
+
+``corr_top`` is verified by one self-checking testbench (``tb/corr_tb.sv``) that runs a scenario, reads every frame over AHB-Lite as software would, and compares each frame word with the frames that a reference model (``model/corr_model.py``) computes from the same scenario. The model is written from the Glenwood-CORR interface alone, without the RTL, so that the two are independent. Each bench run is one pair of files in ``tests/cases``: ``NAME.scn``, written by hand, and ``NAME.exp``, generated from it by ``model/gen_cases.py``. The run is selected with ``+test=NAME``.
+
+Case files
+----------
+
+Scenario
+~~~~~~~~
+
+A scenario line holds four fields, ``cycle command a b``. The cycle is a decimal ``cclk`` rising edge counted from the first edge of the simulation (edge 0) and never decreases through the file. ``a`` and ``b`` are hexadecimal. Lines starting with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - command
+     - effect
+   * - ``crst V 0``
+     - ``crst_n`` takes V half a period before the edge. Each ``crst 0`` starts a new epoch, so the first epoch after the usual ``0 crst 0 0`` is 1.
+   * - ``frst V 0``
+     - ``frst_n`` takes V at the same instant.
+   * - ``seed S V``
+     - sets the generator of stream S (0 LSB X, 1 LSB Y, 2 USB X, 3 USB Y) to the nonzero 32-bit V at the edge.
+   * - ``smp S P``
+     - from the edge on, stream S presents the constant code P (0 to 3) or its generator (P = 4).
+   * - ``blank V 0``
+     - ``tstb_blank`` is sampled as V from the edge on.
+   * - ``sync 0 0``
+     - ``tstb_sync`` is sampled high at this edge only.
+   * - ``bist V 0``
+     - ``bist_en`` is sampled as V from the edge on. While it is 1 the bench writes and reads back a pattern through the BIST port.
+   * - ``write A D``
+     - the bench's AHB-Lite master writes D to A from the first ``fclk`` edge after the edge and expects OKAY. Transfers run in file order.
+   * - ``wrerr A D``
+     - as ``write``, expecting ERROR.
+   * - ``rdchk A D``
+     - reads A, expecting OKAY and D.
+   * - ``rderr A 0``
+     - reads A, expecting ERROR.
+   * - ``rdmask A M``
+     - reads A, expecting OKAY, and prints the value under mask M.
+   * - ``reader V 0``
+     - turns the background frame reader on or off.
+   * - ``rate N 0``
+     - the background reader waits N ``fclk`` cycles between STREAM reads.
+   * - ``end 0 0``
+     - ends the run, after which the bench gives its verdict.
+
+The generator of a stream is xorshift32 (shifts 13 left, 17 right, 5 left), stepped at every edge, and the sample presented at edge E is bits 1:0 of its state after the step at E - 1. By default every stream presents its generator, seeded with 1, 2, 3 and 4 at edge 0.
+
+The background reader shares the master with the scenario's transfers, which take priority between its reads. It keeps its own stream index from 0. An OKAY word is stored at the index, and after index 784 the frame of 785 words goes to the checker. An ERROR discards the partial frame and sets the index to 0, and an ERROR with the index already at 0 makes the reader wait 64 ``fclk`` cycles.
+
+Expected frames
+~~~~~~~~~~~~~~~
+
+The first line of ``NAME.exp`` names the generator and the scenario. Each frame is a line ``frame epoch seq must hdr_mask macs steady`` followed by its 785 words in hexadecimal, header first. Optional lines ``figure name value`` close the file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - field
+     - meaning
+   * - ``epoch``
+     - epoch in which the frame is read
+   * - ``seq``
+     - sequence number, header bits 31:24
+   * - ``must``
+     - 1 if the frame must arrive complete and match
+   * - ``hdr_mask``
+     - mask under which the header is compared. Bits 1:0 are cleared where the model cannot predict ``bist`` or ``overrun``. The other 784 words are compared exactly.
+   * - ``macs``
+     - products added with both samples valid, cross products only where enabled
+   * - ``steady``
+     - 1 if the integration started at the boundary where the previous one ended, with no restart
+
+The checker looks up each complete frame by the current epoch and header bits 31:24. A frame that is not listed, or that differs in any compared bit, fails the run, and at ``end`` every frame with ``must`` = 1 must have arrived and matched. The sustained run prints ``FIGURE macs_per_cycle``, the sum of ``macs`` over its matched steady frames divided by 256 times their steps.
+
+Reference model
+---------------
+
+The model follows the Glenwood-CORR interface, Compute timing. It builds the port samples and strobes edge by edge, finds every step boundary A(m) = R + 16 + 256 m of each epoch, decides starts, ends, restarts and aborts at those boundaries, and then forms the feeder samples f(A) = p(A - 3 - d) with their blanking marks and valid bits. Lag sums, level counts and MAC counts of each integration are exact integer dot products over its accumulate edges (numpy), with the lagged samples taken as they were presented, across integration boundaries and delay changes. All twelve cases are generated in about 2 s.
+
+Bus timing and resets are known only within bounds, and the model carries each event as a window in ``cclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - window
+   * - start of a scenario transfer after its edge
+     - up to 3 ``fclk`` cycles (8 ``cclk``)
+   * - extra wait behind a background STREAM read
+     - 60 ``fclk`` cycles while a frame may be in delivery, 4 otherwise
+   * - configuration received by the compute side
+     - 2 to 40 cycles after the data phase of the write
+   * - configuration sent again after either reset
+     - 8 to 80 cycles after the release
+   * - first transfer after ``frst_n`` rises
+     - 8 cycles after the release, not earlier
+   * - frame readable
+     - within the step after the integration end
+   * - frame read completely at full rate
+     - 26 steps after the integration end, later if the previous frame still holds the FIFO
+   * - minimum reset length
+     - 22 ``cclk`` cycles (8 ``fclk`` cycles rounded up)
+
+Where a decision depends on where an event falls in its window, the generator stops with the scenario line and the boundary concerned, so every committed case has one outcome. It refuses:
+
+- a configuration change received within 32 cycles before a boundary where it would apply, and run = 1 received across the start decision at A(m) - 32,
+- a reset or BIST entry within 220 cycles after an integration end, or within 16 cycles before it,
+- a fabric reset while a frame becomes readable, and a transfer that overlaps a fabric reset,
+- a sync that acts where an integration starts from idle, and a restart while run is being cleared,
+- BIST shorter than 128 cycles or overlapping a compute reset,
+- a STREAM ``rderr`` at a time when a frame may be in delivery, and an ``rdchk`` of STATUS or IRQ_STATUS whose value is not certain.
+
+A frame has ``must`` = 1 when the background reader runs at rate 0 from the integration end until the read is complete by the bound above, and no reset, BIST or run end falls in that time. A frame is known to be lost when fewer than 785 words could have been pushed by its deadline, reset or BIST (16 words in the FIFO and at most one read a ``fclk`` cycle at the reader's rate). The deadline is the first dump of the integration after next. Other frames are listed with ``must`` = 0 and are compared if they arrive.
+
+The header flags of a frame follow from the fate of the frame before it in the same epoch. ``overrun`` is 1 after a frame abandoned at its deadline or cut off by a fabric reset and 0 after a delivered frame. ``bist`` is 1 when a BIST entry since the previous frame surely aborted a running integration or a frame in delivery. A flag is masked where the previous frame may or may not have been delivered, where a fabric reset cut no frame, after a frame cut off by BIST (``overrun``), and after a BIST entry that aborted nothing.
+
+Model rules beyond the interface
+--------------------------------
+
+The interface leaves the following open. The model fixes them, and the design must agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - rule in the model
+   * - level counts of a restarted integration
+     - cover the same accumulate edges as its sums, from the last restart on
+   * - sequence numbers
+     - an integration aborted by BIST or a compute reset takes no number. An abandoned or cut-off frame keeps its number.
+   * - first frame of an epoch
+     - ``overrun`` and ``bist`` are 0, since a compute reset clears them
+   * - frame cut off by BIST
+     - the next header carries ``bist``. Whether it also carries ``overrun`` is open, so the bit is masked.
+   * - BIST or fabric reset that aborts nothing
+     - no flag is predicted, and the bit is masked
+   * - writes to CTRL, INT_STEPS, DELAY, IRQ_STATUS and IRQ_ENABLE during a compute reset
+     - OKAY, since only STREAM needs the compute side. The configuration is sent when the reset ends.
+   * - INT_STEPS range check
+     - on the whole 32-bit write value. No case writes an in-range value with bits 31:20 set.
+   * - unused register bits
+     - dropped on write and read as 0 (CTRL 31:4, DELAY 31:16, IRQ_ENABLE 31:3)
+   * - STATUS ``overrun``
+     - the same flag as IRQ_STATUS bit 1, cleared by writing 1 to that bit
+   * - STATUS ``running``
+     - 1 from the first accumulate edge of an integration and through restarts and back-to-back integrations
+
+Self-check
+----------
+
+``tests/model_check.py`` compares the model's step sums, MAC counts and level counts for random samples with a direct correlation written separately in the same file, as plain loops over lags and edges that apply the interface rules edge by edge. Its eight steps cross an integration boundary with a delay change (15 and 0 on X and Y, then the reverse), a sideband disable and enable, cross products off and on again, an integration that starts after a gap, and blank pulses whose marks travel across the delay change. It also checks the frame word order, and runs a short scenario through the whole model and compares its frame at five lags and its level counts with plain loops that place the step grid and the start from the interface rules and generate the port samples themselves. ``--bad`` feeds the model a stream shifted by one sample and must fail. ``make model-check`` runs both, and ``make cases-check`` runs ``gen_cases.py --check``, which regenerates every ``.exp`` file into a temporary folder and fails on any difference with the committed files.
+
+Runs
+----
+
+Every run starts with both resets low at edge 0 and writes the configuration after release, so ``run`` = 1 from idle is exercised everywhere (Glenwood-CORR design review, run never takes effect). Every frame of every run is compared word by word, which covers the first-step flag and bank on the wrong step. Step boundaries fall at 64 + 256 m in most runs, and integrations are 64 steps unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 47 28 12
+
+   * - run
+     - stimulus and checks
+     - review findings
+     - cycles
+   * - sustained
+     - both sidebands with cross products, random samples, four integrations back to back with the reader on. Prints ``macs_per_cycle`` (768.0 expected). The power workload at full load.
+     - first-step flag and bank on the wrong step
+     - 72,521
+   * - idle
+     - run with ``tstb_blank`` held high and the clock running, two integrations with zero sums and zero level counts. The idle power workload.
+     - blanking applied after the alignment delay
+     - 39,753
+   * - partial
+     - CTRL = run and LSB only, three integrations, of which the first two are read. The partial-load power workload.
+     -
+     - 49,801
+   * - sync_phase
+     - strobes with no integration running, then one strobe at each of the 256 phases of a step over 24 steps, each restarting the integration, and a last one exactly at A(m) - 32. A strobe at an end by count, one just after an integration end, and one that ends the next integration at exactly 64 steps with INT_STEPS = 100.
+     - ``tstb_sync`` mid-step, a sync just after an integration end discards a full integration
+     - 47,433
+   * - settings
+     - delays of 15 and 0 on X and Y and the reverse, blank pulses of one cycle and longer at and inside step boundaries and across the integration boundaries where the delays change, a step with no valid product, full-scale step sums of +2,304 and -2,304, USB off then on, cross products on, off and on again.
+     - a settings change corrupts the old integration's last dump or the new one's first step, blanking applied after the alignment delay
+     - 56,137
+   * - reset_compute
+     - ``crst_n`` alone for 22 cycles in the dump window while frame 0 is read and the next integration runs, STREAM ``rderr`` during the reset, back-to-back accesses (a DELAY write among them) across the release of the fabric copy, STATUS and IRQ_STATUS after it, and a frame of the new epoch with the new delays.
+     - one domain's reset corrupts the FIFO and the configuration, a stream read holds the bus, a compute reset completes a waiting stream read with stale data
+     - 41,367
+   * - reset_fabric
+     - ``frst_n`` alone for 22 cycles while frame 0 is read, reads of the reset values in the first transfers after the release, frame 1 read from its header with ``overrun``, no integration after it since run = 0, then CTRL written again and STATUS showing the new integration.
+     - one domain's reset corrupts the FIFO and the configuration
+     - 40,251
+   * - reset_both
+     - both resets for 22 cycles from a random start state (run with ``+verilator+rand+reset+2`` and a ``+verilator+seed``) and again together in mid-integration, each followed by a matching frame.
+     - one domain's reset corrupts the FIFO and the configuration
+     - 46,973
+   * - reset_xfer
+     - a compute reset while frame 0 crosses the FIFO, then ten compute resets and ten fabric resets at 28 to 37 cycles after a configuration write, one cycle apart, across its handshake. STATUS after each, and a matching frame after the last.
+     - one domain's reset corrupts the FIFO and the configuration, a compute reset completes a waiting stream read with stale data
+     - 44,498
+   * - overrun
+     - a slow reader (48 ``fclk`` cycles between reads) and then no reader lose frame 0 with part of it in the FIFO. The full-rate reader returns before frame 1, which arrives with ``overrun``, and frame 2 arrives without it. IRQ_STATUS shows done and overrun.
+     - reader misaligned after an overrun, stale FIFO words read as a good frame after an overrun
+     - 56,137
+   * - bist
+     - BIST entered and left in dump windows, once while integrating and once while frame 0 is also in delivery. Each next header carries ``bist`` and IRQ_STATUS shows it.
+     - BIST hand-over
+     - 43,593
+   * - ahb_errors
+     - reset values of every register, writes to read-only registers, unmapped and misaligned addresses, unused bits, INT_STEPS 63, 833,334, 1,048,575 and 0 refused and read back unchanged, 64 and 833,333 accepted, IRQ_STATUS cleared by writing 1, STREAM read with no frame and during an integration of 833,333 steps, which a strobe ends at 64 steps. The bench adds byte and halfword transfers.
+     - a stream read holds the bus, INT_STEPS range
+     - 24,393
+
+Limits
+------
+
+All twelve runs take 562,000 ``cclk`` cycles together. An integration lasts at least 64 steps (16,384 cycles), and a reset across a FIFO transfer loses the frame in delivery, so each such reset followed by a good frame costs two integrations. A sweep of such resets would not fit the time of a bench run. The FIFO-transfer case is covered by the first reset of reset_xfer and by the mid-frame resets of reset_compute and reset_fabric, while the sweeps of reset_xfer cross the configuration handshake. The third frame of partial is not read, to keep that run short.
