@@ -59,13 +59,13 @@ Lag sums
    XY and YX are added only when the integration has cross products enabled. A sample at A - k that belongs to the previous integration, or to a time when no integration ran (then v is 0), is used as it was presented.
 
 Integration
-   An integration is a run of consecutive steps into one half of the SRAMs. Its sums are the sums over its steps, sign-extended to 32 bits. A settings change (run, sideband enables, cross-product enable, INT_STEPS, alignment delays) takes effect at the first step of the next integration. An integration ends after INT_STEPS steps, and the next one starts at the following boundary while run is 1.
+   An integration is a run of consecutive steps into one half of the SRAMs. Its sums are the sums over its steps, sign-extended to 32 bits. A settings change (run, sideband enables, cross-product enable, INT_STEPS, alignment delays) takes effect at the first step of the next integration: settings that the compute side holds at edge A(m) - 4 apply to an integration that starts at A(m). An integration ends after INT_STEPS steps, and the next one starts at the following boundary while run is 1.
 
 Start
-   When no integration is running and the compute side holds run = 1, an integration starts at the first boundary A(m) with A(m) >= E + 32, where E is the edge at which the compute side received run = 1, or at which BIST ended (``bist_en`` sampled low).
+   When no integration is running and the compute side holds run = 1, an integration starts at the first boundary A(m) with A(m) >= E + 32, where E is the later of the edge at which the compute side's run bit changed from 0 to 1 and the edge at which BIST ended (``bist_en`` sampled low). A configuration that arrives with run already 1 does not move E.
 
 tstb_sync
-   A sync event is an edge E at which ``tstb_sync`` is sampled high after being sampled low at E - 1. It acts at the first boundary A(m) with A(m) >= E + 32. If an integration is running there and has integrated 64 steps or more, it ends there early, with its real step count in its frame header and flag ``sync_end``, and the next integration starts at A(m). If it has integrated fewer than 64 steps, it restarts at A(m) in the same half: its steps count from zero again, no frame is produced, the previous frame stays readable, and the frame that the integration finally produces carries flag ``restart``. Pending settings are applied at a restart as at any integration start. A sync event that acts at a boundary where the integration ends by count anyway, or while no integration runs, has no effect.
+   A sync event is an edge E at which ``tstb_sync`` is sampled high after being sampled low at E - 1. It acts at the first boundary A(m) with A(m) >= E + 32. If an integration is running there and has integrated 64 steps or more, it ends there early, with its real step count in its frame header and flag ``sync_end``, and the next integration starts at A(m). If it has integrated fewer than 64 steps, it restarts at A(m) in the same half: its steps count from zero again, no frame is produced, the previous frame stays readable, and the frame that the integration finally produces carries flag ``restart``. Pending settings are applied at a restart as at any integration start, so a restart with run = 0 pending stops the integration with no frame. A sync event that acts at a boundary where the integration ends by count anyway, or while no integration runs, has no effect.
 
 Frame
    Each finished integration gives a frame of 785 words, in this order:
@@ -101,15 +101,15 @@ Frame header
       * - 2
         - ``sync_end``: the integration was ended early by tstb_sync
       * - 1
-        - ``bist``: an integration or frame was aborted by BIST since the previous header
+        - ``bist``: an integration or frame was aborted by BIST since the previous header was pushed
       * - 0
-        - ``overrun``: one or more frames were abandoned or cut off since the previous header
+        - ``overrun``: one or more frames were abandoned or cut off since the previous header was pushed
 
 Readout and overrun
    A frame becomes readable when the dump of its last step has been written, and the integration-done event is then sent to the fabric. Its words are pushed into a 16-word FIFO only in the pause windows of the steps that follow. A frame that has not been pushed completely when the first dump of the integration after next is about to write its half is abandoned: its remaining words are not pushed, and the next header carries ``overrun``. A frame cut off by a fabric reset, and a frame that becomes readable while the compute copy of the fabric reset is asserted, are handled the same way: they are not delivered and the next header carries ``overrun``.
 
 BIST
-   While ``bist_en`` is high the macros belong to the BIST port. A rising ``bist_en`` aborts the running integration (no frame) and the frame in delivery (its remaining words are not pushed). The next header carries ``bist``, and ``overrun`` is not set for the frame that BIST cut off. After ``bist_en`` falls, an integration starts by the start rule above when run is 1.
+   While ``bist_en`` is high the macros belong to the BIST port. A rising ``bist_en`` aborts the running integration (no frame, no sequence number), the frame in delivery (its remaining words are not pushed) and a finished frame still waiting for delivery, since BIST overwrites its half. The flag is set only when something was aborted. The next header carries ``bist``, and ``overrun`` is not set for the frame that BIST cut off. After ``bist_en`` falls, an integration starts by the start rule above when run is 1.
 
 Top-level ports
 ---------------
@@ -292,7 +292,7 @@ Every register is 32 bits wide at a word address. A transfer with HSIZE other th
      - next word of the frame stream
 
 INT_STEPS
-   A write of a value outside 64 to 833,333 gets an ERROR response and leaves the register unchanged. Writes to INT_STEPS insert one wait state, in which the value is checked.
+   A write of a value outside 64 to 833,333 (all 32 bits compared) gets an ERROR response and leaves the register unchanged. Writes to INT_STEPS insert one wait state, in which the value is checked.
 
 STATUS
    ``cfg_busy`` is 1 from a write to CTRL, INT_STEPS or DELAY until the compute side has received the latest contents. ``running`` is the compute side's integration state. ``delivering`` is 1 while a frame is in delivery (defined below). ``compute_reset`` is 1 while the compute domain is in reset as seen by the fabric. ``overrun`` is set when a frame is abandoned or cut off and cleared by writing 1 to IRQ_STATUS bit 1. The stream index is the position in the frame of the next STREAM word (0 is a header).
@@ -356,7 +356,7 @@ Each reset's copy in the other domain is asserted and released synchronously thr
 BIST port
 ---------
 
-``bist_en`` and the other ``bist_*`` inputs are registered at the east edge. When the registered ``bist_en`` rises, the engines and readout drive MEN low for at least one cycle before BIST_EN reaches the macros, and the BIST MEN inputs are held low in the first cycle with BIST_EN high. When ``bist_en`` falls, the BIST MEN inputs are held low in the last cycle with BIST_EN high, and functional MEN stays low for at least one cycle after BIST_EN falls. BIST_CLK of every SRAM is ``cclk``. ``bist_a_dout`` and ``bist_b_dout`` carry the read data of SRAM ``bist_sel``. The data of a BIST read whose controls are sampled at edge P appear after edge P + 3, because the macro's read data are registered beside its pins and again at the east edge.
+``bist_en`` and the other ``bist_*`` inputs are registered at the east edge. When the registered ``bist_en`` rises, the engines and readout drive MEN low for at least one cycle before BIST_EN reaches the macros, and the BIST MEN inputs are held low in the first cycle with BIST_EN high. When ``bist_en`` falls, the BIST MEN inputs are held low in the last cycle with BIST_EN high, and functional MEN stays low for at least one cycle after BIST_EN falls. BIST_CLK of every SRAM is ``cclk``. ``bist_a_dout`` and ``bist_b_dout`` carry the read data of SRAM ``bist_sel``. The data of a BIST read whose controls are sampled at edge P appear after edge P + 3, because the macro's read data are registered beside its pins and again at the east edge. Commands sampled in the first three edges with ``bist_en`` high, and at the edge where it is sampled low, are dropped. ``bist_sel`` 6 and 7 return 0.
 
 Tile ports
 ----------

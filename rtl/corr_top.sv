@@ -556,9 +556,9 @@ module corr_top (
     .q     (running_f)
   );
 
-  // six stages, so delivering falls only after the last word's write pointer
-  // has reached the fabric through the FIFO's four
-  corr_sync #(.STAGES(6)) u_delivering_sync (
+  // seven stages, so delivering falls only after the last word has passed the
+  // FIFO's four pointer stages and its output register, with a cycle to spare
+  corr_sync #(.STAGES(7)) u_delivering_sync (
     .clk   (fclk),
     .rst_n (f_rst_n),
     .d     (delivering),
