@@ -104,13 +104,15 @@ module corr_bist (
   assign mem_a_men = a_men_q & men_allow;
   assign mem_b_men = b_men_q & men_allow;
 
-  // read data of the selected SRAM, one cycle after its command
+  // read data of the selected SRAM from the registers beside its pins, two
+  // cycles after its command
   logic       out_clk;
   logic [2:0] sel_d;
+  logic [2:0] sel_pins;
 
   corr_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (en_delay[1]),
+    .enable      (en_delay[2]),
     .test_enable (scan_mode),
     .gclk        (out_clk)
   );
@@ -118,13 +120,15 @@ module corr_bist (
   always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_d       <= '0;
+      sel_pins    <= '0;
       bist_a_dout <= '0;
       bist_b_dout <= '0;
     end else begin
-      sel_d <= sel_q;
-      if (sel_d <= 3'd5) begin
-        bist_a_dout <= mem_a_dout[sel_d];
-        bist_b_dout <= mem_b_dout[sel_d];
+      sel_d    <= sel_q;
+      sel_pins <= sel_d;
+      if (sel_pins <= 3'd5) begin
+        bist_a_dout <= mem_a_dout[sel_pins];
+        bist_b_dout <= mem_b_dout[sel_pins];
       end else begin
         bist_a_dout <= '0;
         bist_b_dout <= '0;

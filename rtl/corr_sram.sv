@@ -1,6 +1,7 @@
 module corr_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [31:0] rd_data,
@@ -18,8 +19,12 @@ module corr_sram (
   input  logic [7:0]  bist_b_addr,
   input  logic [31:0] bist_din,
   input  logic [31:0] bist_bm,
+  output logic [31:0] bist_a_data,
   output logic [31:0] bist_b_data
 );
+
+  logic [31:0] a_dout;
+  logic [31:0] b_dout;
 
   // functional reads on port A, writes on port B
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -30,7 +35,7 @@ module corr_sram (
     .A_ADDR      (rd_addr),
     .A_DIN       (32'd0),
     .A_DLY       (1'b1),
-    .A_DOUT      (rd_data),
+    .A_DOUT      (a_dout),
     .A_BM        (32'd0),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
@@ -47,7 +52,7 @@ module corr_sram (
     .B_ADDR      (wr_addr),
     .B_DIN       (wr_data),
     .B_DLY       (1'b1),
-    .B_DOUT      (bist_b_data),
+    .B_DOUT      (b_dout),
     .B_BM        (32'hffff_ffff),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en),
@@ -58,6 +63,29 @@ module corr_sram (
     .B_BIST_DIN  (bist_din),
     .B_BIST_BM   (bist_bm)
   );
+
+  assign rd_data = a_dout;
+
+  // BIST read data registered beside the pins, because the macro's clock to
+  // output leaves no time for the trip to the east edge in the same cycle
+  logic bist_clk;
+
+  corr_clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_en),
+    .test_enable (scan_mode),
+    .gclk        (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_a_data <= '0;
+      bist_b_data <= '0;
+    end else begin
+      bist_a_data <= a_dout;
+      bist_b_data <= b_dout;
+    end
+  end
 
   // hand-over between functional and BIST ports
   logic func_men;

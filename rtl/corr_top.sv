@@ -135,7 +135,8 @@ module corr_top (
   logic [31:0]     mem_din;
   logic [31:0]     mem_bm;
   logic [5:0][31:0] mem_a_dout;
-  logic [5:0][31:0] mem_b_dout;
+  logic [5:0][31:0] bist_a_pins;
+  logic [5:0][31:0] bist_b_pins;
 
   corr_bist u_bist (
     .clk         (cclk),
@@ -166,8 +167,8 @@ module corr_top (
     .mem_b_addr  (mem_b_addr),
     .mem_din     (mem_din),
     .mem_bm      (mem_bm),
-    .mem_a_dout  (mem_a_dout),
-    .mem_b_dout  (mem_b_dout),
+    .mem_a_dout  (bist_a_pins),
+    .mem_b_dout  (bist_b_pins),
     .bist_on     (bist_on),
     .bist_start  (bist_start),
     .bist_end    (bist_end),
@@ -464,6 +465,7 @@ module corr_top (
     corr_sram u_sram (
       .clk         (cclk),
       .rst_n       (c_rst_n),
+      .scan_mode   (scan_mode),
       .rd_en       (rd_en),
       .rd_addr     (rd_addr),
       .rd_data     (mem_a_dout[t]),
@@ -481,7 +483,8 @@ module corr_top (
       .bist_b_addr (mem_b_addr),
       .bist_din    (mem_din),
       .bist_bm     (mem_bm),
-      .bist_b_data (mem_b_dout[t])
+      .bist_a_data (bist_a_pins[t]),
+      .bist_b_data (bist_b_pins[t])
     );
   end
 
