@@ -64,7 +64,7 @@ module corr_bist (
 
   corr_clock_gate u_in_gate (
     .clk         (clk),
-    .enable      (bist_on),
+    .enable      (bist_on | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (in_clk)
   );
@@ -112,7 +112,7 @@ module corr_bist (
 
   corr_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (en_delay[2]),
+    .enable      (en_delay[2] | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (out_clk)
   );

@@ -80,10 +80,10 @@ module corr_dump
   assign auto_shift = dumping & ~in_cross & auto_dump;
   assign cross_shift = dumping & in_cross & cross_dump;
 
-  assign auto_enable = auto_now | (load & auto_seen);
-  assign cross_enable = cross_now | (load & cross_seen);
-  assign auto_chain_enable = (load & auto_next) | auto_shift;
-  assign cross_chain_enable = (load & cross_next) | cross_shift;
+  assign auto_enable = auto_now | (load & auto_seen) | ~rst_n;
+  assign cross_enable = cross_now | (load & cross_seen) | ~rst_n;
+  assign auto_chain_enable = (load & auto_next) | auto_shift | ~rst_n;
+  assign cross_chain_enable = (load & cross_next) | cross_shift | ~rst_n;
 
   // dump register
   always_ff @(posedge clk or negedge rst_n) begin

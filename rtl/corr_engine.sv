@@ -39,7 +39,7 @@ module corr_engine (
 
   corr_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (dump_start | busy),
+    .enable      (dump_start | busy | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (count_clk)
   );
@@ -97,7 +97,7 @@ module corr_engine (
 
   corr_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (capture | (|stage_write) | mem_wr_en),
+    .enable      (capture | (|stage_write) | mem_wr_en | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (pipe_clk)
   );
@@ -125,7 +125,7 @@ module corr_engine (
 
   corr_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (fetch | read_en | mem_rd_en | reading),
+    .enable      (fetch | read_en | mem_rd_en | reading | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (port_clk)
   );

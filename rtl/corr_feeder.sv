@@ -87,7 +87,7 @@ module corr_feeder (
 
   corr_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (out_valid | count_restart),
+    .enable      (out_valid | count_restart | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (count_clk)
   );
@@ -116,7 +116,7 @@ module corr_feeder (
 
     corr_clock_gate u_copy_gate (
       .clk         (clk),
-      .enable      (count_copy && count_bank == 1'(b)),
+      .enable      ((count_copy && count_bank == 1'(b)) | ~rst_n),
       .test_enable (scan_mode),
       .gclk        (copy_clk)
     );

@@ -91,14 +91,14 @@ module corr_lag
 
   corr_clock_gate u_auto_gate (
     .clk         (auto_clk),
-    .enable      (product_valid | load),
+    .enable      (product_valid | load | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (auto_gclk)
   );
 
   corr_clock_gate u_cross_gate (
     .clk         (cross_clk),
-    .enable      (cross_valid | load),
+    .enable      (cross_valid | load | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (cross_gclk)
   );

@@ -72,7 +72,7 @@ module corr_sram (
 
   corr_clock_gate u_bist_gate (
     .clk         (clk),
-    .enable      (bist_en),
+    .enable      (bist_en | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (bist_clk)
   );

@@ -61,7 +61,7 @@ module corr_tile (input logic clk, input logic rst_n, input logic step_load, inp
 
   corr_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_busy),
+    .enable      (line_busy | ~rst_n),
     .test_enable (scan_mode),
     .gclk        (line_gclk)
   );
