@@ -1,0 +1,54 @@
+set design corr_tile
+
+# synthesis
+set rtl_files {}
+foreach line [split [string trim [exec cat flow/corr_tile/rtl.f]] "\n"] {
+    lappend rtl_files [string trim $line]
+}
+set extra_lefs {}
+set extra_libs {slow {} typ {} fast {}}
+set synth_period_ps 7500
+
+# constraints
+set sdc_func constraints/corr_tile_func.sdc
+set sdc_shift constraints/corr_tile_shift.sdc
+
+# floorplan
+# 1501 sites by 256 rows, with one row and ten sites of margin
+set die_area {0 0 730.08 975.24}
+set core_area {4.8 3.78 725.28 971.46}
+set plan_script flow/corr_tile/plan.tcl
+
+# power grid
+set grid_script flow/corr_tile/grid.tcl
+set supply_nets {VDD VSS}
+set supply_voltages {VDD 1.2 VSS 0.0}
+set ir_drop_limit_pct 1.5
+set ir_input_activity 0.2
+
+# placement
+# metal1 carries the rails and the cell pins, so signal routing starts on metal2
+set signal_layers {Metal2 Metal4}
+set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set place_density 0.65
+# placed timing reads optimistic against routed timing, so repair aims 0.3 ns above zero
+set setup_margin 0.3
+
+# scan
+set scan_chains 4
+set scan_column_width 27.0
+set free_scan_ports {scan_en scan_mode}
+
+# targets held by the check script
+set utilization_limit 58.0
+set pin_sides {
+    clk south Metal2
+    rst_n south Metal2
+    step_load south Metal2
+    cross_en south Metal2
+    bc_* south Metal2
+    dump_* south Metal2
+    scan_* south Metal2
+    dly_in_* west Metal3
+    dly_out_* east Metal3
+}

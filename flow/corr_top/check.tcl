@@ -1,0 +1,344 @@
+source flow/common.tcl
+
+set stage $::env(STAGE)
+if {[info exists ::env(CHECK_DB)]} {
+    read_db $::env(CHECK_DB)
+} else {
+    load_checkpoint $stage slow
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures 0
+
+proc result {name ok detail} {
+    puts "check $name: [expr {$ok ? {pass} : {FAIL}}], $detail"
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc um {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc level {name} {
+    return [[$::tech findLayer $name] getRoutingLevel]
+}
+
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# routing layers from the limits
+set limits [exec cat signoff/$design.limits.toml]
+regexp {top_layer = "(\w+)"} $limits -> top_layer
+regexp {top_supply_layer = "(\w+)"} $limits -> top_supply_layer
+lassign $signal_layers low high
+result signal_layers [expr {[level $low] >= [level Metal1] && $high eq $top_layer}] \
+    "settings route $low to $high, limit Metal1 to $top_layer"
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {($supply && $layer ne $top_supply_layer) || (!$supply && [level $layer] > [level $top_layer])} {
+                lappend misplaced "[$bterm getName] on $layer"
+            }
+        }
+    }
+}
+result pin_layers [expr {![llength $misplaced]}] \
+    "signal pins up to $top_layer, supply pins on $top_supply_layer [lrange $misplaced 0 5]"
+
+# macros: inside the core, on the manufacturing grid, fixed, apart with their halos
+set core [$block getCoreArea]
+set grid [$tech getManufacturingGrid]
+set halo [ord::microns_to_dbu $macro_halo]
+set macros {}
+set illegal {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend illegal "[plain_name $inst] outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+        lappend illegal "[plain_name $inst] off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend illegal "[plain_name $inst] is [$inst getPlacementStatus]"
+    }
+}
+foreach a $macros {
+    set box [$a getBBox]
+    foreach b $macros {
+        set other [$b getBBox]
+        set apart [expr {max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax], [$other yMin] - [$box yMax], [$box yMin] - [$other yMax])}]
+        if {$a ne $b && $apart < $halo && [plain_name $a] < [plain_name $b]} {
+            lappend illegal "[plain_name $a] within a halo of [plain_name $b]"
+        }
+    }
+}
+result macro_placement [expr {[llength $macros] == 12 && ![llength $illegal]}] \
+    "[llength $macros] macros [lrange $illegal 0 5]"
+
+# rows north to south: lsb tiles R0, srams MX with pins up, srams R0 with pins down, usb tiles MX
+proc lane_sram {lane} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::sram_master && [string first "g_lane\[$lane\].u_sram." [plain_name $inst]] == 0} {
+            return $inst
+        }
+    }
+    error "no sram in lane $lane"
+}
+set wrong {}
+set column_edges {lsb {} usb {}}
+foreach sideband {lsb usb} tile_orient {R0 MX} sram_orient {MX R0} {
+    for {set column 0} {$column < 3} {incr column} {
+        set tile [$block findInst u_tile_$sideband$column]
+        set sram [lane_sram [expr {$column + ($sideband eq "usb" ? 3 : 0)}]]
+        if {[$tile getOrient] ne $tile_orient} {
+            lappend wrong "u_tile_$sideband$column [$tile getOrient]"
+        }
+        if {[$sram getOrient] ne $sram_orient} {
+            lappend wrong "[plain_name $sram] [$sram getOrient]"
+        }
+        set tile_box [$tile getBBox]
+        set sram_box [$sram getBBox]
+        set under [expr {[$sram_box xMin] >= [$tile_box xMin] && [$sram_box xMax] <= [$tile_box xMax]}]
+        set facing [expr {$sideband eq "lsb" ? [$sram_box yMax] < [$tile_box yMin] : [$sram_box yMin] > [$tile_box yMax]}]
+        if {!$under || !$facing} {
+            lappend wrong "[plain_name $sram] not beside u_tile_$sideband$column"
+        }
+        dict lappend column_edges $sideband [list [$tile_box xMin] [$tile_box xMax] [$sram_box xMin] [$sram_box xMax] \
+            [$sram_box yMin] [$sram_box yMax] [$tile_box yMin] [$tile_box yMax]]
+    }
+}
+set lsb_bottom [lindex [dict get $column_edges lsb] 0 6]
+set usb_top [lindex [dict get $column_edges usb] 0 7]
+set north_sram [lindex [dict get $column_edges lsb] 0 4]
+set south_sram [lindex [dict get $column_edges usb] 0 5]
+if {!($usb_top < $south_sram && $south_sram < $north_sram && $north_sram < $lsb_bottom)} {
+    lappend wrong "rows out of order"
+}
+result macro_rows [expr {![llength $wrong]}] "orientation and order [lrange $wrong 0 5]"
+
+# channels between tiles and the sram gaps below them, which are kept clear of cells
+set blockages {}
+foreach blockage [$block getBlockages] {
+    lappend blockages [$blockage getBBox]
+}
+proc covered {x1 y1 x2 y2} {
+    foreach box $::blockages {
+        if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+set channels {}
+set open {}
+foreach sideband {lsb usb} {
+    set edges [dict get $column_edges $sideband]
+    for {set column 0} {$column < 2} {incr column} {
+        lassign [lindex $edges $column] - tile_right - sram_right sram_low sram_high tile_low tile_high
+        lassign [lindex $edges $column+1] tile_left - sram_left
+        lappend channels [um [expr {$tile_left - $tile_right}]]
+        if {$sram_left < $tile_left || $sram_right > $tile_right} {
+            lappend open "$sideband gap $column not under the channel"
+        }
+        if {![covered $tile_right $tile_low $tile_left $tile_high]} {
+            lappend open "$sideband channel $column"
+        }
+        if {![covered $sram_right $sram_low $sram_left $sram_high]} {
+            lappend open "$sideband sram gap $column"
+        }
+    }
+}
+set widest [tcl::mathfunc::max {*}$channels]
+result channels [expr {$widest <= 40.0}] [format "widest tile channel %.2f um, limit 40 um" $widest]
+
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    foreach blockage $blockages {
+        if {[$blockage xMax] > [$box xMin] && [$blockage xMin] < [$box xMax] \
+                && [$blockage yMax] > [$box yMin] && [$blockage yMin] < [$box yMax]} {
+            incr intruders
+        }
+    }
+}
+result keep_outs [expr {![llength $open] && !$intruders}] \
+    "[llength $blockages] blockages, $intruders cells on them [lrange $open 0 5]"
+
+# utilization of the free area: rows left by the macros and their halos, less the keep-outs
+set free 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set cuts {}
+    foreach blockage $blockages {
+        if {[$blockage yMax] > [$box yMin] && [$blockage yMin] < [$box yMax] \
+                && [$blockage xMax] > [$box xMin] && [$blockage xMin] < [$box xMax]} {
+            lappend cuts [list [expr {max([$blockage xMin], [$box xMin])}] [expr {min([$blockage xMax], [$box xMax])}]]
+        }
+    }
+    set length [$box dx]
+    set reach [$box xMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut x1 x2
+        set x1 [expr {max($x1, $reach)}]
+        if {$x2 > $x1} {
+            set length [expr {$length - ($x2 - $x1)}]
+            set reach $x2
+        }
+    }
+    set free [expr {$free + [um $length] * [um [$box dy]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set utilization [expr {100.0 * $cell_area / $free}]
+set allowed [expr {$utilization_limit - $utilization_margin}]
+result utilization [expr {$utilization <= $allowed}] \
+    [format "%.0f um2 of cells on %.0f um2 free, %.2f%%, limit %.1f%% less %.1f points for the tree and hold repair" \
+        $cell_area $free $utilization $utilization_limit $utilization_margin]
+
+# pin sides
+set die [$block getDieArea]
+set wrong {}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set edge ""
+    foreach {pattern side} $pin_sides {
+        if {[string match $pattern $name]} {
+            set edge $side
+            break
+        }
+    }
+    if {$edge eq ""} {
+        lappend unplanned $name
+        continue
+    }
+    set box [$bterm getBBox]
+    switch $edge {
+        west { set ok [expr {[$box xMin] == [$die xMin]}] }
+        east { set ok [expr {[$box xMax] == [$die xMax]}] }
+    }
+    if {!$ok || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        lappend wrong $name
+    }
+}
+result pin_sides [expr {![llength $wrong] && ![llength $unplanned]}] \
+    "wrong: [lrange $wrong 0 5], not in the plan: [lrange $unplanned 0 5]"
+
+# wide TopMetal2 lines side by side: 5 um apart where one is over 5 um wide and they run together for 50 um (TM2.bR)
+set lines {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+            lappend lines [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+    }
+}
+set wide [ord::microns_to_dbu 5.0]
+set close {}
+foreach a $lines {
+    lassign $a ax1 ay1 ax2 ay2
+    foreach b $lines {
+        lassign $b bx1 by1 bx2 by2
+        if {$a eq $b || (min($ax2 - $ax1, $ay2 - $ay1) < $wide && min($bx2 - $bx1, $by2 - $by1) < $wide)} continue
+        set run_x [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+        set run_y [expr {min($ay2, $by2) - max($ay1, $by1)}]
+        set gap [expr {max(-$run_x, -$run_y)}]
+        set run [expr {max($run_x, $run_y)}]
+        if {$gap > 0 && $gap < $wide && $run > [ord::microns_to_dbu 50.0]} {
+            lappend close [format "%.1f,%.1f" [um $ax1] [um $ay1]]
+        }
+    }
+}
+result topmetal2_spacing [expr {![llength $close]}] \
+    "[llength $lines] TopMetal2 shapes, [llength $close] wide pairs closer than 5 um [lrange $close 0 3]"
+
+# scan chains of the top's own flops, one for each clock domain, once the placement has stitched them
+proc source_of {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+if {$stage eq "4_place"} {
+    read_constraints $sdc_func
+    set next [dict create]
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm SCD]
+        if {$pin eq "NULL"} continue
+        incr scan_flops
+        set net [$pin getNet]
+        dict lappend next [expr {$net eq "NULL" ? "" : [source_of $net]}] $inst
+    }
+    set lengths {}
+    set broken {}
+    dict for {clock index} $scan_chains {
+        set domain {}
+        foreach cell [all_registers -clock $clock -cells] {
+            dict set domain [sta::sta_to_db_inst $cell] 1
+        }
+        set at "scan_in\[$index\]"
+        set length 0
+        while {[dict exists $next $at]} {
+            set successors [dict get $next $at]
+            if {[llength $successors] != 1} {
+                lappend broken "$at feeds [llength $successors] scan inputs"
+                break
+            }
+            set at [lindex $successors 0]
+            if {![dict exists $domain $at]} {
+                lappend broken "[plain_name $at] in chain $index is not on $clock"
+            }
+            incr length
+        }
+        if {[string match {*.stage\[0\]*} [plain_name $at]]} {
+            lappend broken "chain $index ends on a synchronizer's first stage"
+        }
+        if {[source_of [[$block findBTerm "scan_out\[$index\]"] getNet]] ne $at} {
+            lappend broken "chain $index does not end on scan_out\[$index\]"
+        }
+        lappend lengths $length
+    }
+    set stitched [tcl::mathop::+ {*}$lengths]
+    result scan_chains [expr {![llength $broken] && $stitched == $scan_flops}] \
+        "lengths [join $lengths { and }], $stitched of $scan_flops scan flops [lrange $broken 0 3]"
+}
+
+puts "check: $failures failed"
+if {$failures} {
+    exit 1
+}

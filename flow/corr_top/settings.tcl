@@ -1,0 +1,78 @@
+set design corr_top
+
+# macros
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set tile_master corr_tile
+
+# the tile's own views once its flow has written them, a placeholder of the planned size until then
+if {[file exists build/corr_tile/views/corr_tile.lef]} {
+    set tile_views build/corr_tile/views/corr_tile
+} else {
+    set tile_views build/corr_top/tile_placeholder
+}
+
+set extra_lefs [list $sram_dir/lef/$sram_master.lef $tile_views.lef]
+set extra_libs {}
+foreach corner {slow typ fast} {
+    dict set extra_libs $corner [list \
+        $sram_dir/lib/${sram_master}_[dict get $sram_views $corner].lib \
+        ${tile_views}_[dict get $corners $corner].lib]
+}
+
+# synthesis
+# the tile is a hardened block, so the top reads its liberty view and none of its rtl
+set rtl_files {}
+foreach file [lsort [glob rtl/corr_*.sv]] {
+    if {[file tail $file] ni {corr_tile.sv corr_lag.sv corr_dump.sv corr_delay_line.sv}} {
+        lappend rtl_files $file
+    }
+}
+set rtl_files [linsert [lsearch -all -inline -not $rtl_files rtl/corr_pkg.sv] 0 rtl/corr_pkg.sv]
+set synth_period_ps 7500
+
+# constraints
+set sdc_func constraints/corr_top_func.sdc
+set sdc_shift constraints/corr_top_shift.sdc
+
+# floorplan
+set edge_space 20.16
+set tile_channel 39.84
+# the strips share the free area that the top's own cells need at the placement target, a little under the
+# limit less the margin; the growth from synthesis to placement is the fanout-8 buffering and the port buffers
+set place_target 47.0
+set place_growth 1.12
+set strip_share {north 0.32 centre 0.36 south 0.32}
+set macro_halo 3.78
+set pin_layer Metal3
+set pin_sides {
+    smp_* west
+    cclk west
+    crst_n west
+    * east
+}
+
+# power grid
+set grid_script flow/corr_top/grid.tcl
+set supply_nets {VDD VSS}
+set strap_width 4.0
+set strap_pitch 50.4
+# keeps every TopMetal1 column clear of the tile edges, where a column half on a tile gets no via
+set strap_offset 6.6
+set ring_width 4.0
+set ring_spacing 2.0
+set ring_offset 4.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.16
+
+# placement
+set signal_layers {Metal2 Metal5}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.60
+set utilization_limit 52.0
+# left for the clock tree, the hold buffers at the SRAM inputs and the repair after the tree
+set utilization_margin 4.0
+set unset_case_ports {scan_en scan_mode}
+set scan_chains {cclk 8 fclk 9}
+set scan_column_width 27.0
+set setup_margin 0.0
