@@ -5,12 +5,15 @@ SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
 .PHONY: all ci cases cases-check model-check bench xcheck \
-	signoff-function signoff-early flow-check signoff clean
+	signoff-function signoff-early signoff signoff-tile signoff-top own-checks clean
 
-all: tile-place top-place
+all: top-place
 
--include flow/flow.mk
--include flow/top.mk
+include flow/flow.mk
+include flow/top.mk
+-include checks/checks.mk
+-include checks/power.mk
+-include tests/scan/scan.mk
 
 # model and case files
 cases:
@@ -20,6 +23,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 model-check:
+	@mkdir -p build
 	$(PYTHON) tests/model_check.py
 	@if $(PYTHON) tests/model_check.py --bad >build/model_check_bad.log 2>&1; then \
 		echo "model_check --bad passed, expected a failure"; exit 1; \
@@ -32,19 +36,27 @@ bench:
 xcheck:
 	tests/xcheck/run.sh
 
-# sign-off command, function checks on both levels
+# sign-off command: function checks of both levels
 signoff-function:
 	$(SIGNOFF) run signoff/corr_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_tile
 	$(SIGNOFF) run signoff/corr_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_top
 
-signoff-early: tile-place top-synth
+# sign-off command: constraints on the placed tile and top
+signoff-early: tile-place top-place
 	$(SIGNOFF) run signoff/corr_tile.toml --early build/corr_tile/4_place.odb -j $(THREADS) --out build/signoff/early_tile
-	$(SIGNOFF) run signoff/corr_top.toml --early build/corr_top/1_synth.v -j $(THREADS) --out build/signoff/early_top
+	$(SIGNOFF) run signoff/corr_top.toml --early build/corr_top/4_place.odb -j $(THREADS) --out build/signoff/early_top
 
-flow-check: tile-place
-	$(MAKE) tile-check
+ci: cases-check model-check xcheck signoff-function tile-check top-check signoff-early
 
-ci: cases-check model-check xcheck signoff-function signoff-early flow-check
+# full sign-off of both levels from the final layouts, then the project's own checks
+signoff-tile: tile-final tile-views
+	$(SIGNOFF) run signoff/corr_tile.toml -j $(THREADS) --out build/signoff/corr_tile
+
+signoff-top: signoff-tile top-final handoff
+	$(SIGNOFF) run signoff/corr_top.toml -j $(THREADS) --out build/signoff/corr_top
+
+signoff: signoff-top
+	$(MAKE) own-checks
 
 clean:
-	rm -rf build/corr_tile build/corr_top build/signoff build/bench
+	rm -rf build/corr_tile build/corr_top build/signoff build/bench build/handoff
