@@ -483,7 +483,7 @@ The top is a rectangle built around a spine of SRAMs and engines, with the LSB t
 
                                  north
    +----------------+----------------+----------------+
-   | LSB tile 0 R0  | LSB tile 1 R0  | LSB tile 2 R0  |  900 um
+   | LSB tile 0 R0  | LSB tile 1 R0  | LSB tile 2 R0  |  975 um
    +----------------+----------------+----------------+
    |                north engine strip                |
    |  SRAM 0 MX    ||   SRAM 1 MX    ||   SRAM 2 MX   |  137 um
@@ -491,7 +491,7 @@ The top is a rectangle built around a spine of SRAMs and engines, with the LSB t
    |  SRAM 3 R0    ||   SRAM 4 R0    ||   SRAM 5 R0   |  137 um
    |                south engine strip                |
    +----------------+----------------+----------------+
-   | USB tile 0 MX  | USB tile 1 MX  | USB tile 2 MX  |  900 um
+   | USB tile 0 MX  | USB tile 1 MX  | USB tile 2 MX  |  975 um
    +----------------+----------------+----------------+
    west: samples, cclk, crst_n        east: fclk, AHB,
                                       strobes, BIST, scan
@@ -501,50 +501,53 @@ Each SRAM sits under its tile with its engine in the strip between them, so the 
 Sizes
 ~~~~~
 
-The figures below are estimates from the cell counts. They are replaced by the cell areas of the first placement, and the outline joins the specification's limits as a die area goal when the RTL is frozen.
+The architecture's first estimate was a tile of about 730 x 900 um, strips of about 160 um together and a die of about 2,310 x 2,300 um. The sizes below are derived from the first synthesis and placement of each level (runs corr_tile_outline and corr_top_strips) and replace that estimate. The outline joins the specification's limits as a die area goal when the RTL is frozen.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 45 25
 
    * - item
      - derivation
      - size
-   * - scan flops of a tile
-     - 3,600 x 63.5 um2 (smallest scan flop with reset)
-     - 229,000 um2
-   * - cells of a tile
-     - flops, decode, adders, gates and trees
-     - 354,000 to 395,000 um2
-   * - tile core at 58%
-     - 354,000 / 0.58 to 395,000 / 0.58
-     - 610,000 to 681,000 um2
+   * - tile cells after scan replacement
+     - 3,573 scan flops, 69 clock gates and the logic of the flow's synthesis
+     - 377,544 um2
+   * - tile cells placed
+     - plus 4.7% of fanout and port buffers (fanout limit of 8 on the reset, scan enable and broadcast copies)
+     - about 395,000 um2
+   * - tile core
+     - 395,000 / 0.57, one point under the 58% limit
+     - 693,000 um2
    * - tile width
-     - SRAM width of 702.83 um and a margin for the engine
-     - 730 um
+     - 1,501 sites (720.48 um) and 4.8 um margins, so that three tiles and two channels span the SRAM row
+     - 730.08 um
    * - tile height
-     - 610,000 / 730 to 681,000 / 730 = 836 to 933 um
-     - 900 um (657,000 um2, 381,000 um2 of cells at 58%)
+     - 693,000 / 720.48 = 962 um, rounded to 256 rows and a margin row at each edge
+     - 975.24 um
    * - spine width
-     - 3 x 730 + 2 x 40
-     - 2,270 um
+     - 3 x 730.08 + 2 x 39.84
+     - 2,269.92 um
    * - gap between SRAMs
-     - tile pitch 770 - 702.83
-     - 67 um
-   * - top cells at 52%
-     - 0.21 mm2 / 0.52
-     - 0.40 mm2 of free area
-   * - engine and centre strips together
-     - (0.40 - 0.03) mm2 / 2.27 mm
-     - about 160 um
+     - tile pitch 769.92 - 702.83
+     - 67.09 um
+   * - top cells placed
+     - 344,272 um2 after scan replacement and ties, times 1.12 for buffering
+     - 385,600 um2
+   * - free area of the top
+     - placed cells at 47%, one point under the 52% limit less 4 points kept for the tree, the SRAM hold buffers and repair after the tree
+     - 820,400 um2
+   * - strips together
+     - 820,400 / 2,269.92 = 361.4 um of placeable height, split 32%, 36% and 32%, with a halo row at each macro edge
+     - 389.34 um (124.74, 139.86, 124.74)
    * - die width
-     - 2,270 + 2 x 20 um at the die edges
-     - 2,310 um
+     - 2,269.92 + 2 x 20.16 for the ring
+     - 2,310.24 um
    * - die height
-     - 2 x 900 + 2 x 137 + 160 + 2 x 20 at the die edges = 2,274 um, with SRAM halos and row rounding
-     - about 2,300 um
+     - 2 x 975.24 + 2 x 136.97 + 389.34 + 2 x 20.16, rounded to rows
+     - 2,658.60 um
 
-The top-level cells, about 9,000, are estimated at 0.21 to 0.24 mm2 including the hold buffers at the SRAM inputs. The free area is the core outside the tiles, the SRAMs, their halos and the gaps kept clear between SRAMs. The ends of the spine, between the outer SRAMs and the die edges, give about 0.03 mm2 of it and the strips the rest. The upper estimate of 0.24 mm2 would need strips of about 190 um together, and the die would grow by 30 um in height. The split of the 160 um among the three strips follows the cell area of the units in each strip.
+The top's own logic came out at 13,236 cells in the flow's synthesis (14,244 with buffers, 4,012 flops), against the estimate of 9,000, and its placed area is 0.38 mm2 against the estimated 0.21 to 0.24 mm2. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), which a frame needs until its half is reused, the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops. The strips are therefore 389 um together and not 160 um, and the die is 2,659 um tall. The strip heights are computed from the netlist on every run until the RTL is frozen.
 
 Channels and gaps
 ~~~~~~~~~~~~~~~~~
@@ -606,7 +609,7 @@ The SRAMs block Metal1 to Metal4, so top-level signals cross them only east to w
 Tile port budgets
 -----------------
 
-The tile is hardened separately, and its ports carry budgets derived from the top floorplan. They count from the mean clock arrival at the port registers of the tile, as at the top. The minimum external delay is 0 ns, and the tile meets hold at its pins by itself. Each input is captured by a register at the tile edge and each output leaves from a register. These are planning budgets, and the flow may refine them from the first top placement.
+The tile is hardened separately, and its ports carry budgets derived from the top floorplan. They count from the mean clock arrival at the tile's port registers, as at the top. Each input is captured by a register at the tile edge and each output leaves from a register, so the inside of every path is a wire and at most a buffer. The minimum external delay is 0 ns everywhere, and 7.275 ns of the 7.5 ns period is left after uncertainty. Inputs are driven by ``sg13g2_buf_4``, and the views are written without that driving cell.
 
 .. list-table::
    :header-rows: 1
@@ -616,34 +619,30 @@ The tile is hardened separately, and its ports carry budgets derived from the to
      - dir
      - external delay
      - reason
-   * - ``bc_x``, ``bc_y``, ``bc_valid``
+   * - ``bc_x``, ``bc_y``, ``bc_valid``, ``step_load``, ``cross_en``
      - in
      - 3.0 ns
-     - The broadcast leaves the feeder register at the west end of the spine and travels up to about 2.2 mm to the farthest tile pin. With repeaters that is about 2 ns at the slow corner, plus about 0.5 ns of clock-to-output.
-   * - ``step_load``, ``cross_en``
-     - in
-     - 3.0 ns
-     - same distance along the spine from the timer and the feeders
+     - From the feeder or timer register to the farthest tile pin is up to 2.2 mm. With ``sg13g2_buf_8`` repeaters every 440 um (about 0.19 ns a stage at the slow corner) and 0.6 ns of clock-to-output that is 1.6 ns, 1.7 ns with derate, and 2.3 ns with 0.6 ns of skew. The rest is kept for detours and the fanout to three tiles, and the tile keeps 4.275 ns.
    * - ``rst_n``
      - in
      - 3.0 ns
-     - from the tile reset register in the centre strip, and the release is timed as recovery
+     - The tile reset register is no farther than the timer. The recovery tree over about 3,600 flops takes about 3.5 ns of the 4.275 ns left inside.
    * - ``dly_in_*``
      - in
-     - 2.0 ns
-     - from the last delay register of the neighbouring tile, across a channel of at most 40 um
+     - 4.0 ns
+     - Each tile keeps 3.275 ns for its own side of the delay line, which leaves 7.275 - 2 x 3.275 = 0.725 ns for the 40 um channel (about 0.05 ns) and the clock skew between neighbours.
    * - ``dly_out_*``
      - out
-     - 2.0 ns
-     - to the first delay register of the neighbouring tile, across the same channel
+     - 4.0 ns, 15 fF
+     - the same path seen from the other tile
    * - ``dump_data``, ``dump_valid``
      - out
-     - 3.0 ns
-     - across the engine strip to the capture register of the engine
+     - 3.0 ns, 40 fF
+     - Straight across the engine strip: 0.2 ns of wire, 0.4 ns of setup and 0.6 ns of skew, with the rest kept for the engine.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10 ns, shift mode
-     - to the neighbouring tile or the top-level scan ports at 40 ns
+     - 4.0 ns in func, 10 ns in shift
+     - In func the scan data arcs are timed whatever ``scan_en`` holds, so the chain from tile to tile is split like the delay line. In shift they get 10 ns of the 40 ns clock.
    * - ``scan_en``, ``scan_mode``
      - in
      - none
@@ -653,7 +652,7 @@ The tile is hardened separately, and its ports carry budgets derived from the to
      - none
      - insertion delay from the tile views
 
-The broadcast budget leaves 4.5 ns in the tile, less uncertainty and derate, for the route from the pin to the input register. The delay-line budgets count only the register beyond the far pin and the channel. Because the same tile sits on both sides of that path, its routes between pin and register on both edges must stay short, and the flat timing of the top checks the whole path. Its hold margin depends on the difference in clock arrival between the tiles, which the top-level tree holds within the flat skew.
+The delay-line budgets count only the register beyond the far pin and the channel. Because the same tile sits on both sides of that path, its routes between pin and register on both edges must stay short, and the flat timing of the top checks the whole path. Its hold margin depends on the difference in clock arrival between the tiles, which the top-level tree holds within the flat skew.
 
 Timing budgets
 --------------

@@ -6,6 +6,10 @@ synth = "build/corr_tile/1_synth.v"
 odb = "build/corr_tile/final.odb"
 gds = "build/corr_tile/final.gds"
 
+# the bench holds the whole top, so its SRAM model is needed here too
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_tile_func.sdc"]
