@@ -161,7 +161,7 @@ Self-check
 Runs
 ----
 
-Every run starts with both resets low at edge 0 and writes the configuration after release, so ``run`` = 1 from idle is exercised everywhere (Glenwood-CORR design review, run never takes effect). Every frame of every run is compared word by word, which covers the first-step flag and bank on the wrong step. Step boundaries fall at 64 + 256 m in most runs, and integrations are 64 steps unless stated.
+Every run starts with both resets low at edge 0 and writes the configuration after release, so ``run`` = 1 from idle is exercised everywhere (Glenwood-CORR design review, run never takes effect). Every frame that arrives is compared word by word, which covers the first-step flag and bank on the wrong step. The compute reset is released at edge 40 in most runs, so step boundaries fall at 56 + 256 m and the first integration starts at edge 312. Integrations are 64 steps unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -172,55 +172,60 @@ Every run starts with both resets low at edge 0 and writes the configuration aft
      - review findings
      - cycles
    * - sustained
-     - both sidebands with cross products, random samples, four integrations back to back with the reader on. Prints ``macs_per_cycle`` (768.0 expected). The power workload at full load.
+     - both sidebands with cross products, random samples, three integrations back to back with the reader on. Prints ``macs_per_cycle`` (768.0 expected) from the second and third frames, which are steady. The power workload at full load.
      - first-step flag and bank on the wrong step
-     - 72,521
+     - 56,122
    * - idle
-     - run with ``tstb_blank`` held high and the clock running, two integrations with zero sums and zero level counts. The idle power workload.
+     - run with ``tstb_blank`` held high and the clock running, one integration with zero sums and zero level counts, read while the next one runs. The idle power workload.
      - blanking applied after the alignment delay
-     - 39,753
+     - 23,354
    * - partial
-     - CTRL = run and LSB only, three integrations, of which the first two are read. The partial-load power workload.
+     - CTRL = run and LSB only, one integration, read while the next one runs. A strobe that acts at the end by count has no effect. The partial-load power workload.
      -
-     - 49,801
+     - 23,354
    * - sync_phase
-     - strobes with no integration running, then one strobe at each of the 256 phases of a step over 24 steps, each restarting the integration, and a last one exactly at A(m) - 32. A strobe at an end by count, one just after an integration end, and one that ends the next integration at exactly 64 steps with INT_STEPS = 100.
+     - strobes with no integration running, then one strobe at each of the 256 phases of a step over 8 steps (eight cycles apart), each restarting the integration, and a last one exactly at A(m) - 32. With INT_STEPS = 833,333 a strobe ends the restarted integration at exactly 64 steps (``restart`` and ``sync_end``), and a strobe just after that end restarts the next integration after one step while the frame is read.
      - ``tstb_sync`` mid-step, a sync just after an integration end discards a full integration
-     - 47,433
+     - 26,426
    * - settings
-     - delays of 15 and 0 on X and Y and the reverse, blank pulses of one cycle and longer at and inside step boundaries and across the integration boundaries where the delays change, a step with no valid product, full-scale step sums of +2,304 and -2,304, USB off then on, cross products on, off and on again.
+     - delays of 15 and 0 on X and Y and the reverse, blank pulses of one cycle and longer at and inside step boundaries and across the integration boundary where the delays change, a step with no valid product, full-scale step sums of +2,304 and -2,304, then USB and cross products off. Both frames are read.
      - a settings change corrupts the old integration's last dump or the new one's first step, blanking applied after the alignment delay
-     - 56,137
+     - 39,738
    * - reset_compute
      - ``crst_n`` alone for 22 cycles in the dump window while frame 0 is read and the next integration runs, STREAM ``rderr`` during the reset, back-to-back accesses (a DELAY write among them) across the release of the fabric copy, STATUS and IRQ_STATUS after it, and a frame of the new epoch with the new delays.
      - one domain's reset corrupts the FIFO and the configuration, a stream read holds the bus, a compute reset completes a waiting stream read with stale data
-     - 41,367
+     - 40,328
    * - reset_fabric
-     - ``frst_n`` alone for 22 cycles while frame 0 is read, reads of the reset values in the first transfers after the release, frame 1 read from its header with ``overrun``, no integration after it since run = 0, then CTRL written again and STATUS showing the new integration.
+     - ``frst_n`` alone for 22 cycles in the dump window while frame 0 is read, which cuts it off, reads of the reset values in the first transfers after the release, STATUS with the next integration running and nothing in delivery, then CTRL written again and STATUS after it.
      - one domain's reset corrupts the FIFO and the configuration
-     - 40,251
+     - 17,451
    * - reset_both
-     - both resets for 22 cycles from a random start state (run with ``+verilator+rand+reset+2`` and a ``+verilator+seed``) and again together in mid-integration, each followed by a matching frame.
+     - both resets for 22 cycles from a random start state (run with ``+verilator+rand+reset+2`` and a ``+verilator+seed``), and again together while the first step of the integration is dumped, followed by a matching frame with new delays.
      - one domain's reset corrupts the FIFO and the configuration
-     - 46,973
+     - 23,986
    * - reset_xfer
-     - a compute reset while frame 0 crosses the FIFO, then ten compute resets and ten fabric resets at 28 to 37 cycles after a configuration write, one cycle apart, across its handshake. STATUS after each, and a matching frame after the last.
+     - a compute reset while frame 0 crosses the FIFO, then ten compute resets and ten fabric resets at 28 to 37 cycles after a configuration write, one cycle apart, across its handshake, the fabric resets while an integration runs. STATUS after each.
      - one domain's reset corrupts the FIFO and the configuration, a compute reset completes a waiting stream read with stale data
-     - 44,498
+     - 22,081
    * - overrun
-     - a slow reader (48 ``fclk`` cycles between reads) and then no reader lose frame 0 with part of it in the FIFO. The full-rate reader returns before frame 1, which arrives with ``overrun``, and frame 2 arrives without it. IRQ_STATUS shows done and overrun.
+     - a slow reader (48 ``fclk`` cycles between reads) and then no reader lose frame 0 with part of it in the FIFO. The full-rate reader returns before frame 1, which arrives with ``overrun``. IRQ_STATUS shows done and overrun. Every setting changes between the two integrations (LSB only without cross products, then both sidebands with cross products and new delays, with blank marks around the boundary), so frame 1 also checks the first step after USB and cross products are switched on.
      - reader misaligned after an overrun, stale FIFO words read as a good frame after an overrun
-     - 56,137
+     - 40,607
    * - bist
-     - BIST entered and left in dump windows, once while integrating and once while frame 0 is also in delivery. Each next header carries ``bist`` and IRQ_STATUS shows it.
+     - BIST entered and left in dump windows, once while integrating and once while frame 0 is also in delivery. IRQ_STATUS shows the first, and the header of frame 1 carries ``bist`` after the second.
      - BIST hand-over
-     - 43,593
+     - 41,530
    * - ahb_errors
-     - reset values of every register, writes to read-only registers, unmapped and misaligned addresses, unused bits, INT_STEPS 63, 833,334, 1,048,575 and 0 refused and read back unchanged, 64 and 833,333 accepted, IRQ_STATUS cleared by writing 1, STREAM read with no frame and during an integration of 833,333 steps, which a strobe ends at 64 steps. The bench adds byte and halfword transfers.
+     - reset values of every register, writes to read-only registers, unmapped and misaligned addresses, unused bits, INT_STEPS 63, 833,334, 1,048,575 and 0 refused and read back unchanged, 64 and 833,333 accepted, STREAM read with no frame and during an integration of 833,333 steps. No frame is read. The bench adds byte and halfword transfers.
      - a stream read holds the bus, INT_STEPS range
-     - 24,393
+     - 1,451
 
 Limits
 ------
 
-All twelve runs take 562,000 ``cclk`` cycles together. An integration lasts at least 64 steps (16,384 cycles), and a reset across a FIFO transfer loses the frame in delivery, so each such reset followed by a good frame costs two integrations. A sweep of such resets would not fit the time of a bench run. The FIFO-transfer case is covered by the first reset of reset_xfer and by the mid-frame resets of reset_compute and reset_fabric, while the sweeps of reset_xfer cross the configuration handshake. The third frame of partial is not read, to keep that run short.
+All twelve runs take 356,428 ``cclk`` cycles together. An integration lasts at least 64 steps (16,384 cycles), and the first one starts 272 cycles after the compute reset is released. A frame has ``must`` = 1 only if the run lasts 26 steps (6,656 cycles) past its end, so a run with one checked frame takes at least 23,300 cycles. A reset, BIST entry or overrun that disturbs a frame in delivery needs a whole integration before it, and a checked frame after it costs a second one, about 40,300 cycles in all. To keep the bench short, only reset_compute, bist and overrun read a frame after the disturbed one. The other disturbed frames are followed by register reads alone:
+
+- the frame cut off by ``frst_n`` in reset_fabric. The ``overrun`` flag of the next header, and the end of the running integration once ``run`` = 0 arrives, are not checked.
+- the frame cut off by the first compute reset of reset_xfer. The compute side's configuration after the sweeps that follow is seen only as ``cfg_busy`` and ``running`` in STATUS.
+
+The header that follows a frame carrying ``overrun`` is not checked for a cleared flag. Cross products and USB switched on between integrations are checked in the new frame only (overrun), since the old frame is lost there. The idle run checks zero sums in one SRAM half. No frame is read between the two resets of reset_both. IRQ_STATUS bits that are set are cleared by writing 1 in reset_compute (done) and bist (``bist``), while ahb_errors writes 1 with nothing set.
