@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci cases cases-check model-check bench xcheck \
+.PHONY: all ci ci-flow signoff-function-tile signoff-function-top cases cases-check model-check bench xcheck \
 	signoff-function signoff-early signoff signoff-tile signoff-top own-checks clean
 
 all: top-place
@@ -37,8 +37,12 @@ xcheck:
 	tests/xcheck/run.sh
 
 # sign-off command: function checks of both levels
-signoff-function:
+signoff-function: signoff-function-tile signoff-function-top
+
+signoff-function-tile:
 	$(SIGNOFF) run signoff/corr_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_tile
+
+signoff-function-top:
 	$(SIGNOFF) run signoff/corr_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_top
 
 # sign-off command: constraints on the placed tile and top
@@ -46,7 +50,12 @@ signoff-early: tile-place top-place
 	$(SIGNOFF) run signoff/corr_tile.toml --early build/corr_tile/4_place.odb -j $(THREADS) --out build/signoff/early_tile
 	$(SIGNOFF) run signoff/corr_top.toml --early build/corr_top/4_place.odb -j $(THREADS) --out build/signoff/early_top
 
-ci: cases-check model-check xcheck signoff-function tile-check top-check signoff-early
+# the two function runs and the flow are independent, so CI runs them side by side
+ci: cases-check model-check
+	$(MAKE) -j 3 signoff-function-tile signoff-function-top ci-flow
+	$(MAKE) signoff-early
+
+ci-flow: xcheck tile-check top-check
 
 # full sign-off of both levels from the final layouts, then the project's own checks
 signoff-tile: tile-final tile-views
