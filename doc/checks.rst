@@ -1,0 +1,68 @@
+Glenwood-CORR project checks
+============================
+
+The sign-off command judges each level on its own, and times the top with the tile as its Liberty view. The scripts in ``checks/`` measure the targets of the specification that it leaves out: timing and skew across the hierarchy, utilization and channel widths, the wide-line spacing on TopMetal2 and the slew on clock paths. They read the final layout of both levels, and the timing checks read the netlists and parasitics that the sign-off runs of both levels write. Every check is run from the project's root by its make target, prints one line ``CHECK name PASS|FAIL figure limit`` and exits nonzero on a miss. A check that cannot run, for a missing file, a crash or a result that is not found, prints the figure ``none`` and fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 20 28
+
+   * - check
+     - limit
+     - inputs
+     - command
+     - bad input
+   * - flat timing
+     - setup and hold WNS at least 0 ns
+     - ``TILE_OUT`` and ``TOP_OUT`` (``build/signoff/corr_tile``, ``build/signoff/corr_top``): ``layout/final.v``, ``parasitics/slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``, with ``constraints/corr_top_func.sdc`` and ``corr_top_shift.sdc``
+     - ``make check-flat``
+     - ``make check-flat FLAT_SLACK_LIMIT=10``
+   * - compute-domain skew
+     - 0.6 ns
+     - as flat timing, mode func
+     - ``make check-skew``
+     - ``make check-skew SKEW_LIMIT=0.001``
+   * - utilization and channels
+     - tile 58%, top 52%, channels 40 um
+     - ``TILE_ODB`` and ``TOP_ODB`` (``build/corr_tile/final.odb``, ``build/corr_top/final.odb``)
+     - ``make check-utilization``
+     - ``make check-utilization TILE_UTILIZATION_LIMIT=30 TOP_UTILIZATION_LIMIT=30 CHANNEL_LIMIT=30``
+   * - TopMetal2 spacing (TM2.bR)
+     - 5 um beside a line over 5 um wide, for runs over 50 um
+     - ``TOP_GDS`` (``build/corr_top/final.gds``), else the special wires of ``TOP_ODB``
+     - ``make check-tm2``
+     - ``make check-tm2 TM2_WIDE=3``
+   * - clock-path slew
+     - the SDC's ``set_max_transition -clock_path``
+     - the mode SDCs of both levels, and with a limit the inputs of flat timing at the typical corner too
+     - ``make check-clock-slew``
+     - ``make check-clock-slew SDC_FUNC=build/checks/selftest/corr_top_func.sdc``
+
+``make checks`` runs the five checks, and ``make checks-selftest`` runs every bad input of the table. The self-test fails unless each check fails there with a measured figure, so a check that fails only for want of an input does not pass it. The doctored SDC is the top's functional SDC with a clock-path limit of 0.05 ns added, and ``TM2_WIDE=3`` applies the rule to lines wider than 3 um, which takes in the 4 um rings 2 um apart. Inputs, SDCs and limits can be set by the same variables on the make command line.
+
+Flat timing
+-----------
+
+Each corner and mode is timed in its own ``sta`` session, four sessions in all, at most four at a time with one thread each. The top's netlist is linked with the six tiles as their own netlist, never as the tile's Liberty view, and the tiles' parasitics are read with ``read_spef -path`` so that every net that crosses a tile pin is stitched into one network. The top's SDC of the mode is read after the parasitics, clocks are propagated, and on-chip variation, recovery, removal and clock-gating checks are on. Parasitics are read once more after the SDC, because the timer keeps the nets that it reduced for the arrivals that the SDC asked for, and a load set later would not reach them. The top is read before the tiles, because reading a top net discards what the tiles had stitched onto it.
+
+The tile's registers are timed by the tile's own clock through the hierarchy, so the check also fails when a register inside a tile is not clocked by ``cclk`` from the top's ``cclk`` port. Setup and hold WNS and TNS are printed for each session, and the session logs in ``build/checks/flat_timing/`` hold the worst paths.
+
+Skew
+----
+
+The sinks are every register on ``cclk``, the top's and those of all six tiles, and the four clock pins of each SRAM (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK``). The arrival is the late arrival of the rising edge with derates, taken in mode func at the slow and the fast corner. The figure is the latest minus the earliest arrival, and the sinks at both ends are printed.
+
+Utilization and channels
+------------------------
+
+Cell area counts every core cell except those of class CORE SPACER (``sg13g2_fill_*`` and ``sg13g2_decap_*``) and CORE WELLTAP, of which the kit has none. Antenna diodes, ties, clock buffers and clock gates are counted, and the count of each class is printed. The tile's figure is over its core area. The top's free area is its core less the union of the macros grown by the halo of 3.78 um that cuts the rows. The keep-outs over the tile channels and beside the SRAMs are free area by this count, so the density on the rows outside them is printed but not judged. Each channel between neighbouring tiles of a row must be at most 40 um wide and lie within the gap between the SRAMs of the row beside it, and the offset of the two centres is printed.
+
+TopMetal2 spacing
+-----------------
+
+The rule values are read from the kit's DRC settings (``TM2_bR``, ``TM2_bR_w``, ``TM2_bR_cr``) and the layer from the kit's ``sg13g2.map`` (134/0). The TopMetal2 shapes are merged, and the parts wider than 5 um are found by an opening of half that width. Every space under 5 um with a projection over 50 um is taken on the merged metal and kept where one side belongs to a wide part, in straps and rings alike. The kit's deck instead separates the metal from its own wide parts, and two wide lines side by side then shield each other and go unreported. Until the GDS exists, the database's special wires are written to DEF and read in its place, which leaves out any TopMetal2 inside the macros.
+
+Clock-path slew
+---------------
+
+The check reads each mode's SDC of both levels, and the files that it sources, for ``set_max_transition -clock_path``. With none, it prints ``CHECK clock_slew N/A no clock-path slew limit in the SDC`` and exits 0. Otherwise each mode with a limit is timed flat at the slow, typical and fast corners, and the late slew is read at every pin of the clock network in the fanout of the clock's source: the port, buffers, gates, muxes and the clock pins of registers and SRAMs. A tile's limit holds inside the tiles and the top's outside them.
