@@ -37,7 +37,10 @@ xcheck:
 	tests/xcheck/run.sh
 
 # sign-off command: function checks of both levels
-signoff-function: signoff-function-tile signoff-function-top
+# one after the other: two sign-off runs side by side once failed to start a bench (ETXTBSY)
+signoff-function:
+	$(MAKE) signoff-function-tile
+	$(MAKE) signoff-function-top
 
 signoff-function-tile:
 	$(SIGNOFF) run signoff/corr_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_tile
@@ -50,9 +53,9 @@ signoff-early: tile-place top-place
 	$(SIGNOFF) run signoff/corr_tile.toml --early build/corr_tile/4_place.odb -j $(THREADS) --out build/signoff/early_tile
 	$(SIGNOFF) run signoff/corr_top.toml --early build/corr_top/4_place.odb -j $(THREADS) --out build/signoff/early_top
 
-# the two function runs and the flow are independent, so CI runs them side by side
+# the function runs and the flow are independent, so CI runs them side by side
 ci: cases-check model-check
-	$(MAKE) -j 3 signoff-function-tile signoff-function-top ci-flow
+	$(MAKE) -j 2 signoff-function ci-flow
 	$(MAKE) signoff-early
 
 ci-flow: xcheck tile-check top-check
