@@ -78,6 +78,31 @@ The first line of ``NAME.exp`` names the generator and the scenario. Each frame 
 
 The checker looks up each complete frame by the current epoch and header bits 31:24. A frame that is not listed, or that differs in any compared bit, fails the run, and at ``end`` every frame with ``must`` = 1 must have arrived and matched. The sustained run prints ``FIGURE macs_per_cycle``, the sum of ``macs`` over its matched steady frames divided by 256 times their steps.
 
+Bench checks
+~~~~~~~~~~~~
+
+Besides the frames, the bench checks the AHB-Lite protocol of every transfer, ``irq`` against each IRQ_STATUS read, STREAM reads across a compute reset and the BIST port.
+
+A STREAM read that ends OKAY 4 or more ``fclk`` edges after ``crst_n`` fell, while ``crst_n`` is still low, fails the run. The fabric copy of the compute reset takes two edges and the response register a third, and from then on every STREAM read ends with ERROR, a waiting one included. The bench notes each read that is waiting when ``crst_n`` falls.
+
+A BIST write reaches all six SRAMs at once, so the BIST port cannot give them different contents. At the start of each BIST window the SRAMs still hold sums of functional dumps, and the bench first reads words 0 to 7 of both halves of every SRAM through both ports. When the six SRAMs do not all read alike, no two of them may read alike, which checks ``bist_sel``. The bench then writes through each port and reads back through the other, one read per edge with the data checked after edge P + 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - written through
+     - addresses
+     - read back through
+   * - port A
+     - each bit alone at 1, each bit alone at 0 (16 addresses)
+     - port B, ``bist_sel`` 0 to 5 in turn
+   * - port B
+     - 00, FF, 55, AA, 33, CC, 0F, F0
+     - port A, ``bist_sel`` 0 to 5 in turn
+
+A stuck or swapped address bit on either port then reads a word written elsewhere or not at all. The rest of the window repeats a pass of full and masked writes through both ports, read back from every SRAM and from ``bist_sel`` 6 and 7, with each read held one edge longer so that the edge before P + 3 still shows the previous read.
+
 Reference model
 ---------------
 
@@ -180,11 +205,11 @@ Every run starts with both resets low at edge 0 and writes the configuration aft
      - blanking applied after the alignment delay
      - 23,354
    * - partial
-     - CTRL = run and LSB only, one integration, read while the next one runs. A strobe that acts at the end by count has no effect. The partial-load power workload.
-     -
+     - CTRL = run and LSB only, one integration, read while the next one runs. A strobe that acts at the end by count has no effect, and a second one that acts one step into the next integration restarts it in the same half while frame 0 is still read. The partial-load power workload.
+     - a sync just after an integration end discards a full integration
      - 23,354
    * - sync_phase
-     - strobes with no integration running, then one strobe at each of the 256 phases of a step over 8 steps (eight cycles apart), each restarting the integration, and a last one exactly at A(m) - 32. With INT_STEPS = 833,333 a strobe ends the restarted integration at exactly 64 steps (``restart`` and ``sync_end``), and a strobe just after that end restarts the next integration after one step while the frame is read.
+     - strobes with no integration running, then one strobe at each of the 256 phases of a step over 8 steps (eight cycles apart), each restarting the integration, and a last one held high for three cycles from exactly A(m) - 32, which is one event. With INT_STEPS = 833,333 a strobe ends the restarted integration at exactly 64 steps (``restart`` and ``sync_end``), and a strobe just after that end restarts the next integration after one step while the frame is read. Constant codes for 12,000 cycles of the frame.
      - ``tstb_sync`` mid-step, a sync just after an integration end discards a full integration
      - 26,426
    * - settings
@@ -192,19 +217,19 @@ Every run starts with both resets low at edge 0 and writes the configuration aft
      - a settings change corrupts the old integration's last dump or the new one's first step, blanking applied after the alignment delay
      - 39,738
    * - reset_compute
-     - ``crst_n`` alone for 22 cycles in the dump window while frame 0 is read and the next integration runs, STREAM ``rderr`` during the reset, back-to-back accesses (a DELAY write among them) across the release of the fabric copy, STATUS and IRQ_STATUS after it, and a frame of the new epoch with the new delays.
+     - ``crst_n`` alone for 22 cycles late in the dump window while frame 0 is read and the next integration runs, with the FIFO empty and a STREAM read waiting, STREAM ``rderr`` during the reset, back-to-back accesses (a DELAY write among them) across the release of the fabric copy, STATUS and IRQ_STATUS after it, and a frame of the new epoch with the new delays and constant codes for 12,000 cycles.
      - one domain's reset corrupts the FIFO and the configuration, a stream read holds the bus, a compute reset completes a waiting stream read with stale data
-     - 40,328
+     - 40,388
    * - reset_fabric
      - ``frst_n`` alone for 22 cycles in the dump window while frame 0 is read, which cuts it off, reads of the reset values in the first transfers after the release, STATUS with the next integration running and nothing in delivery, then CTRL written again and STATUS after it.
      - one domain's reset corrupts the FIFO and the configuration
      - 17,451
    * - reset_both
-     - both resets for 22 cycles from a random start state (run with ``+verilator+rand+reset+2`` and a ``+verilator+seed``), and again together while the first step of the integration is dumped, followed by a matching frame with new delays.
+     - both resets for 22 cycles from a random start state (run with ``+verilator+rand+reset+2`` and a ``+verilator+seed``), and again together while the first step of the integration is dumped, followed by a matching frame with new delays and constant codes for 12,000 cycles.
      - one domain's reset corrupts the FIFO and the configuration
      - 23,986
    * - reset_xfer
-     - a compute reset while frame 0 crosses the FIFO, then ten compute resets and ten fabric resets at 28 to 37 cycles after a configuration write, one cycle apart, across its handshake, the fabric resets while an integration runs. STATUS after each.
+     - a compute reset while frame 0 crosses the FIFO and a STREAM read waits, then ten compute resets and ten fabric resets at 28 to 37 cycles after a configuration write, one cycle apart, across its handshake, the fabric resets while an integration runs. STATUS after each.
      - one domain's reset corrupts the FIFO and the configuration, a compute reset completes a waiting stream read with stale data
      - 22,081
    * - overrun
@@ -212,7 +237,7 @@ Every run starts with both resets low at edge 0 and writes the configuration aft
      - reader misaligned after an overrun, stale FIFO words read as a good frame after an overrun
      - 40,607
    * - bist
-     - BIST entered and left in dump windows, once while integrating and once while frame 0 is also in delivery. IRQ_STATUS shows the first, and the header of frame 1 carries ``bist`` after the second.
+     - BIST entered and left in dump windows, once while integrating and once while frame 0 is also in delivery, each with the SRAM comparison and the read-back across the ports. IRQ_STATUS shows the first, and the header of frame 1 carries ``bist`` after the second. Constant codes for 12,000 cycles of frame 1.
      - BIST hand-over
      - 41,530
    * - ahb_errors
@@ -220,10 +245,90 @@ Every run starts with both resets low at edge 0 and writes the configuration aft
      - a stream read holds the bus, INT_STEPS range
      - 1,451
 
+Constant codes in four frames bring every one of the 16 level counts above 12,288 in a checked frame (bits 13 and 12 set), while the other codes of those frames and all other frames stay near 1,100 or 4,100. The codes are taken so that each stream holds each code once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - run
+     - cycles
+     - codes of LSB X, LSB Y, USB X, USB Y
+   * - sync_phase
+     - 5,584 to 17,584
+     - 0, 1, 2, 3
+   * - reset_both
+     - 3,144 to 15,144
+     - 1, 2, 3, 0
+   * - reset_compute
+     - 19,546 to 31,546
+     - 2, 3, 0, 1
+   * - bist
+     - 20,688 to 32,688
+     - 3, 0, 1, 2
+
+Review cases
+------------
+
+The five later cases of the Glenwood-CORR design review were checked against the bench by removing each fix from a copy of the RTL and running the bench on it. Every such run fails, and passes on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 28 34
+
+   * - case
+     - run and scenario lines
+     - logic removed
+     - first failure
+   * - sync just after an integration end by count
+     - partial, ``16656 sync``, ``16700 sync``
+     - the 64-step condition of an early end, so the strobe ends the next integration after one step and swaps the halves
+     - ``BENCH FAIL cycle 20985: unexpected frame epoch 1 seq 1 header 01000015``
+   * - cross products off at an integration boundary
+     - settings, ``7736 write 008 37f0``, ``7736 write 000 3``
+     - the cross half of a dump gated by the live ``cross_en`` instead of the one latched with the dumped step
+     - ``BENCH FAIL cycle 20561: frame epoch 1 seq 0 word 65: expected ffffe720 got ffffe6ee``
+   * - delay changed at an integration boundary
+     - settings, ``7736 write 008 37f0`` and the marks from 16682 to 16694
+     - delay taps switched three edges later
+     - ``BENCH FAIL cycle 36820: frame epoch 1 seq 1 word 1: expected 00013f88 got 00013f90`` (frame 0 fails first, at the start from idle)
+   * - stale FIFO words after an abandoned frame
+     - overrun, ``25656 reader 0``, ``32980 rate 0``, ``32980 reader 1``
+     - the ERROR for a header at a nonzero index
+     - ``BENCH FAIL cycle 36180: frame epoch 1 seq 0 word 175: expected 00000151 got 01000401``
+   * - blanking with X delay 15 and Y delay 0
+     - settings, ``40 write 008 f00f`` and the pulses from 924 to 4186
+     - the marks carried through the delay line, so the valid bit comes from the undelayed ``tstb_blank``
+     - ``BENCH FAIL cycle 20561: frame epoch 1 seq 0 word 1: expected 00014744 got 000147fd``
+   * - compute reset during a waiting STREAM read
+     - reset_compute, ``17052 crst 0`` (read at index 20 waiting for 23 ``fclk`` cycles), and reset_xfer, ``17602 crst 0`` (index 130, 37 cycles)
+     - the fabric copy of the compute reset on the STREAM path (FIFO read side neither cleared nor blocked, waiting read not ended, index kept)
+     - ``BENCH FAIL cycle 17067: STREAM read at index 20: OKAY 6 fclk edges after crst_n fell``, and at cycle 17614 in reset_xfer
+
+Mutants out of reach
+--------------------
+
+Mutants of the following kinds change nothing at the ports of a bench run, or only in a case that no committed scenario may contain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - reason
+   * - level-count copy bits 25 to 27
+     - need 2^25 valid edges in one integration, about 33.6 million cycles
+   * - reset term of the engine's port-register clock gate
+     - power only. The register loads the macro's read data, which the macro holds between reads, and each user takes it in the cycle after its read. The whole bench passes with the term inverted.
+   * - reset of a tile's dump counter (``dumping``)
+     - both dump halves are cleared during reset, so the counter gates nothing until the first step load before edge R + 16 reloads it. reset_both passes with the reset removed, from its random start.
+   * - BIST clearing ``dump_active``
+     - shows only when BIST enters the dump window of an integration's last step and leaves it within that window. With BIST from 17466 to 17594 in the bist run, the design takes no sequence number for the aborted integration, and the mutant gives it sequence 0 and the next frame 1. The model refuses BIST within 220 cycles after an integration end, since the interface does not say whether such an integration is aborted as running or cut off as a finished frame.
+
 Limits
 ------
 
-All twelve runs take 356,428 ``cclk`` cycles together. An integration lasts at least 64 steps (16,384 cycles), and the first one starts 272 cycles after the compute reset is released. A frame has ``must`` = 1 only if the run lasts 26 steps (6,656 cycles) past its end, so a run with one checked frame takes at least 23,300 cycles. A reset, BIST entry or overrun that disturbs a frame in delivery needs a whole integration before it, and a checked frame after it costs a second one, about 40,300 cycles in all. To keep the bench short, only reset_compute, bist and overrun read a frame after the disturbed one. The other disturbed frames are followed by register reads alone:
+All twelve runs take 356,488 ``cclk`` cycles together. An integration lasts at least 64 steps (16,384 cycles), and the first one starts 272 cycles after the compute reset is released. A frame has ``must`` = 1 only if the run lasts 26 steps (6,656 cycles) past its end, so a run with one checked frame takes at least 23,300 cycles. A reset, BIST entry or overrun that disturbs a frame in delivery needs a whole integration before it, and a checked frame after it costs a second one, about 40,300 cycles in all. To keep the bench short, only reset_compute, bist and overrun read a frame after the disturbed one. The other disturbed frames are followed by register reads alone:
 
 - the frame cut off by ``frst_n`` in reset_fabric. The ``overrun`` flag of the next header, and the end of the running integration once ``run`` = 0 arrives, are not checked.
 - the frame cut off by the first compute reset of reset_xfer. The compute side's configuration after the sweeps that follow is seen only as ``cfg_busy`` and ``running`` in STATUS.

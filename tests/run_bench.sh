@@ -44,7 +44,10 @@ total=0
 for name in "${tests[@]}"; do
   log=$out/run.$name.log
   start=$(date +%s.%N)
-  "$out/corr_tb" +test="$name" +period_ns=7.5 > "$log" 2>&1
+  # reset_both starts from a random state, as in designs/corr_top.json
+  extra=()
+  [ "$name" = reset_both ] && extra=(+verilator+rand+reset+2 +verilator+seed+7)
+  "$out/corr_tb" +test="$name" "${extra[@]}" +period_ns=7.5 > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
