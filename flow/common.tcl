@@ -10,6 +10,7 @@ file mkdir $reports
 set_thread_count $::env(THREADS)
 
 set pre_cts_stages {2_floorplan 3_pdn 4_place}
+set routed_stages {6_route final}
 
 proc read_views {corner} {
     read_lef $::tech_lef
@@ -97,5 +98,80 @@ proc check_supplies {} {
     }
     foreach net $::supply_nets {
         check_power_grid -net $net
+    }
+}
+
+# several corners in one session, for repair
+proc load_corners {stage names} {
+    define_corners {*}$names
+    foreach corner $names {
+        read_liberty -corner $corner [cell_lib $corner]
+        foreach lib [dict get $::extra_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $::build/$stage.odb
+}
+
+# parasitics of a routed layout
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# the rules are nominal, so the slow and fast corners scale the capacitance by the spread of the kit's other rule sets
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# setRC.tcl lowers the cut resistance in the database, and extraction would take it from there
+proc restore_cut_resistance {} {
+    set layer ""
+    set cut 0
+    foreach line [split [exec cat $::tech_lef] "\n"] {
+        regsub {#.*} $line "" line
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set cut 0
+        }
+    }
+}
+
+proc extract_routed {spef} {
+    restore_cut_resistance
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+}
+
+# a copy of the nominal parasitics for each corner, read into the timer
+proc read_routed_parasitics {spef names} {
+    set in [open $spef]
+    set text [read $in]
+    close $in
+    foreach corner $names {
+        set scaled [file rootname $spef]_${corner}_[pid].spef
+        set out [open $scaled w]
+        puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::rc_scale $corner] PF"]
+        close $out
+        if {[llength $names] > 1} {
+            read_spef -corner $corner $scaled
+        } else {
+            read_spef $scaled
+        }
+        file delete $scaled
+    }
+}
+
+# parasitics as the stage has them: extracted once routed, else estimated from placement
+proc stage_parasitics {stage names} {
+    if {[file exists $::build/$stage.spef]} {
+        read_routed_parasitics $::build/$stage.spef $names
+    } elseif {$stage in $::routed_stages} {
+        file mkdir $::build/parasitics
+        set spef $::build/parasitics/${stage}_[pid].spef
+        extract_routed $spef
+        read_routed_parasitics $spef $names
+        file delete $spef
+    } else {
+        estimate_parasitics -placement
     }
 }

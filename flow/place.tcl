@@ -23,7 +23,7 @@ if {$scan_chains} {
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence
 
 detailed_placement
 optimize_mirroring

@@ -3,18 +3,26 @@ source flow/common.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 set corner slow
+set suffix ""
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+    if {![dict exists $corners $corner]} {
+        set corner [lindex [dict keys [dict filter $corners value $corner]] 0]
+    }
+    set suffix _$corner
+}
 
 load_checkpoint $stage $corner
+source $platform_dir/setRC.tcl
+stage_parasitics $stage $corner
 if {$stage ni $pre_cts_stages} {
     set ::clock_tree_built 1
 }
 read_constraints [set sdc_$mode]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
 check_constrained
 
-set base $reports/${stage}_$mode
+set base $reports/${stage}_$mode$suffix
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $base.max.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $base.min.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.drv.rpt

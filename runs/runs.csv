@@ -15,3 +15,10 @@ top_bist_reg,corr_top,place,-0.047,-0.047,-0.683,,,374639,,BIST read data regist
 top_place,corr_top,place,-0.011,-0.011,-0.666,,,376972,,FIFO storage exception narrowed to the read register; 45.74%; worst paths the feeder level counters
 tile_gates_free,corr_tile,place,0.599,0.000,0.349,0.1453,0,394884,,rtl opening the gates during reset; root gates left to the placer
 tile_root_gates,corr_tile,place,0.300,0.000,0.376,0.0070,0,395262,,same netlist; root clock gates fixed beside clk; IR estimate 0.35%
+tile_cts_default,corr_tile,cts,0.300,0.000,0.020,,,422086,,tool's tree of 1025 buf_8 and 380 dummy loads; 60.5%; rejected
+tile_cts,corr_tile,cts,0.325,0.000,0.023,,,403054,,buf_4 trunks and buf_2 leaves; power recovery; hold repaired with buffers; 57.81%
+tile_route_grhold,corr_tile,route,0.435,0.000,-0.047,0.0000,0,407683,,hold repaired on global-route parasitics with 249 delay cells; 58.47%; rejected
+tile_route,corr_tile,route,0.367,0.000,-0.046,0.0000,0,403111,,setup only at global route; extracted; 57.82%
+tile_signoff1,corr_tile,final,0.360,0.000,0.033,,0,403582,,one eco round; signoff FAIL on mutants pending row and missing record only
+tile_final,corr_tile,final,0.363,0.000,0.031,,0,403568,,rebuilt by make; one eco round: 62 hold buffers and 1 fanout buffer; 121 nets rerouted; 57.88%
+tile_signoff2,corr_tile,final,0.363,0.000,0.031,,0,403568,,signoff --record on the make build: PASS; port skew 0.197 ns; clock slew 144.5 ps

@@ -112,11 +112,24 @@ result clock_pin [expr {$offset <= 0.05 * [$die dx]}] [format "clk %.1f um from 
 
 set pin_x [expr {([$clock xMin] + [$clock xMax]) / 2}]
 set pin_y [expr {([$clock yMin] + [$clock yMax]) / 2}]
+# the root gates on clk, looking through the buffers of the clock tree once it is built
+set root_gates {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            lappend root_gates $inst
+        } elseif {[string match sg13g2_buf_* $master] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+}
 set gates 0
 set distant 0
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+foreach inst $root_gates {
     incr gates
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]

@@ -39,6 +39,33 @@ set scan_chains 4
 set scan_column_width 27.0
 set free_scan_ports {scan_en scan_mode}
 
+# clock tree
+# the library's fanout limit of 8 holds on clock nets too
+# buf_4 in the trunks and buf_2 at the leaves keep the tree to about 9,000 um2, where the default buf_8 tree took 24,000
+set cts_cluster_size 8
+set cts_cluster_diameter 200
+set cts_buffer_distance 200
+set cts_buffers {sg13g2_buf_4}
+set cts_leaf_buffer sg13g2_buf_2
+
+# timing repair
+set repair_corners {slow fast}
+set setup_sequence "unbuffer,sizeup,swap,buffer,clone"
+set cts_setup_margin 0.3
+set route_setup_margin 0.0
+set hold_margin 0.03
+# hold misses here are tens of picoseconds, which a buf_1 covers at less than half the area of a delay cell
+set hold_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# routing
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+# decap cells break the kit's rule M1.b next to some cells, so the rows are filled with plain filler
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco on the routed database
+set eco_rounds 3
+
 # targets held by the check script
 set utilization_limit 58.0
 set pin_sides {

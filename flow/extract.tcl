@@ -1,0 +1,4 @@
+source flow/common.tcl
+
+read_db $::env(ODB)
+extract_routed $::env(SPEF)
