@@ -49,7 +49,8 @@ signoff-function-top:
 	$(SIGNOFF) run signoff/corr_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_top
 
 # sign-off command: constraints on the placed tile and top
-signoff-early: tile-place top-place
+signoff-early: tile-place
+	$(MAKE) TILE_VIEW_STAGE=4_place top-place
 	$(SIGNOFF) run signoff/corr_tile.toml --early build/corr_tile/4_place.odb -j $(THREADS) --out build/signoff/early_tile
 	$(SIGNOFF) run signoff/corr_top.toml --early build/corr_top/4_place.odb -j $(THREADS) --out build/signoff/early_top
 
@@ -58,7 +59,10 @@ ci: cases-check model-check
 	$(MAKE) -j 2 signoff-function ci-flow
 	$(MAKE) signoff-early
 
-ci-flow: xcheck tile-check top-check
+# CI places the top against tile views written from the placed tile, since routing the tile takes too long there
+ci-flow: xcheck tile-check
+	$(MAKE) TILE_VIEW_STAGE=4_place tile-views
+	$(MAKE) TILE_VIEW_STAGE=4_place top-check
 
 # full sign-off of both levels from the final layouts, then the project's own checks
 signoff-tile: tile-final tile-views
