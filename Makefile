@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-flow signoff-function-tile signoff-function-top cases cases-check model-check bench xcheck \
+.PHONY: all doc-picture ci ci-flow signoff-function-tile signoff-function-top cases cases-check model-check bench xcheck \
 	signoff-function signoff-early signoff signoff-tile signoff-top own-checks clean
 
 all: top-place
@@ -76,3 +76,8 @@ signoff: signoff-top
 
 clean:
 	rm -rf build/corr_tile build/corr_top build/signoff build/bench build/handoff
+
+# layout picture of the README, made from the flow's picture
+doc-picture: top-picture
+	@mkdir -p doc/images
+	convert $(TOP)/reports/placed.png -resize 480x -colors 32 PNG8:doc/images/corr_top.png

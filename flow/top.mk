@@ -1,30 +1,50 @@
 THREADS ?= 4
 PYTHON ?= python3
 KLAYOUT ?= klayout
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 TOP := build/corr_top
+TOP_STAMPS := $(TOP)/stamps
+HANDOFF := build/handoff
 TOP_SETTINGS ?= flow/corr_top/settings.tcl
 TOP_ENV = SETTINGS=$(TOP_SETTINGS)
 TOP_RTL := $(filter-out rtl/corr_tile.sv rtl/corr_lag.sv rtl/corr_dump.sv rtl/corr_delay_line.sv,$(wildcard rtl/corr_*.sv))
 TOP_SDC := constraints/corr_top_func.sdc constraints/corr_top_shift.sdc constraints/corr_top_common.sdc
 TOP_COMMON := flow/kit.tcl flow/common.tcl $(TOP_SETTINGS)
+TOP_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+TILE_GDS := build/corr_tile/final.gds
 
 # the tile's views once its flow has written them, else a placeholder of the tile's planned size
+# the tile's views are read, never made, by the top's rules: the tile flow writes them
 ifneq ($(wildcard build/corr_tile/views/corr_tile.lef),)
 TOP_TILE_VIEWS := build/corr_tile/views/corr_tile.lef $(wildcard build/corr_tile/views/corr_tile_*.lib)
+TOP_PLACEHOLDER :=
 else
 TOP_TILE_VIEWS := $(TOP)/tile_placeholder.lef
+TOP_PLACEHOLDER := $(TOP)/tile_placeholder.lef
 endif
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-check top-picture
+# reports of a stage in both modes, slow corner, and fast too once the tree is built
+TOP_REPORTS = $(foreach mode,func shift,$(TOP)/reports/$(1)_$(mode).metrics $(if $(2),$(TOP)/reports/$(1)_$(mode)_fast.metrics))
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-check top-picture top-cts top-route top-final top-gds \
+	top-routed-picture handoff
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
-top-place: $(TOP)/4_place.odb $(TOP)/reports/4_place_func.metrics $(TOP)/reports/4_place_shift.metrics \
-	$(TOP)/reports/4_place.check
+top-place: $(TOP)/4_place.odb $(call TOP_REPORTS,4_place) $(TOP)/reports/4_place.check
 top-check: $(TOP)/reports/4_place.check
 top-picture: $(TOP)/reports/placed.png
+top-cts: $(TOP)/5_cts.odb $(call TOP_REPORTS,5_cts,fast)
+top-route: $(TOP)/6_route.odb $(call TOP_REPORTS,6_route,fast)
+top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v $(call TOP_REPORTS,final,fast)
+top-gds: $(TOP)/final.gds
+top-routed-picture: $(TOP)/reports/routed.png
+handoff: $(HANDOFF)/corr_top.gds $(HANDOFF)/corr_top.lef $(HANDOFF)/corr_top.v $(HANDOFF)/corr_top.sdc \
+	$(foreach corner,$(TOP_CORNERS),$(HANDOFF)/corr_top_$(corner).lib $(HANDOFF)/corr_top_$(corner).spef)
 
 $(TOP)/tile_placeholder.lef: flow/corr_top/tile_placeholder.py rtl/corr_tile.sv flow/corr_tile/settings.tcl
 	@mkdir -p $(TOP)
@@ -32,27 +52,131 @@ $(TOP)/tile_placeholder.lef: flow/corr_top/tile_placeholder.py rtl/corr_tile.sv 
 		$$(sed -n 's/^set die_area {0 0 \([0-9.]*\) \([0-9.]*\)}/--width \1 --height \2/p' flow/corr_tile/settings.tcl) \
 		--out $(TOP)
 
-$(TOP)/1_synth.v: flow/synth.tcl $(TOP_COMMON) $(TOP_RTL) $(TOP_TILE_VIEWS)
+# synthesis
+$(TOP_STAMPS)/1_synth: FORCE
+	$(call stamp,$@,flow/synth.tcl $(TOP_COMMON) $(TOP_RTL) $(TOP_TILE_VIEWS))
+
+$(TOP_STAMPS)/1_synth: | $(TOP_PLACEHOLDER)
+
+$(TOP)/1_synth.v: $(TOP_STAMPS)/1_synth
 	@mkdir -p $(TOP)/logs
 	$(call yosys,flow/synth.tcl,$(TOP)/logs/1_synth.log,$(TOP_ENV))
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/corr_top/floorplan.tcl $(TOP_COMMON) $(TOP_SDC)
+# floorplan, grid and placement
+$(TOP_STAMPS)/2_floorplan: $(TOP_STAMPS)/1_synth FORCE
+	$(call stamp,$@,$< flow/corr_top/floorplan.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan | $(TOP)/1_synth.v
 	$(call openroad,flow/corr_top/floorplan.tcl,$(TOP)/logs/2_floorplan.log,$(TOP_ENV))
 
-# the floorplan is held to its targets before the grid goes on it
-$(TOP)/reports/%.check: $(TOP)/%.odb flow/corr_top/check.tcl $(TOP_COMMON) $(TOP_SDC)
-	$(call openroad,flow/corr_top/check.tcl,$(TOP)/logs/$*_check.log,$(TOP_ENV) STAGE=$*)
-	@grep "^check" $(TOP)/logs/$*_check.log | tee $@
+# the floorplan is held to its targets before the grid goes on it, the placement after it
+# $(call top_check,STAGE)
+define top_check
+$(TOP_STAMPS)/$(1)_check: $(TOP_STAMPS)/$(1) FORCE
+	$$(call stamp,$$@,$$< flow/corr_top/check.tcl $(TOP_COMMON) $(TOP_SDC))
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn.tcl flow/corr_top/grid.tcl $(TOP_COMMON) $(TOP_SDC) \
-		| $(TOP)/reports/2_floorplan.check
+$(TOP)/reports/$(1).check: $(TOP_STAMPS)/$(1)_check | $(TOP)/$(1).odb
+	$$(call openroad,flow/corr_top/check.tcl,$(TOP)/logs/$(1)_check.log,$(TOP_ENV) STAGE=$(1))
+	@grep "^check" $(TOP)/logs/$(1)_check.log | tee $$@
+endef
+$(foreach stage,2_floorplan 4_place,$(eval $(call top_check,$(stage))))
+
+$(TOP_STAMPS)/3_pdn: $(TOP_STAMPS)/2_floorplan FORCE
+	$(call stamp,$@,$< flow/pdn.tcl flow/corr_top/grid.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/3_pdn.odb: $(TOP_STAMPS)/3_pdn | $(TOP)/2_floorplan.odb $(TOP)/reports/2_floorplan.check
 	$(call openroad,flow/pdn.tcl,$(TOP)/logs/3_pdn.log,$(TOP_ENV))
 
-$(TOP)/4_place.odb: $(TOP)/3_pdn.odb flow/corr_top/place.tcl flow/corr_top/scan.tcl $(TOP_COMMON) $(TOP_SDC)
+$(TOP_STAMPS)/4_place: $(TOP_STAMPS)/3_pdn FORCE
+	$(call stamp,$@,$< flow/corr_top/place.tcl flow/corr_top/scan.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/4_place.odb: $(TOP_STAMPS)/4_place | $(TOP)/3_pdn.odb
 	$(call openroad,flow/corr_top/place.tcl,$(TOP)/logs/4_place.log,$(TOP_ENV))
 
-$(TOP)/reports/4_place_%.metrics: $(TOP)/4_place.odb flow/report.tcl $(TOP_COMMON) $(TOP_SDC)
-	$(call openroad,flow/report.tcl,$(TOP)/logs/4_place_report_$*.log,$(TOP_ENV) STAGE=4_place MODE=$*)
+# clock tree, then hold in shift mode in a session of its own, since the two modes' constraints can't share one
+$(TOP_STAMPS)/5_cts: $(TOP_STAMPS)/4_place FORCE
+	$(call stamp,$@,$< flow/corr_top/cts.tcl flow/corr_top/shift_hold.tcl flow/corr_top/corners.tcl \
+		$(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_VIEWS))
 
-$(TOP)/reports/placed.png: $(TOP)/4_place.odb flow/corr_top/picture.tcl flow/corr_top/picture.py $(TOP_COMMON)
+$(TOP)/5_cts.odb: $(TOP_STAMPS)/5_cts | $(TOP)/4_place.odb
+	$(call openroad,flow/corr_top/cts.tcl,$(TOP)/logs/5_1_cts.log,$(TOP_ENV))
+	$(call openroad,flow/corr_top/shift_hold.tcl,$(TOP)/logs/5_2_shift_hold.log,$(TOP_ENV))
+
+$(TOP_STAMPS)/6_route: $(TOP_STAMPS)/5_cts FORCE
+	$(call stamp,$@,$< flow/corr_top/route.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/6_route.odb: $(TOP_STAMPS)/6_route | $(TOP)/5_cts.odb
+	$(call openroad,flow/corr_top/route.tcl,$(TOP)/logs/6_route.log,$(TOP_ENV))
+
+# eco rounds on the routed database
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/6_route FORCE
+	$(call stamp,$@,$< flow/corr_top/eco.tcl flow/extract.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP_STAMPS)/final | $(TOP)/6_route.odb
+	$(call openroad,flow/corr_top/eco.tcl,$(TOP)/logs/final_eco.log,$(TOP_ENV))
+
+# the tile's and the kit's gds merged into the stream
+$(TOP_STAMPS)/gds: $(TOP_STAMPS)/final FORCE
+	$(call stamp,$@,$< flow/corr_top/stream.py $(TILE_GDS) $(SRAM_GDS) $(CELL_GDS))
+
+$(TOP)/final.gds: $(TOP_STAMPS)/gds | $(TOP)/final.def
+	@echo "flow/corr_top/stream.py -> $(TOP)/logs/final_gds.log"
+	@$(KLAYOUT_PYTHON) flow/corr_top/stream.py --def $(TOP)/final.def --out $@ \
+		--gds $(TILE_GDS) $(SRAM_GDS) $(CELL_GDS) >$(TOP)/logs/final_gds.log 2>&1 \
+		|| { tail -n 30 $(TOP)/logs/final_gds.log; echo "failed, see $(TOP)/logs/final_gds.log"; exit 1; }
+
+# reports of a stage, slow corner unless the name ends in _fast
+# every report has a stamp of its own, since make remakes the second of two targets that share a stamp remade in the run
+# $(call top_report,STAGE,MODE,_fast or nothing)
+define top_report
+$(TOP_STAMPS)/$(1)_$(2)$(3)_report: $(TOP_STAMPS)/$(1) FORCE
+	$$(call stamp,$$@,$$< flow/report.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/reports/$(1)_$(2)$(3).metrics: $(TOP_STAMPS)/$(1)_$(2)$(3)_report | $(TOP)/$(1).odb
+	$$(call openroad,flow/report.tcl,$(TOP)/logs/$(1)_report_$(2)$(3).log,$(TOP_ENV) STAGE=$(1) MODE=$(2)$(if $(3), CORNER=fast))
+endef
+$(foreach mode,func shift,$(eval $(call top_report,4_place,$(mode),)))
+$(foreach stage,5_cts 6_route final,$(foreach mode,func shift,$(foreach corner,_fast,\
+	$(eval $(call top_report,$(stage),$(mode),)) $(eval $(call top_report,$(stage),$(mode),$(corner))))))
+
+# pictures
+$(TOP_STAMPS)/placed_picture: $(TOP_STAMPS)/4_place FORCE
+	$(call stamp,$@,$< flow/corr_top/picture.tcl flow/corr_top/picture.py $(TOP_COMMON))
+
+$(TOP)/reports/placed.png: $(TOP_STAMPS)/placed_picture | $(TOP)/4_place.odb
 	$(call openroad,flow/corr_top/picture.tcl,$(TOP)/logs/picture.log,$(TOP_ENV) STAGE=4_place KLAYOUT=$(KLAYOUT))
+
+$(TOP_STAMPS)/routed_picture: $(TOP_STAMPS)/gds FORCE
+	$(call stamp,$@,$< flow/corr_top/routed_picture.py)
+
+$(TOP)/reports/routed.png: $(TOP_STAMPS)/routed_picture | $(TOP)/final.gds
+	@echo "flow/corr_top/routed_picture.py -> $(TOP)/logs/routed_picture.log"
+	@$(KLAYOUT) -zz -r flow/corr_top/routed_picture.py -rd gds=$(TOP)/final.gds -rd image=$@ \
+		>$(TOP)/logs/routed_picture.log 2>&1 \
+		|| { tail -n 30 $(TOP)/logs/routed_picture.log; echo "failed, see $(TOP)/logs/routed_picture.log"; exit 1; }
+
+# hand-off views of the top, each liberty in a session with its corner alone
+$(TOP_STAMPS)/handoff_gds: $(TOP_STAMPS)/gds FORCE
+	$(call stamp,$@,$<)
+
+$(HANDOFF)/corr_top.gds: $(TOP_STAMPS)/handoff_gds | $(TOP)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $@
+
+$(TOP_STAMPS)/handoff: $(TOP_STAMPS)/final FORCE
+	$(call stamp,$@,$< flow/corr_top/handoff.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(HANDOFF)/corr_top.lef $(HANDOFF)/corr_top.v $(HANDOFF)/corr_top.sdc &: $(TOP_STAMPS)/handoff | $(TOP)/final.odb
+	@mkdir -p $(HANDOFF)
+	$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff.log,$(TOP_ENV) HANDOFF=$(HANDOFF))
+
+# $(call top_view,CORNER)
+define top_view
+$(TOP_STAMPS)/handoff_$(1): $(TOP_STAMPS)/final FORCE
+	$$(call stamp,$$@,$$< flow/corr_top/handoff.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(HANDOFF)/corr_top_$(1).lib $(HANDOFF)/corr_top_$(1).spef &: $(TOP_STAMPS)/handoff_$(1) | $(TOP)/final.odb
+	@mkdir -p $(HANDOFF)
+	$$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff_$(1).log,$(TOP_ENV) HANDOFF=$(HANDOFF) CORNER=$(1))
+endef
+$(foreach corner,$(TOP_CORNERS),$(eval $(call top_view,$(corner))))

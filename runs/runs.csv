@@ -1,24 +1,26 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
-tile_first,corr_tile,place,-0.080,-0.84,0.39,0.0000,0,388381,,238 rows; rst_n recovery through nine buf_1 levels; no setup repair
-tile_repair,corr_tile,place,0.424,0.000,0.394,0.0000,0,388383,,repair_timing -setup added; SCE slew 17.87 ns with scan_en under case analysis
-tile_scanfree,corr_tile,place,0.375,0.000,0.356,0.0000,0,393141,,scan_en and scan_mode free while optimising; 60.7% over the 58% limit
-tile_rows253,corr_tile,place,0.056,0.000,0.402,,0,392972,,core 253 rows; 57.0%
-tile_copies8,corr_tile,place,-0.011,-0.086,0.458,0.0517,0,394812,,rtl with eight broadcast copies; rst_n recovery
-tile_margin,corr_tile,place,0.332,0.000,0.458,0.0517,0,394813,,setup margin 0.3 ns; kept
-tile_gain,corr_tile,place,1.915,0.000,0.383,0.7159,0,428510,,repair_design -buffer_gain 4; 62.2%; rejected
-tile_rows256,corr_tile,place,0.464,0.000,0.471,0.0362,0,394051,,core 256 rows; 56.5%; driving cell buf_4
-top_channel,corr_top,floorplan,,,,,,,,check failed: tile channel 40.32 um over the 40 um limit; set to 39.84
-top_placeholder,corr_top,place,-1.041,-21.38,-0.647,,,354955,,placeholder tile views; 48 BIST read-data endpoints; 48.07% of the free area over the 48% allowed
-top_tileviews,corr_top,place,-1.245,-30.74,-0.676,,,357148,,tile flow views; centre strip 132.30 um; 47.27%; all failing endpoints BIST read data
-top_growth,corr_top,place,-0.883,-13.23,-0.669,,,364997,,rtl with 196 more flops; 48.31% over the 48% allowed; strips derived from cell area next
-top_bist_reg,corr_top,place,-0.047,-0.047,-0.683,,,374639,,BIST read data registered beside each SRAM; derived strips 124.74 139.86 124.74 um; 45.46%
-top_place,corr_top,place,-0.011,-0.011,-0.666,,,376972,,FIFO storage exception narrowed to the read register; 45.74%; worst paths the feeder level counters
-tile_gates_free,corr_tile,place,0.599,0.000,0.349,0.1453,0,394884,,rtl opening the gates during reset; root gates left to the placer
-tile_root_gates,corr_tile,place,0.300,0.000,0.376,0.0070,0,395262,,same netlist; root clock gates fixed beside clk; IR estimate 0.35%
-tile_cts_default,corr_tile,cts,0.300,0.000,0.020,,,422086,,tool's tree of 1025 buf_8 and 380 dummy loads; 60.5%; rejected
-tile_cts,corr_tile,cts,0.325,0.000,0.023,,,403054,,buf_4 trunks and buf_2 leaves; power recovery; hold repaired with buffers; 57.81%
-tile_route_grhold,corr_tile,route,0.435,0.000,-0.047,0.0000,0,407683,,hold repaired on global-route parasitics with 249 delay cells; 58.47%; rejected
-tile_route,corr_tile,route,0.367,0.000,-0.046,0.0000,0,403111,,setup only at global route; extracted; 57.82%
-tile_signoff1,corr_tile,final,0.360,0.000,0.033,,0,403582,,one eco round; signoff FAIL on mutants pending row and missing record only
-tile_final,corr_tile,final,0.363,0.000,0.031,,0,403568,,rebuilt by make; one eco round: 62 hold buffers and 1 fanout buffer; 121 nets rerouted; 57.88%
-tile_signoff2,corr_tile,final,0.363,0.000,0.031,,0,403568,,signoff --record on the make build: PASS; port skew 0.197 ns; clock slew 144.5 ps
+tile_first,corr_tile,place,-0.080,-0.84,0.39,0.0000,0,388381,0e54483,238 rows; rst_n recovery through nine buf_1 levels; no setup repair
+tile_repair,corr_tile,place,0.424,0.000,0.394,0.0000,0,388383,0e54483,repair_timing -setup added; SCE slew 17.87 ns with scan_en under case analysis
+tile_scanfree,corr_tile,place,0.375,0.000,0.356,0.0000,0,393141,0e54483,scan_en and scan_mode free while optimising; 60.7% over the 58% limit
+tile_rows253,corr_tile,place,0.056,0.000,0.402,,0,392972,0e54483,core 253 rows; 57.0%
+tile_copies8,corr_tile,place,-0.011,-0.086,0.458,0.0517,0,394812,0e54483,rtl with eight broadcast copies; rst_n recovery
+tile_margin,corr_tile,place,0.332,0.000,0.458,0.0517,0,394813,0e54483,setup margin 0.3 ns; kept
+tile_gain,corr_tile,place,1.915,0.000,0.383,0.7159,0,428510,0e54483,repair_design -buffer_gain 4; 62.2%; rejected
+tile_rows256,corr_tile,place,0.464,0.000,0.471,0.0362,0,394051,0e54483,core 256 rows; 56.5%; driving cell buf_4
+top_channel,corr_top,floorplan,,,,,,,0e54483,check failed: tile channel 40.32 um over the 40 um limit; set to 39.84
+top_placeholder,corr_top,place,-1.041,-21.38,-0.647,,,354955,0e54483,placeholder tile views; 48 BIST read-data endpoints; 48.07% of the free area over the 48% allowed
+top_tileviews,corr_top,place,-1.245,-30.74,-0.676,,,357148,0e54483,tile flow views; centre strip 132.30 um; 47.27%; all failing endpoints BIST read data
+top_growth,corr_top,place,-0.883,-13.23,-0.669,,,364997,0e54483,rtl with 196 more flops; 48.31% over the 48% allowed; strips derived from cell area next
+top_bist_reg,corr_top,place,-0.047,-0.047,-0.683,,,374639,0e54483,BIST read data registered beside each SRAM; derived strips 124.74 139.86 124.74 um; 45.46%
+top_place,corr_top,place,-0.011,-0.011,-0.666,,,376972,0e54483,FIFO storage exception narrowed to the read register; 45.74%; worst paths the feeder level counters
+tile_gates_free,corr_tile,place,0.599,0.000,0.349,0.1453,0,394884,0e54483,rtl opening the gates during reset; root gates left to the placer
+tile_root_gates,corr_tile,place,0.300,0.000,0.376,0.0070,0,395262,0e54483,same netlist; root clock gates fixed beside clk; IR estimate 0.35%
+tile_cts_default,corr_tile,cts,0.300,0.000,0.020,,,422086,ae7c5e7,tool's tree of 1025 buf_8 and 380 dummy loads; 60.5%; rejected
+tile_cts,corr_tile,cts,0.325,0.000,0.023,,,403054,ae7c5e7,buf_4 trunks and buf_2 leaves; power recovery; hold repaired with buffers; 57.81%
+tile_route_grhold,corr_tile,route,0.435,0.000,-0.047,0.0000,0,407683,ae7c5e7,hold repaired on global-route parasitics with 249 delay cells; 58.47%; rejected
+tile_route,corr_tile,route,0.367,0.000,-0.046,0.0000,0,403111,ae7c5e7,setup only at global route; extracted; 57.82%
+tile_signoff1,corr_tile,final,0.360,0.000,0.033,,0,403582,ae7c5e7,one eco round; signoff FAIL on mutants pending row and missing record only
+tile_final,corr_tile,final,0.363,0.000,0.031,,0,403568,ae7c5e7,rebuilt by make; one eco round: 62 hold buffers and 1 fanout buffer; 121 nets rerouted; 57.88%
+tile_signoff2,corr_tile,final,0.363,0.000,0.031,,0,403568,ae7c5e7,signoff --record on the make build: PASS; port skew 0.197 ns; clock slew 144.5 ps
+top_spine_ends,corr_top,route,,,,0,,,,global route on the core widened to 215 um spine ends with strips for 42% and most tracks kept: overflow 3 after 25 iterations and 0 after 30; detailed route not finished
+top_cts,corr_top,cts,0.053,0.000,0.050,,,,,trimmed compute tree; flow skew count 0.572 ns slow and 0.377 ns fast; placement parasitics

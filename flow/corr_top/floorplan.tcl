@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 lassign [master_size $tile_master] tile_width tile_height
 lassign [master_size $sram_master] sram_width sram_height
-set core_width [snap_up [expr {3 * $tile_width + 2 * $tile_channel}] 0.48]
+set core_width [snap_up [expr {3 * $tile_width + 2 * $tile_channel + 2 * $spine_end}] 0.48]
 set placeable [expr {$cell_area * $place_growth / ($place_target / 100.0) / $core_width}]
 set strip_height {}
 dict for {strip share} $strip_share {
@@ -103,7 +103,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set lsb_y [expr {$core_top - $tile_height}]
 set usb_y $core_y
 for {set column 0} {$column < 3} {incr column} {
-    set x [expr {$core_x + $column * ($tile_width + $tile_channel)}]
+    set x [expr {$core_x + $spine_end + $column * ($tile_width + $tile_channel)}]
     place_macro -macro_name [[find_instance $tile_master u_tile_lsb$column] getName] \
         -location [list $x $lsb_y] -orientation R0
     place_macro -macro_name [[find_instance $tile_master u_tile_usb$column] getName] \

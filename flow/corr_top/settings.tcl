@@ -38,9 +38,14 @@ set sdc_shift constraints/corr_top_shift.sdc
 # floorplan
 set edge_space 20.16
 set tile_channel 39.84
-# the strips share the free area that the top's own cells need at the placement target, a little under the
-# limit less the margin; the growth from synthesis to placement is the fanout-8 buffering and the port buffers
-set place_target 47.0
+# the core reaches this far beyond the tile rows at both ends, so that the spine's north-south nets, about 700 at each
+# sram row, find tracks past the srams; a whole number of strap pitches keeps the TopMetal1 columns off the tile edges
+set spine_end 201.6
+# the strips share the free area that the top's own cells need at the placement target; the growth from synthesis
+# to placement is the fanout-8 buffering and the port buffers
+# the target is well under the limit because the nets that cross the sram rows run along the strips to the gaps
+# and the spine ends, and at 47% the strips had too few horizontal tracks for them
+set place_target 42.0
 set place_growth 1.12
 set strip_share {north 0.32 centre 0.36 south 0.32}
 set macro_halo 3.78
@@ -67,7 +72,10 @@ set sram_strap_pitch 20.16
 
 # placement
 set signal_layers {Metal2 Metal5}
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# the gaps and spine ends carry every net that crosses an sram row, and the strips carry them there; with the usual
+# 0.65 on Metal2, 0.5 on Metal3 and 0.15 above global routing never cleared its overflow, so every layer keeps most of
+# its tracks
+set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set place_density 0.60
 set utilization_limit 52.0
 # left for the clock tree, the hold buffers at the SRAM inputs and the repair after the tree
@@ -76,3 +84,30 @@ set unset_case_ports {scan_en scan_mode}
 set scan_chains {cclk 8 fclk 9}
 set scan_column_width 27.0
 set setup_margin 0.0
+
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 40
+set cts_buffer_distance 100
+set cts_extra_options {}
+set clock_gate {sg13g2_slgcp_1 CLK}
+set trim_buffer sg13g2_buf_2
+set trim_step 0.12
+set trim_rounds 4
+set trim_window 0.35
+# the buffer in front of a leaf drives all of its registers, so it is as strong as the leaf buffer
+set tail_trim_buffer sg13g2_buf_8
+set hold_margin 0.05
+set repair_corners {slow fast}
+
+# routing
+set antenna_diode sg13g2_antennanp
+set antenna_diode_pin A
+set antenna_ratio_margin 30
+# plain fill only, since decap cells break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco
+set eco_rounds 3

@@ -1,0 +1,346 @@
+source flow/common.tcl
+source flow/corr_top/corners.tcl
+
+load_corners 4_place $repair_corners
+read_constraints $sdc_func
+foreach port $unset_case_ports {
+    unset_case_analysis [get_ports $port]
+}
+
+source $platform_dir/setRC.tcl
+setup_routing
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# srams off the tree
+# the tree builder puts srams and tiles on one macro tree, which reaches the srams well before the registers beside them
+set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    lappend srams $inst
+    foreach pin $sram_clock_pins {
+        [$inst findITerm $pin] disconnect
+    }
+}
+
+# tree
+# the tiles stay on the macro tree, whose latency balancing delays the register tree by the tile's insertion from its views
+set start [clock seconds]
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load {*}$cts_extra_options
+puts "clock tree took [expr {[clock seconds] - $start}] s"
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# true where the net is reached from the compute clock port through buffers alone
+proc ungated {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "cclk"}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc plain {name} {
+    return [string map {\\ {} . _ [ _ ] _} $name]
+}
+
+# srams on the register tree
+# each sram's four clock pins get a buffer of their own beside them, fed from the net above the nearest ungated leaf
+# buffer, so that they arrive a little ahead of the registers that write and read them and the tail trim lines them up
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [ungated [[$inst findITerm A] getNet]]} {
+        lappend leaves $inst
+    }
+}
+foreach sram $srams {
+    set x 0
+    set y 0
+    foreach pin $sram_clock_pins {
+        lassign [[$sram findITerm $pin] getAvgXY] - px py
+        incr x [expr {$px / 4}]
+        incr y [expr {$py / 4}]
+    }
+    set best ""
+    set distance 1e12
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$d < $distance} {
+            set best $leaf
+            set distance $d
+        }
+    }
+    set tap [[$best findITerm A] getNet]
+    set parent [driver_of $tap]
+    if {$parent ne "" && [string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+        set above [[$parent findITerm A] getNet]
+        if {[llength [$above getITerms]] <= $cts_cluster_size} {
+            set tap $above
+        }
+    }
+    set name [plain [$sram getName]]
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$name]
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $net
+    foreach pin $sram_clock_pins {
+        [$sram findITerm $pin] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "sram clock: %s on %s, %.0f um from its leaf" $name [$tap getName] [ord::dbu_to_microns $distance]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_constraints $sdc_func
+foreach port $unset_case_ports {
+    unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+report_clock_latencies 5_cts_tree
+
+# group trim
+# the tree balances the sinks under each clock gate, but not the gates against each other or against the register
+# tree, so every group below its latest is delayed by buffers ahead of its root pin
+# a group is a tile, the registers below one clock gate, the register tree below its top buffer, or, where the tree
+# has no separate register tree, the sinks of one ungated leaf net; its site is the pins that a delay goes in front of,
+# and no site lies below another
+proc group_site {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
+        return [list $iterm]
+    }
+    set leaf [$iterm getNet]
+    set net $leaf
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            set sinks {}
+            foreach sink [$leaf getITerms] {
+                set master [[$sink getInst] getMaster]
+                if {[$sink isInputSignal] && ([$master isSequential] || [$master isBlock])
+                        && [$master getName] ni [list [lindex $::clock_gate 0] $::tile_master]} {
+                    lappend sinks $sink
+                }
+            }
+            return [lsort $sinks]
+        }
+        if {[[$driver getMaster] getName] eq [lindex $::clock_gate 0]} {
+            return [list [$driver findITerm [lindex $::clock_gate 1]]]
+        }
+        set input [$driver findITerm A]
+        if {[$net getName] eq "cclk_regs"} {
+            return [list $input]
+        }
+        set net [$input getNet]
+    }
+}
+
+proc group_arrivals {} {
+    sta::worst_slack_cmd max
+    lassign [tile_insertion slow] inside_min inside_max
+    set groups {}
+    foreach pin [all_registers -clock cclk -clock_pins] {
+        set late [pin_arrival $pin slow max]
+        if {$late eq ""} continue
+        set site [group_site $pin]
+        if {![llength $site]} continue
+        if {[[[[lindex $site 0] getInst] getMaster] getName] eq $::tile_master} {
+            set late [expr {$late + ($inside_min + $inside_max) / 2}]
+        }
+        dict lappend groups $site $late
+    }
+    return $groups
+}
+
+# the target is the latest group before the trim; each round gives every early group the number of buffers that the
+# delay of one buffer, measured in the round before, says it needs
+proc insert_delay {site count {master ""}} {
+    if {$master eq ""} {
+        set master $::trim_buffer
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set net [[lindex $site 0] getNet]
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] clkbuf_trim_$::added]
+        set delayed [odb::dbNet_create $::block clknet_trim_$::added]
+        $delayed setSigType CLOCK
+        foreach pin $site {
+            $pin disconnect
+            $pin connect $delayed
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $delayed
+        lassign [[lindex $site 0] getAvgXY] - x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr ::added
+    }
+}
+
+set added 0
+set target ""
+set step $trim_step
+set inserted {}
+for {set round 0} {$round < $trim_rounds} {incr round} {
+    set means {}
+    dict for {root times} [group_arrivals] {
+        dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set steps {}
+    dict for {root count} $inserted {
+        lassign $count count before
+        lappend steps [expr {([dict get $means $root] - $before) / $count}]
+    }
+    if {[llength $steps]} {
+        set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    }
+    set inserted {}
+    dict for {root mean} $means {
+        set count [expr {int(($target - $mean) / $step + 0.5)}]
+        if {$count > 0} {
+            dict set inserted $root [list $count $mean]
+        }
+    }
+    puts [format "trim round %d: target %.3f ns, latest %.3f ns, %.3f ns a buffer, %d of %d groups early" $round \
+        $target [tcl::mathfunc::max {*}[dict values $means]] $step [dict size $inserted] [dict size $means]]
+    if {![dict size $inserted]} break
+    dict for {site count} $inserted {
+        insert_delay $site [lindex $count 0]
+    }
+    estimate_parasitics -placement
+}
+puts "trim: $added buffers"
+
+# tail trim
+# the groups are aligned by their means, so each group's early leaves still stretch the domain; a leaf, or a tile,
+# whose earliest sink lies more than the window below the latest sink of the domain gets buffers in front of its sinks
+proc leaf_site {iterm} {
+    set sinks {}
+    foreach sink [[$iterm getNet] getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$sink isInputSignal] && ([$master isSequential] || [$master isBlock])
+                && [$master getName] ni [list [lindex $::clock_gate 0] $::tile_master]} {
+            lappend sinks $sink
+        }
+    }
+    return [lsort $sinks]
+}
+
+# the latest sink of the first pass stays the reference for every pass, and no leaf is delayed beyond it
+set reference ""
+proc tail_trim {} {
+    for {set round 0} {$round < $::trim_rounds} {incr round} {
+        sta::worst_slack_cmd max
+        lassign [tile_insertion slow] inside_min inside_max
+        set latest 0
+        set leaves {}
+        foreach pin [all_registers -clock cclk -clock_pins] {
+            set late [pin_arrival $pin slow max]
+            if {$late eq ""} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
+                set latest [expr {max($latest, $late + $inside_max)}]
+                dict set leaves [list $iterm] [list [expr {$late + $inside_min}] [expr {$late + $inside_max}]]
+                continue
+            }
+            set latest [expr {max($latest, $late)}]
+            set site [leaf_site $iterm]
+            if {[dict exists $leaves $site]} {
+                lassign [dict get $leaves $site] earliest last
+                dict set leaves $site [list [expr {min($earliest, $late)}] [expr {max($last, $late)}]]
+            } else {
+                dict set leaves $site [list $late $late]
+            }
+        }
+        if {$::reference eq ""} {
+            set ::reference $latest
+        }
+        set reference $::reference
+        set count 0
+        dict for {site times} $leaves {
+            lassign $times earliest last
+            set buffers [expr {min(int(ceil(($reference - $::trim_window - $earliest) / $::step)), \
+                int(floor(($reference - $last) / $::step)))}]
+            if {$buffers > 0} {
+                insert_delay $site $buffers $::tail_trim_buffer
+                incr count
+            }
+        }
+        puts [format "tail trim round %d: latest %.3f ns, reference %.3f ns, %d of %d leaves early" $round $latest \
+            $reference $count [dict size $leaves]]
+        if {!$count} break
+        estimate_parasitics -placement
+    }
+}
+
+tail_trim
+puts "trim: $added buffers with the tail"
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_latencies 5_cts_trim
+
+# the tree's buffers stay where they are from here on, since legalizing the repairs around them moved leaves by 0.3 ns
+set tree_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        $driver setPlacementStatus FIRM
+        incr tree_cells
+    }
+}
+puts "tree: $tree_cells buffers held in place"
+
+# repair
+# scan_en and scan_mode stay free, so shift paths get their hold buffers too
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# legalizing the repair moves clock buffers, so the tail is trimmed again and hold repaired once more
+estimate_parasitics -placement
+tail_trim
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_clock_latencies 5_cts
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $build/5_1_cts.odb
