@@ -43,10 +43,10 @@ signoff-function:
 	$(MAKE) signoff-function-top
 
 signoff-function-tile:
-	$(SIGNOFF) run signoff/corr_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_tile
+	$(SIGNOFF) run signoff/corr_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_tile
 
 signoff-function-top:
-	$(SIGNOFF) run signoff/corr_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/corr_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_top
 
 # sign-off command: constraints on the placed tile and top
 signoff-early: tile-place
@@ -54,9 +54,11 @@ signoff-early: tile-place
 	$(SIGNOFF) run signoff/corr_tile.toml --early build/corr_tile/4_place.odb -j $(THREADS) --out build/signoff/early_tile
 	$(SIGNOFF) run signoff/corr_top.toml --early build/corr_top/4_place.odb -j $(THREADS) --out build/signoff/early_top
 
-# the function runs and the flow are independent, so CI runs them side by side
+# the tile's function run goes first and alone: each mutant proof gets 20 s of processor time, and one of its proofs
+# needs about 15 s, which a loaded machine stretches past the limit; the top's run and the flow then go side by side
 ci: cases-check model-check
-	$(MAKE) -j 2 signoff-function ci-flow
+	$(MAKE) signoff-function-tile
+	$(MAKE) -j 2 signoff-function-top ci-flow
 	$(MAKE) signoff-early
 
 # CI places the top against tile views written from the placed tile, since routing the tile takes too long there

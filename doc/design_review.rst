@@ -104,7 +104,7 @@ Review findings
 Later cases
 -----------
 
-Five further cases were found later by reading the plan, and were settled in the plan and the Glenwood-CORR interface in the same way.
+Six further cases were found later by reading the plan. The first five were settled in the plan and the Glenwood-CORR interface before the RTL was written; the sixth was found in the RTL and fixed there, with its rule added to the interface.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,9 @@ Five further cases were found later by reading the plan, and were settled in the
      - A STREAM read waits on an empty FIFO with both pointers at 5 when ``crst_n`` falls. If the fabric saw the cleared write pointer before the reset copy, 0 against 5 would look like 27 entries, and the read would end OKAY with a stale storage word. The frame in delivery is lost in any case and the next header realigns the reader.
      - The fabric copy of the compute reset is asserted synchronously, blocks pops and forces ERROR. The write pointer reaches the fabric through two more stages than that copy.
      - reset_compute, reset_xfer
+   * - 20
+     - an AHB transfer in the first cycles after the fabric reset is accepted and lost
+     - medium
+     - ``frst_n`` rises and the master writes INT_STEPS in the next ``fclk`` cycle. The slave's registers leave reset through a two-stage synchronizer, so the address phase meets them in reset, HREADYOUT is 1, and the write ends OKAY with no effect. Holding HREADYOUT low in reset is not enough, since another slave can drive HREADY high in the address phase.
+     - An address phase taken before the slave's registers leave reset is held in address flops that only ``frst_n`` clears, its data phase waits with HREADYOUT low, and the transfer is carried out at the first edge out of reset.
+     - reset_fabric

@@ -303,7 +303,9 @@ Interrupt
 AHB-Lite behaviour
 ------------------
 
-A transfer is taken when HSEL, HREADY and HTRANS[1] are high at a rising edge of fclk. HBURST and HPROT are not used. HRDATA, HREADYOUT and HRESP come from registers. Reads of registers other than STREAM and writes other than to INT_STEPS complete with no wait state. An ERROR response takes two cycles, the first with HREADYOUT low. While the fabric domain is in reset, HREADYOUT is 1 and HRESP is OKAY. The fabric domain leaves reset at the second rising edge of fclk after ``frst_n`` rises, and the first transfer can start at the third. A transfer started earlier is ignored.
+A transfer is taken when HSEL, HREADY and HTRANS[1] are high at a rising edge of fclk. HBURST and HPROT are not used. HRDATA and HRESP come from registers, and HREADYOUT is the AND of two registers. Reads of registers other than STREAM and writes other than to INT_STEPS complete with no wait state. An ERROR response takes two cycles, the first with HREADYOUT low.
+
+``frst_n`` is the reset of the fabric bus: while it is low the master drives IDLE, HREADYOUT is 1 and HRESP is OKAY. The slave's registers leave reset at the second rising edge of fclk after ``frst_n`` rises. A transfer can start in the first cycle after ``frst_n`` rises: an address phase taken while the slave's registers are still in reset is held in address flops that ``frst_n`` alone clears, its data phase waits with HREADYOUT low, and the transfer is carried out at the first edge out of reset as if its address phase were taken there (one or two wait states, INT_STEPS writes one more). No transfer completes while the slave is in reset. An address phase that meets the fall of ``frst_n`` is outside this rule, since the master is reset by it too.
 
 A frame is in delivery from the fabric's view when the FIFO holds a word or the compute side reports that a frame is being pushed. A STREAM read:
 

@@ -125,7 +125,7 @@ Bus timing and resets are known only within bounds, and the model carries each e
    * - configuration sent again after either reset
      - 8 to 80 cycles after the release
    * - first transfer after ``frst_n`` rises
-     - 8 cycles after the release, not earlier
+     - from the cycle of the release; its data phase may last 3 ``fclk`` cycles longer
    * - frame readable
      - within the step after the integration end
    * - frame read completely at full rate
@@ -221,7 +221,7 @@ Every run starts with both resets low at edge 0 and writes the configuration aft
      - one domain's reset corrupts the FIFO and the configuration, a stream read holds the bus, a compute reset completes a waiting stream read with stale data
      - 40,388
    * - reset_fabric
-     - ``frst_n`` alone for 22 cycles in the dump window while frame 0 is read, which cuts it off, reads of the reset values in the first transfers after the release, STATUS with the next integration running and nothing in delivery, then CTRL written again and STATUS after it.
+     - ``frst_n`` alone for 22 cycles in the dump window while frame 0 is read, which cuts it off, an INT_STEPS write and reads of the reset values issued in the cycle of the release, so that the first address phase meets the slave still in reset, STATUS with the next integration running and nothing in delivery, then CTRL written again and STATUS after it.
      - one domain's reset corrupts the FIFO and the configuration
      - 17,451
    * - reset_both
@@ -270,7 +270,7 @@ Constant codes in four frames bring every one of the 16 level counts above 12,28
 Review cases
 ------------
 
-The five later cases of the Glenwood-CORR design review were checked against the bench by removing each fix from a copy of the RTL and running the bench on it. Every such run fails, and passes on the design as it stands.
+The later cases of the Glenwood-CORR design review were checked against the bench by removing each fix from a copy of the RTL and running the bench on it. Every such run fails, and passes on the design as it stands. For the transfer at the end of a fabric reset, the copy is the slave as it was before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +304,10 @@ The five later cases of the Glenwood-CORR design review were checked against the
      - reset_compute, ``17052 crst 0`` (read at index 20 waiting for 23 ``fclk`` cycles), and reset_xfer, ``17602 crst 0`` (index 130, 37 cycles)
      - the fabric copy of the compute reset on the STREAM path (FIFO read side neither cleared nor blocked, waiting read not ended, index kept)
      - ``BENCH FAIL cycle 17067: STREAM read at index 20: OKAY 6 fclk edges after crst_n fell``, and at cycle 17614 in reset_xfer
+   * - transfer in the first cycle after ``frst_n`` rises
+     - reset_fabric, ``17034 frst 1 0`` and ``17034 write 004 41`` with the reads after it
+     - the held address phase, so the slave ignores an address phase that meets its registers in reset and keeps HREADYOUT at 1
+     - ``BENCH FAIL cycle 17038: line 18 (write of 004): OKAY after -1 wait states, one expected`` (the bench allows the two wait states of a held transfer, so the old slave's one wait state counts as -1)
 
 Mutants out of reach
 --------------------

@@ -27,10 +27,12 @@ STREAM_WAIT = 60 * FCLK
 READABLE_SPAN = STEP_CYCLES
 
 # The compute side cannot take the configuration sent after a reset before both reset copies
-# have let go, and a transfer issued 8 cycles after frst_n rises finds the slave out of reset.
+# have let go.
 RESEND_MIN = 8
 RESEND_MAX = 80
-FABRIC_READY = 8
+# A transfer may start in the cycle that frst_n rises: the slave holds its address phase until
+# the synchronized reset ends, so its data phase lasts up to three fclk cycles longer.
+FABRIC_HOLD = 3 * FCLK
 
 # A frame read at full rate is complete 26 steps after its integration ends (about 20 by the plan).
 READOUT_STEPS = 26
@@ -392,7 +394,7 @@ class CorrRun:
 
     def fabric_reset_at(self, lo, hi):
         for y, release, line, _ in self.fabric_resets:
-            if lo < release + FABRIC_READY and hi >= y:
+            if lo < release and hi >= y:
                 return line
         return None
 
@@ -497,6 +499,9 @@ class CorrRun:
             transfer.start_hi = max(c.cycle + START_DELAY, end_hi + FCLK) + hold
             transfer.end_lo = transfer.start_lo + (1 + data) * FCLK
             transfer.end_hi = transfer.start_hi + (2 + data) * FCLK
+            for _, release, _, _ in self.fabric_resets:
+                if release <= transfer.start_hi and transfer.start_lo < release + FABRIC_HOLD:
+                    transfer.end_hi += FABRIC_HOLD
             end_lo, end_hi = transfer.end_lo, transfer.end_hi
             line = self.fabric_reset_at(transfer.start_lo, transfer.end_hi)
             if line is not None and busy is not None:

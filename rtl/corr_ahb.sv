@@ -3,6 +3,7 @@ module corr_ahb
 (
   input  logic        fclk,
   input  logic        f_rst_n,
+  input  logic        port_rst_n,
   input  logic        HSEL,
   input  logic [11:0] HADDR,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -80,6 +81,15 @@ module corr_ahb
   logic        error_next;
   logic [31:0] rdata_next;
 
+  logic        take;
+  logic        held;
+  logic [11:0] held_addr;
+  logic        held_write;
+  logic [2:0]  held_size;
+  logic [11:0] addr;
+  logic        write;
+  logic [2:0]  size;
+  logic        ready_q;
   logic        accept;
   logic        legal;
   logic        sel_ctrl;
@@ -96,21 +106,47 @@ module corr_ahb
   logic [31:0] status;
   logic [31:0] read_value;
 
-  // address phase decode
-  assign accept = HSEL & HREADY & HTRANS[1];
+  // address phase held through the end of the fabric reset
+  // frst_n is the bus reset, so the master is idle while it is low; from its rise until the synchronized reset ends,
+  // an address phase is kept here and its data phase waits with HREADYOUT low, so that the transfer is carried out at
+  // the first edge out of reset and never completes while the slave is in reset
+  assign take = HSEL & HREADY & HTRANS[1];
 
-  assign sel_ctrl       = HADDR == ADDR_CTRL;
-  assign sel_int_steps  = HADDR == ADDR_INT_STEPS;
-  assign sel_delay      = HADDR == ADDR_DELAY;
-  assign sel_status     = HADDR == ADDR_STATUS;
-  assign sel_irq_status = HADDR == ADDR_IRQ_STATUS;
-  assign sel_irq_enable = HADDR == ADDR_IRQ_ENABLE;
-  assign sel_id         = HADDR == ADDR_ID;
-  assign sel_stream     = HADDR == ADDR_STREAM;
+  always_ff @(posedge fclk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= ~f_rst_n & (take | held);
+    end
+  end
+
+  // the address of the last address phase, which held qualifies
+  always_ff @(posedge fclk) begin
+    if (take) begin
+      held_addr  <= HADDR;
+      held_write <= HWRITE;
+      held_size  <= HSIZE;
+    end
+  end
+
+  // address phase decode
+  assign accept = take | held;
+  assign addr   = held ? held_addr : HADDR;
+  assign write  = held ? held_write : HWRITE;
+  assign size   = held ? held_size : HSIZE;
+
+  assign sel_ctrl       = addr == ADDR_CTRL;
+  assign sel_int_steps  = addr == ADDR_INT_STEPS;
+  assign sel_delay      = addr == ADDR_DELAY;
+  assign sel_status     = addr == ADDR_STATUS;
+  assign sel_irq_status = addr == ADDR_IRQ_STATUS;
+  assign sel_irq_enable = addr == ADDR_IRQ_ENABLE;
+  assign sel_id         = addr == ADDR_ID;
+  assign sel_stream     = addr == ADDR_STREAM;
 
   always_comb begin
-    legal = HSIZE == 3'b010 && HADDR[1:0] == 2'b00;
-    if (HWRITE) begin
+    legal = size == 3'b010 && addr[1:0] == 2'b00;
+    if (write) begin
       legal = legal & (sel_ctrl | sel_int_steps | sel_delay | sel_irq_status | sel_irq_enable);
     end else begin
       legal = legal & (sel_ctrl | sel_int_steps | sel_delay | sel_status | sel_irq_status | sel_irq_enable | sel_id | sel_stream);
@@ -151,7 +187,7 @@ module corr_ahb
   end
 
   // transfer control
-  assign stream_go   = stream_wait | (accept & legal & ~HWRITE & sel_stream);
+  assign stream_go   = stream_wait | (accept & legal & ~write & sel_stream);
   assign word_header = fifo_rd_data[32];
 
   always_comb begin
@@ -169,7 +205,7 @@ module corr_ahb
     steps_wait_next    = 1'b0;
     stream_wait_next   = 1'b0;
 
-    if (HRESP && !HREADYOUT) begin
+    if (HRESP && !ready_q) begin
       error_next = 1'b1;
     end else if (steps_wait) begin
       if (steps_ok) begin
@@ -213,7 +249,7 @@ module corr_ahb
         ready_next = 1'b0;
         error_next = 1'b1;
         rdata_next = '0;
-      end else if (HWRITE) begin
+      end else if (write) begin
         wr_ctrl_next       = sel_ctrl;
         wr_delay_next      = sel_delay;
         wr_irq_status_next = sel_irq_status;
@@ -245,7 +281,7 @@ module corr_ahb
       steps_wait    <= 1'b0;
       stream_wait   <= 1'b0;
       cfg_send      <= 1'b0;
-      HREADYOUT     <= 1'b1;
+      ready_q       <= 1'b1;
       HRESP         <= 1'b0;
       HRDATA        <= '0;
       irq           <= 1'b0;
@@ -263,12 +299,15 @@ module corr_ahb
       steps_wait    <= steps_wait_next;
       stream_wait   <= stream_wait_next;
       cfg_send      <= send_next;
-      HREADYOUT     <= ready_next;
+      ready_q       <= ready_next;
       HRESP         <= error_next;
       HRDATA        <= rdata_next;
       irq           <= |(irq_status_next & irq_enable_next);
     end
   end
+
+  // a held transfer's data phase waits until the slave has taken it
+  assign HREADYOUT = ready_q & ~held;
 
   assign cfg = {delay, int_steps, ctrl};
 

@@ -596,9 +596,15 @@ module corr_top (
   );
 
   // AHB-Lite slave
+  // the slave's held address phase is cleared by frst_n itself, and scan mode holds it out of reset
+  logic f_port_rst_n;
+
+  assign f_port_rst_n = frst_n | scan_mode;
+
   corr_ahb u_ahb (
     .fclk          (fclk),
     .f_rst_n       (f_rst_n),
+    .port_rst_n    (f_port_rst_n),
     .HSEL          (HSEL),
     .HADDR         (HADDR),
     .HTRANS        (HTRANS),

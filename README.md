@@ -50,7 +50,7 @@ Required tools: `signoff` (the machine's sign-off command, which judges every le
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: case and model checks, X-check, `signoff run --only lock,design,bench,mutants` on both levels, the flow of both levels through placement with its floorplan checks, and `signoff run --early` on both placed databases |
+| `make ci` | the test command: case and model checks, X-check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of both levels through placement with its floorplan checks, and `signoff run --early` on both placed databases |
 | `make bench` | the twelve bench runs in Verilator |
 | `make tile-final`, `make top-final` | a level to its final database and GDS |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF and SDC of the top in build/handoff/ |
