@@ -137,7 +137,7 @@ A lag cell decodes its four products from the broadcast and its delay-line tap a
 
 The shift chain has an auto half (XX of lags 0 to 31, then YY) and a cross half (XY, then YX), each of 64 words of 13 bits behind a separate root clock gate. The dump register presents one word a cycle for 128 cycles, auto half first, with ``dump_valid``. A half with no valid product in its step, or a cross half whose step had ``cross_en`` low, does not shift, keeps ``dump_valid`` low and presents 0.
 
-``cross_en`` arrives with the broadcast sample that it applies to and is latched into the tile with ``step_load``. The cross half of a dumped step therefore follows the setting of that step, not the setting of the step in which it is dumped. This matters at the first step of an integration that changes the cross-product enable, when the last step of the previous integration is dumped under the new setting.
+``cross_en`` arrives with the broadcast sample that it applies to and is latched into the tile with ``step_load``. A cross half is dumped when its step had a valid cross product and ``cross_en`` is high in the ``step_load`` cycle. The cross half of a dumped step therefore follows the setting of that step, not the setting of the step in which it is dumped. This matters at the first step of an integration that changes the cross-product enable, when the last step of the previous integration is dumped under the new setting.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +214,7 @@ The restart rule keeps any integration that swaps the halves at least 64 steps l
 Readout
 -------
 
-The readout engine reads the finished half of the six SRAMs through port A, in the pause windows only, and pushes the frame into the FIFO. A frame holds the header, the 768 sums in SRAM and word order, and the 16 level counts (Glenwood-CORR interface, Compute timing). The FIFO word is 33 bits wide, and bit 32 tags the header.
+The readout engine reads the finished half of the six SRAMs through port A, in the pause windows only, and pushes the frame into the FIFO. The read registers of the engines pass the word of the lane being read from lane to lane along each row, like the BIST read data, so each row sends one 32-bit bus east. A frame holds the header, the 768 sums in SRAM and word order, and the 16 level counts (Glenwood-CORR interface, Compute timing). The FIFO word is 33 bits wide, and bit 32 tags the header.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ Only the address, data and enable pins that switch in functional mode need hold 
 BIST
 ~~~~
 
-The ``bist_*`` inputs are registered at the east edge and drive the BIST pins of all six macros, and BIST_CLK is ``cclk``. The read data of the macro chosen by ``bist_sel`` passes a register beside the macro pins and an output register at the east edge. Data read at port sample edge P is thus on ``bist_a_dout`` and ``bist_b_dout`` after edge P + 3.
+The ``bist_*`` inputs are registered at the east edge and drive the BIST pins of all six macros, and BIST_CLK is ``cclk``. The read data of the macro chosen by ``bist_sel`` passes a register beside the macro pins and an output register at the east edge. On the way each lane passes either its own register or the data from the lane west of it, so one 64-bit bus a row reaches the east end and not one a lane. Data read at port sample edge P is thus on ``bist_a_dout`` and ``bist_b_dout`` after edge P + 3.
 
 The macro allows no operation in the cycle before and the cycle after BIST_EN changes. The hand-over follows this order:
 

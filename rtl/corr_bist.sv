@@ -27,8 +27,9 @@ module corr_bist (
   output logic [7:0]    mem_b_addr,
   output logic [31:0]   mem_din,
   output logic [31:0]   mem_bm,
-  input  logic [5:0][31:0] mem_a_dout,
-  input  logic [5:0][31:0] mem_b_dout,
+  output logic [5:0]    mem_pick,
+  input  logic [31:0]   mem_a_dout,
+  input  logic [31:0]   mem_b_dout,
   output logic          bist_on,
   output logic          bist_start,
   output logic          bist_end,
@@ -105,7 +106,8 @@ module corr_bist (
   assign mem_b_men = b_men_q & men_allow;
 
   // read data of the selected SRAM from the registers beside its pins, two
-  // cycles after its command
+  // cycles after its command; the lanes pass it along each row and give 0 for
+  // a lane that is not picked
   logic       out_clk;
   logic [2:0] sel_d;
   logic [2:0] sel_pins;
@@ -124,16 +126,15 @@ module corr_bist (
       bist_a_dout <= '0;
       bist_b_dout <= '0;
     end else begin
-      sel_d    <= sel_q;
-      sel_pins <= sel_d;
-      if (sel_pins <= 3'd5) begin
-        bist_a_dout <= mem_a_dout[sel_pins];
-        bist_b_dout <= mem_b_dout[sel_pins];
-      end else begin
-        bist_a_dout <= '0;
-        bist_b_dout <= '0;
-      end
+      sel_d       <= sel_q;
+      sel_pins    <= sel_d;
+      bist_a_dout <= mem_a_dout;
+      bist_b_dout <= mem_b_dout;
     end
+  end
+
+  for (genvar t = 0; t < 6; t++) begin : g_pick
+    assign mem_pick[t] = sel_pins == 3'(t);
   end
 
 endmodule

@@ -13,7 +13,8 @@ module corr_readout
   input  logic             bist_abort,
   output logic [5:0]       read_en,
   output logic [7:0]       read_addr,
-  input  logic [5:0][31:0] read_data,
+  output logic [5:0]       read_pick,
+  input  logic [31:0]      read_data,
   output logic             count_bank,
   output logic [2:0]       count_sel,
   input  logic [27:0]      count_lsb,
@@ -134,6 +135,11 @@ module corr_readout
     end
   end
 
+  // the lanes pass the read data of the picked one along each row
+  for (genvar t = 0; t < TILES; t++) begin : g_pick
+    assign read_pick[t] = stage_tag[3][2:0] == 3'(t);
+  end
+
   // FIFO write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,7 +154,7 @@ module corr_readout
       end else if (stage_count[3]) begin
         wr_data <= {5'd0, count_word};
       end else begin
-        wr_data <= {1'b0, read_data[stage_tag[3][2:0]]};
+        wr_data <= {1'b0, read_data};
       end
     end
   end

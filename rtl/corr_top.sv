@@ -137,6 +137,9 @@ module corr_top (
   logic [5:0][31:0] mem_a_dout;
   logic [5:0][31:0] bist_a_pins;
   logic [5:0][31:0] bist_b_pins;
+  logic [5:0]       bist_pick;
+  logic [31:0]      bist_a_rows;
+  logic [31:0]      bist_b_rows;
 
   corr_bist u_bist (
     .clk         (cclk),
@@ -167,8 +170,9 @@ module corr_top (
     .mem_b_addr  (mem_b_addr),
     .mem_din     (mem_din),
     .mem_bm      (mem_bm),
-    .mem_a_dout  (bist_a_pins),
-    .mem_b_dout  (bist_b_pins),
+    .mem_pick    (bist_pick),
+    .mem_a_dout  (bist_a_rows),
+    .mem_b_dout  (bist_b_rows),
     .bist_on     (bist_on),
     .bist_start  (bist_start),
     .bist_end    (bist_end),
@@ -432,6 +436,8 @@ module corr_top (
   logic [5:0]       read_en;
   logic [7:0]       read_addr;
   logic [5:0][31:0] read_data;
+  logic [5:0]       read_pick;
+  logic [31:0]      read_word;
 
   for (genvar t = 0; t < 6; t++) begin : g_lane
     logic        rd_en;
@@ -488,6 +494,29 @@ module corr_top (
     );
   end
 
+  // read data chains
+  // each row passes the data of its picked lane from west to east, so that one bus a row, and not one a lane, runs
+  // along the strips and across the sram rows to the east end
+  logic [5:0][31:0] read_chain;
+  logic [5:0][31:0] bist_a_chain;
+  logic [5:0][31:0] bist_b_chain;
+
+  for (genvar t = 0; t < 6; t++) begin : g_chain
+    if (t % 3 == 0) begin : g_row_start
+      assign read_chain[t]   = read_pick[t] ? read_data[t] : '0;
+      assign bist_a_chain[t] = bist_pick[t] ? bist_a_pins[t] : '0;
+      assign bist_b_chain[t] = bist_pick[t] ? bist_b_pins[t] : '0;
+    end else begin : g_row_next
+      assign read_chain[t]   = read_pick[t] ? read_data[t] : read_chain[t-1];
+      assign bist_a_chain[t] = bist_pick[t] ? bist_a_pins[t] : bist_a_chain[t-1];
+      assign bist_b_chain[t] = bist_pick[t] ? bist_b_pins[t] : bist_b_chain[t-1];
+    end
+  end
+
+  assign read_word   = read_chain[2] | read_chain[5];
+  assign bist_a_rows = bist_a_chain[2] | bist_a_chain[5];
+  assign bist_b_rows = bist_b_chain[2] | bist_b_chain[5];
+
   // readout and FIFO
   logic        fifo_wr_en;
   logic [32:0] fifo_wr_data;
@@ -514,7 +543,8 @@ module corr_top (
     .bist_abort    (bist_abort),
     .read_en       (read_en),
     .read_addr     (read_addr),
-    .read_data     (read_data),
+    .read_pick     (read_pick),
+    .read_data     (read_word),
     .count_bank    (read_count_bank),
     .count_sel     (read_count_sel),
     .count_lsb     (count_lsb),
