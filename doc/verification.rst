@@ -309,6 +309,24 @@ The later cases of the Glenwood-CORR design review were checked against the benc
      - the held address phase, so the slave ignores an address phase that meets its registers in reset and keeps HREADYOUT at 1
      - ``BENCH FAIL cycle 17038: line 18 (write of 004): OKAY after -1 wait states, one expected`` (the bench allows the two wait states of a held transfer, so the old slave's one wait state counts as -1)
 
+Tile bench
+----------
+
+The top cannot present some inputs of a tile: ``cross_en`` and the valid bits change only at integration boundaries, and every step has valid samples or none. The tile bench (``corr_tile_tb``) drives the ports of one tile directly, keeps its own reference of the delay line, the four products of every lag, the step sums and the dump, and checks ``dly_out`` and both dump outputs in every cycle after reset. It is an extra bench of the tile's sign-off configuration, so it counts towards the tile's mutant score but not at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - contents
+   * - random
+     - 203 steps of random samples and valid bits with a reset between two dumps (25,984 dump words checked)
+   * - corners
+     - 23 steps: all samples invalid, valid samples early in the step only, ``cross_en`` high only on invalid samples and at ``step_load``, one valid cross product, ``cross_en`` rising and falling within a step, broadcast or delay line alone valid, and a reset in the middle of a dump (3,002 dump words)
+
+Each run passes from zero, random and all-ones register states, and each fails on a copy of the RTL with ``cross_seen`` never reset, one bit of a lag's XY product inverted, ``dump_valid`` one cycle too long, or the delay line one register short. The bench drives 00 on invalid delay-line samples, as the feeder does, because the line stops its clock once it holds no valid sample. The cross half is dumped when its step had a valid cross product and ``cross_en`` is high in the ``step_load`` cycle, which the bench takes from the Glenwood-CORR plan, Tiles.
+
 Mutants out of reach
 --------------------
 

@@ -10,6 +10,13 @@ gds = "build/corr_tile/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the tile's own bench drives its ports directly, where the top cannot: cross_en and valid within a step, steps
+# with no valid product, and the dump outputs in every cycle
+[[extra_bench]]
+top = "corr_tile_tb"
+files = ["tb/corr_tile_tb.sv"]
+plusargs = ["+test=random", "+test=corners"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_tile_func.sdc"]
