@@ -106,11 +106,10 @@ module corr_bist (
   assign mem_b_men = b_men_q & men_allow;
 
   // read data of the selected SRAM from the registers beside its pins, two
-  // cycles after its command; the lanes pass it along each row and give 0 for
-  // a lane that is not picked
+  // cycles after its command; the lanes pass it along each row under a one-hot
+  // pick register, which synthesis can't fold back into a select tree
   logic       out_clk;
   logic [2:0] sel_d;
-  logic [2:0] sel_pins;
 
   corr_clock_gate u_out_gate (
     .clk         (clk),
@@ -122,19 +121,17 @@ module corr_bist (
   always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_d       <= '0;
-      sel_pins    <= '0;
+      mem_pick    <= '0;
       bist_a_dout <= '0;
       bist_b_dout <= '0;
     end else begin
       sel_d       <= sel_q;
-      sel_pins    <= sel_d;
       bist_a_dout <= mem_a_dout;
       bist_b_dout <= mem_b_dout;
+      for (int t = 0; t < 6; t++) begin
+        mem_pick[t] <= sel_d == 3'(t);
+      end
     end
-  end
-
-  for (genvar t = 0; t < 6; t++) begin : g_pick
-    assign mem_pick[t] = sel_pins == 3'(t);
   end
 
 endmodule

@@ -73,6 +73,7 @@ module corr_readout
       stage_count <= '0;
       stage_last  <= '0;
       stage_tag   <= '0;
+      read_pick   <= '0;
       read_en     <= '0;
       read_addr   <= '0;
     end else begin
@@ -81,6 +82,9 @@ module corr_readout
       stage_count <= {stage_count[2:0], index >= FIRST_COUNT};
       stage_last  <= {stage_last[2:0], index == LAST_WORD};
       stage_tag   <= {stage_tag[2:0], index >= FIRST_COUNT ? sum_word[3:0] : {1'b0, sum_word[9:7]}};
+      for (int t = 0; t < TILES; t++) begin
+        read_pick[t] <= stage_tag[2][2:0] == 3'(t);
+      end
       read_en     <= '0;
       if (issue && index != '0 && index < FIRST_COUNT) begin
         read_en[sum_word[9:7]] <= 1'b1;
@@ -133,11 +137,6 @@ module corr_readout
     end else begin
       count_word <= stage_tag[2][3] ? count_usb : count_lsb;
     end
-  end
-
-  // the lanes pass the read data of the picked one along each row
-  for (genvar t = 0; t < TILES; t++) begin : g_pick
-    assign read_pick[t] = stage_tag[3][2:0] == 3'(t);
   end
 
   // FIFO write
