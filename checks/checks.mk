@@ -15,7 +15,13 @@ checks:
 	done; \
 	exit $$failed
 
-own-checks: checks
+# the layout checks, the power figures and the scan shift through every chain, each run even when one before it fails
+own-checks:
+	@failed=0; \
+	for target in checks check-power scan-tile scan-top; do \
+		$(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
+	exit $$failed
 
 check-flat:
 	THREADS=$(THREADS) $(STA) -no_init -no_splash -exit checks/flat_timing.tcl

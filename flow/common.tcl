@@ -73,6 +73,14 @@ proc core_area {} {
     return [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 }
 
+# placement padding in sites, where a level's settings give it: around every cell, and more around the buffers that
+# the clock tree's trims stack at one pin; the detailed placer keeps it only for its session, so each stage sets it
+proc set_padding {} {
+    if {![info exists ::place_padding]} return
+    set_placement_padding -global -left $::place_padding -right $::place_padding
+    set_placement_padding -masters $::cts_buffers -left $::clock_padding -right $::clock_padding
+}
+
 proc setup_routing {} {
     set_routing_layers -signal [lindex $::signal_layers 0]-[lindex $::signal_layers 1]
     dict for {layer adjustment} $::layer_adjustments {

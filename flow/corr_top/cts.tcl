@@ -10,6 +10,7 @@ foreach port $unset_case_ports {
 source $platform_dir/setRC.tcl
 setup_routing
 set_dont_use $dont_use_cells
+set_padding
 set block [ord::get_db_block]
 
 # srams off the tree
@@ -250,24 +251,47 @@ proc leaf_site {iterm} {
     return [lsort $sinks]
 }
 
-# the latest sink of the first pass stays the reference for every pass, and no leaf is delayed beyond it
+# the latest sink of the first pass stays the reference for every pass; a leaf takes one buffer a round, and only
+# while its latest sink stays a buffer's delay, as the round before measured it, under the reference
 set reference ""
+set tail_step [expr {2 * $trim_step}]
+set trim_done {}
+
+proc remove_delay {site} {
+    set net [[lindex $site 0] getNet]
+    set buffer [driver_of $net]
+    set input [[$buffer findITerm A] getNet]
+    foreach pin $site {
+        $pin disconnect
+        $pin connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
 proc tail_trim {} {
-    for {set round 0} {$round < $::trim_rounds} {incr round} {
+    set inserted {}
+    for {set round 0} {$round < 2 * $::trim_rounds} {incr round} {
         sta::worst_slack_cmd max
         lassign [tile_insertion slow] inside_min inside_max
         set latest 0
+        set latest_pin ""
         set leaves {}
         foreach pin [all_registers -clock cclk -clock_pins] {
             set late [pin_arrival $pin slow max]
             if {$late eq ""} continue
             set iterm [sta::sta_to_db_pin $pin]
             if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
-                set latest [expr {max($latest, $late + $inside_max)}]
+                if {$late + $inside_max > $latest} {
+                    set latest [expr {$late + $inside_max}]
+                    set latest_pin [get_full_name $pin]
+                }
                 dict set leaves [list $iterm] [list [expr {$late + $inside_min}] [expr {$late + $inside_max}]]
                 continue
             }
-            set latest [expr {max($latest, $late)}]
+            if {$late > $latest} {
+                set latest $late
+                set latest_pin [get_full_name $pin]
+            }
             set site [leaf_site $iterm]
             if {[dict exists $leaves $site]} {
                 lassign [dict get $leaves $site] earliest last
@@ -279,20 +303,39 @@ proc tail_trim {} {
         if {$::reference eq ""} {
             set ::reference $latest
         }
-        set reference $::reference
-        set count 0
-        dict for {site times} $leaves {
-            lassign $times earliest last
-            set buffers [expr {min(int(ceil(($reference - $::trim_window - $earliest) / $::step)), \
-                int(floor(($reference - $last) / $::step)))}]
-            if {$buffers > 0} {
-                insert_delay $site $buffers $::tail_trim_buffer
-                incr count
+        # a leaf that the last buffer took past the reference loses that buffer again and is left alone from then on
+        set steps {}
+        set undone 0
+        dict for {site before} $inserted {
+            set now [lindex [dict get $leaves $site] 1]
+            lappend steps [expr {$now - $before}]
+            if {$now > $::reference} {
+                remove_delay $site
+                dict set ::trim_done $site 1
+                dict set leaves $site [list $before $before]
+                incr undone
             }
         }
-        puts [format "tail trim round %d: latest %.3f ns, reference %.3f ns, %d of %d leaves early" $round $latest \
-            $reference $count [dict size $leaves]]
-        if {!$count} break
+        if {[llength $steps]} {
+            set ::tail_step [expr {max($::trim_step, [lindex [lsort -real $steps] [expr {int(0.9 * [llength $steps])}]])}]
+        }
+        set inserted {}
+        # a tile pin is a single load, so it takes the small buffer and steps of the group trim
+        dict for {site times} $leaves {
+            lassign $times earliest last
+            set tile [expr {[[[[lindex $site 0] getInst] getMaster] getName] eq $::tile_master}]
+            set step [expr {$tile ? $::trim_step : $::tail_step}]
+            if {$earliest < $::reference - $::trim_window && $last + $step <= $::reference
+                    && ![dict exists $::trim_done $site]} {
+                insert_delay $site 1 [expr {$tile ? $::trim_buffer : $::tail_trim_buffer}]
+                if {!$tile} {
+                    dict set inserted $site $last
+                }
+            }
+        }
+        puts [format "tail trim round %d: latest %.3f ns at %s, reference %.3f ns, %.3f ns a buffer, %d undone, %d of %d leaves early" \
+            $round $latest $latest_pin $::reference $::tail_step $undone [dict size $inserted] [dict size $leaves]]
+        if {![dict size $inserted] && !$undone} break
         estimate_parasitics -placement
     }
 }

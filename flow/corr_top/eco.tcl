@@ -4,6 +4,7 @@ load_corners 6_route $repair_corners
 source $platform_dir/setRC.tcl
 setup_routing
 set_dont_use $dont_use_cells
+set_padding
 
 set block [ord::get_db_block]
 set eco $build/eco
@@ -84,8 +85,7 @@ proc touched_nets {before} {
     return $nets
 }
 
-set route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $reports/final_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/final_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 set summary [open $reports/final_eco.txt w]
 
 for {set round 0} {1} {incr round} {

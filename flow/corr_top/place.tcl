@@ -14,6 +14,7 @@ setup_routing
 set_dont_use $dont_use_cells
 
 set start [clock seconds]
+set_padding
 global_placement -density $place_density -routability_driven -timing_driven
 
 dict for {clock port_index} $scan_chains {

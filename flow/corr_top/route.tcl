@@ -11,6 +11,7 @@ foreach port $unset_case_ports {
 source $platform_dir/setRC.tcl
 setup_routing
 set_dont_use $dont_use_cells
+set_padding
 set block [ord::get_db_block]
 
 # antenna diodes at the tiles
@@ -47,6 +48,54 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# routing keep-outs
+# with the strips crowded the router sends nets round the tiles, down the tile channels and along the die edges,
+# where their repeaters can't be legalized; the channels stay open only near the spine, where the delay-line pins are
+set layers {}
+foreach name {Metal2 Metal3 Metal4 Metal5} {
+    lappend layers [[ord::get_db_tech] findLayer $name]
+}
+proc keep_out {x1 y1 x2 y2} {
+    foreach layer $::layers {
+        odb::dbObstruction_create $::block $layer $x1 $y1 $x2 $y2
+    }
+}
+set reach [ord::microns_to_dbu $channel_route_reach]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$inst getOrient]]
+}
+dict for {low tiles} $rows {
+    set tiles [lsort -integer -index 0 $tiles]
+    for {set i 0} {$i < [llength $tiles] - 1} {incr i} {
+        lassign [lindex $tiles $i] - right high orient
+        set left [lindex $tiles $i+1 0]
+        if {$orient eq "R0"} {
+            keep_out $right [expr {$low + $reach}] $left $high
+        } else {
+            keep_out $right $low $left [expr {$high - $reach}]
+        }
+    }
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+keep_out [$die xMin] [$die yMin] [$die xMax] [$core yMin]
+keep_out [$die xMin] [$core yMax] [$die xMax] [$die yMax]
+
+# clock rules
+# the tree gives every gated subtree's nets double spacing, and at the strips' east ends the fifo's sixteen entry
+# clocks then left a track of overflow in a few gcells, which the router cleared only by dropping their rules one at a
+# time in further rounds of 100; only the trunks of the two domains keep the rule
+set ndr_dropped 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [regexp {cclk|fclk} [$net getName]]} continue
+    $net setNonDefaultRule NULL
+    incr ndr_dropped
+}
+puts "clock rules: dropped on $ndr_dropped gated subtree nets"
+
 # global route
 # congestion stops the stage, and the failed database stays for the congestion map
 set start [clock seconds]
@@ -61,15 +110,27 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# slew and hold on global-route parasitics, setup is left to the eco rounds on extracted ones
+# repair on global-route parasitics
+# the nets that detour to the gaps and spine ends get their repeaters here; a repeater that lands in a tile channel is
+# up to 490 um from a row, beyond the legalizer's usual reach
 repair_design
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+detailed_placement -max_displacement {1000 1000}
+global_route -end_incremental -congestion_report_file $reports/6_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# hold is left to the eco rounds, which repair it on extracted parasitics
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"
+global_route -start_incremental
+detailed_placement -max_displacement {1000 1000}
+global_route -end_incremental -congestion_report_file $reports/6_congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -digits 3 > $reports/6_global_route.max.rpt
+write_db $build/6_1_global_route.odb
 
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
 check_placement -verbose
@@ -77,15 +138,14 @@ check_antennas -report_file $reports/6_global_antennas.rpt
 
 # detailed route
 set start [clock seconds]
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter $route_iterations -drc_report_iter_step 4 \
+    -save_guide_updates -verbose 1
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 
 # a long net that the router moved can break the antenna rule again
 if {[check_antennas -report_file $reports/6_route_antennas.rpt]} {
     repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-        -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
     check_antennas -report_file $reports/6_route_antennas.rpt
 }
 

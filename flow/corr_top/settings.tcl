@@ -77,6 +77,11 @@ set signal_layers {Metal2 Metal5}
 # its tracks
 set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set place_density 0.60
+# the first detailed routes stalled at a few hundred markers, most of them in 100 um squares at the east ends of the
+# strips where up to 60 trim buffers of one clock group stood on one pin; two sites of padding beside every buffer
+# spread such piles, while padding every cell crowded the strips and left global routing with overflow at 50 rounds
+set place_padding 0
+set clock_padding 2
 set utilization_limit 52.0
 # left for the clock tree, the hold buffers at the SRAM inputs and the repair after the tree
 set utilization_margin 4.0
@@ -103,11 +108,16 @@ set hold_margin 0.05
 set repair_corners {slow fast}
 
 # routing
+# the tile channels carry wires this far from the spine edge, past the delay-line pins
+set channel_route_reach 60.0
 set antenna_diode sg13g2_antennanp
 set antenna_diode_pin A
 set antenna_ratio_margin 30
+# the router stalled at 263 markers from its 8th iteration, and the rounds after it take 7 minutes each
+set route_iterations 12
 # plain fill only, since decap cells break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
-set eco_rounds 3
+# one round, since each one runs the router's passes over the whole die again
+set eco_rounds 1

@@ -4,6 +4,7 @@ load_corners 5_1_cts $repair_corners
 source $platform_dir/setRC.tcl
 setup_routing
 set_dont_use $dont_use_cells
+set_padding
 estimate_parasitics -placement
 
 set ::clock_tree_built 1
