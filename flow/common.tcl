@@ -81,6 +81,13 @@ proc set_padding {} {
     set_placement_padding -masters $::cts_buffers -left $::clock_padding -right $::clock_padding
 }
 
+# fill goes into the padding, so the padding is taken off before it and before the placement check after it
+proc clear_padding {} {
+    if {![info exists ::place_padding]} return
+    set_placement_padding -global -left 0 -right 0
+    set_placement_padding -masters $::cts_buffers -left 0 -right 0
+}
+
 proc setup_routing {} {
     set_routing_layers -signal [lindex $::signal_layers 0]-[lindex $::signal_layers 1]
     dict for {layer adjustment} $::layer_adjustments {

@@ -145,7 +145,9 @@ for {set round 0} {1} {incr round} {
     repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_ratio_margin
     detailed_route {*}$route_args
 
+    clear_padding
     filler_placement $fill_cells
+    set_padding
     global_connect
 }
 close $summary
@@ -153,6 +155,7 @@ close $summary
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
+clear_padding
 check_placement -verbose
 check_supplies
 check_antennas -report_file $reports/final_antennas.rpt

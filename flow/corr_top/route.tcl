@@ -141,6 +141,7 @@ set start [clock seconds]
 detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter $route_iterations -drc_report_iter_step 4 \
     -save_guide_updates -verbose 1
 puts "detailed route took [expr {[clock seconds] - $start}] s"
+write_db $build/6_2_detail_route.odb
 
 # a long net that the router moved can break the antenna rule again
 if {[check_antennas -report_file $reports/6_route_antennas.rpt]} {
@@ -150,6 +151,7 @@ if {[check_antennas -report_file $reports/6_route_antennas.rpt]} {
 }
 
 # fill
+clear_padding
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
