@@ -80,6 +80,6 @@ clean:
 	rm -rf build/corr_tile build/corr_top build/signoff build/bench build/handoff
 
 # layout picture of the README, made from the flow's picture
-doc-picture: top-picture
+doc-picture: top-routed-picture
 	@mkdir -p doc/images
-	convert $(TOP)/reports/placed.png -resize 480x -colors 32 PNG8:doc/images/corr_top.png
+	convert $(TOP)/reports/routed.png -resize 640x -colors 64 PNG8:doc/images/corr_top.png

@@ -1,5 +1,7 @@
 include = "signoff/corr_top.limits.toml"
 design = "designs/corr_top.json"
+# a 2.7 x 2.6 mm die with six hardened tiles: the layout checks run several times longer than on a block
+patience = 3
 
 [files]
 synth = "build/corr_top/1_synth.v"
