@@ -86,3 +86,44 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; functional mode holds scan_en and scan_mode low"
+
+# the AHB-Lite slave takes HTRANS[1] alone and ignores HBURST and HPROT (Glenwood-CORR interface, AHB-Lite slave)
+[[allow]]
+what = "unread_input"
+names = ["HBURST[*]", "HPROT[*]", "HTRANS[0]"]
+reason = "the slave treats BUSY as IDLE and needs neither burst nor protection information"
+
+# clock-domain crossings between cclk and fclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_sync.toggle", "u_cfg_xfer.ack", "u_cfg_xfer.req", "u_done_sync.toggle", "u_fifo.rd_gray", "u_fifo.wr_gray", "u_overrun_sync.toggle", "u_readout.delivering", "u_timer.run"]
+reason = "two-stage synchronizers: event toggles, the configuration handshake, Gray FIFO pointers and the status levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["crst_n"]
+to = ["u_crst_sync.stage"]
+reason = "compute reset, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_crst_sync.stage[1]", "u_frst_sync.stage[1]"]
+reason = "each domain's synchronized reset reaches the other domain only through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].word"]
+to = ["u_fifo.rd_data"]
+reason = "FIFO words are read only at entries that the synchronized Gray write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_xfer.held"]
+to = ["u_cfg_xfer.cfg_c"]
+reason = "the configuration is held while its request toggle crosses, and taken when the synchronized request arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["frst_n"]
+to = ["u_ahb.held", "u_frst_sync.stage"]
+reason = "frst_n clears its synchronizer and the slave's held-address flag directly; the bus master is reset by frst_n and drives IDLE in the cycle of its release, so the flag's input is 0 when the clear ends"

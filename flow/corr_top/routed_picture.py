@@ -2,7 +2,7 @@ import os
 
 import pya
 
-# the top's own wires and straps over the outlines of its cells and macros, nothing below the top drawn
+# the top's own wires and straps over the outlines of its cells and macros, nothing inside them drawn
 view = pya.LayoutView()
 view.load_layout(gds, False)
 view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.lyp"))
@@ -21,6 +21,6 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-color", "#808080")
 view.min_hier_levels = 0
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(image, 1100, 1270)

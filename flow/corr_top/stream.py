@@ -32,6 +32,28 @@ top = layout.cell(arguments.top)
 if top is None:
     sys.exit(f"{arguments.def_file} has no cell {arguments.top}")
 
+# the tile's lef has no ORIGIN, and the def reader then mirrors an FS tile about its placement point instead of
+# about its own middle, which puts it a tile height below the die; the displacement is corrected by that height
+tile_height = None
+for lef in arguments.lef:
+    with open(lef) as text:
+        macro = None
+        for line in text:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro == "corr_tile":
+                tile_height = round(float(words[3]) / layout.dbu)
+if tile_height is None:
+    sys.exit("no SIZE for corr_tile in the lef files")
+moved = 0
+for instance in top.each_inst():
+    if instance.cell.name == "corr_tile" and instance.trans.is_mirror() and instance.trans.angle == 0:
+        if instance.trans.disp.y - tile_height < 0:
+            instance.trans = db.Trans(db.Trans.M0, instance.trans.disp.x, instance.trans.disp.y + tile_height)
+            moved += 1
+print(f"{moved} mirrored tiles moved up by their height")
+
 # cells and macros come from their gds, the def gives only their outlines and pins
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
