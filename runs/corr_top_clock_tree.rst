@@ -10,7 +10,7 @@ The tree builder puts macros and clock gates on a macro tree and delays a separa
    slow cclk flat skew 3.098 ns late, 2.803 ns early, tile insertion 2.032 to 2.385 ns
    fast cclk flat skew 1.429 ns late, 1.293 ns early, tile insertion 0.761 to 0.969 ns
 
-Two trims follow the tree, both at the slow corner. The group trim delays every tile, every clock gate's registers and the register tree by buffers ahead of their root pin until their mean arrivals meet the latest group's. The tail trim then puts buffers ahead of each leaf, or tile, whose earliest sink lies more than 0.35 ns below the latest sink, without passing that latest sink. The tree's buffers are then held in place. Without that, legalizing the hold buffers moved leaves by up to 0.3 ns, and a second tail pass chasing the new latest sink delayed 791 of 802 leaves.
+Two trims follow the tree, both at the slow corner. The group trim delays every tile, every clock gate's registers and the register tree by buffers ahead of their root pin until their mean arrivals meet the latest group's. The tail trim then puts one buffer a round ahead of each leaf, or tile, whose earliest sink lies more than 0.35 ns below the latest sink, as long as the leaf's latest sink stays a measured buffer delay under it. A leaf that still went past that reference loses its buffer again: one buffer in front of ``u_feeder_usb.out_valid`` took it from under the reference to 4.907 ns. The tree's buffers are then held in place, because legalizing the hold buffers around them had moved leaves by up to 0.3 ns, and a second tail pass after the repair only adds buffers below the first pass's reference.
 
 .. list-table::
    :header-rows: 1
@@ -23,20 +23,28 @@ Two trims follow the tree, both at the slow corner. The group trim delays every 
      - 0
      - 3.098 ns
      - 1.429 ns
-   * - group trim on every ungated leaf (tile views of the placed tile, insertion taken as zero)
-     - 1,946
-     - 0.567 ns
-     - 0.284 ns
-   * - group and tail trim, second tail pass after repair
-     - 1,541 and 791 more leaves
+   * - group and tail trim, second tail pass chasing the latest sink after repair
+     - 362 and 791 more leaves
      - 0.821 ns
      - 0.488 ns
    * - group and tail trim, tree held after the trim
      - 362
-     - 0.572 ns
-     - 0.377 ns
+     - 0.663 ns
+     - 0.540 ns
+   * - one buffer a round, overshoots taken back, tree held
+     - 471
+     - 0.461 ns
+     - 0.384 ns
 
-Setup and hold were repaired after the tree at both corners with scan_en and scan_mode free, in functional mode and then, in a session of its own, in shift mode, with 1,281 and 17 hold buffers, most of them at the SRAM inputs. The stage's reports, with placement parasitics:
+::
+
+   slow cclk registers: 3779 pins, late arrival 4.325 to 4.694 ns
+   slow cclk srams: 12 pins, late arrival 4.388 to 4.711 ns
+   slow cclk tiles: 12 pins, late arrival 4.251 to 4.661 ns
+   slow cclk flat skew 0.461 ns late, 0.531 ns early, tile insertion 2.032 to 2.385 ns
+   fast cclk flat skew 0.384 ns late, 0.293 ns early, tile insertion 0.761 to 0.969 ns
+
+Setup and hold were repaired after the tree at both corners with scan_en and scan_mode free, in functional mode and then, in a session of its own, in shift mode, with 1,063 and 17 hold buffers, most of them at the SRAM inputs. The stage's reports, with placement parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -46,22 +54,37 @@ Setup and hold were repaired after the tree at both corners with scan_en and sca
      - setup TNS
      - hold WNS
    * - func, slow
-     - +0.053 ns
+     - +0.029 ns
      - 0
-     - +0.051 ns
+     - +0.053 ns
    * - func, fast
-     - +3.009 ns
+     - +3.060 ns
      - 0
      - +0.050 ns
    * - shift, slow
-     - +1.285 ns
+     - +1.608 ns
      - 0
-     - +0.051 ns
+     - +0.053 ns
    * - shift, fast
-     - +4.462 ns
+     - +4.651 ns
      - 0
      - +0.050 ns
 
-The worst setup path is still a feeder level counter (``u_feeder_usb.level_count[168]`` to ``[195]``), its ripple increment now 53 ps inside the period.
+The cells take 436,891 um2 of the 1,704,534 um2 that the macros, halos and keep-outs leave free (25.6%, against 52%). The worst setup path is still a feeder level counter's ripple increment, now within 30 ps of the period.
 
-The spread is 28 ps inside the limit at the slow corner. The latest sinks are the SRAM clock pins (up to 5.072 ns) and the earliest the tiles' first registers (4.500 ns), and neither can be moved by adding delay. The figures are from this script's own measure with placement parasitics and the tile's views; the flat check on both netlists with extracted parasitics is not part of this run.
+The figures are from this script's own measure with placement parasitics and the tile's views. A trial with 3 threads in place of the flow's 4 built a different tree, whose latest sink after the first tail round lay 0.23 ns earlier, so the spread holds for this tree only. The flat check on both netlists with extracted parasitics is not part of this run.
+
+Tree after the read chains
+--------------------------
+
+With the read chains and two sites of padding round every buffer, the group trim added 259 buffers and the tail trim 11 more. The spread at the slow corner is set by one SRAM clock pin, whose buffer hangs from a net two levels above its nearest leaf:
+
+::
+
+   slow cclk registers: 3785 pins, late arrival 4.197 to 4.545 ns
+   slow cclk srams: 12 pins, late arrival 4.240 to 4.819 ns
+   slow cclk tiles: 12 pins, late arrival 4.115 to 4.566 ns
+   slow cclk flat skew 0.704 ns late, 0.563 ns early, tile insertion 2.032 to 2.385 ns
+   fast cclk flat skew 0.394 ns late, 0.284 ns early, tile insertion 0.761 to 0.969 ns
+
+Without the B_CLK pin of lane 1's SRAM (4.819 ns) the slow spread would be 0.451 ns. The tail trim only delays early sinks, so a late SRAM pin stays late; its buffer drives four clock pins spread along the SRAM's edge from one place. This is over the 0.6 ns of the specification in the flow's own count, and the flat check on the final layout gives the figure that counts.

@@ -24,3 +24,15 @@ tile_final,corr_tile,final,0.363,0.000,0.031,,0,403568,ae7c5e7,rebuilt by make; 
 tile_signoff2,corr_tile,final,0.363,0.000,0.031,,0,403568,ae7c5e7,signoff --record on the make build: PASS; port skew 0.197 ns; clock slew 144.5 ps
 top_spine_ends,corr_top,route,,,,0,,,,global route on the core widened to 215 um spine ends with strips for 42% and most tracks kept: overflow 3 after 25 iterations and 0 after 30; detailed route not finished
 top_cts,corr_top,cts,0.053,0.000,0.050,,,,,trimmed compute tree; flow skew count 0.572 ns slow and 0.377 ns fast; placement parasitics
+top_grt_placed,corr_top,route,,,,25173,,,,placed floorplan with 13.6 um spine ends; first-pass overflow on the sram rows; no clear after 98 iterations; stopped
+top_fences,corr_top,place,-2.03,,-0.66,,,,,lanes and feeders moved into their strips after global placement; 1606 and 1840 nets across the sram rows against 726 and 662; rejected
+top_ends_lowadj,corr_top,route,,,,108,,,,spine ends 215 um; Metal2 0.2 and Metal4 0.05; overflow 108 after 40 iterations; not cleared; stopped
+top_strips42,corr_top,route,,,,0,,,,strips for 42% placement; Metal3 0.15 and Metal5 0.05; overflow 0 after 30 iterations
+top_cts_held,corr_top,cts,0.029,0.000,0.050,,,436891,,trims with overshoots taken back and the tree held; flow skew 0.461 ns slow and 0.384 ns fast; 25.6% of the free area
+top_route_64,corr_top,route,,,,0,263,,,detailed route stalled at 263 markers from its 8th iteration (23845 at the first); stopped at the 10th
+top_route_keepouts,corr_top,route,,,,0,435,,,route stage with routing keep-outs in the tile channels and repair at global route: 435 markers at the 7th detailed-route iteration; 404 of the 634 markers of the 4th in one 100 um square at the east end of the south strip; stopped by the session end
+top_padded,corr_top,route,-0.07,,0.03,72,,,,one site of padding round every cell and two round buffers; flow skew 0.676 ns slow after the tree; global-route overflow 78 gcells after 25 rounds and 72 after 50 at the strips' east ends and the first sram gap; stopped
+tile_signoff3,corr_tile,final,0.363,0.000,0.031,,0,403568,5e71575,full sign-off with the tile bench as extra bench: PASS; control mutants 70% (14 of 20); mutants 93.3%
+top_route,corr_top,route,-6.913,-292.547,-1.125,0,46,5288945,d4c98cd,registered read chains and buffer padding; global route clear after 137 rounds; detailed route 38 markers then 46 after the antenna diodes; 8 antenna nets; extracted slow corner
+top_eco_attempts,corr_top,final,-3.905,,0.050,,,,,eco round of 47 repair buffers and 730 hold buffers (setup -3.905 and hold +0.050 on the round's own estimate); reroute stopped on pins without access points (DRT-1231) six times and once passed its first pass with 938284 markers; stopped and switched off
+top_final,corr_top,final,-6.913,-291.5,-1.125,0,46,5288945,6e0bcc8,final database = routed one with no eco round; signoff corr_top run in two parts (layout checks apart); misses in signoff/pending

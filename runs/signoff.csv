@@ -12,3 +12,13 @@ corr_tile,setup_slack_ns,0.362886
 corr_tile,synth_cells,21200
 corr_tile,timed_endpoints,21622
 corr_tile,wire_length_um,798157
+corr_top,bench_macs_per_cycle,768
+corr_top,cell_area_um2,439326
+corr_top,core_area_um2,6.93161e+06
+corr_top,die_area_um2,7.15241e+06
+corr_top,hold_slack_ns,-1.12537
+corr_top,period_ns,7.5
+corr_top,power_mw,229.36
+corr_top,setup_slack_ns,-6.91287
+corr_top,synth_cells,13575
+corr_top,wire_length_um,2.97036e+06

@@ -2,9 +2,9 @@
 
 Glenwood-CORR is the four-stream XF lag correlator of a limb sounder's spectrometer chip, built as one hard macro in IHP SG13G2. It takes 2-bit samples of the X and Y polarizations of two sidebands at 133.3 MHz, forms XX, YY, XY and YX at 96 lags of each sideband in six hardened 32-lag tiles (768 multiply-accumulates a cycle), integrates them into 32-bit sums in six two-port 256x32 SRAMs, and delivers one frame per integration through a 32-bit AHB-Lite slave on a 50 MHz fabric clock.
 
-![placed top](doc/images/corr_top.png)
+![routed top](doc/images/corr_top.png)
 
-The picture shows the top as placed with the widened spine ends (run record corr_top_spine_ends): the LSB tiles north and the mirrored USB tiles south, the SRAM rows and the engine and centre strips between them, the gaps between SRAMs kept clear. It is drawn by `make doc-picture` from the flow's picture (flow/corr_top/picture.py).
+The picture shows the routed top (run top_final, drawn from its GDS by `make doc-picture`): the LSB tiles north and the mirrored USB tiles south, the two SRAM rows, and the engine and centre strips between them, with the wires of the top on Metal2 to Metal5 and its grid on TopMetal1 and TopMetal2.
 
 ## Targets and results
 
@@ -12,35 +12,41 @@ Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.cs
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| compute clock, tile | 7.5 ns | setup +0.360 ns, hold +0.033 ns at every corner and mode, sign-off extraction | signoff corr_tile (tile_final) | ae7c5e7 |
-| compute clock, top | 7.5 ns | placed WNS -0.011 ns on the first floorplan (within 5% of the period); +0.394 ns placed and +0.053 ns after the clock tree on the widened one, placement parasitics; not routed | top_place; corr_top_spine_ends, corr_top_clock_tree | 0e54483; TOPFLOW |
-| fabric clock, top | 20 ns | placed WNS +0.871 ns | top_place | 0e54483 |
-| scan shift | 40 ns | tile +28.5 ns; top placed +4.6 ns | signoff corr_tile; top_place | ae7c5e7; 0e54483 |
-| throughput | 768 MAC a cycle | 768.0 | bench run sustained | 8795ffb |
-| tile utilization | 58% | 57.89% | signoff corr_tile | ae7c5e7 |
-| top utilization of free area | 52% | 45.74% placed on the first floorplan, 30.88% on the widened one | top_place; corr_top_spine_ends | 0e54483; TOPFLOW |
-| channels between tiles | 40 um | 39.84 um | top_place, check-utilization | 0e54483 |
-| compute skew across the hierarchy | 0.6 ns | 0.572 ns slow and 0.377 ns fast in the flow's own count after the trims; check-skew (flat) read 2.64 ns on the first tree and has not run on the trimmed one | corr_top_clock_tree | TOPFLOW |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.065% (sign-off); top 0.30% placed estimate | signoff corr_tile; top_place | ae7c5e7; 0e54483 |
-| idle power | 15% of full load | 3.39% (12.5 of 369.5 mW) | check-power | 21cb27c |
-| partial-load power | 40% of full load | 29.42% (108.7 of 369.5 mW) | check-power | 21cb27c |
-| tile cells | 18,000 estimate | 19,896 logic cells (17,141 area-mapped) | signoff corr_tile; corr_tile_lags | ae7c5e7 |
-| top's own cells | 9,000 estimate | 13,236 logic cells | top_place | 0e54483 |
-| coverage | 90% lines and branches | top 99.0% / 99.1% (try_top2), tile 100% / 100% (signoff corr_tile) | signoff coverage | 6956090; ae7c5e7 |
-| mutants | 85% all, 70% control | top 29/30, 17/20; tile 28/30, 14/20 | signoff mutants (mutants_v3; signoff corr_tile) | 8795ffb; ae7c5e7 |
+| compute clock, tile | 7.5 ns | setup +0.363 ns, hold +0.031 ns at every corner and mode, sign-off extraction | signoff corr_tile (tile_signoff3) | 5e71575 |
+| compute clock, top | 7.5 ns | routed, sign-off extraction: setup -6.913 ns slow (328 endpoints), -0.612 ns typical, +2.426 ns fast; hold -1.125 ns slow, -0.821 ns typical, -0.627 ns fast; recovery -0.161 ns | signoff corr_top (top_final) | 6e0bcc8 |
+| fabric clock, top | 20 ns | met at every corner apart from the output hold of bist_b_dout, -0.053 ns fast | signoff corr_top (top_final) | 6e0bcc8 |
+| scan shift | 40 ns | tile +28.5 ns; top hold as in func, -1.125 ns slow | signoff corr_tile; signoff corr_top | 5e71575; 6e0bcc8 |
+| throughput | 768 MAC a cycle | 768.0 | bench run sustained | 5e71575 |
+| tile utilization | 58% | 57.88% | check-utilization (top_final) | 6e0bcc8 |
+| top utilization of free area | 52% | 22.16% | check-utilization (top_final) | 6e0bcc8 |
+| channels between tiles | 40 um | 39.84 um | check-utilization (top_final) | 6e0bcc8 |
+| compute skew across the hierarchy | 0.6 ns | 1.831 ns slow, 1.136 ns fast over 25,247 sinks; the latest are feeder copy registers at 6.072 ns, behind routed clock nets with slews up to 1.4 ns | check-skew (top_final) | 6e0bcc8 |
+| flat timing across the hierarchy | 0 ns | setup -6.913 ns slow func (+1.759 ns shift), +2.426 ns fast; hold -1.125 ns slow, -0.627 ns fast; no tile register off cclk | check-flat (top_final) | 6e0bcc8 |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.065%; top 0.096% (1.15 mV) | signoff corr_tile; signoff corr_top | 5e71575; 6e0bcc8 |
+| idle power | 15% of full load | 5.22% (19.9 of 380.7 mW) | check-power (top_final netlists and SPEF) | 6e0bcc8 |
+| partial-load power | 40% of full load | 30.86% (117.5 of 380.7 mW) | check-power (top_final netlists and SPEF) | 6e0bcc8 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide (107 shapes) | check-tm2 (top_final) | 6e0bcc8 |
+| tile cells | 18,000 estimate | 19,896 logic cells (17,141 area-mapped) | corr_tile_lags | ae7c5e7 |
+| top's own cells | 9,000 estimate | 13,587 logic cells | top_final synthesis | e249664 |
+| coverage | 90% lines and branches | top 99.0% / 99.2%, tile 100% / 100% | signoff coverage | e249664; 5e71575 |
+| mutants | 85% all, 70% control | top 29/30, 18/20; tile 28/30, 14/20 (13/20 by the top's bench alone) | signoff mutants | e249664; 5e71575 |
 
 ## Status
 
-Closed: specification, interface and review table (doc/), bit-exact model and twelve-run self-checking bench, RTL of both levels, constraints by mode, the flow of both levels through placement and the top's clock tree, the tile to GDS with its views and a SIGNOFF PASS of `signoff run signoff/corr_tile.toml` (both modes, every corner, recorded in runs/signoff.csv), the scan shift simulation through all fourteen chains (on placed netlists), the X-check, the power figures and the low-flip analysis, and CI.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench, RTL of both levels, constraints by mode, the tile to GDS with its views and a SIGNOFF PASS of `signoff run signoff/corr_tile.toml` in both modes at every corner (run tile_signoff3), the top through placement, clock tree, routing and GDS (its ECO round is off, see below), the hand-off views, the scan shift simulation through all fourteen chains on the final netlists of both levels, the X-check, the power figures and the low-flip analysis, and CI.
 
 Open:
 
-- The top is not routed yet. Every net that joins the two sides of an SRAM row must pass through the 67 um gaps between SRAMs or the spine ends, because the SRAMs block Metal1 to Metal4 and TopMetal1 carries the grid. About 600 to 800 nets cross each row, more than those openings hold; widening the spine ends to 215 um (die 2,713 um wide), keeping most routing tracks in global routing and sizing the strips for 42% placement cleared the global-route overflow in the last trial, but detailed routing of the top has not completed in this session (run record corr_top_spine_ends). The fix belongs in the floorplan and the RTL's partitioning: per-SRAM BIST and readout registers in the engine strips, so that fewer buses cross the rows.
-- So the top has no GDS, no hand-off views, no full sign-off run, and the flat timing, flat skew, TM2.bR, routed utilization and top power figures on the final layout are not measured. The power figures above use the top's synthesized netlist with wire-load estimates and are estimates.
+- The top's timing is not met after routing. The worst setup path (-6.913 ns) reads the level-count copies at the west end with a select from the readout at the east end and brings the word back east in one cycle, about 4.6 mm of wire, and a nand3_1 drives 0.69 pF of it; the router took such nets far longer than their placed estimate, and repair could not buffer them where their routes cross the SRAM rows. The feeder's 28-bit level-count increment is the next path (-0.41 ns at global route). Both call for RTL changes, which this revision does not have: a register stage on each side of the level-count read, with the readout's word pipeline lengthened to match, and the increment written with prefix carry terms, as the engine's adder is. Hold (-1.125 ns slow) and the recovery of the BIST read registers are not repaired, because the ECO stage's reroute stopped on pins without access points (DRT-1231) and is switched off; the final database is the routed one (run records corr_top_route).
+- The routed top has 46 router markers left, 34 of them at the north-east corner of lane 2's SRAM, 5 shorts that the sign-off routing check reports, and 8 nets over the antenna ratio. Slew and capacitance are over on 461 and 126 pins at the slow corner, the clock slew on 90 register clock pins at the typical corner is over its 150 ps, and the port skew of cclk is 0.518 ns against 0.5 ns.
+- The compute skew across the hierarchy is 1.831 ns slow and 1.136 ns fast on the routed top (check-skew), against 0.6 ns. After the tree the flow's own count was 0.704 ns, set by one SRAM clock pin (run record corr_top_clock_tree); on the routed nets the clock slew at 90 register pins is over 150 ps at the typical corner (up to 1.4 ns). The gated subtrees had their double-spacing rule taken off for routing; whether that or the routes round the SRAM rows slowed them was not examined.
+- DRC of the top passes (the tiles and SRAMs as black boxes, density not checked). LVS matches apart from the two signal-to-supply shorts that the routing check also reports.
+- RTL freeze is not declared, since the two timing paths above call for RTL changes.
+- The tile's control-mutant score reaches its bar of 70% only with the tile bench, an extra bench that a release does not count; the top's bench alone catches 13 of 20.
 - The low-flip analysis proved no never-toggling flop constant (862 never toggle, 754 proofs undecided); the lag-0 sign bits of the first tile of each sideband are constant by arithmetic but are kept, since all six tiles share one hardened block.
-- RTL freeze is not declared, because the top's routing problem may call for RTL changes.
+- The locked cell limits are 36,000 for the tile and 18,000 for the top, twice the specification's estimates of 18,000 and 9,000; both levels pass either bar.
 
-signoff/pending lists no row: every check that the CI runs passes, and the top's full sign-off run, which would show the remaining misses, has not been made.
+The top's sign-off (run top_final) was made on the final database in three parts, each with its own output folder: every check but drc and lvs, then drc and lvs, then structure and crossings again once the unread bus inputs and the eight crossings between cclk and fclk were listed in signoff/corr_top.toml (both pass since). The first part also failed record, since runs/signoff.csv had no row for the top; a later run with `--record` wrote it. Every miss of the top's sign-off stands in signoff/pending with its figure, and so do the misses of the project's own flat timing and skew checks.
 
 The design is not signed off: only a SIGNOFF PASS of both levels from `make signoff` counts, and the top has not reached one.
 
