@@ -31,7 +31,7 @@ Padding every cell made the strips fuller and the overflow moved to the strips' 
 Routed top
 ----------
 
-The full route of the registered read chains (stage 6_route, 8 threads) needed 137 rounds of global routing and the router's own drop of the double-spacing rule on one register-tree net before the overflow was cleared (852 s). Setup at global-route parasitics was -4.22 ns before repair and -0.41 ns after it, on the feeder's level-count increment. The detailed route went from 21,926 markers to 38 in its 12 iterations (1,607 s). 108 nets then broke the antenna rule, the diodes put in for them made the router start again from 8,681 markers, and it ended at 46, 34 of them in one 100 um square at the north-east corner of the SRAM of lane 2 (x 2,470 to 2,490 um, y 1,523 to 1,540 um), where the BIST port's data registers, the SRAM's tie cells and the hold buffers at its inputs stand against the SRAM's edge and the keep-out of the row beside it. 8 nets still broke the antenna rule.
+The full route of the registered read chains (stage 6_route, 8 threads) needed 137 rounds of global routing and the router's own drop of the double-spacing rule on one register-tree net before the overflow was cleared (852 s). Setup at global-route parasitics was -4.22 ns before repair and -0.414 ns after it, on the tile reset stage to the rst_n pins of two USB tiles, with the BIST read chain next (-0.318 ns). In the earlier route of the same RTL, lost before fill, the feeder's level-count increment was worst (-0.396 ns). The detailed route went from 21,926 markers to 38 in its 12 iterations (1,607 s). 108 nets then broke the antenna rule, the diodes put in for them made the router start again from 8,681 markers, and it ended at 46, 34 of them in one 100 um square at the north-east corner of the SRAM of lane 2 (x 2,470 to 2,490 um, y 1,523 to 1,540 um), where the BIST port's data registers, the SRAM's tie cells and the hold buffers at its inputs stand against the SRAM's edge and the keep-out of the row beside it. 8 nets still broke the antenna rule.
 
 ::
 

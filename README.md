@@ -37,7 +37,7 @@ Closed: specification, interface and review table (doc/), bit-exact model, the t
 
 Open:
 
-- The top's timing is not met after routing. The worst setup path (-6.913 ns) reads the level-count copies at the west end with a select from the readout at the east end and brings the word back east in one cycle, about 4.6 mm of wire, and a nand3_1 drives 0.69 pF of it; the router took such nets far longer than their placed estimate, and repair could not buffer them where their routes cross the SRAM rows. The feeder's 28-bit level-count increment is the next path (-0.41 ns at global route). Both call for RTL changes, which this revision does not have: a register stage on each side of the level-count read, with the readout's word pipeline lengthened to match, and the increment written with prefix carry terms, as the engine's adder is. Hold (-1.125 ns slow) and the recovery of the BIST read registers are not repaired, because the ECO stage's reroute stopped on pins without access points (DRT-1231) and is switched off; the final database is the routed one (run records corr_top_route).
+- The top's timing is not met after routing. The worst setup path (-6.913 ns) reads the level-count copies at the west end with a select from the readout at the east end and brings the word back east in one cycle, about 4.6 mm of wire, and a nand3_1 drives 0.69 pF of it; the router took such nets far longer than their placed estimate, and repair could not buffer them where their routes cross the SRAM rows. At global route, after repair, the worst paths were the tile reset stage to two tiles' rst_n (-0.414 ns) and the BIST read chain (-0.318 ns); in an earlier route of the same RTL that was lost before fill, the feeder's 28-bit level-count increment was worst (-0.396 ns). The level-count read and the increment call for RTL changes, which this revision does not have: a register stage on each side of the level-count read, with the readout's word pipeline lengthened to match, and the increment written with prefix carry terms, as the engine's adder is. Hold (-1.125 ns slow) and the recovery of the BIST read registers (-0.161 ns) are not repaired, because the ECO stage's reroute stopped on pins without access points (DRT-1231) and is switched off; the final database is the routed one (run records corr_top_route).
 - The routed top has 46 router markers left, 34 of them at the north-east corner of lane 2's SRAM, 5 shorts that the sign-off routing check reports, and 8 nets over the antenna ratio. Slew and capacitance are over on 461 and 126 pins at the slow corner, the clock slew on 90 register clock pins at the typical corner is over its 150 ps, and the port skew of cclk is 0.518 ns against 0.5 ns.
 - The compute skew across the hierarchy is 1.831 ns slow and 1.136 ns fast on the routed top (check-skew), against 0.6 ns. After the tree the flow's own count was 0.704 ns, set by one SRAM clock pin (run record corr_top_clock_tree); on the routed nets the clock slew at 90 register pins is over 150 ps at the typical corner (up to 1.4 ns). The gated subtrees had their double-spacing rule taken off for routing; whether that or the routes round the SRAM rows slowed them was not examined.
 - DRC of the top passes (the tiles and SRAMs as black boxes, density not checked). LVS matches apart from the two signal-to-supply shorts that the routing check also reports.
