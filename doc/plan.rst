@@ -549,7 +549,7 @@ The architecture's first estimate was a tile of about 730 x 900 um, strips of ab
 
 The top's own logic came out at 13,236 cells in the flow's synthesis (14,244 with buffers, 4,012 flops), against the estimate of 9,000, and its placed area is 0.38 mm2 against the estimated 0.21 to 0.24 mm2. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), which a frame needs until its half is reused, the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops. The strips are therefore 389 um together and not 160 um, and the die is 2,659 um tall. The strip heights are computed from the netlist on every run until the RTL is frozen.
 
-The first global routes of the top showed that the spine ends of 13.6 um, with the two 67 um gaps between SRAMs, cannot carry the 600 to 800 nets that cross each SRAM row. The core therefore reaches 201.6 um beyond the tile rows at both ends (spine ends of 215 um, die 2,713.44 um wide), which is the floorplan now in the flow. Global routing cleared its overflow only with most routing tracks kept and the strips sized for 42% placement, and the top has not been routed in detail yet, so this width is a trial and not a result (run record corr_top_spine_ends).
+The first global routes of the top showed that the spine ends of 13.6 um, with the two 67 um gaps between SRAMs, cannot carry the 600 to 800 nets that cross each SRAM row. The core therefore reaches 201.6 um beyond the tile rows at both ends (spine ends of 215 um, die 2,713.44 um wide), which is the floorplan now in the flow. Global routing cleared its overflow only with most routing tracks kept and the strips sized for 42% placement (run record corr_top_spine_ends). The top has since been routed on this floorplan, once the BIST and readout read data were passed lane to lane so that one bus a row runs east; its timing is not met (run record corr_top_route). With the strips computed from that netlist the die is 2,713.44 x 2,635.92 um.
 
 Channels and gaps
 ~~~~~~~~~~~~~~~~~
