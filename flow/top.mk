@@ -114,7 +114,7 @@ $(TOP)/6_route.odb: $(TOP_STAMPS)/6_route | $(TOP)/5_cts.odb
 
 # eco rounds on the routed database
 $(TOP_STAMPS)/final: $(TOP_STAMPS)/6_route FORCE
-	$(call stamp,$@,$< flow/corr_top/eco.tcl flow/extract.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$@,$< flow/corr_top/eco.tcl flow/corr_top/corners.tcl flow/extract.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP_STAMPS)/final | $(TOP)/6_route.odb
 	$(call openroad,flow/corr_top/eco.tcl,$(TOP)/logs/final_eco.log,$(TOP_ENV))

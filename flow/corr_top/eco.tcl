@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/corr_top/corners.tcl
 
 load_corners 6_route $repair_corners
 source $platform_dir/setRC.tcl
@@ -36,16 +37,22 @@ proc figures {} {
         dict set found setup_$corner [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $corner max]]]
         dict set found hold_$corner [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
     }
+    lassign [trim_sites] latest sites
+    dict set found skew [format %.3f [expr {$latest - [tcl::mathfunc::min {*}[lmap {key times} $sites {lindex $times 0}]]}]]
     dict set found slew [sta::max_slew_violation_count]
     dict set found capacitance [sta::max_capacitance_violation_count]
-    # no fanout count: on this netlist it crashes the timer (signal 11 in CheckFanouts), and repair_design and the
-    # sign-off electrical check cover fanout
+    # no fanout count: on this netlist it crashes the timer (signal 11 in CheckFanouts), and the sign-off electrical
+    # check covers fanout
     return $found
 }
 
 proc clean {found} {
     dict for {name value} $found {
-        if {[string match setup_* $name] || [string match hold_* $name] ? $value < 0 : $value > 0} {
+        if {$name eq "skew"} {
+            if {$value > $::skew_window} {
+                return 0
+            }
+        } elseif {[string match setup_* $name] || [string match hold_* $name] ? $value < 0 : $value > 0} {
             return 0
         }
     }
@@ -131,13 +138,250 @@ proc route_round {} {
     error "pins without access after $attempt attempts"
 }
 
-# no repair rounds on the top for now
-# the first round's reroute (730 hold buffers and 2,157 nets) stopped on pins without access points (DRT-1231) six
-# times, each on a few other nets, and once got through its first pass with 938,284 markers; until that is solved the
-# final database is the routed one, extracted and checked, with its hold and setup misses open
-set eco_rounds 0
+# one round: its detailed route alone took about 40 minutes on the top, with the route stage of another run beside it
+set eco_rounds 1
 
-set route_args [list -output_drc $reports/final_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+# the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.1 ns inside it, since the tile's
+# registers are seen here through the spread that its views give
+set skew_window 0.5
+
+# clock repair
+# the tree builder hung the sixteen buffers of one fabric-tree level on one root (fanout 16 against the kit's 8),
+# seven registers of strip 0 straight on a first-level buffer across 1.5 mm (the domain's earliest sinks, 305 ps of
+# clock slew), and the group trim put its small buffer in front of groups of up to eight registers (up to 259 ps);
+# such nets are split behind new buffers, and the small trim buffers that drive several pins take the next size
+proc clock_loads {net} {
+    return [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+}
+
+proc split_clock_net {net groups master} {
+    set sta_net [get_nets [$net getName]]
+    foreach group $groups {
+        set x 0
+        set y 0
+        set pins {}
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] - px py
+            incr x $px
+            incr y $py
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set count [llength $group]
+        insert_buffer -buffer_cell $master -net $sta_net -load_pins $pins -buffer_name clkbuf_eco_split \
+            -net_name clknet_eco_split -location [list [ord::dbu_to_microns [expr {$x / $count}]] \
+            [ord::dbu_to_microns [expr {$y / $count}]]]
+        [[lindex $group 0] getNet] setSigType CLOCK
+    }
+}
+
+proc clock_repair {limit span} {
+    set split 0
+    set spread 0
+    set resized 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set loads [lsort -command {apply {{a b} {
+            expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+        }}} [clock_loads $net]]
+        set count [llength $loads]
+
+        # fanout
+        if {$count > $limit} {
+            set groups [expr {($count + $limit - 1) / $limit}]
+            set size [expr {($count + $groups - 1) / $groups}]
+            set members {}
+            for {set group 0} {$group < $groups} {incr group} {
+                lappend members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            }
+            split_clock_net $net $members [[$driver getMaster] getName]
+            incr split
+            continue
+        }
+
+        # spread of a net of registers alone
+        set registers 1
+        foreach iterm $loads {
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_buf_* [$master getName]] || [$master isBlock]} {
+                set registers 0
+            }
+        }
+        if {$registers && $count > 1} {
+            set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+            set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+            set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+                - [tcl::mathfunc::min {*}$ys]}]
+            if {$extent > $span} {
+                set groups {}
+                set members {}
+                foreach iterm $loads {
+                    lassign [$iterm getAvgXY] - x y
+                    if {[llength $members] && $x - $left + max($y, $top) - min($y, $bottom) > $span / 4} {
+                        lappend groups $members
+                        set members {}
+                    }
+                    if {![llength $members]} {
+                        lassign [list $x $y $y] left top bottom
+                    }
+                    lappend members $iterm
+                    set top [expr {max($top, $y)}]
+                    set bottom [expr {min($bottom, $y)}]
+                }
+                lappend groups $members
+                split_clock_net $net $groups [lindex $::cts_buffers 1]
+                incr spread
+                continue
+            }
+        }
+
+        # small trim buffers on several pins
+        if {$count > 1 && [[$driver getMaster] getName] eq $::trim_buffer && [string match clkbuf_trim_* [$driver getName]]} {
+            # the tree's buffers are held in place, and a larger one has to move clear of its neighbours
+            $driver swapMaster [[ord::get_db] findMaster [lindex $::cts_buffers 1]]
+            $driver setPlacementStatus PLACED
+            incr resized
+        }
+    }
+    puts "clock repair: $split nets split for fanout, $spread for their spread, $resized trim buffers resized"
+    return [list $split $spread $resized]
+}
+
+# skew trim
+# the tree was balanced on placement estimates, and on the routed parasitics of run top_final2 the domain's sinks spread
+# 0.85 ns at the slow corner against a limit of 0.6 ns; a buffer can only delay, so each leaf or tile pin whose earliest
+# sink lies more than the window below the domain's latest sink gets one in front of its sinks, and gives it back if
+# that takes its latest sink past the latest of the domain. The new nets have no parasitics until the round's route, so
+# each step is judged on pin loads alone, and the next round's extraction shows what it came to
+set trim_count 0
+proc trim_sites {} {
+    sta::worst_slack_cmd max
+    lassign [tile_insertion slow] inside_min inside_max
+    set sites [dict create]
+    set latest 0
+    foreach pin [all_registers -clock cclk -clock_pins] {
+        set late [pin_arrival $pin slow max]
+        if {$late eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
+            set key [list tile [get_full_name $pin]]
+            set first [expr {$late + $inside_min}]
+            set last [expr {$late + $inside_max}]
+        } else {
+            set key [list leaf [get_full_name [get_nets -of_objects $pin]]]
+            set first $late
+            set last $late
+        }
+        set latest [expr {max($latest, $last)}]
+        if {[dict exists $sites $key]} {
+            lassign [dict get $sites $key] early late_now pins
+            dict set sites $key [list [expr {min($early, $first)}] [expr {max($late_now, $last)}] [lappend pins $pin]]
+        } else {
+            dict set sites $key [list $first $last [list $pin]]
+        }
+    }
+    # a site keeps its key when its pins move to a trim buffer's net: the kind and the names of its pins
+    set named [dict create]
+    dict for {key times} $sites {
+        dict set named [list [lindex $key 0] [lsort [lmap pin [lindex $times 2] {get_full_name $pin}]]] $times
+    }
+    return [list $latest $named]
+}
+
+proc skew_trim {window} {
+    lassign [trim_sites] reference sites
+    set done {}
+    set trims {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set inserted {}
+        dict for {key times} $sites {
+            lassign $times first last pins
+            if {$first >= $reference - $window || [dict exists $done $key]} continue
+            lassign $key kind name
+            set master [expr {$kind eq "tile" ? $::trim_buffer : [lindex $::cts_buffers 1]}]
+            set x 0
+            set y 0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] - px py
+                incr x $px
+                incr y $py
+            }
+            set count [llength $pins]
+            set name eco_trim_$::trim_count
+            incr ::trim_count
+            insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+                -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+                -buffer_name $name -net_name ${name}_clk
+            # insert_buffer appends a number to the names that it is given, so the buffer is found as the driver
+            set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+            set buffer ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            if {$buffer eq "" || ![string match ${name}* [$buffer getName]]} {
+                error "skew trim: insert_buffer made no $name"
+            }
+            set name [$buffer getName]
+            $net setSigType CLOCK
+            lappend trims $name
+            dict set inserted $key $name
+        }
+        if {![dict size $inserted]} break
+        lassign [trim_sites] - sites
+        set undone 0
+        dict for {key name} $inserted {
+            if {[lindex [dict get $sites $key] 1] > $reference} {
+                set inst [get_cells -quiet $name]
+                if {[llength $inst] != 1} {
+                    error "skew trim: no single buffer $name to take back"
+                }
+                remove_buffers $inst
+                set trims [lsearch -all -inline -not -exact $trims $name]
+                dict set done $key 1
+                incr undone
+            }
+        }
+        lassign [trim_sites] latest sites
+        set earliest [tcl::mathfunc::min {*}[lmap {key times} $sites {lindex $times 0}]]
+        puts [format "skew trim pass %d: %d buffers, %d taken back, spread %.3f ns (%.3f to %.3f ns)" $pass \
+            [dict size $inserted] $undone [expr {$latest - $earliest}] $earliest $latest]
+    }
+    return [llength $trims]
+}
+
+# antennas on the routed block
+# repair_antennas on a block with unrouted nets draws wires from their global routes and leaves them in the database,
+# where the router keeps them and stops on their pin stubs (DRT-1231); so diodes go in only once every net is routed
+proc antenna_rounds {} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set count [check_antennas]
+        puts "eco antennas, pass $pass: $count nets"
+        if {$count == 0} {
+            return
+        }
+        # the round's global route ends with a little congestion, which the repair's own global route must allow too,
+        # or the detailed router refuses its guides (DRT-0352)
+        repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin -allow_congestion
+        route_round
+    }
+    puts "eco antennas: [check_antennas] nets left after $pass passes"
+}
+
+# a full detailed route of the round's changes still had 16 markers after the route stage's 12 iterations on the
+# database of run top_final2, so the round gets more
+set eco_route_iterations 20
+set route_args [list -output_drc $reports/final_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
 set summary [open $reports/final_eco.txt w]
 
 for {set round 0} {1} {incr round} {
@@ -166,8 +410,15 @@ for {set round 0} {1} {incr round} {
     set before [snapshot]
     remove_fillers
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer,clone"
+    set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
+    puts $summary "  clock repair (fanout, spread, resized): [clock_repair $cts_cluster_size $span]"
+    puts $summary "  skew trim: [skew_trim $skew_window] buffers"
+
+    # a net that a repair makes has no parasitics until it is routed (EST-0027), so the repairs would see no wire on
+    # it: repair_design split fanouts behind sg13g2_buf_1 cells, and with those kept from it behind delay cells, which
+    # then drove up to 0.71 pF across the die (setup -6.126 and -6.503 ns after the route); setup is therefore
+    # repaired by sizing alone, on nets whose extracted parasitics stay valid
+    repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
     repair_timing -hold -hold_margin $hold_margin
 
     # old cells stay where they are while the new and resized ones are legalized
@@ -193,9 +444,24 @@ for {set round 0} {1} {incr round} {
         }
     }
     puts "eco round $round: [llength $nets] nets rerouted"
-    global_route -end_incremental -congestion_report_file $reports/final_eco_congestion.rpt
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_ratio_margin
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/final_eco_congestion.rpt
+
+    # with only the touched nets rerouted, the detailed router was left with about 780 markers after eight iterations
+    # on the database of run top_final2, while a detailed route from scratch ends clean in the route stage; so every
+    # net loses its wires and is routed again along its guides
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco round $round: wires of $cleared nets cleared"
+    set start [clock seconds]
     route_round
+    puts "eco round $round: detailed route took [expr {[clock seconds] - $start}] s"
+    write_db $eco/round_${round}_routed.odb
+    antenna_rounds
 
     clear_padding
     filler_placement $fill_cells
