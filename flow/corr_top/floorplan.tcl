@@ -61,23 +61,9 @@ foreach inst [$block getInsts] {
 # scan_replace crashes once the power grid exists, so it runs here
 scan_replace
 
-# strips from the cell area, snapped to whole rows, with a halo row at each macro edge
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE"} {
-        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-}
 lassign [master_size $tile_master] tile_width tile_height
 lassign [master_size $sram_master] sram_width sram_height
 set core_width [snap_up [expr {3 * $tile_width + 2 * $tile_channel + 2 * $spine_end}] 0.48]
-set placeable [expr {$cell_area * $place_growth / ($place_target / 100.0) / $core_width}]
-set strip_height {}
-dict for {strip share} $strip_share {
-    dict set strip_height $strip [format %.2f [snap_up [expr {$share * $placeable + 2 * $macro_halo}] $row_height]]
-}
-puts [format "floorplan: %.0f um2 of cells, strips %s um" $cell_area $strip_height]
 
 # core from two tile rows, two sram rows and the three strips between them
 set core_x [snap_up $edge_space 0.48]

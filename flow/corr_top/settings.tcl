@@ -41,13 +41,11 @@ set tile_channel 39.84
 # the core reaches this far beyond the tile rows at both ends, so that the spine's north-south nets, about 700 at each
 # sram row, find tracks past the srams; a whole number of strap pitches keeps the TopMetal1 columns off the tile edges
 set spine_end 201.6
-# the strips share the free area that the top's own cells need at the placement target; the growth from synthesis
-# to placement is the fanout-8 buffering and the port buffers
-# the target is well under the limit because the nets that cross the sram rows run along the strips to the gaps
-# and the spine ends, and at 47% the strips had too few horizontal tracks for them
-set place_target 42.0
-set place_growth 1.12
-set strip_share {north 0.32 centre 0.36 south 0.32}
+# strip heights, fixed at RTL freeze: they share the 345,825 um2 of cells of the frozen netlist grown by 12% for
+# buffering, at 42% placement density, with a halo row at each macro edge; the density is well under the limit
+# because the nets that cross the sram rows run along the strips to the gaps and the spine ends, and at 47% the strips
+# had too few horizontal tracks for them
+set strip_height {north 120.96 centre 132.30 south 120.96}
 set macro_halo 3.78
 set pin_layer Metal3
 set pin_sides {
