@@ -138,7 +138,7 @@ proc route_round {} {
     error "pins without access after $attempt attempts"
 }
 
-# one round: its detailed route alone took about 40 minutes on the top, with the route stage of another run beside it
+# one round, about half an hour on the top at 8 threads, most of it in the detailed routes
 set eco_rounds 1
 
 # the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.1 ns inside it, since the tile's
