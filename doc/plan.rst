@@ -348,7 +348,7 @@ The ``clk`` pin of the tile is near the middle of its spine-facing edge. The fiv
 Top clock trees
 ~~~~~~~~~~~~~~~
 
-The compute tree starts at the ``cclk`` pin on the west edge and runs east along the centre strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its views, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. It also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
+The compute tree starts at the ``cclk`` pin on the west edge and runs east along the centre strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its views, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. The tree is balanced on placement estimates, so the eco round balances it again on the routed parasitics, by putting buffers in front of the early leaves and tile pins. The balance also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
 
 The fabric tree starts at the ``fclk`` pin on the east edge and stays within the east end of the centre strip, where the AHB-Lite slave, the configuration registers, the FIFO read side and the fabric synchronizers are placed.
 
@@ -547,7 +547,7 @@ The architecture's first estimate was a tile of about 730 x 900 um, strips of ab
      - 2 x 975.24 + 2 x 136.97 + 389.34 + 2 x 20.16, rounded to rows
      - 2,658.60 um
 
-The top's own logic came out at 13,236 cells in the flow's synthesis (14,244 with buffers, 4,012 flops), against the estimate of 9,000, and its placed area is 0.38 mm2 against the estimated 0.21 to 0.24 mm2. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), which a frame needs until its half is reused, the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops. The strips are therefore 389 um together and not 160 um, and the die is 2,659 um tall. The strip heights are computed from the netlist on every run until the RTL is frozen.
+The top's own logic came out at 13,236 cells in the flow's synthesis (14,244 with buffers, 4,012 flops), against the estimate of 9,000, and its placed area is 0.38 mm2 against the estimated 0.21 to 0.24 mm2. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), which a frame needs until its half is reused, the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops. The strips are therefore 389 um together and not 160 um, and the die is 2,659 um tall. The strip heights were computed from the netlist on every run until the RTL freeze. They are now fixed in the flow's settings at the values of the frozen netlist (north 120.96 um, centre 132.30 um, south 120.96 um), and the die outline of 2,713.44 x 2,643.48 um is a die-area goal of the top's sign-off.
 
 The first global routes of the top showed that the spine ends of 13.6 um, with the two 67 um gaps between SRAMs, cannot carry the 600 to 800 nets that cross each SRAM row. The core therefore reaches 201.6 um beyond the tile rows at both ends (spine ends of 215 um, die 2,713.44 um wide), which is the floorplan now in the flow. Global routing cleared its overflow only with most routing tracks kept and the strips sized for 42% placement (run record corr_top_spine_ends). The top has since been routed on this floorplan, once the BIST and readout read data were passed lane to lane so that one bus a row runs east; its timing is not met (run record corr_top_route). With the strips computed from that netlist the die is 2,713.44 x 2,635.92 um.
 

@@ -40,3 +40,8 @@ top_strips_first,corr_top,route,-1.592,,,,3,,ce59ad9,strip trees on the 70242e6 
 top_final2,corr_top,final,-3.815,-270.483,-0.068,0,0,5303337,4084bdb,strip trees with roots at the spine ends and hold repair at global route; no eco round; routing and lvs pass; 10 antenna nets; flat skew 0.851 ns slow; signoff corr_top in two parts
 tile_signoff4,corr_tile,final,0.363,0.000,0.031,,0,403568,213875b,sign-off of the unchanged tile layout on the frozen RTL: PASS; control mutants 70% (14 of 20) with the tile bench counted
 top_eco_trial2,corr_top,final,-3.815,,,,,,4084bdb,eco round rerouting every signal net with the clock wires kept: 44 buffers and 33 resized in repair; global route ended in congestion (GRT-0116); eco stays off
+top_strip_split,corr_top,route,-8.468,,,16,,,f2630c2,trial of fanout and spread splits in the tree stage (uncommitted); global route ended with 16 gcells of overflow (GRT-0116); with the overflow allowed -7.50 ns after the global route and -8.468 ns after repair_design on the router's estimate; stopped and the fixes moved to the eco round
+top_eco_a,corr_top,final,-6.126,,-0.031,,0,,f2630c2,first eco round on the top_final2 route (uncommitted script): repair_design split fanouts with sg13g2_buf_1 that then drove up to 0.65 pF; hold +0.014 slow and -0.031 fast; eco skew 0.598 ns; no antenna net left; replaced by run top_eco
+top_eco_b,corr_top,final,-6.503,,-0.059,,0,,f2630c2,second eco round on the top_final2 route (uncommitted script) with sg13g2_buf_1 and buf_2 kept from the repairs: repair_design split fanouts behind delay cells that then drove up to 0.71 pF; hold +0.016 slow and -0.059 fast; eco skew 0.630 ns; replaced by run top_eco
+tile_signoff5,corr_tile,final,0.363,0.000,0.031,,0,403568,19a9d36,sign-off of the unchanged tile layout with its die-area goal: PASS; control mutants 70% (14 of 20) with the tile bench counted
+top_eco,corr_top,final,-2.460,-69.58,-0.076,,0,5309994,87cfe31,one eco round on the top_final2 route: clock repair and skew trim (221 buffers) then sizing-only setup repair and 61 hold buffers; full detailed route to 0 markers and antennas to 0 nets; flat skew 0.666 ns; signoff corr_top in two parts
