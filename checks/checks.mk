@@ -54,7 +54,7 @@ fails = @mkdir -p build/checks/selftest; \
 checks-selftest: build/checks/selftest/corr_top_func.sdc
 	$(call fails,flat_timing,check-flat FLAT_SLACK_LIMIT=10)
 	$(call fails,skew,check-skew SKEW_LIMIT=0.001)
-	$(call fails,utilization,check-utilization TILE_UTILIZATION_LIMIT=30 TOP_UTILIZATION_LIMIT=30 CHANNEL_LIMIT=30)
+	$(call fails,utilization,check-utilization TILE_UTILIZATION_TARGET=70 TOP_UTILIZATION_TARGET=30 CHANNEL_LIMIT=30)
 	$(call fails,tm2_spacing,check-tm2 TM2_WIDE=3)
 	$(call fails,clock_slew,check-clock-slew SDC_FUNC=build/checks/selftest/corr_top_func.sdc)
 	@echo "checks-selftest: every check failed on its bad input"

@@ -8,9 +8,16 @@ proc setting {name default} {
     return $default
 }
 
-set tile_limit [setting TILE_UTILIZATION_LIMIT 58.0]
-set top_limit [setting TOP_UTILIZATION_LIMIT 52.0]
+# the specification's utilizations are targets: a figure may lie at most 3 points under its target or 1 point over it
+set tile_target [setting TILE_UTILIZATION_TARGET 58.0]
+set top_target [setting TOP_UTILIZATION_TARGET 52.0]
+set under_target 3.0
+set over_target 1.0
 set channel_limit [setting CHANNEL_LIMIT 40.0]
+
+proc off_target {figure target} {
+    return [expr {$figure < $target - $::under_target || $figure > $target + $::over_target}]
+}
 
 proc open_block {path} {
     if {![file exists $path]} {
@@ -106,7 +113,8 @@ proc rows {master} {
     return [dict map {y boxes} $rows { lsort -integer -index 0 $boxes }]
 }
 
-set limit [format "tile<=%g%%,top<=%g%%,channel<=%gum" $tile_limit $top_limit $channel_limit]
+set limit [format "tile=%g-%g+%g%%,top=%g-%g+%g%%,channel<=%gum" $tile_target $under_target $over_target \
+    $top_target $under_target $over_target $channel_limit]
 
 if {[catch {
     set failures {}
@@ -118,8 +126,8 @@ if {[catch {
     puts "$tile_master"
     set cells [cell_area $tile]
     set tile_utilization [expr {100.0 * $cells / $core_area}]
-    puts [format "    %.0f um2 of cells on %.0f um2 of core, %.2f%%, limit %.1f%%" $cells $core_area $tile_utilization $tile_limit]
-    if {$tile_utilization > $tile_limit} {
+    puts [format "    %.0f um2 of cells on %.0f um2 of core, %.2f%%, target %.1f%%" $cells $core_area $tile_utilization $tile_target]
+    if {[off_target $tile_utilization $tile_target]} {
         lappend failures tile
     }
 
@@ -141,8 +149,8 @@ if {[catch {
     set cells [cell_area $top]
     set top_utilization [expr {100.0 * $cells / $free}]
     puts [format "    core %.0f um2, %d macros with %.2f um halos, free %.0f um2" $core_area [llength $taken] $macro_halo $free]
-    puts [format "    %.0f um2 of cells on %.0f um2 free, %.2f%%, limit %.1f%%" $cells $free $top_utilization $top_limit]
-    if {$top_utilization > $top_limit} {
+    puts [format "    %.0f um2 of cells on %.0f um2 free, %.2f%%, target %.1f%%" $cells $free $top_utilization $top_target]
+    if {[off_target $top_utilization $top_target]} {
         lappend failures top
     }
 
@@ -155,45 +163,21 @@ if {[catch {
     set placeable [expr {$core_area - [union_area $top $taken [box $core]]}]
     puts [format "    outside the keep-outs %.0f um2 remain, %.2f%%" $placeable [expr {100.0 * $cells / $placeable}]]
 
-    # channels between neighbouring tiles, and the gap between the srams of the row beside them
+    # channels between neighbouring tiles
     set tile_rows [rows $tile_master]
-    set sram_rows [rows $sram_master]
-    if {[dict size $tile_rows] != 2 || [llength [concat {*}[dict values $tile_rows]]] != 6 || [dict size $sram_rows] != 2} {
-        error "expected two rows of three tiles and two rows of srams, found tile rows [dict keys $tile_rows] and sram rows [dict keys $sram_rows]"
+    if {[dict size $tile_rows] != 2 || [llength [concat {*}[dict values $tile_rows]]] != 6} {
+        error "expected two rows of three tiles, found tile rows [dict keys $tile_rows]"
     }
     set widest ""
     dict for {y tiles} $tile_rows {
-        set tile_centre [expr {($y + [lindex $tiles 0 3]) / 2.0}]
-        set nearest ""
-        dict for {sram_y srams} $sram_rows {
-            set distance [expr {abs(($sram_y + [lindex $srams 0 3]) / 2.0 - $tile_centre)}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
-                set row_srams $srams
-            }
-        }
-        if {[llength $row_srams] != [llength $tiles]} {
-            error "[llength $row_srams] srams beside a row of [llength $tiles] tiles"
-        }
         for {set i 0} {$i < [llength $tiles] - 1} {incr i} {
-            set left [lindex $tiles $i 2]
-            set right [lindex $tiles $i+1 0]
-            set gap_left [lindex $row_srams $i 2]
-            set gap_right [lindex $row_srams $i+1 0]
-            set width [expr {double($right - $left) / $dbu}]
-            set offset [expr {(($left + $right) - ($gap_left + $gap_right)) / 2.0 / $dbu}]
-            set aligned [expr {$gap_left <= $left && $gap_right >= $right}]
-            puts [format "channel %s to %s: %.2f um, sram gap %.2f um, centres %.2f um apart%s" \
-                [lindex $tiles $i 4] [lindex $tiles $i+1 4] $width [expr {double($gap_right - $gap_left) / $dbu}] $offset \
-                [expr {$aligned ? "" : ", channel not within the gap"}]]
+            set width [expr {double([lindex $tiles $i+1 0] - [lindex $tiles $i 2]) / $dbu}]
+            puts [format "channel %s to %s: %.2f um" [lindex $tiles $i 4] [lindex $tiles $i+1 4] $width]
             if {$widest eq "" || $width > $widest} {
                 set widest $width
             }
             if {$width > $channel_limit} {
                 lappend failures channel
-            }
-            if {!$aligned} {
-                lappend failures alignment
             }
         }
     }

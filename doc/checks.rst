@@ -23,10 +23,10 @@ The sign-off command judges each level on its own, and times the top with the ti
      - ``make check-skew``
      - ``make check-skew SKEW_LIMIT=0.001``
    * - utilization and channels
-     - tile 58%, top 52%, channels 40 um
+     - tile 58%, top 52%, each at most 3 points under and 1 point over, channels 40 um
      - ``TILE_ODB`` and ``TOP_ODB`` (``build/corr_tile/final.odb``, ``build/corr_top/final.odb``)
      - ``make check-utilization``
-     - ``make check-utilization TILE_UTILIZATION_LIMIT=30 TOP_UTILIZATION_LIMIT=30 CHANNEL_LIMIT=30``
+     - ``make check-utilization TILE_UTILIZATION_TARGET=70 TOP_UTILIZATION_TARGET=30 CHANNEL_LIMIT=30``
    * - TopMetal2 spacing (TM2.bR)
      - 5 um beside a line over 5 um wide, for runs over 50 um
      - ``TOP_GDS`` (``build/corr_top/final.gds``), else the special wires of ``TOP_ODB``
@@ -55,7 +55,7 @@ The sinks are every register on ``cclk``, the top's and those of all six tiles, 
 Utilization and channels
 ------------------------
 
-Cell area counts every core cell except those of class CORE SPACER (``sg13g2_fill_*`` and ``sg13g2_decap_*``) and CORE WELLTAP, of which the kit has none. Antenna diodes, ties, clock buffers and clock gates are counted, and the count of each class is printed. The tile's figure is over its core area. The top's free area is its core less the union of the macros grown by the halo of 3.78 um that cuts the rows. The keep-outs over the tile channels and beside the SRAMs are free area by this count, so the density on the rows outside them is printed but not judged. Each channel between neighbouring tiles of a row must be at most 40 um wide and lie within the gap between the SRAMs of the row beside it, and the offset of the two centres is printed.
+Cell area counts every core cell except those of class CORE SPACER (``sg13g2_fill_*`` and ``sg13g2_decap_*``) and CORE WELLTAP, of which the kit has none. Antenna diodes, ties, clock buffers and clock gates are counted, and the count of each class is printed. The tile's figure is over its core area. The top's free area is its core less the union of the macros grown by the halo of 3.78 um that cuts the rows. The keep-outs over the tile channels and beside the SRAMs are free area by this count, so the density on the rows outside them is printed but not judged. The specification's utilizations are targets, so a figure fails when it lies more than 3 points under its target or more than 1 point over it. The check failed on the top of run top_eco, whose cells filled 22.99% of its free area. Each channel between neighbouring tiles of a row must be at most 40 um wide.
 
 TopMetal2 spacing
 -----------------

@@ -86,8 +86,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; functional mode holds scan_en and scan_mode low"
-
-# the outline at RTL freeze: 730.08 x 975.24 um
-[[goal]]
-figure = "die_area_um2"
-max = 712004

@@ -127,8 +127,3 @@ scheme = "other"
 from = ["frst_n"]
 to = ["u_ahb.held", "u_frst_sync.stage"]
 reason = "frst_n clears its synchronizer and the slave's held-address flag directly; the bus master is reset by frst_n and drives IDLE in the cycle of its release, so the flag's input is 0 when the clear ends"
-
-# the outline at RTL freeze: 2,713.44 x 2,643.48 um
-[[goal]]
-figure = "die_area_um2"
-max = 7172925
