@@ -348,9 +348,9 @@ The ``clk`` pin of the tile is near the middle of its spine-facing edge. The fiv
 Top clock trees
 ~~~~~~~~~~~~~~~
 
-The compute tree starts at the ``cclk`` pin on the west edge and runs east along the centre strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its views, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. The tree is balanced on placement estimates, so the eco round balances it again on the routed parasitics, by putting buffers in front of the early leaves and tile pins. The balance also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
+The compute tree starts at the ``cclk`` pin on the west edge and runs east along the engine strip, with a root of its own for each half of the strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its views, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. The tree is balanced on placement estimates, so the eco round balances it again on the routed parasitics, by putting buffers in front of the early leaves and tile pins. The balance also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
 
-The fabric tree starts at the ``fclk`` pin on the east edge and stays within the east end of the centre strip, where the AHB-Lite slave, the configuration registers, the FIFO read side and the fabric synchronizers are placed.
+The fabric tree starts at the ``fclk`` pin on the east edge and stays within the east end of the engine strip, where the AHB-Lite slave, the configuration registers, the FIFO read side and the fabric synchronizers are placed.
 
 Crossings
 ---------
@@ -477,7 +477,7 @@ A chain stays in one clock domain, and no chain ends on the first stage of a syn
 Floorplan
 ---------
 
-The top is a rectangle built around a spine of SRAMs and engines, with the LSB tiles north of it and the USB tiles south. Samples enter on the west edge and tile 0 of each sideband is the westernmost. The delay line runs east.
+The top is a rectangle as wide as the two tile rows. The LSB tiles lie along the north edge and the USB tiles along the south edge. Each SRAM row lies directly against its tile row, with its pins facing inwards, and all of the top's own logic fills the one engine strip between the two SRAM rows. Samples enter on the west edge and tile 0 of each sideband is the westernmost. The delay line runs east.
 
 .. code-block:: text
 
@@ -485,23 +485,26 @@ The top is a rectangle built around a spine of SRAMs and engines, with the LSB t
    +----------------+----------------+----------------+
    | LSB tile 0 R0  | LSB tile 1 R0  | LSB tile 2 R0  |  975 um
    +----------------+----------------+----------------+
-   |                north engine strip                |
-   |  SRAM 0 MX    ||   SRAM 1 MX    ||   SRAM 2 MX   |  137 um
-   | feeders  centre strip: timer, readout, FIFO  AHB |
-   |  SRAM 3 R0    ||   SRAM 4 R0    ||   SRAM 5 R0   |  137 um
-   |                south engine strip                |
+   |  SRAM 0 R0    ||   SRAM 1 R0    ||   SRAM 2 R0   |  137 um, pins down
+   |                                                  |
+   | feeders     engines 0 to 5, read and       FIFO  |  318 um engine strip
+   |             BIST chains, timer, readout     AHB  |
+   |                                                  |
+   |  SRAM 3 MX    ||   SRAM 4 MX    ||   SRAM 5 MX   |  137 um, pins up
    +----------------+----------------+----------------+
    | USB tile 0 MX  | USB tile 1 MX  | USB tile 2 MX  |  975 um
    +----------------+----------------+----------------+
    west: samples, cclk, crst_n        east: fclk, AHB,
                                       strobes, BIST, scan
 
-Each SRAM sits under its tile with its engine in the strip between them, so the dump pins and the SRAM pins face each other across the engine strip. The north SRAM row is mirrored (MX) so that its pins face up, and the south row is R0 with its pins facing down. The feeders sit at the west end of the spine beside the sample pins, and the AHB-Lite slave and the FIFO read side at the east end.
+Each SRAM is centred on its tile. The lane engines of the LSB tiles lie along the north edge of the strip, beside the pins of their SRAMs, and those of the USB tiles along the south edge. The feeders sit at the west end beside the sample pins, and the AHB-Lite slave, the FIFO and the BIST port at the east end beside theirs. The timer and the readout serve both sidebands from inside the strip, so none of their nets has to pass an SRAM row.
+
+Only the tiles' spine pins cross an SRAM row. They leave the tile's spine-facing edge, run along the 11.34 um space between tile row and SRAM row, which is kept clear of cells, or over the SRAM on Metal5, and come down through the gap under the nearest tile channel or through the end of the row. Each tile has 34 such pins (clock, reset, broadcast, ``step_load``, ``cross_en``, dump bus and scan), so about 100 nets cross each row. The gaps and row ends offer 161 um, or 672 tracks on Metal2 and Metal4, to each row. The flow counts the nets across each row after placement and holds them to half of those tracks.
 
 Sizes
 ~~~~~
 
-The architecture's first estimate was a tile of about 730 x 900 um, strips of about 160 um together and a die of about 2,310 x 2,300 um. The sizes below are derived from the first synthesis and placement of each level (runs corr_tile_outline and corr_top_strips) and replace that estimate. The outline joins the specification's limits as a die area goal when the RTL is frozen.
+The architecture's first estimate was a tile of about 730 x 900 um, strips of about 160 um together and a die of about 2,310 x 2,300 um. The sizes below are derived from the synthesis and routing of each level and replace that estimate. The outlines of both levels are die-area goals of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +520,7 @@ The architecture's first estimate was a tile of about 730 x 900 um, strips of ab
      - plus 4.7% of fanout and port buffers (fanout limit of 8 on the reset, scan enable and broadcast copies)
      - about 395,000 um2
    * - tile core
-     - 395,000 / 0.57, one point under the 58% limit
+     - 395,000 / 0.57, one point under the 58% target
      - 693,000 um2
    * - tile width
      - 1,501 sites (720.48 um) and 4.8 um margins, so that three tiles and two channels span the SRAM row
@@ -525,36 +528,36 @@ The architecture's first estimate was a tile of about 730 x 900 um, strips of ab
    * - tile height
      - 693,000 / 720.48 = 962 um, rounded to 256 rows and a margin row at each edge
      - 975.24 um
-   * - spine width
-     - 3 x 730.08 + 2 x 39.84
+   * - core width
+     - 3 x 730.08 + 2 x 39.84, the two tile rows
      - 2,269.92 um
    * - gap between SRAMs
-     - tile pitch 769.92 - 702.83
+     - tile pitch 769.92 - 702.83, under each tile channel
      - 67.09 um
-   * - top cells placed
-     - 344,272 um2 after scan replacement and ties, times 1.12 for buffering
-     - 385,600 um2
+   * - top cells, routed
+     - the frozen netlist after scan, tree, repair and hold buffers (run top_eco)
+     - 460,375 um2
    * - free area of the top
-     - placed cells at 47%, one point under the 52% limit less 4 points kept for the tree, the SRAM hold buffers and repair after the tree
-     - 820,400 um2
-   * - strips together
-     - 820,400 / 2,269.92 = 361.4 um of placeable height, split 32%, 36% and 32%, with a halo row at each macro edge
-     - 389.34 um (124.74, 139.86, 124.74)
+     - 460,375 / 0.52 at the 52% target
+     - about 885,000 um2
+   * - engine strip
+     - 885,000 less the tile channels, the row ends and gaps and the space between tile and SRAM rows, over 2,269.92 um, rounded to rows
+     - 317.52 um
    * - die width
      - 2,269.92 + 2 x 20.16 for the ring
      - 2,310.24 um
    * - die height
-     - 2 x 975.24 + 2 x 136.97 + 389.34 + 2 x 20.16, rounded to rows
-     - 2,658.60 um
+     - 2 x 975.24 + 2 x 136.97 + 2 x 11.34 + 317.52 + 2 x 20.16, rounded to rows
+     - 2,609.46 um
 
-The top's own logic came out at 13,236 cells in the flow's synthesis (14,244 with buffers, 4,012 flops), against the estimate of 9,000, and its placed area is 0.38 mm2 against the estimated 0.21 to 0.24 mm2. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), which a frame needs until its half is reused, the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops. The strips are therefore 389 um together and not 160 um, and the die is 2,659 um tall. The strip heights were computed from the netlist on every run until the RTL freeze. They are now fixed in the flow's settings at the values of the frozen netlist (north 120.96 um, centre 132.30 um, south 120.96 um), and the die outline of 2,713.44 x 2,643.48 um is a die-area goal of the top's sign-off.
+The die is 6,028,480 um2, under the specification's 6,075,000 um2. The free area that the tiles, the SRAMs and their halos leave is 891,803 um2, of which the tile channels, the SRAM row ends and gaps and the space between tile and SRAM rows are kept clear of cells. The top's own logic came out at 13,236 cells in the flow's synthesis (14,244 with buffers, 4,012 flops), against the estimate of 9,000. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops.
 
-The first global routes of the top showed that the spine ends of 13.6 um, with the two 67 um gaps between SRAMs, cannot carry the 600 to 800 nets that cross each SRAM row. The core therefore reaches 201.6 um beyond the tile rows at both ends (spine ends of 215 um, die 2,713.44 um wide), which is the floorplan now in the flow. Global routing cleared its overflow only with most routing tracks kept and the strips sized for 42% placement (run record corr_top_spine_ends). The top has since been routed on this floorplan, once the BIST and readout read data were passed lane to lane so that one bus a row runs east; its timing is not met (run record corr_top_route). With the strips computed from that netlist the die is 2,713.44 x 2,635.92 um.
+Earlier floorplans put a centre strip for the timer, readout and FIFO between two SRAM rows, with an engine strip on each side. That made 600 to 800 nets cross each SRAM row, and the core had to reach 201.6 um past the tile rows at both ends to route them, which left the top's cells at 23% of the free area (run records corr_top_spine_ends and corr_top_route). A trial with the SRAM rows back to back between two engine strips still left over 500 nets crossing the rows and 8,266 gcells of global-route overflow, because the timer, readout and BIST serve both strips (run record corr_top_floorplan).
 
 Channels and gaps
 ~~~~~~~~~~~~~~~~~
 
-Channels between neighbouring tiles are at most 40 um wide, and the delay-line pins of the two tiles face each other across them. The SRAMs are centred under their tiles, and the 67 um gaps between them line up with the tile channels. The north-south nets of the spine (readout data, BIST and control) pass through these gaps and through the ends of the spine. The gaps are kept clear of logic for them.
+Channels between neighbouring tiles are at most 40 um wide, and the delay-line pins of the two tiles face each other across them. The SRAMs are centred under their tiles, and the 67 um gaps between them line up with the tile channels. The tiles' spine pins reach the engine strip through these gaps and through the 13.6 um ends of the SRAM rows, which are kept clear of logic for them.
 
 Pins
 ~~~~
@@ -582,7 +585,7 @@ Pins
      - ``dly_out_*``, near the spine-facing corner
      - Metal3
 
-The top-level pins lie within the height of the spine on their edge, so that no signal of the top runs over a tile. The spine-facing edge is south in the tile view. In the mirrored USB tiles that edge faces north, and west and east are kept.
+The top-level pins lie within the height of the engine strip on their edge, so that no signal of the top runs over a tile. The spine-facing edge is south in the tile view. In the mirrored USB tiles that edge faces north, and west and east are kept.
 
 Layers and routing
 ~~~~~~~~~~~~~~~~~~
@@ -606,7 +609,7 @@ Metal1, Metal3 and Metal5 run horizontally, and Metal2, Metal4 and TopMetal1 ver
      - TopMetal1 and TopMetal2, Metal5 straps over the SRAMs
      - no signal over a tile. Over an SRAM only east to west on Metal5
 
-The SRAMs block Metal1 to Metal4, so top-level signals cross them only east to west on Metal5, and north-south nets use the gaps and the ends of the spine.
+The SRAMs block Metal1 to Metal4, so top-level signals cross them only east to west on Metal5, and the tiles' spine pins come down through the gaps and the ends of the SRAM rows.
 
 Tile port budgets
 -----------------

@@ -86,7 +86,8 @@ foreach a $macros {
 result macro_placement [expr {[llength $macros] == 12 && ![llength $illegal]}] \
     "[llength $macros] macros [lrange $illegal 0 5]"
 
-# rows north to south: lsb tiles R0, srams MX with pins up, srams R0 with pins down, usb tiles MX
+# rows north to south: lsb tiles R0, srams R0 with pins down, srams MX with pins up, usb tiles MX
+# each sram lies under its own tile, against the tile row, with the engine strip between the sram rows
 proc lane_sram {lane} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $::sram_master && [string first "g_lane\[$lane\].u_sram." [plain_name $inst]] == 0} {
@@ -97,7 +98,7 @@ proc lane_sram {lane} {
 }
 set wrong {}
 set column_edges {lsb {} usb {}}
-foreach sideband {lsb usb} tile_orient {R0 MX} sram_orient {MX R0} {
+foreach sideband {lsb usb} tile_orient {R0 MX} sram_orient {R0 MX} {
     for {set column 0} {$column < 3} {incr column} {
         set tile [$block findInst u_tile_$sideband$column]
         set sram [lane_sram [expr {$column + ($sideband eq "usb" ? 3 : 0)}]]
@@ -124,6 +125,11 @@ set north_sram [lindex [dict get $column_edges lsb] 0 4]
 set south_sram [lindex [dict get $column_edges usb] 0 5]
 if {!($usb_top < $south_sram && $south_sram < $north_sram && $north_sram < $lsb_bottom)} {
     lappend wrong "rows out of order"
+}
+set tile_space [expr {max($lsb_bottom - [lindex [dict get $column_edges lsb] 0 5], \
+    [lindex [dict get $column_edges usb] 0 4] - $usb_top)}]
+if {$tile_space > 2 * $halo} {
+    lappend wrong "an sram row [um $tile_space] um from its tile row"
 }
 result macro_rows [expr {![llength $wrong]}] "orientation and order [lrange $wrong 0 5]"
 
@@ -176,28 +182,65 @@ foreach inst [$block getInsts] {
 result keep_outs [expr {![llength $open] && !$intruders}] \
     "[llength $blockages] blockages, $intruders cells on them [lrange $open 0 5]"
 
-# utilization of the free area: rows left by the macros and their halos, less the keep-outs
+# nets across each sram row, which only the gaps and openings beside the srams carry on Metal2 and Metal4
+# a net crosses a row when it has pins both north and south of it; at most half the tracks beside the row may go to them
+if {$stage ne "2_floorplan"} {
+    set rows [dict create]
+    foreach sideband {lsb usb} {
+        set edges [dict get $column_edges $sideband]
+        dict set rows $sideband [list [lindex $edges 0 4] [lindex $edges 0 5] [lmap edge $edges {lrange $edge 2 3}]]
+    }
+    set crossings [dict create lsb 0 usb 0]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getPlacementStatus] in {NONE UNPLACED}} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set y [[[$iterm getInst] getBBox] yMin]
+            }
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            lappend ys [[$bterm getBBox] yMin]
+        }
+        if {[llength $ys] < 2} continue
+        set low [tcl::mathfunc::min {*}$ys]
+        set high [tcl::mathfunc::max {*}$ys]
+        dict for {sideband row} $rows {
+            if {$low < [lindex $row 0] && $high > [lindex $row 1]} {
+                dict incr crossings $sideband
+            }
+        }
+    }
+    set pitch [expr {[[$tech findLayer Metal2] getPitch] + 0}]
+    set summary {}
+    set crowded 0
+    dict for {sideband row} $rows {
+        set open 0
+        set left [$core xMin]
+        foreach span [lsort -integer -index 0 [lindex $row 2]] {
+            incr open [expr {[lindex $span 0] - $left}]
+            set left [lindex $span 1]
+        }
+        incr open [expr {[$core xMax] - $left}]
+        set tracks [expr {2 * $open / $pitch}]
+        set count [dict get $crossings $sideband]
+        lappend summary [format "%s row %d nets, %d tracks on Metal2 and Metal4 beside it" \
+            [expr {$sideband eq "lsb" ? "north" : "south"}] $count $tracks]
+        if {2 * $count > $tracks} {
+            set crowded 1
+        }
+    }
+    result sram_crossings [expr {!$crowded}] [join $summary {, }]
+}
+
+# utilization of the free area, which the rows cover: the core less the macros and their halos
 set free 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set cuts {}
-    foreach blockage $blockages {
-        if {[$blockage yMax] > [$box yMin] && [$blockage yMin] < [$box yMax] \
-                && [$blockage xMax] > [$box xMin] && [$blockage xMin] < [$box xMax]} {
-            lappend cuts [list [expr {max([$blockage xMin], [$box xMin])}] [expr {min([$blockage xMax], [$box xMax])}]]
-        }
-    }
-    set length [$box dx]
-    set reach [$box xMin]
-    foreach cut [lsort -integer -index 0 $cuts] {
-        lassign $cut x1 x2
-        set x1 [expr {max($x1, $reach)}]
-        if {$x2 > $x1} {
-            set length [expr {$length - ($x2 - $x1)}]
-            set reach $x2
-        }
-    }
-    set free [expr {$free + [um $length] * [um [$box dy]]}]
+    set free [expr {$free + [um [$box dx]] * [um [$box dy]]}]
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -207,10 +250,10 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / $free}]
-set allowed [expr {$utilization_limit - $utilization_margin}]
+set allowed [expr {$utilization_target + 1.0 - $utilization_margin}]
 result utilization [expr {$utilization <= $allowed}] \
-    [format "%.0f um2 of cells on %.0f um2 free, %.2f%%, limit %.1f%% less %.1f points for the tree and hold repair" \
-        $cell_area $free $utilization $utilization_limit $utilization_margin]
+    [format "%.0f um2 of cells on %.0f um2 free, %.2f%%, target %.1f%% and at most 1 point over it, less %.1f points for the tree and hold repair" \
+        $cell_area $free $utilization $utilization_target $utilization_margin]
 
 # pin sides
 set die [$block getDieArea]

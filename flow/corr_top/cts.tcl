@@ -31,23 +31,15 @@ proc plain {name} {
 
 # strips
 # the sram rows block Metal1 to Metal4, so the first routes took clock nets that crossed a row round it through a
-# gap, at up to six times their placed length and 1.5 ns late; each strip gets trees of its own, fed from the end of
-# the spine where its clock port is and the rows leave the way free, and a clock gate whose registers lie in several
-# strips gets a copy in each
-set sram_rows [lsort -unique -integer -index 0 [lmap sram $srams {
-    set box [$sram getBBox]
-    list [$box yMin] [$box yMax]
-}]]
+# gap, at up to six times their placed length and 1.5 ns late; each half of the engine strip gets trees of its own,
+# fed from the end of the spine where its clock port is, and a clock gate whose registers lie in both halves gets a
+# copy in each
+set strip_bottom [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] yMax}]]
+set strip_top [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] yMin}]]
+set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
 
 proc strip_at {y} {
-    set strip 0
-    foreach row $::sram_rows {
-        if {$y < ([lindex $row 0] + [lindex $row 1]) / 2} {
-            return $strip
-        }
-        incr strip
-    }
-    return $strip
+    return [expr {$y < $::strip_middle ? 0 : 1}]
 }
 
 proc strip_of {iterm} {
@@ -167,8 +159,8 @@ puts "clock tree took [expr {[clock seconds] - $start}] s"
 
 # strips again
 # the tree builder moves each root buffer to its tree's centre, and a branch buffer that falls on an sram row is
-# legalized into the strip beyond it; roots and the port's repeaters go back to the spine ends, and every other tree
-# buffer into the strip of the registers below it
+# legalized beyond it; roots and the port's repeaters go back to the spine ends, and every tree buffer outside the
+# strip into the strip beside the registers below it
 proc strip_below {inst} {
     set nets [list [[$inst findITerm X] getNet]]
     while {[llength $nets]} {
@@ -216,13 +208,12 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     if {$x < $sram_left || $x > $sram_right} continue
     set strip [strip_below $inst]
-    if {$strip eq "" || [strip_at $y] == $strip} continue
-    # the nearest row of the registers' strip, just clear of the sram row between
-    set rows [lsort -integer -index 0 $sram_rows]
-    if {$strip > [strip_at $y]} {
-        set y [expr {[lindex $rows [expr {$strip - 1}] 1] + $row_height_dbu}]
+    if {$strip eq "" || ($y > $strip_bottom && $y < $strip_top)} continue
+    # the nearest row of the strip, just clear of the sram row on the registers' side
+    if {$strip} {
+        set y [expr {$strip_top - 2 * $row_height_dbu}]
     } else {
-        set y [expr {[lindex $rows $strip 0] - 2 * $row_height_dbu}]
+        set y [expr {$strip_bottom + $row_height_dbu}]
     }
     $inst setLocation $x $y
     incr moved_branches

@@ -63,13 +63,12 @@ scan_replace
 
 lassign [master_size $tile_master] tile_width tile_height
 lassign [master_size $sram_master] sram_width sram_height
-set core_width [snap_up [expr {3 * $tile_width + 2 * $tile_channel + 2 * $spine_end}] 0.48]
+set core_width [snap_up [expr {3 * $tile_width + 2 * $tile_channel}] 0.48]
 
-# core from two tile rows, two sram rows and the three strips between them
+# core from two tile rows, two sram rows against them and the engine strip between
 set core_x [snap_up $edge_space 0.48]
 set core_y [snap_up $edge_space $row_height]
-set strips [tcl::mathop::+ {*}[dict values $strip_height]]
-set core_height [snap_up [expr {2 * $tile_height + 2 * $sram_height + $strips}] $row_height]
+set core_height [snap_up [expr {2 * $tile_height + 2 * $sram_height + 2 * $tile_sram_space + $strip_height}] $row_height]
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
 set die_width [snap_up [expr {$core_right + $edge_space}] 0.48]
@@ -89,31 +88,32 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set lsb_y [expr {$core_top - $tile_height}]
 set usb_y $core_y
 for {set column 0} {$column < 3} {incr column} {
-    set x [expr {$core_x + $spine_end + $column * ($tile_width + $tile_channel)}]
+    set x [expr {$core_x + $column * ($tile_width + $tile_channel)}]
     place_macro -macro_name [[find_instance $tile_master u_tile_lsb$column] getName] \
         -location [list $x $lsb_y] -orientation R0
     place_macro -macro_name [[find_instance $tile_master u_tile_usb$column] getName] \
         -location [list $x $usb_y] -orientation MX
 }
 
-# sram rows: each engine's sram centred under its tile, pins facing the tile across the engine strip
-set sram_y(lsb) [expr {$lsb_y - [dict get $strip_height north] - $sram_height}]
-set sram_y(usb) [expr {$usb_y + $tile_height + [dict get $strip_height south]}]
-set sram_orient(lsb) MX
-set sram_orient(usb) R0
+# sram rows against the tile rows, each sram centred on its tile with its pins towards the engine strip
+set sram_y(lsb) [expr {$lsb_y - $tile_sram_space - $sram_height}]
+set sram_y(usb) [expr {$usb_y + $tile_height + $tile_sram_space}]
+set sram_orient(lsb) R0
+set sram_orient(usb) MX
 foreach sideband {lsb usb} {
     for {set column 0} {$column < 3} {incr column} {
         set tile_x [lindex [bbox_um [find_instance $tile_master u_tile_$sideband$column]] 0]
-        set sram [lane_sram $sideband $column]
-        place_macro -macro_name [$sram getName] -orientation $sram_orient($sideband) \
-            -location [list [expr {$tile_x + ($tile_width - $sram_width) / 2}] $sram_y($sideband)]
+        set x [expr {$tile_x + ($tile_width - $sram_width) / 2}]
+        place_macro -macro_name [[lane_sram $sideband $column] getName] -orientation $sram_orient($sideband) \
+            -location [list [expr {round($x / 0.005) * 0.005}] $sram_y($sideband)]
     }
 }
 
 # rows outside the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# keep-outs: the tile channels, and the sram rows beside the srams, which carry the north-south nets
+# keep-outs: the tile channels, the sram rows beside the srams and the space between tile and sram rows, which carry
+# the tiles' spine pins to the strip
 proc keep_out {x1 y1 x2 y2} {
     if {$x2 - $x1 < 0.01} return
     odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
@@ -138,10 +138,15 @@ foreach sideband {lsb usb} {
         set left $x2
     }
     keep_out $left [expr {$y1 - $macro_halo}] $core_right [expr {$y2 + $macro_halo}]
+    if {$sideband eq "lsb"} {
+        keep_out $core_x $y2 $core_right [lindex $tiles 0 1]
+    } else {
+        keep_out $core_x [lindex $tiles 0 3] $core_right $y1
+    }
 }
 
 # pin plan
-# pins are spread evenly over the spine, the height between the tile rows, in the order given
+# pins are spread evenly over the engine strip, in the order given
 proc bus {pattern} {
     set names {}
     foreach port [get_ports $pattern] {
@@ -169,8 +174,9 @@ proc spread_pins {side names low high} {
     }
 }
 
-set spine_low [expr {$usb_y + $tile_height + $macro_halo}]
-set spine_high [expr {$lsb_y - $macro_halo}]
+# the engine strip, from the north sram row down to the south one
+set spine_high [expr {$sram_y(lsb) - $macro_halo}]
+set spine_low [expr {$sram_y(usb) + $sram_height + $macro_halo}]
 
 # west: samples beside their feeders, the compute clock and reset in the middle
 set west_pins [concat [bus smp_lsb_*] crst_n cclk [bus smp_usb_*]]

@@ -1,4 +1,4 @@
-# one chain for each clock domain, walked strip by strip in a snake, each strip in columns up one and down the next
+# one chain for each clock domain, walked half by half in a snake, each half in columns up one and down the next
 proc stitch_domain_chain {clock port_index column_width} {
     set block [ord::get_db_block]
     set enable [[$block findBTerm scan_en] getNet]
@@ -15,24 +15,35 @@ proc stitch_domain_chain {clock port_index column_width} {
         error "scan: no scan flops on $clock"
     }
 
-    # strips are told apart by the gaps that the sram rows leave between them
-    set strips {}
-    set strip {}
-    set last_y ""
-    foreach flop [lsort -integer -decreasing -index 2 $flops] {
-        set y [lindex $flop 2]
-        if {$last_y ne "" && $last_y - $y > [ord::microns_to_dbu 50]} {
-            lappend strips $strip
-            set strip {}
+    # the north and south halves of the engine strip
+    set sram_low ""
+    set sram_high ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        set box [$inst getBBox]
+        if {$sram_low eq "" || [$box yMin] < $sram_low} {
+            set sram_low [$box yMin]
         }
-        lappend strip $flop
-        set last_y $y
+        if {$sram_high eq "" || [$box yMax] > $sram_high} {
+            set sram_high [$box yMax]
+        }
     }
-    lappend strips $strip
+    set middle [expr {($sram_low + $sram_high) / 2}]
+    set north {}
+    set south {}
+    foreach flop $flops {
+        if {[lindex $flop 2] > $middle} {
+            lappend north $flop
+        } else {
+            lappend south $flop
+        }
+    }
 
+    # from the scan input at the east edge westward along the north half, and back east along the south half to the
+    # scan output, so that the chain turns once, at the west end
     set chain {}
-    set westward 0
-    foreach strip $strips {
+    set westward 1
+    foreach strip [list $north $south] {
         set keyed {}
         foreach flop $strip {
             lassign $flop inst x y

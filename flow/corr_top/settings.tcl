@@ -38,14 +38,13 @@ set sdc_shift constraints/corr_top_shift.sdc
 # floorplan
 set edge_space 20.16
 set tile_channel 39.84
-# the core reaches this far beyond the tile rows at both ends, so that the spine's north-south nets, about 700 at each
-# sram row, find tracks past the srams; a whole number of strap pitches keeps the TopMetal1 columns off the tile edges
-set spine_end 201.6
-# strip heights, fixed at RTL freeze: they share the 345,825 um2 of cells of the frozen netlist grown by 12% for
-# buffering, at 42% placement density, with a halo row at each macro edge; the density is well under the limit
-# because the nets that cross the sram rows run along the strips to the gaps and the spine ends, and at 47% the strips
-# had too few horizontal tracks for them
-set strip_height {north 120.96 centre 132.30 south 120.96}
+# each sram row lies against its tile row, with its pins towards the one engine strip between the rows, so that only
+# the tiles' spine pins cross a row, through the gaps between srams that line up with the tile channels and the ends;
+# the space between tile and sram row is kept for those pins, since at 7.56 um, two halos, global routing overflowed at
+# the gaps' mouths
+set tile_sram_space 11.34
+# strip height for the specification's 52% of the free area, with the cells of the frozen netlist as routed
+set strip_height 317.52
 set macro_halo 3.78
 set pin_layer Metal3
 set pin_sides {
@@ -70,9 +69,8 @@ set sram_strap_pitch 20.16
 
 # placement
 set signal_layers {Metal2 Metal5}
-# the gaps and spine ends carry every net that crosses an sram row, and the strips carry them there; with the usual
-# 0.65 on Metal2, 0.5 on Metal3 and 0.15 above global routing never cleared its overflow, so every layer keeps most of
-# its tracks
+# the tiles' spine pins gather at the gaps' mouths, where the first global route of this floorplan left its only
+# overflow, so every layer keeps most of its tracks
 set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set place_density 0.60
 # the first detailed routes stalled at a few hundred markers, most of them in 100 um squares at the east ends of the
@@ -80,7 +78,7 @@ set place_density 0.60
 # spread such piles, while padding every cell crowded the strips and left global routing with overflow at 50 rounds
 set place_padding 0
 set clock_padding 2
-set utilization_limit 52.0
+set utilization_target 52.0
 # left for the clock tree, the hold buffers at the SRAM inputs and the repair after the tree
 set utilization_margin 4.0
 set unset_case_ports {scan_en scan_mode}
