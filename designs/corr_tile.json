@@ -12,42 +12,15 @@
   "clocks": [{"port": "clk", "period_ns": 7.5, "target_ns": 7.5}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "corr_tb",
-    "instance": "dut.u_tile_lsb0",
-    "files": [
-      "rtl/corr_sync.sv",
-      "rtl/corr_rst_sync.sv",
-      "rtl/corr_event_sync.sv",
-      "rtl/corr_fifo.sv",
-      "rtl/corr_cfg_xfer.sv",
-      "rtl/corr_ahb.sv",
-      "rtl/corr_feeder.sv",
-      "rtl/corr_timer.sv",
-      "rtl/corr_engine.sv",
-      "rtl/corr_sram.sv",
-      "rtl/corr_readout.sv",
-      "rtl/corr_bist.sv",
-      "rtl/corr_top.sv",
-      "tb/corr_tb_ahb_monitor.sv",
-      "tb/corr_tb_bist.sv",
-      "tb/corr_tb.sv"
-    ],
+    "top": "corr_tile_tb",
+    "files": ["tb/corr_tile_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [],
+    "seconds": 2,
     "plusargs": [
       "+test=sustained",
-      "+test=idle",
-      "+test=partial",
-      "+test=sync_phase",
-      "+test=settings",
-      "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_xfer",
-      "+test=overrun",
-      "+test=bist",
-      "+test=ahb_errors"
+      "+test=random",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

@@ -312,7 +312,7 @@ The later cases of the Glenwood-CORR design review were checked against the benc
 Tile bench
 ----------
 
-The top cannot present some inputs of a tile: ``cross_en`` and the valid bits change only at integration boundaries, and every step has valid samples or none. The tile bench (``corr_tile_tb``) drives the ports of one tile directly, keeps its own reference of the delay line, the four products of every lag, the step sums and the dump, and checks ``dly_out`` and both dump outputs in every cycle after reset. It is an extra bench of the tile's sign-off configuration, so it counts towards the tile's mutant score but not at a release.
+The top cannot present some inputs of a tile: ``cross_en`` and the valid bits change only at integration boundaries, and every step has valid samples or none. The tile bench (``corr_tile_tb``) drives the ports of one tile directly, keeps its own reference of the delay line, the four products of every lag, the step sums and the dump, and checks ``dly_out`` and both dump outputs in every cycle after reset. It is the bench of the tile's sign-off configuration, so its runs count at a release and also give the tile's power workload. The top's bench counts only for the top, since the sign-off's design check refuses a bench that reaches inside the design, and the tile's gated clocks are seen only from inside it.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +320,8 @@ The top cannot present some inputs of a tile: ``cross_en`` and the valid bits ch
 
    * - run
      - contents
+   * - sustained
+     - 40 steps at full load with cross products on, the delay line fed from the broadcast as in tile 0 of a sideband
    * - random
      - 203 steps of random samples and valid bits with a reset between two dumps (25,984 dump words checked)
    * - corners
@@ -344,6 +346,12 @@ Mutants of the following kinds change nothing at the ports of a bench run, or on
      - power only. The register loads the macro's read data, which the macro holds between reads, and each user takes it in the cycle after its read. The whole bench passes with the term inverted.
    * - reset of a tile's dump counter (``dumping``)
      - both dump halves are cleared during reset, so the counter gates nothing until the first step load before edge R + 16 reloads it. reset_both passes with the reset removed, from its random start.
+   * - tile clock-gate enables held on, or their reset terms changed (``u_auto_gate``, ``u_cross_gate``, ``u_line_gate``, the shift-chain gates, the test enable of a gate)
+     - power only. Every accumulator then adds zero, or the shift chain is loaded again before it is read. The sign-off's own proof of these gives no verdict within its frame limit.
+   * - ``cross_en_q`` or ``load_q`` never reset in the tile
+     - each is loaded again on every clock, also during reset, and nothing reads it while the reset holds the broadcast valid bit low
+   * - reset term of the tile's delay-line gate
+     - shows only if invalid samples carry nonzero data, and the feeder presents 00 on invalid samples
    * - BIST clearing ``dump_active``
      - shows only when BIST enters the dump window of an integration's last step and leaves it within that window. With BIST from 17466 to 17594 in the bist run, the design takes no sequence number for the aborted integration, and the mutant gives it sequence 0 and the next frame 1. The model refuses BIST within 220 cycles after an integration end, since the interface does not say whether such an integration is aborted as running or cut off as a finished frame.
 

@@ -6,17 +6,6 @@ synth = "build/corr_tile/1_synth.v"
 odb = "build/corr_tile/final.odb"
 gds = "build/corr_tile/final.gds"
 
-# the bench holds the whole top, so its SRAM model is needed here too
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# the tile's own bench drives its ports directly, where the top cannot: cross_en and valid within a step, steps
-# with no valid product, and the dump outputs in every cycle
-[[extra_bench]]
-top = "corr_tile_tb"
-files = ["tb/corr_tile_tb.sv"]
-plusargs = ["+test=random", "+test=corners"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_tile_func.sdc"]
