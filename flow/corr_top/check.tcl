@@ -128,7 +128,7 @@ if {!($usb_top < $south_sram && $south_sram < $north_sram && $north_sram < $lsb_
 }
 set tile_space [expr {max($lsb_bottom - [lindex [dict get $column_edges lsb] 0 5], \
     [lindex [dict get $column_edges usb] 0 4] - $usb_top)}]
-if {$tile_space > 2 * $halo} {
+if {$tile_space > [ord::microns_to_dbu $tile_sram_space] + 1} {
     lappend wrong "an sram row [um $tile_space] um from its tile row"
 }
 result macro_rows [expr {![llength $wrong]}] "orientation and order [lrange $wrong 0 5]"
