@@ -3,6 +3,8 @@ Glenwood-CORR design review
 
 The plan was reviewed by engineers who had no part in writing it, and who worked concrete cases through it and recomputed its budgets. The table keeps each fault that they could show, with its failing case, the fix now in the plan and the run that covers it, given as the ``+test`` name of a bench run or as a flow check, and marked next pass where that run does not exist yet.
 
+Rows 21 to 25 come from a review of the rebuilt floorplan, which worked from the requirements and the new Floorplan section of the plan alone.
+
 Review findings
 ---------------
 
@@ -152,3 +154,33 @@ Six further cases were found later by reading the plan. The first five were sett
      - ``frst_n`` rises and the master writes INT_STEPS in the next ``fclk`` cycle. The slave's registers leave reset through a two-stage synchronizer, so the address phase meets them in reset, HREADYOUT is 1, and the write ends OKAY with no effect. Holding HREADYOUT low in reset is not enough, since another slave can drive HREADY high in the address phase.
      - An address phase taken before the slave's registers leave reset is held in address flops that only ``frst_n`` clears, its data phase waits with HREADYOUT low, and the transfer is carried out at the first edge out of reset.
      - reset_fabric
+   * - 21
+     - the engine strip is far denser than the 52% target
+     - high
+     - The rebuilt top puts all 460,375 um2 of its cells in the 2,269.92 x 317.52 um engine strip, 64% of it. The 52% holds only over the free area, which also counts the tile channels, the SRAM gaps and row ends and the spaces between tile and SRAM rows (251,118 um2 without cells). At the die-area limit the strip can be at most 340 um, or 60%.
+     - The specification measures utilization over the free area that the tiles, SRAMs and halos leave, and its die-area limit holds the strip to this height, so the strip density stands. The utilization check prints the density outside the keep-outs, and routability is judged where it matters, at global routing of the rebuilt top.
+     - check-utilization; global route of the route stage
+   * - 22
+     - no skew budget for the hold of the delay line between tiles
+     - high
+     - The delay line leaves one tile and enters the next across a 40 um channel, a data path of about 0.15 to 0.25 ns at the fast corner. The flat skew limit allows 0.6 ns, and with ``cclk`` entering from the west the tile further east can be clocked later, which is the direction that breaks hold. The channels hold no cells and the tiles are hardened.
+     - The six tile clock pins hang on one macro tree that balances them with the tile's insertion from its views, and the eco round trims the skew on the routed parasitics. Each tile registers the line at both pins, and flat timing times the whole path through both tiles with their netlists and parasitics.
+     - check-flat (hold at the fast corner), check-skew
+   * - 23
+     - the compute tree's reach and the sample-input hold
+     - medium
+     - From the west pin to the clock pin of tile 2 is about 2.2 mm, so the insertion delay reaches 2.7 to 3.6 ns at the slow corner. With 3.0 ns of sample input delay, a latency near 3 ns leaves no hold margin at the sample registers, and on-chip variation over the long unshared path eats into the 0.6 ns skew.
+     - The Top clock trees section plans one root for each half of the strip at the west end beside the pin, with the tiles on the macro tree and the SRAM clock pins taken off it. The port budgets of every mode are timed at both corners, and the skew among the port registers is a check of its own.
+     - signoff timing (func and shift, slow and fast), cclk port skew, check-skew
+   * - 24
+     - no power plan for SRAM rows against the tile rows
+     - medium
+     - The section gives no strap widths, no split of the 3% drop between the levels, and no strap over the strip. The strip's cells are about 1.2 mm from the ring, and Metal5 over the SRAMs carries both the straps on their Metal4 supply pins and the signals that pass over them.
+     - The Power grid section splits the drop as 1.5% in the tile and 1.5% at the top, with TopMetal1 and TopMetal2 straps of 4 um at a 50.4 um pitch over the whole die, a via stack to the Metal1 rails of the strip, and Metal5 straps of 2 um at a 20.16 um pitch over each SRAM, which leave 90% of Metal5 to signals. TopMetal2 spacing is measured on the final layout.
+     - signoff ir, check-tm2
+   * - 25
+     - the delay-line inputs of tile 0 cross a row and face the core edge
+     - medium
+     - The feeders in the strip drive the five ``dly_in`` pins of tile 0 in each sideband. Those nets must pass the west end of the SRAM row, and the Metal3 pins lie on the tile's west edge, which is the core edge, so they can be reached only from the margin west of the core.
+     - The nets come up the 13.6 um west end of the row and reach the pins through the 20.16 um margin west of the core, which holds only the TopMetal1 and TopMetal2 ring, so the router may use it. The Floorplan section counts them with the nets across the rows.
+     - detailed route of the route stage (no open net), signoff lvs

@@ -477,7 +477,7 @@ A chain stays in one clock domain, and no chain ends on the first stage of a syn
 Floorplan
 ---------
 
-The top is a rectangle as wide as the two tile rows. The LSB tiles lie along the north edge and the USB tiles along the south edge. Each SRAM row lies directly against its tile row, with its pins facing inwards, and all of the top's own logic fills the one engine strip between the two SRAM rows. Samples enter on the west edge and tile 0 of each sideband is the westernmost. The delay line runs east.
+The top is a rectangle as wide as the two tile rows. The LSB tiles lie along the north edge and the USB tiles along the south edge. Each SRAM row lies 11.34 um from its tile row, with its pins facing inwards, and all of the top's own logic fills the one engine strip between the two SRAM rows. Samples enter on the west edge and tile 0 of each sideband is the westernmost. The delay line runs east.
 
 .. code-block:: text
 
@@ -499,7 +499,7 @@ The top is a rectangle as wide as the two tile rows. The LSB tiles lie along the
 
 Each SRAM is centred on its tile. The lane engines of the LSB tiles lie along the north edge of the strip, beside the pins of their SRAMs, and those of the USB tiles along the south edge. The feeders sit at the west end beside the sample pins, and the AHB-Lite slave, the FIFO and the BIST port at the east end beside theirs. The timer and the readout serve both sidebands from inside the strip, so none of their nets has to pass an SRAM row.
 
-Only the tiles' spine pins cross an SRAM row. They leave the tile's spine-facing edge, run along the 11.34 um space between tile row and SRAM row, which is kept clear of cells, or over the SRAM on Metal5, and come down through the gap under the nearest tile channel or through the end of the row. Each tile has 34 such pins (clock, reset, broadcast, ``step_load``, ``cross_en``, dump bus and scan), so about 100 nets cross each row. The gaps and row ends offer 161 um, or 672 tracks on Metal2 and Metal4, to each row. The flow counts the nets across each row after placement and holds them to half of those tracks.
+Only the tiles' spine pins and the delay-line inputs of tile 0 cross an SRAM row. The spine pins leave the tile's spine-facing edge, run along the 11.34 um space between tile row and SRAM row, which is kept clear of cells, or over the SRAM on Metal5, and come down through the gap under the nearest tile channel or through the end of the row. Each tile has 34 such pins (clock, reset, broadcast, ``step_load``, ``cross_en``, dump bus and scan), so about 100 nets cross each row. The five delay-line inputs of tile 0 come from the feeder through the west end of the row and reach their Metal3 pins on the tile's west edge, at the core edge, through the 20.16 um margin west of the core, where the ring holds only TopMetal1 and TopMetal2. The gaps and row ends offer 161 um, or 672 tracks on Metal2 and Metal4, to each row. The flow counts the nets across each row after placement and holds them to half of those tracks.
 
 Sizes
 ~~~~~
@@ -547,10 +547,10 @@ The architecture's first estimate was a tile of about 730 x 900 um, strips of ab
      - 2,269.92 + 2 x 20.16 for the ring
      - 2,310.24 um
    * - die height
-     - 2 x 975.24 + 2 x 136.97 + 2 x 11.34 + 317.52 + 2 x 20.16, rounded to rows
+     - a core of 2 x 975.24 + 2 x 136.97 + 2 x 11.34 + 317.52, rounded up to 679 rows (2,566.62 um), from 22.68 um (the first row above the 20.16 um ring) to 20.16 um below the top edge
      - 2,609.46 um
 
-The die is 6,028,480 um2, under the specification's 6,075,000 um2. The free area that the tiles, the SRAMs and their halos leave is 891,803 um2, of which the tile channels, the SRAM row ends and gaps and the space between tile and SRAM rows are kept clear of cells. The top's own logic came out at 13,236 cells in the flow's synthesis (14,244 with buffers, 4,012 flops), against the estimate of 9,000. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops.
+The die is 6,028,480 um2, under the specification's 6,075,000 um2. The free area that the tiles, the SRAMs and their halos of 3.78 um leave is 891,803 um2, of which the tile channels, the SRAM row ends and gaps and the space between tile and SRAM rows are kept clear of cells. The top's own logic came out at 13,236 cells in the flow's synthesis (14,244 with buffers, 4,012 flops), against the estimate of 9,000. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops.
 
 Earlier floorplans put a centre strip for the timer, readout and FIFO between two SRAM rows, with an engine strip on each side. That made 600 to 800 nets cross each SRAM row, and the core had to reach 201.6 um past the tile rows at both ends to route them, which left the top's cells at 23% of the free area (run records corr_top_spine_ends and corr_top_route). A trial with the SRAM rows back to back between two engine strips still left over 500 nets crossing the rows and 8,266 gcells of global-route overflow, because the timer, readout and BIST serve both strips (run record corr_top_floorplan).
 
