@@ -59,7 +59,8 @@ checks-power-selftest: $(POWER_RUNS:%=$(POWER)/%.activity)
 	fi
 
 # low-flip flops
-check-low-flip: $(BENCH_TESTS:%=$(ACTIVITY)/reset/%.saif) $(ACTIVITY)/rtl.json checks/low_flip.py checks/low_flip/clock_gate.v
+check-low-flip: $(BENCH_TESTS:%=$(ACTIVITY)/reset/%.saif) $(ACTIVITY)/rtl.json checks/low_flip.py checks/low_flip/clock_gate.v \
+		checks/low_flip/runs.txt
 	$(PYTHON) checks/low_flip.py --rtl $(ACTIVITY)/rtl.json --traces $(ACTIVITY)/reset --tests $(BENCH_TESTS) \
 		--out $(LOW_FLIP) --jobs $(THREADS)
 
