@@ -12,6 +12,7 @@ all: top-place
 include flow/flow.mk
 include flow/top.mk
 -include checks/checks.mk
+-include checks/handoff.mk
 -include checks/power.mk
 -include tests/scan/scan.mk
 

@@ -66,3 +66,49 @@ Clock-path slew
 ---------------
 
 The check reads each mode's SDC of both levels, and the files that it sources, for ``set_max_transition -clock_path``. With none, it prints ``CHECK clock_slew N/A no clock-path slew limit in the SDC`` and exits 0. Otherwise each mode with a limit is timed flat at the slow, typical and fast corners, and the late slew is read at every pin of the clock network in the fanout of the clock's source: the port, buffers, gates, muxes and the clock pins of registers and SRAMs. A tile's limit holds inside the tiles and the top's outside them.
+
+Hand-off views
+--------------
+
+Two checks hold the top's hand-off views in ``build/handoff`` to the layout and the timing that they were written from. They read the views as they are and never start the flow, so they can run again on each new set of views. ``make check-handoff`` runs both, and ``make checks-handoff-selftest`` runs their bad inputs. Each prints its ``CHECK`` line and fails on a missing file, an unparsed line or a crash, as the checks above do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 20 28
+
+   * - check
+     - limit
+     - inputs
+     - command
+     - bad input
+   * - LEF against GDS
+     - 0 mismatches
+     - ``HANDOFF_LEF``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` (``build/handoff/corr_top.lef``, ``.gds``, ``.v``) and the kit's ``sg13g2.map``
+     - ``make check-handoff-lef``
+     - the LEF with pin ``HRDATA[0]`` moved up by 10 um, and the LEF with its height 1 um too large
+   * - Liberty against flat timing
+     - 0.05 ns on every compared arc
+     - ``HANDOFF_LIB_DIR`` (``build/handoff``): ``corr_top_<corner>.lib``, with ``corr_top_<corner>.spef``, ``TOP_NETLIST`` (``build/corr_top/final.v``), ``TILE_NETLIST`` and ``TILE_SPEF`` (``build/corr_tile/final.v`` and ``.spef``) and ``constraints/corr_top_func.sdc``
+     - ``make check-handoff-lib``
+     - the slow model with the setup value of ``smp_lsb_x[0]`` (rise) scaled by 1.5, at the slow corner on that pin alone
+
+LEF against GDS
+~~~~~~~~~~~~~~~
+
+The macro's ``SIZE`` must equal the die area that the stream writes into the GDS top cell as its place-and-route boundary (189/4). ``ORIGIN`` and ``FOREIGN`` must be at 0 0, and no shape of the top cell may reach outside the outline. Every rectangle of every LEF pin must be a pin shape of the top cell on the same metal (datatype 2 in the kit's layer map, for example 30/2 for Metal3), claimed by no other pin and covered by drawn metal of that layer. Every pin shape of the top cell must in turn belong to a LEF pin. Each pin has exactly one text label of its name on the layer's label purpose (datatype 25), and the label must lie on one of the pin's rectangles. The supply pins are checked in the same way, with one label for each net on TopMetal2. The signal pins of the LEF, the port bits of the netlist and the signal labels of the GDS must carry the same names, and each pin's direction must match the netlist. Coordinates are compared exactly, to the database unit of 1 nm. The figure is the number of mismatches.
+
+Liberty against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in a session with its corner alone, from the top's netlist with the tiles as their Liberty view, the hand-off SPEF of that corner and the functional SDC read without ``set_driving_cell``. The model writer leaves out port delays, port loads and derating. An input's setup value is the worst, over every register that the port reaches, of the data delay less the clock latency plus the register's setup time, and its hold value is the worst of the latency less the data delay plus the hold time. Both are scalars for an ideal input edge. An output's arc gives the arrival after the clock edge as a table over the total output net capacitance, and the same table serves early and late analysis.
+
+The check times the same ports flat at the same corner, one ``sta`` session for each corner, opened as for flat timing. The top's final netlist is read with its hand-off SPEF, and the tile's final netlist is linked under all six tile instances with its nominal SPEF scaled to the capacitance unit of that corner. The SDC is read without ``set_driving_cell``, and derating is removed after it, as in the model. Each input figure is taken as the model writer takes it, from every timing check that the port reaches, for a rising and a falling input. Each output figure is the late and the early arrival after the launching clock edge with the SDC's port load of 0.02 pF. The output table is looked up by linear interpolation at the pin's capacitance in the model plus the port load, which is the total output net capacitance by which ``sta`` indexes the model when it is instantiated. Every timing arc of the model on a checked pin must have a flat figure, and every flat figure an arc of the model.
+
+The ports are ``HSEL``, ``HWDATA[0]``, ``smp_lsb_x[0]``, ``smp_usb_y[1]``, ``tstb_sync`` and ``bist_din[0]`` (setup and hold), and ``HRDATA[0]``, ``HREADYOUT``, ``irq`` and ``bist_a_dout[0]`` (clock to output, late and early), at the slow and the fast corner. ``HANDOFF_LIB_PORTS`` and ``HANDOFF_LIB_CORNERS`` (``slow fast``) change the choice.
+
+Both sides use the same timer, cell library, top netlist and top parasitics, so a correct model differs from the flat figures only by the tile's view at the top's clock pins, the model's five decimals and the interpolation of the output table. On the views below the input arcs agreed to within 0.1 ps, and the output arcs of a model with the port load counted once (see below) to within 1.2 ps. The tolerance of 0.05 ns is the SDC's hold uncertainty, the smallest margin that the chip-level analysis adds at these ports, because a model error beyond it could hide a hold violation at the macro's boundary.
+
+Results
+~~~~~~~
+
+On the views of run top_eco, written before the port load was dropped from the model's session, the LEF check passed with 0 mismatches (outline 2,713.44 x 2,643.48 um on both sides, 284 signal pins in the LEF, the netlist and the GDS labels, 2 supply pins, 391 pin shapes on both sides), and the Liberty check failed with 0.220 ns against 0.050 ns. The input arcs agreed to within 0.1 ps. Every output arc was late by the delay of 0.02 pF on its output buffer, because the model writer sets the SDC's port load aside while the net's reduced parasitics already hold it, and the table's index then counts it again. The hand-off session now reads the SDC without ``set_load`` as well as without ``set_driving_cell``, and a trial model written that way agreed with the flat figures to within 1.2 ps on every output arc but the early ones of ``HREADYOUT``. ``HREADYOUT`` is the AND of two registers, and its early arrival is 0.09 ns (rise) and 0.14 ns (fall) before its late arrival at the slow corner, 0.02 ns and 0.04 ns at the fast corner. The model holds one table for early and late analysis, so the check fails on those arcs until the model carries an early table.
