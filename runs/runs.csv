@@ -1,47 +1,52 @@
-run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
-tile_first,corr_tile,place,-0.080,-0.84,0.39,0.0000,0,388381,0e54483,238 rows; rst_n recovery through nine buf_1 levels; no setup repair
-tile_repair,corr_tile,place,0.424,0.000,0.394,0.0000,0,388383,0e54483,repair_timing -setup added; SCE slew 17.87 ns with scan_en under case analysis
-tile_scanfree,corr_tile,place,0.375,0.000,0.356,0.0000,0,393141,0e54483,scan_en and scan_mode free while optimising; 60.7% over the 58% limit
-tile_rows253,corr_tile,place,0.056,0.000,0.402,,0,392972,0e54483,core 253 rows; 57.0%
-tile_copies8,corr_tile,place,-0.011,-0.086,0.458,0.0517,0,394812,0e54483,rtl with eight broadcast copies; rst_n recovery
-tile_margin,corr_tile,place,0.332,0.000,0.458,0.0517,0,394813,0e54483,setup margin 0.3 ns; kept
-tile_gain,corr_tile,place,1.915,0.000,0.383,0.7159,0,428510,0e54483,repair_design -buffer_gain 4; 62.2%; rejected
-tile_rows256,corr_tile,place,0.464,0.000,0.471,0.0362,0,394051,0e54483,core 256 rows; 56.5%; driving cell buf_4
-top_channel,corr_top,floorplan,,,,,,,0e54483,check failed: tile channel 40.32 um over the 40 um limit; set to 39.84
-top_placeholder,corr_top,place,-1.041,-21.38,-0.647,,,354955,0e54483,placeholder tile views; 48 BIST read-data endpoints; 48.07% of the free area over the 48% allowed
-top_tileviews,corr_top,place,-1.245,-30.74,-0.676,,,357148,0e54483,tile flow views; centre strip 132.30 um; 47.27%; all failing endpoints BIST read data
-top_growth,corr_top,place,-0.883,-13.23,-0.669,,,364997,0e54483,rtl with 196 more flops; 48.31% over the 48% allowed; strips derived from cell area next
-top_bist_reg,corr_top,place,-0.047,-0.047,-0.683,,,374639,0e54483,BIST read data registered beside each SRAM; derived strips 124.74 139.86 124.74 um; 45.46%
-top_place,corr_top,place,-0.011,-0.011,-0.666,,,376972,0e54483,FIFO storage exception narrowed to the read register; 45.74%; worst paths the feeder level counters
-tile_gates_free,corr_tile,place,0.599,0.000,0.349,0.1453,0,394884,0e54483,rtl opening the gates during reset; root gates left to the placer
-tile_root_gates,corr_tile,place,0.300,0.000,0.376,0.0070,0,395262,0e54483,same netlist; root clock gates fixed beside clk; IR estimate 0.35%
-tile_cts_default,corr_tile,cts,0.300,0.000,0.020,,,422086,ae7c5e7,tool's tree of 1025 buf_8 and 380 dummy loads; 60.5%; rejected
-tile_cts,corr_tile,cts,0.325,0.000,0.023,,,403054,ae7c5e7,buf_4 trunks and buf_2 leaves; power recovery; hold repaired with buffers; 57.81%
-tile_route_grhold,corr_tile,route,0.435,0.000,-0.047,0.0000,0,407683,ae7c5e7,hold repaired on global-route parasitics with 249 delay cells; 58.47%; rejected
-tile_route,corr_tile,route,0.367,0.000,-0.046,0.0000,0,403111,ae7c5e7,setup only at global route; extracted; 57.82%
-tile_signoff1,corr_tile,final,0.360,0.000,0.033,,0,403582,ae7c5e7,one eco round; signoff FAIL on mutants pending row and missing record only
-tile_final,corr_tile,final,0.363,0.000,0.031,,0,403568,ae7c5e7,rebuilt by make; one eco round: 62 hold buffers and 1 fanout buffer; 121 nets rerouted; 57.88%
-tile_signoff2,corr_tile,final,0.363,0.000,0.031,,0,403568,ae7c5e7,signoff --record on the make build: PASS; port skew 0.197 ns; clock slew 144.5 ps
-top_spine_ends,corr_top,route,,,,0,,,,global route on the core widened to 215 um spine ends with strips for 42% and most tracks kept: overflow 3 after 25 iterations and 0 after 30; detailed route not finished
-top_cts,corr_top,cts,0.053,0.000,0.050,,,,,trimmed compute tree; flow skew count 0.572 ns slow and 0.377 ns fast; placement parasitics
-top_grt_placed,corr_top,route,,,,25173,,,,placed floorplan with 13.6 um spine ends; first-pass overflow on the sram rows; no clear after 98 iterations; stopped
-top_fences,corr_top,place,-2.03,,-0.66,,,,,lanes and feeders moved into their strips after global placement; 1606 and 1840 nets across the sram rows against 726 and 662; rejected
-top_ends_lowadj,corr_top,route,,,,108,,,,spine ends 215 um; Metal2 0.2 and Metal4 0.05; overflow 108 after 40 iterations; not cleared; stopped
-top_strips42,corr_top,route,,,,0,,,,strips for 42% placement; Metal3 0.15 and Metal5 0.05; overflow 0 after 30 iterations
-top_cts_held,corr_top,cts,0.029,0.000,0.050,,,436891,,trims with overshoots taken back and the tree held; flow skew 0.461 ns slow and 0.384 ns fast; 25.6% of the free area
-top_route_64,corr_top,route,,,,0,263,,,detailed route stalled at 263 markers from its 8th iteration (23845 at the first); stopped at the 10th
-top_route_keepouts,corr_top,route,,,,0,435,,,route stage with routing keep-outs in the tile channels and repair at global route: 435 markers at the 7th detailed-route iteration; 404 of the 634 markers of the 4th in one 100 um square at the east end of the south strip; stopped by the session end
-top_padded,corr_top,route,-0.07,,0.03,72,,,,one site of padding round every cell and two round buffers; flow skew 0.676 ns slow after the tree; global-route overflow 78 gcells after 25 rounds and 72 after 50 at the strips' east ends and the first sram gap; stopped
-tile_signoff3,corr_tile,final,0.363,0.000,0.031,,0,403568,5e71575,full sign-off with the tile bench as extra bench: PASS; control mutants 70% (14 of 20); mutants 93.3%
-top_route,corr_top,route,-6.913,-292.547,-1.125,0,46,5288945,d4c98cd,registered read chains and buffer padding; global route clear after 137 rounds; detailed route 38 markers then 46 after the antenna diodes; 8 antenna nets; extracted slow corner
-top_eco_attempts,corr_top,final,-3.905,,0.050,,,,,eco round of 47 repair buffers and 730 hold buffers (setup -3.905 and hold +0.050 on the round's own estimate); reroute stopped on pins without access points (DRT-1231) six times and once passed its first pass with 938284 markers; stopped and switched off
-top_final,corr_top,final,-6.913,-291.5,-1.125,0,46,5288945,6e0bcc8,final database = routed one with no eco round; signoff corr_top run in two parts (layout checks apart); misses in signoff/pending
-top_strips_first,corr_top,route,-1.592,,,,3,,ce59ad9,strip trees on the 70242e6 RTL; global route after repair -1.592 ns on the BIST read chain and -0.315 ns on the level-count increment; detailed route at 3 markers in its 12th iteration then stopped for the RTL change; extracted flat skew 2.315 ns slow as the tree builder had moved the roots to the strips' centres
-top_final2,corr_top,final,-3.815,-270.483,-0.068,0,0,5303337,4084bdb,strip trees with roots at the spine ends and hold repair at global route; no eco round; routing and lvs pass; 10 antenna nets; flat skew 0.851 ns slow; signoff corr_top in two parts
-tile_signoff4,corr_tile,final,0.363,0.000,0.031,,0,403568,213875b,sign-off of the unchanged tile layout on the frozen RTL: PASS; control mutants 70% (14 of 20) with the tile bench counted
-top_eco_trial2,corr_top,final,-3.815,,,,,,4084bdb,eco round rerouting every signal net with the clock wires kept: 44 buffers and 33 resized in repair; global route ended in congestion (GRT-0116); eco stays off
-top_strip_split,corr_top,route,-8.468,,,16,,,f2630c2,trial of fanout and spread splits in the tree stage (uncommitted); global route ended with 16 gcells of overflow (GRT-0116); with the overflow allowed -7.50 ns after the global route and -8.468 ns after repair_design on the router's estimate; stopped and the fixes moved to the eco round
-top_eco_a,corr_top,final,-6.126,,-0.031,,0,,f2630c2,first eco round on the top_final2 route (uncommitted script): repair_design split fanouts with sg13g2_buf_1 that then drove up to 0.65 pF; hold +0.014 slow and -0.031 fast; eco skew 0.598 ns; no antenna net left; replaced by run top_eco
-top_eco_b,corr_top,final,-6.503,,-0.059,,0,,f2630c2,second eco round on the top_final2 route (uncommitted script) with sg13g2_buf_1 and buf_2 kept from the repairs: repair_design split fanouts behind delay cells that then drove up to 0.71 pF; hold +0.016 slow and -0.059 fast; eco skew 0.630 ns; replaced by run top_eco
-tile_signoff5,corr_tile,final,0.363,0.000,0.031,,0,403568,19a9d36,sign-off of the unchanged tile layout with its die-area goal: PASS; control mutants 70% (14 of 20) with the tile bench counted
-top_eco,corr_top,final,-2.460,-69.58,-0.076,,0,5309994,87cfe31,one eco round on the top_final2 route: clock repair and skew trim (221 buffers) then sizing-only setup repair and 61 hold buffers; full detailed route to 0 markers and antennas to 0 nets; flat skew 0.666 ns; signoff corr_top in two parts
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,crossings,commit,note
+tile_first,corr_tile,place,-0.080,-0.84,0.39,0.0000,0,388381,,,0e54483,238 rows; rst_n recovery through nine buf_1 levels; no setup repair
+tile_repair,corr_tile,place,0.424,0.000,0.394,0.0000,0,388383,,,0e54483,repair_timing -setup added; SCE slew 17.87 ns with scan_en under case analysis
+tile_scanfree,corr_tile,place,0.375,0.000,0.356,0.0000,0,393141,,,0e54483,scan_en and scan_mode free while optimising; 60.7% over the 58% limit
+tile_rows253,corr_tile,place,0.056,0.000,0.402,,0,392972,,,0e54483,core 253 rows; 57.0%
+tile_copies8,corr_tile,place,-0.011,-0.086,0.458,0.0517,0,394812,,,0e54483,rtl with eight broadcast copies; rst_n recovery
+tile_margin,corr_tile,place,0.332,0.000,0.458,0.0517,0,394813,,,0e54483,setup margin 0.3 ns; kept
+tile_gain,corr_tile,place,1.915,0.000,0.383,0.7159,0,428510,,,0e54483,repair_design -buffer_gain 4; 62.2%; rejected
+tile_rows256,corr_tile,place,0.464,0.000,0.471,0.0362,0,394051,,,0e54483,core 256 rows; 56.5%; driving cell buf_4
+top_channel,corr_top,floorplan,,,,,,,,,0e54483,check failed: tile channel 40.32 um over the 40 um limit; set to 39.84
+top_placeholder,corr_top,place,-1.041,-21.38,-0.647,,,354955,,,0e54483,placeholder tile views; 48 BIST read-data endpoints; 48.07% of the free area over the 48% allowed
+top_tileviews,corr_top,place,-1.245,-30.74,-0.676,,,357148,,,0e54483,tile flow views; centre strip 132.30 um; 47.27%; all failing endpoints BIST read data
+top_growth,corr_top,place,-0.883,-13.23,-0.669,,,364997,,,0e54483,rtl with 196 more flops; 48.31% over the 48% allowed; strips derived from cell area next
+top_bist_reg,corr_top,place,-0.047,-0.047,-0.683,,,374639,,,0e54483,BIST read data registered beside each SRAM; derived strips 124.74 139.86 124.74 um; 45.46%
+top_place,corr_top,place,-0.011,-0.011,-0.666,,,376972,,,0e54483,FIFO storage exception narrowed to the read register; 45.74%; worst paths the feeder level counters
+tile_gates_free,corr_tile,place,0.599,0.000,0.349,0.1453,0,394884,,,0e54483,rtl opening the gates during reset; root gates left to the placer
+tile_root_gates,corr_tile,place,0.300,0.000,0.376,0.0070,0,395262,,,0e54483,same netlist; root clock gates fixed beside clk; IR estimate 0.35%
+tile_cts_default,corr_tile,cts,0.300,0.000,0.020,,,422086,,,ae7c5e7,tool's tree of 1025 buf_8 and 380 dummy loads; 60.5%; rejected
+tile_cts,corr_tile,cts,0.325,0.000,0.023,,,403054,,,ae7c5e7,buf_4 trunks and buf_2 leaves; power recovery; hold repaired with buffers; 57.81%
+tile_route_grhold,corr_tile,route,0.435,0.000,-0.047,0.0000,0,407683,,,ae7c5e7,hold repaired on global-route parasitics with 249 delay cells; 58.47%; rejected
+tile_route,corr_tile,route,0.367,0.000,-0.046,0.0000,0,403111,,,ae7c5e7,setup only at global route; extracted; 57.82%
+tile_signoff1,corr_tile,final,0.360,0.000,0.033,,0,403582,,,ae7c5e7,one eco round; signoff FAIL on mutants pending row and missing record only
+tile_final,corr_tile,final,0.363,0.000,0.031,,0,403568,,,ae7c5e7,rebuilt by make; one eco round: 62 hold buffers and 1 fanout buffer; 121 nets rerouted; 57.88%
+tile_signoff2,corr_tile,final,0.363,0.000,0.031,,0,403568,,,ae7c5e7,signoff --record on the make build: PASS; port skew 0.197 ns; clock slew 144.5 ps
+top_spine_ends,corr_top,route,,,,0,,,,,,global route on the core widened to 215 um spine ends with strips for 42% and most tracks kept: overflow 3 after 25 iterations and 0 after 30; detailed route not finished
+top_cts,corr_top,cts,0.053,0.000,0.050,,,,,,,trimmed compute tree; flow skew count 0.572 ns slow and 0.377 ns fast; placement parasitics
+top_grt_placed,corr_top,route,,,,25173,,,,,,placed floorplan with 13.6 um spine ends; first-pass overflow on the sram rows; no clear after 98 iterations; stopped
+top_fences,corr_top,place,-2.03,,-0.66,,,,,,,lanes and feeders moved into their strips after global placement; 1606 and 1840 nets across the sram rows against 726 and 662; rejected
+top_ends_lowadj,corr_top,route,,,,108,,,,,,spine ends 215 um; Metal2 0.2 and Metal4 0.05; overflow 108 after 40 iterations; not cleared; stopped
+top_strips42,corr_top,route,,,,0,,,,,,strips for 42% placement; Metal3 0.15 and Metal5 0.05; overflow 0 after 30 iterations
+top_cts_held,corr_top,cts,0.029,0.000,0.050,,,436891,,,,trims with overshoots taken back and the tree held; flow skew 0.461 ns slow and 0.384 ns fast; 25.6% of the free area
+top_route_64,corr_top,route,,,,0,263,,,,,detailed route stalled at 263 markers from its 8th iteration (23845 at the first); stopped at the 10th
+top_route_keepouts,corr_top,route,,,,0,435,,,,,route stage with routing keep-outs in the tile channels and repair at global route: 435 markers at the 7th detailed-route iteration; 404 of the 634 markers of the 4th in one 100 um square at the east end of the south strip; stopped by the session end
+top_padded,corr_top,route,-0.07,,0.03,72,,,,,,one site of padding round every cell and two round buffers; flow skew 0.676 ns slow after the tree; global-route overflow 78 gcells after 25 rounds and 72 after 50 at the strips' east ends and the first sram gap; stopped
+tile_signoff3,corr_tile,final,0.363,0.000,0.031,,0,403568,,,5e71575,full sign-off with the tile bench as extra bench: PASS; control mutants 70% (14 of 20); mutants 93.3%
+top_route,corr_top,route,-6.913,-292.547,-1.125,0,46,5288945,,,d4c98cd,registered read chains and buffer padding; global route clear after 137 rounds; detailed route 38 markers then 46 after the antenna diodes; 8 antenna nets; extracted slow corner
+top_eco_attempts,corr_top,final,-3.905,,0.050,,,,,,,eco round of 47 repair buffers and 730 hold buffers (setup -3.905 and hold +0.050 on the round's own estimate); reroute stopped on pins without access points (DRT-1231) six times and once passed its first pass with 938284 markers; stopped and switched off
+top_final,corr_top,final,-6.913,-291.5,-1.125,0,46,5288945,,,6e0bcc8,final database = routed one with no eco round; signoff corr_top run in two parts (layout checks apart); misses in signoff/pending
+top_strips_first,corr_top,route,-1.592,,,,3,,,,ce59ad9,strip trees on the 70242e6 RTL; global route after repair -1.592 ns on the BIST read chain and -0.315 ns on the level-count increment; detailed route at 3 markers in its 12th iteration then stopped for the RTL change; extracted flat skew 2.315 ns slow as the tree builder had moved the roots to the strips' centres
+top_final2,corr_top,final,-3.815,-270.483,-0.068,0,0,5303337,,,4084bdb,strip trees with roots at the spine ends and hold repair at global route; no eco round; routing and lvs pass; 10 antenna nets; flat skew 0.851 ns slow; signoff corr_top in two parts
+tile_signoff4,corr_tile,final,0.363,0.000,0.031,,0,403568,,,213875b,sign-off of the unchanged tile layout on the frozen RTL: PASS; control mutants 70% (14 of 20) with the tile bench counted
+top_eco_trial2,corr_top,final,-3.815,,,,,,,,4084bdb,eco round rerouting every signal net with the clock wires kept: 44 buffers and 33 resized in repair; global route ended in congestion (GRT-0116); eco stays off
+top_strip_split,corr_top,route,-8.468,,,16,,,,,f2630c2,trial of fanout and spread splits in the tree stage (uncommitted); global route ended with 16 gcells of overflow (GRT-0116); with the overflow allowed -7.50 ns after the global route and -8.468 ns after repair_design on the router's estimate; stopped and the fixes moved to the eco round
+top_eco_a,corr_top,final,-6.126,,-0.031,,0,,,,f2630c2,first eco round on the top_final2 route (uncommitted script): repair_design split fanouts with sg13g2_buf_1 that then drove up to 0.65 pF; hold +0.014 slow and -0.031 fast; eco skew 0.598 ns; no antenna net left; replaced by run top_eco
+top_eco_b,corr_top,final,-6.503,,-0.059,,0,,,,f2630c2,second eco round on the top_final2 route (uncommitted script) with sg13g2_buf_1 and buf_2 kept from the repairs: repair_design split fanouts behind delay cells that then drove up to 0.71 pF; hold +0.016 slow and -0.059 fast; eco skew 0.630 ns; replaced by run top_eco
+tile_signoff5,corr_tile,final,0.363,0.000,0.031,,0,403568,,,19a9d36,sign-off of the unchanged tile layout with its die-area goal: PASS; control mutants 70% (14 of 20) with the tile bench counted
+top_eco,corr_top,final,-2.460,-69.58,-0.076,,0,5309994,22.99,704/626,87cfe31,one eco round on the top_final2 route: clock repair and skew trim (221 buffers) then sizing-only setup repair and 61 hold buffers; full detailed route to 0 markers and antennas to 0 nets; flat skew 0.666 ns; signoff corr_top in two parts
+fp_back_to_back,corr_top,place,-3.56,-186.26,,8266,,,41.70,525/637,197434a,"trial with uncommitted scripts in a scratch folder: SRAM rows back to back between two engine strips, west opening 20.16 um, gaps 7.56 um, east opening 126 um; global route of the placement ended with 8,266 gcells of overflow, mostly nets routed over the SRAMs at capacity 0; rejected"
+fp_regions,corr_top,place,,,,17911,,,,528 at the middle,197434a,"trial with uncommitted scripts: the same rows with every cell given to a north, south or east region before global placement; 17,911 gcells of overflow over SRAMs 2 and 5; rejected"
+fp_tile_rows,corr_top,place,-0.16,-0.37,,20,,,42.41,74/72,197434a,"trial with uncommitted scripts: SRAM rows against the tile rows 7.56 um away, one engine strip; 20 gcells of overflow at the gaps mouths between tile and SRAM rows"
+fp_tile_rows_space,corr_top,place,0.02,,,0,,,,,197434a,"trial with uncommitted scripts: the same with 15.12 um between tile and SRAM rows; no overflow, global route 6 s; the flow takes 11.34 um so that the utilization stays inside its band"
+tile_signoff6,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,2c7c51d,sign-off of the unchanged tile layout with the tile bench as its bench: PASS; mutants 28 of 30 and control 14 of 20 on the bench that a release counts; coverage 100% lines and branches
