@@ -138,8 +138,8 @@ proc route_round {} {
     error "pins without access after $attempt attempts"
 }
 
-# one round, about half an hour on the top at 8 threads, most of it in the detailed routes
-set eco_rounds 1
+# the clock edits in the first round and the repairs in the second, each routed and extracted before the next
+set eco_rounds 2
 
 # the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.1 ns inside it, since the tile's
 # registers are seen here through the spread that its views give
@@ -410,16 +410,27 @@ for {set round 0} {1} {incr round} {
     set before [snapshot]
     remove_fillers
     global_route -start_incremental
-    set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
-    puts $summary "  clock repair (fanout, spread, resized): [clock_repair $cts_cluster_size $span]"
-    puts $summary "  skew trim: [skew_trim $skew_window] buffers"
+    # a net that an edit makes has no parasitics until it is routed and extracted (EST-0027), and a repair judged with
+    # such nets sees no wire on them, so the clock edits and the repairs never share a round: the first round edits the
+    # clocks, and the repairs wait for the extraction of its route, unless it found nothing to edit
+    set edits 0
+    if {$round == 0} {
+        set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
+        set repaired [clock_repair $cts_cluster_size $span]
+        set trimmed [skew_trim $skew_window]
+        puts $summary "  clock repair (fanout, spread, resized): $repaired"
+        puts $summary "  skew trim: $trimmed buffers"
+        set edits [expr {[tcl::mathop::+ {*}$repaired] + $trimmed}]
+    }
 
-    # a net that a repair makes has no parasitics until it is routed (EST-0027), so the repairs would see no wire on
-    # it: repair_design split fanouts behind sg13g2_buf_1 cells, and with those kept from it behind delay cells, which
-    # then drove up to 0.71 pF across the die (setup -6.126 and -6.503 ns after the route); setup is therefore
-    # repaired by sizing alone, on nets whose extracted parasitics stay valid
-    repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
-    repair_timing -hold -hold_margin $hold_margin
+    # repair_design split fanouts behind sg13g2_buf_1 cells, and with those kept from it behind delay cells, which
+    # then drove up to 0.71 pF across the die (setup -6.126 and -6.503 ns after the route), since its new nets had no
+    # wire; setup is therefore repaired by sizing alone, on nets whose extracted parasitics stay valid
+    if {!$edits} {
+        repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
+        repair_timing -hold -hold_margin $hold_margin
+        puts $summary "  setup and hold repaired"
+    }
 
     # old cells stay where they are while the new and resized ones are legalized
     foreach inst [$block getInsts] {
@@ -435,7 +446,10 @@ for {set round 0} {1} {incr round} {
             $inst setPlacementStatus [lindex [dict get $before $name] 3]
         }
     }
+    # padding only spreads new buffers where there is room; beside locked cells a trim buffer may stand without it
+    clear_padding
     check_placement -verbose
+    set_padding
 
     set nets [touched_nets $before]
     foreach net $nets {
