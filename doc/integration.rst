@@ -1,0 +1,468 @@
+Glenwood-CORR integration
+=========================
+
+``corr_top`` is a hard macro in IHP SG13G2 that holds the whole correlator: six hardened ``corr_tile`` blocks, six two-port SRAMs and the top's own logic. It is placed by chip integration as one block with signal pins on its west and east edges and its supply on TopMetal2. It runs on two asynchronous clocks, ``cclk`` (133.3 MHz, from the sampler) and ``fclk`` (50 MHz, from the fabric), and has scan and BIST ports for test. Behaviour at the ports and registers is given in the Glenwood-CORR interface, and the floorplan, clocking and budgets are derived in the Glenwood-CORR plan. Both are referred to here by section.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower left corner. The views describe it in orientation R0. Its supply straps run east to west, the preferred direction of TopMetal2, so a rotated placement would turn them across that direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die (LEF ``SIZE``)
+     - 2,310.24 x 2,609.46 um (6,028,480 um2)
+   * - core
+     - (20.16, 22.68) to (2,290.08, 2,589.30) um
+   * - edge band outside the core
+     - 20.16 um west, east and north, 22.68 um south
+   * - cell site and row height
+     - ``CoreSite``, 3.78 um
+
+The core holds, from south to north, the three USB tiles (MX), the USB SRAM row (MX, pins up), the engine strip with all of the top's own logic, the LSB SRAM row (R0, pins down) and the three LSB tiles (R0). The tiles are 730.08 x 975.24 um and sit 39.84 um apart. The sample pins, ``cclk`` and ``crst_n`` are beside the feeders at the west end of the strip, and everything else is beside the AHB-Lite slave, FIFO and BIST port at its east end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - region
+     - y from (um)
+     - y to (um)
+   * - USB tiles
+     - 22.68
+     - 997.92
+   * - USB SRAM row
+     - 1,009.26
+     - 1,146.23
+   * - engine strip
+     - 1,146.23
+     - 1,465.75
+   * - LSB SRAM row
+     - 1,465.75
+     - 1,602.72
+   * - LSB tiles
+     - 1,614.06
+     - 2,589.30
+
+Pins
+~~~~
+
+Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.50 to 1,446.48 um on the west edge and 1,150.38 to 1,461.60 um on the east edge (run top_rebuild).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - edge
+     - pins
+     - order from north to south
+   * - west
+     - 10
+     - ``smp_lsb_y``, ``smp_lsb_x``, ``crst_n``, ``cclk``, ``smp_usb_y``, ``smp_usb_x``
+   * - east
+     - 274
+     - ``scan_in[3:0]``, ``scan_out[3:0]``, ``bist_en``, ``bist_sel``, the six BIST port controls, ``bist_a_addr``, ``bist_b_addr``, ``bist_din``, ``tstb_sync``, ``tstb_blank``, ``frst_n``, ``fclk``, the AHB-Lite inputs, ``HRDATA``, ``HREADYOUT``, ``HRESP``, ``irq``, ``scan_en``, ``scan_mode``, ``scan_in[9:8]``, ``scan_out[9:8]``, ``bist_bm``, ``bist_a_dout``, ``bist_b_dout``, ``scan_in[7:4]``, ``scan_out[7:4]``
+
+The chip must bring about 270 nets to the east edge within the strip's height of about 320 um, so the space in front of that edge should be kept free for their fan-out.
+
+Layers and blockages
+~~~~~~~~~~~~~~~~~~~~
+
+The top routes its signals on Metal2 to Metal5 and its supply on TopMetal1 and TopMetal2. The tiles use Metal1 to Metal4 for signals and Metal5 for their supply, and the SRAMs block Metal1 to Metal4. Every layer from Metal1 to TopMetal2 is therefore occupied somewhere in the outline. The LEF gives the block's metal on each layer as drawn, merged into obstructions, so that the chip's router reaches every pin, and the chip keeps its own routing off the outline by a blockage of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 46 28
+
+   * - layer
+     - direction
+     - use inside the block
+     - chip over the block
+   * - Metal1
+     - horizontal
+     - cell rails and cell wiring
+     - blocked
+   * - Metal2
+     - vertical
+     - signals, SRAM signal pins, tile spine pins
+     - blocked
+   * - Metal3
+     - horizontal
+     - signals, the block's and the tiles' edge pins
+     - blocked, pins on the west and east edges
+   * - Metal4
+     - vertical
+     - signals, SRAM supply pins
+     - blocked
+   * - Metal5
+     - horizontal
+     - signals (over an SRAM only east to west), tile supply straps, straps over the SRAMs
+     - blocked
+   * - TopMetal1
+     - vertical
+     - supply columns and the west and east sides of the ring
+     - blocked
+   * - TopMetal2
+     - horizontal
+     - supply straps and the north and south sides of the ring, which are the supply pins
+     - blocked, pins only
+
+The chip may route nothing over the block on any layer and must route around it. The edge band outside the core holds no cell of the block. It carries the supply ring and the block's own wires, among them those to its pins and to the delay-line inputs of tile 0 of each sideband. The block's TopMetal2 begins 6.16 um inside the outline, so a chip TopMetal2 line outside the outline keeps the 5 um that the kit's rule TM2.bR asks beside a line wider than 5 um. The block's own TopMetal2 lines are 4 um wide, and the rule is checked inside the block on the final layout.
+
+The LEF carries no antenna areas. The chip's antenna check therefore cannot see the gates that each input pin drives inside the block, and the chip must protect its wires to those pins itself, for example with an ``sg13g2_antennanp`` diode beside each pin.
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block, so the chip provides no separate array supply. The supply pins are the TopMetal2 straps and the north and south sides of the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - TopMetal2 straps (pins)
+     - horizontal, 4.0 um wide, ``VSS`` and ``VDD`` alternating 25.2 um apart, 50.4 um pitch for each net, across the whole width from 6.16 um inside the west edge to 6.16 um inside the east edge
+   * - lowest straps and count
+     - the lowest straps are ``VSS`` at 29.28 um and ``VDD`` at 54.48 um, 51 of each, and with the two sides of the ring each net has 53 pin shapes
+   * - ring
+     - 4.0 um wide, 2.0 um apart, 4.0 um outside the core, ``VDD`` outside and ``VSS`` inside. Its north and south sides are TopMetal2 and are pins, its west and east sides are TopMetal1.
+   * - TopMetal1 columns (not pins)
+     - vertical, 4.0 um wide, 50.4 um pitch for each net, over the whole core, joined to the straps above them
+   * - below
+     - the columns join the tiles' Metal5 supply straps, the strip's Metal1 rails through the via stack, and 2.0 um Metal5 straps at a 20.16 um pitch across each SRAM's Metal4 supply pins
+
+The chip's grid attaches only on TopMetal2. Each strap can be continued from the west and the east edge at its own y and width, from the outline to the strap's end 6.16 um inside it. That margin holds no TopMetal2 of the block but lies inside the LEF's obstruction, so the chip's power router must be allowed to join the pins there. The block's TopMetal1 is not reachable from outside, and the chip's own TopMetal1 can join the strap extensions beside the west and east edges. The north and south ring sides can be joined in the same way at their ends.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification limits the static drop to 3% of the supply on each rail. Because the drops of the levels add, the plan shares it as 1.5% in the tile and 1.5% at the top, 18 mV each at 1.20 V (Glenwood-CORR plan, Power grid). Both figures are measured with the supply applied at the level's own pins, and the top's with every TopMetal2 pin shape held at the supply along its whole length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - level
+     - share
+     - measured
+     - source
+   * - ``corr_tile``
+     - 1.5%
+     - 0.065% (0.78 mV)
+     - sign-off of the tile, run tile_signoff6
+   * - ``corr_top``
+     - 1.5%
+     - 0.056% (0.677 mV), run top_rebuild
+     - sign-off of the top on the final layout
+   * - left to the chip
+     -
+     - 2.88%
+     - 3% less the two measured drops
+
+The drop in the chip's grid up to the block's pins is outside the block's figures, and so is the drop along each strap from the points where the chip feeds it. Fed at both ends only, each strap carries its current up to 1.15 mm along 4 um of TopMetal2, and the chip must count that drop in its own share.
+
+Power figures
+~~~~~~~~~~~~~
+
+The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and parasitics of run top_rebuild, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - load
+     - run
+     - power
+     - of full load (limit)
+   * - full load
+     - sustained
+     - 384.7 mW
+     - 100%
+   * - idle (all samples blanked, ``cclk`` running)
+     - idle
+     - 22.5 mW
+     - 5.85% (15%)
+   * - partial load (one sideband, autocorrelations only)
+     - partial
+     - 120.8 mW
+     - 31.40% (40%)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 14 52
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - source and domain
+   * - ``cclk``
+     - west
+     - 7.5 ns (133.3 MHz)
+     - 40 ns (25 MHz)
+     - from the sampler, which also sends the samples. Tiles, feeders, engines, SRAMs, timer, readout, BIST port and the FIFO's write side.
+   * - ``fclk``
+     - east
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - the fabric clock, on which the AHB-Lite master runs. AHB-Lite slave, configuration registers and the FIFO's read side.
+
+The two clocks are asynchronous in both modes and need no phase or frequency relation. The block has no clock mux, so in shift mode the chip must bring its scan clock to both pins. Each scan chain stays in one domain, so the two shift clocks need not be related either. Both clocks are timed with a 50% duty cycle, on which the block's latch-based clock gates depend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - assumption of the block's timing
+     - value
+   * - setup uncertainty
+     - 0.225 ns on ``cclk``, 0.6 ns on ``fclk``
+   * - hold uncertainty
+     - 0.05 ns on both
+   * - on-chip variation
+     - 5% early and late on cells and nets
+   * - driver of every input, clocks included
+     - ``sg13g2_buf_4``
+   * - load on every output
+     - 20 fF
+   * - insertion delay of ``cclk`` to the mean arrival at its port registers
+     - 3.907 ns slow, 2.441 ns typical, 1.649 ns fast (run top_rebuild)
+   * - insertion delay of ``fclk`` to the mean arrival at its port registers
+     - 0.720 ns slow, 0.445 ns typical, 0.294 ns fast (run top_rebuild)
+
+The chip's jitter on each clock must fit in the uncertainty. The Liberty views contain the insertion delay in every port arc, so the chip times its paths to and from the block against the clock at the block's clock pin. The chip's clock tree balances that pin, counted with the insertion delay above, against the registers that launch into the block and capture from it, and any skew that remains counts against the port budgets.
+
+Port budgets
+------------
+
+Every input on a clock is captured by a register at the port and every output leaves from a register. A budget is the external delay that the chip may take, counted from the mean clock arrival at the block's port registers. Minimum delays are 0 ns everywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - ports
+     - clock
+     - func
+     - shift
+     - direction
+   * - ``smp_*``
+     - ``cclk``
+     - 3.0 ns
+     - 3.0 ns
+     - input
+   * - ``tstb_sync``, ``tstb_blank``
+     - ``cclk``
+     - 3.4 ns
+     - 3.4 ns
+     - input
+   * - ``bist_*`` inputs
+     - ``cclk``
+     - 3.0 ns
+     - 3.0 ns
+     - input
+   * - ``bist_a_dout``, ``bist_b_dout``
+     - ``cclk``
+     - 3.0 ns
+     - 3.0 ns
+     - output
+   * - AHB-Lite inputs
+     - ``fclk``
+     - 10 ns
+     - 10 ns
+     - input
+   * - ``HRDATA``, ``HREADYOUT``, ``HRESP``, ``irq``
+     - ``fclk``
+     - 9 ns
+     - 9 ns
+     - output
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``cclk``
+     - 2.0 ns
+     - 10 ns
+     - input, output
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``fclk``
+     - 2.0 ns
+     - 10 ns
+     - input, output
+   * - ``scan_en``, ``scan_mode``
+     -
+     - held at 0
+     - held at 1
+     - input, constant by case analysis
+   * - ``crst_n``, ``frst_n``
+     - none
+     - asynchronous
+     - held off by ``scan_mode``
+     - input, at most 7.5 ns from the pin to the block's synchronizers
+
+In functional use ``scan_en`` and ``scan_mode`` must be held low, and ``bist_en`` must be low outside a BIST run. HBURST, HPROT and HTRANS[0] are not read. A STREAM read can hold the bus with wait states for up to about 56 ``fclk`` cycles, so a bus time-out must allow that (Glenwood-CORR interface, AHB-Lite behaviour).
+
+Resets
+------
+
+Both resets are active low. They can be asserted and released asynchronously in any order and are released inside the block through two-stage synchronizers in their own domain. The six tiles leave reset together one cycle after the compute domain. Each reset reaches the other domain through a synchronizer of that domain, so both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 54
+
+   * - reset
+     - pin
+     - minimum low time
+     - what the chip must know
+   * - ``crst_n``
+     - west
+     - 8 ``fclk`` cycles (160 ns)
+     - clears the compute domain and, through its fabric copy, the FIFO read side. STREAM reads get ERROR while it lasts. The fabric's registers keep their contents and are sent to the compute side again after it. The step grid starts 16 ``cclk`` edges after release.
+   * - ``frst_n``
+     - east
+     - 8 ``fclk`` cycles (160 ns)
+     - returns the fabric registers to their reset values and cuts off the frame in delivery. The AHB-Lite master must be reset by the same signal and drive IDLE while it is low.
+   * - both
+     - both
+     - 8 ``fclk`` cycles (160 ns)
+     - everything except the SRAM contents and the FIFO storage
+
+At power-up both resets are held low for at least 8 ``fclk`` cycles with both clocks running. A transfer can start in the first ``fclk`` cycle after ``frst_n`` rises. Software then writes CTRL, INT_STEPS and DELAY, and an integration starts at the first step boundary at least 32 ``cclk`` cycles after the compute side receives run = 1. The effect of a reset on a transfer in flight is given in Glenwood-CORR interface, Resets.
+
+Crossings
+---------
+
+The block contains all of its crossings between ``cclk`` and ``fclk``, and the chip needs no synchronizer at its ports. Each crossing path is bounded by ``set_max_delay 7.5 -ignore_clock_latency`` with ``set_false_path -hold``, and none is covered by a clock group or a full false path. The hand-off SDC carries these bounds for a chip that times the block flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - crossing
+     - direction
+     - scheme
+   * - configuration (40 bits)
+     - ``fclk`` to ``cclk``
+     - request and acknowledge handshake, data held while a request is pending
+   * - integration-done, overrun and BIST events
+     - ``cclk`` to ``fclk``
+     - toggle, two-stage synchronizer, edge detect
+   * - running, delivering
+     - ``cclk`` to ``fclk``
+     - level, two and six stages
+   * - reset copies
+     - both
+     - two stages, asserted and released synchronously
+   * - FIFO write and read pointers
+     - both
+     - Gray code, four stages
+   * - FIFO storage (16 x 33 flops)
+     - ``cclk`` to ``fclk``
+     - read only where the synchronized write pointer shows a written entry
+   * - ``crst_n``, ``frst_n``
+     - pin to its domain
+     - asserted asynchronously, released by a two-stage synchronizer
+
+At chip level the two clocks have no path between them through the block's ports, so the chip can declare them asynchronous.
+
+BIST
+----
+
+The BIST port gives the tester the macros' own BIST pins of all six SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist, 256 words of 32 bits, two ports). Every ``bist_*`` input is registered at the east edge on ``cclk``, and the macros' BIST clock is ``cclk``. The port controls, addresses, data and bit mask go to all six SRAMs at once, so a write reaches all six, and ``bist_sel`` (0 to 5, LSB tiles 0 to 2, then USB tiles 0 to 2) selects the SRAM whose read data reach ``bist_a_dout`` and ``bist_b_dout``. The enables are active high as on the macro.
+
+A test runs as follows:
+
+#. Raise ``bist_en`` and hold it. The running integration and any frame in delivery or waiting for it are aborted, and where something was aborted IRQ_STATUS bit 2 and the next frame header report it.
+#. Commands sampled in the first three edges with ``bist_en`` high are dropped. From the fourth edge on, each edge takes one command on ports A and B (``bist_a_men``, ``bist_a_wen``, ``bist_a_ren``, ``bist_a_addr`` and the same for B, with ``bist_din`` and ``bist_bm`` for both ports).
+#. The read data of a command sampled at edge P are on ``bist_a_dout`` and ``bist_b_dout`` after edge P + 3. ``bist_sel`` should be held from the command until its data have been taken. ``bist_sel`` 6 and 7 return 0.
+#. Lower ``bist_en``. The command at the edge where it is sampled low is dropped. With run = 1, the next integration starts by the start rule, and no clearing pass is needed.
+
+The hand-over protects the macro's rule that no operation takes place in the cycle before and after its BIST_EN changes, and is given in Glenwood-CORR interface, BIST port.
+
+Scan
+----
+
+Every flop is a scan flop. The block has ten chains on its east edge. Chains 0 to 7 pass one chain of each of the three tiles of a sideband in series, from tile 0 to tile 2, and chains 8 and 9 are the top's own, one for each clock domain. No chain crosses a domain, and none ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 52 24
+
+   * - chain
+     - clock
+     - path
+     - flops
+   * - 0 to 2
+     - ``cclk``
+     - tile chain c of LSB tiles 0, 1 and 2
+     - 2,679
+   * - 3
+     - ``cclk``
+     - tile chain 3 of LSB tiles 0, 1 and 2
+     - 2,682
+   * - 4 to 6
+     - ``cclk``
+     - tile chain c - 4 of USB tiles 0, 1 and 2
+     - 2,679
+   * - 7
+     - ``cclk``
+     - tile chain 3 of USB tiles 0, 1 and 2
+     - 2,682
+   * - 8
+     - ``cclk``
+     - the top's compute registers
+     - 3,847
+   * - 9
+     - ``fclk``
+     - the top's fabric registers
+     - 250
+
+A tile holds 3,573 scan flops in four chains of 893, 893, 893 and 894. For shift, ``scan_mode`` and ``scan_en`` are both held at 1 and both clocks run at 40 ns. ``scan_mode`` holds every reset inactive, the tiles' reset stage included, and opens every clock gate through its test enable. Only func and shift are timed modes, so a capture cycle (``scan_en`` low, ``scan_mode`` high) is not timed as a mode of its own. The project checks shift through every chain on the final netlists in simulation (``make scan-tile scan-top``) and delivers no test patterns.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the top into ``build/handoff/``. It first remakes every stage of the top whose scripts, constraints or inputs have changed in content. The top reads the tile's own views, which ``make tile-final tile-views`` builds, and without them it is built against a placeholder of the tile's size, so from a clean checkout the order is ``make tile-final tile-views`` and then ``make handoff``. The top's stages run at a fixed thread count (``TOP_THREADS``, 8), because placement, the clock tree and routing repeat exactly only at the count that they were made with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - file
+     - contents
+     - written by
+   * - ``corr_top.gds``
+     - the full layout, with the tile's, the SRAMs' and the standard cells' GDS merged in. It holds no metal fill, and density has not been checked.
+     - ``flow/corr_top/stream.py`` from the final DEF, copied from ``build/corr_top/final.gds``
+   * - ``corr_top.lef``
+     - abstract: outline, signal and supply pins, and one obstruction over the outline on Metal1 to TopMetal2
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - ``corr_top_slow_1p08V_125C.lib``, ``corr_top_fast_1p32V_m40C.lib``
+     - timing models of the func mode, written without the ports' driving cell, one corner to a session
+     - ``write_timing_model`` on the final parasitics of that corner
+   * - ``corr_top.v``
+     - the top's netlist without filler cells. ``corr_tile`` and the SRAM appear as cells, and the tile's own netlist is ``build/corr_tile/final.v``.
+     - ``write_verilog``
+   * - ``corr_top_slow_1p08V_125C.spef``, ``corr_top_fast_1p32V_m40C.spef``
+     - the top's extracted parasitics, scaled for the corner (capacitance x 1.12 slow, x 0.88 fast). The tiles' parasitics are in the tile's own sign-off output.
+     - the eco stage's extraction of the final layout
+   * - ``corr_top.sdc``
+     - the func mode's constraints as written by the timer, with port delays referred to the port registers' clock pins
+     - ``write_sdc`` after the final parasitics are read
+
+The shift mode has no view of its own. Its constraints are ``constraints/corr_top_shift.sdc``, which sources ``constraints/corr_top_common.sdc`` as the func constraints do.
+
+Open items
+----------
+
+Each miss of the final layout stands in ``signoff/pending`` with its figure and cause, and the views above are those of the best routed database. On run top_rebuild those are a setup miss of 0.069 ns at the slow corner on five endpoints inside the engines, slew on 10 and capacitance on 31 pins at the slow corner, a compute skew of 1.178 ns across the hierarchy against 0.6 ns, and the early arcs of ``HREADYOUT`` in the Liberty views (0.087 ns before the table). The block is not signed off.
