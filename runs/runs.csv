@@ -51,3 +51,4 @@ fp_tile_rows,corr_top,place,-0.16,-0.37,,20,,,42.41,74/72,197434a,"trial with un
 fp_tile_rows_space,corr_top,place,0.02,,,0,,,,,197434a,"trial with uncommitted scripts: the same with 15.12 um between tile and SRAM rows; no overflow, global route 6 s; the flow takes 11.34 um so that the utilization stays inside its band"
 tile_signoff6,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,2c7c51d,sign-off of the unchanged tile layout with the tile bench as its bench: PASS; mutants 28 of 30 and control 14 of 20 on the bench that a release counts; coverage 100% lines and branches
 top_rebuild,corr_top,final,-0.069,-0.227,0.031,0,0,452183,50.71,"72/73 placed, 94/94 final",90621ec,"rebuilt floorplan (SRAM rows against the tile rows); route stage and two eco rounds (clock edits, then repairs on their extraction); signoff corr_top in two parts: open slack (setup -0.069 ns slow) and electrical (10 slew, 31 capacitance pins); drc and lvs pass; check-skew 1.178 ns slow from buf_2 drivers at the tile clock pins"
+tile_release,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,885e13b,"signoff run --release of the tile: SIGNOFF PASS, 29 checks passed, release bars met on the tile bench; about 11 minutes at 2 jobs"
