@@ -89,3 +89,8 @@ Electrical
 ----------
 
 The worst capacitance misses are placement buffers (sg13g2_buf_1 and buf_2) on nets to the tiles' spine pins, which the detailed route took round the SRAM rows, and the SRAM read-data pins, whose limit is 0.064 pF. The route stage repairs slew and capacitance before its setup and hold repairs, so the buffers of those repairs and the detours of the detailed route were never seen by it. The route stage now repairs slew and capacitance again after the hold repair, with a margin of 20%.
+
+Layer adjustments
+-----------------
+
+The route stage keeps the adjustments of the earlier floorplan (Metal2 0.2, Metal3 0.15, Metal4 and Metal5 0.05). Its global route, after the repairs, used 36.2% of Metal2, 48.7% of Metal3, 5.7% of Metal4 and 21.9% of Metal5, with no overflow. Metal3 is the most used layer, since it carries the strip's east-west buses, and its cut of 0.15 is kept small so that those buses find tracks. Metal2 carries the cells' pins and the vertical legs of the tiles' spine pins through the SRAM gaps, where the trial with 7.56 um between tile and SRAM rows overflowed, so it keeps 80%. Metal4 and Metal5 are lightly used and keep 95% for the spine pins that run over the SRAMs and along the space between tile and SRAM rows. The detailed route ended with no marker after its fourth iteration, so no layer needed a larger cut for the router's sake.

@@ -138,12 +138,13 @@ proc route_round {} {
     error "pins without access after $attempt attempts"
 }
 
-# the clock edits in the first round and the repairs in the second, each routed and extracted before the next
-set eco_rounds 2
+# the clock edits while the skew is over its window, then the repairs, each round routed and extracted before the next
+set eco_rounds 3
 
-# the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.1 ns inside it, since the tile's
-# registers are seen here through the spread that its views give
-set skew_window 0.5
+# the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.15 ns inside it, since the tile's
+# registers are seen here through the spread that its views give, and on the tile's netlist and parasitics its earliest
+# register is clocked 0.11 ns before the earliest of the slow view (1.924 against 2.032 ns)
+set skew_window 0.45
 
 # clock repair
 # the tree builder hung the sixteen buffers of one fabric-tree level on one root (fanout 16 against the kit's 8),
@@ -244,6 +245,24 @@ proc clock_repair {limit span} {
             }
         }
 
+        # a tile clock pin
+        # the tile's view gives its insertion for a sharp edge, but behind the small trim buffers the edge at the pin
+        # took 0.55 to 0.77 ns at the slow corner, and the tile's registers were clocked 0.36 ns later than the view
+        # says (flat skew 1.178 ns against the round's 0.569 ns on the rebuilt top); the pin's driver takes the
+        # strongest clock buffer
+        set tile_pin 0
+        foreach iterm $loads {
+            if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
+                set tile_pin 1
+            }
+        }
+        if {$tile_pin && [[$driver getMaster] getName] ne [lindex $::cts_buffers end]} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $::cts_buffers end]]
+            $driver setPlacementStatus PLACED
+            incr resized
+            continue
+        }
+
         # small trim buffers on several pins
         if {$count > 1 && [[$driver getMaster] getName] eq $::trim_buffer && [string match clkbuf_trim_* [$driver getName]]} {
             # the tree's buffers are held in place, and a larger one has to move clear of its neighbours
@@ -307,7 +326,7 @@ proc skew_trim {window} {
             lassign $times first last pins
             if {$first >= $reference - $window || [dict exists $done $key]} continue
             lassign $key kind name
-            set master [expr {$kind eq "tile" ? $::trim_buffer : [lindex $::cts_buffers 1]}]
+            set master [expr {$kind eq "tile" ? [lindex $::cts_buffers end] : [lindex $::cts_buffers 1]}]
             set x 0
             set y 0
             foreach pin $pins {
@@ -411,10 +430,11 @@ for {set round 0} {1} {incr round} {
     remove_fillers
     global_route -start_incremental
     # a net that an edit makes has no parasitics until it is routed and extracted (EST-0027), and a repair judged with
-    # such nets sees no wire on them, so the clock edits and the repairs never share a round: the first round edits the
-    # clocks, and the repairs wait for the extraction of its route, unless it found nothing to edit
+    # such nets sees no wire on them, so the clock edits and the repairs never share a round: the clocks are edited
+    # while the skew is over its window, and the repairs wait for the extraction of the last edit's route; the trim
+    # judges its buffers on pin loads and fell 0.07 ns short of its window in the first round of the rebuilt top
     set edits 0
-    if {$round == 0} {
+    if {[dict get $found skew] > $skew_window && $round < $eco_rounds - 1} {
         set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
         set repaired [clock_repair $cts_cluster_size $span]
         set trimmed [skew_trim $skew_window]

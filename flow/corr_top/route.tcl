@@ -130,13 +130,26 @@ global_route -start_incremental
 detailed_placement -max_displacement {1000 1000}
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair_timing.rpt
 estimate_parasitics -global_routing
+
+# the setup and hold buffers drive nets that repair_design never saw, and the detailed route lengthens some nets past
+# their global route, which left 12 slew and 31 capacitance misses on the first route of this floorplan (among them
+# SRAM read data pins, whose limit is 0.064 pF); so slew and capacitance are repaired again, with a margin
+set electrical_margin 20
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+global_route -start_incremental
+detailed_placement -max_displacement {1000 1000}
+global_route -end_incremental -congestion_report_file $reports/6_congestion_repair_electrical.rpt
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 3 -digits 3 > $reports/6_global_route.max.rpt
 write_db $build/6_1_global_route.odb
 
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+# padding only spreads cells where there is room, and a diode may stand beside a buffer without it
+clear_padding
 check_placement -verbose
+set_padding
 check_antennas -report_file $reports/6_global_antennas.rpt
 
 # detailed route
