@@ -111,4 +111,6 @@ Both sides use the same timer, cell library, top netlist and top parasitics, so 
 Results
 ~~~~~~~
 
-On the views of run top_eco, written before the port load was dropped from the model's session, the LEF check passed with 0 mismatches (outline 2,713.44 x 2,643.48 um on both sides, 284 signal pins in the LEF, the netlist and the GDS labels, 2 supply pins, 391 pin shapes on both sides), and the Liberty check failed with 0.220 ns against 0.050 ns. The input arcs agreed to within 0.1 ps. Every output arc was late by the delay of 0.02 pF on its output buffer, because the model writer sets the SDC's port load aside while the net's reduced parasitics already hold it, and the table's index then counts it again. The hand-off session now reads the SDC without ``set_load`` as well as without ``set_driving_cell``, and a trial model written that way agreed with the flat figures to within 1.2 ps on every output arc but the early ones of ``HREADYOUT``. ``HREADYOUT`` is the AND of two registers, and its early arrival is 0.09 ns (rise) and 0.14 ns (fall) before its late arrival at the slow corner, 0.02 ns and 0.04 ns at the fast corner. The model holds one table for early and late analysis, so the check fails on those arcs until the model carries an early table.
+On the views of run top_rebuild2 the LEF check passes with 0 mismatches (outline 2,310.24 x 2,609.46 um on both sides, 284 signal pins in the LEF, the netlist and the GDS labels, 2 supply pins, 390 pin shapes on both sides), and the Liberty check fails with 0.097 ns against 0.050 ns. Every compared arc agrees within 1.2 ps but the early ones of ``HREADYOUT``. ``HREADYOUT`` is the AND of two registers, and its early arrival lies 0.078 ns (rise) and 0.097 ns (fall) before its late one at the slow corner, 0.027 and 0.034 ns at the fast corner. The model holds one table for early and late analysis, so the check fails on those arcs until the model carries an early table.
+
+On the views of run top_eco, written before the hand-off session dropped the SDC's port load, the Liberty check failed with 0.220 ns: the model writer sets the port load aside while the net's reduced parasitics already hold it, and the table's index then counts it again, so every output arc was late by the delay of 0.02 pF on its output buffer. The hand-off session now reads the SDC without ``set_load`` as well as without ``set_driving_cell``.

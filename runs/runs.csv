@@ -52,3 +52,4 @@ fp_tile_rows_space,corr_top,place,0.02,,,0,,,,,197434a,"trial with uncommitted s
 tile_signoff6,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,2c7c51d,sign-off of the unchanged tile layout with the tile bench as its bench: PASS; mutants 28 of 30 and control 14 of 20 on the bench that a release counts; coverage 100% lines and branches
 top_rebuild,corr_top,final,-0.069,-0.227,0.031,0,0,452183,50.71,"72/73 placed, 94/94 final",90621ec,"rebuilt floorplan (SRAM rows against the tile rows); route stage and two eco rounds (clock edits, then repairs on their extraction); signoff corr_top in two parts: open slack (setup -0.069 ns slow) and electrical (10 slew, 31 capacitance pins); drc and lvs pass; check-skew 1.178 ns slow from buf_2 drivers at the tile clock pins"
 tile_release,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,885e13b,"signoff run --release of the tile: SIGNOFF PASS, 29 checks passed, release bars met on the tile bench; about 11 minutes at 2 jobs"
+top_rebuild2,corr_top,final,-0.141,-0.216,0.043,0,0,440030,49.34,72/73 placed,c317470,"route and eco stages again from the clock trees of top_rebuild: slew and capacitance repaired after the setup and hold buffers; tile clock pins driven by buf_8; three eco rounds; signoff corr_top open on slack (setup -0.141 ns, 3 endpoints) and electrical (2 slew, 22 capacitance pins, mostly SRAM read data); check-skew 0.799 ns slow; taken as the final top"
