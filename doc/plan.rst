@@ -343,12 +343,12 @@ The two clocks are asynchronous in both modes.
 Tile clock tree
 ~~~~~~~~~~~~~~~
 
-The ``clk`` pin of the tile is near the middle of its spine-facing edge. The five root gates (delay line, auto products, cross products, auto half and cross half of the shift chain) are placed beside the pin, ahead of any clock buffering, so that a closed gate stops its whole subtree. The input registers, the dump register and the control registers hang from the ungated root. Below each gate the tree is built with a fanout of at most 8 down to the lag-level gated enables and the registers. The insertion delay of the tile is taken from its timing views at each corner.
+The ``clk`` pin of the tile is near the middle of its spine-facing edge. The five root gates (delay line, auto products, cross products, auto half and cross half of the shift chain) are placed beside the pin, ahead of any clock buffering, so that a closed gate stops its whole subtree. The input registers, the dump register and the control registers hang from the ungated root. Below each gate the tree is built with a fanout of at most 8 down to the lag-level gated enables and the registers. The insertion delay of the tile is taken from a table that the tile flow writes beside its timing views at each corner: the earliest and latest register clock arrival after the ``clk`` pin, with the late derate, for edges of 0.02 to 0.7 ns at the pin. The views themselves give one figure for a sharp edge and without the derate, 0.2 to 0.25 ns short of what flat timing finds at the slow corner.
 
 Top clock trees
 ~~~~~~~~~~~~~~~
 
-The compute tree starts at the ``cclk`` pin on the west edge and runs east along the engine strip, with a root of its own for each half of the strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its views, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. The tree is balanced on placement estimates, so the eco stage balances it again on the routed parasitics, by putting buffers in front of the early leaves and tile pins. The tile's views give its insertion for a sharp edge at its clock pin, so every driver of a tile clock pin is the strongest clock buffer (``sg13g2_buf_8``). Behind the small buffers of the tree stage's trim the edge at the pin took 0.55 to 0.77 ns, and the tiles' registers were clocked 0.36 ns later than their views give (run record corr_top_rebuild). The balance also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
+The compute tree starts at the ``cclk`` pin on the west edge and runs east along the engine strip, with a root of its own for each half of the strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its table at the edge that the top gives each pin, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. The tree is balanced on placement estimates, so the eco stage balances it again on the routed parasitics, by putting buffers in front of the early leaves and tile pins. Every driver of a tile clock pin is the strongest clock buffer (``sg13g2_buf_8``): behind the small buffers of the tree stage's trim the edge at the pin took 0.55 to 0.77 ns, and the tiles' registers were clocked 0.36 ns later than their views give (run record corr_top_rebuild). On run top_rebuild2 the eco still balanced the tiles on the views' single figures, and flat timing clocked the tiles' registers 0.23 ns later than the eco reckoned, for a flat skew of 0.799 ns; so the tree stage and the eco count each tile by the table at its pin's edge, and the eco counts all four clock pins of each SRAM, since the BIST clock pins, which have no timing check of their own, are not register clock pins to the timer and one of them was the domain's earliest sink. The balance also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
 
 The fabric tree starts at the ``fclk`` pin on the east edge and stays within the east end of the engine strip, where the AHB-Lite slave, the configuration registers, the FIFO read side and the fabric synchronizers are placed.
 

@@ -345,7 +345,6 @@ proc group_site {pin} {
 
 proc group_arrivals {} {
     sta::worst_slack_cmd max
-    lassign [tile_insertion slow] inside_min inside_max
     set groups {}
     foreach pin [all_registers -clock cclk -clock_pins] {
         set late [pin_arrival $pin slow max]
@@ -353,6 +352,7 @@ proc group_arrivals {} {
         set site [group_site $pin]
         if {![llength $site]} continue
         if {[[[[lindex $site 0] getInst] getMaster] getName] eq $::tile_master} {
+            lassign [tile_insertion slow [pin_transition $pin]] inside_min inside_max
             set late [expr {$late + ($inside_min + $inside_max) / 2}]
         }
         dict lappend groups $site $late
@@ -455,7 +455,6 @@ proc trim_groups {arrivals master} {
 # as a whole to the latest of them
 proc strip_arrivals {} {
     sta::worst_slack_cmd max
-    lassign [tile_insertion slow] inside_min inside_max
     set groups {}
     foreach pin [all_registers -clock cclk -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -464,6 +463,7 @@ proc strip_arrivals {} {
         set late [pin_arrival $pin slow max]
         if {$late eq ""} continue
         if {[$master getName] eq $::tile_master} {
+            lassign [tile_insertion slow [pin_transition $pin]] inside_min inside_max
             set late [expr {$late + ($inside_min + $inside_max) / 2}]
         }
         set kind [expr {[ungated [$iterm getNet]] ? [sink_kind $iterm] : "gates"}]
@@ -506,8 +506,7 @@ proc tail_trim {} {
     set inserted {}
     for {set round 0} {$round < 2 * $::trim_rounds} {incr round} {
         sta::worst_slack_cmd max
-        lassign [tile_insertion slow] inside_min inside_max
-        set latest 0
+            set latest 0
         set latest_pin ""
         set leaves {}
         foreach pin [all_registers -clock cclk -clock_pins] {
@@ -515,6 +514,7 @@ proc tail_trim {} {
             if {$late eq ""} continue
             set iterm [sta::sta_to_db_pin $pin]
             if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
+                lassign [tile_insertion slow [pin_transition $pin]] inside_min inside_max
                 if {$late + $inside_max > $latest} {
                     set latest [expr {$late + $inside_max}]
                     set latest_pin [get_full_name $pin]

@@ -138,12 +138,8 @@ proc route_round {} {
     error "pins without access after $attempt attempts"
 }
 
-# the clock edits while the skew is over its window, then the repairs, each round routed and extracted before the next
-set eco_rounds 3
-
-# the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.15 ns inside it, since the tile's
-# registers are seen here through the spread that its views give, and on the tile's netlist and parasitics its earliest
-# register is clocked 0.11 ns before the earliest of the slow view (1.924 against 2.032 ns)
+# the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.15 ns inside it, since its
+# buffers are judged on pin loads until the next round's extraction, and the clock edits end a round before the last
 set skew_window 0.45
 
 # clock repair
@@ -284,14 +280,14 @@ proc clock_repair {limit span} {
 set trim_count 0
 proc trim_sites {} {
     sta::worst_slack_cmd max
-    lassign [tile_insertion slow] inside_min inside_max
     set sites [dict create]
     set latest 0
-    foreach pin [all_registers -clock cclk -clock_pins] {
+    foreach pin [domain_sinks] {
         set late [pin_arrival $pin slow max]
         if {$late eq ""} continue
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
+            lassign [tile_insertion slow [pin_transition $pin]] inside_min inside_max
             set key [list tile [get_full_name $pin]]
             set first [expr {$late + $inside_min}]
             set last [expr {$late + $inside_max}]
@@ -379,6 +375,82 @@ proc skew_trim {window} {
     return [llength $trims]
 }
 
+# slew and capacitance
+# on the routed top of run top_rebuild2, 21 SRAM read-data pins drove up to 87.75 fF against their limit of 64 fF, a
+# placement buffer (buf_1) 371 fF against 300 fF, and a gate an edge of 2.83 ns against 2.51 ns: the route stage had
+# repaired them on global-route parasitics, and the detailed route made these nets longer. A standard cell driver
+# takes the next size, which keeps its net and so its parasitics; an SRAM output, or a gate without a larger size, gets
+# a buffer at the pin, whose new nets are extracted in the next round before anything is judged on them
+proc electrical_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set drivers [dict create]
+    foreach {- name} [regexp -all -inline -line {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $text] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            error "electrical repair: violation at $name, which is no instance pin"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "electrical repair: no driver on [$net getName]"
+        }
+        dict set drivers $driver $net
+    }
+    return $drivers
+}
+
+proc electrical_edits {buffer_blocks} {
+    set resized 0
+    set buffered 0
+    set left 0
+    dict for {driver net} [electrical_violators] {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        # the next drive strength of the same function
+        set larger ""
+        if {![$master isBlock] && [regexp {^(.*_)([0-9]+)$} [$master getName] -> family size]} {
+            foreach next {2 4 8 16} {
+                set candidate [[ord::get_db] findMaster $family$next]
+                if {$next > $size && $candidate ne "NULL" && [$candidate getName] ni $::dont_use_cells} {
+                    set larger $candidate
+                    break
+                }
+            }
+        }
+        if {$larger ne ""} {
+            $inst swapMaster $larger
+            $inst setPlacementStatus PLACED
+            incr resized
+            continue
+        }
+        # an SRAM output, or a gate without a larger size, gets a buffer at its pin
+        if {!$buffer_blocks} {
+            incr left
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        lassign [$driver getAvgXY] - x y
+        insert_buffer -buffer_cell $::electrical_buffer -net [get_nets [$net getName]] -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive \
+            -net_name eco_drive
+        incr buffered
+    }
+    puts "electrical repair: $resized drivers resized, $buffered outputs buffered, $left left"
+    return [list $resized $buffered $left]
+}
+
 # antennas on the routed block
 # repair_antennas on a block with unrouted nets draws wires from their global routes and leaves them in the database,
 # where the router keeps them and stops on their pin stubs (DRT-1231); so diodes go in only once every net is routed
@@ -434,19 +506,23 @@ for {set round 0} {1} {incr round} {
     # while the skew is over its window, and the repairs wait for the extraction of the last edit's route; the trim
     # judges its buffers on pin loads and fell 0.07 ns short of its window in the first round of the rebuilt top
     set edits 0
-    if {[dict get $found skew] > $skew_window && $round < $eco_rounds - 1} {
+    set electrical [expr {[dict get $found slew] + [dict get $found capacitance]}]
+    if {([dict get $found skew] > $skew_window || $electrical) && $round < $eco_rounds - 1} {
         set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
         set repaired [clock_repair $cts_cluster_size $span]
         set trimmed [skew_trim $skew_window]
+        set driven [electrical_edits 1]
         puts $summary "  clock repair (fanout, spread, resized): $repaired"
         puts $summary "  skew trim: $trimmed buffers"
-        set edits [expr {[tcl::mathop::+ {*}$repaired] + $trimmed}]
+        puts $summary "  electrical repair (resized, buffered, left): $driven"
+        set edits [expr {[tcl::mathop::+ {*}$repaired] + $trimmed + [lindex $driven 0] + [lindex $driven 1]}]
     }
 
     # repair_design split fanouts behind sg13g2_buf_1 cells, and with those kept from it behind delay cells, which
     # then drove up to 0.71 pF across the die (setup -6.126 and -6.503 ns after the route), since its new nets had no
     # wire; setup is therefore repaired by sizing alone, on nets whose extracted parasitics stay valid
     if {!$edits} {
+        puts $summary "  electrical repair by sizing (resized, buffered, left): [electrical_edits 0]"
         repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
         repair_timing -hold -hold_margin $hold_margin
         puts $summary "  setup and hold repaired"

@@ -124,7 +124,7 @@ report_worst_slack -min
 
 # hold is repaired here as well, since the skew that causes most of it is already in the routed clock nets, so the
 # detailed route takes the hold buffers in its first pass and the eco round has only the rest
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement -max_displacement {1000 1000}

@@ -85,6 +85,10 @@ set unset_case_ports {scan_en scan_mode}
 set scan_chains {cclk 8 fclk 9}
 set scan_column_width 27.0
 set setup_margin 0.0
+# the detailed route and extraction took 0.57 ns from the slow corner's setup slack on run top_rebuild2 (0.00 ns on
+# global-route parasitics after the route stage's repair, -0.568 ns in the eco's first round), on a 40-gate adder in
+# the engines, so the route stage repairs setup with that much margin
+set route_setup_margin 0.3
 
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -115,5 +119,8 @@ set route_iterations 12
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
-# one round, since each one runs the router's passes over the whole die again
-set eco_rounds 1
+# the clock and electrical edits while they are needed, then the repairs, each round routed and extracted before the
+# next; each round runs the router's passes over the whole die again (12 to 17 minutes at 8 threads)
+set eco_rounds 3
+# the buffer that an SRAM output drives a long read-data net through (64 fF at the pin)
+set electrical_buffer sg13g2_buf_4
