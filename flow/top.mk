@@ -24,9 +24,12 @@ TILE_GDS := build/corr_tile/final.gds
 # the tile's views are read, never made, by the top's rules: the tile flow writes them
 ifneq ($(wildcard build/corr_tile/views/corr_tile.lef),)
 TOP_TILE_VIEWS := build/corr_tile/views/corr_tile.lef $(wildcard build/corr_tile/views/corr_tile_*.lib)
+# the tile's insertion after its clock pin, by the pin's edge, which the tree and eco stages balance on
+TOP_TILE_TABLES := $(wildcard build/corr_tile/views/corr_tile_*.insertion)
 TOP_PLACEHOLDER :=
 else
 TOP_TILE_VIEWS := $(TOP)/tile_placeholder.lef
+TOP_TILE_TABLES :=
 TOP_PLACEHOLDER := $(TOP)/tile_placeholder.lef
 endif
 
@@ -100,7 +103,7 @@ $(TOP)/4_place.odb: $(TOP_STAMPS)/4_place | $(TOP)/3_pdn.odb
 # clock tree, then hold in shift mode in a session of its own, since the two modes' constraints can't share one
 $(TOP_STAMPS)/5_cts: $(TOP_STAMPS)/4_place FORCE
 	$(call stamp,$@,$< flow/corr_top/cts.tcl flow/corr_top/shift_hold.tcl flow/corr_top/corners.tcl \
-		$(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_VIEWS))
+		$(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_TILE_TABLES))
 
 $(TOP)/5_cts.odb: $(TOP_STAMPS)/5_cts | $(TOP)/4_place.odb
 	$(call openroad,flow/corr_top/cts.tcl,$(TOP)/logs/5_1_cts.log,$(TOP_ENV))
@@ -114,7 +117,8 @@ $(TOP)/6_route.odb: $(TOP_STAMPS)/6_route | $(TOP)/5_cts.odb
 
 # eco rounds on the routed database
 $(TOP_STAMPS)/final: $(TOP_STAMPS)/6_route FORCE
-	$(call stamp,$@,$< flow/corr_top/eco.tcl flow/corr_top/corners.tcl flow/extract.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$@,$< flow/corr_top/eco.tcl flow/corr_top/corners.tcl flow/extract.tcl $(TOP_COMMON) $(TOP_SDC) \
+		$(TOP_TILE_TABLES))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP_STAMPS)/final | $(TOP)/6_route.odb
 	$(call openroad,flow/corr_top/eco.tcl,$(TOP)/logs/final_eco.log,$(TOP_ENV))

@@ -138,6 +138,10 @@ proc route_round {} {
     error "pins without access after $attempt attempts"
 }
 
+# the repair round's sizing reached +0.041 ns at the slow corner on run top_rebuild3, and its hold buffers and
+# reroute took that to -0.024 ns, so setup is repaired with a margin
+set eco_setup_margin 0.1
+
 # the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.15 ns inside it, since its
 # buffers are judged on pin loads until the next round's extraction, and the clock edits end a round before the last
 set skew_window 0.45
@@ -381,11 +385,36 @@ proc skew_trim {window} {
 # repaired them on global-route parasitics, and the detailed route made these nets longer. A standard cell driver
 # takes the next size, which keeps its net and so its parasitics; an SRAM output, or a gate without a larger size, gets
 # a buffer at the pin, whose new nets are extracted in the next round before anything is judged on them
+# an SRAM output also gets its buffer when its net comes within the margin of the pin's limit: on run top_rebuild3 the
+# hold buffers of the repair round took a read-data net from under the limit to 70 fF against 64 fF, after the last
+# round that buffers; the route stage repairs with the same margin
+set electrical_margin 20
+proc block_output_limit {} {
+    set limits [lsort -unique [regexp -all -inline {max_capacitance\s*:\s*[0-9.]+} \
+        [exec cat $::sram_dir/lib/${::sram_master}_[dict get $::sram_views slow].lib]]]
+    if {[llength $limits] != 1} {
+        error "electrical repair: [llength $limits] output capacitance limits in the SRAM's slow view, expected one"
+    }
+    return [expr {[lindex [split [lindex $limits 0] :] 1] * 1e-12}]
+}
+
 proc electrical_violators {} {
+    set drivers [dict create]
+    set limit [expr {[block_output_limit] * (1.0 - $::electrical_margin / 100.0)}]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] > $limit} {
+                dict set drivers $iterm $net
+            }
+        }
+    }
     utl::teeStringBegin
     report_check_types -max_slew -max_capacitance -violators
     set text [utl::teeStringEnd]
-    set drivers [dict create]
     foreach {- name} [regexp -all -inline -line {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $text] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} {
@@ -506,7 +535,7 @@ for {set round 0} {1} {incr round} {
     # while the skew is over its window, and the repairs wait for the extraction of the last edit's route; the trim
     # judges its buffers on pin loads and fell 0.07 ns short of its window in the first round of the rebuilt top
     set edits 0
-    set electrical [expr {[dict get $found slew] + [dict get $found capacitance]}]
+    set electrical [dict size [electrical_violators]]
     if {([dict get $found skew] > $skew_window || $electrical) && $round < $eco_rounds - 1} {
         set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
         set repaired [clock_repair $cts_cluster_size $span]
@@ -523,7 +552,7 @@ for {set round 0} {1} {incr round} {
     # wire; setup is therefore repaired by sizing alone, on nets whose extracted parasitics stay valid
     if {!$edits} {
         puts $summary "  electrical repair by sizing (resized, buffered, left): [electrical_edits 0]"
-        repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
         repair_timing -hold -hold_margin $hold_margin
         puts $summary "  setup and hold repaired"
     }
