@@ -473,7 +473,7 @@ proc electrical_edits {buffer_blocks} {
         lassign [$driver getAvgXY] - x y
         insert_buffer -buffer_cell $::electrical_buffer -net [get_nets [$net getName]] -load_pins $loads \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive \
-            -net_name eco_drive
+            -net_name eco_drive_net
         incr buffered
     }
     puts "electrical repair: $resized drivers resized, $buffered outputs buffered, $left left"
