@@ -51,7 +51,7 @@ The core holds, from south to north, the three USB tiles (MX), the USB SRAM row 
 Pins
 ~~~~
 
-Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.50 to 1,446.48 um on the west edge and 1,150.38 to 1,461.60 um on the east edge (run top_rebuild2).
+Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.50 to 1,446.48 um on the west edge and 1,150.38 to 1,461.60 um on the east edge (runs top_rebuild2 and top_rebuild4).
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ The specification limits the static drop to 3% of the supply on each rail. Becau
      - sign-off of the tile, run tile_signoff6
    * - ``corr_top``
      - 1.5%
-     - 0.056% (0.677 mV), run top_rebuild2
+     - 0.056% (0.677 mV), run top_rebuild4
      - sign-off of the top on the final layout
    * - left to the chip
      -
@@ -173,7 +173,7 @@ The drop in the chip's grid up to the block's pins is outside the block's figure
 Power figures
 ~~~~~~~~~~~~~
 
-The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and parasitics of run top_rebuild2, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
+The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and parasitics of run top_rebuild4, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
 
 .. list-table::
    :header-rows: 1
@@ -185,16 +185,16 @@ The figures are the standard-cell power of the whole block (top and six tiles) a
      - of full load (limit)
    * - full load
      - sustained
-     - 382.6 mW
+     - 382.7 mW
      - 100%
    * - idle (all samples blanked, ``cclk`` running)
      - idle
      - 21.7 mW
-     - 5.68% (15%)
+     - 5.66% (15%)
    * - partial load (one sideband, autocorrelations only)
      - partial
      - 119.4 mW
-     - 31.21% (40%)
+     - 31.19% (40%)
 
 Clocks
 ------
@@ -238,9 +238,9 @@ The two clocks are asynchronous in both modes and need no phase or frequency rel
    * - load on every output
      - 20 fF
    * - insertion delay of ``cclk`` to the mean arrival at its port registers
-     - 3.761 ns slow, 2.354 ns typical, 1.594 ns fast (run top_rebuild2)
+     - 3.971 ns slow, 2.488 ns typical, 1.686 ns fast (run top_rebuild4)
    * - insertion delay of ``fclk`` to the mean arrival at its port registers
-     - 0.723 ns slow, 0.448 ns typical, 0.295 ns fast (run top_rebuild2)
+     - 0.733 ns slow, 0.454 ns typical, 0.299 ns fast (run top_rebuild4)
 
 The chip's jitter on each clock must fit in the uncertainty. The Liberty views contain the insertion delay in every port arc, so the chip times its paths to and from the block against the clock at the block's clock pin. The chip's clock tree balances that pin, counted with the insertion delay above, against the registers that launch into the block and capture from it, and any skew that remains counts against the port budgets.
 
@@ -465,4 +465,4 @@ The shift mode has no view of its own. Its constraints are ``constraints/corr_to
 Open items
 ----------
 
-Each miss of the final layout stands in ``signoff/pending`` with its figure and cause, and the views above are those of the best routed database. On run top_rebuild2 those are a setup miss of 0.141 ns at the slow corner on three endpoints inside the engines, slew on 2 and capacitance on 22 pins at the slow corner (most of them SRAM read-data pins), a compute skew of 0.799 ns across the hierarchy against 0.6 ns, and the early arcs of ``HREADYOUT`` in the Liberty views (0.097 ns before the table). Hold is met at every corner. The block is not signed off.
+Each miss of the final layout stands in ``signoff/pending`` with its figure and cause, and the views above are those of the best routed database. On run top_rebuild4 those are a setup miss of 0.045 ns at the slow corner on one endpoint inside lane 3's engine, and the early arcs of ``HREADYOUT`` in the Liberty views (0.088 ns before the table). Hold, slew and capacitance are met at every corner, and the compute skew across the hierarchy is 0.478 ns against 0.6 ns. The block is not signed off.

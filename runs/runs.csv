@@ -53,3 +53,6 @@ tile_signoff6,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,2c7c51d,sign-of
 top_rebuild,corr_top,final,-0.069,-0.227,0.031,0,0,452183,50.71,"72/73 placed, 94/94 final",90621ec,"rebuilt floorplan (SRAM rows against the tile rows); route stage and two eco rounds (clock edits, then repairs on their extraction); signoff corr_top in two parts: open slack (setup -0.069 ns slow) and electrical (10 slew, 31 capacitance pins); drc and lvs pass; check-skew 1.178 ns slow from buf_2 drivers at the tile clock pins"
 tile_release,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,885e13b,"signoff run --release of the tile: SIGNOFF PASS, 29 checks passed, release bars met on the tile bench; about 11 minutes at 2 jobs"
 top_rebuild2,corr_top,final,-0.141,-0.216,0.043,0,0,440030,49.34,72/73 placed,c317470,"route and eco stages again from the clock trees of top_rebuild: slew and capacitance repaired after the setup and hold buffers; tile clock pins driven by buf_8; three eco rounds; signoff corr_top open on slack (setup -0.141 ns, 3 endpoints) and electrical (2 slew, 22 capacitance pins, mostly SRAM read data); check-skew 0.799 ns slow; taken as the final top"
+tile_signoff7,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,dc36961,"the tile made again by make from the committed scripts at 8 threads (its stamps had aged) and its views written without the SDC port loads and with the insertion tables; same figures as tile_signoff6; signoff run: SIGNOFF PASS, 29 checks"
+top_rebuild3,corr_top,final,-0.024,-0.024,0.034,0,0,,,72/73 placed,dc36961,"full top from synthesis: tile insertion by the table at the pin's edge, SRAM BIST clocks in the trim, eco electrical edits, route-stage setup margin 0.3 ns; eco end: setup -0.024 ns, 1 capacitance pin, skew 0.458 ns; sign-off not recorded: cell and net of the same name broke the netlist checks"
+top_rebuild4,corr_top,final,-0.045,-0.045,0.024,0,0,442750,49.65,72/73 placed,b6cf296,"eco of top_rebuild3 again: SRAM outputs within 20% of the limit buffered, setup sized with 0.1 ns margin; signoff corr_top: every check passes but slack (setup -0.045 ns, 1 endpoint); electrical clean; drc and lvs pass; check-skew 0.478 ns PASS; flat timing -0.045 ns"
