@@ -129,3 +129,10 @@ What limits setup
 -----------------
 
 Each eco round reroutes every net, clock nets included, since a reroute of only the touched nets left hundreds of markers (run record corr_top_eco). The repair round sizes on the extraction before that reroute, and the reroute moved the worst slack by -0.065 ns in run top_rebuild3 and by -0.164 ns in run top_rebuild4. The endpoints that miss are not the same from run to run: a level-count increment of the LSB feeder in run top_rebuild3, the engine's write-data adder in the others, each a chain of 25 to 40 small gates.
+
+Eco of run top_rebuild5 (not taken)
+-----------------------------------
+
+Run top_rebuild5 ran the eco stage once more on the same routed database, at 8 threads in a scratch folder, with the repair round sizing for 0.2 ns of margin and its hold repair told to keep that margin (``repair_timing -hold -setup_margin 0.2``). Rounds 0 to 2 repeated those of run top_rebuild4 exactly. The repair round's sizing reached +0.201 ns, its hold repair again put in 47 buffers, and after the reroute of every net the slack was -0.134 ns (slow hold +0.134 ns, fast hold +0.038 ns, skew 0.470 ns, no slew or capacitance miss). A larger margin therefore does not carry through the reroute, whose swing was -0.335 ns here against -0.164 ns in run top_rebuild4, and the change was not kept: the flow's eco stage is that of run top_rebuild4.
+
+Three attempts at the setup miss are thus recorded on this route: a repair round without margin (top_rebuild3, -0.024 ns), with 0.1 ns (top_rebuild4, -0.045 ns) and with 0.2 ns and setup-aware hold buffers (top_rebuild5, -0.134 ns). What limits them is the reroute of every net, clock nets included, after the last repair; a last round that reroutes only the nets it touched is the next step, and it was not tried in this work.
