@@ -50,7 +50,7 @@ Closed: specification, interface and review table (doc/), bit-exact model, the t
 
 Open, each in signoff/pending with its figure:
 
-- Setup misses by 0.045 ns at the slow corner on one endpoint, the write-data adder of lane 3's engine. The eco's last repair round sized it to +0.119 ns; its hold buffers and the reroute of every net, clock nets included, took 0.16 ns back. Three routes with their eco rounds were tried (-0.141, -0.024 and -0.045 ns). Flat timing shows the same miss.
+- Setup misses by 0.045 ns at the slow corner on one endpoint, the write-data adder of lane 3's engine. The eco's last repair round sized it to +0.119 ns; its hold buffers and the reroute of every net, clock nets included, took 0.16 ns back. The repair round was tried without margin, with 0.1 ns and with 0.2 ns of margin (runs top_rebuild3, top_rebuild4 and top_rebuild5: -0.024, -0.045 and -0.134 ns), after -0.141 ns on run top_rebuild2; the reroute after the last repair limits them, and a last round that reroutes only the nets it touched was not tried. Flat timing shows the same miss.
 - The hand-off Liberty holds one table for early and late arrival, and HREADYOUT's early arrival lies before it (0.088 ns).
 - DRC of the top passes with the tiles and SRAMs as black boxes; density was not checked.
 
