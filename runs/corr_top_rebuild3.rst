@@ -135,4 +135,20 @@ Eco of run top_rebuild5 (not taken)
 
 Run top_rebuild5 ran the eco stage once more on the same routed database, at 8 threads in a scratch folder, with the repair round sizing for 0.2 ns of margin and its hold repair told to keep that margin (``repair_timing -hold -setup_margin 0.2``). Rounds 0 to 2 repeated those of run top_rebuild4 exactly. The repair round's sizing reached +0.201 ns, its hold repair again put in 47 buffers, and after the reroute of every net the slack was -0.134 ns (slow hold +0.134 ns, fast hold +0.038 ns, skew 0.470 ns, no slew or capacitance miss). A larger margin therefore does not carry through the reroute, whose swing was -0.335 ns here against -0.164 ns in run top_rebuild4, and the change was not kept: the flow's eco stage is that of run top_rebuild4.
 
-Three attempts at the setup miss are thus recorded on this route: a repair round without margin (top_rebuild3, -0.024 ns), with 0.1 ns (top_rebuild4, -0.045 ns) and with 0.2 ns and setup-aware hold buffers (top_rebuild5, -0.134 ns). What limits them is the reroute of every net, clock nets included, after the last repair; a last round that reroutes only the nets it touched is the next step, and it was not tried in this work.
+Three attempts at the setup miss are thus recorded on this route: a repair round without margin (top_rebuild3, -0.024 ns), with 0.1 ns (top_rebuild4, -0.045 ns) and with 0.2 ns and setup-aware hold buffers (top_rebuild5, -0.134 ns). What limits them is the reroute of every net, clock nets included, after the last repair; a last round that reroutes only the nets that it touched is the next step (run top_rebuild6 below).
+
+Run top_rebuild6: the repair round with only its touched nets rerouted
+---------------------------------------------------------------------
+
+Run top_rebuild6 is a scratch trial of that next step, at 8 threads, from the database and extraction at the start of run top_rebuild4's repair round (setup +0.083 ns, fast hold 0.000 ns, skew 0.462 ns). It ran the same repair (sizing with 0.1 ns of margin, reaching +0.119 ns, then hold buffers), legalized the new and resized cells, and took the wires off the 104 nets that the repair touched only. The detailed route then took 144 s and ended with no marker, where a reroute of every net takes 530 to 840 s. On its extraction:
+
+.. code-block:: text
+
+   TRIAL start: setup_slow 0.083 hold_slow 0.116 setup_fast 3.183 hold_fast 0.000 skew 0.462 slew 0 capacitance 0
+   TRIAL after repair (pre-route parasitics): setup_slow 0.119 hold_slow 0.146 setup_fast 3.183 hold_fast 0.051 ...
+   TRIAL 104 nets rerouted
+   TRIAL detailed route took 144 s
+   TRIAL antennas 3
+   TRIAL end: setup_slow 0.091 hold_slow 0.146 setup_fast 3.183 hold_fast 0.046 skew 0.462 slew 0 capacitance 0
+
+The reroute moved setup by -0.028 ns, against -0.164 ns for the full reroute of the same repair. The trial left 3 antenna nets, which it did not repair, and it was not signed off. The eco stage's repair round now reroutes only the nets that it touched; the edit rounds still reroute every net.

@@ -57,3 +57,5 @@ tile_signoff7,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,dc36961,"the ti
 top_rebuild3,corr_top,final,-0.024,-0.024,0.034,0,0,,,72/73 placed,dc36961,"full top from synthesis: tile insertion by the table at the pin's edge, SRAM BIST clocks in the trim, eco electrical edits, route-stage setup margin 0.3 ns; eco end: setup -0.024 ns, 1 capacitance pin, skew 0.458 ns; sign-off not recorded: cell and net of the same name broke the netlist checks"
 top_rebuild4,corr_top,final,-0.045,-0.045,0.024,0,0,442750,49.65,72/73 placed,b6cf296,"eco of top_rebuild3 again: SRAM outputs within 20% of the limit buffered, setup sized with 0.1 ns margin; signoff corr_top: every check passes but slack (setup -0.045 ns, 1 endpoint); electrical clean; drc and lvs pass; check-skew 0.478 ns PASS; flat timing -0.045 ns"
 top_rebuild5,corr_top,final,-0.134,,0.038,0,,,,,bf45be3,"scratch eco of the top_rebuild3 route with setup sized to 0.2 ns margin and hold buffers kept off that margin: sizing reached +0.201 ns, the reroute of every net left -0.134 ns; not taken, the flow keeps the eco of top_rebuild4; not signed off"
+top_rebuild6,corr_top,final,0.091,,0.046,0,0,,,,bf45be3,"scratch trial: the repair round of top_rebuild4 with only its 104 touched nets rerouted (144 s, no marker): setup +0.091 ns, fast hold +0.046 ns, skew 0.462 ns, no slew or capacitance miss, 3 antenna nets not repaired; eco figures, not signed off"
+tile_release2,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,6116244,"signoff run --release of the tile of tile_signoff7: SIGNOFF PASS, 29 checks passed; 3 jobs"

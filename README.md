@@ -12,7 +12,7 @@ Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.cs
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| compute clock, tile | 7.5 ns | setup +0.363 ns, hold +0.031 ns at every corner and mode, sign-off extraction | signoff corr_tile (tile_signoff7) | dc36961 |
+| compute clock, tile | 7.5 ns | setup +0.363 ns, hold +0.031 ns at every corner and mode, sign-off extraction | signoff corr_tile (tile_signoff7, tile_release2) | dc36961, 6116244 |
 | compute clock, top | 7.5 ns | setup -0.045 ns slow (1 endpoint, lane 3's write-data adder), +2.846 ns typical, +3.197 ns fast; hold +0.123 ns slow, +0.080 ns typical, +0.024 ns fast; recovery +1.085 ns | signoff corr_top (top_rebuild4) | b6cf296 |
 | fabric clock, top | 20 ns | met at every corner | signoff corr_top (top_rebuild4) | b6cf296 |
 | scan shift | 40 ns | tile +28.5 ns; top +3.018 ns slow, hold +0.024 ns fast | signoff corr_tile (tile_signoff7), signoff corr_top (top_rebuild4) | dc36961, b6cf296 |
@@ -50,7 +50,7 @@ Closed: specification, interface and review table (doc/), bit-exact model, the t
 
 Open, each in signoff/pending with its figure:
 
-- Setup misses by 0.045 ns at the slow corner on one endpoint, the write-data adder of lane 3's engine. The eco's last repair round sized it to +0.119 ns; its hold buffers and the reroute of every net, clock nets included, took 0.16 ns back. The repair round was tried without margin, with 0.1 ns and with 0.2 ns of margin (runs top_rebuild3, top_rebuild4 and top_rebuild5: -0.024, -0.045 and -0.134 ns), after -0.141 ns on run top_rebuild2; the reroute after the last repair limits them, and a last round that reroutes only the nets it touched was not tried. Flat timing shows the same miss.
+- Setup misses by 0.045 ns at the slow corner on one endpoint, the write-data adder of lane 3's engine. The eco's last repair round sized it to +0.119 ns; its hold buffers and the reroute of every net, clock nets included, took 0.16 ns back. The repair round was tried without margin, with 0.1 ns and with 0.2 ns of margin (runs top_rebuild3, top_rebuild4 and top_rebuild5: -0.024, -0.045 and -0.134 ns), after -0.141 ns on run top_rebuild2; the reroute of every net after the last repair limits them. A scratch trial of a repair round that reroutes only the nets that it touched ended at +0.091 ns with no marker (run top_rebuild6); it is not yet a signed-off layout. Flat timing shows the same miss.
 - The hand-off Liberty holds one table for early and late arrival, and HREADYOUT's early arrival lies before it (0.088 ns).
 - DRC of the top passes with the tiles and SRAMs as black boxes; density was not checked.
 
@@ -58,7 +58,7 @@ The design is not signed off: only a SIGNOFF PASS of both levels from `make sign
 
 ## Release 1.0
 
-Release 1.0 is not made. The tile passes `signoff run signoff/corr_tile.toml --release` (SIGNOFF PASS, 29 checks, run tile_release at 885e13b; the tile of tile_signoff7 has the same layout figures). `signoff run signoff/corr_top.toml --release` on the top of run top_rebuild4 ends in SIGNOFF FAIL: 30 checks pass, drc and lvs among them, and slack fails on the setup miss above, which a release does not let a pending row cover. The time of `make signoff` from a clean checkout was not measured. In this work's runs the tile's flow from its floorplan took 22 minutes at 8 threads, the top's from synthesis to its final database 78 minutes at 8 threads (of which about 50 for the three eco rounds), the tile's sign-off 11 minutes, the two parts of the top's 17 and 23 minutes side by side, and the own checks about 20 minutes, so a clean run should take about three hours on this machine; that is a sum of stage times, not a measurement of one run.
+Release 1.0 is not made. The tile passes `signoff run signoff/corr_tile.toml --release` (SIGNOFF PASS, 29 checks, run tile_release2 at 6116244, on the tile of tile_signoff7). `signoff run signoff/corr_top.toml --release` on the top of run top_rebuild4 ends in SIGNOFF FAIL: 30 checks pass, drc and lvs among them, and slack fails on the setup miss above, which a release does not let a pending row cover. The time of `make signoff` from a clean checkout was not measured. In this work's runs the tile's flow from its floorplan took 22 minutes at 8 threads, the top's from synthesis to its final database 78 minutes at 8 threads (of which about 50 for the three eco rounds), the tile's sign-off 11 minutes, the two parts of the top's 17 and 23 minutes side by side, and the own checks about 20 minutes, so a clean run should take about three hours on this machine; that is a sum of stage times, not a measurement of one run.
 
 ## Use
 
