@@ -40,7 +40,7 @@ Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.cs
 
 ## Status
 
-The RTL is frozen at 3b2310a. The floorplan was rebuilt so that the top meets its utilization target inside the specification's die area: each SRAM row lies against its tile row, with its pins towards the single engine strip between the rows, which holds all of the top's logic (run record corr_top_floorplan). Only the tiles' spine pins cross an SRAM row. The floorplan was reviewed from the requirements and its own section, and the findings are rows 21 to 25 of the review table. The routed top then went through four routes and their eco stages (run records corr_top_rebuild, corr_top_rebuild2 and corr_top_rebuild3), and each miss was traced to its cause and fixed in the flow:
+The RTL is frozen at 3b2310a. The floorplan was rebuilt so that the top meets its utilization target inside the specification's die area: each SRAM row lies against its tile row, with its pins towards the single engine strip between the rows, which holds all of the top's logic (run record corr_top_floorplan). Only the tiles' spine pins cross an SRAM row. The floorplan was reviewed from the requirements and its own section, and the findings are rows 21 to 25 of the review table. The routed top then went through three routes and five runs of the eco stage (run records corr_top_rebuild, corr_top_rebuild2 and corr_top_rebuild3), and each miss was traced to its cause and fixed in the flow:
 
 - the compute skew, by balancing each tile on a table of its insertion over the edge at its clock pin, with the late derate, as flat timing counts it, and by trimming the SRAMs' BIST clock pins too (0.799 ns on run top_rebuild2, 0.478 ns now);
 - slew and capacitance, by buffering SRAM outputs and resizing drivers in the eco's edit rounds on extracted parasitics (24 pins over on run top_rebuild2, none now);
