@@ -586,13 +586,19 @@ for {set round 0} {1} {incr round} {
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/final_eco_congestion.rpt
 
     # with only the touched nets rerouted, the detailed router was left with about 780 markers after eight iterations
-    # on the database of run top_final2, while a detailed route from scratch ends clean in the route stage; so every
-    # net loses its wires and is routed again along its guides
+    # on the database of run top_final2, while a detailed route from scratch ends clean in the route stage; so after
+    # the clock and electrical edits every net loses its wires and is routed again along its guides. The repair round
+    # sizes cells and adds hold buffers only, and there a reroute of every net, clock nets included, moved the slow
+    # corner's setup slack by -0.065, -0.164 and -0.335 ns after the repair (runs top_rebuild3 to top_rebuild5);
+    # rerouting only its touched nets ended with no marker in 144 s and moved it by -0.028 ns on the database of run
+    # top_rebuild4 (run top_rebuild6), so the repair round keeps every other wire
     set cleared 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+    if {$edits} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
         }
     }
     puts "eco round $round: wires of $cleared nets cleared"
