@@ -465,4 +465,4 @@ The shift mode has no view of its own. Its constraints are ``constraints/corr_to
 Open items
 ----------
 
-Each miss of the final layout stands in ``signoff/pending`` with its figure and cause, and the views above are those of the best routed database. On run top_rebuild4 those are a setup miss of 0.045 ns at the slow corner on one endpoint inside lane 3's engine, and the early arcs of ``HREADYOUT`` in the Liberty views (0.088 ns before the table). Hold, slew and capacitance are met at every corner, and the compute skew across the hierarchy is 0.478 ns against 0.6 ns. The block is not signed off.
+Each miss of the final layout stands in ``signoff/pending`` with its figure and cause. On run top_rebuild7, whose views ``make handoff`` now writes, every check of the top's sign-off passed, in two runs (all but drc and lvs, then drc and lvs), and the skew across the hierarchy is 0.462 ns against 0.6 ns. The early arcs of ``HREADYOUT`` in the Liberty views lay 0.088 ns before the table on run top_rebuild4; the check of the views of run top_rebuild7 had not ended when this was written. The figures above that name run top_rebuild4 were measured on that run.

@@ -152,3 +152,29 @@ Run top_rebuild6 is a scratch trial of that next step, at 8 threads, from the da
    TRIAL end: setup_slow 0.091 hold_slow 0.146 setup_fast 3.183 hold_fast 0.046 skew 0.462 slew 0 capacitance 0
 
 The reroute moved setup by -0.028 ns, against -0.164 ns for the full reroute of the same repair. The trial left 3 antenna nets, which it did not repair, and it was not signed off. The eco stage's repair round now reroutes only the nets that it touched; the edit rounds still reroute every net.
+
+Run top_rebuild7: the eco stage with the repair round's touched nets alone rerouted
+-----------------------------------------------------------------------------------
+
+Run top_rebuild7 runs the eco stage of commit b634b73 through make at 8 threads on the routed database of run top_rebuild3. Its repair round reroutes only the nets that it touched (104 nets, 184 s, no marker; two antenna nets repaired in one more pass), and the edit rounds are those of run top_rebuild4, which they repeated exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - round
+     - figures on the extraction at its start
+     - edits
+   * - 0 to 2
+     - as in run top_rebuild4
+     - as in run top_rebuild4; in round 2 the sizing reached +0.119 ns and 47 hold buffers went in
+   * - end
+     - setup +0.091 ns, slow hold +0.144 ns, fast hold +0.046 ns, skew 0.461 ns, slew 0, capacitance 0
+     -
+
+The stage's summary ends with "violations left after 3 rounds" because the skew, 0.461 ns, lies 0.011 ns over the eco's own trim window of 0.45 ns; the limit is 0.6 ns.
+
+Sign-off of run top_rebuild7 ran in two parts (every check but drc and lvs, with ``--record``; then drc and lvs). The first part ended in SIGNOFF PARTIAL with 28 checks passed and none failed or open, slack and electrical among them: setup +0.091 ns slow, +2.822 ns typical, +3.181 ns fast; hold +0.144 ns slow, +0.092 ns typical, +0.046 ns fast; clock slew 143.8 ps typical; cclk port skew 0.138 ns slow. The second part passed drc (1,058 s, tiles and SRAMs as black boxes) and lvs (567 s). So every check of the top's sign-off passed on this layout, but in two runs; no single run has yet given the verdict. The release run was not repeated on it.
+
+Own checks of run top_rebuild7: flat timing PASS (setup +0.091 ns slow func, hold +0.081 ns slow and +0.022 ns fast), skew PASS (0.462 ns slow, 0.267 ns fast), utilization PASS (49.64%, 442,663 of 891,803 um2), TopMetal2 PASS, power PASS (idle 5.66%, partial 31.19% of 382.7 mW), the tile's scan shift PASS. The top's scan shift and the hand-off checks were still running when this record was written. Excerpts are in runs/excerpts/corr_top_signoff.txt and runs/excerpts/corr_top_own_checks.txt.
+

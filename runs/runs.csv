@@ -59,3 +59,4 @@ top_rebuild4,corr_top,final,-0.045,-0.045,0.024,0,0,442750,49.65,72/73 placed,b6
 top_rebuild5,corr_top,final,-0.134,,0.038,0,,,,,bf45be3,"scratch eco of the top_rebuild3 route with setup sized to 0.2 ns margin and hold buffers kept off that margin: sizing reached +0.201 ns, the reroute of every net left -0.134 ns; not taken, the flow keeps the eco of top_rebuild4; not signed off"
 top_rebuild6,corr_top,final,0.091,,0.046,0,0,,,,bf45be3,"scratch trial: the repair round of top_rebuild4 with only its 104 touched nets rerouted (144 s, no marker): setup +0.091 ns, fast hold +0.046 ns, skew 0.462 ns, no slew or capacitance miss, 3 antenna nets not repaired; eco figures, not signed off"
 tile_release2,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,6116244,"signoff run --release of the tile of tile_signoff7: SIGNOFF PASS, 29 checks passed; 3 jobs"
+top_rebuild7,corr_top,final,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,b634b73,"eco of the top_rebuild3 route with the repair round rerouting only its touched nets: signoff corr_top in two parts, every check passes (drc and lvs in the second); check-skew 0.462 ns, check-flat +0.091 ns; release run not repeated"
