@@ -465,4 +465,4 @@ The shift mode has no view of its own. Its constraints are ``constraints/corr_to
 Open items
 ----------
 
-Each miss of the final layout stands in ``signoff/pending`` with its figure and cause. On run top_rebuild7, whose views ``make handoff`` now writes, every check of the top's sign-off passed, in two runs (all but drc and lvs, then drc and lvs), and the skew across the hierarchy is 0.462 ns against 0.6 ns. The early arcs of ``HREADYOUT`` in the Liberty views lay 0.088 ns before the table on run top_rebuild4; the check of the views of run top_rebuild7 had not ended when this was written. The figures above that name run top_rebuild4 were measured on that run.
+Each miss of the final layout stands in ``signoff/pending`` with its figure and cause. On run top_rebuild7, whose views ``make handoff`` now writes, every check of the top's sign-off passed, in two runs (all but drc and lvs, then drc and lvs), and the skew across the hierarchy is 0.462 ns against 0.6 ns. The early arcs of ``HREADYOUT`` in the Liberty views of run top_rebuild7 lie 0.097 ns before the table. The figures above that name run top_rebuild4 were measured on that run.

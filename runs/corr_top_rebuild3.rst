@@ -176,5 +176,5 @@ The stage's summary ends with "violations left after 3 rounds" because the skew,
 
 Sign-off of run top_rebuild7 ran in two parts (every check but drc and lvs, with ``--record``; then drc and lvs). The first part ended in SIGNOFF PARTIAL with 28 checks passed and none failed or open, slack and electrical among them: setup +0.091 ns slow, +2.822 ns typical, +3.181 ns fast; hold +0.144 ns slow, +0.092 ns typical, +0.046 ns fast; clock slew 143.8 ps typical; cclk port skew 0.138 ns slow. The second part passed drc (1,058 s, tiles and SRAMs as black boxes) and lvs (567 s). So every check of the top's sign-off passed on this layout, but in two runs; no single run has yet given the verdict. The release run was not repeated on it.
 
-Own checks of run top_rebuild7: flat timing PASS (setup +0.091 ns slow func, hold +0.081 ns slow and +0.022 ns fast), skew PASS (0.462 ns slow, 0.267 ns fast), utilization PASS (49.64%, 442,663 of 891,803 um2), TopMetal2 PASS, power PASS (idle 5.66%, partial 31.19% of 382.7 mW), the tile's scan shift PASS. The top's scan shift and the hand-off checks were still running when this record was written. Excerpts are in runs/excerpts/corr_top_signoff.txt and runs/excerpts/corr_top_own_checks.txt.
+Own checks of run top_rebuild7: flat timing PASS (setup +0.091 ns slow func, hold +0.081 ns slow and +0.022 ns fast), skew PASS (0.462 ns slow, 0.267 ns fast), utilization PASS (49.64%, 442,663 of 891,803 um2), TopMetal2 PASS, power PASS (idle 5.66%, partial 31.19% of 382.7 mW), the scan shift PASS on all fourteen chains, hand-off LEF PASS, hand-off Liberty FAIL (0.097 ns on HREADYOUT's early arcs, against 0.05 ns). Excerpts are in runs/excerpts/corr_top_signoff.txt and runs/excerpts/corr_top_own_checks.txt.
 

@@ -36,7 +36,7 @@ Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.cs
 | top's own cells | 9,000 estimate | 13,657 logic cells | top_rebuild3 synthesis | dc36961 |
 | coverage | 90% lines and branches | top 99.05% / 99.21%, tile 100% / 100% | signoff coverage (top_rebuild7, tile_signoff7) | b634b73, dc36961 |
 | mutants | 85% all, 70% control | top 29/30, 16/20; tile 28/30, 14/20 on the tile bench, which a release counts | signoff mutants (top_rebuild7, tile_signoff7) | b634b73, dc36961 |
-| hand-off views | each true to its source | LEF 0 mismatches; Liberty within 1.0 ps but HREADYOUT's early arcs, 0.088 ns over | check-handoff (top_rebuild4 views) | b6cf296 |
+| hand-off views | each true to its source | LEF 0 mismatches; Liberty but HREADYOUT's early arcs, 0.097 ns over | check-handoff (top_rebuild7 views) | b634b73 |
 
 ## Status
 
@@ -46,13 +46,13 @@ The RTL is frozen at 3b2310a. The floorplan was rebuilt so that the top meets it
 - slew and capacitance, by buffering SRAM outputs and resizing drivers in the eco's edit rounds on extracted parasitics (24 pins over on run top_rebuild2, none now);
 - setup, by a repair margin at the route stage and in the eco's repair round, and by rerouting only the nets that the repair round touched, since a reroute of every net after the last repair moved the slack by -0.065 to -0.335 ns (-0.141 ns on run top_rebuild2, +0.091 ns now; runs top_rebuild3 to top_rebuild7).
 
-Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench, RTL of both levels, constraints by mode, the tile to GDS with its views and a SIGNOFF PASS of `signoff run signoff/corr_tile.toml --release` on the tile's own bench, the top to GDS on the rebuilt floorplan with its eco stage, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas, routing, clocks, IR drop, goals and levels of the top, the skew and flat timing across the hierarchy, the utilization, TopMetal2 and power checks, the scan shift through the tile's chains, the integration notes, the low-flip analysis, which decides all 891 never-toggling flops (none constant), and CI.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench, RTL of both levels, constraints by mode, the tile to GDS with its views and a SIGNOFF PASS of `signoff run signoff/corr_tile.toml --release` on the tile's own bench, the top to GDS on the rebuilt floorplan with its eco stage, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas, routing, clocks, IR drop, goals and levels of the top, the skew and flat timing across the hierarchy, the utilization, TopMetal2 and power checks, the scan shift through all fourteen chains, the hand-off views and their LEF check, the integration notes, the low-flip analysis, which decides all 891 never-toggling flops (none constant), and CI.
 
 Open:
 
 - The top's sign-off was run in two parts on run top_rebuild7, every check but drc and lvs (SIGNOFF PARTIAL: 28 passed, none failed or open) and then drc and lvs (both pass); every check of `signoff run signoff/corr_top.toml` passed, but not in one run, so no single run has given the top its SIGNOFF PASS verdict yet.
-- Of the own checks on run top_rebuild7, flat timing, skew, utilization, TopMetal2, power and the tile's scan shift passed; the top's scan shift and the hand-off view checks had not ended at the time of this record.
-- The hand-off Liberty of run top_rebuild4 holds one table for early and late arrival, and HREADYOUT's early arrival lies before it (0.088 ns, own:handoff_lib); the views of run top_rebuild7 were written, and their check had not ended at the time of this record.
+- Of the own checks on run top_rebuild7, flat timing, skew, utilization, TopMetal2, power, the scan shift through all fourteen chains and the hand-off LEF check pass.
+- The hand-off Liberty holds one table for early and late arrival, and HREADYOUT's early arrival lies before it: 0.097 ns on the views of run top_rebuild7 against 0.05 ns (own:handoff_lib).
 - DRC of the top passes with the tiles and SRAMs as black boxes; density was not checked.
 - The release run of the top was not repeated on run top_rebuild7.
 
