@@ -178,18 +178,21 @@ if {![info exists ::env(CORNER)]} {
         }
         foreach corner $chosen {
             set name [dict get $::corners $corner]
-            foreach file [list $lib_dir/corr_top_$name.lib $handoff/corr_top_$name.spef] {
+            foreach file [list $lib_dir/corr_top_$name.lib $lib_dir/corr_top_${name}_early.lib $handoff/corr_top_$name.spef] {
                 if {![file exists $file]} {
                     error "no $file"
                 }
             }
-            set model [read_model $lib_dir/corr_top_$name.lib $ports]
-            foreach port $ports {
-                if {![dict exists [lindex $model 0] $port]} {
-                    error "no pin $port in $lib_dir/corr_top_$name.lib"
+            # the late view gives the input checks and the latest output arrival, the early view the earliest
+            foreach {view file} [list late $lib_dir/corr_top_$name.lib early $lib_dir/corr_top_${name}_early.lib] {
+                set model [read_model $file $ports]
+                foreach port $ports {
+                    if {![dict exists [lindex $model 0] $port]} {
+                        error "no pin $port in $file"
+                    }
                 }
+                dict set models $name $view $model
             }
-            dict set models $name $model
 
             set spef $handoff/corr_top_$name.spef
             if {![regexp -line {^\*C_UNIT ([0-9.]+) PF$} [exec head -n 30 $spef] -> scale]} {
@@ -224,56 +227,62 @@ if {![info exists ::env(CORNER)]} {
             continue
         }
         if {[catch {
-            lassign [dict get $models $name] pins templates
             foreach port $ports {
-                if {[dict exists $found [list $port load]]} {
-                    set pin [dict get $pins $port capacitance]
-                    set external [dict get $found [list $port load]]
-                    puts [format "%s: %s looked up at %.4f pF, its pin capacitance %.4f pF and the port load %.4f pF" \
-                        $name $port [expr {$pin + $external}] $pin $external]
-                }
-                set used {}
-                dict for {key flat} $found {
-                    if {[lindex $key 0] ne $port || [lindex $key 1] eq "load"} continue
-                    lassign $key - clock type rf side
-                    set arcs [lsearch -all -inline -index 1 -exact \
-                        [lmap timing [dict get $pins $port timing] {list $timing [dict get $timing related_pin]|[dict get $timing timing_type]}] \
-                        $clock|$type]
-                    if {[llength $arcs] != 1} {
-                        lappend rows [list $name "$port $clock $type $rf $side" - [format %.4f $flat] "[llength $arcs] arcs in the model"]
+                foreach view {late early} {
+                    lassign [dict get $models $name $view] pins templates
+                    if {$view eq "late" && [dict exists $found [list $port load]]} {
+                        set pin [dict get $pins $port capacitance]
+                        set external [dict get $found [list $port load]]
+                        puts [format "%s: %s looked up at %.4f pF, its pin capacitance %.4f pF and the port load %.4f pF" \
+                            $name $port [expr {$pin + $external}] $pin $external]
+                    }
+                    set used {}
+                    dict for {key flat} $found {
+                        if {[lindex $key 0] ne $port || [lindex $key 1] eq "load"} continue
+                        lassign $key - clock type rf side
+                        # input checks and the latest arrival from the late view, the earliest arrival from the early one
+                        if {($view eq "early") != ($side eq "min")} continue
+                        set arcs [lsearch -all -inline -index 1 -exact \
+                            [lmap timing [dict get $pins $port timing] {list $timing [dict get $timing related_pin]|[dict get $timing timing_type]}] \
+                            $clock|$type]
+                        if {[llength $arcs] != 1} {
+                            lappend rows [list $name "$port $clock $type $rf $side" - [format %.4f $flat] "[llength $arcs] arcs in the model"]
+                            set failed 1
+                            continue
+                        }
+                        set timing [lindex $arcs 0 0]
+                        lappend used $clock|$type
+                        set load 0.0
+                        if {$side eq ""} {
+                            set table [dict get $timing ${rf}_constraint]
+                        } else {
+                            set table [dict get $timing cell_$rf]
+                            set load [expr {[dict get $pins $port capacitance] + [dict get $found [list $port load]]}]
+                        }
+                        set model [model_value $table $templates $load]
+                        set difference [expr {$model - $flat}]
+                        set label "$port $clock $type $rf[expr {$side eq {} ? {} : " $side"}] ($view)"
+                        lappend rows [list $name $label [format %.4f $model] [format %.4f $flat] [format %+.4f $difference]]
+                        if {$worst eq "" || abs($difference) > $worst} {
+                            set worst [expr {abs($difference)}]
+                        }
+                        if {abs($difference) > $tolerance} {
+                            set failed 1
+                        }
+                    }
+                    # an input's arcs are all compared on the late view; on the early view, only an output's
+                    if {$view eq "early" && ![dict exists $found [list $port load]]} continue
+                    foreach timing [dict get $pins $port timing] {
+                        set arc [dict get $timing related_pin]|[dict get $timing timing_type]
+                        if {$arc ni $used && ![string match *clock_tree_path $arc]} {
+                            lappend rows [list $name "$port [string map {| { }} $arc] ($view)" model - "no flat path"]
+                            set failed 1
+                        }
+                    }
+                    if {![llength $used]} {
+                        lappend rows [list $name "$port ($view)" - - "no flat path"]
                         set failed 1
-                        continue
                     }
-                    set timing [lindex $arcs 0 0]
-                    lappend used $clock|$type
-                    set load 0.0
-                    if {$side eq ""} {
-                        set table [dict get $timing ${rf}_constraint]
-                    } else {
-                        set table [dict get $timing cell_$rf]
-                        set load [expr {[dict get $pins $port capacitance] + [dict get $found [list $port load]]}]
-                    }
-                    set model [model_value $table $templates $load]
-                    set difference [expr {$model - $flat}]
-                    set label "$port $clock $type $rf[expr {$side eq {} ? {} : " $side"}]"
-                    lappend rows [list $name $label [format %.4f $model] [format %.4f $flat] [format %+.4f $difference]]
-                    if {$worst eq "" || abs($difference) > $worst} {
-                        set worst [expr {abs($difference)}]
-                    }
-                    if {abs($difference) > $tolerance} {
-                        set failed 1
-                    }
-                }
-                foreach timing [dict get $pins $port timing] {
-                    set arc [dict get $timing related_pin]|[dict get $timing timing_type]
-                    if {$arc ni $used && ![string match *clock_tree_path $arc]} {
-                        lappend rows [list $name "$port [string map {| { }} $arc]" model - "no flat path"]
-                        set failed 1
-                    }
-                }
-                if {![llength $used]} {
-                    lappend rows [list $name $port - - "no flat path"]
-                    set failed 1
                 }
             }
         } message]} {
@@ -282,9 +291,9 @@ if {![info exists ::env(CORNER)]} {
         }
     }
 
-    puts [format "%-16s %-40s %8s %8s %10s" corner arc model flat difference]
+    puts [format "%-16s %-48s %8s %8s %10s" corner arc model flat difference]
     foreach row $rows {
-        puts [format "%-16s %-40s %8s %8s %10s" {*}$row]
+        puts [format "%-16s %-48s %8s %8s %10s" {*}$row]
     }
     set figure none
     if {$worst ne ""} {

@@ -100,9 +100,9 @@ The macro's ``SIZE`` must equal the die area that the stream writes into the GDS
 Liberty against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each model is written by ``write_timing_model`` in a session with its corner alone, from the top's netlist with the tiles as their Liberty view, the hand-off SPEF of that corner and the functional SDC read without ``set_driving_cell``. The model writer leaves out port delays, port loads and derating. An input's setup value is the worst, over every register that the port reaches, of the data delay less the clock latency plus the register's setup time, and its hold value is the worst of the latency less the data delay plus the hold time. Both are scalars for an ideal input edge. An output's arc gives the arrival after the clock edge as a table over the total output net capacitance, and the same table serves early and late analysis.
+Each model is written by ``write_timing_model`` in a session with its corner alone, from the top's netlist with the tiles as their Liberty view, the hand-off SPEF of that corner and the functional SDC read without ``set_driving_cell``. The model writer leaves out port delays, port loads and derating. An input's setup value is the worst, over every register that the port reaches, of the data delay less the clock latency plus the register's setup time, and its hold value is the worst of the latency less the data delay plus the hold time. Both are scalars for an ideal input edge. An output's arc gives the latest arrival after the clock edge as a table over the total output net capacitance. The hand-off session then writes an early model, the same model with each output table moved by the port's earliest less its latest arrival, measured in that session with the model writer's conditions (no derating, no port load, no driving cell).
 
-The check times the same ports flat at the same corner, one ``sta`` session for each corner, opened as for flat timing. The top's final netlist is read with its hand-off SPEF, and the tile's final netlist is linked under all six tile instances with its nominal SPEF scaled to the capacitance unit of that corner. The SDC is read without ``set_driving_cell``, and derating is removed after it, as in the model. Each input figure is taken as the model writer takes it, from every timing check that the port reaches, for a rising and a falling input. Each output figure is the late and the early arrival after the launching clock edge with the SDC's port load of 0.02 pF. The output table is looked up by linear interpolation at the pin's capacitance in the model plus the port load, which is the total output net capacitance by which ``sta`` indexes the model when it is instantiated. Every timing arc of the model on a checked pin must have a flat figure, and every flat figure an arc of the model.
+The check times the same ports flat at the same corner, one ``sta`` session for each corner, opened as for flat timing. The top's final netlist is read with its hand-off SPEF, and the tile's final netlist is linked under all six tile instances with its nominal SPEF scaled to the capacitance unit of that corner. The SDC is read without ``set_driving_cell``, and derating is removed after it, as in the model. Each input figure is taken as the model writer takes it, from every timing check that the port reaches, for a rising and a falling input. Each output figure is the late and the early arrival after the launching clock edge with the SDC's port load of 0.02 pF. The output table is looked up by linear interpolation at the pin's capacitance in the model plus the port load, which is the total output net capacitance by which ``sta`` indexes the model when it is instantiated. The late arrival and the input checks are compared with the late model, the early arrival with the early model. Every timing arc of either model on a checked pin must have a flat figure (for the early model, on the outputs), and every flat figure an arc of its model.
 
 The ports are ``HSEL``, ``HWDATA[0]``, ``smp_lsb_x[0]``, ``smp_usb_y[1]``, ``tstb_sync`` and ``bist_din[0]`` (setup and hold), and ``HRDATA[0]``, ``HREADYOUT``, ``irq`` and ``bist_a_dout[0]`` (clock to output, late and early), at the slow and the fast corner. ``HANDOFF_LIB_PORTS`` and ``HANDOFF_LIB_CORNERS`` (``slow fast``) change the choice.
 
@@ -111,6 +111,8 @@ Both sides use the same timer, cell library, top netlist and top parasitics, so 
 Results
 ~~~~~~~
 
-On the views of run top_rebuild2 the LEF check passes with 0 mismatches (outline 2,310.24 x 2,609.46 um on both sides, 284 signal pins in the LEF, the netlist and the GDS labels, 2 supply pins, 390 pin shapes on both sides), and the Liberty check fails with 0.097 ns against 0.050 ns. Every compared arc agrees within 1.2 ps but the early ones of ``HREADYOUT``. ``HREADYOUT`` is the AND of two registers, and its early arrival lies 0.078 ns (rise) and 0.097 ns (fall) before its late one at the slow corner, 0.027 and 0.034 ns at the fast corner. The model holds one table for early and late analysis, so the check fails on those arcs until the model carries an early table.
+On the views of run top_rebuild7, written with the early models, both checks pass: the Liberty check with 0.001 ns against 0.050 ns (``make check-handoff-lib``). ``HREADYOUT``'s early arcs, rise and fall, agree within 0.5 ps at both corners, where the late model had put them 0.078 and 0.097 ns late at the slow corner. Its self-test (``make checks-handoff-selftest``) gives the slow late model as the early one and fails with 0.097 ns on ``HREADYOUT``, after passing the good models of that port with 0.001 ns.
+
+On the views of run top_rebuild2 the LEF check passes with 0 mismatches (outline 2,310.24 x 2,609.46 um on both sides, 284 signal pins in the LEF, the netlist and the GDS labels, 2 supply pins, 390 pin shapes on both sides), and the Liberty check fails with 0.097 ns against 0.050 ns. Every compared arc agrees within 1.2 ps but the early ones of ``HREADYOUT``. ``HREADYOUT`` is the AND of two registers, and its early arrival lies 0.078 ns (rise) and 0.097 ns (fall) before its late one at the slow corner, 0.027 and 0.034 ns at the fast corner. The model held one table for early and late analysis, so the check failed on those arcs until the hand-off wrote the early model.
 
 On the views of run top_eco, written before the hand-off session dropped the SDC's port load, the Liberty check failed with 0.220 ns: the model writer sets the port load aside while the net's reduced parasitics already hold it, and the table's index then counts it again, so every output arc was late by the delay of 0.02 pF on its output buffer. The hand-off session now reads the SDC without ``set_load`` as well as without ``set_driving_cell``.

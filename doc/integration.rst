@@ -445,11 +445,14 @@ Hand-off views
      - the full layout, with the tile's, the SRAMs' and the standard cells' GDS merged in. It holds no metal fill, and density has not been checked.
      - ``flow/corr_top/stream.py`` from the final DEF, copied from ``build/corr_top/final.gds``
    * - ``corr_top.lef``
-     - abstract: outline, signal and supply pins, and one obstruction over the outline on Metal1 to TopMetal2
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - abstract: outline, signal and supply pins, and the metal of each layer as drawn as obstructions, so that the chip's router reaches every pin
+     - ``write_abstract_lef`` on the final database
    * - ``corr_top_slow_1p08V_125C.lib``, ``corr_top_fast_1p32V_m40C.lib``
-     - timing models of the func mode, written without the ports' driving cell, one corner to a session
+     - late timing models of the func mode, written without the ports' driving cell and load, one corner to a session: input setup and hold, and each output's latest arrival after its clock
      - ``write_timing_model`` on the final parasitics of that corner
+   * - ``corr_top_slow_1p08V_125C_early.lib``, ``corr_top_fast_1p32V_m40C_early.lib``
+     - early timing models: the late model with each output's table moved by its earliest less its latest arrival, measured in the same session. Read them for the early (hold) side of the chip's analysis, as ``read_liberty -min`` (OpenSTA) or a minimum library, with the late model as the maximum. ``HREADYOUT``, the AND of two registers, changes up to 0.098 ns (slow) and 0.035 ns (fast) before its late table; every other output moves by less than 0.1 ps.
+     - ``flow/corr_top/handoff.tcl``, after ``write_timing_model``
    * - ``corr_top.v``
      - the top's netlist without filler cells. ``corr_tile`` and the SRAM appear as cells, and the tile's own netlist is ``build/corr_tile/final.v``.
      - ``write_verilog``
@@ -465,4 +468,4 @@ The shift mode has no view of its own. Its constraints are ``constraints/corr_to
 Open items
 ----------
 
-Each miss of the final layout stands in ``signoff/pending`` with its figure and cause. On run top_rebuild7, whose views ``make handoff`` now writes, every check of the top's sign-off passed, in two runs (all but drc and lvs, then drc and lvs), and the skew across the hierarchy is 0.462 ns against 0.6 ns. The early arcs of ``HREADYOUT`` in the Liberty views of run top_rebuild7 lie 0.097 ns before the table. The figures above that name run top_rebuild4 were measured on that run.
+Each miss of the final layout stands in ``signoff/pending`` with its figure and cause. On run top_rebuild7, whose views ``make handoff`` now writes, every check of the top's sign-off passed, in two runs (all but drc and lvs, then drc and lvs), and the skew across the hierarchy is 0.462 ns against 0.6 ns. The figures above that name run top_rebuild4 were measured on that run.

@@ -51,7 +51,8 @@ top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v $(call TOP_REPORTS,f
 top-gds: $(TOP)/final.gds
 top-routed-picture: $(TOP)/reports/routed.png
 handoff: $(HANDOFF)/corr_top.gds $(HANDOFF)/corr_top.lef $(HANDOFF)/corr_top.v $(HANDOFF)/corr_top.sdc \
-	$(foreach corner,$(TOP_CORNERS),$(HANDOFF)/corr_top_$(corner).lib $(HANDOFF)/corr_top_$(corner).spef)
+	$(foreach corner,$(TOP_CORNERS),$(HANDOFF)/corr_top_$(corner).lib $(HANDOFF)/corr_top_$(corner)_early.lib \
+		$(HANDOFF)/corr_top_$(corner).spef)
 
 $(TOP)/tile_placeholder.lef: flow/corr_top/tile_placeholder.py rtl/corr_tile.sv flow/corr_tile/settings.tcl
 	@mkdir -p $(TOP)
@@ -183,7 +184,7 @@ define top_view
 $(TOP_STAMPS)/handoff_$(1): $(TOP_STAMPS)/final FORCE
 	$$(call stamp,$$@,$$< flow/corr_top/handoff.tcl $(TOP_COMMON) $(TOP_SDC))
 
-$(HANDOFF)/corr_top_$(1).lib $(HANDOFF)/corr_top_$(1).spef &: $(TOP_STAMPS)/handoff_$(1) | $(TOP)/final.odb
+$(HANDOFF)/corr_top_$(1).lib $(HANDOFF)/corr_top_$(1)_early.lib $(HANDOFF)/corr_top_$(1).spef &: $(TOP_STAMPS)/handoff_$(1) | $(TOP)/final.odb
 	@mkdir -p $(HANDOFF)
 	$$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff_$(1).log,$(TOP_ENV) HANDOFF=$(HANDOFF) CORNER=$(1))
 endef

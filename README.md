@@ -36,7 +36,7 @@ Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.cs
 | top's own cells | 9,000 estimate | 13,657 logic cells | top_rebuild3 synthesis | dc36961 |
 | coverage | 90% lines and branches | top 99.05% / 99.21%, tile 100% / 100% | signoff coverage (top_rebuild7, tile_signoff7) | b634b73, dc36961 |
 | mutants | 85% all, 70% control | top 29/30, 16/20; tile 28/30, 14/20 on the tile bench, which a release counts | signoff mutants (top_rebuild7, tile_signoff7) | b634b73, dc36961 |
-| hand-off views | each true to its source | LEF 0 mismatches; Liberty but HREADYOUT's early arcs, 0.097 ns over | check-handoff (top_rebuild7 views) | b634b73 |
+| hand-off views | each true to its source | LEF 0 mismatches; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (top_rebuild7 views) | b634b73, this commit's hand-off |
 
 ## Status
 
@@ -51,8 +51,7 @@ Closed: specification, interface and review table (doc/), bit-exact model, the t
 Open:
 
 - The top's sign-off was run in two parts on run top_rebuild7, every check but drc and lvs (SIGNOFF PARTIAL: 28 passed, none failed or open) and then drc and lvs (both pass); every check of `signoff run signoff/corr_top.toml` passed, but not in one run, so no single run has given the top its SIGNOFF PASS verdict yet.
-- Of the own checks on run top_rebuild7, flat timing, skew, utilization, TopMetal2, power, the scan shift through all fourteen chains and the hand-off LEF check pass.
-- The hand-off Liberty holds one table for early and late arrival, and HREADYOUT's early arrival lies before it: 0.097 ns on the views of run top_rebuild7 against 0.05 ns (own:handoff_lib).
+- Of the own checks on run top_rebuild7, flat timing, skew, utilization, TopMetal2, power, the scan shift through all fourteen chains and both hand-off checks pass. The hand-off now writes an early Liberty model beside each late one, since the late model had put HREADYOUT's earliest arrival 0.097 ns late.
 - DRC of the top passes with the tiles and SRAMs as black boxes; density was not checked.
 - The release run of the top was not repeated on run top_rebuild7.
 
