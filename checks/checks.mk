@@ -15,10 +15,11 @@ checks:
 	done; \
 	exit $$failed
 
-# the layout checks, the power figures and the scan shift through every chain, each run even when one before it fails
+# the layout checks, the power figures, the scan shift through every chain and the hand-off views against their
+# sources, each run even when one before it fails
 own-checks:
 	@failed=0; \
-	for target in checks check-power scan-tile scan-top; do \
+	for target in checks check-power scan-tile scan-top check-handoff; do \
 		$(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	exit $$failed
