@@ -88,9 +88,9 @@ Two checks hold the top's hand-off views in ``build/handoff`` to the layout and 
      - the LEF with pin ``HRDATA[0]`` moved up by 10 um, and the LEF with its height 1 um too large
    * - Liberty against flat timing
      - 0.05 ns on every compared arc
-     - ``HANDOFF_LIB_DIR`` (``build/handoff``): ``corr_top_<corner>.lib``, with ``corr_top_<corner>.spef``, ``TOP_NETLIST`` (``build/corr_top/final.v``), ``TILE_NETLIST`` and ``TILE_SPEF`` (``build/corr_tile/final.v`` and ``.spef``) and ``constraints/corr_top_func.sdc``
+     - ``HANDOFF_LIB_DIR`` (``build/handoff``): ``corr_top_<corner>.lib`` and ``corr_top_<corner>_early.lib``, with ``corr_top_<corner>.spef``, ``TOP_NETLIST`` (``build/corr_top/final.v``), ``TILE_NETLIST`` and ``TILE_SPEF`` (``build/corr_tile/final.v`` and ``.spef``) and ``constraints/corr_top_func.sdc``
      - ``make check-handoff-lib``
-     - the slow model with the setup value of ``smp_lsb_x[0]`` (rise) scaled by 1.5, at the slow corner on that pin alone
+     - the slow model with the setup value of ``smp_lsb_x[0]`` (rise) scaled by 1.5, at the slow corner on that pin alone; and the slow late model given as the early one, at the slow corner on ``HREADYOUT`` alone
 
 LEF against GDS
 ~~~~~~~~~~~~~~~
@@ -111,8 +111,8 @@ Both sides use the same timer, cell library, top netlist and top parasitics, so 
 Results
 ~~~~~~~
 
-On the views of run top_rebuild7, written with the early models, both checks pass: the Liberty check with 0.001 ns against 0.050 ns (``make check-handoff-lib``). ``HREADYOUT``'s early arcs, rise and fall, agree within 0.5 ps at both corners, where the late model had put them 0.078 and 0.097 ns late at the slow corner. Its self-test (``make checks-handoff-selftest``) gives the slow late model as the early one and fails with 0.097 ns on ``HREADYOUT``, after passing the good models of that port with 0.001 ns.
+On the views that ``make handoff`` wrote at commit 382c353 from the final database of run top_rebuild7, with the early models, both checks pass (run handoff_early in the run records). The LEF check passes with 0 mismatches: outline 2,310.24 x 2,609.46 um on both sides, 284 signal pins in the LEF, the netlist and the GDS labels, 2 supply pins, and 390 pin shapes on both sides. The Liberty check passes with 0.001 ns against 0.050 ns. ``HREADYOUT``'s early arcs, rise and fall, agree with flat timing within 0.5 ps at both corners. The self-test (``make checks-handoff-selftest``) fails with 1.232 ns on the scaled setup value and with 0.097 ns when the slow late model is given as the early one, after passing the good models of each port (0.000 and 0.001 ns).
 
-On the views of run top_rebuild2 the LEF check passes with 0 mismatches (outline 2,310.24 x 2,609.46 um on both sides, 284 signal pins in the LEF, the netlist and the GDS labels, 2 supply pins, 390 pin shapes on both sides), and the Liberty check fails with 0.097 ns against 0.050 ns. Every compared arc agrees within 1.2 ps but the early ones of ``HREADYOUT``. ``HREADYOUT`` is the AND of two registers, and its early arrival lies 0.078 ns (rise) and 0.097 ns (fall) before its late one at the slow corner, 0.027 and 0.034 ns at the fast corner. The model held one table for early and late analysis, so the check failed on those arcs until the hand-off wrote the early model.
+Before the early models, on the views of run top_rebuild7, the Liberty check failed with 0.097 ns against 0.050 ns (0.087 ns on run top_rebuild). Every compared arc agreed within 1.2 ps but the early ones of ``HREADYOUT``. ``HREADYOUT`` is the AND of two registers, and its early arrival lies 0.078 ns (rise) and 0.097 ns (fall) before its late one at the slow corner, 0.027 and 0.034 ns at the fast corner. The late model holds one table for early and late analysis, so the check failed on those arcs until the hand-off wrote the early model.
 
 On the views of run top_eco, written before the hand-off session dropped the SDC's port load, the Liberty check failed with 0.220 ns: the model writer sets the port load aside while the net's reduced parasitics already hold it, and the table's index then counts it again, so every output arc was late by the delay of 0.02 pF on its output buffer. The hand-off session now reads the SDC without ``set_load`` as well as without ``set_driving_cell``.

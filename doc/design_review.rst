@@ -1,7 +1,7 @@
 Glenwood-CORR design review
 ===========================
 
-The plan was reviewed by engineers who had no part in writing it, and who worked concrete cases through it and recomputed its budgets. The table keeps each fault that they could show, with its failing case, the fix now in the plan and the run that covers it, given as the ``+test`` name of a bench run or as a flow check, and marked next pass where that run does not exist yet.
+An independent review of the plan, given only the requirements and the plan, worked concrete cases through it and recomputed its budgets. The table keeps each fault that it could show, with its failing case, the fix now in the plan and the run that covers it, given as the ``+test`` name of a bench run or as a flow or sign-off check.
 
 Rows 21 to 25 come from a review of the rebuilt floorplan, which worked from the requirements and the new Floorplan section of the plan alone.
 
@@ -77,7 +77,7 @@ Review findings
      - high
      - With one sideband and autocorrelations only, an active tile still clocks its delay line and its whole 1,664-flop shift chain for half of each step, 69% of its clocked flops at full load. With about 2,700 ungated top flops, partial load came to 41 to 42% of full load.
      - The shift chain is split into auto and cross halves, each with a root gate (53% of full-load clocked flops in an active tile). The top gates its engines, FIFO storage, BIST registers and level-count copy.
-     - bench runs partial and sustained, then partial and sustained power runs (next pass)
+     - bench runs partial and sustained, then ``make check-power`` on the final netlists and parasitics (31.19% on run top_rebuild7)
    * - 11
      - top strips too large
      - medium
@@ -89,7 +89,7 @@ Review findings
      - medium
      - Metal5 is horizontal in this kit. Tile straps on Metal5 alone run parallel to the Metal1 rails and join none of them, so the grid check fails. North-south nets of the spine cannot cross the SRAMs on Metal5 either.
      - The tile grid has vertical Metal4 straps between the rails and the Metal5 straps. North-south nets of the spine pass through the gaps between SRAMs and the ends of the spine.
-     - grid and IR checks (next pass)
+     - sign-off grid and ir checks of tile and top (both pass on runs tile_signoff7 and top_rebuild7)
    * - 13
      - INT_STEPS range
      - medium
@@ -101,7 +101,7 @@ Review findings
      - medium
      - The tiles take their reset from a register stage behind the synchronizer, which the scan bypass of the synchronizer did not cover. As a scan flop it follows the shifted data, and the tiles are reset in mid-shift.
      - ``scan_mode`` holds all resets inactive, the tile reset stage included.
-     - scan shift simulation (next pass)
+     - scan shift simulation, ``make scan-tile scan-top`` (all fourteen chains pass on run top_rebuild7)
 
 Later cases
 -----------
@@ -157,14 +157,14 @@ Six further cases were found later by reading the plan. The first five were sett
    * - 21
      - the engine strip is far denser than the 52% target
      - high
-     - The rebuilt top puts all 460,375 um2 of its cells in the 2,269.92 x 317.52 um engine strip, 64% of it. The 52% holds only over the free area, which also counts the tile channels, the SRAM gaps and row ends and the spaces between tile and SRAM rows (251,118 um2 without cells). At the die-area limit the strip can be at most 340 um, or 60%.
+     - At the 460,375 um2 of cells of run top_eco, the rebuilt floorplan's 2,269.92 x 317.52 um engine strip would be 64% full. The 52% holds only over the free area, which also counts the tile channels, the SRAM gaps and row ends and the spaces between tile and SRAM rows (251,118 um2 without cells). At the die-area limit the strip can be at most 340 um, or 60%.
      - The specification measures utilization over the free area that the tiles, SRAMs and halos leave, and its die-area limit holds the strip to this height, so the strip density stands. The utilization check prints the density outside the keep-outs, and routability is judged where it matters, at global routing of the rebuilt top.
      - check-utilization; global route of the route stage
    * - 22
      - no skew budget for the hold of the delay line between tiles
      - high
      - The delay line leaves one tile and enters the next across a 40 um channel, a data path of about 0.15 to 0.25 ns at the fast corner. The flat skew limit allows 0.6 ns, and with ``cclk`` entering from the west the tile further east can be clocked later, which is the direction that breaks hold. The channels hold no cells and the tiles are hardened.
-     - The six tile clock pins hang on one macro tree that balances them with the tile's insertion from its views, and the eco round trims the skew on the routed parasitics. Each tile registers the line at both pins, and flat timing times the whole path through both tiles with their netlists and parasitics.
+     - The six tile clock pins hang on one macro tree that balances them with the tile's insertion from its table at the pin's edge, and the eco round trims the skew on the routed parasitics. Each tile registers the line at both pins, and flat timing times the whole path through both tiles with their netlists and parasitics.
      - check-flat (hold at the fast corner), check-skew
    * - 23
      - the compute tree's reach and the sample-input hold
@@ -176,7 +176,7 @@ Six further cases were found later by reading the plan. The first five were sett
      - no power plan for SRAM rows against the tile rows
      - medium
      - The section gives no strap widths, no split of the 3% drop between the levels, and no strap over the strip. The strip's cells are about 1.2 mm from the ring, and Metal5 over the SRAMs carries both the straps on their Metal4 supply pins and the signals that pass over them.
-     - The Power grid section splits the drop as 1.5% in the tile and 1.5% at the top, with TopMetal1 and TopMetal2 straps of 4 um at a 50.4 um pitch over the whole die, a via stack to the Metal1 rails of the strip, and Metal5 straps of 2 um at a 20.16 um pitch over each SRAM, which leave 90% of Metal5 to signals. TopMetal2 spacing is measured on the final layout.
+     - The Power grid section splits the drop as 1.5% in the tile and 1.5% at the top, with TopMetal1 and TopMetal2 straps of 4 um at a 50.4 um pitch over the whole die, a via stack to the Metal1 rails of the strip, and Metal5 straps of 2 um at a 20.16 um pitch over each SRAM, which leave about 80% of Metal5 to signals. TopMetal2 spacing is measured on the final layout.
      - signoff ir, check-tm2
    * - 25
      - the delay-line inputs of tile 0 cross a row and face the core edge

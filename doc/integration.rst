@@ -15,7 +15,7 @@ The block is a rectangle with its origin at the lower left corner. The views des
    * - item
      - value
    * - die (LEF ``SIZE``)
-     - 2,310.24 x 2,609.46 um (6,028,480 um2)
+     - 2,310.24 x 2,609.46 um (6,028,479 um2)
    * - core
      - (20.16, 22.68) to (2,290.08, 2,589.30) um
    * - edge band outside the core
@@ -51,7 +51,7 @@ The core holds, from south to north, the three USB tiles (MX), the USB SRAM row 
 Pins
 ~~~~
 
-Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.50 to 1,446.48 um on the west edge and 1,150.38 to 1,461.60 um on the east edge (runs top_rebuild2 and top_rebuild4).
+Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.50 to 1,446.48 um on the west edge and 1,150.38 to 1,461.60 um on the east edge (the hand-off LEF of run top_rebuild7).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal. The SRAMs
    * - below
      - the columns join the tiles' Metal5 supply straps, the strip's Metal1 rails through the via stack, and 2.0 um Metal5 straps at a 20.16 um pitch across each SRAM's Metal4 supply pins
 
-The chip's grid attaches only on TopMetal2. Each strap can be continued from the west and the east edge at its own y and width, from the outline to the strap's end 6.16 um inside it. That margin holds no TopMetal2 of the block but lies inside the LEF's obstruction, so the chip's power router must be allowed to join the pins there. The block's TopMetal1 is not reachable from outside, and the chip's own TopMetal1 can join the strap extensions beside the west and east edges. The north and south ring sides can be joined in the same way at their ends.
+The chip's grid attaches only on TopMetal2. Each strap can be continued from the west and the east edge at its own y and width, from the outline to the strap's end 6.16 um inside it. That margin holds no TopMetal2 of the block and no obstruction. The strap pins themselves lie inside the LEF's one TopMetal2 obstruction, which covers the outline less that margin, so the chip's power router must be allowed to join them at their ends. The block's TopMetal1 is not reachable from outside, and the chip's own TopMetal1 can join the strap extensions beside the west and east edges. The north and south ring sides can be joined in the same way at their ends.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -158,10 +158,10 @@ The specification limits the static drop to 3% of the supply on each rail. Becau
    * - ``corr_tile``
      - 1.5%
      - 0.065% (0.78 mV)
-     - sign-off of the tile, run tile_signoff6
+     - sign-off of the tile, run tile_signoff7
    * - ``corr_top``
      - 1.5%
-     - 0.056% (0.677 mV), run top_rebuild4
+     - 0.056% (0.677 mV), run top_rebuild7
      - sign-off of the top on the final layout
    * - left to the chip
      -
@@ -173,7 +173,7 @@ The drop in the chip's grid up to the block's pins is outside the block's figure
 Power figures
 ~~~~~~~~~~~~~
 
-The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and parasitics of run top_rebuild4, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
+The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and parasitics of run top_rebuild7, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +238,9 @@ The two clocks are asynchronous in both modes and need no phase or frequency rel
    * - load on every output
      - 20 fF
    * - insertion delay of ``cclk`` to the mean arrival at its port registers
-     - 3.971 ns slow, 2.488 ns typical, 1.686 ns fast (run top_rebuild4)
+     - 3.975 ns slow, 2.490 ns typical, 1.687 ns fast, the mean over its 164 port registers (sign-off of run top_rebuild7)
    * - insertion delay of ``fclk`` to the mean arrival at its port registers
-     - 0.733 ns slow, 0.454 ns typical, 0.299 ns fast (run top_rebuild4)
+     - 0.736 ns slow, 0.454 ns typical, 0.299 ns fast, the mean over its 158 port registers (sign-off of run top_rebuild7)
 
 The chip's jitter on each clock must fit in the uncertainty. The Liberty views contain the insertion delay in every port arc, so the chip times its paths to and from the block against the clock at the block's clock pin. The chip's clock tree balances that pin, counted with the insertion delay above, against the registers that launch into the block and capture from it, and any skew that remains counts against the port budgets.
 
@@ -451,7 +451,7 @@ Hand-off views
      - late timing models of the func mode, written without the ports' driving cell and load, one corner to a session: input setup and hold, and each output's latest arrival after its clock
      - ``write_timing_model`` on the final parasitics of that corner
    * - ``corr_top_slow_1p08V_125C_early.lib``, ``corr_top_fast_1p32V_m40C_early.lib``
-     - early timing models: the late model with each output's table moved by its earliest less its latest arrival, measured in the same session. Read them for the early (hold) side of the chip's analysis, as ``read_liberty -min`` (OpenSTA) or a minimum library, with the late model as the maximum. ``HREADYOUT``, the AND of two registers, changes up to 0.098 ns (slow) and 0.035 ns (fast) before its late table; every other output moves by less than 0.1 ps.
+     - early timing models: the late model with each output's table moved by its earliest less its latest arrival, measured in the same session. Read them for the early (hold) side of the chip's analysis, as ``read_liberty -min`` (OpenSTA) or a minimum library, with the late model as the maximum. ``HREADYOUT``, the AND of two registers, changes up to 0.097 ns (slow) and 0.035 ns (fast) before its late table; every other output moves by less than 0.1 ps.
      - ``flow/corr_top/handoff.tcl``, after ``write_timing_model``
    * - ``corr_top.v``
      - the top's netlist without filler cells. ``corr_tile`` and the SRAM appear as cells, and the tile's own netlist is ``build/corr_tile/final.v``.

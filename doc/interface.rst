@@ -431,4 +431,4 @@ Dump
    Words 0 to 63 are the auto half (XX lag 0 to 31, then YY lag 0 to 31) and words 64 to 127 the cross half (XY, then YX). dump_valid is high for the words of a half that had at least one valid product in the step. A cross half whose step had cross_en low has dump_valid low. A half with dump_valid low does not shift, and dump_data is then 0. The value is the 13-bit two's-complement step sum.
 
 Tile port budgets
-   Budgets follow from the top floorplan and are derived in the plan. All tile inputs are captured by a register at the tile edge and all outputs leave from a register.
+   Budgets follow from the top floorplan and are derived in the Glenwood-CORR plan, section Tile port budgets. All tile inputs are captured by a register at the tile edge and all outputs leave from a register.

@@ -332,7 +332,7 @@ The two clocks are asynchronous in both modes.
    * - setup corner
      - slow, 1.08 V, 125 C
    * - hold corners
-     - slow, and fast (1.32 V, -55 C)
+     - slow, and fast (1.32 V, -40 C; the SRAM's fast view is at 1.32 V, -55 C, the only fast view that the kit gives of this SRAM)
    * - power corner
      - typical, 1.20 V, 25 C
    * - compute-domain skew
@@ -550,7 +550,7 @@ The architecture's first estimate was a tile of about 730 x 900 um, strips of ab
      - a core of 2 x 975.24 + 2 x 136.97 + 2 x 11.34 + 317.52, rounded up to 679 rows (2,566.62 um), from 22.68 um (the first row above the 20.16 um ring) to 20.16 um below the top edge
      - 2,609.46 um
 
-The die is 6,028,480 um2, under the specification's 6,075,000 um2. The free area that the tiles, the SRAMs and their halos of 3.78 um leave is 891,803 um2, of which the tile channels, the SRAM row ends and gaps and the space between tile and SRAM rows are kept clear of cells. The top's own logic came out at 13,236 cells in the flow's synthesis (14,244 with buffers, 4,012 flops), against the estimate of 9,000. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops.
+The die is 6,028,479 um2, under the specification's 6,075,000 um2. The free area that the tiles, the SRAMs and their halos of 3.78 um leave is 891,803 um2, of which the tile channels, the SRAM row ends and gaps and the space between tile and SRAM rows are kept clear of cells. The top's own logic came out at 12,694 cells in the flow's synthesis of run top_rebuild3 (13,669 with buffers, 4,119 flops), against the estimate of 9,000. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops.
 
 Earlier floorplans put a centre strip for the timer, readout and FIFO between two SRAM rows, with an engine strip on each side. That made 600 to 800 nets cross each SRAM row, and the core had to reach 201.6 um past the tile rows at both ends to route them, which left the top's cells at 23% of the free area (run records corr_top_spine_ends and corr_top_route). A trial with the SRAM rows back to back between two engine strips still left over 500 nets crossing the rows and 8,266 gcells of global-route overflow, because the timer, readout and BIST serve both strips (run record corr_top_floorplan).
 
@@ -643,7 +643,7 @@ The tile is hardened separately, and its ports carry budgets derived from the to
    * - ``dump_data``, ``dump_valid``
      - out
      - 3.0 ns, 40 fF
-     - From the tile's spine edge along the space beside the SRAM row and down the nearest gap to the engine's capture register, at most about 0.9 mm: about 0.7 ns of buffered wire, 0.4 ns of setup and 0.6 ns of skew, with the rest kept for the engine. The budget was set for the earlier floorplan, where the path ran straight across the strip, and the routed top of run top_rebuild2 meets it.
+     - From the tile's spine edge along the space beside the SRAM row and down the nearest gap to the engine's capture register, at most about 0.9 mm: about 0.7 ns of buffered wire, 0.4 ns of setup and 0.6 ns of skew, with the rest kept for the engine. The budget was set for the earlier floorplan, where the path ran straight across the strip, and the routed top of run top_rebuild7 meets it.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4.0 ns in func, 10 ns in shift
@@ -655,7 +655,7 @@ The tile is hardened separately, and its ports carry budgets derived from the to
    * - ``clk``
      - in
      - none
-     - insertion delay from the tile views
+     - insertion delay from the tile's insertion table at the edge that the top gives the pin
 
 The delay-line budgets count only the register beyond the far pin and the channel. Because the same tile sits on both sides of that path, its routes between pin and register on both edges must stay short, and the flat timing of the top checks the whole path. Its hold margin depends on the difference in clock arrival between the tiles, which the top-level tree holds within the flat skew.
 
@@ -682,7 +682,7 @@ Timing budgets
      - one cycle from the feeder register to the farthest tile (2.2 mm)
      - 3.0 ns tile input budget, duplicated input register for the 64 loads
    * - delay line between tiles
-     - 2.0 ns out, 2.0 ns in
+     - 4.0 ns external delay each way: 3.275 ns inside each tile, 0.725 ns for the channel and the skew between neighbours
      - register at both pins, hold from the balanced tile clocks
    * - dump to SRAM write
      - at most 7 cycles
@@ -691,7 +691,7 @@ Timing budgets
      - 7.5 ns, no hold check
      - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
    * - top ports
-     - samples 3.0 ns, strobes 3.4 ns, AHB-Lite 10 ns in and 9 ns out, BIST 3.0 ns, ``irq`` 9 ns, scan 10 ns
+     - samples 3.0 ns, strobes 3.4 ns, AHB-Lite 10 ns in and 9 ns out, BIST 3.0 ns, ``irq`` 9 ns, scan 2.0 ns in func and 10 ns in shift
      - Glenwood-CORR interface, Top-level ports
 
 Power
@@ -760,7 +760,7 @@ Standard-cell power at idle must be at most 15% of full load, and at partial loa
 
 Idle means that all samples are blanked while ``cclk`` runs. The root gates close once the delay lines hold no valid sample and the last dump has shifted out, which leaves the ungated registers of each tile, the timer, the feeder port registers and the ungated top-level registers running. The estimate is about 10%.
 
-At partial load an active tile clocks its delay line every cycle, its auto accumulators every cycle and a shift chain half during the 129 cycles of load and shift. Counted in flop clocks a cycle, a tile at full load has 160 + 1,664 + 1,664 x 129 / 256 = 2,660. An active tile at partial load has 160 + 832 + 838 = 1,830 (69%) with one gate for the whole shift chain, and 160 + 832 + 419 = 1,411 (53%) with the chain split. The design review estimated partial load at 41 to 42% of full load with an ungated shift chain and about 2,700 ungated top flops, so both the split chain and the top's gated groups are needed to stay below 40%.
+At partial load an active tile clocks its delay line every cycle, its auto accumulators every cycle and a shift chain half during the 129 cycles of load and shift. Counted in flop clocks a cycle, a tile at full load has 160 + 1,664 + 1,664 x 129 / 256 = 2,660. An active tile at partial load has 160 + 832 + 838 = 1,830 (69%) with one gate for the whole shift chain, and 160 + 832 + 419 = 1,411 (53%) with the chain split. The review of the plan (Glenwood-CORR design review, finding 10) estimated partial load at 41 to 42% of full load with an ungated shift chain and about 2,700 ungated top flops, so both the split chain and the top's gated groups are needed to stay below 40%.
 
 Power grid
 ~~~~~~~~~~

@@ -49,6 +49,6 @@ and from the trial with 15.12 um:
 Floorplan
 ---------
 
-The die is 2,310.24 x 2,609.46 um (6,028,482 um2), with the core as wide as the two tile rows. The SRAMs are centred on their tiles, the north row in R0 and the south row in MX, each with its pins towards the engine strip of 317.52 um. The keep-outs cover the tile channels, the SRAM gaps and row ends, and the spaces between tile and SRAM rows. The placement check of the flow counts the nets across each row and holds them to half of the 672 tracks on Metal2 and Metal4 that the gaps and row ends offer. The scan chains of the top walk west along the north half of the strip and back east along the south half, and the compute tree has a root for each half at the west end.
+The die is 2,310.24 x 2,609.46 um (6,028,479 um2), with the core as wide as the two tile rows. The SRAMs are centred on their tiles, the north row in R0 and the south row in MX, each with its pins towards the engine strip of 317.52 um. The keep-outs cover the tile channels, the SRAM gaps and row ends, and the spaces between tile and SRAM rows. The placement check of the flow counts the nets across each row and holds them to half of the 672 tracks on Metal2 and Metal4 that the gaps and row ends offer. The scan chains of the top walk west along the north half of the strip and back east along the south half, and the compute tree has a root for each half at the west end.
 
 A synthesis keep on the engines' counters was tried on the way, on the reading that synthesis had merged the six equal counters across the SRAM rows. The netlist showed one counter for each engine already, and the nets in question were scan stitches and the chains' logic, so the RTL was left as it was.

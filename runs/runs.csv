@@ -60,3 +60,6 @@ top_rebuild5,corr_top,final,-0.134,,0.038,0,,,,,bf45be3,"scratch eco of the top_
 top_rebuild6,corr_top,final,0.091,,0.046,0,0,,,,bf45be3,"scratch trial: the repair round of top_rebuild4 with only its 104 touched nets rerouted (144 s, no marker): setup +0.091 ns, fast hold +0.046 ns, skew 0.462 ns, no slew or capacitance miss, 3 antenna nets not repaired; eco figures, not signed off"
 tile_release2,corr_tile,final,0.363,0.000,0.031,,0,403568,57.88,,6116244,"signoff run --release of the tile of tile_signoff7: SIGNOFF PASS, 29 checks passed; 3 jobs"
 top_rebuild7,corr_top,final,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,b634b73,"eco of the top_rebuild3 route with the repair round rerouting only its touched nets: signoff corr_top in two parts, every check passes (drc and lvs in the second); check-skew 0.462 ns, check-flat +0.091 ns; release run not repeated"
+top_signoff8,corr_top,signoff,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,1760c0b,"one signoff run of every check on the layout of top_rebuild7, with --record: SIGNOFF PASS, 30 passed (drc and lvs among them), 1,238 s at 7 jobs"
+handoff_early,corr_top,handoff,,,,,,,,,382c353,"hand-off views of the top_rebuild7 layout written again with an early Liberty model beside each late one: check-handoff-lef PASS (0 mismatches), check-handoff-lib PASS (0.001 ns against 0.05 ns; 0.097 ns before the early models)"
+top_release1,corr_top,release,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,1634044,"signoff run --release on the layout of top_rebuild7: SIGNOFF PASS, 31 passed, the record compared (16 of 16 figures); 906 s at 7 jobs; drc with tiles and SRAMs as black boxes, density and the kit's extra rules not run (sign-off's notes)"

@@ -18,7 +18,7 @@ Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.cs
 | scan shift | 40 ns | tile +28.5 ns; top +3.025 ns slow, hold +0.046 ns fast | signoff corr_tile (tile_signoff7), signoff corr_top (top_rebuild7) | dc36961, b634b73 |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff corr_top (top_rebuild7) | b634b73 |
 | throughput | 768 MAC a cycle | 768 | signoff goals (top_rebuild7) | b634b73 |
-| die area, top | 6,075,000 um2 | 6,028,482 um2 (2,310.24 x 2,609.46 um) | signoff goals (top_rebuild7) | b634b73 |
+| die area, top | 6,075,000 um2 | 6,028,479 um2 (2,310.24 x 2,609.46 um) | signoff goals (top_rebuild7) | b634b73 |
 | die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff7) | dc36961 |
 | tile utilization | 58% | 57.88% | check-utilization (top_rebuild7) | b634b73 |
 | top utilization of free area | 52% (49 to 53%) | 49.64% (442,663 of 891,803 um2) | check-utilization (top_rebuild7) | b634b73 |
@@ -32,11 +32,11 @@ Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.cs
 | TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (top_rebuild7) | b634b73 |
 | clock slew, compute tree | 150 ps at the typical corner | 143.8 ps, no pin over | signoff corr_top (top_rebuild7) | b634b73 |
 | cclk port skew | 0.5 ns | 0.138 ns slow | signoff corr_top (top_rebuild7) | b634b73 |
-| tile cells | 18,000 estimate | 19,896 logic cells (17,141 area-mapped) | corr_tile_lags | ae7c5e7 |
-| top's own cells | 9,000 estimate | 13,657 logic cells | top_rebuild3 synthesis | dc36961 |
+| tile cells | 18,000 estimate | 19,902 cells in the flow's synthesis without buffers (21,200 with them, 3,573 flops; 17,141 area-mapped) | tile synthesis (corr_tile_lags, the same in tile_signoff7) | ae7c5e7, dc36961 |
+| top's own cells | 9,000 estimate | 12,694 cells in the flow's synthesis without buffers (13,669 with them, 4,119 flops); sign-off counts 13,657 | top_rebuild3 synthesis | dc36961 |
 | coverage | 90% lines and branches | top 99.05% / 99.21%, tile 100% / 100% | signoff coverage (top_rebuild7, tile_signoff7) | b634b73, dc36961 |
 | mutants | 85% all, 70% control | top 29/30, 16/20; tile 28/30, 14/20 on the tile bench, which a release counts | signoff mutants (top_rebuild7, tile_signoff7) | b634b73, dc36961 |
-| hand-off views | each true to its source | LEF 0 mismatches; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (top_rebuild7 views) | b634b73, this commit's hand-off |
+| hand-off views | each true to its source | LEF 0 mismatches; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (handoff_early, views of the top_rebuild7 layout) | 382c353 |
 
 ## Status
 
