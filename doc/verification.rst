@@ -213,7 +213,7 @@ Every run starts with both resets low at edge 0 and writes the configuration aft
      - ``tstb_sync`` mid-step, a sync just after an integration end discards a full integration
      - 26,426
    * - settings
-     - delays of 15 and 0 on X and Y and the reverse, blank pulses of one cycle and longer at and inside step boundaries and across the integration boundary where the delays change, a step with no valid product, full-scale step sums of +2,304 and -2,304, then USB and cross products off. Both frames are read.
+     - delays of 15 and 0 on X and Y and the reverse, blank pulses of one cycle and longer at and inside step boundaries and across the integration boundary where the delays change, a step with no valid product, full-scale step sums of +2,304 and -2,304, then USB and cross products off. Both frames are read, and STATUS after frame 0 shows the stream index back at 0.
      - a settings change corrupts the old integration's last dump or the new one's first step, blanking applied after the alignment delay
      - 39,738
    * - reset_compute
@@ -327,7 +327,9 @@ The top cannot present some inputs of a tile: ``cross_en`` and the valid bits ch
    * - corners
      - 23 steps: all samples invalid, valid samples early in the step only, ``cross_en`` high only on invalid samples and at ``step_load``, one valid cross product, ``cross_en`` rising and falling within a step, broadcast or delay line alone valid, and a reset in the middle of a dump (3,002 dump words)
 
-Each run passes from zero, random and all-ones register states, and each fails on a copy of the RTL with ``cross_seen`` never reset, one bit of a lag's XY product inverted, ``dump_valid`` one cycle too long, or the delay line one register short. The bench drives 00 on invalid delay-line samples, as the feeder does, because the line stops its clock once it holds no valid sample. The cross half is dumped when its step had a valid cross product and ``cross_en`` is high in the ``step_load`` cycle, which the bench takes from the Glenwood-CORR plan, Tiles.
+Each run passes from zero, random and all-ones register states, and each fails on a copy of the RTL with ``cross_seen`` never reset, one bit of a lag's XY product inverted, ``dump_valid`` one cycle too long, or the delay line one register short. The cross half is dumped when its step had a valid cross product and ``cross_en`` is high in the ``step_load`` cycle, which the bench takes from the Glenwood-CORR plan, Tiles.
+
+The bench drives 00 on invalid delay-line samples, as the feeder does, except in the idle steps, the steps with valid delay-line samples only early or only in the first cycle, and the step with the broadcast alone valid. There the invalid samples carry random data. The bench's delay line advances only at an edge where the line or its input register holds a valid sample, as the delay-line gate does (Glenwood-CORR plan, Clock gating), so a stopped line keeps presenting the invalid sample it stopped with. Random and corners therefore also fail with the reset term of the delay-line gate inverted, which clocks the line while it holds no valid sample.
 
 Mutants out of reach
 --------------------
@@ -342,16 +344,20 @@ Mutants of the following kinds change nothing at the ports of a bench run, or on
      - reason
    * - level-count copy bits 25 to 27
      - need 2^25 valid edges in one integration, about 33.6 million cycles
+   * - bit 27 of a level counter's next value
+     - needs 2^27 = 134,217,728 edges of one code on one stream in one integration, so INT_STEPS of at least 524,288 and about 134.2 million cycles before the frame can be read. The bench simulates 7,000 to 9,400 cycles a second, so one such run takes 4 to 5.3 hours against its limit of 40 s.
    * - reset term of the engine's port-register clock gate
-     - power only. The register loads the macro's read data, which the macro holds between reads, and each user takes it in the cycle after its read. The whole bench passes with the term inverted.
+     - power only. The register loads the macro's read data, which the macro holds between reads, and each user takes it in the cycle after its read. With the term inverted the register also follows the BIST reads of port A (in the bist run first at cycle 619), but the next functional read loads it again before anything uses it. The whole bench passes with the term inverted on lane 3.
    * - reset of a tile's dump counter (``dumping``)
-     - both dump halves are cleared during reset, so the counter gates nothing until the first step load before edge R + 16 reloads it. reset_both passes with the reset removed, from its random start.
+     - both dump halves are cleared during reset, so the counter gates nothing until the first step load before edge R + 16 reloads it. reset_both passes with the reset removed in ``u_tile_usb2``, where the counter stays at 1 through the reset from its random start.
+   * - BIST no longer holding ``dump_first``
+     - the flag then takes ``first`` at a step decision during BIST, but BIST clears ``dump_active`` in the same cycle and the first decision after BIST loads both again. The engines' capture and fetch and the abandon check see ``dump_first`` only with ``dump_active`` at 1, and the engines' write pipeline is not clocked in between. In the bist run the flag differs from cycle 821 until the decision 256 cycles later, and the whole bench passes.
    * - tile clock-gate enables held on, or their reset terms changed (``u_auto_gate``, ``u_cross_gate``, ``u_line_gate``, the shift-chain gates, the test enable of a gate)
      - power only. Every accumulator then adds zero, or the shift chain is loaded again before it is read. The sign-off's own proof of these gives no verdict within its frame limit.
    * - ``cross_en_q`` or ``load_q`` never reset in the tile
-     - each is loaded again on every clock, also during reset, and nothing reads it while the reset holds the broadcast valid bit low
+     - each is loaded again on every clock, also during reset, and nothing reads it while the reset holds the broadcast valid bit low. In one sign-off run of the tile's function checks the sign-off's own proof found ``cross_en_q`` without its reset equivalent.
    * - reset term of the tile's delay-line gate
-     - shows only if invalid samples carry nonzero data, and the feeder presents 00 on invalid samples
+     - in the top's bench, shows only if invalid samples carry nonzero data, and the feeder presents 00 on invalid samples. The tile bench catches it (random and corners).
    * - BIST clearing ``dump_active``
      - shows only when BIST enters the dump window of an integration's last step and leaves it within that window. With BIST from 17466 to 17594 in the bist run, the design takes no sequence number for the aborted integration, and the mutant gives it sequence 0 and the next frame 1. The model refuses BIST within 220 cycles after an integration end, since the interface does not say whether such an integration is aborted as running or cut off as a finished frame.
 
