@@ -355,7 +355,7 @@ Mutants of the following kinds change nothing at the ports of a bench run, or on
    * - tile clock-gate enables held on, or their reset terms changed (``u_auto_gate``, ``u_cross_gate``, ``u_line_gate``, the shift-chain gates, the test enable of a gate)
      - power only. Every accumulator then adds zero, or the shift chain is loaded again before it is read. The sign-off's own proof of these gives no verdict within its frame limit.
    * - ``cross_en_q`` or ``load_q`` never reset in the tile
-     - each is loaded again on every clock, also during reset, and nothing reads it while the reset holds the broadcast valid bit low. In one sign-off run of the tile's function checks the sign-off's own proof found ``cross_en_q`` without its reset equivalent.
+     - each is loaded again on every clock, also during reset, and nothing reads it while the reset holds the broadcast valid bit low.
    * - reset term of the tile's delay-line gate
      - in the top's bench, shows only if invalid samples carry nonzero data, and the feeder presents 00 on invalid samples. The tile bench catches it (random and corners).
    * - BIST clearing ``dump_active``

@@ -306,6 +306,13 @@ foreach port $unset_case_ports {
 estimate_parasitics -placement
 report_clock_latencies 5_cts_tree
 
+# pins in the order of their names: a trim buffer goes at the first pin of its site, and the handles' own order
+# follows their addresses, which differ from run to run
+proc by_name {iterms} {
+    set named [lmap iterm $iterms {list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm}]
+    return [lmap pair [lsort -index 0 $named] {lindex $pair 1}]
+}
+
 # group trim
 # the tree balances the sinks under each clock gate, but not the gates against each other or against the register
 # tree, so every group below its latest is delayed by buffers ahead of its root pin
@@ -330,7 +337,7 @@ proc group_site {pin} {
                     lappend sinks $sink
                 }
             }
-            return [lsort $sinks]
+            return [by_name $sinks]
         }
         if {[[$driver getMaster] getName] eq [lindex $::clock_gate 0]} {
             return [list [$driver findITerm [lindex $::clock_gate 1]]]
@@ -493,7 +500,7 @@ proc leaf_site {iterm} {
             lappend sinks $sink
         }
     }
-    return [lsort $sinks]
+    return [by_name $sinks]
 }
 
 # the latest sink of the first pass stays the reference for every pass; a leaf takes one buffer a round, and only
