@@ -63,3 +63,6 @@ top_rebuild7,corr_top,final,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,b634
 top_signoff8,corr_top,signoff,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,1760c0b,"one signoff run of every check on the layout of top_rebuild7, with --record: SIGNOFF PASS, 30 passed (drc and lvs among them), 1,238 s at 7 jobs"
 handoff_early,corr_top,handoff,,,,,,,,,382c353,"hand-off views of the top_rebuild7 layout written again with an early Liberty model beside each late one: check-handoff-lef PASS (0 mismatches), check-handoff-lib PASS (0.001 ns against 0.05 ns; 0.097 ns before the early models)"
 top_release1,corr_top,release,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,1634044,"signoff run --release on the layout of top_rebuild7: SIGNOFF PASS, 31 passed, the record compared (16 of 16 figures); 906 s at 7 jobs; drc with tiles and SRAMs as black boxes, density and the kit's extra rules not run (sign-off's notes)"
+tile_release3,corr_tile,release,0.363,0.000,0.031,,0,403568,57.88,,95f18a9,"signoff run --release of the tile of tile_signoff7 with the tile bench that carries data on invalid delay-line samples: SIGNOFF PASS, 29 checks; mutants 29/30 all, 14/20 control; 469 s at 3 jobs"
+top_release2,corr_top,release,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,95f18a9,"signoff run --release on the layout of top_rebuild7 with the settings run reading the stream index: SIGNOFF PASS, 31 checks, the record compared; mutants 29/30 all, 17/20 control (survivor 113 caught); 1,398 s at 4 jobs beside the tile's release run"
+clean_make1,corr_top,final,-0.752,,-0.062,0,,,,72/73 placed,1634044,"make signoff from a clean checkout, stopped in the eco stage: the tree stage's trim placed its buffers at the first pin of each site in the order of object handles, which follows memory addresses, so the tree differed from top_rebuild7 (733 trim buffers against 730) and the eco began at -0.902 ns slow (top_rebuild7: +0.037 ns); figures at the start of eco round 1; the trim sites now take their pins in name order (f81b087)"
