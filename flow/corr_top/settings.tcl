@@ -121,8 +121,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # eco
 # the clock and electrical edits while they are needed, then the repairs, each round routed and extracted before the
 # next; each round runs the router's passes over the whole die again (12 to 17 minutes at 8 threads)
-# a third edit round is allowed because the trim, judged before its buffers are routed, left the tree of run
-# top_rebuild8 at 0.639 and then 0.621 ns after two rounds that each reckoned 0.45 ns
-set eco_rounds 4
+set eco_rounds 3
 # the buffer that an SRAM output drives a long read-data net through (64 fF at the pin)
 set electrical_buffer sg13g2_buf_4
