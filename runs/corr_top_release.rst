@@ -1,7 +1,7 @@
 corr_top and corr_tile sign-off and release
 ===========================================
 
-The layouts are those of run top_rebuild7 (commit b634b73, the eco stage on the route of run top_rebuild3) and of run tile_signoff7 (commit dc36961). This record covers the sign-off runs on them, the hand-off views written again with early Liberty models, the two bench changes that followed the release runs' mutant survivors, and ``make signoff`` from a clean checkout.
+The sign-off runs at the start of this record are on the layout of run top_rebuild7 (commit b634b73, the eco stage on the route of run top_rebuild3) and on the tile of run tile_signoff7 (commit dc36961). It then covers the hand-off views written again with early Liberty models, the two bench changes that followed the release runs' mutant survivors, the clean checkout that showed that the tree stage did not repeat, and the top made again with that fixed (run top_rebuild8), which is the released layout.
 
 Sign-off in one run
 -------------------
@@ -62,6 +62,35 @@ Run clean_make1 was ``make signoff`` on a clean clone of commit 1634044 at the p
 
 The group trim places each delay buffer at the first pin of its site, and ``group_site`` and ``leaf_site`` sorted a site's pins by their object handles. A handle's text holds its memory address, which changes from run to run, so the buffers landed at other pins. The route that followed reached the eco stage at -0.902 ns slow, where run top_rebuild3's had +0.037 ns, and the run was stopped in the eco's second round (-0.752 ns). The layout of run top_rebuild7 can therefore not be made again from the committed scripts. The trim sites now take their pins in the order of their instance and pin names (commit f81b087), and the top was made again from its tree stage (run top_rebuild8) and from a clean checkout (run clean_make2).
 
+Runs top_rebuild8 and top_rebuild9
+----------------------------------
+
+Run top_rebuild8 makes the top again with ``make top-final handoff`` at commit f81b087 and 8 threads, from the placement of run top_rebuild3, which the committed scripts repeat. The tree stage placed 725 trim buffers, and the flat skew that it reckoned on placement estimates was 0.485 ns. Global routing took 67 s without overflow, with +0.25 ns of setup and +0.02 ns of hold on its parasitics, and the detailed route ended with no marker. The tree, the global route and the eco's first round came out byte for byte the same in run clean_make2.
+
+The extraction at the start of the eco gave -0.658 ns. Its worst path runs from ``u_bist.bist_on`` to ``u_timer.delay[5]`` through an ``sg13g2_nor2_1`` that drove 0.168 pF with a 2.1 ns edge, one of 16 slew and 26 capacitance misses that the first edit round repaired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - round
+     - top_rebuild8 (two edit rounds)
+     - top_rebuild9 (three edit rounds)
+   * - 0
+     - setup -0.658 ns, fast hold +0.004 ns, skew 0.934 ns, slew 16, capacitance 26; trim of 20 buffers reckoned 0.449 ns
+     - the same
+   * - 1
+     - setup +0.095 ns, fast hold +0.010 ns, skew 0.639 ns; trim of 690 buffers reckoned 0.450 ns (latest sink 4.628 ns)
+     - the same
+   * - 2
+     - setup -0.323 ns, fast hold -0.012 ns, skew 0.621 ns; repair round (213 nets rerouted)
+     - the same; trim of 738 buffers reckoned 0.450 ns (latest sink 4.774 ns)
+   * - 3
+     - setup +0.059 ns, slow hold +0.154 ns, fast hold +0.047 ns, skew 0.622 ns, slew 0, capacitance 0
+     - setup -0.679 ns, fast hold -0.027 ns, skew 0.744 ns; stopped before its repair round
+
+Each edit round reckons its trim before the new buffers are routed, and after the full reroute the tree came out 0.17 to 0.29 ns wider than reckoned, with the latest sink later each time. On run top_rebuild3's route the same rounds had come out within 0.11 ns, which is why run top_rebuild7 met the 0.6 ns limit. The third edit round made the skew worse, so the eco keeps two edit rounds (commit c1c12fd), and the layout of run top_rebuild8 is the released one, with the compute skew over its limit.
+
 Release runs and the survivors
 ------------------------------
 
@@ -100,3 +129,38 @@ Runs tile_release3 and top_release2 are the release runs again at commit 95f18a9
      - 1,398 s
 
 The tile's control score stays at 14 of 20, since mutant 27 belongs to the draw of all mutants and the six control survivors are among those listed above. The top's drc ran with the tiles and SRAMs as black boxes, and the sign-off notes that density and the kit's extra rules were not run for a release of over 10,000 cells. The top's GDS holds no metal fill.
+
+Sign-off of run top_rebuild8 and the clean checkout
+---------------------------------------------------
+
+Run top_signoff9 is ``signoff run signoff/corr_top.toml -j 6 --record`` at commit c1c12fd on the layout of run top_rebuild8. It ended in SIGNOFF PASS with 30 checks in 1,348 s, and wrote the new figures to runs/signoff.csv. Run top_release3 is the release run on the same layout (see the README, Release 1.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - top_signoff9
+     - top_signoff8 (layout of top_rebuild7)
+   * - setup, slow, typical, fast
+     - +0.059, +2.935, +3.248 ns
+     - +0.091, +2.822, +3.181 ns
+   * - hold, slow, typical, fast
+     - +0.154, +0.099, +0.047 ns
+     - +0.144, +0.092, +0.046 ns
+   * - clock-pin slew, typical
+     - 121.1 ps
+     - 143.8 ps
+   * - cclk port skew, slow
+     - 0.132 ns
+     - 0.138 ns
+   * - static IR drop
+     - 0.062% (0.74 mV)
+     - 0.056% (0.677 mV)
+   * - cell area, wire
+     - 450,044 um2, 1.881 m
+     - 442,663 um2, 1.866 m
+
+The own checks on it (``make own-checks``, 1,065 s) all pass but check-skew: flat timing +0.059 ns setup and +0.022 ns hold, utilization 50.46%, TopMetal2, power 5.89% idle and 31.41% partial of 384.4 mW, the scan shift through all fourteen chains, and both hand-off checks. check-skew reads 0.622 ns at the slow corner, from a BIST register beside lane 2's SRAM (4.153 ns) to a register of LSB tile 2 (4.775 ns), and 0.335 ns at the fast corner.
+
+Run clean_make2 is ``make signoff`` on a clean clone of commit f81b087, whose scripts and settings equal those of c1c12fd, started beside runs top_rebuild8 and top_rebuild9 and their sign-off. It took 2:47:51 of wall time with at most 6.5 GB resident and ended with exit status 2, because check-skew failed; its sign-off runs ended in SIGNOFF PASS for corr_tile (28 checks; lock not applicable in a clone outside the project's working tree) and corr_top (30 checks), and every other own check passed. Its databases equal those of run top_rebuild8 byte for byte up to the start of the eco's repair round. The repair round's detailed route then differed from its second iteration on (1,288 markers against 1,283), and both ended clean; the sign-off figures differ by 13 fs of setup slack (0.058971 against 0.058958 ns) and 3 um of wire. The router's own thread scheduling is the only difference left between the two runs, and it was not pursued further.

@@ -66,3 +66,7 @@ top_release1,corr_top,release,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,16
 tile_release3,corr_tile,release,0.363,0.000,0.031,,0,403568,57.88,,95f18a9,"signoff run --release of the tile of tile_signoff7 with the tile bench that carries data on invalid delay-line samples: SIGNOFF PASS, 29 checks; mutants 29/30 all, 14/20 control; 469 s at 3 jobs"
 top_release2,corr_top,release,0.091,0.000,0.046,0,0,442663,49.64,72/73 placed,95f18a9,"signoff run --release on the layout of top_rebuild7 with the settings run reading the stream index: SIGNOFF PASS, 31 checks, the record compared; mutants 29/30 all, 17/20 control (survivor 113 caught); 1,398 s at 4 jobs beside the tile's release run"
 clean_make1,corr_top,final,-0.752,,-0.062,0,,,,72/73 placed,1634044,"make signoff from a clean checkout, stopped in the eco stage: the tree stage's trim placed its buffers at the first pin of each site in the order of object handles, which follows memory addresses, so the tree differed from top_rebuild7 (733 trim buffers against 730) and the eco began at -0.902 ns slow (top_rebuild7: +0.037 ns); figures at the start of eco round 1; the trim sites now take their pins in name order (f81b087)"
+top_rebuild8,corr_top,final,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,f81b087,"the top made again from its tree stage by make at 8 threads with the trim sites in name order (725 trim buffers); eco with two edit rounds: setup -0.658 ns at its start, +0.059 ns at its end, slew and capacitance clean; check-skew 0.622 ns against 0.6 ns (missed), check-flat +0.059 ns; the released layout"
+top_rebuild9,corr_top,final,-0.679,,-0.027,0,,,,72/73 placed,302864d,"eco of the top_rebuild8 route with a third edit round: its trim of 738 buffers reckoned 0.45 ns, and the routed tree read 0.744 ns with setup -0.679 ns; stopped before its repair round; eco_rounds back to 3 (c1c12fd)"
+top_signoff9,corr_top,signoff,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,c1c12fd,"signoff run --record on the layout of top_rebuild8: SIGNOFF PASS, 30 checks, 1,348 s at 6 jobs; own checks pass but check-skew (0.622 ns)"
+clean_make2,corr_top,final,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,f81b087,"make signoff from a clean checkout: 2:47:51 wall beside other runs, 6.5 GB; SIGNOFF PASS for corr_tile and corr_top; own checks pass but check-skew (0.622 ns), so make exits 2; identical to top_rebuild8 up to the eco repair round, whose detailed route differed slightly (setup 13 fs apart)"
