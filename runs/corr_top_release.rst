@@ -133,7 +133,7 @@ The tile's control score stays at 14 of 20, since mutant 27 belongs to the draw 
 Sign-off of run top_rebuild8 and the clean checkout
 ---------------------------------------------------
 
-Run top_signoff9 is ``signoff run signoff/corr_top.toml -j 6 --record`` at commit c1c12fd on the layout of run top_rebuild8. It ended in SIGNOFF PASS with 30 checks in 1,348 s, and wrote the new figures to runs/signoff.csv. Run top_release3 is the release run on the same layout (see the README, Release 1.0).
+Run top_signoff9 is ``signoff run signoff/corr_top.toml -j 6 --record`` at commit c1c12fd on the layout of run top_rebuild8. It ended in SIGNOFF PASS with 30 checks in 1,348 s, and wrote the new figures to runs/signoff.csv. Run top_release3, the release run on the same layout at commit 0157e80, ended in SIGNOFF PASS with 31 checks and the record compared (16 of 16 figures), in 607 s at 12 jobs.
 
 .. list-table::
    :header-rows: 1

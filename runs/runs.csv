@@ -70,3 +70,4 @@ top_rebuild8,corr_top,final,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,f81b
 top_rebuild9,corr_top,final,-0.679,,-0.027,0,,,,72/73 placed,302864d,"eco of the top_rebuild8 route with a third edit round: its trim of 738 buffers reckoned 0.45 ns, and the routed tree read 0.744 ns with setup -0.679 ns; stopped before its repair round; eco_rounds back to 3 (c1c12fd)"
 top_signoff9,corr_top,signoff,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,c1c12fd,"signoff run --record on the layout of top_rebuild8: SIGNOFF PASS, 30 checks, 1,348 s at 6 jobs; own checks pass but check-skew (0.622 ns)"
 clean_make2,corr_top,final,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,f81b087,"make signoff from a clean checkout: 2:47:51 wall beside other runs, 6.5 GB; SIGNOFF PASS for corr_tile and corr_top; own checks pass but check-skew (0.622 ns), so make exits 2; identical to top_rebuild8 up to the eco repair round, whose detailed route differed slightly (setup 13 fs apart)"
+top_release3,corr_top,release,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,0157e80,"signoff run --release on the layout of top_rebuild8: SIGNOFF PASS, 31 checks, the record compared (16 of 16); mutants 29/30 all, 17/20 control; 607 s at 12 jobs; the pending own:skew row does not enter the verdict"
