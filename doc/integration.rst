@@ -459,11 +459,11 @@ Hand-off views
    * - ``corr_top_slow_1p08V_125C.spef``, ``corr_top_fast_1p32V_m40C.spef``
      - the top's extracted parasitics, scaled for the corner (capacitance x 1.12 slow, x 0.88 fast). The tiles' parasitics are in the tile's own sign-off output.
      - the eco stage's extraction of the final layout
-   * - ``corr_top.sdc``
-     - the func mode's constraints as written by the timer, with port delays referred to the port registers' clock pins
+   * - ``corr_top.sdc``, ``corr_top_shift.sdc``
+     - the func and shift modes' constraints as written by the timer, with port delays referred to the port registers' clock pins, each in a session of its own
      - ``write_sdc`` after the final parasitics are read
 
-The shift mode has no view of its own. Its constraints are ``constraints/corr_top_shift.sdc``, which sources ``constraints/corr_top_common.sdc`` as the func constraints do.
+The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr_top_shift.sdc``, which share ``constraints/corr_top_common.sdc``.
 
 Open items
 ----------

@@ -50,7 +50,7 @@ top-route: $(TOP)/6_route.odb $(call TOP_REPORTS,6_route,fast)
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v $(call TOP_REPORTS,final,fast)
 top-gds: $(TOP)/final.gds
 top-routed-picture: $(TOP)/reports/routed.png
-handoff: $(HANDOFF)/corr_top.gds $(HANDOFF)/corr_top.lef $(HANDOFF)/corr_top.v $(HANDOFF)/corr_top.sdc \
+handoff: $(HANDOFF)/corr_top.gds $(HANDOFF)/corr_top.lef $(HANDOFF)/corr_top.v $(HANDOFF)/corr_top.sdc $(HANDOFF)/corr_top_shift.sdc \
 	$(foreach corner,$(TOP_CORNERS),$(HANDOFF)/corr_top_$(corner).lib $(HANDOFF)/corr_top_$(corner)_early.lib \
 		$(HANDOFF)/corr_top_$(corner).spef)
 
@@ -178,6 +178,10 @@ $(TOP_STAMPS)/handoff: $(TOP_STAMPS)/final FORCE
 $(HANDOFF)/corr_top.lef $(HANDOFF)/corr_top.v $(HANDOFF)/corr_top.sdc &: $(TOP_STAMPS)/handoff | $(TOP)/final.odb
 	@mkdir -p $(HANDOFF)
 	$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff.log,$(TOP_ENV) HANDOFF=$(HANDOFF))
+
+$(HANDOFF)/corr_top_shift.sdc: $(TOP_STAMPS)/handoff | $(TOP)/final.odb
+	@mkdir -p $(HANDOFF)
+	$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff_shift.log,$(TOP_ENV) HANDOFF=$(HANDOFF) MODE=shift)
 
 # $(call top_view,CORNER)
 define top_view

@@ -3,6 +3,17 @@ source flow/common.tcl
 set handoff $::env(HANDOFF)
 file mkdir $handoff
 
+# constraints of the shift mode, in a session of their own
+if {[info exists ::env(MODE)]} {
+    load_checkpoint final slow
+    source $platform_dir/setRC.tcl
+    read_routed_parasitics $build/final.spef slow
+    set ::clock_tree_built 1
+    read_constraints [set sdc_$::env(MODE)]
+    write_sdc -no_timestamp $handoff/${design}_$::env(MODE).sdc
+    exit
+}
+
 # abstract, netlist and constraints, without a corner
 if {![info exists ::env(CORNER)]} {
     load_checkpoint final slow

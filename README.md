@@ -78,7 +78,7 @@ Required tools: `signoff` (the machine's sign-off command, which judges every le
 | `make ci` | the test command: case and model checks, X-check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of both levels through placement with its floorplan checks, and `signoff run --early` on both placed databases |
 | `make bench` | the twelve bench runs in Verilator |
 | `make tile-final`, `make top-final` | a level to its final database and GDS |
-| `make handoff` | GDS, LEF, late and early Liberty models at both corners, netlist, SPEF and SDC of the top in build/handoff/ |
+| `make handoff` | GDS, LEF, late and early Liberty models at both corners, netlist, SPEF at both corners and SDC of both modes of the top in build/handoff/ |
 | `make check-handoff` | the hand-off views held to their sources (Glenwood-CORR project checks, Hand-off views) |
 | `make signoff` | both levels from a clean checkout to GDS and the hand-off views, the sign-off command on each, then the project's own checks: layout, power, scan shift and hand-off views (Glenwood-CORR project checks) |
 
