@@ -57,7 +57,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the design of commit c1c12fd, with the tile of run tile_signoff7 and the top of run top_rebuild8; the commits after it change run records, the pending list and documents only.
+Release 1.0 is the design of commit c1c12fd, with the tile of run tile_signoff7 and the top of run top_rebuild8; the commits after it change run records, the pending list and documents, and add the shift mode's SDC to the hand-off views (3f4ce95), which leaves the other views byte for byte the same.
 
 | sign-off | verdict | run | commit |
 |---|---|---|---|
