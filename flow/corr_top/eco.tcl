@@ -49,7 +49,7 @@ proc figures {} {
 proc clean {found} {
     dict for {name value} $found {
         if {$name eq "skew"} {
-            if {$value > $::skew_window} {
+            if {$value > $::skew_limit} {
                 return 0
             }
         } elseif {[string match setup_* $name] || [string match hold_* $name] ? $value < 0 : $value > 0} {
@@ -143,8 +143,12 @@ proc route_round {} {
 set eco_setup_margin 0.1
 
 # the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.15 ns inside it, since its
-# buffers are judged on pin loads until the next round's extraction, and the clock edits end a round before the last
+# buffers are judged on pin loads until the next round's extraction, and the clock edits end two rounds before the
+# last, which leaves a round for the tile take-back and one for the repairs
+set skew_limit 0.6
 set skew_window 0.45
+# the take-back is judged on extracted parasitics and changes a few nets, so it aims 0.1 ns inside the limit
+set tile_window 0.5
 
 # clock repair
 # the tree builder hung the sixteen buffers of one fabric-tree level on one root (fanout 16 against the kit's 8),
@@ -379,6 +383,135 @@ proc skew_trim {window} {
     return [llength $trims]
 }
 
+# tile take-back
+# the trim judges its buffers on pin loads, and once they were routed the tiles' latest registers came out up to 0.17 ns
+# later than reckoned: on run top_rebuild8 the latest register of tile lsb2 was clocked at 4.775 ns and the domain's
+# earliest sink at 4.153 ns (0.622 ns against 0.6 ns), while lsb2's pin stood behind a chain of seven trim buffers. A
+# tile's registers spread 0.37 ns behind its pin, and every path across a tile edge had over 1.9 ns of setup slack and
+# 0.25 ns of hold slack at its corner, so a tile pin may move by a buffer's delay. On the extracted parasitics of the
+# last edit round, a tile whose latest register lies more than the window after the domain's earliest sink gives back
+# buffers of its own trim chain: those whose input and output nets clock that pin alone, never the pin's driver. Of
+# those, the set whose delays come closest to the middle of the allowed range goes: enough to bring the latest register
+# into the window, not so much that the tile's earliest comes before the domain's earliest. A buffer goes by joining its
+# loads to its input net, so only the joined nets are routed again, and every other clock net keeps its wires
+proc buffer_nets {inst} {
+    set in ""
+    set out ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set in [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set out [$iterm getNet]
+        }
+    }
+    return [list $in $out]
+}
+
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# the trim buffers in front of a tile pin that clock it alone, nearest the pin first, without the pin's driver
+proc tile_chain {pin} {
+    set chain {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver_seen 0
+    while {$net ne "NULL" && [net_loads $net] == 1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(clkbuf_trim_|eco_trim_)} [$driver getName]]} break
+        lassign [buffer_nets $driver] in out
+        if {$in eq "" || [net_loads $in] != 1} break
+        if {$driver_seen} {
+            lappend chain $driver
+        }
+        set driver_seen 1
+        set net $in
+    }
+    return $chain
+}
+
+proc bypass_buffer {inst} {
+    lassign [buffer_nets $inst] in out
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+
+proc tile_take_back {window} {
+    lassign [trim_sites] latest sites
+    set earliest [tcl::mathfunc::min {*}[lmap {key times} $sites {lindex $times 0}]]
+    set removed 0
+    dict for {key times} $sites {
+        lassign $key kind names
+        lassign $times first last pins
+        if {$kind ne "tile" || $last <= $earliest + $window} continue
+        set least [expr {$last - $earliest - $window}]
+        set most [expr {$first - $earliest}]
+        set chain [lrange [tile_chain [lindex $pins 0]] 0 11]
+        set delays {}
+        foreach inst $chain {
+            set arrivals {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                    dict set arrivals [$iterm isOutputSignal] \
+                        [pin_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slow max]
+                }
+            }
+            lappend delays [expr {[dict get $arrivals 1] - [dict get $arrivals 0]}]
+        }
+        set best ""
+        set aim [expr {($least + $most) / 2.0}]
+        for {set mask 1} {$mask < (1 << [llength $chain])} {incr mask} {
+            set sum 0.0
+            for {set bit 0} {$bit < [llength $chain]} {incr bit} {
+                if {$mask & (1 << $bit)} {
+                    set sum [expr {$sum + [lindex $delays $bit]}]
+                }
+            }
+            if {$sum < $least || $sum > $most} continue
+            if {$best eq "" || abs($sum - $aim) < abs($best_sum - $aim)} {
+                set best $mask
+                set best_sum $sum
+            }
+        }
+        if {$best eq ""} {
+            puts [format "tile take-back: %s latest %.3f ns, no set of its %d chain buffers gives back %.3f to %.3f ns" \
+                $names $last [llength $chain] $least $most]
+            continue
+        }
+        set gone {}
+        for {set bit 0} {$bit < [llength $chain]} {incr bit} {
+            if {$best & (1 << $bit)} {
+                lappend gone [[lindex $chain $bit] getName]
+                bypass_buffer [lindex $chain $bit]
+                incr removed
+            }
+        }
+        puts [format "tile take-back: %s latest %.3f ns, earliest %.3f ns, %.3f ns given back by %s" $names $last $first \
+            $best_sum [join $gone ", "]]
+    }
+    lassign [trim_sites] latest sites
+    set earliest [tcl::mathfunc::min {*}[lmap {key times} $sites {lindex $times 0}]]
+    puts [format "tile take-back: %d buffers, spread %.3f ns (%.3f to %.3f ns) before the joined nets are routed" \
+        $removed [expr {$latest - $earliest}] $earliest $latest]
+    return $removed
+}
+
 # slew and capacitance
 # on the routed top of run top_rebuild2, 21 SRAM read-data pins drove up to 87.75 fF against their limit of 64 fF, a
 # placement buffer (buf_1) 371 fF against 300 fF, and a gate an edge of 2.83 ns against 2.51 ns: the route stage had
@@ -503,6 +636,7 @@ proc antenna_rounds {} {
 set eco_route_iterations 20
 set route_args [list -output_drc $reports/final_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
 set summary [open $reports/final_eco.txt w]
+set taken_back 0
 
 for {set round 0} {1} {incr round} {
     extract_copy round_$round
@@ -535,8 +669,9 @@ for {set round 0} {1} {incr round} {
     # while the skew is over its window, and the repairs wait for the extraction of the last edit's route; the trim
     # judges its buffers on pin loads and fell 0.07 ns short of its window in the first round of the rebuilt top
     set edits 0
+    set taken 0
     set electrical [dict size [electrical_violators]]
-    if {([dict get $found skew] > $skew_window || $electrical) && $round < $eco_rounds - 1} {
+    if {([dict get $found skew] > $skew_window || $electrical) && $round < $eco_rounds - 2} {
         set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
         set repaired [clock_repair $cts_cluster_size $span]
         set trimmed [skew_trim $skew_window]
@@ -545,12 +680,17 @@ for {set round 0} {1} {incr round} {
         puts $summary "  skew trim: $trimmed buffers"
         puts $summary "  electrical repair (resized, buffered, left): $driven"
         set edits [expr {[tcl::mathop::+ {*}$repaired] + $trimmed + [lindex $driven 0] + [lindex $driven 1]}]
+    } elseif {!$taken_back && $round < $eco_rounds - 1} {
+        # the take-back has a round of its own, between the last edit round and the repair round
+        set taken [tile_take_back $tile_window]
+        set taken_back 1
+        puts $summary "  tile take-back: $taken buffers"
     }
 
     # repair_design split fanouts behind sg13g2_buf_1 cells, and with those kept from it behind delay cells, which
     # then drove up to 0.71 pF across the die (setup -6.126 and -6.503 ns after the route), since its new nets had no
     # wire; setup is therefore repaired by sizing alone, on nets whose extracted parasitics stay valid
-    if {!$edits} {
+    if {!$edits && !$taken} {
         puts $summary "  electrical repair by sizing (resized, buffered, left): [electrical_edits 0]"
         repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
         repair_timing -hold -hold_margin $hold_margin

@@ -119,8 +119,9 @@ set route_iterations 12
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
-# the clock and electrical edits while they are needed, then the repairs, each round routed and extracted before the
-# next; each round runs the router's passes over the whole die again (12 to 17 minutes at 8 threads)
-set eco_rounds 3
+# the clock and electrical edits while they are needed (two rounds), then the tile take-back, then the repairs, each
+# round routed and extracted before the next; each round runs the router's passes over the whole die again (3 to 17
+# minutes at 8 threads)
+set eco_rounds 4
 # the buffer that an SRAM output drives a long read-data net through (64 fF at the pin)
 set electrical_buffer sg13g2_buf_4
