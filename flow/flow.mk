@@ -24,7 +24,7 @@ TILE_STAMPS := $(TILE)/stamps
 # the tile's stages run at a fixed thread count, since placement, the clock tree and routing repeat exactly only at
 # the count that they were made with (the tile of tile_signoff7 was made at 8)
 TILE_THREADS ?= 8
-$(TILE)/%: THREADS = $(TILE_THREADS)
+$(TILE)/%: override THREADS = $(TILE_THREADS)
 TILE_SETTINGS ?= flow/corr_tile/settings.tcl
 TILE_ENV = SETTINGS=$(TILE_SETTINGS)
 TILE_RTL := $(shell cat flow/corr_tile/rtl.f)

@@ -7,7 +7,7 @@ TOP := build/corr_top
 # the top's stages run at a fixed thread count of their own, since placement, the tree and routing repeat exactly
 # only at one count, and the detailed route of the top takes hours at four
 TOP_THREADS ?= 8
-$(TOP)/%: THREADS = $(TOP_THREADS)
+$(TOP)/%: override THREADS = $(TOP_THREADS)
 TOP_STAMPS := $(TOP)/stamps
 HANDOFF := build/handoff
 TOP_SETTINGS ?= flow/corr_top/settings.tcl
