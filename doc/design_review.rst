@@ -77,7 +77,7 @@ Review findings
      - high
      - With one sideband and autocorrelations only, an active tile still clocks its delay line and its whole 1,664-flop shift chain for half of each step, 69% of its clocked flops at full load. With about 2,700 ungated top flops, partial load came to 41 to 42% of full load.
      - The shift chain is split into auto and cross halves, each with a root gate (53% of full-load clocked flops in an active tile). The top gates its engines, FIFO storage, BIST registers and level-count copy.
-     - bench runs partial and sustained, then ``make check-power`` on the final netlists and parasitics (31.41% on run top_rebuild8)
+     - bench runs partial and sustained, then ``make check-power`` on the final netlists and parasitics (31.39% on run top_rebuild10)
    * - 11
      - top strips too large
      - medium
@@ -89,7 +89,7 @@ Review findings
      - medium
      - Metal5 is horizontal in this kit. Tile straps on Metal5 alone run parallel to the Metal1 rails and join none of them, so the grid check fails. North-south nets of the spine cannot cross the SRAMs on Metal5 either.
      - The tile grid has vertical Metal4 straps between the rails and the Metal5 straps. North-south nets of the spine pass through the gaps between SRAMs and the ends of the spine.
-     - sign-off grid and ir checks of tile and top (both pass on runs tile_signoff7 and top_rebuild8)
+     - sign-off grid and ir checks of tile and top (both pass on runs tile_signoff7 and top_rebuild10)
    * - 13
      - INT_STEPS range
      - medium
@@ -101,7 +101,7 @@ Review findings
      - medium
      - The tiles take their reset from a register stage behind the synchronizer, which the scan bypass of the synchronizer did not cover. As a scan flop it follows the shifted data, and the tiles are reset in mid-shift.
      - ``scan_mode`` holds all resets inactive, the tile reset stage included.
-     - scan shift simulation, ``make scan-tile scan-top`` (all fourteen chains pass on run top_rebuild8)
+     - scan shift simulation, ``make scan-tile scan-top`` (all fourteen chains pass on run top_rebuild10)
 
 Later cases
 -----------

@@ -51,7 +51,7 @@ The core holds, from south to north, the three USB tiles (MX), the USB SRAM row 
 Pins
 ~~~~
 
-Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.50 to 1,446.48 um on the west edge and 1,150.38 to 1,461.60 um on the east edge (the hand-off LEF of run top_rebuild8).
+Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.50 to 1,446.48 um on the west edge and 1,150.38 to 1,461.60 um on the east edge (the hand-off LEFs of runs top_rebuild8 and top_rebuild10, whose pins are the same).
 
 .. list-table::
    :header-rows: 1
@@ -161,11 +161,11 @@ The specification limits the static drop to 3% of the supply on each rail. Becau
      - sign-off of the tile, run tile_signoff7
    * - ``corr_top``
      - 1.5%
-     - 0.062% (0.74 mV), run top_rebuild8
+     - 0.058% (0.69 mV), run top_rebuild10
      - sign-off of the top on the final layout
    * - left to the chip
      -
-     - 2.87%
+     - 2.88%
      - 3% less the two measured drops
 
 The drop in the chip's grid up to the block's pins is outside the block's figures, and so is the drop along each strap from the points where the chip feeds it. Fed at both ends only, each strap carries its current up to 1.15 mm along 4 um of TopMetal2, and the chip must count that drop in its own share.
@@ -173,7 +173,7 @@ The drop in the chip's grid up to the block's pins is outside the block's figure
 Power figures
 ~~~~~~~~~~~~~
 
-The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and parasitics of run top_rebuild8, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
+The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and parasitics of run top_rebuild10, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
 
 .. list-table::
    :header-rows: 1
@@ -185,16 +185,16 @@ The figures are the standard-cell power of the whole block (top and six tiles) a
      - of full load (limit)
    * - full load
      - sustained
-     - 384.4 mW
+     - 384.3 mW
      - 100%
    * - idle (all samples blanked, ``cclk`` running)
      - idle
-     - 22.7 mW
-     - 5.89% (15%)
+     - 22.6 mW
+     - 5.88% (15%)
    * - partial load (one sideband, autocorrelations only)
      - partial
      - 120.7 mW
-     - 31.41% (40%)
+     - 31.39% (40%)
 
 Clocks
 ------
@@ -238,9 +238,9 @@ The two clocks are asynchronous in both modes and need no phase or frequency rel
    * - load on every output
      - 20 fF
    * - insertion delay of ``cclk`` to the mean arrival at its port registers
-     - 4.063 ns slow, 2.542 ns typical, 1.721 ns fast, the mean over its 164 port registers (sign-off of run top_rebuild8)
+     - 4.063 ns slow, 2.542 ns typical, 1.721 ns fast, the mean over its 164 port registers (sign-off of run top_rebuild10)
    * - insertion delay of ``fclk`` to the mean arrival at its port registers
-     - 0.733 ns slow, 0.453 ns typical, 0.298 ns fast, the mean over its 158 port registers (sign-off of run top_rebuild8)
+     - 0.733 ns slow, 0.453 ns typical, 0.298 ns fast, the mean over its 158 port registers (sign-off of run top_rebuild10)
 
 The chip's jitter on each clock must fit in the uncertainty. The Liberty views contain the insertion delay in every port arc, so the chip times its paths to and from the block against the clock at the block's clock pin. The chip's clock tree balances that pin, counted with the insertion delay above, against the registers that launch into the block and capture from it, and any skew that remains counts against the port budgets.
 
@@ -468,4 +468,4 @@ The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr
 Open items
 ----------
 
-The released layout is that of run top_rebuild8. Every check of the top's sign-off passes on it in one run, and so does the release run. One target of the block is missed and stands in ``signoff/pending``: the compute skew across the hierarchy is 0.622 ns at the slow corner against 0.6 ns. Its latest sink is a register of LSB tile 2 and its earliest a BIST register beside lane 2's SRAM, and the hold checks that the skew could break, the delay line between tiles among them, all pass in flat timing (+0.022 ns at the fast corner). The top's DRC ran with the tiles and SRAMs as black boxes, and density and the kit's extra rules were not run. The GDS holds no metal fill, so the chip's fill must cover the block.
+The released layout is that of run top_rebuild10. Every check of the top's sign-off passes on it in one run, and so does the release run, and every target of the specification that the project's own checks measure is met: the compute skew across the hierarchy is 0.457 ns at the slow corner against 0.6 ns, and flat timing has +0.022 ns of hold slack at the fast corner, the delay line between tiles included. The top's DRC ran with the tiles and SRAMs as black boxes, and density and the kit's extra rules were not run. The GDS holds no metal fill, so the chip's fill must cover the block.

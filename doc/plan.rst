@@ -643,7 +643,7 @@ The tile is hardened separately, and its ports carry budgets derived from the to
    * - ``dump_data``, ``dump_valid``
      - out
      - 3.0 ns, 40 fF
-     - From the tile's spine edge along the space beside the SRAM row and down the nearest gap to the engine's capture register, at most about 0.9 mm: about 0.7 ns of buffered wire, 0.4 ns of setup and 0.6 ns of skew, with the rest kept for the engine. The budget was set for the earlier floorplan, where the path ran straight across the strip, and the routed top of run top_rebuild8 meets it.
+     - From the tile's spine edge along the space beside the SRAM row and down the nearest gap to the engine's capture register, at most about 0.9 mm: about 0.7 ns of buffered wire, 0.4 ns of setup and 0.6 ns of skew, with the rest kept for the engine. The budget was set for the earlier floorplan, where the path ran straight across the strip, and the routed tops of runs top_rebuild8 and top_rebuild10 meet it.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4.0 ns in func, 10 ns in shift

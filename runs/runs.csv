@@ -71,3 +71,7 @@ top_rebuild9,corr_top,final,-0.679,,-0.027,0,,,,72/73 placed,302864d,"eco of the
 top_signoff9,corr_top,signoff,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,c1c12fd,"signoff run --record on the layout of top_rebuild8: SIGNOFF PASS, 30 checks, 1,348 s at 6 jobs; own checks pass but check-skew (0.622 ns)"
 clean_make2,corr_top,final,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,f81b087,"make signoff from a clean checkout: 2:47:51 wall beside other runs, 6.5 GB; SIGNOFF PASS for corr_tile and corr_top; own checks pass but check-skew (0.622 ns), so make exits 2; identical to top_rebuild8 up to the eco repair round, whose detailed route differed slightly (setup 13 fs apart)"
 top_release3,corr_top,release,0.059,0.000,0.047,0,0,450044,50.46,72/73 placed,0157e80,"signoff run --release on the layout of top_rebuild8: SIGNOFF PASS, 31 checks, the record compared (16 of 16); mutants 29/30 all, 17/20 control; 607 s at 12 jobs; the pending own:skew row does not enter the verdict"
+top_takeback_trial,corr_top,final,0.031,,0.047,,0,,,72/73 placed,e0a1d84,"scratch trial, not a make run: the eco with the tile take-back (eco_rounds 2) on the database at the start of top_rebuild8's repair round, 6 threads; 5 trim buffers given back on four tiles, 4 nets rerouted; skew 0.621 -> 0.455 ns after extraction, 0.456 ns after the repair round"
+top_rebuild10,corr_top,final,0.045,0.000,0.047,0,0,449926,50.45,72/73 placed,e0a1d84,"make top-final handoff top-routed-picture at 8 threads from the route of top_rebuild8: eco with two edit rounds, the tile take-back (5 buffers, 4 nets rerouted) and the repair round; check-skew 0.457 ns slow, 0.266 ns fast (0.622 ns before); all own checks pass; the released layout"
+top_signoff10,corr_top,signoff,0.045,0.000,0.047,0,0,449926,50.45,72/73 placed,e0a1d84,"signoff run --record on the layout of top_rebuild10: SIGNOFF PASS, 30 checks, 1,099 s at 7 jobs; record written at 2a98ef5"
+top_release4,corr_top,release,0.045,0.000,0.047,0,0,449926,50.45,72/73 placed,2a98ef5,"signoff run --release on the layout of top_rebuild10: SIGNOFF PASS, 31 checks, the record compared (16 of 16); mutants 29/30 all, 17/20 control; coverage 99.05% lines, 99.21% branches; 1,278 s at 4 jobs beside the own checks and a clean-checkout make"

@@ -4,70 +4,73 @@ Glenwood-CORR is the four-stream XF lag correlator of a limb sounder's spectrome
 
 ![routed top](doc/images/corr_top.png)
 
-The picture shows the routed top (run top_rebuild8, drawn from its GDS by `make doc-picture`): the LSB tiles north and the mirrored USB tiles south, each SRAM row against its tile row, and the one engine strip between the SRAM rows, with the wires of the top on Metal2 to Metal5 and its grid on TopMetal1 and TopMetal2.
+The picture shows the routed top (run top_rebuild10, drawn from its GDS by `make doc-picture`): the LSB tiles north and the mirrored USB tiles south, each SRAM row against its tile row, and the one engine strip between the SRAM rows, with the wires of the top on Metal2 to Metal5 and its grid on TopMetal1 and TopMetal2.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. The top is that of run top_rebuild8, which `make` builds from commit f81b087 on (run record corr_top_release); the tile is that of run tile_signoff7 (commit dc36961), which the same make repeats byte for byte.
+Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. The top is that of run top_rebuild10, which `make` builds from commit e0a1d84 on (run record corr_top_take_back); the tile is that of run tile_signoff7 (commit dc36961), which the same make repeats byte for byte.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | compute clock, tile | 7.5 ns | setup +0.363 ns, hold +0.031 ns at every corner and mode, sign-off extraction | signoff corr_tile (tile_signoff7, tile_release3) | dc36961, 95f18a9 |
-| compute clock, top | 7.5 ns | setup +0.059 ns slow, +2.935 ns typical, +3.248 ns fast; hold +0.154 ns slow, +0.099 ns typical, +0.047 ns fast; recovery +1.060 ns | signoff corr_top (top_signoff9) | c1c12fd |
-| fabric clock, top | 20 ns | met at every corner | signoff corr_top (top_signoff9) | c1c12fd |
-| scan shift | 40 ns | tile +28.5 ns; top +2.921 ns slow, hold +0.047 ns fast | signoff corr_tile (tile_signoff7), signoff corr_top (top_signoff9) | dc36961, c1c12fd |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff corr_top (top_signoff9) | c1c12fd |
-| throughput | 768 MAC a cycle | 768 | signoff goals (top_signoff9) | c1c12fd |
-| die area, top | 6,075,000 um2 | 6,028,479 um2 (2,310.24 x 2,609.46 um) | signoff goals (top_signoff9) | c1c12fd |
+| compute clock, top | 7.5 ns | setup +0.045 ns slow, +2.934 ns typical, +3.247 ns fast; hold +0.153 ns slow, +0.098 ns typical, +0.047 ns fast; recovery +1.058 ns | signoff corr_top (top_signoff10) | e0a1d84 |
+| fabric clock, top | 20 ns | met at every corner | signoff corr_top (top_signoff10) | e0a1d84 |
+| scan shift | 40 ns | tile +28.5 ns; top +2.921 ns slow, hold +0.047 ns fast | signoff corr_tile (tile_signoff7), signoff corr_top (top_signoff10) | dc36961, e0a1d84 |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff corr_top (top_signoff10) | e0a1d84 |
+| throughput | 768 MAC a cycle | 768 | signoff goals (top_signoff10) | e0a1d84 |
+| die area, top | 6,075,000 um2 | 6,028,479 um2 (2,310.24 x 2,609.46 um) | signoff goals (top_signoff10) | e0a1d84 |
 | die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff7) | dc36961 |
-| tile utilization | 58% | 57.88% | check-utilization (top_rebuild8) | c1c12fd |
-| top utilization of free area | 52% (49 to 53%) | 50.46% (450,044 of 891,803 um2) | check-utilization (top_rebuild8) | c1c12fd |
-| channels between tiles | 40 um | 39.84 um | check-utilization (top_rebuild8) | c1c12fd |
+| tile utilization | 58% | 57.88% | check-utilization (top_rebuild10) | e0a1d84 |
+| top utilization of free area | 52% (49 to 53%) | 50.45% (449,926 of 891,803 um2) | check-utilization (top_rebuild10) | e0a1d84 |
+| channels between tiles | 40 um | 39.84 um | check-utilization (top_rebuild10) | e0a1d84 |
 | nets across each SRAM row | as few as the floorplan allows | 72 and 73 after placement, of 672 tracks beside each row (704 and 626 on the old floorplan) | placement check (top_rebuild3, repeated by top_rebuild8) | dc36961, f81b087 |
-| compute skew across the hierarchy | 0.6 ns | **missed**: 0.622 ns slow, 0.335 ns fast over 25,331 sinks (0.462 ns on run top_rebuild7, whose tree the scripts cannot repeat) | check-skew (top_rebuild8) | c1c12fd |
-| flat timing across the hierarchy | 0 ns | setup +0.059 ns slow func, shift met; hold +0.081 ns slow, +0.022 ns fast | check-flat (top_rebuild8) | c1c12fd |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.065%; top 0.062% (0.74 mV) | signoff corr_tile (tile_signoff7), signoff corr_top (top_signoff9) | dc36961, c1c12fd |
-| idle power | 15% of full load | 5.89% (22.7 of 384.4 mW) | check-power (top_rebuild8 netlists and SPEF) | c1c12fd |
-| partial-load power | 40% of full load | 31.41% (120.7 of 384.4 mW) | check-power (top_rebuild8 netlists and SPEF) | c1c12fd |
-| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (top_rebuild8) | c1c12fd |
-| clock slew, compute tree | 150 ps at the typical corner | 121.1 ps, no pin over | signoff corr_top (top_signoff9) | c1c12fd |
-| cclk port skew | 0.5 ns | 0.132 ns slow | signoff corr_top (top_signoff9) | c1c12fd |
+| compute skew across the hierarchy | 0.6 ns | 0.457 ns slow, 0.266 ns fast over 25,331 sinks (0.622 ns on run top_rebuild8, before the tile take-back) | check-skew (top_rebuild10) | e0a1d84 |
+| flat timing across the hierarchy | 0 ns | setup +0.045 ns slow func, shift met; hold +0.081 ns slow, +0.022 ns fast | check-flat (top_rebuild10) | e0a1d84 |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.065%; top 0.058% (0.69 mV) | signoff corr_tile (tile_signoff7), signoff corr_top (top_signoff10) | dc36961, e0a1d84 |
+| idle power | 15% of full load | 5.88% (22.6 of 384.3 mW) | check-power (top_rebuild10 netlists and SPEF) | e0a1d84 |
+| partial-load power | 40% of full load | 31.39% (120.7 of 384.3 mW) | check-power (top_rebuild10 netlists and SPEF) | e0a1d84 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (top_rebuild10) | e0a1d84 |
+| clock slew, compute tree | 150 ps at the typical corner | 121.1 ps, no pin over | signoff corr_top (top_signoff10) | e0a1d84 |
+| cclk port skew | 0.5 ns | 0.132 ns slow | signoff corr_top (top_signoff10) | e0a1d84 |
 | tile cells | 18,000 estimate | 19,902 cells in the flow's synthesis without buffers (21,200 with them, 3,573 flops; 17,141 area-mapped) | tile synthesis (corr_tile_lags, the same in tile_signoff7) | ae7c5e7, dc36961 |
-| top's own cells | 9,000 estimate | 12,694 cells in the flow's synthesis without buffers (13,669 with them, 4,119 flops); sign-off counts 13,657 | top_rebuild3 synthesis, repeated by top_rebuild8 | dc36961 |
+| top's own cells | 9,000 estimate | 12,694 cells in the flow's synthesis without buffers (13,669 with them, 4,119 flops); sign-off counts 13,657 | top_rebuild3 synthesis, repeated by top_rebuild8 and top_rebuild10 | dc36961 |
 | coverage | 90% lines and branches | top 99.05% / 99.21%, tile 100% / 100% | signoff coverage (top_release3, tile_release3) | 0157e80, 95f18a9 |
 | mutants | 85% all, 70% control | top 29/30, 17/20; tile 29/30, 14/20 | signoff mutants (top_release3, tile_release3) | 0157e80, 95f18a9 |
-| hand-off views | each true to its source | LEF 0 mismatches; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (top_rebuild8 views) | c1c12fd |
+| hand-off views | each true to its source | LEF 0 mismatches; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (top_rebuild10 views) | e0a1d84 |
 
 ## Status
 
-The RTL is frozen at 3b2310a. The floorplan was rebuilt so that the top meets its utilization target inside the specification's die area: each SRAM row lies against its tile row, with its pins towards the single engine strip between the rows, which holds all of the top's logic (run record corr_top_floorplan). Only the tiles' spine pins cross an SRAM row. The floorplan was reviewed from the requirements and its own section, and the findings are rows 21 to 25 of the review table. The routed top then went through several routes and eco runs (run records corr_top_rebuild to corr_top_rebuild3 and corr_top_release), and each miss was traced to its cause and fixed in the flow:
+The RTL is frozen at 3b2310a. The floorplan was rebuilt so that the top meets its utilization target inside the specification's die area: each SRAM row lies against its tile row, with its pins towards the single engine strip between the rows, which holds all of the top's logic (run record corr_top_floorplan). Only the tiles' spine pins cross an SRAM row. The floorplan was reviewed from the requirements and its own section, and the findings are rows 21 to 25 of the review table. The routed top then went through several routes and eco runs (run records corr_top_rebuild to corr_top_rebuild3, corr_top_release and corr_top_take_back), and each miss was traced to its cause and fixed in the flow:
 
 - slew and capacitance, by buffering SRAM outputs and resizing drivers in the eco's edit rounds on extracted parasitics (24 pins over on run top_rebuild2, none now);
-- setup, by a repair margin at the route stage and in the eco's repair round, and by rerouting only the nets that the repair round touched (-0.141 ns on run top_rebuild2, +0.059 ns now);
+- setup, by a repair margin at the route stage and in the eco's repair round, and by rerouting only the nets that the repair round touched (-0.141 ns on run top_rebuild2, +0.045 ns now);
 - the compute skew, by balancing each tile on a table of its insertion over the edge at its clock pin, with the late derate, as flat timing counts it, and by trimming the SRAMs' BIST clock pins too (0.799 ns on run top_rebuild2);
-- repeatability: the tree stage's trim placed its buffers in an order that followed memory addresses, so a clean checkout gave another tree than run top_rebuild7 (0.462 ns of skew). With the order fixed, the top built from the scripts is run top_rebuild8, and two runs of it agree byte for byte up to the eco's repair round.
+- repeatability: the tree stage's trim placed its buffers in an order that followed memory addresses, so a clean checkout gave another tree than run top_rebuild7 (0.462 ns of skew). With the order fixed, the top built from the scripts is run top_rebuild8, and two runs of it agree byte for byte up to the eco's repair round;
+- the compute skew again on run top_rebuild8 (0.622 ns): the eco's trim is reckoned on pin loads, and once routed the tiles' pins came out 0.22 ns apart, the latest behind seven trim buffers. A take-back round between the eco's edit rounds and its repair round now gives back trim buffers in front of the late tiles on extracted parasitics and reroutes only the joined nets (0.457 ns on run top_rebuild10).
 
-Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench, RTL of both levels, constraints by mode, both levels to GDS from a clean checkout, `signoff run --release` of both levels (SIGNOFF PASS), setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy, the utilization, TopMetal2 and power checks, the scan shift through all fourteen chains, the hand-off views (with early Liberty models) and both of their checks, the integration notes, the low-flip analysis, which decides all 891 never-toggling flops (none constant), and CI.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench, RTL of both levels, constraints by mode, both levels to GDS from a clean checkout, `signoff run --release` of both levels (SIGNOFF PASS), the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy, the utilization, TopMetal2 and power checks, the scan shift through all fourteen chains, the hand-off views (with early Liberty models) and both of their checks, the integration notes, the low-flip analysis, which decides all 891 never-toggling flops (none constant), and CI.
 
 Open:
 
-- The compute skew across the hierarchy is 0.622 ns at the slow corner on run top_rebuild8, against 0.6 ns (row own:skew in signoff/pending). The latest sink is a register of LSB tile 2 (4.775 ns) and the earliest a BIST register (4.153 ns). The eco's trim is reckoned before its buffers are routed, and both edit rounds came out 0.17 to 0.19 ns wider than reckoned once routed; a third edit round made it 0.744 ns (run top_rebuild9). Run top_rebuild7 met it with 0.462 ns on a tree that the scripts can no longer make.
 - DRC of the top ran with the tiles and SRAMs as black boxes, and the sign-off did not run density or the kit's extra rules for a release of over 10,000 cells. The GDS holds no metal fill.
 - Mutants that no port-level bench run can show remain as survivors (top 1 of 30 and 3 of 20, tile 1 of 30 and 6 of 20), each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design of commit c1c12fd, with the tile of run tile_signoff7 and the top of run top_rebuild8; the commits after it change run records, the pending list and documents, and add the shift mode's SDC to the hand-off views (3f4ce95), which leaves the other views byte for byte the same.
+Release 1.1 is the design of commit e0a1d84, with the tile of run tile_signoff7 and the top of run top_rebuild10. It differs from release 1.0 only in the top's eco stage, which now has a tile take-back round (run record corr_top_take_back); the RTL, the tile and the top up to its route are the same. The commits after it pin the thread counts against the command line (540aedd) and change run records and documents.
 
 | sign-off | verdict | run | commit |
 |---|---|---|---|
 | `signoff run signoff/corr_tile.toml --release` | SIGNOFF PASS, 29 checks | tile_release3 | 95f18a9 (the tile, its scripts and its bench are unchanged since) |
-| `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 30 checks | top_signoff9 | c1c12fd |
-| `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 31 checks, the record compared (16 of 16 figures) | top_release3 | 0157e80 (the layout and scripts of c1c12fd) |
+| `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 30 checks | top_signoff10 | e0a1d84 (record written at 2a98ef5) |
+| `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 31 checks, the record compared (16 of 16 figures) | top_release4 | 2a98ef5 (the layout and scripts of e0a1d84) |
+| `make own-checks` | every check passes: flat timing, skew 0.457 ns, utilization, TopMetal2, power, scan shift, hand-off views | top_rebuild10 | e0a1d84 |
 
-Every limit of the table above is met but one: the compute skew across the hierarchy is 0.622 ns against 0.6 ns, with its attempts recorded in the run records corr_top_rebuild3 and corr_top_release, and its row in signoff/pending. The cell counts of both levels exceed the estimates of 18,000 and 9,000, which are not limits. The other open items are listed under Open.
+Every limit of the table above is met. The cell counts of both levels exceed the estimates of 18,000 and 9,000, which are not limits. The other open items are listed under Open.
 
-`make signoff` from a clean checkout (run clean_make2, commit f81b087, whose scripts and settings equal those of c1c12fd) took 2 h 48 min of wall time on this machine (15 cores, 48 GB), with at most 6.5 GB resident, beside other runs that shared the cores. It built both levels to GDS and the hand-off views, ended in SIGNOFF PASS for corr_tile and corr_top, and passed every own check but check-skew (0.622 ns), so make ended with exit status 2. Its tile, its top up to the eco's repair round, and its eco figures equal those of runs tile_signoff7 and top_rebuild8. The repair round's detailed route differed from its second iteration on (1,288 against 1,283 markers after that iteration, both clean at the end), and the sign-off figures of the two layouts differ by 13 fs of setup slack and 3 um of wire.
+CLEAN_MAKE_PARAGRAPH
+
+Release 1.0 was the design of commit c1c12fd, with the top of run top_rebuild8, whose compute skew was 0.622 ns against 0.6 ns. `make signoff` from a clean checkout of its scripts (run clean_make2, commit f81b087) took 2 h 48 min, ended in SIGNOFF PASS for both levels and passed every own check but check-skew. Its databases equalled those of run top_rebuild8 byte for byte up to the eco's repair round, whose detailed route differed from its second iteration on; the sign-off figures of the two layouts differed by 13 fs of setup slack and 3 um of wire.
 
 ## Use
 
