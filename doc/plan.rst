@@ -348,7 +348,7 @@ The ``clk`` pin of the tile is near the middle of its spine-facing edge. The fiv
 Top clock trees
 ~~~~~~~~~~~~~~~
 
-The compute tree starts at the ``cclk`` pin on the west edge and runs east along the engine strip, with a root of its own for each half of the strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its table at the edge that the top gives each pin, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. The tree is balanced on placement estimates, so the eco stage balances it again on the routed parasitics, by putting buffers in front of the early leaves and tile pins. Every driver of a tile clock pin is the strongest clock buffer (``sg13g2_buf_8``): behind the small buffers of the tree stage's trim the edge at the pin took 0.55 to 0.77 ns, and the tiles' registers were clocked 0.36 ns later than their views give (run record corr_top_rebuild). On run top_rebuild2 the eco still balanced the tiles on the views' single figures, and flat timing clocked the tiles' registers 0.23 ns later than the eco reckoned, for a flat skew of 0.799 ns; so the tree stage and the eco count each tile by the table at its pin's edge, and the eco counts all four clock pins of each SRAM, since the BIST clock pins, which have no timing check of their own, are not register clock pins to the timer and one of them was the domain's earliest sink. The balance also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
+The compute tree starts at the ``cclk`` pin on the west edge and runs east along the engine strip, with a root of its own for each half of the strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its table at the edge that the top gives each pin, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. The tree is balanced on placement estimates, so the eco stage balances it again on the routed parasitics, by putting buffers in front of the early leaves and tile pins. Every driver of a tile clock pin is the strongest clock buffer (``sg13g2_buf_8``): behind the small buffers of the tree stage's trim the edge at the pin took 0.55 to 0.77 ns, and the tiles' registers were clocked 0.36 ns later than their views give (run record corr_top_rebuild). On run top_rebuild2 the eco still balanced the tiles on the views' single figures, and flat timing clocked the tiles' registers 0.23 ns later than the eco reckoned, for a flat skew of 0.799 ns; so the tree stage and the eco count each tile by the table at its pin's edge, and the eco counts all four clock pins of each SRAM, since the BIST clock pins, which have no timing check of their own, are not register clock pins to the timer and one of them was the domain's earliest sink. Those buffers are judged on pin loads until the next round's extraction, and on run top_rebuild8 the routed tile pins came out 0.22 ns apart, for a flat skew of 0.622 ns; so after its edit rounds the eco takes trim buffers back from in front of the late tile pins, on extracted parasitics, and reroutes only the joined nets (0.457 ns on run top_rebuild10, run record corr_top_take_back). The balance also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
 
 The fabric tree starts at the ``fclk`` pin on the east edge and stays within the east end of the engine strip, where the AHB-Lite slave, the configuration registers, the FIFO read side and the fabric synchronizers are placed.
 
