@@ -108,3 +108,13 @@ The own checks on it (``make THREADS=4 own-checks``, 1,036 s) all pass: flat tim
 Run top_release4 is ``signoff run signoff/corr_top.toml -j 4 --release`` at commit 2a98ef5 on the same layout. It ended in SIGNOFF PASS with 31 checks and the record compared (16 of 16 figures), in 1,278 s beside the own checks and a clean-checkout make. Mutants: 29 of 30 and 17 of 20 (control), with the same survivors as run top_release3, each listed in the Glenwood-CORR verification, section Mutants out of reach. Coverage: 99.05% of lines and 99.21% of branches.
 
 The row own:skew is removed from signoff/pending, which now holds no row.
+
+Clean checkout
+--------------
+
+Run clean_make3 is ``make THREADS=6 signoff`` on a clean clone of commit 540aedd, whose scripts equal those of e0a1d84 and which holds the tile's and the top's thread counts at 8 whatever THREADS the command line gives. A first start at commit e0a1d84 was stopped within minutes, when it routed the tile at 6 threads: a variable on make's command line overrode the target-specific thread counts, and commit 540aedd makes them ``override`` assignments. The run shared the machine with runs top_rebuild10's sign-off, its release run and a CI trial for part of its time.
+
+- Wall time 2:21:45 (8,506 s), at most 6.5 GB resident, exit status 0.
+- ``signoff run`` of corr_tile: SIGNOFF PASS, 28 checks; of corr_top: SIGNOFF PASS, 30 checks (lock is not applicable in a clone outside the project's working tree).
+- Own checks: all pass, with the same figures as on run top_rebuild10 (flat timing +0.022 ns, skew 0.457 ns, utilization 50.45%, power 5.88% and 31.39%, all fourteen scan chains, hand-off LEF 0 and Liberty 0.001 ns).
+- The eco's rounds gave the same figures as run top_rebuild10, and the final database, netlist and DEF of the top and of the tile equal those of runs top_rebuild10 and tile_signoff7 byte for byte. The tile's GDS and the top's SPEF differ only in their date records; this time the repair round's detailed route came out the same as well.

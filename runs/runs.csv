@@ -75,3 +75,4 @@ top_takeback_trial,corr_top,final,0.031,,0.047,,0,,,72/73 placed,e0a1d84,"scratc
 top_rebuild10,corr_top,final,0.045,0.000,0.047,0,0,449926,50.45,72/73 placed,e0a1d84,"make top-final handoff top-routed-picture at 8 threads from the route of top_rebuild8: eco with two edit rounds, the tile take-back (5 buffers, 4 nets rerouted) and the repair round; check-skew 0.457 ns slow, 0.266 ns fast (0.622 ns before); all own checks pass; the released layout"
 top_signoff10,corr_top,signoff,0.045,0.000,0.047,0,0,449926,50.45,72/73 placed,e0a1d84,"signoff run --record on the layout of top_rebuild10: SIGNOFF PASS, 30 checks, 1,099 s at 7 jobs; record written at 2a98ef5"
 top_release4,corr_top,release,0.045,0.000,0.047,0,0,449926,50.45,72/73 placed,2a98ef5,"signoff run --release on the layout of top_rebuild10: SIGNOFF PASS, 31 checks, the record compared (16 of 16); mutants 29/30 all, 17/20 control; coverage 99.05% lines, 99.21% branches; 1,278 s at 4 jobs beside the own checks and a clean-checkout make"
+clean_make3,corr_top,final,0.045,0.000,0.047,0,0,449926,50.45,72/73 placed,540aedd,"make THREADS=6 signoff from a clean checkout: 2:21:45 wall beside other runs, 6.5 GB; SIGNOFF PASS for corr_tile (28) and corr_top (30); every own check passes (skew 0.457 ns); exit 0; final databases of both levels equal tile_signoff7 and top_rebuild10 byte for byte"

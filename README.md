@@ -68,7 +68,7 @@ Release 1.1 is the design of commit e0a1d84, with the tile of run tile_signoff7 
 
 Every limit of the table above is met. The cell counts of both levels exceed the estimates of 18,000 and 9,000, which are not limits. The other open items are listed under Open.
 
-`make THREADS=6 signoff` from a clean checkout of commit 540aedd (run clean_make3) was started on this layout's scripts; its result is not yet recorded here.
+`make THREADS=6 signoff` from a clean checkout of commit 540aedd (run clean_make3) took 2 h 22 min of wall time on this machine (15 cores, 48 GB), with at most 6.5 GB resident, beside the sign-off and release runs of run top_rebuild10 and a CI trial for part of the time. It built both levels to GDS and the hand-off views, ended in SIGNOFF PASS for corr_tile (28 checks) and corr_top (30 checks; lock is not applicable in a clone outside the project's working tree), passed every own check (skew 0.457 ns), and exited with status 0. Its final databases, netlists and DEFs of both levels equal those of runs tile_signoff7 and top_rebuild10 byte for byte, and its GDS and SPEF files differ from them only in their date records.
 
 Release 1.0 was the design of commit c1c12fd, with the top of run top_rebuild8, whose compute skew was 0.622 ns against 0.6 ns. `make signoff` from a clean checkout of its scripts (run clean_make2, commit f81b087) took 2 h 48 min, ended in SIGNOFF PASS for both levels and passed every own check but check-skew. Its databases equalled those of run top_rebuild8 byte for byte up to the eco's repair round, whose detailed route differed from its second iteration on; the sign-off figures of the two layouts differed by 13 fs of setup slack and 3 um of wire.
 
