@@ -117,4 +117,4 @@ Run clean_make3 is ``make THREADS=6 signoff`` on a clean clone of commit 540aedd
 - Wall time 2:21:45 (8,506 s), at most 6.5 GB resident, exit status 0.
 - ``signoff run`` of corr_tile: SIGNOFF PASS, 28 checks; of corr_top: SIGNOFF PASS, 30 checks (lock is not applicable in a clone outside the project's working tree).
 - Own checks: all pass, with the same figures as on run top_rebuild10 (flat timing +0.022 ns, skew 0.457 ns, utilization 50.45%, power 5.88% and 31.39%, all fourteen scan chains, hand-off LEF 0 and Liberty 0.001 ns).
-- The eco's rounds gave the same figures as run top_rebuild10, and the final database, netlist and DEF of the top and of the tile equal those of runs top_rebuild10 and tile_signoff7 byte for byte. The tile's GDS and the top's SPEF differ only in their date records; this time the repair round's detailed route came out the same as well.
+- The eco's rounds gave the same figures as run top_rebuild10, and the final database, netlist and DEF of the top and of the tile equal those of runs top_rebuild10 and tile_signoff7 byte for byte. The GDS and SPEF files of both levels differ only in their date records; this time the repair round's detailed route came out the same as well.
