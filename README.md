@@ -53,6 +53,7 @@ Closed: specification, interface and review table (doc/), bit-exact model, the t
 Open:
 
 - DRC of the top ran with the tiles and SRAMs as black boxes, and the sign-off did not run density or the kit's extra rules for a release of over 10,000 cells. The GDS holds no metal fill.
+- The eco's repair-round detailed route came out differently in run clean_make2 than in run top_rebuild8 (13 fs of setup slack apart), and the same in run clean_make3 as in run top_rebuild10. The router's thread scheduling is the likely cause, and it was not pursued.
 - Mutants that no port-level bench run can show remain as survivors (top 1 of 30 and 3 of 20, tile 1 of 30 and 6 of 20), each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach.
 
 ## Release 1.1
