@@ -3,7 +3,18 @@ source flow/fill.tcl
 source flow/corr_top/route_round.tcl
 source flow/corr_top/corners.tcl
 
-load_corners 6_route $repair_corners
+# each repair round runs in a session of its own, from the database and extraction that the session before it wrote at
+# the start of that round (ECO_RESUME gives the round): two replays of the take-back and repair rounds in one session
+# gave different router inputs in 2 of 8 runs, with the same repairs but five nets whose wires the incremental global
+# route inside repair_timing had taken in one run and not in the other, while the repair round alone in a fresh
+# session repeated byte for byte in every replay
+if {[info exists ::env(ECO_RESUME)]} {
+    set first_round $::env(ECO_RESUME)
+    load_corners eco/round_$first_round $repair_corners
+} else {
+    set first_round 0
+    load_corners 6_route $repair_corners
+}
 source $platform_dir/setRC.tcl
 setup_routing
 set_dont_use $dont_use_cells
@@ -240,7 +251,7 @@ proc clock_repair {limit span} {
 # sink lies more than the window below the domain's latest sink gets one in front of its sinks, and gives it back if
 # that takes its latest sink past the latest of the domain. The new nets have no parasitics until the round's route, so
 # each step is judged on pin loads alone, and the next round's extraction shows what it came to
-set trim_count 0
+set trim_count [expr {[info exists ::env(ECO_TRIM_COUNT)] ? $::env(ECO_TRIM_COUNT) : 0}]
 proc trim_sites {} {
     sta::worst_slack_cmd max
     set sites [dict create]
@@ -590,14 +601,18 @@ proc antenna_rounds {} {
 # database of run top_final2, so the round gets more
 set eco_route_iterations 20
 set route_args [list -output_drc $reports/final_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
-set summary [open $reports/final_eco.txt w]
-set taken_back 0
+set summary [open $reports/final_eco.txt [expr {$first_round ? "a" : "w"}]]
+set taken_back [expr {[info exists ::env(ECO_TAKEN_BACK)] ? $::env(ECO_TAKEN_BACK) : 0}]
 
-for {set round 0} {1} {incr round} {
-    extract_copy round_$round
+for {set round $first_round} {1} {incr round} {
+    if {$round == $first_round && [info exists ::env(ECO_RESUME)]} {
+        read_routed_parasitics $eco/round_$round.spef $repair_corners
+    } else {
+        extract_copy round_$round
+    }
 
     # port budgets follow the clock arrival, so the constraints are read once the first parasitics are in
-    if {$round == 0} {
+    if {$round == $first_round} {
         set ::clock_tree_built 1
         read_constraints $sdc_func
         foreach port $unset_case_ports {
@@ -616,6 +631,21 @@ for {set round 0} {1} {incr round} {
         break
     }
 
+    set electrical [dict size [electrical_violators]]
+    set repair_round [expr {!(([dict get $found skew] > $skew_window || $electrical) && $round < $eco_rounds - 2)
+        && ($taken_back || $round >= $eco_rounds - 1)}]
+    if {$repair_round && $round != $first_round} {
+        puts $summary "  repair round in a session of its own"
+        close $summary
+        set log $build/logs/final_eco_round_$round.log
+        puts "eco round $round: repair round in a session of its own, see $log"
+        if {[catch {exec env ECO_RESUME=$round ECO_TAKEN_BACK=$taken_back ECO_TRIM_COUNT=$trim_count \
+                openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/corr_top/eco.tcl >$log 2>@1} message]} {
+            error "eco round $round failed, see $log: $message"
+        }
+        exit
+    }
+
     set before [snapshot]
     remove_fillers
     global_route -start_incremental
@@ -625,7 +655,6 @@ for {set round 0} {1} {incr round} {
     # judges its buffers on pin loads and fell 0.07 ns short of its window in the first round of the rebuilt top
     set edits 0
     set taken 0
-    set electrical [dict size [electrical_violators]]
     if {([dict get $found skew] > $skew_window || $electrical) && $round < $eco_rounds - 2} {
         set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
         set repaired [clock_repair $cts_cluster_size $span]

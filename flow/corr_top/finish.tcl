@@ -1,23 +1,9 @@
-source flow/common.tcl
-source flow/fill.tcl
-source flow/corr_top/route_round.tcl
-
-# the eco's database, at the typical corner of the sign-off's clock-pin slew and the fast corner of hold, with its
-# fill taken off
-load_corners 7_eco {typ fast}
-read_routed_parasitics $build/7_eco.spef {typ fast}
-source $platform_dir/setRC.tcl
-setup_routing
-set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_constraints $sdc_func
-set block [ord::get_db_block]
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-}
-set reports $build/reports
-set eco $build/eco
-set route_args [list -output_drc $reports/final_drc.rpt -droute_end_iter 20 -verbose 1]
+# the finish stage, first part: scan net names, clock drivers, scan chain ends and antennas on the eco's database;
+# its routed layout is extracted with the fill, and the hold repair runs on it in a session of its own
+# (flow/corr_top/finish_hold.tcl), since a repair_timing run after a detailed route in the same session did not
+# repeat in the eco's replays
+set finish_from 7_eco
+source flow/corr_top/finish_session.tcl
 
 # scan net names
 # the placement stage moves each tile chain's scan output to the chain's last flop of the top, and the net out of
@@ -210,91 +196,17 @@ if {$left} {
     error "finish: antenna violations remain, see $reports/final_antennas.rpt"
 }
 
-# hold of the moved chain links, on the routed layout with its fill
-proc extract_finish {name} {
-    write_db $::eco/$name.odb
-    set log $::build/logs/final_$name.extract.log
-    if {[catch {exec env ODB=$::eco/$name.odb SPEF=$::eco/$name.spef FILL=$::eco/$name THREADS=$::env(THREADS) \
-            SETTINGS=$::env(SETTINGS) openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl \
-            >$log 2>@1} message]} {
-        error "extraction of $name failed, see $log: $message"
-    }
-    read_routed_parasitics $::eco/$name.spef {typ fast}
+# the routed layout and its extraction with the fill, for the hold repair
+write_db $eco/finish_routed.odb
+set log $build/logs/final_finish_routed.extract.log
+if {[catch {exec env ODB=$eco/finish_routed.odb SPEF=$eco/finish_routed.spef FILL=$eco/finish_routed \
+        THREADS=$::env(THREADS) SETTINGS=$::env(SETTINGS) openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+        flow/extract.tcl >$log 2>@1} message]} {
+    error "extraction of finish_routed failed, see $log: $message"
 }
-
-extract_finish finish_routed
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] [$inst getPlacementStatus]
-}
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-set added {}
-foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    } else {
-        lappend added $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]]} {
-        $inst setPlacementStatus [dict get $old_cells [$inst getName]]
-    }
-}
-set nets {}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            lappend nets [[$iterm getNet] getName]
-        }
-    }
-}
-foreach name [lsort -unique $nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "finish: [llength $added] hold buffers, [llength [lsort -unique $nets]] nets rerouted"
-global_route -end_incremental -allow_congestion
-if {[llength $added]} {
-    route_round
-}
-if {[check_antennas -report_file $reports/final_antennas.rpt]} {
-    error "finish: antenna violations after the hold repair, see $reports/final_antennas.rpt"
-}
-
-filler_placement $fill_cells
-global_connect
-if {![design_is_routed]} {
-    set open {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend open [$net getName]
-        }
-    }
-    error "unrouted nets remain: [lrange $open 0 9]"
-}
-check_placement -verbose
-check_supplies
-
-# the fill of the finished layout, seen by its extraction in a session of its own
-write_db $eco/finish.odb
-set log $build/logs/final_finish.extract.log
-if {[catch {exec env ODB=$eco/finish.odb SPEF=$eco/finish.spef FILL=$eco/finish THREADS=$::env(THREADS) \
-        SETTINGS=$::env(SETTINGS) openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl \
+set log $build/logs/final_finish_hold.log
+puts "finish: hold repair in a session of its own, see $log"
+if {[catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/corr_top/finish_hold.tcl \
         >$log 2>@1} message]} {
-    error "extraction of the finished layout failed, see $log: $message"
+    error "hold repair of the finish stage failed, see $log: $message"
 }
-read_fill $eco/finish.fill fill
-file copy -force $eco/finish_activ.gds $build/final_activ.gds
-
-# the database and the def go out before any extraction in this session
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-file copy -force $eco/finish.spef $build/final.spef
-report_design_area
