@@ -620,7 +620,7 @@ for {set round $first_round} {1} {incr round} {
         }
     }
     set found [figures]
-    puts $summary "round $round: $found"
+    puts $summary "round $round[expr {[info exists ::env(ECO_RESUME)] && $round == $first_round ? { again} : {}}]: $found"
     puts "eco round $round: $found"
     if {[clean $found]} {
         puts $summary [expr {$round == 0 ? "nothing to repair on the routed database" : "clean after $round rounds"}]
@@ -629,21 +629,6 @@ for {set round $first_round} {1} {incr round} {
     if {$round == $eco_rounds} {
         puts $summary "violations left after $round rounds"
         break
-    }
-
-    set electrical [dict size [electrical_violators]]
-    set repair_round [expr {!(([dict get $found skew] > $skew_window || $electrical) && $round < $eco_rounds - 2)
-        && ($taken_back || $round >= $eco_rounds - 1)}]
-    if {$repair_round && $round != $first_round} {
-        puts $summary "  repair round in a session of its own"
-        close $summary
-        set log $build/logs/final_eco_round_$round.log
-        puts "eco round $round: repair round in a session of its own, see $log"
-        if {[catch {exec env ECO_RESUME=$round ECO_TAKEN_BACK=$taken_back ECO_TRIM_COUNT=$trim_count \
-                openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/corr_top/eco.tcl >$log 2>@1} message]} {
-            error "eco round $round failed, see $log: $message"
-        }
-        exit
     }
 
     set before [snapshot]
@@ -655,6 +640,7 @@ for {set round $first_round} {1} {incr round} {
     # judges its buffers on pin loads and fell 0.07 ns short of its window in the first round of the rebuilt top
     set edits 0
     set taken 0
+    set electrical [dict size [electrical_violators]]
     if {([dict get $found skew] > $skew_window || $electrical) && $round < $eco_rounds - 2} {
         set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
         set repaired [clock_repair $cts_cluster_size $span]
@@ -674,6 +660,18 @@ for {set round $first_round} {1} {incr round} {
     # repair_design split fanouts behind sg13g2_buf_1 cells, and with those kept from it behind delay cells, which
     # then drove up to 0.71 pF across the die (setup -6.126 and -6.503 ns after the route), since its new nets had no
     # wire; setup is therefore repaired by sizing alone, on nets whose extracted parasitics stay valid
+    if {!$edits && !$taken && $round != $first_round} {
+        # the repair goes to a session of its own, which starts this round again from its saved database and extraction
+        puts $summary "  repair in a session of its own"
+        close $summary
+        set log $build/logs/final_eco_round_$round.log
+        puts "eco round $round: repair in a session of its own, see $log"
+        if {[catch {exec env ECO_RESUME=$round ECO_TAKEN_BACK=$taken_back ECO_TRIM_COUNT=$trim_count \
+                openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/corr_top/eco.tcl >$log 2>@1} message]} {
+            error "eco round $round failed, see $log: $message"
+        }
+        exit
+    }
     if {!$edits && !$taken} {
         puts $summary "  electrical repair by sizing (resized, buffered, left): [electrical_edits 0]"
         repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
