@@ -174,7 +174,7 @@ The specification limits the static drop to 3% of the supply on each rail. Becau
    * - ``corr_top``
      - 1.5%
      - 0.43% (5.12 mV) on VSS, 0.27% on VDD
-     - sign-off of the top on the final layout, run top_signoff11
+     - sign-off of the top on the final layout, run top_signoff12
    * - left to the chip
      -
      - 2.51%
@@ -187,7 +187,7 @@ The drop in the chip's grid up to the block's pins is outside the block's figure
 Power figures
 ~~~~~~~~~~~~~
 
-The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and the flow's parasitics with the fill of run top_fill1, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
+The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and the flow's parasitics with the fill of run top_fill2, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +252,9 @@ The two clocks are asynchronous in both modes and need no phase or frequency rel
    * - load on every output
      - 20 fF
    * - insertion delay of ``cclk`` to the mean arrival at its port registers
-     - 4.084 ns slow, 2.559 ns typical, 1.736 ns fast, the mean over its 173 port registers (sign-off of run top_signoff11, without fill)
+     - 4.086 ns slow, 2.560 ns typical, 1.737 ns fast, the mean over its 173 port registers (sign-off of run top_signoff12, without fill)
    * - insertion delay of ``fclk`` to the mean arrival at its port registers
-     - 0.722 ns slow, 0.447 ns typical, 0.295 ns fast, the mean over its 158 port registers (sign-off of run top_signoff11, without fill)
+     - 0.721 ns slow, 0.447 ns typical, 0.295 ns fast, the mean over its 158 port registers (sign-off of run top_signoff12, without fill)
 
 The chip's jitter on each clock must fit in the uncertainty. The Liberty views contain the insertion delay in every port arc, so the chip times its paths to and from the block against the clock at the block's clock pin. The chip's clock tree balances that pin, counted with the insertion delay above, against the registers that launch into the block and capture from it, and any skew that remains counts against the port budgets.
 
@@ -482,4 +482,4 @@ The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr
 Open items
 ----------
 
-The released layout is that of runs tile_fill1 and top_fill1, with metal fill in both levels. Every check of both sign-offs passes on it, density and the kit's extra rules included, and so does every target of the specification that the project's own checks measure: the compute skew across the hierarchy is 0.457 ns at the slow corner against 0.6 ns, and flat timing with the fill has +0.026 ns of setup slack at the slow corner and +0.021 ns of hold slack at the fast corner, the delay line between tiles included. The sign-off's own timing reads the layout without fill, and its slack is larger (Metal fill above). The flow counts the fill as grounded metal, which overstates its capacitance somewhat.
+The released layout is that of runs tile_fill1 and top_fill2, with metal fill in both levels. Every check of both sign-offs passes on it, density and the kit's extra rules included, and so does every target of the specification that the project's own checks measure: the compute skew across the hierarchy is 0.505 ns at the slow corner against 0.6 ns, and flat timing with the fill has +0.091 ns of setup slack at the slow corner and +0.021 ns of hold slack at the fast corner, the delay line between tiles included. The sign-off's own timing reads the layout without fill, and its slack is larger (Metal fill above). The flow counts the fill as grounded metal, which overstates its capacitance somewhat.

@@ -217,7 +217,37 @@ Runs clean_make2 and top_rebuild8 had agreed byte for byte up to the repair roun
 - Counting the nets without wires after each step put the split inside ``repair_timing -hold``. On a routed design the incremental global router follows each of repair_timing's edits, and a net whose global route it redoes loses its detailed wires. The source of the global router keeps these nets in a set ordered by memory address, which is the likely mechanism; the installed build was not read.
 - The detailed router repeated byte for byte on equal input (chain_b, chain_c and chain_d). The README's earlier reading that the router's thread scheduling was the cause is withdrawn.
 
-One ordering by object handles was found in the eco itself: the retry after a pin without access point (DRT-1231) removed wires in the order of the nets' handles. It is now by name (commit e4d11cc). No kept log shows that retry, so it does not explain the difference. The cause lies in the tool, and the eco's repair round is not yet repeatable in one session; running the repair round in a session of its own would repeat, but changes the layout and the port budgets' reference pins, and was not done.
+One ordering by object handles was found in the eco itself: the retry after a pin without access point (DRT-1231) removed wires in the order of the nets' handles. It is now by name (commit e4d11cc). No kept log shows that retry, so it does not explain the difference. The cause lies in the tool: a repair_timing run on a layout that the same session has already routed does not repeat.
+
+Repair steps in sessions of their own (run top_fill2)
+-----------------------------------------------------
+
+Since the repair alone repeated in a fresh session, the eco now hands each repair to a new openroad session, which starts that round again from the database and extraction that the session before wrote at the round's start (commits 47f6a72 and f6c791d; ``ECO_RESUME`` in ``flow/corr_top/eco.tcl``). The hand-off comes just before the repair, so that it also covers a take-back round that gives back nothing and repairs in the same round, as round 2 of top_fill1 did. The finish stage likewise runs its hold repair in ``flow/corr_top/finish_hold.tcl``, a session of its own on the routed and extracted layout of its first part (``flow/corr_top/finish.tcl``), with the set-up that both share in ``flow/corr_top/finish_session.tcl``. The new session reads the constraints on its own round's parasitics, so the port budgets take their reference pins from that layout, as the sign-off does from the final one.
+
+A first trial of the split finish stage on the eco database of release 1.2, at 4 threads in a scratch folder, ran through: the same renames, chain-end moves and clock driver, 0 antenna nets left, 3 hold buffers and 6 nets rerouted in the second session.
+
+Run top_fill2 is ``make top-final handoff`` at commit f6c791d in the project's build, where every stage up to the route was unchanged from top_fill1 and was not run again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - round
+     - flow parasitics with fill
+     - edits
+   * - 0, 1
+     - as in top_fill1, to the last digit
+     - as in top_fill1 (96 and 693 trim buffers)
+   * - 2
+     - setup -0.455 ns slow, hold -0.025 ns fast, skew 0.458 ns; read again in the new session: the same but hold +0.042 ns slow (+0.043) and setup +3.213 ns fast (+3.219), from the budgets' new reference pins
+     - take-back (0 buffers); the repair in a session of its own: 14 cells sized up, 3 pin swaps, 40 hold buffers, 130 nets rerouted (246 s)
+   * - 3
+     - setup +0.092 ns slow, hold +0.046 ns fast, skew 0.506 ns
+     - clean
+
+The finish stage then made the same renames and chain-end moves as in top_fill1, sized up the same clock driver, rerouted 9 nets with 0 antenna nets left, and in its second session added 3 hold buffers and rerouted 6 nets.
+
+On this layout (own checks at f6c791d, ``make own-checks``): flat timing with fill +0.091 ns setup slow and +0.021 ns hold fast (top_fill1: +0.026 and +0.021 ns), skew 0.505 ns slow and 0.287 ns fast over 25,331 sinks (0.459 and 0.285 ns), utilization 50.59% (451,194 um2), idle power 5.66% and partial 31.27% of 387.9 mW, the scan shift of all fourteen chains, TopMetal2 and both hand-off checks pass. The sign-off (run top_signoff12, ``--record``) passed all 30 checks: setup +0.212 ns slow, +2.830 ns typical, +3.222 ns fast; hold +0.191 ns slow, +0.105 ns typical, +0.038 ns fast; recovery +1.650 ns; drc with density and the extra rules 1,138 s with no marker; IR drop 0.43% (5.12 mV); clock slew 129 ps typical; cclk port skew 0.081 ns slow. The skew grew by 0.047 ns in the repair round (0.458 to 0.506 ns on the eco's figures), against 0 ns in top_fill1's; its cause was not traced, and the check's limit is 0.6 ns.
 
 What was not run
 ----------------

@@ -89,3 +89,9 @@ top_signoff_fill2,corr_top,signoff,,,-0.001,0,,,,72/73 placed,8493aa1,"signoff r
 top_finish3,corr_top,final,0.026,0.000,0.021,0,,451000,50.59,72/73 placed,871e4fb,"finish stage with the hold repair on its extracted layout: 3 hold buffers, 6 nets rerouted, 0 markers; the final database of top_fill1; flat timing with fill: setup +0.026 ns slow, hold +0.021 ns fast; check-skew 0.459 ns slow",0.459,
 top_signoff11,corr_top,signoff,0.200,0.000,0.042,0,0,451129,50.59,72/73 placed,871e4fb,"signoff run --record on the layout of top_finish3: SIGNOFF PASS, 30 checks; drc with density and extra rules 1,328 s; IR 0.43% (5.12 mV, VSS); clock slew 130 ps typical; record written at 3edaede; sign-off extraction without fill",,Activ 38.59 GatPoly 20.36 M1 46.07 M2 38.98 M3 42.56 M4 39.11 M5 42.17 TM1 46.56 TM2 40.16
 top_release5,corr_top,release,0.200,0.000,0.042,0,0,451129,50.59,72/73 placed,3edaede,"signoff run --release on the layout of top_finish3: SIGNOFF PASS, 31 checks, record 16 of 16; mutants 29/30, 17/20; coverage 99.05% lines, 99.21% branches; drc with density 960 s, the extra rules left out by the release",,Activ 38.59 GatPoly 20.36 M1 46.07 M2 38.98 M3 42.56 M4 39.11 M5 42.17 TM1 46.56 TM2 40.16
+tile_check16,corr_tile,signoff,0.363,0.000,0.0005,0,,403423,57.86,,693482a,"signoff 1.6d run --only lock,logic,layout,timing,levels,goals on the layout of tile_fill1, after the sign-off command's help gained the trap on timing views written with several corners loaded: SIGNOFF PARTIAL, 21 passed, none failed; the tile's views are written one corner a session (first clock-to-output arc 1.256 ns fast, 1.975 typical, 3.269 slow); the extracted SPEF equals that of tile_release4 byte for byte but its date, fill in the database included",,
+top_check16,corr_top,signoff,0.200,0.000,0.042,0,,451129,50.59,72/73 placed,693482a,"signoff 1.6d run --only lock,logic,layout,timing,levels,goals on the layout of top_fill1: 22 passed; goals failed only because the bench that gives bench_macs_per_cycle was left out by --only; figures equal those of top_signoff11; the extracted SPEF of each corner equals that of top_release5 but its date",,
+top_fill2,corr_top,eco,0.092,0.000,0.046,0,,,,72/73 placed,f6c791d,"make top-final handoff with the repair in a session of its own: stages to the route unchanged from top_fill1; eco rounds 0 to 2 as in top_fill1; round 2's repair handed to a new session (14 cells sized up, 3 pin swaps, 40 hold buffers, 130 nets rerouted, 246 s); round 3 clean: setup +0.092 ns slow, hold +0.046 ns fast, skew 0.506 ns",0.506,
+top_finish4,corr_top,final,0.091,0.000,0.021,0,,451194,50.59,72/73 placed,f6c791d,"finish stage of top_fill2 in two sessions: renames, chain-end moves and clock driver as in top_finish3, 9 nets rerouted, 0 antenna nets; hold repair in its own session: 3 hold buffers, 6 nets rerouted; make own-checks: flat timing with fill setup +0.091 ns slow, hold +0.021 ns fast; check-skew 0.505 ns slow, 0.287 ns fast; power idle 5.66%, partial 31.27%; scan shift of all fourteen chains; hand-off LEF 0, Liberty 0.001 ns",0.505,
+top_signoff12,corr_top,signoff,0.212,0.000,0.038,0,0,451194,50.59,72/73 placed,f6c791d,"signoff run --record on the layout of top_finish4: SIGNOFF PASS, 30 checks; drc with density and extra rules 1,138 s; IR 0.43% (5.12 mV, VSS); clock slew 129 ps typical; cclk port skew 0.081 ns; record written at 7e4c3f4; sign-off extraction without fill",,Activ 38.59 GatPoly 20.36 M1 46.07 M2 38.98 M3 42.57 M4 39.11 M5 42.17 TM1 46.56 TM2 40.16
+top_release6,corr_top,release,0.212,0.000,0.038,0,0,451194,50.59,72/73 placed,7e4c3f4,"signoff run --release on the layout of top_finish4: SIGNOFF PASS, 31 checks, record 16 of 16; mutants 29/30, 17/20; coverage 99.05% lines, 99.21% branches; drc with density 754 s, the extra rules left out by the release; 871 s in all",,Activ 38.59 GatPoly 20.36 M1 46.07 M2 38.98 M3 42.57 M4 39.11 M5 42.17 TM1 46.56 TM2 40.16

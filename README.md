@@ -4,43 +4,43 @@ Glenwood-CORR is the four-stream XF lag correlator of a limb sounder's spectrome
 
 ![routed top](doc/images/corr_top.png)
 
-The picture shows the routed and filled top (run top_fill1, drawn from its GDS by `make doc-picture`): the LSB tiles north and the mirrored USB tiles south, each SRAM row against its tile row, and the one engine strip between the SRAM rows, with the wires and fill of the top on Metal1 to TopMetal2 and its Activ fill. The tiles hold their own fill and are drawn as outlines.
+The picture shows the routed and filled top (run top_fill2, drawn from its GDS by `make doc-picture`): the LSB tiles north and the mirrored USB tiles south, each SRAM row against its tile row, and the one engine strip between the SRAM rows, with the wires and fill of the top on Metal1 to TopMetal2 and its Activ fill. The tiles hold their own fill and are drawn as outlines.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. Release 1.2 is the tile of run tile_fill1 and the top of run top_fill1, both with metal fill (run record corr_top_fill). The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open).
+Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. Release 1.2 is the tile of run tile_fill1 and the top of run top_fill2, both with metal fill (run record corr_top_fill). The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | compute clock, tile | 7.5 ns | sign-off: setup +0.363 ns, hold +0.0005 ns fast; with fill: setup +0.047 ns, hold +0.031 ns fast | signoff corr_tile (tile_signoff8, tile_release4); eco of tile_fill1 | b7c6f9a |
-| compute clock, top | 7.5 ns | sign-off: setup +0.200 ns slow, +2.833 ns typical, +3.224 ns fast; hold +0.183 ns slow, +0.100 ns typical, +0.042 ns fast; recovery +1.541 ns | signoff corr_top (top_signoff11) | 871e4fb |
-| fabric clock, top | 20 ns | met at every corner | signoff corr_top (top_signoff11) | 871e4fb |
-| scan shift | 40 ns | tile +28.5 ns; top +2.707 ns slow, hold +0.042 ns fast | signoff corr_tile (tile_signoff8), signoff corr_top (top_signoff11) | b7c6f9a, 871e4fb |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff corr_top (top_signoff11) | 871e4fb |
-| throughput | 768 MAC a cycle | 768 | signoff goals (top_signoff11) | 871e4fb |
-| die area, top | 6,075,000 um2 | 6,028,479 um2 (2,310.24 x 2,609.46 um) | signoff goals (top_signoff11) | 871e4fb |
+| compute clock, top | 7.5 ns | sign-off: setup +0.212 ns slow, +2.830 ns typical, +3.222 ns fast; hold +0.191 ns slow, +0.105 ns typical, +0.038 ns fast; recovery +1.650 ns | signoff corr_top (top_signoff12) | f6c791d |
+| fabric clock, top | 20 ns | met at every corner | signoff corr_top (top_signoff12) | f6c791d |
+| scan shift | 40 ns | tile +28.5 ns; top +2.821 ns slow, hold +0.038 ns fast | signoff corr_tile (tile_signoff8), signoff corr_top (top_signoff12) | b7c6f9a, f6c791d |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff corr_top (top_signoff12) | f6c791d |
+| throughput | 768 MAC a cycle | 768 | signoff goals (top_signoff12) | f6c791d |
+| die area, top | 6,075,000 um2 | 6,028,479 um2 (2,310.24 x 2,609.46 um) | signoff goals (top_signoff12) | f6c791d |
 | die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff8) | b7c6f9a |
-| tile utilization | 58% | 57.86% | check-utilization (top_fill1) | 871e4fb |
-| top utilization of free area | 52% (49 to 53%) | 50.59% (451,129 of 891,803 um2) | check-utilization (top_fill1) | 871e4fb |
-| channels between tiles | 40 um | 39.84 um | check-utilization (top_fill1) | 871e4fb |
-| nets across each SRAM row | as few as the floorplan allows | 72 and 73 after placement, of 672 tracks beside each row | placement check (top_fill1) | 0fdcd53 |
-| compute skew across the hierarchy | 0.6 ns | 0.459 ns slow, 0.285 ns fast over 25,331 sinks, with fill | check-skew (top_fill1) | 871e4fb |
-| flat timing across the hierarchy | 0 ns | with fill: setup +0.026 ns slow func, shift met; hold +0.076 ns slow, +0.021 ns fast | check-flat (top_fill1) | 871e4fb |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.065%; top 0.43% (5.12 mV, VSS; the TopMetal2 straps stop at the tiles) | signoff corr_tile (tile_signoff8), signoff corr_top (top_signoff11) | b7c6f9a, 871e4fb |
-| idle power | 15% of full load | 5.66% (21.96 of 387.9 mW), with fill | check-power (top_fill1) | 871e4fb |
-| partial-load power | 40% of full load | 31.27% (121.3 of 387.9 mW), with fill | check-power (top_fill1) | 871e4fb |
-| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | tile: lowest Activ 35.08%, Metal2 37.16%, TopMetal1 31.56%; top: lowest GatPoly 20.36%, Activ 38.59%, Metal2 38.98%; no window marker | signoff drc (tile_signoff8, top_signoff11) | b7c6f9a, 871e4fb |
-| DRC, main deck and the kit's extra rules | no marker | none in either level | signoff drc (tile_signoff8, top_signoff11) | b7c6f9a, 871e4fb |
-| antennas | the kit's ratios | no violation; the top's check judges all 120 tile inputs by the tile's gate areas | signoff antenna (top_signoff11) | 871e4fb |
-| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (top_fill1) | 871e4fb |
-| clock slew, compute tree | 150 ps at the typical corner | 130 ps, no pin over | signoff corr_top (top_signoff11) | 871e4fb |
-| cclk port skew | 0.5 ns | 0.087 ns slow | signoff corr_top (top_signoff11) | 871e4fb |
-| scan chain length | as even as the chains allow | 2,811 to 2,814 flops on the nine compute chains (3,869 on chain 8 in release 1.1) | scan-top (top_fill1) | 871e4fb |
+| tile utilization | 58% | 57.86% | check-utilization (top_fill2) | f6c791d |
+| top utilization of free area | 52% (49 to 53%) | 50.59% (451,194 of 891,803 um2) | check-utilization (top_fill2) | f6c791d |
+| channels between tiles | 40 um | 39.84 um | check-utilization (top_fill2) | f6c791d |
+| nets across each SRAM row | as few as the floorplan allows | 72 and 73 after placement, of 672 tracks beside each row | placement check (top_fill1, the placement of top_fill2) | 0fdcd53 |
+| compute skew across the hierarchy | 0.6 ns | 0.505 ns slow, 0.287 ns fast over 25,331 sinks, with fill | check-skew (top_fill2) | f6c791d |
+| flat timing across the hierarchy | 0 ns | with fill: setup +0.091 ns slow func, shift met; hold +0.076 ns slow, +0.021 ns fast | check-flat (top_fill2) | f6c791d |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.065%; top 0.43% (5.12 mV, VSS; the TopMetal2 straps stop at the tiles) | signoff corr_tile (tile_signoff8), signoff corr_top (top_signoff12) | b7c6f9a, f6c791d |
+| idle power | 15% of full load | 5.66% (21.97 of 387.9 mW), with fill | check-power (top_fill2) | f6c791d |
+| partial-load power | 40% of full load | 31.27% (121.3 of 387.9 mW), with fill | check-power (top_fill2) | f6c791d |
+| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | tile: lowest Activ 35.08%, Metal2 37.16%, TopMetal1 31.56%; top: lowest GatPoly 20.36%, Activ 38.59%, Metal2 38.98%; no window marker | signoff drc (tile_signoff8, top_signoff12) | b7c6f9a, f6c791d |
+| DRC, main deck and the kit's extra rules | no marker | none in either level | signoff drc (tile_signoff8, top_signoff12) | b7c6f9a, f6c791d |
+| antennas | the kit's ratios | no violation; the top's check judges all 120 tile inputs by the tile's gate areas | signoff antenna (top_signoff12) | f6c791d |
+| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (top_fill2) | f6c791d |
+| clock slew, compute tree | 150 ps at the typical corner | 129 ps, no pin over | signoff corr_top (top_signoff12) | f6c791d |
+| cclk port skew | 0.5 ns | 0.081 ns slow | signoff corr_top (top_signoff12) | f6c791d |
+| scan chain length | as even as the chains allow | 2,811 to 2,814 flops on the nine compute chains (3,869 on chain 8 in release 1.1) | scan-top (top_fill2) | f6c791d |
 | tile cells | 18,000 estimate | 19,902 cells in the flow's synthesis without buffers (21,200 with them, 3,573 flops) | tile synthesis (corr_tile_lags, the same in tile_fill1) | ae7c5e7 |
 | top's own cells | 9,000 estimate | 12,694 cells in the flow's synthesis without buffers (13,669 with them, 4,119 flops); sign-off counts 13,657 | top_fill1 synthesis | 0fdcd53 |
 | coverage | 90% lines and branches | top 99.05% / 99.21%, tile 100% / 100% | signoff coverage (top_release5, tile_release4) | 3edaede, b7c6f9a |
 | mutants | 85% all, 70% control | top 29/30, 17/20; tile 29/30, 14/20 (the designs' benches, which a release counts; with the clock-gate checks as extra benches tile 30/30, 19/20 and top 29/30, 18/20) | signoff mutants (top_release5, tile_release4; extra benches at 4115ad0) | 3edaede, b7c6f9a |
-| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (top_fill1 views) | 871e4fb |
+| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (top_fill2 views) | f6c791d |
 
 ## Status
 
@@ -65,15 +65,15 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the design of commit 871e4fb, with the tile of run tile_fill1 (scripts of commit 0fdcd53) and the top of run top_fill1 (eco from the scripts of commit 0fdcd53, finish stage of commit 871e4fb). Against release 1.1 it adds the metal fill of both levels and its extraction, the TopMetal channels of the tile and the top's new supply columns, the antenna values of the views, balanced scan chains, the finish stage, density and the extra rules in both sign-off configurations, the clock-gate extra benches, and the flat timing and skew checks on the flow's parasitics. check-clock-slew is removed, since no SDC limits clock-path slew and the specification gives no such limit. The RTL is unchanged.
+Release 1.2 is the design of commit f6c791d, with the tile of run tile_fill1 (scripts of commit 0fdcd53) and the top of run top_fill2, whose eco and finish stage run each repair in an openroad session of its own. Against release 1.1 it adds the metal fill of both levels and its extraction, the TopMetal channels of the tile and the top's new supply columns, the antenna values of the views, balanced scan chains, the finish stage, the repair steps in sessions of their own, density and the extra rules in both sign-off configurations, the clock-gate extra benches, and the flat timing and skew checks on the flow's parasitics. check-clock-slew is removed, since no SDC limits clock-path slew and the specification gives no such limit. The RTL is unchanged. The first layout of release 1.2, run top_fill1 (commit 871e4fb, sign-off runs top_signoff11 and top_release5), had its eco's repair in the session of the earlier rounds; run top_fill2 replaced it.
 
 | sign-off | verdict | run | commit |
 |---|---|---|---|
 | `signoff run signoff/corr_tile.toml --record` | SIGNOFF PASS, 28 checks, density and extra rules run | tile_signoff8 | b7c6f9a |
 | `signoff run signoff/corr_tile.toml --release` | SIGNOFF PASS, 29 checks, the record compared (14 of 14) | tile_release4 | b7c6f9a |
-| `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 30 checks, density and extra rules run | top_signoff11 | 871e4fb (record written at 3edaede) |
-| `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 31 checks, the record compared (16 of 16); density run, the extra rules left out by the release | top_release5 | 3edaede (the layout and scripts of 871e4fb) |
-| `make own-checks` | every check passes: flat timing with fill (+0.026 ns setup, +0.021 ns hold fast), skew 0.459 ns, utilization, TopMetal2, power, scan shift of all fourteen chains, hand-off views | top_fill1 | 871e4fb |
+| `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 30 checks, density and extra rules run | top_signoff12 | f6c791d (record written at 7e4c3f4) |
+| `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 31 checks, the record compared (16 of 16); density run, the extra rules left out by the release | top_release6 | 7e4c3f4 (the layout and scripts of f6c791d) |
+| `make own-checks` | every check passes: flat timing with fill (+0.091 ns setup, +0.021 ns hold fast), skew 0.505 ns, utilization, TopMetal2, power, scan shift of all fourteen chains, hand-off views | top_fill2 | f6c791d |
 
 ## Release 1.1
 
