@@ -200,8 +200,8 @@ Six further cases were found later by reading the plan. The first five were sett
      - the eco's repair round routed differently on two runs of the same inputs
      - medium
      - Runs clean_make2 and top_rebuild8 agreed byte for byte up to the repair round's detailed route and differed from its second iteration on.
-     - See the run record corr_top_fill, section Repeatability.
-     - two runs of the eco on the same inputs
+     - A repair run after a detailed route in the same session did not repeat (2 of 8 replays), through the incremental global route inside repair_timing; alone in a fresh session it did. The eco and the finish stage now run each repair in a session of their own, and two make runs of the top gave the same databases byte for byte (run record corr_top_fill, sections Repeatability and Repair steps in sessions of their own).
+     - runs top_fill2 and clean_make5, compared byte for byte
    * - 29
      - antennas listed as closed while the tile inputs were not judged
      - medium

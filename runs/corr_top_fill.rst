@@ -247,7 +247,16 @@ Run top_fill2 is ``make top-final handoff`` at commit f6c791d in the project's b
 
 The finish stage then made the same renames and chain-end moves as in top_fill1, sized up the same clock driver, rerouted 9 nets with 0 antenna nets left, and in its second session added 3 hold buffers and rerouted 6 nets.
 
+Run clean_make5, a ``make signoff`` from a clean checkout of commit f6c791d (section Clean checkout below), built the same top in a second make run: its ``7_eco`` and ``final`` databases, DEF files and netlists equal those of top_fill2 byte for byte, and its SPEF and GDS files differ only in their date records. The tile's final database equals that of tile_fill1, as in clean_make3. This is the repeatability that review finding 28 asked for, shown on two runs of the eco; the tool's own variation inside one session is avoided, not removed.
+
 On this layout (own checks at f6c791d, ``make own-checks``): flat timing with fill +0.091 ns setup slow and +0.021 ns hold fast (top_fill1: +0.026 and +0.021 ns), skew 0.505 ns slow and 0.287 ns fast over 25,331 sinks (0.459 and 0.285 ns), utilization 50.59% (451,194 um2), idle power 5.66% and partial 31.27% of 387.9 mW, the scan shift of all fourteen chains, TopMetal2 and both hand-off checks pass. The sign-off (run top_signoff12, ``--record``) passed all 30 checks: setup +0.212 ns slow, +2.830 ns typical, +3.222 ns fast; hold +0.191 ns slow, +0.105 ns typical, +0.038 ns fast; recovery +1.650 ns; drc with density and the extra rules 1,138 s with no marker; IR drop 0.43% (5.12 mV); clock slew 129 ps typical; cclk port skew 0.081 ns slow. The skew grew by 0.047 ns in the repair round (0.458 to 0.506 ns on the eco's figures), against 0 ns in top_fill1's; its cause was not traced, and the check's limit is 0.6 ns.
+
+Sign-off command 1.6d
+---------------------
+
+The sign-off command's notes on closing gained a trap: a partition's timing view written with several corners loaded takes the slow corner's clock-to-output into the fast view, which hides hold misses at the top. The tile's views are written one corner a session (``flow/views.tcl``, one make target a corner, each session loading only its corner's Liberty), and so are the top's hand-off views (``flow/corr_top/handoff.tcl``). On the views of tile_fill1, the first clock-to-output arc of the tile is 1.256 ns fast, 1.975 ns typical and 3.269 ns slow at the smallest load. Runs of signoff 1.6d on the layouts of release 1.2 before this rebuild (tile_check16 and top_check16, ``--only lock,logic,layout,timing,levels,goals``) passed every check that they ran but the top's goals, which need the bench that ``--only`` left out, with figures equal to those of tile_signoff8 and top_signoff11.
+
+The two 'tool:' rows of ``signoff/pending`` were tried again with signoff 1.6d. Its extraction of each level gave SPEF files equal byte for byte, but for the date line, to those of the release runs, with the fill in the final databases, so it still reads no fill. Its notes on decks still say that a release of over 10,000 cells leaves the extra rules out, and run top_release6 noted it. Both rows stay.
 
 What was not run
 ----------------

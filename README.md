@@ -50,15 +50,15 @@ The RTL is frozen at 3b2310a. Release 1.2 adds metal fill to both levels and run
 - the tile's TopMetal fill leaves channels for the top's TopMetal1 columns, whose pitch (24.06 um) divides the tile pitch, and bands over its Metal5 supply pins, and the top's TopMetal2 straps stop at the tiles;
 - the tile's abstract and the top's hand-off LEF carry antenna values, so the top's antenna check judges the tile inputs (integration notes, Antenna values);
 - the top's compute flops are shared over the nine compute chains;
+- each repair of the top's eco and finish stage runs in an openroad session of its own, since a repair after a detailed route in the same session did not repeat; two make runs of the top (top_fill2 and clean_make5) gave the same databases byte for byte;
 - a finish stage after the top's eco renames the tile chains' nets that kept a scan output's name, moves a flop to the end of the two chains that ended on the configuration registers that the compute side takes over from the fabric, sizes up one clock driver, reroutes the one tile input net that the eco left over the antenna ratio, and repairs hold on its extracted layout (3 hold buffers) before the final fill.
 
-Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill, `signoff run --release` of both levels (SIGNOFF PASS), density and the kit's extra rules with no marker, the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy with fill, the utilization, TopMetal2 and power checks, the scan shift through all fourteen chains, the hand-off views (with early Liberty models and antenna values) and both of their checks, the integration notes, the low-flip analysis, and CI.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill, `signoff run --release` of both levels (SIGNOFF PASS), density and the kit's extra rules with no marker, the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy with fill, the utilization, TopMetal2 and power checks, the scan shift through all fourteen chains, the hand-off views (with early Liberty models and antenna values) and both of their checks, the integration notes, the low-flip analysis, the repeatability of the top's eco and finish stage, and CI.
 
 Open:
 
 - The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row).
 - `make signoff` from a clean checkout of release 1.2 was not run, so its time is not known. The stages took 20 minutes to the top's route, 59 minutes for its eco and about 15 for its finish stage at 8 threads in run top_fill1, and the sign-off's drc with density and the extra rules 1,328 s on the top (run top_signoff11) and 596 s on the tile (run tile_signoff8).
-- The eco's repair round is not repeatable in one session: the incremental global router follows repair_timing's hold edits, and the set of nets whose wires it drops varied from run to run (2 of 8 replays). The detailed router repeats on equal input, and the eco's own ordering was fixed where it followed object handles (run record corr_top_fill, Repeatability).
 - The top's placement stage keeps only synchronizer first stages off the chain ends, and the finish stage moves the rest; the rule belongs in the placement stage at the next rebuild.
 - Mutants that no port-level bench run can show remain as survivors at a release (top 1 of 30 and 3 of 20, tile 1 of 30 and 6 of 20), each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach. The clock-gate checks catch six of the tile's and one of the top's, but only as extra benches, which a release does not count.
 - The tile's Activ density is 35.08%, 0.08 points over the kit's minimum, since its rows leave no room for Activ fill.
