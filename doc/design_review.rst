@@ -218,5 +218,5 @@ Six further cases were found later by reading the plan. The first five were sett
      - the time of a plain ``make signoff`` is not given
      - low
      - ``make signoff`` at its default of four threads took 3 h 02 min from a clean checkout of commit 4115ad0, where the README gave only the 2 h 22 min of ``make THREADS=6``.
-     - The README gives the time of the command as its Use table states it.
-     - README, Release sections
+     - The README gives the time of the command as its Use table states it: 3 h 02 min for release 1.1, and 2 h 40 min 53 s for release 1.2 (run clean_make5, beside other runs, exit 0).
+     - README, Release sections; run clean_make5

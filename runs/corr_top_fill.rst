@@ -258,8 +258,46 @@ The sign-off command's notes on closing gained a trap: a partition's timing view
 
 The two 'tool:' rows of ``signoff/pending`` were tried again with signoff 1.6d. Its extraction of each level gave SPEF files equal byte for byte, but for the date line, to those of the release runs, with the fill in the final databases, so it still reads no fill. Its notes on decks still say that a release of over 10,000 cells leaves the extra rules out, and run top_release6 noted it. Both rows stay.
 
+Clean checkout (run clean_make5)
+--------------------------------
+
+``make signoff``, as the README's Use table gives it, ran from a clean clone of commit f6c791d in a folder beside the project's, where the sign-off's lock check applies, from 14:59:54 to 17:40:47: 2 h 40 min 53 s of wall time, at most 5.4 GB resident in one process, exit status 0. It ran beside other runs of this project for most of that time: the eco and finish stage of top_fill2 (8 threads) until about 16:17, then the sign-off runs top_signoff12 and top_release6 (6 jobs each) and the own checks of top_fill2 until about 17:03. At 16:45:38, while the top's eco ran, the clone was moved on to commit 7e4c3f4, which changes only ``runs/signoff.csv``, the record that run top_signoff12 had just written; no stage of the flow reads it, and the top's sign-off, which compares it, began after the move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - time
+     - result
+   * - tile: synthesis to the final database and views
+     - 26 min
+     - final database equal to that of tile_fill1 byte for byte
+   * - ``signoff run signoff/corr_tile.toml``
+     - 11 min
+     - SIGNOFF PASS, 29 checks, record 14 of 14; drc with density and the extra rules 627 s
+   * - top: synthesis to the route
+     - 25 min
+     - ``6_route.odb`` equal to that of top_fill1
+   * - top: eco
+     - 48 min
+     - ``7_eco`` database, DEF and netlist equal to those of top_fill2
+   * - top: finish stage, stream and hand-off views
+     - 11 min
+     - ``final`` database, DEF and netlist equal to those of top_fill2; SPEF and GDS equal but for their date records
+   * - ``signoff run signoff/corr_top.toml``
+     - 30 min
+     - SIGNOFF PASS, 31 checks, record 16 of 16; drc with density and the extra rules 1,161 s
+   * - own checks
+     - 11 min
+     - every check passes, with the figures of top_fill2
+
+Release 1.1's ``make signoff`` had taken 3 h 02 min on an idle machine. This run was 21 minutes shorter although its sign-off runs density and the extra rules and its top has a finish stage; its stage times were not compared with release 1.1's, and it was not run again on an idle machine.
+
 What was not run
 ----------------
 
-- ``make signoff`` from a clean checkout of release 1.2 was not run. In run top_fill1 at 8 threads, the top took 20 minutes from synthesis to the end of the route stage and 59 minutes for the eco, and the finish stage about 15 minutes in its last run, with two extractions and the hold repair; the tile's eco and views took 10 minutes. The sign-off's drc with density and the extra rules took 1,242 s on the top (top_signoff_fill1), 1,328 s on the final top (top_signoff11) and 596 s on the tile (tile_signoff8).
 - The floating-fill capacitance was not extracted. Grounded fill overstates it, so the flow's timing is on the pessimistic side.
+- The growth of the compute skew in the repair round of top_fill2 (0.458 to 0.506 ns on the eco's figures) was not traced to its nets.
+- The variation of a repair_timing run inside a session that has already routed is the tool's and is avoided by the new sessions, not removed; the installed OpenROAD build was not read.
+- ``make signoff`` of release 1.2 was not run on an idle machine.

@@ -95,3 +95,4 @@ top_fill2,corr_top,eco,0.092,0.000,0.046,0,,,,72/73 placed,f6c791d,"make top-fin
 top_finish4,corr_top,final,0.091,0.000,0.021,0,,451194,50.59,72/73 placed,f6c791d,"finish stage of top_fill2 in two sessions: renames, chain-end moves and clock driver as in top_finish3, 9 nets rerouted, 0 antenna nets; hold repair in its own session: 3 hold buffers, 6 nets rerouted; make own-checks: flat timing with fill setup +0.091 ns slow, hold +0.021 ns fast; check-skew 0.505 ns slow, 0.287 ns fast; power idle 5.66%, partial 31.27%; scan shift of all fourteen chains; hand-off LEF 0, Liberty 0.001 ns",0.505,
 top_signoff12,corr_top,signoff,0.212,0.000,0.038,0,0,451194,50.59,72/73 placed,f6c791d,"signoff run --record on the layout of top_finish4: SIGNOFF PASS, 30 checks; drc with density and extra rules 1,138 s; IR 0.43% (5.12 mV, VSS); clock slew 129 ps typical; cclk port skew 0.081 ns; record written at 7e4c3f4; sign-off extraction without fill",,Activ 38.59 GatPoly 20.36 M1 46.07 M2 38.98 M3 42.57 M4 39.11 M5 42.17 TM1 46.56 TM2 40.16
 top_release6,corr_top,release,0.212,0.000,0.038,0,0,451194,50.59,72/73 placed,7e4c3f4,"signoff run --release on the layout of top_finish4: SIGNOFF PASS, 31 checks, record 16 of 16; mutants 29/30, 17/20; coverage 99.05% lines, 99.21% branches; drc with density 754 s, the extra rules left out by the release; 871 s in all",,Activ 38.59 GatPoly 20.36 M1 46.07 M2 38.98 M3 42.57 M4 39.11 M5 42.17 TM1 46.56 TM2 40.16
+clean_make5,corr_top,final,0.212,0.000,0.038,0,0,451194,50.59,72/73 placed,f6c791d,"make signoff from a clean checkout of f6c791d (moved on to 7e4c3f4, which changes only runs/signoff.csv, during the top's eco): 2:40:53 wall beside other runs, at most 5.4 GB in one process, exit 0; SIGNOFF PASS for corr_tile (29) and corr_top (31, record 16 of 16); every own check passes; drc with density and extra rules 627 s tile, 1,161 s top; tile final database equal to tile_fill1's, top 7_eco and final databases, DEF and netlists equal to top_fill2's byte for byte, SPEF and GDS but for their dates",0.505,Activ 38.59 GatPoly 20.36 M1 46.07 M2 38.98 M3 42.57 M4 39.11 M5 42.17 TM1 46.56 TM2 40.16

@@ -53,19 +53,19 @@ The RTL is frozen at 3b2310a. Release 1.2 adds metal fill to both levels and run
 - each repair of the top's eco and finish stage runs in an openroad session of its own, since a repair after a detailed route in the same session did not repeat; two make runs of the top (top_fill2 and clean_make5) gave the same databases byte for byte;
 - a finish stage after the top's eco renames the tile chains' nets that kept a scan output's name, moves a flop to the end of the two chains that ended on the configuration registers that the compute side takes over from the fabric, sizes up one clock driver, reroutes the one tile input net that the eco left over the antenna ratio, and repairs hold on its extracted layout (3 hold buffers) before the final fill.
 
-Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill, `signoff run --release` of both levels (SIGNOFF PASS), density and the kit's extra rules with no marker, the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy with fill, the utilization, TopMetal2 and power checks, the scan shift through all fourteen chains, the hand-off views (with early Liberty models and antenna values) and both of their checks, the integration notes, the low-flip analysis, the repeatability of the top's eco and finish stage, and CI.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill, `signoff run --release` of both levels (SIGNOFF PASS), density and the kit's extra rules with no marker, the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy with fill, the utilization, TopMetal2 and power checks, the scan shift through all fourteen chains, the hand-off views (with early Liberty models and antenna values) and both of their checks, the integration notes, the low-flip analysis, the repeatability of the top's eco and finish stage, `make signoff` from a clean checkout of release 1.2 (SIGNOFF PASS for both levels, every own check passing, exit 0), and CI.
 
 Open:
 
 - The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row).
-- `make signoff` from a clean checkout of release 1.2 was not run, so its time is not known. The stages took 20 minutes to the top's route, 59 minutes for its eco and about 15 for its finish stage at 8 threads in run top_fill1, and the sign-off's drc with density and the extra rules 1,328 s on the top (run top_signoff11) and 596 s on the tile (run tile_signoff8).
 - The top's placement stage keeps only synchronizer first stages off the chain ends, and the finish stage moves the rest; the rule belongs in the placement stage at the next rebuild.
 - Mutants that no port-level bench run can show remain as survivors at a release (top 1 of 30 and 3 of 20, tile 1 of 30 and 6 of 20), each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach. The clock-gate checks catch six of the tile's and one of the top's, but only as extra benches, which a release does not count.
+- The tile's eco repairs in the first round of its session and was clean after it in every run so far; a second repair round would share its session with a detailed route, which the top's eco avoids and the tile's does not yet.
 - The tile's Activ density is 35.08%, 0.08 points over the kit's minimum, since its rows leave no room for Activ fill.
 
 ## Release 1.2
 
-Release 1.2 is the design of commit f6c791d, with the tile of run tile_fill1 (scripts of commit 0fdcd53) and the top of run top_fill2, whose eco and finish stage run each repair in an openroad session of its own. Against release 1.1 it adds the metal fill of both levels and its extraction, the TopMetal channels of the tile and the top's new supply columns, the antenna values of the views, balanced scan chains, the finish stage, the repair steps in sessions of their own, density and the extra rules in both sign-off configurations, the clock-gate extra benches, and the flat timing and skew checks on the flow's parasitics. check-clock-slew is removed, since no SDC limits clock-path slew and the specification gives no such limit. The RTL is unchanged. The first layout of release 1.2, run top_fill1 (commit 871e4fb, sign-off runs top_signoff11 and top_release5), had its eco's repair in the session of the earlier rounds; run top_fill2 replaced it.
+Release 1.2 is the design of commit f6c791d, with the tile of run tile_fill1 (scripts of commit 0fdcd53) and the top of run top_fill2, whose eco and finish stage run each repair in an openroad session of its own. Against release 1.1 it adds the metal fill of both levels and its extraction, the TopMetal channels of the tile and the top's new supply columns, the antenna values of the views, balanced scan chains, the finish stage, the repair steps in sessions of their own, density and the extra rules in both sign-off configurations, the clock-gate extra benches, and the flat timing and skew checks on the flow's parasitics. check-clock-slew is removed, since no SDC limits clock-path slew and the specification gives no such limit. The RTL is unchanged. `make signoff`, as the Use table gives it (four threads for the sign-off, the flow's stages at their pinned eight), took 2 h 40 min 53 s of wall time from a clean checkout of commit f6c791d (run clean_make5), at most 5.4 GB resident in one process, and exited 0: corr_tile SIGNOFF PASS (29 checks), corr_top SIGNOFF PASS (31 checks, the record compared), every own check passing, with the top's databases, DEF files and netlists equal byte for byte to those of run top_fill2 and the tile's to those of tile_fill1. It ran beside other runs of this project for most of its time (the eco of top_fill2 and the sign-off runs top_signoff12 and top_release6), and the checkout was moved on to commit 7e4c3f4, which changes only the sign-off record runs/signoff.csv, during the top's eco, before any sign-off of the top read it. The stages took 26 minutes for the tile's flow and views, 11 for its sign-off (drc with density and the extra rules 627 s), 25 for the top to its route, 48 for the eco, 10 for the finish stage, 30 for the top's sign-off (drc 1,161 s) and 11 for the own checks. Release 1.1's `make signoff` had taken 3 h 02 min on an idle machine. The first layout of release 1.2, run top_fill1 (commit 871e4fb, sign-off runs top_signoff11 and top_release5), had its eco's repair in the session of the earlier rounds; run top_fill2 replaced it.
 
 | sign-off | verdict | run | commit |
 |---|---|---|---|
