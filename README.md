@@ -65,7 +65,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the design of commit f6c791d, with the tile of run tile_fill1 (scripts of commit 0fdcd53) and the top of run top_fill2, whose eco and finish stage run each repair in an openroad session of its own. Against release 1.1 it adds the metal fill of both levels and its extraction, the TopMetal channels of the tile and the top's new supply columns, the antenna values of the views, balanced scan chains, the finish stage, the repair steps in sessions of their own, density and the extra rules in both sign-off configurations, the clock-gate extra benches, and the flat timing and skew checks on the flow's parasitics. check-clock-slew is removed, since no SDC limits clock-path slew and the specification gives no such limit. The RTL is unchanged. `make signoff`, as the Use table gives it (four threads for the sign-off, the flow's stages at their pinned eight), took 2 h 40 min 53 s of wall time from a clean checkout of commit f6c791d (run clean_make5), at most 5.4 GB resident in one process, and exited 0: corr_tile SIGNOFF PASS (29 checks), corr_top SIGNOFF PASS (31 checks, the record compared), every own check passing, with the top's databases, DEF files and netlists equal byte for byte to those of run top_fill2 and the tile's to those of tile_fill1. It ran beside other runs of this project for most of its time (the eco of top_fill2 and the sign-off runs top_signoff12 and top_release6), and the checkout was moved on to commit 7e4c3f4, which changes only the sign-off record runs/signoff.csv, during the top's eco, before any sign-off of the top read it. The stages took 26 minutes for the tile's flow and views, 11 for its sign-off (drc with density and the extra rules 627 s), 25 for the top to its route, 48 for the eco, 10 for the finish stage, 30 for the top's sign-off (drc 1,161 s) and 11 for the own checks. Release 1.1's `make signoff` had taken 3 h 02 min on an idle machine. The first layout of release 1.2, run top_fill1 (commit 871e4fb, sign-off runs top_signoff11 and top_release5), had its eco's repair in the session of the earlier rounds; run top_fill2 replaced it.
+Release 1.2 is the design of commit f6c791d, with the tile of run tile_fill1 (scripts of commit 0fdcd53) and the top of run top_fill2, whose eco and finish stage run each repair in an openroad session of its own. Against release 1.1 it adds the metal fill of both levels and its extraction, the TopMetal channels of the tile and the top's new supply columns, the antenna values of the views, balanced scan chains, the finish stage, the repair steps in sessions of their own, density and the extra rules in both sign-off configurations, the clock-gate extra benches, and the flat timing and skew checks on the flow's parasitics. check-clock-slew is removed, since no SDC limits clock-path slew and the specification gives no such limit. The RTL is unchanged. `make signoff`, as the Use table gives it (four threads for the sign-off, the flow's stages at their pinned eight), took 2 h 40 min 53 s of wall time from a clean checkout of commit f6c791d (run clean_make5), at most 5.4 GB resident in one process, and exited 0: corr_tile SIGNOFF PASS (29 checks), corr_top SIGNOFF PASS (31 checks, the record compared), every own check passing, with the top's databases, DEF files and netlists equal byte for byte to those of run top_fill2 and the tile's to those of tile_fill1. It ran beside other runs of this project for most of its time (the eco of top_fill2 and the sign-off runs top_signoff12 and top_release6), and the checkout was moved on to commit 7e4c3f4, which changes only the sign-off record runs/signoff.csv, during the top's eco, before any sign-off of the top read it. The stages took 26 minutes for the tile's flow and views, 11 for its sign-off (drc with density and the extra rules 627 s), 25 for the top to its route, 48 for the eco, 11 for the finish stage, stream and hand-off views, 30 for the top's sign-off (drc 1,161 s) and 11 for the own checks. Release 1.1's `make signoff` had taken 3 h 02 min on an idle machine. The first layout of release 1.2, run top_fill1 (commit 871e4fb, sign-off runs top_signoff11 and top_release5), had its eco's repair in the session of the earlier rounds; run top_fill2 replaced it.
 
 | sign-off | verdict | run | commit |
 |---|---|---|---|
@@ -74,6 +74,7 @@ Release 1.2 is the design of commit f6c791d, with the tile of run tile_fill1 (sc
 | `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 30 checks, density and extra rules run | top_signoff12 | f6c791d (record written at 7e4c3f4) |
 | `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 31 checks, the record compared (16 of 16); density run, the extra rules left out by the release | top_release6 | 7e4c3f4 (the layout and scripts of f6c791d) |
 | `make own-checks` | every check passes: flat timing with fill (+0.091 ns setup, +0.021 ns hold fast), skew 0.505 ns, utilization, TopMetal2, power, scan shift of all fourteen chains, hand-off views | top_fill2 | f6c791d |
+| `make signoff` from a clean checkout | exit 0 after 2 h 40 min 53 s: corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (31), every own check passing; databases equal to the released ones | clean_make5 | f6c791d (moved on to 7e4c3f4 during the top's eco) |
 
 ## Release 1.1
 
