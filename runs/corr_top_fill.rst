@@ -292,7 +292,7 @@ Clean checkout (run clean_make5)
      - 11 min
      - every check passes, with the figures of top_fill2
 
-Release 1.1's ``make signoff`` had taken 3 h 02 min on an idle machine. This run was 21 minutes shorter although its sign-off runs density and the extra rules and its top has a finish stage; its stage times were not compared with release 1.1's, and it was not run again on an idle machine.
+Release 1.1's ``make signoff`` had taken 3 h 02 min on an idle machine. This run was 21 minutes shorter although its sign-off runs density and the extra rules and its top has a finish stage; its stage times were not compared with release 1.1's, and it was not run again on an idle machine. Of the sign-off's drc, the density table took 556 s of the top's 1,138 s in run top_signoff12, run beside the deck's other parts (runs/excerpts/corr_top_decks.txt).
 
 What was not run
 ----------------
