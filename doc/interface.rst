@@ -269,7 +269,7 @@ Every register is 32 bits wide at a word address. A transfer with HSIZE other th
      - STATUS
      - ro
      - see text
-     - bit 0 cfg_busy, bit 1 running, bit 2 delivering, bit 3 compute_reset, bit 4 overrun, bits 25:16 stream index
+     - bit 0 cfg_busy, bit 1 running, bit 2 delivering, bit 3 compute_reset, bit 4 overrun, bit 5 bist_active, bits 25:16 stream index
    * - 0x010
      - IRQ_STATUS
      - rw1c
@@ -283,7 +283,7 @@ Every register is 32 bits wide at a word address. A transfer with HSIZE other th
    * - 0x018
      - ID
      - ro
-     - 0x434F5201
+     - 0x434F5202
      - bits 31:8 0x434F52, bits 7:0 revision
    * - 0x020
      - STREAM
@@ -296,6 +296,8 @@ INT_STEPS
 
 STATUS
    ``cfg_busy`` is 1 from a write to CTRL, INT_STEPS or DELAY until the compute side has received the latest contents. ``running`` is the compute side's integration state. ``delivering`` is 1 while a frame is in delivery (defined below). ``compute_reset`` is 1 while the compute domain is in reset as seen by the fabric. ``overrun`` is set when a frame is abandoned or cut off and cleared by writing 1 to IRQ_STATUS bit 1. The stream index is the position in the frame of the next STREAM word (0 is a header).
+
+   ``bist_active`` is 1 while the macros belong to the BIST port. It is the macros' BIST_EN, which changes after edge E + 2 when ``bist_en`` is sampled high or low at edge E, taken into the fabric domain by a two-stage synchronizer, and it is 0 after a fabric reset. Let F1, F2, F3 and F4 be the first four rising edges of ``fclk`` after edge E + 2. A STATUS read whose address phase is taken at F2 or earlier returns the value from before the change, one taken at F3 returns either value, and one taken at F4 or later returns the new value. A compute reset clears BIST_EN, and ``bist_active`` follows by the same bound counted from the fall of ``crst_n``. The bit is a level and sets no interrupt. IRQ_STATUS bit 2 is the event of an abort by BIST.
 
 Interrupt
    ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1. ``done`` is set by each integration-done event, ``overrun`` when a frame is abandoned or cut off, ``bist`` when BIST aborts an integration or frame.

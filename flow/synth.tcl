@@ -3,7 +3,17 @@ yosys -import
 source flow/kit.tcl
 source $::env(SETTINGS)
 
+# a layout whose settings give base defines is synthesized with them, and SYNTH_CURRENT names the folder of a
+# synthesis without them, the current release that a metal-only change of that layout is proved against
 set build build/$design
+set define_args {}
+if {[info exists ::env(SYNTH_CURRENT)]} {
+    set build $::env(SYNTH_CURRENT)
+} elseif {[info exists base_defines]} {
+    foreach define $base_defines {
+        lappend define_args -D $define
+    }
+}
 file mkdir $build/reports
 
 set libs [list [cell_lib slow] {*}[dict get $extra_libs slow]]
@@ -21,7 +31,7 @@ foreach lib $libs {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-read_slang --top $design --ignore-assertions -D SYNTHESIS {*}$rtl_files
+read_slang --top $design --ignore-assertions -D SYNTHESIS {*}$define_args {*}$rtl_files
 hierarchy -check -top $design
 
 # the rtl instantiates its clock gates and the revision's tie cells, and nothing may remove them

@@ -4,7 +4,11 @@ module corr_revision (
   output logic [7:0] revision
 );
 
+`ifdef CORR_RELEASE_1_3
   localparam logic [7:0] VALUE = 8'h01;
+`else
+  localparam logic [7:0] VALUE = 8'h02;
+`endif
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
     if (VALUE[bit_index]) begin : g_high

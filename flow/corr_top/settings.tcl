@@ -31,9 +31,17 @@ foreach file [lsort [glob rtl/corr_*.sv]] {
 set rtl_files [linsert [lsearch -all -inline -not $rtl_files rtl/corr_pkg.sv] 0 rtl/corr_pkg.sv]
 set synth_period_ps 7500
 
+# the base layers were laid for release 1.3, which had no BIST status bit and revision 0x01
+set base_defines {CORR_RELEASE_1_3}
+
 # constraints
 set sdc_func constraints/corr_top_func.sdc
 set sdc_shift constraints/corr_top_shift.sdc
+# a metal-only change brings the constraints of the cells that it joins
+if {[info exists ::env(ECO_SDC_FUNC)]} {
+    set sdc_func $::env(ECO_SDC_FUNC)
+    set sdc_shift $::env(ECO_SDC_SHIFT)
+}
 
 # floorplan
 set edge_space 20.16
