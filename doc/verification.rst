@@ -68,7 +68,7 @@ The first line of ``NAME.exp`` names the generator and the scenario. Each frame 
    * - ``seq``
      - sequence number, header bits 31:24
    * - ``must``
-     - 1 if the frame must arrive complete and match
+     - 1 if the frame must arrive complete and match, 2 if it is known to be lost and must not arrive, 0 otherwise
    * - ``hdr_mask``
      - mask under which the header is compared. Bits 1:0 are cleared where the model cannot predict ``bist`` or ``overrun``. The other 784 words are compared exactly.
    * - ``macs``
@@ -76,14 +76,18 @@ The first line of ``NAME.exp`` names the generator and the scenario. Each frame 
    * - ``steady``
      - 1 if the integration started at the boundary where the previous one ended, with no restart
 
-The checker looks up each complete frame by the current epoch and header bits 31:24. A frame that is not listed, or that differs in any compared bit, fails the run, and at ``end`` every frame with ``must`` = 1 must have arrived and matched. The sustained run prints ``FIGURE macs_per_cycle``, the sum of ``macs`` over its matched steady frames divided by 256 times their steps.
+The checker looks up each complete frame by the current epoch and header bits 31:24. A frame that is not listed, that has ``must`` = 2, or that differs in any compared bit, fails the run, and at ``end`` every frame with ``must`` = 1 must have arrived and matched. The sustained run prints ``FIGURE macs_per_cycle``, the sum of ``macs`` over its matched steady frames divided by 256 times their steps.
 
 Bench checks
 ~~~~~~~~~~~~
 
-Besides the frames, the bench checks the AHB-Lite protocol of every transfer, ``irq`` against each IRQ_STATUS read, STREAM reads across a compute reset and the BIST port.
+Besides the frames, the bench checks the AHB-Lite protocol of every transfer, ``irq`` against each IRQ_STATUS read, STREAM reads across a compute reset, ``bist_active`` in every STATUS read and the BIST port.
 
 A STREAM read that ends OKAY 4 or more ``fclk`` edges after ``crst_n`` fell, while ``crst_n`` is still low, fails the run. The fabric copy of the compute reset takes two edges and the response register a third, and from then on every STREAM read ends with ERROR, a waiting one included. The bench notes each read that is waiting when ``crst_n`` falls.
+
+Every STATUS read that ends OKAY is checked for ``bist_active`` (bit 5) against the bound of the Glenwood-CORR interface, Registers. The bench places each change of BIST_EN at edge E + 2 for a ``bist_en`` edge sampled at E, and at the fall of ``crst_n``, and numbers the ``fclk`` edges F1, F2 and so on after it. A read whose address phase is taken at F2 or earlier must return the old value, one at F4 or later the new value, and one at F3 may return either. From the fall of ``frst_n`` to 6 ``fclk`` edges after its release, 0 is also accepted.
+
+For every ``bist_en`` edge of a scenario the bench reads STATUS at each free ``fclk`` edge from the cycle before the edge until F6, as real AHB-Lite transfers that scenario transfers may delay. The background reader starts no STREAM read from 200 cycles before the edge until the probe ends, so that no waiting read holds the bus. A probe that has no read at F1 or F2 with the old value, or none at F4 to F6 with the new value, fails the run.
 
 A BIST write reaches all six SRAMs at once, so the BIST port cannot give them different contents. At the start of each BIST window the SRAMs still hold sums of functional dumps, and the bench first reads words 0 to 7 of both halves of every SRAM through both ports. When the six SRAMs do not all read alike, no two of them may read alike, which checks ``bist_sel``. The bench then writes through each port and reads back through the other, one read per edge with the data checked after edge P + 3:
 
@@ -152,7 +156,9 @@ Where a decision depends on where an event falls in its window, the generator st
 
 A frame has ``must`` = 1 when the background reader runs at rate 0 from the integration end until the read is complete by the bound above, and no reset, BIST or run end falls in that time. A frame is known to be lost when fewer than 785 words could have been pushed by its deadline, reset or BIST (16 words in the FIFO and at most one read a ``fclk`` cycle at the reader's rate). The deadline is the first dump of the integration after next. Other frames are listed with ``must`` = 0 and are compared if they arrive.
 
-The header flags of a frame follow from the fate of the frame before it in the same epoch. ``overrun`` is 1 after a frame abandoned at its deadline or cut off by a fabric reset and 0 after a delivered frame. ``bist`` is 1 when a BIST entry since the previous frame surely aborted a running integration or a frame in delivery. A flag is masked where the previous frame may or may not have been delivered, where a fabric reset cut no frame, after a frame cut off by BIST (``overrun``), and after a BIST entry that aborted nothing.
+The header flags of a frame follow from the fate of the frame before it in the same epoch. ``overrun`` is 1 after a frame abandoned at its deadline or cut off by a fabric reset, and 0 after a delivered frame or a frame cut off by BIST, which sets no ``overrun`` in the header or in IRQ_STATUS. ``bist`` is 1 when a BIST entry since the previous frame surely aborted a running integration or a frame in delivery. A flag is masked where the previous frame may or may not have been delivered, where a fabric reset cut no frame, and after a BIST entry that aborted nothing. A flag still pending at a header that may not have been pushed is carried to the next header, which is then masked unless its own flag is surely 1.
+
+STATUS ``bist_active`` of an ``rdchk`` is predicted from the address phase window of the read. BIST_EN changes at edge E + 2, the old value is certain up to 1 ``fclk`` cycle after that, and the new value from 4 ``fclk`` cycles after it. A read that may fall in between is refused. The stream index in STATUS is taken as 0 only outside the delivery of a frame, and also not after a frame that was not delivered, until the next frame has been read or a reset has cleared the index, since the slave keeps the index of the frame that was cut off until the reader meets the next header.
 
 Model rules beyond the interface
 --------------------------------
@@ -171,8 +177,6 @@ The interface leaves the following open. The model fixes them, and the design mu
      - an integration aborted by BIST or a compute reset takes no number. An abandoned or cut-off frame keeps its number.
    * - first frame of an epoch
      - ``overrun`` and ``bist`` are 0, since a compute reset clears them
-   * - frame cut off by BIST
-     - the next header carries ``bist``. Whether it also carries ``overrun`` is open, so the bit is masked.
    * - BIST or fabric reset that aborts nothing
      - no flag is predicted, and the bit is masked
    * - writes to CTRL, INT_STEPS, DELAY, IRQ_STATUS and IRQ_ENABLE during a compute reset
@@ -245,9 +249,9 @@ Every run starts with both resets low at edge 0 and writes the configuration aft
      - reader misaligned after an overrun, stale FIFO words read as a good frame after an overrun
      - 40,607
    * - bist
-     - BIST entered and left in dump windows, once while integrating, once while frame 0 is also in delivery, and once from 34874 to 35002 inside the dump window of the last step of the integration that ends at 34872, each with the SRAM comparison and the read-back across the ports. IRQ_STATUS shows the first, and after the third it shows ``bist`` without ``done``, since the integration is aborted as running and takes no sequence number. Frame 1 comes from the integration after it and carries ``bist``. Constant codes for 12,000 cycles of frame 1.
-     - BIST hand-over, BIST at the end of an integration
-     - 58,170
+     - BIST entered four times, each with the SRAM comparison, the read-back across the ports and the STATUS probes at both edges: while integrating, while frame 0 is in delivery, and with the rise sampled at A(m) + 131 and at A(m) + 132 of the integrations that end at 34872 and 51768. IRQ_STATUS shows ``bist`` and ``done`` without ``overrun`` after frame 0 is cut off, ``bist`` without ``done`` after the rise at A(m) + 131, and both after the one at A(m) + 132. Frame 1 is finished and aborted while waiting for delivery and must not arrive. Frame 2 arrives with sequence number 2, ``bist`` set and ``overrun`` compared clear. STATUS is read with ``bist_active`` set during the first window and clear after it, and ID once. Constant codes for 12,000 cycles of frame 2.
+     - BIST hand-over, BIST at the end of an integration, overrun after a BIST cut
+     - 75,322
    * - ahb_errors
      - reset values of every register, writes to read-only registers, unmapped and misaligned addresses, unused bits, INT_STEPS 63, 833,334, 1,048,575 and 0 refused and read back unchanged, 64 and 833,333 accepted, STREAM read with no frame and during an integration of 833,333 steps. No frame is read. The bench adds byte and halfword transfers.
      - a stream read holds the bus, INT_STEPS range
@@ -272,7 +276,7 @@ Constant codes in four frames bring every one of the 16 level counts above 12,28
      - 19,546 to 31,546
      - 2, 3, 0, 1
    * - bist
-     - 37,328 to 49,328
+     - 54,480 to 66,480
      - 3, 0, 1, 2
 
 Review cases
@@ -313,9 +317,9 @@ The later cases of the Glenwood-CORR design review were checked against the benc
      - the fabric copy of the compute reset on the STREAM path (FIFO read side neither cleared nor blocked, waiting read not ended, index kept)
      - ``BENCH FAIL cycle 17067: STREAM read at index 20: OKAY 6 fclk edges after crst_n fell``, and at cycle 17614 in reset_xfer
    * - BIST at the end of an integration
-     - bist, ``34874 bist 1 0``, ``35002 bist 0 0``, ``35100 rdchk 010 4``
+     - bist, ``35003 bist 1 0`` and ``51900 bist 1 0`` with the reads of 010 after them
      - BIST clearing ``dump_active``, so that the integration whose last dump BIST interrupts still ends with a frame
-     - ``BENCH FAIL cycle 35106: line 29 (read of 010): expected 00000004 got 00000005``, then frame 1 arrives as sequence 2
+     - ``BENCH FAIL cycle 52205: line 41 (read of 010): expected 00000005 got 00000007``, then frame 2 arrives as sequence 3
    * - transfer in the first cycle after ``frst_n`` rises
      - reset_fabric, ``17034 frst 1 0`` and ``17034 write 004 41`` with the reads after it
      - the held address phase, so the slave ignores an address phase that meets its registers in reset and keeps HREADYOUT at 1
@@ -405,9 +409,9 @@ With the ID register's revision in a module of its own (``corr_revision``), the 
 Limits
 ------
 
-All twelve runs take 373,128 ``cclk`` cycles together. An integration lasts at least 64 steps (16,384 cycles), and the first one starts 272 cycles after the compute reset is released. A frame has ``must`` = 1 only if the run lasts 26 steps (6,656 cycles) past its end, so a run with one checked frame takes at least 23,300 cycles. A reset, BIST entry or overrun that disturbs a frame in delivery needs a whole integration before it, and a checked frame after it costs a second one, about 40,300 cycles in all. To keep the bench short, only reset_compute, bist and overrun read a frame after the disturbed one. The BIST entry at the end of an integration adds a third integration to the bist run (16,640 cycles), because its outcome shows in the sequence number and header of the next frame. The other disturbed frames are followed by register reads alone:
+All twelve runs take 390,280 ``cclk`` cycles together. An integration lasts at least 64 steps (16,384 cycles), and the first one starts 272 cycles after the compute reset is released. A frame has ``must`` = 1 only if the run lasts 26 steps (6,656 cycles) past its end, so a run with one checked frame takes at least 23,300 cycles. A reset, BIST entry or overrun that disturbs a frame in delivery needs a whole integration before it, and a checked frame after it costs a second one, about 40,300 cycles in all. To keep the bench short, only reset_compute, bist and overrun read a frame after the disturbed one. The two BIST entries at the end of an integration add two integrations to the bist run (33,792 cycles), because their outcomes show in the sequence number and header of the next frame. They are part of the bist run and not a run of their own, since the sign-off takes at most twelve runs. The other disturbed frames are followed by register reads alone:
 
 - the frame cut off by ``frst_n`` in reset_fabric. The ``overrun`` flag of the next header, and the end of the running integration once ``run`` = 0 arrives, are not checked.
 - the frame cut off by the first compute reset of reset_xfer. The compute side's configuration after the sweeps that follow is seen only as ``cfg_busy`` and ``running`` in STATUS.
 
-The header that follows a frame carrying ``overrun`` is not checked for a cleared flag. Cross products and USB switched on between integrations are checked in the new frame only (overrun), since the old frame is lost there. The idle run checks zero sums in one SRAM half. No frame is read between the two resets of reset_both. IRQ_STATUS bits that are set are cleared by writing 1 in reset_compute (done) and bist (``bist``), while ahb_errors writes 1 with nothing set.
+The header that follows a frame carrying ``overrun`` is not checked for a cleared flag. Cross products and USB switched on between integrations are checked in the new frame only (overrun), since the old frame is lost there. The idle run checks zero sums in one SRAM half. No frame is read between the two resets of reset_both. IRQ_STATUS bits that are set are cleared by writing 1 in reset_compute (done) and bist (done and ``bist``), while ahb_errors writes 1 with nothing set.

@@ -45,6 +45,13 @@ DUMP_ZONE = 220
 DUMP_COMPLETE = 132
 MIN_BIST = 128
 
+# BIST_EN follows a bist_en edge sampled at E after edge E + 2 and reaches STATUS through two fabric
+# stages, so a read taken at the second fclk edge after that still sees the old value and one taken
+# at the fourth sees the new one.
+BIST_EN_LAG = 2
+STATUS_OLD = FCLK
+STATUS_NEW = 4 * FCLK
+
 ADDR_CTRL = 0x000
 ADDR_INT_STEPS = 0x004
 ADDR_DELAY = 0x008
@@ -56,7 +63,7 @@ ADDR_STREAM = 0x020
 REGISTERS = (ADDR_CTRL, ADDR_INT_STEPS, ADDR_DELAY, ADDR_STATUS, ADDR_IRQ_STATUS,
              ADDR_IRQ_ENABLE, ADDR_ID, ADDR_STREAM)
 ID_FIXED = 0x434F52
-REVISION = 0x01
+REVISION = 0x02
 ID_VALUE = ID_FIXED << 8 | REVISION
 
 COMMANDS = ('crst', 'frst', 'seed', 'smp', 'blank', 'sync', 'bist', 'write', 'wrerr',
@@ -456,8 +463,8 @@ class CorrRun:
                     raise ScenarioError(window.fall_line, 'BIST shorter than %d cycles' % MIN_BIST)
             previous = value
         for window in self.bist_windows:
-            if self.compute_in_reset(window.rise) or (window.fall is not None and any(
-                    window.rise < e.start < window.fall for e in self.epochs)):
+            fall = window.fall if window.fall is not None else INFINITY
+            if self.compute_in_reset(window.rise) or any(window.rise < e.start < fall for e in self.epochs):
                 raise ScenarioError(window.rise_line, 'BIST overlaps a compute reset')
 
     def _syncs(self):
@@ -737,7 +744,7 @@ class CorrRun:
                         frame.fate = 'uncertain'
                     frame.cause = killer[0]
                     frame.settle = self._drain(killer)
-                frame.must = int(frame.fate == 'delivered')
+                frame.must = {'delivered': 1, 'lost': 2}.get(frame.fate, 0)
                 frame.header_pushed = killer[1] > max(ready, previous_settle) + 2 * STEP_CYCLES
                 previous_settle = frame.settle
 
@@ -771,7 +778,11 @@ class CorrRun:
                     frame.overrun = 0
                 elif previous.fate == 'lost' and previous.cause in ('deadline', 'frst'):
                     frame.overrun = 1
+                elif previous.cause == 'bist':
+                    frame.overrun = 0
                 else:
+                    overrun_mask = True
+                if previous is not None and not previous.header_pushed and (previous.overrun or not previous.mask & 1):
                     overrun_mask = True
 
                 # fabric resets that cut no frame
@@ -795,7 +806,9 @@ class CorrRun:
                         frame.bist = 1
                     else:
                         bist_mask = True
-                if previous is not None and not previous.header_pushed and (previous.bist or not previous.mask & 2):
+                if frame.bist:
+                    bist_mask = False
+                elif previous is not None and not previous.header_pushed and (previous.bist or not previous.mask & 2):
                     bist_mask = True
                 if overrun_mask:
                     frame.overrun = 0
@@ -896,6 +909,64 @@ class CorrRun:
             resets_maybe.append(Window(epoch.start - 1, release + 16))
         return busy_config, running_sure, running_maybe, resets_sure, resets_maybe
 
+    def _bist_changes(self):
+        # (time, value) of each change of BIST_EN, counted in cclk edges. crst_n falls half a cycle
+        # before the edge of its command.
+        changes = []
+        for w in self.bist_windows:
+            changes.append((w.rise + BIST_EN_LAG, 1))
+            if w.fall is not None:
+                changes.append((w.fall + BIST_EN_LAG, 0))
+        for epoch in self.epochs[1:]:
+            if any(w.rise < epoch.start and (w.fall is None or w.fall > epoch.start) for w in self.bist_windows):
+                changes.append((epoch.start - 0.5, 0))
+        return sorted(changes)
+
+    def _bist_active_at(self, time):
+        values = {0}
+        for when, value in self._bist_changes():
+            if time <= when + STATUS_OLD:
+                break
+            if time < when + STATUS_NEW:
+                values = values | {value}
+                break
+            values = {value}
+        # the synchronizer is held at 0 by a fabric reset and takes BIST_EN again after it
+        for y, release, _, _ in self.fabric_resets:
+            if y <= time <= release + 6 * FCLK:
+                values = values | {0}
+        return values
+
+    def _bist_active_values(self, lo, hi):
+        times = {lo, hi}
+        for when, _ in self._bist_changes():
+            for time in (when + STATUS_OLD, when + STATUS_NEW):
+                if lo < time < hi:
+                    times.add(time)
+        for y, release, _, _ in self.fabric_resets:
+            if lo < y < hi:
+                times.add(y)
+        values = set()
+        for time in times:
+            values |= self._bist_active_at(time)
+        return values
+
+    def _stale_index_windows(self):
+        # the index keeps its place in a frame that was not delivered until the reader meets the next header
+        windows = []
+        for epoch in self.epochs:
+            for i, frame in enumerate(epoch.frames):
+                if frame.fate == 'delivered':
+                    continue
+                later = epoch.frames[i + 1:]
+                end = later[0].settle if later else epoch.stop + 16
+                for y, release, _, _ in self.fabric_resets:
+                    if frame.last <= y < end:
+                        end = release + 16
+                        break
+                windows.append(Window(frame.last, end))
+        return windows
+
     def _irq_events(self):
         events = {0: [], 1: [], 2: []}
         for frame in self.frames():
@@ -903,7 +974,7 @@ class CorrRun:
             kind, lo, hi = frame.killer
             if frame.fate == 'lost' and kind == 'deadline':
                 events[1].append(Event(lo, hi + 64, 1, True, 0))
-            elif frame.fate != 'delivered' and kind != 'end':
+            elif frame.fate != 'delivered' and kind not in ('end', 'bist'):
                 events[1].append(Event(frame.last, hi + 150, 1, False, 0))
         for y, release, _, _ in self.fabric_resets:
             if self._possible(self.busy, y - 8, release + 16):
@@ -968,12 +1039,13 @@ class CorrRun:
                 else:
                     bits[3] = {0, 1} if self._possible(resets_maybe, lo, hi) else {0}
                 bits[4] = self._bit_values(irq[1], lo, hi, c.line)
-                index_known = not self._possible(self.busy, lo, hi)
+                bits[5] = self._bist_active_values(t.start_lo, t.end_hi - FCLK)
+                index_known = not self._possible(self.busy + self._stale_index_windows(), lo, hi)
                 if not index_known:
                     raise ScenarioError(c.line, 'stream index not predictable here')
-                expected = c.b & ~0x1F
+                expected = c.b & ~0x3F
                 if expected:
-                    raise ScenarioError(c.line, 'STATUS bits 31:5 read 0 here')
+                    raise ScenarioError(c.line, 'STATUS bits 31:6 read 0 here')
             else:
                 for bit in range(3):
                     bits[bit] = self._bit_values(irq[bit], lo, hi, c.line)

@@ -22,7 +22,7 @@ def expected_text(name, run):
         lines.append('frame %d %d %d %08x %d %d' % (frame.epoch.index, frame.seq, frame.must, frame.mask,
                                                     frame.macs, frame.steady))
         lines.extend('%08x' % word for word in frame.words)
-        if frame.must and frame.steady:
+        if frame.must == 1 and frame.steady:
             steady_macs += frame.macs
             steady_slots += 256 * frame.steps
     lines.append('figure cycles %d' % run.length)
@@ -47,7 +47,7 @@ def generate(names, folder, timeline):
             handle.write(expected_text(name, run))
         frames = run.frames()
         print('%-14s %7d cycles %3d frames %3d must  %5.1f s' % (
-            name, run.length, len(frames), sum(f.must for f in frames), time.time() - start))
+            name, run.length, len(frames), sum(f.must == 1 for f in frames), time.time() - start))
         if timeline:
             print(run.timeline_text())
     print('all cases in %.1f s' % (time.time() - total))
