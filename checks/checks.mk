@@ -5,13 +5,19 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # inputs and limits are read from the environment or the make command line, else from each script's defaults
 
+# the release's top is the metal-only change on release 1.3's base layers, with the constraints of the cells it joins
+RELEASE_TOP ?= build/corr_top_eco
+RELEASE_ENV = TOP_NETLIST=$(RELEASE_TOP)/final.v TOP_SPEF=$(RELEASE_TOP)/final.spef TOP_ODB=$(RELEASE_TOP)/final.odb \
+	TOP_GDS=$(RELEASE_TOP)/final.gds HANDOFF_DEF=$(RELEASE_TOP)/final.def \
+	ECO_SDC_FUNC=constraints/corr_top_eco_func.sdc ECO_SDC_SHIFT=constraints/corr_top_eco_shift.sdc
+
 .PHONY: checks check-flat check-skew check-utilization check-tm2 check-spares skew-trace checks-selftest
 
 # every check runs, and the target fails after them if one has failed
 checks:
 	@failed=0; \
 	for target in check-flat check-skew check-utilization check-tm2 check-spares; do \
-		$(MAKE) --no-print-directory $$target || failed=1; \
+		$(MAKE) --no-print-directory $$target $(RELEASE_ENV) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -20,7 +26,7 @@ checks:
 own-checks:
 	@failed=0; \
 	for target in checks check-power scan-tile scan-top check-handoff; do \
-		$(MAKE) --no-print-directory $$target || failed=1; \
+		$(MAKE) --no-print-directory $$target $(RELEASE_ENV) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -38,14 +44,14 @@ check-tm2:
 
 # every spare where the placement put it, fixed, with its inputs on its cluster's holding ties and its outputs open
 SPARES_TILE_DEF ?= build/corr_tile/final.def
-SPARES_TOP_DEF ?= build/corr_top/final.def
+SPARES_TOP_DEF ?= $(RELEASE_TOP)/final.def
 SPARES_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 check-spares:
 	@mkdir -p build/checks/spares
 	@failed=0; \
 	$(PYTHON) flow/spares_list.py --def $(SPARES_TILE_DEF) --lef $(SPARES_LEF) --out build/checks/spares/corr_tile.csv \
 		--summary build/checks/spares/corr_tile.txt || failed=1; \
-	$(PYTHON) flow/spares_list.py --def $(SPARES_TOP_DEF) --lef $(SPARES_LEF) --metal-bits 'u_ahb.u_revision.g_bit*' \
+	$(PYTHON) flow/spares_list.py --used --def $(SPARES_TOP_DEF) --lef $(SPARES_LEF) --metal-bits 'u_ahb.u_revision.g_bit*' \
 		--out build/checks/spares/corr_top.csv --summary build/checks/spares/corr_top.txt || failed=1; \
 	exit $$failed
 
@@ -54,6 +60,18 @@ check-spares:
 skew-trace:
 	SKEW_BEFORE=$(SKEW_BEFORE) SKEW_AFTER=$(SKEW_AFTER) THREADS=$(THREADS) \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/skew_trace.tcl
+
+# the three worst setup paths at the slow corner and hold paths at the fast corner, with the cells on each, for a
+# build folder of the top (WORST_PATHS_TOP) and of the tile (WORST_PATHS_TILE)
+WORST_PATHS_TOP ?= build/corr_top
+WORST_PATHS_TILE ?= build/corr_tile
+WORST_PATHS_REPORT ?= $(WORST_PATHS_TOP)/reports/worst_paths.txt
+.PHONY: worst-paths
+worst-paths:
+	TOP_NETLIST=$(WORST_PATHS_TOP)/final.v TOP_SPEF=$(WORST_PATHS_TOP)/final.spef \
+		TILE_NETLIST=$(WORST_PATHS_TILE)/final.v TILE_SPEF=$(WORST_PATHS_TILE)/final.spef \
+		WORST_PATHS_REPORT=$(WORST_PATHS_REPORT) THREADS=$(THREADS) \
+		$(STA) -no_init -no_splash -exit checks/worst_paths.tcl
 
 # bad inputs
 # $(call fails,NAME,MAKE ARGUMENTS): the check must fail on its bad input, and with a figure, so not for want of an input

@@ -11,8 +11,9 @@ ACTIVITY_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) checks/activity/act
 	checks/activity/trace.vlt checks/activity/bench.sh
 
 # the final netlists and their parasitics once the layouts exist, the synthesized netlists until then
-power_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/1_synth.v)
-power_spef = $(if $(wildcard build/$(1)/final.v),$(wildcard build/$(1)/final.spef))
+power_build = $(if $(filter corr_top,$(1)),$(RELEASE_TOP),build/$(1))
+power_netlist = $(firstword $(wildcard $(call power_build,$(1))/final.v) build/$(1)/1_synth.v)
+power_spef = $(if $(wildcard $(call power_build,$(1))/final.v),$(wildcard $(call power_build,$(1))/final.spef))
 
 # $(call power_check,ACTIVITY_DIR)
 power_check = ACTIVITY_DIR=$(1) REPORT=$(1)/report.txt \

@@ -148,6 +148,13 @@ with open(arguments.summary, "w") as out:
               f"99% {distances[int(0.99 * (len(distances) - 1))]:.0f} um, most {distances[-1]:.0f} um\n")
     for master in sorted(by_cell):
         out.write(f"  {master} {by_cell[master]}\n")
+    if arguments.used:
+        taken = [row for row in spares if row[-1]]
+        left = [row for row in usable if not row[-1]]
+        out.write(f"used by metal-only changes {len(taken)}, left {len(left)} of {len(usable)} "
+                  f"({100 * len(left) / (len(logic) + len(spares)):.2f}% of the level's cells)\n")
+        for row in taken:
+            out.write(f"  {row[0]} ({row[1]}): {row[-1]}\n")
     out.write(f"problems {len(problems)}\n")
     for problem in problems[:50]:
         out.write(f"  {problem}\n")

@@ -10,6 +10,8 @@ TOP_THREADS ?= 8
 $(TOP)/%: override THREADS = $(TOP_THREADS)
 TOP_STAMPS := $(TOP)/stamps
 HANDOFF := build/handoff
+# the base layers' own views; the release's views in build/handoff come from the metal-only change
+TOP_HANDOFF := $(TOP)/handoff
 TOP_SETTINGS ?= flow/corr_top/settings.tcl
 TOP_ENV = SETTINGS=$(TOP_SETTINGS)
 TOP_RTL := $(filter-out rtl/corr_tile.sv rtl/corr_lag.sv rtl/corr_dump.sv rtl/corr_delay_line.sv,$(wildcard rtl/corr_*.sv))
@@ -37,7 +39,7 @@ endif
 TOP_REPORTS = $(foreach mode,func shift,$(TOP)/reports/$(1)_$(mode).metrics $(if $(2),$(TOP)/reports/$(1)_$(mode)_fast.metrics))
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-picture top-cts top-route top-final top-gds \
-	top-routed-picture handoff
+	top-routed-picture top-handoff handoff
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -50,9 +52,9 @@ top-route: $(TOP)/6_route.odb $(call TOP_REPORTS,6_route,fast)
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v $(call TOP_REPORTS,final,fast)
 top-gds: $(TOP)/final.gds
 top-routed-picture: $(TOP)/reports/routed.png
-handoff: $(HANDOFF)/corr_top_spares.csv $(HANDOFF)/corr_tile_spares.csv $(HANDOFF)/corr_top.gds $(HANDOFF)/corr_top.lef $(HANDOFF)/corr_top.v $(HANDOFF)/corr_top.sdc $(HANDOFF)/corr_top_shift.sdc \
-	$(foreach corner,$(TOP_CORNERS),$(HANDOFF)/corr_top_$(corner).lib $(HANDOFF)/corr_top_$(corner)_early.lib \
-		$(HANDOFF)/corr_top_$(corner).spef)
+top-handoff: $(TOP_HANDOFF)/corr_top_spares.csv $(TOP_HANDOFF)/corr_top.gds $(TOP_HANDOFF)/corr_top.lef $(TOP_HANDOFF)/corr_top.v $(TOP_HANDOFF)/corr_top.sdc $(TOP_HANDOFF)/corr_top_shift.sdc \
+	$(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/corr_top_$(corner).lib $(TOP_HANDOFF)/corr_top_$(corner)_early.lib \
+		$(TOP_HANDOFF)/corr_top_$(corner).spef)
 
 $(TOP)/tile_placeholder.lef: flow/corr_top/tile_placeholder.py rtl/corr_tile.sv flow/corr_tile/settings.tcl
 	@mkdir -p $(TOP)
@@ -164,63 +166,82 @@ $(TOP_STAMPS)/placed_picture: $(TOP_STAMPS)/4_place FORCE
 $(TOP)/reports/placed.png: $(TOP_STAMPS)/placed_picture | $(TOP)/4_place.odb
 	$(call openroad,flow/corr_top/picture.tcl,$(TOP)/logs/picture.log,$(TOP_ENV) STAGE=4_place KLAYOUT=$(KLAYOUT))
 
-$(TOP_STAMPS)/routed_picture: $(TOP_STAMPS)/gds FORCE
-	$(call stamp,$@,$< flow/corr_top/routed_picture.py)
+# $(call routed_picture,BUILD,STAMPS): the routed picture of a build's GDS
+define routed_picture
+$(2)/routed_picture: $(2)/gds FORCE
+	$$(call stamp,$$@,$$< flow/corr_top/routed_picture.py)
 
-$(TOP)/reports/routed.png: $(TOP_STAMPS)/routed_picture | $(TOP)/final.gds
-	@echo "flow/corr_top/routed_picture.py -> $(TOP)/logs/routed_picture.log"
-	@$(KLAYOUT) -zz -r flow/corr_top/routed_picture.py -rd gds=$(TOP)/final.gds -rd image=$@ \
-		>$(TOP)/logs/routed_picture.log 2>&1 \
-		|| { tail -n 30 $(TOP)/logs/routed_picture.log; echo "failed, see $(TOP)/logs/routed_picture.log"; exit 1; }
+$(1)/reports/routed.png: $(2)/routed_picture | $(1)/final.gds
+	@echo "flow/corr_top/routed_picture.py -> $(1)/logs/routed_picture.log"
+	@$$(KLAYOUT) -zz -r flow/corr_top/routed_picture.py -rd gds=$(1)/final.gds -rd image=$$@ \
+		>$(1)/logs/routed_picture.log 2>&1 \
+		|| { tail -n 30 $(1)/logs/routed_picture.log; echo "failed, see $(1)/logs/routed_picture.log"; exit 1; }
+endef
+$(eval $(call routed_picture,$(TOP),$(TOP_STAMPS)))
 
 # hand-off views of the top, each liberty in a session with its corner alone
 $(TOP_STAMPS)/handoff_gds: $(TOP_STAMPS)/gds FORCE
 	$(call stamp,$@,$<)
 
-$(HANDOFF)/corr_top.gds: $(TOP_STAMPS)/handoff_gds | $(TOP)/final.gds
-	@mkdir -p $(HANDOFF)
+$(TOP_HANDOFF)/corr_top.gds: $(TOP_STAMPS)/handoff_gds | $(TOP)/final.gds
+	@mkdir -p $(TOP_HANDOFF)
 	cp $(TOP)/final.gds $@
 
 $(TOP_STAMPS)/handoff: $(TOP_STAMPS)/final FORCE
 	$(call stamp,$@,$< flow/corr_top/handoff.tcl flow/lef_antenna.py $(TOP_COMMON) $(TOP_SDC))
 
-$(HANDOFF)/corr_top.lef $(HANDOFF)/corr_top.v $(HANDOFF)/corr_top.sdc &: $(TOP_STAMPS)/handoff | $(TOP)/final.odb
-	@mkdir -p $(HANDOFF)
-	$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff.log,$(TOP_ENV) HANDOFF=$(HANDOFF))
+$(TOP_HANDOFF)/corr_top.lef $(TOP_HANDOFF)/corr_top.v $(TOP_HANDOFF)/corr_top.sdc &: $(TOP_STAMPS)/handoff | $(TOP)/final.odb
+	@mkdir -p $(TOP_HANDOFF)
+	$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff.log,$(TOP_ENV) HANDOFF=$(TOP_HANDOFF))
 
-$(HANDOFF)/corr_top_shift.sdc: $(TOP_STAMPS)/handoff | $(TOP)/final.odb
-	@mkdir -p $(HANDOFF)
-	$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff_shift.log,$(TOP_ENV) HANDOFF=$(HANDOFF) MODE=shift)
+$(TOP_HANDOFF)/corr_top_shift.sdc: $(TOP_STAMPS)/handoff | $(TOP)/final.odb
+	@mkdir -p $(TOP_HANDOFF)
+	$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff_shift.log,$(TOP_ENV) HANDOFF=$(TOP_HANDOFF) MODE=shift)
 
 # $(call top_view,CORNER)
 define top_view
 $(TOP_STAMPS)/handoff_$(1): $(TOP_STAMPS)/final FORCE
 	$$(call stamp,$$@,$$< flow/corr_top/handoff.tcl $(TOP_COMMON) $(TOP_SDC))
 
-$(HANDOFF)/corr_top_$(1).lib $(HANDOFF)/corr_top_$(1)_early.lib $(HANDOFF)/corr_top_$(1).spef &: $(TOP_STAMPS)/handoff_$(1) | $(TOP)/final.odb
-	@mkdir -p $(HANDOFF)
-	$$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff_$(1).log,$(TOP_ENV) HANDOFF=$(HANDOFF) CORNER=$(1))
+$(TOP_HANDOFF)/corr_top_$(1).lib $(TOP_HANDOFF)/corr_top_$(1)_early.lib $(TOP_HANDOFF)/corr_top_$(1).spef &: $(TOP_STAMPS)/handoff_$(1) | $(TOP)/final.odb
+	@mkdir -p $(TOP_HANDOFF)
+	$$(call openroad,flow/corr_top/handoff.tcl,$(TOP)/logs/handoff_$(1).log,$(TOP_ENV) HANDOFF=$(TOP_HANDOFF) CORNER=$(1))
 endef
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_view,$(corner))))
+
+# the release's hand-off: the tile's spares and the views of the metal-only change
+handoff: $(HANDOFF)/corr_tile_spares.csv top-metal-eco-handoff
 
 # metal-only eco of a released top, in a build of its own
 # the start is read and never made here, since an eco is judged against the layout that was released
 TOP_ECO_START ?= $(TOP)/final.odb
 TOP_ECO_ACTIV ?= $(dir $(TOP_ECO_START))final_activ.gds
+# release 1.4 is release 1.3's base layers with the edits and constraints below, and its views are the hand-off
 TOP_ECO_BUILD ?= build/corr_top_eco
-TOP_ECO_EDITS ?=
+TOP_ECO_EDITS ?= flow/corr_top/eco/release_1_4.edits
+TOP_ECO_SDC_FUNC ?= constraints/corr_top_eco_func.sdc
+TOP_ECO_SDC_SHIFT ?= constraints/corr_top_eco_shift.sdc
 TOP_ECO_THREADS ?= 8
 $(TOP_ECO_BUILD)/%: override THREADS = $(TOP_ECO_THREADS)
 TOP_ECO_STAMPS := $(TOP_ECO_BUILD)/stamps
-TOP_ECO_HANDOFF := $(TOP_ECO_BUILD)/handoff
-TOP_ECO_ENV = $(TOP_ENV) ECO_BUILD=$(TOP_ECO_BUILD)
+TOP_ECO_HANDOFF := $(if $(filter build/corr_top_eco,$(TOP_ECO_BUILD)),$(HANDOFF),$(TOP_ECO_BUILD)/handoff)
+TOP_ECO_INPUTS := $(TOP_ECO_SDC_FUNC) $(TOP_ECO_SDC_SHIFT) $(TOP_SDC)
+TOP_ECO_ENV = $(TOP_ENV) ECO_BUILD=$(TOP_ECO_BUILD) ECO_SDC_FUNC=$(TOP_ECO_SDC_FUNC) ECO_SDC_SHIFT=$(TOP_ECO_SDC_SHIFT)
 ifeq ($(abspath $(TOP_ECO_BUILD)),$(abspath $(TOP)))
 $(error TOP_ECO_BUILD is the release's build, and an eco writes into a build of its own)
 endif
 
 .PHONY: top-metal-eco top-metal-eco-handoff
 
-top-metal-eco: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.gds top-metal-eco-handoff
+top-metal-eco: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/synth/1_synth.v top-metal-eco-handoff
+
+# the current rtl's synthesis, which the change is proved equal to
+$(TOP_ECO_STAMPS)/synth: FORCE
+	$(call stamp,$@,flow/synth.tcl $(TOP_COMMON) $(TOP_RTL) $(TOP_TILE_VIEWS))
+
+$(TOP_ECO_BUILD)/synth/1_synth.v: $(TOP_ECO_STAMPS)/synth
+	@mkdir -p $(TOP_ECO_BUILD)/logs
+	$(call yosys,flow/synth.tcl,$(TOP_ECO_BUILD)/logs/synth.log,$(TOP_ENV) SYNTH_CURRENT=$(TOP_ECO_BUILD)/synth)
 top-metal-eco-handoff: $(TOP_ECO_HANDOFF)/corr_top_spares.csv $(TOP_ECO_HANDOFF)/corr_top.gds $(TOP_ECO_HANDOFF)/corr_top.lef $(TOP_ECO_HANDOFF)/corr_top.v \
 	$(TOP_ECO_HANDOFF)/corr_top.sdc $(TOP_ECO_HANDOFF)/corr_top_shift.sdc \
 	$(foreach corner,$(TOP_CORNERS),$(TOP_ECO_HANDOFF)/corr_top_$(corner).lib $(TOP_ECO_HANDOFF)/corr_top_$(corner)_early.lib \
@@ -229,8 +250,8 @@ top-metal-eco-handoff: $(TOP_ECO_HANDOFF)/corr_top_spares.csv $(TOP_ECO_HANDOFF)
 $(TOP_ECO_STAMPS)/metal_eco: FORCE
 	$(if $(TOP_ECO_EDITS),,$(error TOP_ECO_EDITS names no edit list))
 	$(call stamp,$@,$(TOP_ECO_START) $(TOP_ECO_ACTIV) $(TOP_ECO_EDITS) flow/corr_top/metal_eco.tcl flow/corr_top/metal_eco_extract.tcl \
-		flow/corr_top/route_round.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl flow/corr_top/stream.py $(TOP_COMMON) \
-		$(TOP_TILE_VIEWS) $(TILE_GDS) $(SRAM_GDS) $(CELL_GDS))
+		flow/corr_top/metal_eco_timing.tcl flow/corr_top/route_round.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl \
+		flow/corr_top/stream.py $(TOP_COMMON) $(TOP_ECO_INPUTS) $(TOP_TILE_VIEWS) $(TILE_GDS) $(SRAM_GDS) $(CELL_GDS))
 
 $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.v $(TOP_ECO_BUILD)/final.spef \
 		$(TOP_ECO_BUILD)/final_activ.gds $(TOP_ECO_BUILD)/reports/metal_eco.rpt &: $(TOP_ECO_STAMPS)/metal_eco
@@ -256,7 +277,7 @@ $(TOP_ECO_HANDOFF)/corr_top.gds: $(TOP_ECO_STAMPS)/handoff_gds | $(TOP_ECO_BUILD
 	cp $(TOP_ECO_BUILD)/final.gds $@
 
 $(TOP_ECO_STAMPS)/handoff: $(TOP_ECO_STAMPS)/metal_eco FORCE
-	$(call stamp,$@,$< flow/corr_top/handoff.tcl flow/corr_top/metal_eco_handoff.tcl flow/lef_antenna.py $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$@,$< flow/corr_top/handoff.tcl flow/corr_top/metal_eco_handoff.tcl flow/lef_antenna.py $(TOP_COMMON) $(TOP_ECO_INPUTS))
 
 $(TOP_ECO_HANDOFF)/corr_top.lef $(TOP_ECO_HANDOFF)/corr_top.v $(TOP_ECO_HANDOFF)/corr_top.sdc &: $(TOP_ECO_STAMPS)/handoff | $(TOP_ECO_BUILD)/final.odb
 	@mkdir -p $(TOP_ECO_HANDOFF)
@@ -278,7 +299,7 @@ $(TOP_ECO_HANDOFF)/corr_top_spares.csv: $(TOP_ECO_STAMPS)/spares | $(TOP_ECO_BUI
 # $(call top_eco_view,CORNER)
 define top_eco_view
 $(TOP_ECO_STAMPS)/handoff_$(1): $(TOP_ECO_STAMPS)/metal_eco FORCE
-	$$(call stamp,$$@,$$< flow/corr_top/handoff.tcl flow/corr_top/metal_eco_handoff.tcl $(TOP_COMMON) $(TOP_SDC))
+	$$(call stamp,$$@,$$< flow/corr_top/handoff.tcl flow/corr_top/metal_eco_handoff.tcl $(TOP_COMMON) $(TOP_ECO_INPUTS))
 
 $(TOP_ECO_HANDOFF)/corr_top_$(1).lib $(TOP_ECO_HANDOFF)/corr_top_$(1)_early.lib $(TOP_ECO_HANDOFF)/corr_top_$(1).spef &: $(TOP_ECO_STAMPS)/handoff_$(1) | $(TOP_ECO_BUILD)/final.odb
 	@mkdir -p $(TOP_ECO_HANDOFF)
@@ -286,13 +307,15 @@ $(TOP_ECO_HANDOFF)/corr_top_$(1).lib $(TOP_ECO_HANDOFF)/corr_top_$(1)_early.lib 
 endef
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_eco_view,$(corner))))
 
+$(eval $(call routed_picture,$(TOP_ECO_BUILD),$(TOP_ECO_STAMPS)))
+
 # the spare cells of each level, listed from its final def, with the check that the flow kept them as placed
 CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 $(TOP_STAMPS)/spares: $(TOP_STAMPS)/final FORCE
 	$(call stamp,$@,$< flow/spares_list.py)
 
-$(HANDOFF)/corr_top_spares.csv: $(TOP_STAMPS)/spares | $(TOP)/final.def
-	@mkdir -p $(HANDOFF)
+$(TOP_HANDOFF)/corr_top_spares.csv: $(TOP_STAMPS)/spares | $(TOP)/final.def
+	@mkdir -p $(TOP_HANDOFF)
 	$(PYTHON) flow/spares_list.py --def $(TOP)/final.def --lef $(CELL_LEF) --metal-bits 'u_ahb.u_revision.g_bit*' \
 		--out $@ --summary $(TOP)/reports/spares.txt
 

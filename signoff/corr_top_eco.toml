@@ -5,11 +5,12 @@ design = "designs/corr_top.json"
 # a 2.7 x 2.6 mm die with six hardened tiles: the layout checks run several times longer than on a block
 patience = 3
 
-# the eco build, the released layout that it starts from, and the netlist of the changed RTL for the equivalence check
+# release 1.4: the metal-only change, the base layers of release 1.3 that it starts from, and the synthesis of the
+# current RTL for the equivalence check
 [vars]
 eco = "build/corr_top_eco"
 start = "build/corr_top/final.odb"
-synth = "build/corr_top/1_synth.v"
+synth = "build/corr_top_eco/synth/1_synth.v"
 
 [files]
 synth = "$synth"
@@ -34,13 +35,14 @@ top = "corr_tb"
 files = ["tb/corr_tb_ahb_monitor.sv", "tb/corr_tb_bist.sv", "tb/corr_tb.sv", "tb/corr_tb_gates.sv"]
 plusargs = ["+test=idle"]
 
+# each mode's constraints with the exception of the synchronizer that the change joins
 [[mode]]
 name = "func"
-sdc = ["constraints/corr_top_func.sdc"]
+sdc = ["constraints/corr_top_eco_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/corr_top_shift.sdc"]
+sdc = ["constraints/corr_top_eco_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -113,6 +115,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; functional mode holds scan_en and scan_mode low"
 
+# STATUS bit 5 read as 0: the bist run's probes around each BIST edge must catch it
+[[fault]]
+patch = "tests/faults/bist_status_stuck.patch"
+fails = "bench:test=bist"
+
 # the AHB-Lite slave takes HTRANS[1] alone and ignores HBURST and HPROT (Glenwood-CORR interface, AHB-Lite slave)
 [[allow]]
 what = "unread_input"
@@ -124,6 +131,13 @@ reason = "the slave treats BUSY as IDLE and needs neither burst nor protection i
 scheme = "synchroniser"
 from = ["u_bist_sync.toggle", "u_cfg_xfer.ack", "u_cfg_xfer.req", "u_done_sync.toggle", "u_fifo.rd_gray", "u_fifo.wr_gray", "u_overrun_sync.toggle", "u_readout.delivering", "u_timer.run"]
 reason = "two-stage synchronizers: event toggles, the configuration handshake, Gray FIFO pointers and the status levels"
+
+# release 1.4's STATUS bit 5, from the spare flops of the fabric synchronizers' cluster
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.en_delay[2]"]
+to = ["spare_fabric_sync_dfr_0"]
+reason = "the macros' BIST_EN as a level into a two-stage fabric synchronizer, read in STATUS bit 5"
 
 [[crossing]]
 scheme = "reset"

@@ -349,6 +349,30 @@ if {[catch {exec env ODB=$eco/metal_eco.odb FILL=$fill_file SPEF=$eco/metal_eco.
 }
 lap extraction
 
+# setup at the slow corner and hold at the fast corner, each corner and mode in a session of its own
+set sessions {}
+foreach {corner mode} {slow func slow shift fast func fast shift} {
+    set log $build/logs/metal_eco.timing_${corner}_$mode.log
+    set command [list env CORNER=$corner MODE=$mode openroad -no_init -no_splash -threads 2 -exit flow/corr_top/metal_eco_timing.tcl]
+    lappend sessions $corner $mode $log [open "|$command >& $log" w]
+}
+set timing {}
+foreach {corner mode log channel} $sessions {
+    catch {close $channel}
+    if {![regexp -line {^RESULT (\S+) (\S+)$} [exec cat $log] -> slack negative]} {
+        lappend faults "timing at the $corner corner in $mode mode: no result, see $log"
+        continue
+    }
+    lappend timing [list $corner $mode $slack $negative]
+    if {$slack < 0} {
+        lappend faults "[dict get {slow setup fast hold} $corner] slack $slack ns at the $corner corner in $mode mode, see $reports/metal_eco_${mode}_$corner.rpt"
+    }
+}
+if {[llength $faults]} {
+    error "metal eco: [join $faults {, }]"
+}
+lap timing
+
 read_fill $fill_file fill
 set fill_after [dict create]
 foreach fill [$block getFills] {
@@ -393,6 +417,12 @@ puts $out "cells added: $added"
 puts $out "cells removed: $gone"
 puts $out "cells moved: $moved"
 puts $out "cells resized: $resized"
+puts $out ""
+puts $out [format "%-8s %-6s %-6s %10s %14s" corner mode check "worst ns" "negative ns"]
+foreach row $timing {
+    lassign $row corner mode slack negative
+    puts $out [format "%-8s %-6s %-6s %10.3f %14.3f" $corner $mode [dict get {slow setup fast hold} $corner] $slack $negative]
+}
 puts $out ""
 puts $out [format "%-10s %8s %8s %8s %8s" layer start now removed added]
 foreach layer [lsort -unique [lmap key [dict keys $fill_counts] {lindex $key 0}]] {

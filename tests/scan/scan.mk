@@ -17,7 +17,8 @@ SCAN_TRACE = $(PYTHON) tests/scan/chains.py trace --liberty $(SCAN_LIBERTY) --mo
 .PHONY: scan-tile scan-top scan-selftest
 
 # the final netlist once the layout is done, else the placed database
-scan_source = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/4_place.odb)
+scan_build = $(if $(filter corr_top,$(1)),$(RELEASE_TOP),build/$(1))
+scan_source = $(firstword $(wildcard $(call scan_build,$(1))/final.v) build/$(1)/4_place.odb)
 
 scan_from_odb = DB=$(2) NETLIST=$(SCAN)/$(1).v $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 	tests/scan/write_netlist.tcl > $(SCAN)/$(1)_netlist.log 2>&1 || { tail -n 20 $(SCAN)/$(1)_netlist.log; exit 1; }
