@@ -84,6 +84,7 @@ clean:
 
 # layout picture of the README, made from the flow's picture
 # the release's top: the metal-only change on release 1.3's base layers
-doc-picture: $(TOP_ECO_BUILD)/reports/routed.png
+doc-picture: $(TOP_ECO_BUILD)/reports/routed.png $(TOP_ECO_BUILD)/reports/eco_change.png
 	@mkdir -p doc/images
-	convert $< -resize 640x -colors 64 PNG8:doc/images/corr_top.png
+	convert $(TOP_ECO_BUILD)/reports/routed.png -resize 640x -colors 64 PNG8:doc/images/corr_top.png
+	convert $(TOP_ECO_BUILD)/reports/eco_change.png -colors 64 PNG8:doc/images/corr_top_eco_change.png

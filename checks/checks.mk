@@ -73,6 +73,14 @@ worst-paths:
 		WORST_PATHS_REPORT=$(WORST_PATHS_REPORT) THREADS=$(THREADS) \
 		$(STA) -no_init -no_splash -exit checks/worst_paths.tcl
 
+# the mask layers that the release's metal-only change differs in from its base layers, shape by shape
+MASK_BEFORE ?= build/corr_top/final.gds
+MASK_AFTER ?= $(RELEASE_TOP)/final.gds
+MASK_REPORT ?= $(RELEASE_TOP)/reports/mask_layers.txt
+.PHONY: mask-layers
+mask-layers:
+	$(KLAYOUT_PYTHON) checks/mask_layers.py --before $(MASK_BEFORE) --after $(MASK_AFTER) --out $(MASK_REPORT)
+
 # bad inputs
 # $(call fails,NAME,MAKE ARGUMENTS): the check must fail on its bad input, and with a figure, so not for want of an input
 fails = @mkdir -p build/checks/selftest; \

@@ -1,7 +1,7 @@
 """Which mask layers of the top differ between two GDS files: a released layout and a metal-only change of it.
 
-Each layer of the top cell is compared by XOR of its own shapes, and the cells placed in the top cell are compared
-by master, place and orientation, since the tiles, SRAMs and standard cells sit below the top cell.
+Each layer is compared by XOR of the top cell's own shapes and of its via cells, which the router's vias are
+written as; the tiles, SRAMs and standard cells below the top cell are compared by master, place and orientation.
 """
 
 import argparse
@@ -28,11 +28,24 @@ top_before = before.cell(arguments.top)
 top_after = after.cell(arguments.top)
 
 
+def is_via(layout, instance):
+    return layout.cell(instance.cell_index).name.startswith("VIA_")
+
+
 def placements(layout, cell):
     found = []
     for instance in cell.each_inst():
-        found.append(f"{layout.cell(instance.cell_index).name} {instance.cplx_trans} {instance.size()}")
+        if not is_via(layout, instance):
+            found.append(f"{layout.cell(instance.cell_index).name} {instance.cplx_trans} {instance.size()}")
     return sorted(found)
+
+
+def layer_region(layout, cell, index):
+    shapes = cell.begin_shapes_rec(index)
+    shapes.unselect_all_cells()
+    shapes.select_cells([cell.cell_index()] + [other.cell_index() for other in layout.each_cell()
+                                               if other.name.startswith("VIA_")])
+    return db.Region(shapes)
 
 
 # layer and datatype numbers from the kit's layer table, for the report
@@ -60,7 +73,7 @@ for key in sorted(keys):
     regions = []
     for layout, cell in ((before, top_before), (after, top_after)):
         index = layout.find_layer(db.LayerInfo(*key))
-        region = db.Region(cell.shapes(index)) if index is not None else db.Region()
+        region = layer_region(layout, cell, index) if index is not None else db.Region()
         counts.append(region.count())
         regions.append(region)
     difference = regions[0] ^ regions[1]
@@ -75,7 +88,7 @@ instances = "same" if placements(before, top_before) == placements(after, top_af
 
 with open(arguments.out, "w") as report:
     report.write(f"before {arguments.before}\nafter  {arguments.after}\n\n")
-    report.write(f"cells placed in {arguments.top}: {instances}\n\n")
+    report.write(f"cells placed in {arguments.top}, vias aside: {instances}\n\n")
     report.write(f"{'layer':>8} {'name':<16} {'before':>9} {'after':>9} {'xor um2':>12}\n")
     report.write("\n".join(rows) + "\n\n")
     report.write(f"layers changed: {len(changed)} ({', '.join(changed)})\n")

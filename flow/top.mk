@@ -309,6 +309,17 @@ $(foreach corner,$(TOP_CORNERS),$(eval $(call top_eco_view,$(corner))))
 
 $(eval $(call routed_picture,$(TOP_ECO_BUILD),$(TOP_ECO_STAMPS)))
 
+# the wiring that the change moved, against the start's stream
+TOP_ECO_START_GDS := $(dir $(TOP_ECO_START))final.gds
+$(TOP_ECO_STAMPS)/eco_picture: $(TOP_ECO_STAMPS)/gds FORCE
+	$(call stamp,$@,$< flow/corr_top/eco_picture.py $(TOP_ECO_START_GDS))
+
+$(TOP_ECO_BUILD)/reports/eco_change.png: $(TOP_ECO_STAMPS)/eco_picture | $(TOP_ECO_BUILD)/final.gds
+	@echo "flow/corr_top/eco_picture.py -> $(TOP_ECO_BUILD)/logs/eco_picture.log"
+	@$(KLAYOUT) -zz -r flow/corr_top/eco_picture.py -rd gds=$(TOP_ECO_BUILD)/final.gds -rd before=$(TOP_ECO_START_GDS) \
+		-rd image=$@ >$(TOP_ECO_BUILD)/logs/eco_picture.log 2>&1 \
+		|| { tail -n 30 $(TOP_ECO_BUILD)/logs/eco_picture.log; echo "failed, see $(TOP_ECO_BUILD)/logs/eco_picture.log"; exit 1; }
+
 # the spare cells of each level, listed from its final def, with the check that the flow kept them as placed
 CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 $(TOP_STAMPS)/spares: $(TOP_STAMPS)/final FORCE

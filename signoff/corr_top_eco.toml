@@ -118,7 +118,7 @@ reason = "scan chains are stitched by the flow after global placement; functiona
 # STATUS bit 5 read as 0: the bist run's probes around each BIST edge must catch it
 [[fault]]
 patch = "tests/faults/bist_status_stuck.patch"
-fails = "bench:test=bist"
+fails = "bench:run/test=bist"
 
 # the AHB-Lite slave takes HTRANS[1] alone and ignores HBURST and HPROT (Glenwood-CORR interface, AHB-Lite slave)
 [[allow]]

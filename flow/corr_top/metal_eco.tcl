@@ -390,11 +390,14 @@ foreach {side shapes other} [list start $fill_before $fill_after now $fill_after
     }
 }
 
+# copies get the time of writing, since file copy keeps the source's and make would take them as stale
 file copy -force $activ $build/final_activ.gds
+file mtime $build/final_activ.gds [clock seconds]
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 file copy -force $eco/metal_eco.spef $build/final.spef
+file mtime $build/final.spef [clock seconds]
 lap write
 
 # report
