@@ -25,3 +25,17 @@ corr_top,setup_slack_ns,0.087337
 corr_top,synth_cells,13751
 corr_top,timed_endpoints,22992
 corr_top,wire_length_um,1.86094e+06
+corr_top_eco,bench_macs_per_cycle,768
+corr_top_eco,cell_area_um2,450332
+corr_top_eco,core_area_um2,5.82602e+06
+corr_top_eco,die_area_um2,6.02848e+06
+corr_top_eco,excepted_endpoints,382
+corr_top_eco,exceptions,24
+corr_top_eco,hold_slack_ns,0.039061
+corr_top_eco,max_delays_ns,7.5
+corr_top_eco,period_ns,7.5
+corr_top_eco,power_mw,232.035
+corr_top_eco,setup_slack_ns,0.087337
+corr_top_eco,synth_cells,13729
+corr_top_eco,timed_endpoints,22998
+corr_top_eco,wire_length_um,1.86194e+06
