@@ -14,7 +14,7 @@ The sign-off command judges each level on its own, and times the top with the ti
      - bad input
    * - flat timing
      - setup and hold WNS at least 0 ns
-     - ``TILE_NETLIST``, ``TOP_NETLIST``, ``TILE_SPEF`` and ``TOP_SPEF`` (``build/corr_tile/final.v``, ``build/corr_top/final.v`` and their ``final.spef``, the flow's nominal parasitics with the fill), with ``constraints/corr_top_func.sdc`` and ``corr_top_shift.sdc``
+     - ``TILE_NETLIST``, ``TOP_NETLIST``, ``TILE_SPEF`` and ``TOP_SPEF`` (``build/corr_tile/final.v``, the release's top ``build/corr_top_eco/final.v`` and their ``final.spef``, the flow's nominal parasitics with the fill), with ``constraints/corr_top_eco_func.sdc`` and ``corr_top_eco_shift.sdc``
      - ``make check-flat``
      - ``make check-flat FLAT_SLACK_LIMIT=10``
    * - compute-domain skew
@@ -24,21 +24,23 @@ The sign-off command judges each level on its own, and times the top with the ti
      - ``make check-skew SKEW_LIMIT=0.001``
    * - utilization and channels
      - tile 58%, top 52%, each at most 3 points under and 1 point over, channels 40 um
-     - ``TILE_ODB`` and ``TOP_ODB`` (``build/corr_tile/final.odb``, ``build/corr_top/final.odb``)
+     - ``TILE_ODB`` and ``TOP_ODB`` (``build/corr_tile/final.odb``, ``build/corr_top_eco/final.odb``)
      - ``make check-utilization``
      - ``make check-utilization TILE_UTILIZATION_TARGET=70 TOP_UTILIZATION_TARGET=30 CHANNEL_LIMIT=30``
    * - TopMetal2 spacing (TM2.bR)
      - 5 um beside a line over 5 um wide, for runs over 50 um
-     - ``TOP_GDS`` (``build/corr_top/final.gds``), else the special wires of ``TOP_ODB``
+     - ``TOP_GDS`` (``build/corr_top_eco/final.gds``), else the special wires of ``TOP_ODB``
      - ``make check-tm2``
      - ``make check-tm2 TM2_WIDE=3``
    * - spare cells
-     - every spare fixed, its inputs on its cluster's holding ties and its outputs open; a spare tie of the other value within 10 um of each revision tie
-     - ``SPARES_TILE_DEF`` and ``SPARES_TOP_DEF`` (``build/corr_tile/final.def``, ``build/corr_top/final.def``)
+     - every spare fixed, its inputs on its cluster's holding ties and its outputs open, but those that a metal-only change of the top used, which are named; a spare tie of the other value within 10 um of each revision tie
+     - ``SPARES_TILE_DEF`` and ``SPARES_TOP_DEF`` (``build/corr_tile/final.def``, ``build/corr_top_eco/final.def``)
      - ``make check-spares``
      - one spare flop of the top left PLACED instead of FIXED
 
 ``make checks`` runs the five checks, and ``make checks-selftest`` runs every bad input of the table. The self-test fails unless each check fails there with a measured figure, so a check that fails only for want of an input does not pass it. ``TM2_WIDE=3`` applies the rule to lines wider than 3 um, which takes in the 4 um rings 2 um apart. Inputs, SDCs and limits can be set by the same variables on the make command line.
+
+The top that the checks read is the release's, ``RELEASE_TOP`` (``build/corr_top_eco``, release 1.4's metal-only change on release 1.3's base layers), and ``make checks`` and ``make own-checks`` hand its netlist, parasitics, database, stream, DEF and constraints to every check. The power, scan and hand-off checks read it too.
 
 Flat timing
 -----------
@@ -56,6 +58,12 @@ Spare cells
 -----------
 
 ``flow/spares_list.py`` reads the final DEF of each level and the cells' LEF. It lists every spare cell (instance names ``spare_CLUSTER_KIND_N``) and the revision ties, and fails on a spare that is not FIXED, an input of a spare that is not on a holding tie of its own cluster, an output of a spare that drives a net (a holding tie drives its cluster's net alone), a revision tie without its spare of the other value within 10 um, or a DEF without spares. Its summary gives the spares' share of the level's cells with and without the holding ties, and the median, 99th percentile and largest distance from a logic cell to the centre of the nearest cluster. The same script writes the hand-off lists (``make handoff``), and after a metal-only change it lists each joined spare with its nets instead of failing (``--used``).
+
+On the release's top the list runs with ``--used``: a spare that the metal-only change joined to other nets is listed with its connections and not taken as a fault, and the summary names it and gives the share of the level's cells that is left.
+
+``make worst-paths`` and ``make mask-layers`` are no checks but reports for a change. The first names the three worst setup paths at the slow corner and the three worst hold paths at the fast corner of a top's build (``WORST_PATHS_TOP``), with every cell on each, from flat timing with the fill, and fails when a session finds no path or cannot read its inputs (seen with a missing SPEF and a missing SDC). The second compares two streams of the top layer by layer, the top cell's own shapes and its via cells by XOR and the cells below it by master and place, and lists the layers that differ (``MASK_BEFORE``, ``MASK_AFTER``).
+
+``python3 checks/gds_compare.py FIRST SECOND`` tells whether two streams are equal record by record but for the dates of their BGNLIB and BGNSTR records, which the stream writer sets to the time of writing. It printed ``GDS SAME`` for the tile of the clean-checkout run against tile_spares1's, and ``GDS DIFFER`` for release 1.4's top against release 1.3's.
 
 ``make skew-trace SKEW_BEFORE=ROOT SKEW_AFTER=ROOT`` is no check but a tool for the eco: it loads two eco rounds (each a database with its ``.spef`` and ``.fill``) at the slow corner, computes every compute sink's arrival by the eco's own method, and reports the sinks that moved most and what changed on the clock nets that they hang on (run record corr_top_spares).
 
@@ -120,7 +128,7 @@ Both sides use the same timer, cell library, top netlist and top parasitics, so 
 Results
 ~~~~~~~
 
-On the views of release 1.3, run top_spares2 (commit fc11872), both checks pass, the LEF check with 0 mismatches and the Liberty check with 0.000 ns against 0.050 ns. On the views of release 1.2, run top_fill2 with its fill (commit f6c791d), both checks passed, as they did on those of run top_fill1 (commit 871e4fb): the LEF check with 0 mismatches, its antenna values included, and the Liberty check with 0.001 ns against 0.050 ns (run record corr_top_fill). On the views of release 1.1, run top_rebuild10, both checks passed (``make own-checks`` on the layout of commit e0a1d84): the LEF check with 0 mismatches and the Liberty check with 0.001 ns against 0.050 ns, ``HREADYOUT``'s early arcs within 0.4 ps. They passed in the same way on the views of run top_rebuild8 (commit c1c12fd). They passed in the same way on the views that ``make handoff`` first wrote with the early models, at commit 382c353 from the final database of run top_rebuild7 (run handoff_early in the run records). The LEF check passes with 0 mismatches: outline 2,310.24 x 2,609.46 um on both sides, 284 signal pins in the LEF, the netlist and the GDS labels, 2 supply pins, and 390 pin shapes on both sides. The Liberty check passes with 0.001 ns against 0.050 ns. ``HREADYOUT``'s early arcs, rise and fall, agree with flat timing within 0.5 ps at both corners. The self-test (``make checks-handoff-selftest``) fails with 1.232 ns on the scaled setup value and with 0.097 ns when the slow late model is given as the early one, after passing the good models of each port (0.000 and 0.001 ns).
+On the views of release 1.4, the metal-only change of run top_eco5, both checks pass, the LEF check with 0 mismatches and the Liberty check with 0.000 ns against 0.050 ns (run own_eco2). On the views of release 1.3, run top_spares2 (commit fc11872), both checks pass, the LEF check with 0 mismatches and the Liberty check with 0.000 ns against 0.050 ns. On the views of release 1.2, run top_fill2 with its fill (commit f6c791d), both checks passed, as they did on those of run top_fill1 (commit 871e4fb): the LEF check with 0 mismatches, its antenna values included, and the Liberty check with 0.001 ns against 0.050 ns (run record corr_top_fill). On the views of release 1.1, run top_rebuild10, both checks passed (``make own-checks`` on the layout of commit e0a1d84): the LEF check with 0 mismatches and the Liberty check with 0.001 ns against 0.050 ns, ``HREADYOUT``'s early arcs within 0.4 ps. They passed in the same way on the views of run top_rebuild8 (commit c1c12fd). They passed in the same way on the views that ``make handoff`` first wrote with the early models, at commit 382c353 from the final database of run top_rebuild7 (run handoff_early in the run records). The LEF check passes with 0 mismatches: outline 2,310.24 x 2,609.46 um on both sides, 284 signal pins in the LEF, the netlist and the GDS labels, 2 supply pins, and 390 pin shapes on both sides. The Liberty check passes with 0.001 ns against 0.050 ns. ``HREADYOUT``'s early arcs, rise and fall, agree with flat timing within 0.5 ps at both corners. The self-test (``make checks-handoff-selftest``) fails with 1.232 ns on the scaled setup value and with 0.097 ns when the slow late model is given as the early one, after passing the good models of each port (0.000 and 0.001 ns).
 
 Before the early models, on the views of run top_rebuild7, the Liberty check failed with 0.097 ns against 0.050 ns (0.087 ns on run top_rebuild). Every compared arc agreed within 1.2 ps but the early ones of ``HREADYOUT``. ``HREADYOUT`` is the AND of two registers, and its early arrival lies 0.078 ns (rise) and 0.097 ns (fall) before its late one at the slow corner, 0.027 and 0.034 ns at the fast corner. The late model holds one table for early and late analysis, so the check failed on those arcs until the hand-off wrote the early model.
 

@@ -3,7 +3,7 @@ Glenwood-CORR design review
 
 An independent review of the plan, given only the requirements and the plan, worked concrete cases through it and recomputed its budgets. The table keeps each fault that it could show, with its failing case, the fix now in the plan and the run that covers it, given as the ``+test`` name of a bench run or as a flow or sign-off check.
 
-Rows 21 to 25 come from a review of the rebuilt floorplan, which worked from the requirements and the new Floorplan section of the plan alone. Rows 26 to 31 come from a review of release 1.1, its run records and its sign-off output, and rows 32 to 40 from a review of release 1.2.
+Rows 21 to 25 come from a review of the rebuilt floorplan, which worked from the requirements and the new Floorplan section of the plan alone. Rows 26 to 31 come from a review of release 1.1, its run records and its sign-off output, and rows 32 to 40 from a review of release 1.2. Row 41 is the change request of release 1.4, an RTL change after the freeze, and rows 42 to 47 come from a review of release 1.3.
 
 Review findings
 ---------------
@@ -274,4 +274,45 @@ Six further cases were found later by reading the plan. The first five were sett
      - The tile's Activ density was 35.08%, 0.08 points over the kit's minimum of 35%, with no room for Activ fill in its rows.
      - Decap cells in the longer runs of filler, each between one-site fillers, raise it to 36.71% (plan, Metal fill, margin of at least one point).
      - signoff drc of the tile with density (tile_signoff9)
-
+   * - 41
+     - no fabric-side view of BIST
+     - medium
+     - A frame read while the BIST port holds the SRAMs returns nothing, and the fabric has no register that shows that BIST holds them.
+     - STATUS bit 5 ``bist_active``, the macros' BIST_EN through a two-stage fabric synchronizer, and revision 0x02, made on release 1.3's base layers by a metal-only change (plan, Release 1.4). An RTL change after the freeze, for this change request alone.
+     - bist run (every STATUS read and probes at each BIST edge), planted fault ``tests/faults/bist_status_stuck.patch``; signoff of the change (eco_signoff1, eco_release1)
+   * - 42
+     - clean checkout not of one commit
+     - medium
+     - Run clean_make7 was moved on to two later commits during its run and held paused for 27 minutes, yet release 1.3's status listed a clean-checkout ``make signoff`` as closed.
+     - The README says what ran. Release 1.4's clean-checkout run starts from the release commit and is neither moved nor paused.
+     - clean_make8
+   * - 43
+     - BIST edge only in scratch probes
+     - medium
+     - The outcome of a BIST rise at A(m) + 131 against A(m) + 132 was found by probes that no committed run repeats.
+     - The bist run has a rise sampled at A(m) + 131 of the integration that ends at 34,872 and one at A(m) + 132 of the one that ends at 51,768, and checks frames, sequence numbers, done, the bist flag and STATUS bit 5 at the ports. It is part of the bist run, since the sign-off takes at most twelve runs.
+     - bist
+   * - 44
+     - overrun after a BIST cut masked
+     - low
+     - The model left ``overrun`` open for a frame that BIST cut off, so the bench never compared it.
+     - The model gives 0 for that frame, in the next header and in IRQ_STATUS, and the bist run compares IRQ_STATUS unmasked after the cut.
+     - bist
+   * - 45
+     - worst paths not named
+     - low
+     - The run records gave worst slacks but not the paths, so an edit could not be checked against them.
+     - ``make worst-paths`` names the three worst setup paths at the slow corner and hold paths at the fast corner with their cells. The change touches none of them, and their slacks are the same before and after.
+     - worst-paths on releases 1.3 and 1.4 (run record corr_top_release14)
+   * - 46
+     - skew margin of 5 ps
+     - medium
+     - The compute skew is 0.595 ns against 0.6 ns, and the plan did not say where it comes from or how to recover margin.
+     - The plan splits it into the tile's own 0.399 ns and the top's 0.196 ns and gives the balancing that the next full rebuild will use (plan, Timing budgets). No rebuild in this release.
+     - check-skew (own_eco2), plan
+   * - 47
+     - metal-only stage gaps
+     - medium
+     - The metal-only stage had no timing report, its jumper repair and the router's DRT-0206 were never reached, and no change was signed off in full.
+     - The stage times its result and stops on a negative slack. Release 1.4 is signed off in full. Its route needed no jumper and met no DRT-0206, so both stay listed as not reached.
+     - top_eco4, eco_signoff1, eco_release1

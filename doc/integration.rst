@@ -3,6 +3,28 @@ Glenwood-CORR integration
 
 ``corr_top`` is a hard macro in IHP SG13G2 that holds the whole correlator: six hardened ``corr_tile`` blocks, six two-port SRAMs and the top's own logic. It is placed by chip integration as one block with signal pins on its west and east edges and its supply on TopMetal2. It runs on two asynchronous clocks, ``cclk`` (133.3 MHz, from the sampler) and ``fclk`` (50 MHz, from the fabric), and has scan and BIST ports for test. Behaviour at the ports and registers is given in the Glenwood-CORR interface, and the floorplan, clocking and budgets are derived in the Glenwood-CORR plan. Both are referred to here by section.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only revision of release 1.3. It adds STATUS bit 5 ``bist_active`` and reads revision 0x02 in the ID register (Glenwood-CORR interface, Registers), and keeps every cell, filler, pin and the outline of release 1.3 where they were. The tile is release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from release 1.3
+   * - masks
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 change, with the metal fill of Metal2 to Metal5, which was made again around the new wires. Activ, GatPoly, Cont, the implant and well layers, TopVia1, TopMetal1, TopVia2 and TopMetal2, and the Activ and GatPoly fill are unchanged.
+   * - LEF
+     - the same size, the same 286 pins with the same shapes, layers and antenna values. The obstructions, which give the top's metal as drawn, differ in 45 rectangles on Metal4 and Metal5 over the strip between x = 1,600 and 2,240 um, so the chip must read the new abstract.
+   * - Liberty
+     - the same pins and arcs. Setup of the AHB-Lite address and control inputs (HSEL, HREADY, HTRANS, HWRITE, HSIZE, HADDR) to ``fclk`` grows by up to 0.117 ns at the slow corner and 0.062 ns at the fast corner, through the new read select into HRDATA[5], and setup of HWDATA by up to 0.029 ns. Output arcs move by at most 0.004 ns, and the compute-side arcs by less than 0.001 ns.
+   * - netlist, SPEF, SDC
+     - six spare cells joined (Glenwood-CORR plan, Release 1.4), 16 nets rerouted, and the synchronizer's crossing exception in both modes' constraints
+
+The masks were compared shape by shape in the top cell and its vias (``checks/mask_layers.py`` on the two streams), and the views against release 1.3's views written again from its database by the same scripts.
+
 Outline
 -------
 
@@ -406,7 +428,7 @@ The hand-over protects the macro's rule that no operation takes place in the cyc
 Scan
 ----
 
-Every flop is a scan flop. The block has ten chains on its east edge. Chains 0 to 7 pass one chain of each of the three tiles of a sideband in series, from tile 0 to tile 2, and then 132 compute registers of the top each. Chain 8 holds the top's other compute registers and chain 9 its fabric registers. No chain crosses a domain, and none ends on a register that takes data from the other domain.
+Every flop is a scan flop. The block has ten chains on its east edge, which hold every flop of the block but the spare flops (32 in the top, 38 in each tile) and, in release 1.4, the two stages of the BIST status synchronizer, which are two of the top's 32 spare flops. Scan neither loads nor observes those two, so a stuck-at fault on them, on the STATUS read select and on the read data's bit 5 multiplexer is found by a functional read of STATUS during BIST and not by scan. Chains 0 to 7 pass one chain of each of the three tiles of a sideband in series, from tile 0 to tile 2, and then 132 compute registers of the top each. Chain 8 holds the top's other compute registers and chain 9 its fabric registers. No chain crosses a domain, and none ends on a register that takes data from the other domain.
 
 .. list-table::
    :header-rows: 1
@@ -465,12 +487,12 @@ Both levels carry spare cells for metal-only changes (Glenwood-CORR plan, Spare 
      - 361, 95 of them holding ties
      - each pair of lags, the dump port and both delay-line ports
 
-A metal-only change of the top, with ``make top-metal-eco``, keeps every cell, filler, pin and the top metals where the release has them, so the chip's base layers and the macro's abstract stay the same. The ID register's bits 7:0 can be set to any revision in this way, one bit at a time.
+A metal-only change of the top, with ``make top-metal-eco``, keeps every cell, filler, pin and the top metals where the release has them, so the chip's base layers and the macro's size, pins and antenna values stay the same, while the abstract's obstructions follow the new wires. The ID register's bits 7:0 can be set to any revision in this way, one bit at a time. Release 1.4 uses six spares of the top (Release 1.4 above), which ``corr_top_spares.csv`` lists in its ``use`` column with their new connections.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the top into ``build/handoff/``. It first remakes every stage of the top whose scripts, constraints or inputs have changed in content. The top reads the tile's own views, which ``make tile-final tile-views`` builds, and without them it is built against a placeholder of the tile's size, so from a clean checkout the order is ``make tile-final tile-views`` and then ``make handoff``. The top's stages run at a fixed thread count (``TOP_THREADS``, 8), because placement, the clock tree and routing repeat exactly only at the count that they were made with.
+``make handoff`` writes the views of the release into ``build/handoff/``: in release 1.4 those of the metal-only change (``build/corr_top_eco``), which it makes from the base layers' final database (``build/corr_top``) with ``make top-metal-eco``. The base layers are built by ``make top-final``, which remakes every stage of the top whose scripts, constraints or inputs have changed in content, and their own views go to ``build/corr_top/handoff`` (``make top-handoff``). The top reads the tile's own views, which ``make tile-final tile-views`` builds, and without them it is built against a placeholder of the tile's size, so from a clean checkout the order is ``make tile-final tile-views`` and then ``make handoff``. The top's stages run at a fixed thread count (``TOP_THREADS``, 8), because placement, the clock tree and routing repeat exactly only at the count that they were made with.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +503,7 @@ Hand-off views
      - written by
    * - ``corr_top.gds``
      - the full layout, with the tile's, the SRAMs' and the standard cells' GDS merged in, and the metal and Activ fill of both levels
-     - ``flow/corr_top/stream.py`` from the final DEF, copied from ``build/corr_top/final.gds``
+     - ``flow/corr_top/stream.py`` from the final DEF, copied from ``build/corr_top_eco/final.gds``
    * - ``corr_top.lef``
      - abstract: outline, signal and supply pins, and the metal of each layer as drawn as obstructions, so that the chip's router reaches every pin
      - ``write_abstract_lef`` on the final database
@@ -496,7 +518,7 @@ Hand-off views
      - ``write_verilog``
    * - ``corr_top_slow_1p08V_125C.spef``, ``corr_top_fast_1p32V_m40C.spef``
      - the top's extracted parasitics, with the fill as grounded metal, scaled for the corner (capacitance x 1.12 slow, x 0.88 fast). The tiles' parasitics are ``build/corr_tile/final.spef``, also with their fill.
-     - the eco stage's extraction of the final layout
+     - the extraction of the metal-only change, with its new fill
    * - ``corr_top_spares.csv``, ``corr_tile_spares.csv``
      - every spare cell and revision tie, with its cell, cluster and place
      - ``flow/spares_list.py`` from the final DEF of each level, which also checks that each spare is fixed, held by its ties and open at its outputs
@@ -504,9 +526,9 @@ Hand-off views
      - the func and shift modes' constraints as written by the timer, with port delays referred to the port registers' clock pins, each in a session of its own
      - ``write_sdc`` after the final parasitics are read
 
-The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr_top_shift.sdc``, which share ``constraints/corr_top_common.sdc``.
+The sources of both are ``constraints/corr_top_eco_func.sdc`` and ``constraints/corr_top_eco_shift.sdc``, which read ``constraints/corr_top_func.sdc`` and ``constraints/corr_top_shift.sdc`` (with their shared ``constraints/corr_top_common.sdc``) and add the exception of the BIST status synchronizer.
 
 Open items
 ----------
 
-The released layout is that of runs tile_spares1 and top_spares2, with spare cells and metal fill in both levels. Every check of both sign-offs passes on it, density and the kit's extra rules included, and so does every target of the specification that the project's own checks measure: the compute skew across the hierarchy is 0.595 ns at the slow corner against 0.6 ns, and flat timing with the fill has +0.031 ns of setup slack at the slow corner and +0.047 ns of hold slack at the fast corner, the delay line between tiles included. The skew leaves 5 ps of margin against its limit. The sign-off's own timing reads the layout without fill, and its slack is larger (Metal fill above). The flow counts the fill as grounded metal, which overstates its capacitance somewhat.
+The released layout is release 1.4: the tile of run tile_spares1 and release 1.3's top (run top_spares2) with the metal-only change of run top_eco5, with spare cells and metal fill in both levels. Every check of both sign-offs passes on it, density and the kit's extra rules included, and so does every target of the specification that the project's own checks measure: the compute skew across the hierarchy is 0.595 ns at the slow corner against 0.6 ns, and flat timing with the fill has +0.031 ns of setup slack at the slow corner and +0.047 ns of hold slack at the fast corner, the delay line between tiles included. The skew leaves 5 ps of margin against its limit. The sign-off's own timing reads the layout without fill, and its slack is larger (Metal fill above). The flow counts the fill as grounded metal, which overstates its capacitance somewhat.

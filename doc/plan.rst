@@ -389,6 +389,9 @@ Crossings
    * - FIFO storage
      - cclk to fclk
      - 16 x 33 flops written on cclk, read on fclk qualified by the synchronized write pointer
+   * - BIST status (release 1.4)
+     - cclk to fclk
+     - level, two stages (``corr_sync``), built in the layout from the spare flops of the fabric synchronizers' cluster
    * - ``crst_n``, ``frst_n``
      - pin to its domain
      - asserted asynchronously, released by ``corr_rst_sync``
@@ -445,7 +448,7 @@ Modes and scan
      - ``scan_en`` = 1, ``scan_mode`` = 1
      - setup at the slow corner, hold at the slow and fast corners
 
-All flops are scan flops. A tile has four chains of about 900 flops on the tile scan ports, about 3,600 flops in all (160 in the delay line, 1,664 in the accumulators, 1,664 in the shift chain, and the input, dump and control registers). The top joins them into ten chains on the east edge.
+All flops are scan flops, and every flop is on a chain except the spare flops and, from release 1.4, the two stages of the BIST status synchronizer, which are made from spare flops (Release 1.4). A tile has four chains of about 900 flops on the tile scan ports, about 3,600 flops in all (160 in the delay line, 1,664 in the accumulators, 1,664 in the shift chain, and the input, dump and control registers). The top joins them into ten chains on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -696,6 +699,66 @@ Timing budgets
 
 Hold is repaired to a margin above zero on the flow's parasitics, which hold the fill as grounded metal: 0.06 ns in the tile and 0.05 ns at the top, at the fast corner. The sign-off extracts without fill and found the tile's hold 0.03 ns lower than the flow did (release 1.2), so the tile's margin leaves at least 0.01 ns at sign-off, the least that the plan accepts. The release 1.3 tile has +0.055 ns on the flow's parasitics and +0.037 ns at sign-off.
 
+The compute skew across the hierarchy is budgeted at 0.6 ns. Release 1.3 has 0.595 ns at the slow corner over 25,331 sinks, with the fill, from the BIST port register ``u_bist.mem_b_addr[4]`` at 4.109 ns to ``u_tile_lsb0/g_lag[6].u_lag.yy_out[0]`` at 4.704 ns. Inside every tile the registers span 0.399 ns behind the ``clk`` pin (the tile views' insertion table gives 2.189 to 2.588 ns for a sharp edge, and flat timing agrees with it within 1 ps), so 0.399 ns is the tile's own tree and the other 0.196 ns is the top's tree, by which the earliest register of ``u_tile_lsb0`` follows the top's earliest sink. The figures come from flat timing of release 1.3 with the fill: ``make check-skew`` for the span, and for the rest one listing of the arrival at every sink and tile pin, made by a scratch script on the same sessions that the project does not keep. Release 1.4 keeps the span (0.595 ns, ``make check-skew`` on its build), since its change touches no compute clock net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 22 22
+
+   * - sinks
+     - arrival at the pin (ns)
+     - transition (ns)
+     - insertion by the table (ns)
+     - register clocks (ns)
+   * - ``u_tile_lsb0``
+     - 2.003
+     - 0.222
+     - 2.302 to 2.701
+     - 4.305 to 4.704
+   * - ``u_tile_lsb1``
+     - 1.878
+     - 0.207
+     - 2.295 to 2.694
+     - 4.173 to 4.573
+   * - ``u_tile_lsb2``
+     - 1.899
+     - 0.240
+     - 2.310 to 2.709
+     - 4.209 to 4.608
+   * - ``u_tile_usb0``
+     - 1.888
+     - 0.213
+     - 2.298 to 2.697
+     - 4.186 to 4.585
+   * - ``u_tile_usb1``
+     - 1.921
+     - 0.157
+     - 2.271 to 2.670
+     - 4.193 to 4.592
+   * - ``u_tile_usb2``
+     - 2.042
+     - 0.134
+     - 2.258 to 2.658
+     - 4.301 to 4.700
+   * - top registers (3,869)
+     -
+     -
+     -
+     - 4.109 to 4.404
+   * - SRAM clock pins (24)
+     -
+     -
+     -
+     - 4.227 to 4.314
+
+The top's tree balances each tile pin by the middle of its insertion against the mean arrival of the register groups, and the later trims look only at a tile's earliest and latest register. The six tile windows therefore start over 0.131 ns (4.174 to 4.305 ns), all after the top's earliest register. The pin transitions (0.134 to 0.240 ns) move the insertion by 0.052 ns, and the finish stage's trims before four tile pins are ``sg13g2_buf_2`` stages of about 0.12 ns where the pins needed 0.014 to 0.073 ns (``u_tile_usb2`` took two and ends 4 ps before the latest sink). The next full rebuild will change the following to bring the skew towards the tile's own 0.399 ns, about 0.18 ns of margin:
+
+- Each tile pin is balanced to one window start ``s`` less the table's earliest insertion at that pin's transition, with ``s`` between 4.005 and 4.109 ns on release 1.3, in place of the mean insertion.
+- The transition at every tile pin is held to 0.15 ns within 0.02 ns at the slow corner, which keeps the insertion differences within 0.02 ns.
+- Trims before tile pins use steps of 0.05 ns or less, and a pin within half a step of its target gets none.
+- The top's registers and the SRAM clock pins are kept inside the tile window, from ``s`` to ``s`` + 0.399 ns. The 181 top registers before 4.150 ns, BIST port registers first, set the lower bound of ``s``.
+- A later tile rebuild that balances the tile's gated branches to 0.30 ns would lower the floor to about 0.30 ns.
+
 Power
 -----
 
@@ -863,7 +926,7 @@ A cluster is 19 cells with its holding ties. The spares are made by ``flow/spare
 
 The spares are 1.52% of the tile's 23,795 cells and 1.41% of the top's 22,051 own cells with their holding ties, and 1.12% and 1.05% without them, over a target of 1%: one cluster per two lags, so that a change inside the array finds a cluster within about two lags, and one per unit at the top. Every logic cell of the tile lies within 267 um of a cluster's centre (99% within 237 um), and every logic cell of the top within 518 um (99% within 326 um), on the released layouts (runs tile_spares1 and top_spares2, ``make check-spares``).
 
-The east end's clusters carry the next metal-only change, which adds a two-stage synchronizer of one compute-domain level into the fabric domain and one STATUS bit, and raises the revision. The synchronizer takes the two flops of the fabric synchronizers' cluster, with their clock pins joined to an fclk leaf net and their resets to the fabric reset. The STATUS bit takes an AND-OR term of the AHB-Lite slave's cluster into the read mux (``sg13g2_a21oi_1`` and an inverter, or the mux), and the revision takes the ties below. The eight clusters at the east end hold 16 flops and 80 gates, so the change uses a small part of them and leaves the AHB-Lite slave's own two flops for a second one.
+The east end's clusters carry release 1.4, which adds a two-stage synchronizer of one compute-domain level into the fabric domain and one STATUS bit, and raises the revision (Release 1.4, below). It uses the two flops of the fabric synchronizers' cluster, five gates of the AHB-Lite slave's cluster and two revision ties, and leaves the other 14 flops and 75 gates of the east end for later changes.
 
 The ID register's revision field (bits 7:0, 0x01) comes from ``corr_revision``, which gives each bit a tie cell of its own (``u_ahb.u_revision.g_bit[i]``). The floorplan stage keeps these ties through the tie repair, and the placement stage puts a spare tie of the other value (``spare_revision_tiehi_i`` or ``spare_revision_tielo_i``) on the free site nearest to each, within 10 um, so that moving one bit's load pin from one tie to the other changes that bit in metal alone.
 
@@ -884,11 +947,14 @@ A metal-only change of the top rewires cells of a released layout, most often sp
      - default
      - meaning
    * - ``TOP_ECO_EDITS``
-     - none, required
+     - ``flow/corr_top/eco/release_1_4.edits``
      - the edit list
+   * - ``TOP_ECO_SDC_FUNC``, ``TOP_ECO_SDC_SHIFT``
+     - ``constraints/corr_top_eco_func.sdc``, ``constraints/corr_top_eco_shift.sdc``
+     - each mode's constraints after the change, which read the release's and add the exceptions of the cells that the change joins
    * - ``TOP_ECO_BUILD``
      - ``build/corr_top_eco``
-     - the eco's build. It may not be the release's build or the folder of the start
+     - the eco's build. It may not be the release's build or the folder of the start. The default build's hand-off views go to ``build/handoff``, another build's to its own ``handoff/``
    * - ``TOP_ECO_START``
      - ``build/corr_top/final.odb``
      - the released database
@@ -926,11 +992,11 @@ The revision field is raised by moving each changed bit's loads to the spare tie
 
 with one disconnect and connect for each load pin of ``u_ahb.u_revision.g_bit[1].g_low.u_tie``. That tie's output is then open, and it serves as the spare of the other value.
 
-The nets that the edits touch lose their wires inside an incremental global route, and the detailed router routes them again (20 iterations at most), with the retry of the closing notes for pins left without access (DRT-1231). Antennas are checked after the detailed route and repaired with jumpers alone, since diodes are cells, with two repairs at most. They are not repaired on the global route, because ``repair_antennas`` there left wires of its own on the two nets of a pin swap, which the global router had kept on their guides, and the detailed router took those nets for routed and left them open. The stage stops on a remaining antenna, a DRC marker, an unrouted net or any cell that was added, removed, moved or resized. The metal fill of the start is taken off before the route and made again by ``flow/fill.py`` around the new wires, and the extraction, in a session of its own, sees it as grounded wires as in the finish stage. The Activ and GatPoly fill is that of the start, copied unchanged.
+The nets that the edits touch lose their wires inside an incremental global route, and the detailed router routes them again (20 iterations at most), with the retry of the closing notes for pins left without access (DRT-1231). Antennas are checked after the detailed route and repaired with jumpers alone, since diodes are cells, with two repairs at most. They are not repaired on the global route, because ``repair_antennas`` there left wires of its own on the two nets of a pin swap, which the global router had kept on their guides, and the detailed router took those nets for routed and left them open. The stage stops on a remaining antenna, a DRC marker, an unrouted net or any cell that was added, removed, moved or resized. After the extraction it times the change in four sessions of one corner and mode each, setup at the slow corner and hold at the fast corner in both modes, with the tiles' timing views and the change's constraints, and it stops on a negative slack, so that a bad edit shows before the sign-off (``reports/metal_eco_MODE_CORNER.rpt``, with the three worst paths of each). The metal fill of the start is taken off before the route and made again by ``flow/fill.py`` around the new wires, and the extraction, in a session of its own, sees it as grounded wires as in the finish stage. The Activ and GatPoly fill is that of the start, copied unchanged.
 
-The eco build holds ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` (with the fill), ``final_activ.gds``, ``final.gds`` and the hand-off views in ``handoff/``. ``reports/metal_eco.rpt`` lists the edits applied, the nets rerouted and removed, the nets whose wiring changed without being edited, the antenna nets and DRC markers, the cells added, removed, moved and resized (all 0), the fill pieces of each layer that were kept, removed and added, and the time of each step. The router may also move wires of neighbouring nets, which the report counts.
+The eco build holds ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` (with the fill), ``final_activ.gds``, ``final.gds`` and the hand-off views in ``handoff/``. ``reports/metal_eco.rpt`` lists the edits applied, the nets rerouted and removed, the nets whose wiring changed without being edited, the antenna nets and DRC markers, the cells added, removed, moved and resized (all 0), the worst slack of each timing session, the fill pieces of each layer that were kept, removed and added, and the time of each step. The target also synthesizes the current RTL into ``synth/1_synth.v`` of the eco build, for the equivalence check. The router may also move wires of neighbouring nets, which the report counts.
 
-The eco build is signed off by ``signoff/corr_top_eco.toml``, which holds the checks of ``signoff/corr_top.toml`` and reads the eco build's files (``-D eco=DIR``, ``-D start=FILE`` and, after a functional change, ``-D synth=FILE`` with the netlist of the changed RTL for the equivalence check). It repeats the checks of ``signoff/corr_top.toml`` instead of including it, because an included file's values can't be set again, and that file's ``[files]`` name the release's build. Its ``[frozen]`` section compares the eco with the released database.
+The eco build is signed off by ``signoff/corr_top_eco.toml``, which holds the checks of ``signoff/corr_top.toml`` and reads the eco build's files (``-D eco=DIR``, ``-D start=FILE`` and, after a functional change, ``-D synth=FILE`` with the netlist of the changed RTL for the equivalence check). It repeats the checks of ``signoff/corr_top.toml`` instead of including it, because an included file's values can't be set again, and that file's ``[files]`` name the release's build. Its ``[frozen]`` section compares the eco with the released database, and its modes read the change's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -948,3 +1014,39 @@ The eco build is signed off by ``signoff/corr_top_eco.toml``, which holds the ch
 The logic, netlist and clock tree are left free, since a functional change alters them. The check's figure ``cells_removed`` counts a tie whose output the change left open, because the netlist shows it with no connection, while ``placement`` and ``base_layers`` find it in its place.
 
 On release 1.2's top at four threads, a change of three edits (a flop's input moved from its high tie to a low tie, and a swap of a NAND's inputs) rerouted 3 nets, removed 1, and left 278,795 fill pieces, of which 8 were removed and 5 added on Metal2 to Metal4. The stage took 268 s, 188 s of them in the detailed route, 55 s in the fill and 15 s in the extraction, and the stream and hand-off views took 40 s more. Three runs gave the same DEF and netlist byte for byte. The Activ, GatPoly, contact, implant and well layers of its stream equalled those of the release, and the frozen check passed.
+
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS bit 5 ``bist_active`` and raises the revision to 0x02 (Glenwood-CORR interface, Registers) by a metal-only change of release 1.3's top, whose base layers it keeps. The tile is that of release 1.3.
+
+In the RTL, ``u_bist_active_sync`` (``corr_sync``, two stages on ``fclk``, reset by the fabric's synchronized reset) takes the macros' BIST_EN from its register ``u_bist.en_delay[2]`` into the fabric domain, and the slave reads it into STATUS bit 5. The RTL holds release 1.4, and the define ``CORR_RELEASE_1_3`` gives release 1.3's function: without the synchronizer, the slave's ``bist_active`` port and the bit, and with revision 0x01. The top's synthesis settings set it (``base_defines``), so the base layers are synthesized from release 1.3's text, and their netlist, and with it every later stage of the flow, equals release 1.3's byte for byte. A top parameter was tried first, but an unused input port on the slave changed the order of Yosys's passes and gave another netlist of the same function (13,695 cells against 13,763). The change is proved against a synthesis of the RTL without the define (``SYNTH_CURRENT``).
+
+The edit list (``flow/corr_top/eco/release_1_4.edits``) uses six spare cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - function
+     - cells
+     - connections
+   * - synchronizer, first stage
+     - ``spare_fabric_sync_dfr_0``
+     - D on ``g_lane[0].u_sram.bist_en``, the Q of ``u_bist.en_delay[2]``; clock on ``clknet_5_3_0_fclk_strip1``, the fclk leaf of ``u_running_sync``; reset on ``net7761``, a buffer of the fabric's synchronized reset
+   * - synchronizer, second stage
+     - ``spare_fabric_sync_dfr_1``
+     - D on the first stage's Q; the same clock; reset on ``net7760``, the buffer beside it, since each buffer takes one more load within the fanout limit of 8
+   * - STATUS read select
+     - ``spare_ahb_nand2_0``
+     - ``_04876_``, the decode of a legal STATUS read, and ``_01975_``, an accepted transfer with neither an INT_STEPS check nor the first cycle of an ERROR response
+   * - read data, bit 5
+     - ``spare_ahb_mux2_0``
+     - bit 5 of the released read data (``_01371_``) or ``bist_active_f``, into the D of ``u_ahb.HRDATA[5]``
+   * - revision bits 0 and 1
+     - ``spare_revision_tielo_0``, ``spare_revision_tiehi_1``
+     - the loads of each changed bit, as above
+
+The fabric synchronizers' cluster lies 180 um east of the source register and 440 um west of the slave, so the first stage's input crosses 180 um of the strip within its 7.5 ns bound, and the synchronized level reaches the slave's cluster at fclk. The two select nets were found by simulating the released netlist on random words biased to the slave's addresses and comparing each net of the read data register's input cone with the RTL's terms. The first list took the Q of ``u_ahb.ready_q$_DFF_PN1_`` as ready_q, but synthesis made that set flop a reset flop that holds ready_q inverted, and the sign-off's equivalence check failed ``u_ahb.HRDATA[5]``. The released list passes it.
+
+``constraints/corr_top_eco_func.sdc`` and ``constraints/corr_top_eco_shift.sdc`` read each mode's constraints and bound the new crossing as the others, ``set_max_delay 7.5 -ignore_clock_latency`` and ``set_false_path -hold`` to ``spare_fabric_sync_dfr_0/D``. The two flops are out of the scan chains, because a spare flop's scan enable and scan input stay on its holding ties. With them, 32 flops of the top are outside the chains: the two synchronizer stages, which scan neither loads nor observes, and the other 30 spare flops, which hold no function. The chains keep their 4,119 flops, and each tile's 38 spare flops are outside its chains as before.

@@ -381,6 +381,8 @@ Mutants of the following kinds change nothing at the ports of a bench run, or on
 
 The tile's release run on the layout of release 1.3 (tile_release5) caught 29 of 30 and 15 of 20 with the design's bench. Its survivors are those of tile_release3 but ``cross_en_q`` never reset (below), whose proof of equivalence runs close to its time limit.
 
+The top's release run of release 1.4 (eco_release1, commit 5a5e017) drew the same mutants as release 1.3's (top_release7), none of them in the new STATUS bit, and the design's bench caught 29 of 30 and 17 of 20 with the same survivors (7, 100, 103 and 112). Coverage is 99.05% of lines and 99.21% of branches. The new bit is held by the sign-off's planted fault instead (``tests/faults/bist_status_stuck.patch``, the bit read as 0), which fails the bist run in every sign-off run of the change.
+
 With the ID register's revision in a module of its own (``corr_revision``), the top's draw changes in one mutant, a bit of the slave's read multiplexer that moves from bit 3 to bit 6 of the read value and is still caught by ahb_errors. No mutant falls in ``corr_revision``, which holds tie cells alone, and coverage stays at 731 of 738 lines and 250 of 252 branches. The top's function run then catches 29 of 30 and 18 of 20 with the gate check, and 29 of 30 and 16 of 20 with the design's bench alone. Only the gate check catches two of those 20, the reset term of the engine's port-register gate (below) and a tile's auto-product gate enable held on. A release run sets the second aside by rule and draws another.
 
 .. list-table::

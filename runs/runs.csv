@@ -109,3 +109,14 @@ top_signoff13,corr_top,signoff,0.087,0.000,0.039,0,0,450330,50.50,72/73 placed,f
 top_eco_trial1,corr_top,eco,,,,,0,,,,fc11872,"make top-metal-eco with runs/eco_trial/revision_02.edits (revision 0x01 to 0x02) on the final database of top_spares2, scratch build, 4 threads: 6 edits, 2 nets rerouted, 1 neighbour net rewired, 2 nets removed, 0 cells added, removed, moved or resized, fill changed on Metal2 to Metal4 only (7 pieces removed, 14 added), stage 275 s (detailed route 195 s), 5 min 18 s with stream and hand-off views; signoff --only frozen,structure of corr_top_eco.toml: PASS, frozen 10 of 10",,,312,
 top_release7,corr_top,release,0.087,0.000,0.039,0,0,450330,50.50,72/73 placed,6008f0d,"signoff run --release on the layout of top_spares2: SIGNOFF PASS, 31 checks, record 16 of 16; mutants 29/30, 17/20 (survivors 7, 100, 103, 112); coverage 99.05% lines, 99.21% branches; drc with density 969 s, the extra rules left out by the release",,Activ 39.74 GatPoly 20.24 M1 44.55 M2 38.88 M3 42.50 M4 39.12 M5 42.38 TM1 46.56 TM2 40.16,312,1.41
 clean_make7,corr_top,final,0.087,0.000,0.039,0,0,450330,50.50,72/73 placed,1a55785,"make signoff from a clean clone of 1a55785, moved on to fc11872 before the top's finish stage and to 6008f0d before the top's sign-off, which was held paused for 27 min until the record was committed: 3:16:15 wall, at most 5.3 GB in one process, exit 0; SIGNOFF PASS for corr_tile (29) and corr_top (31, record 16 of 16); every own check passes; tile final database equal to tile_spares1's, top placed, routed, 7_eco and final databases, DEF and netlists equal to top_spares2's byte for byte",0.595,Activ 39.74 GatPoly 20.24 M1 44.55 M2 38.88 M3 42.50 M4 39.12 M5 42.38 TM1 46.56 TM2 40.16,312,1.41
+top_eco1,corr_top,eco,,,,,,,,,600d6f5,"make top-metal-eco with the first edit list (49 edits) on release 1.3's final database: routed and filled, then stopped in the new timing step, whose session pipes were opened for reading; fixed before top_eco2 (uncommitted working tree on 600d6f5)",,,,
+top_eco2,corr_top,eco,0.031,0.000,0.050,,0,,,,600d6f5,"first edit list again: 49 edits, 22 nets rerouted, 0 DRC markers, 0 antennas, 0 cells added, removed, moved or resized; the stage's own timing setup +0.031 ns slow, hold +0.050 ns fast; 186 s (uncommitted working tree on 600d6f5)",,,,
+eco_pre1,corr_top,signoff,,,,,0,,,,600d6f5,"signoff run signoff/corr_top_eco.toml --only (every check but the function ones) on top_eco2: equiv failed u_ahb.HRDATA[5] (1 of 4,121 registers: ready_q's flop holds ready_q inverted), electrical failed place6009/X and place7762/X at 9 loads against 8; 23 other checks passed, frozen 10 of 10",,,,
+top_eco3,corr_top,eco,,,,,,,,,600d6f5,fanout fix with the first read path in a scratch build; stopped in its synthesis step when the polarity fault was found,,,,
+top_eco4,corr_top,eco,0.031,0.000,0.050,,0,,,,0b71c2a,"released edit list, 34 edits: 16 nets rerouted, 1 neighbour rewired, 3 nets removed, 0 jumpers, 0 DRC markers, 0 cells added, removed, moved or resized; setup +0.031 ns slow, hold +0.050 ns fast; 225 s; ran again inside make doc-picture because file copy kept the start's time on final_activ.gds",,,6 used,1.02 left
+eco_signoff1,corr_top,signoff,0.087,0.000,0.039,0,0,450332,,,0b71c2a,"signoff run --record on top_eco4: SIGNOFF FAIL, 31 passed, faults failed because its item was written bench:test=bist where the sign-off names it bench:run/test=bist (the fault's bist run did fail); equiv and rtl passed; the build was rewritten with equal content during the run (top_eco4's rerun)",,,,
+own_eco1,corr_top,checks,0.031,0.000,0.047,,,,50.50,,0b71c2a,"make own-checks on top_eco4: all pass; flat +0.031 ns setup slow, +0.047 ns hold fast; skew 0.595 slow, 0.281 fast; power idle 5.88%, partial 31.37% of 388.06 mW; scan shift of 14 chains; hand-off LEF 0 mismatches, Liberty 0.000 ns",0.595,,6 used,1.02 left
+top_eco_bad,corr_top,eco,-16.972,,,,0,,,,0b71c2a,"released edit list with set_max_delay 0.1 to the D pin of u_ahb.HRDATA[5] added to the constraints, scratch build, 4 threads: the stage stopped on its own timing (setup slack -16.972 ns at the slow corner in func mode)",,,,
+top_eco5,corr_top,eco,0.031,0.000,0.050,,0,,,,d35dae8,"released edit list after the stage gives its copies the time of writing: DEF and netlist equal to top_eco4 byte for byte, SPEF but its date; 16 nets rerouted, 3 removed, fill 198 pieces removed and 150 added on Metal2 to Metal5; 225 s (140 s detailed route); masks Metal1 to Metal5 and Via1 to Via4 (make mask-layers)",,,6 used,1.02 left
+eco_signoff2,corr_top,signoff,0.087,0.000,0.039,0,0,450332,,593,d35dae8,"signoff run --record on top_eco5, record written at 5a5e017: SIGNOFF PASS, 32 checks; setup +0.087 slow, +2.776 typ, +3.163 fast; hold +0.154, +0.102, +0.039 ns; shift +2.818 ns; equiv and rtl against release 1.4's RTL; frozen 10 of 10 (figures: added 2, removed 3, resized 0, moved 0, nets rerouted 21); drc with density and extra rules 964 s; IR 0.43%; clock slew 115 ps; port skew 0.159 ns; planted fault caught",,,,
+eco_release1,corr_top,release,0.087,0.000,0.039,0,0,450332,,593,5a5e017,"signoff run --release on top_eco5: SIGNOFF PASS, 33 checks, record 16 of 16; mutants 29/30 and 17/20 (survivors 7, 100, 103, 112, as release 1.3); coverage 99.05% lines, 99.21% branches; drc with density 814 s, the extra rules left out by the release; planted fault caught",,,,

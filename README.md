@@ -4,63 +4,88 @@ Glenwood-CORR is the four-stream XF lag correlator of a limb sounder's spectrome
 
 ![routed top](doc/images/corr_top.png)
 
-The picture shows the routed top of release 1.3 (run top_spares2, drawn from its GDS by `make doc-picture`) with its metal and Activ fill left out: the six tiles (blue outlines) in two rows of three, each tile row with its row of three SRAMs (green outlines) on the side towards the middle of the die, and the engine strip between the two SRAM rows, which holds the top's own cells, its spares and most of its wiring. The tiles hold their own cells and fill and are drawn as outlines.
+The picture shows the routed top of release 1.4 (run top_eco5, drawn from its GDS by `make doc-picture`) with its metal and Activ fill left out: the six tiles (blue outlines) in two rows of three, each tile row with its row of three SRAMs (green outlines) on the side towards the middle of the die, and the engine strip between the two SRAM rows, which holds the top's own cells, its spares and most of its wiring. The tiles hold their own cells and fill and are drawn as outlines. Release 1.4 is release 1.3's layout with metal and via edits alone; the second picture shows the wiring that those edits moved (blue) over the strip's other wiring (grey), from the macros' BIST_EN register at the left through the synchronizer to the AHB-Lite slave and the revision ties at the right.
+
+![wiring moved by release 1.4](doc/images/corr_top_eco_change.png)
 
 ## Targets and results
 
-Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. Release 1.3 is the tile of run tile_spares1 and the top of run top_spares2, both with spare cells and metal fill (run record corr_top_spares). The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open).
+Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. Release 1.4 is the tile of run tile_spares1 and, at the top, release 1.3's base layers (run top_spares2) with the metal-only change of run top_eco5 (run record corr_top_release14); the tile's figures are those of release 1.3. The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | compute clock, tile | 7.5 ns | sign-off: setup +0.474 ns, hold +0.037 ns fast; with fill: setup +0.308 ns, hold +0.055 ns fast | signoff corr_tile (tile_signoff9, tile_release5); eco of tile_spares1 | 2a6179c |
-| compute clock, top | 7.5 ns | sign-off: setup +0.087 ns slow, +2.776 ns typical, +3.163 ns fast; hold +0.154 ns slow, +0.102 ns typical, +0.039 ns fast; recovery +1.865 ns | signoff corr_top (top_signoff13) | fc11872 |
-| fabric clock, top | 20 ns | met at every corner | signoff corr_top (top_signoff13) | fc11872 |
-| scan shift | 40 ns | tile +28.5 ns; top +2.818 ns slow, hold +0.039 ns fast | signoff corr_tile (tile_signoff9), signoff corr_top (top_signoff13) | 2a6179c, fc11872 |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff corr_top (top_signoff13) | fc11872 |
-| throughput | 768 MAC a cycle | 768 | signoff goals (top_signoff13) | fc11872 |
-| die area, top | 6,075,000 um2 | 6,028,479 um2 (2,310.24 x 2,609.46 um) | signoff goals (top_signoff13) | fc11872 |
+| compute clock, top | 7.5 ns | sign-off: setup +0.087 ns slow, +2.776 ns typical, +3.163 ns fast; hold +0.154 ns slow, +0.102 ns typical, +0.039 ns fast; recovery +1.865 ns | signoff corr_top_eco (eco_signoff2) | 5a5e017 |
+| fabric clock, top | 20 ns | met at every corner; the change's own timing: setup +0.031 ns slow, hold +0.050 ns fast, with fill | signoff corr_top_eco (eco_signoff2); top_eco5 | 5a5e017 |
+| scan shift | 40 ns | tile +28.5 ns; top +2.818 ns slow, hold +0.039 ns fast | signoff corr_tile (tile_signoff9), signoff corr_top_eco (eco_signoff2) | 2a6179c, 5a5e017 |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff corr_top_eco (eco_signoff2) | 5a5e017 |
+| throughput | 768 MAC a cycle | 768 | signoff goals (eco_signoff2) | 5a5e017 |
+| die area, top | 6,075,000 um2 | 6,028,479 um2 (2,310.24 x 2,609.46 um) | signoff goals (eco_signoff2) | 5a5e017 |
 | die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff9) | 2a6179c |
-| tile utilization | 58% (55 to 59%) | 58.87%, of which the spares 0.71 points | check-utilization (top_spares2) | fc11872 |
-| top utilization of free area | 52% (49 to 53%) | 50.50% | check-utilization (top_spares2) | fc11872 |
-| channels between tiles | 40 um | 39.84 um | check-utilization (top_spares2) | fc11872 |
+| tile utilization | 58% (55 to 59%) | 58.87%, of which the spares 0.71 points | check-utilization (own_eco2) | 5a5e017 |
+| top utilization of free area | 52% (49 to 53%) | 50.50% | check-utilization (own_eco2) | 5a5e017 |
+| channels between tiles | 40 um | 39.84 um | check-utilization (own_eco2) | 5a5e017 |
 | nets across each SRAM row | as few as the floorplan allows | 72 and 73 after placement, of 672 tracks beside each row | placement check (top_fill1, the floorplan of every later build) | 0fdcd53 |
-| compute skew across the hierarchy | 0.6 ns | 0.595 ns slow, 0.281 ns fast over 25,331 sinks, with fill | check-skew (top_spares2) | fc11872 |
-| flat timing across the hierarchy | 0 ns | with fill: setup +0.031 ns slow func, shift met; hold +0.151 ns slow, +0.047 ns fast | check-flat (top_spares2) | fc11872 |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.067%; top 0.43% (5.13 mV, VSS; the TopMetal2 straps stop at the tiles) | signoff corr_tile (tile_signoff9), signoff corr_top (top_signoff13) | 2a6179c, fc11872 |
-| idle power | 15% of full load | 5.88% (22.81 of 388.06 mW), with fill | check-power (top_spares2) | fc11872 |
-| partial-load power | 40% of full load | 31.37% (121.72 of 388.06 mW), with fill | check-power (top_spares2) | fc11872 |
-| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | tile: lowest Activ 36.71% (margin 1.71 points), Metal2 36.89%, TopMetal1 31.56%; top: lowest GatPoly 20.24%, Metal2 38.88%, Activ 39.74%; no window marker | signoff drc (tile_signoff9, top_signoff13) | 2a6179c, fc11872 |
-| DRC, main deck and the kit's extra rules | no marker | none in either level | signoff drc (tile_signoff9, top_signoff13) | 2a6179c, fc11872 |
-| antennas | the kit's ratios | no violation; the top's check judges all 120 tile inputs by the tile's gate areas | signoff antenna (top_signoff13) | fc11872 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (top_spares2) | fc11872 |
-| clock slew, compute tree | 150 ps at the typical corner | 115 ps, no pin over | signoff corr_top (top_signoff13) | fc11872 |
-| cclk port skew | 0.5 ns | 0.159 ns slow | signoff corr_top (top_signoff13) | fc11872 |
-| scan chain length | as even as the chains allow | 2,811 to 2,814 flops on the nine compute chains | scan-top (top_spares2) | fc11872 |
+| compute skew across the hierarchy | 0.6 ns | 0.595 ns slow, 0.281 ns fast over 25,331 sinks, with fill, as in release 1.3 | check-skew (own_eco2) | 5a5e017 |
+| flat timing across the hierarchy | 0 ns | with fill: setup +0.031 ns slow func, shift met; hold +0.151 ns slow, +0.047 ns fast | check-flat (own_eco2) | 5a5e017 |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.067%; top 0.43% (5.13 mV, VSS; the TopMetal2 straps stop at the tiles) | signoff corr_tile (tile_signoff9), signoff corr_top_eco (eco_signoff2) | 2a6179c, 5a5e017 |
+| idle power | 15% of full load | 5.88% (22.81 of 388.06 mW), with fill | check-power (own_eco2) | 5a5e017 |
+| partial-load power | 40% of full load | 31.37% (121.72 of 388.06 mW), with fill | check-power (own_eco2) | 5a5e017 |
+| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | within the kit's limits in both levels, no density marker; the change removed 198 and added 150 pieces of metal fill on Metal2 to Metal5 and kept the Activ and GatPoly fill (release 1.3: tile lowest Activ 36.71%, top lowest GatPoly 20.24%) | signoff drc with density (tile_signoff9, eco_signoff2); top_eco5 | 2a6179c, 5a5e017 |
+| DRC, main deck and the kit's extra rules | no marker | none in either level | signoff drc (tile_signoff9, eco_signoff2) | 2a6179c, 5a5e017 |
+| antennas | the kit's ratios | no violation; the top's check judges all 120 tile inputs by the tile's gate areas | signoff antenna (eco_signoff2) | 5a5e017 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (own_eco2) | 5a5e017 |
+| clock slew, compute tree | 150 ps at the typical corner | 115 ps, no pin over | signoff corr_top_eco (eco_signoff2) | 5a5e017 |
+| cclk port skew | 0.5 ns | 0.159 ns slow | signoff corr_top_eco (eco_signoff2) | 5a5e017 |
+| scan chain length | as even as the chains allow | 2,811 to 2,814 flops on the nine compute chains; 32 spare flops of the top out of the chains, two of them the BIST status synchronizer | scan-top (own_eco2) | 5a5e017 |
 | tile cells | 18,000 estimate | 19,902 cells in the flow's synthesis without buffers (21,200 with them, 3,573 flops) | tile synthesis (corr_tile_lags, the same in tile_fill1) | ae7c5e7 |
-| top's own cells | 9,000 estimate | 12,797 cells in the flow's synthesis without buffers (13,763 with them, 4,119 flops), the eight revision ties included | top_spares2 synthesis | fc11872 |
-| coverage | 90% lines and branches | top 99.05% / 99.21%, tile 100% / 100% | signoff coverage (top_release7, tile_release5) | 6008f0d, 3511786 |
-| mutants | 85% all, 70% control | top 29/30, 17/20; tile 29/30, 15/20 (the designs' benches, which a release counts) | signoff mutants (top_release7, tile_release5) | 6008f0d, 3511786 |
-| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.000 ns (limit 0.05 ns) | check-handoff (top_spares2 views) | fc11872 |
-| spare cells | at least 1% of each level's cells | tile 361 cells in 19 clusters, 1.52% (1.12% without the holding ties); top 312 in 16 clusters, 1.41% (1.05%); every spare fixed, held by its ties, open at its outputs | check-spares (top_spares2) | fc11872 |
-| metal-only change | base layers kept | revision 0x01 to 0x02 in 6 edits, 2 nets rerouted, no cell added, removed, moved or resized; frozen 10 of 10 | top-metal-eco and signoff --only frozen (top_eco_trial1, scratch build) | fc11872 |
+| top's own cells | 9,000 estimate | base layers: 12,797 cells in the flow's synthesis without buffers (13,763 with them, 4,119 flops); release 1.4's RTL: 13,729 cells in the sign-off's count, 4,121 flops | top_spares2 synthesis; signoff size (eco_signoff2) | fc11872, 5a5e017 |
+| coverage | 90% lines and branches | top 99.05% / 99.21%, tile 100% / 100% | signoff coverage (eco_release1, tile_release5) | 5a5e017, 3511786 |
+| mutants | 85% all, 70% control | see Release 1.4 | signoff mutants (eco_release1, tile_release5) | 5a5e017, 3511786 |
+| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.000 ns (limit 0.05 ns) | check-handoff (own_eco2, views of top_eco5) | 5a5e017 |
+| spare cells | at least 1% of each level's cells | tile 361 cells in 19 clusters, 1.52% (1.12% without the holding ties); top 312 in 16 clusters, 1.41% (1.05%), of which release 1.4 uses 6 and leaves 226 of 232 usable (1.02%) | check-spares (own_eco2) | 5a5e017 |
+| metal-only change | base layers kept | 34 edits, 16 nets rerouted, no cell added, removed, moved or resized in the database; masks Metal1 to Metal5 and Via1 to Via4; frozen 10 of 10 | top_eco5, signoff frozen (eco_signoff2), mask-layers | 5a5e017 |
 
 ## Status
 
-The RTL was frozen at 3b2310a and changed once after, at 5a81507, for review finding 33: the ID register's revision field comes from one tie cell per bit (``rtl/corr_revision.sv``), with the value unchanged. Release 1.3 adds spare cells to both levels and a metal-only ECO stage, and answers the review of release 1.2 (review table, rows 32 to 40; run record corr_top_spares).
+The RTL was frozen at 3b2310a and changed twice after: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged), and at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02. Release 1.4 makes that change by metal and via edits alone on release 1.3's top, and answers the review of release 1.3 (review table, rows 42 to 47; run record corr_top_release14).
 
-Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, `signoff run --release` of both levels (SIGNOFF PASS), density and the kit's extra rules with no marker, the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy with fill, the utilization, TopMetal2, spare and power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, the metal-only ECO stage and its trial, the repeatability of both levels' flows (two make runs equal byte for byte), `make signoff` from a clean checkout of release 1.3 (SIGNOFF PASS for both levels, every own check passing, exit 0), and CI.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, release 1.4's metal-only change with its own timing report, `signoff run --record` and `--release` of the change (SIGNOFF PASS) and of the tile (release 1.3's runs, which stand because the tile is unchanged), density and the kit's extra rules with no marker, the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy with fill, the utilization, TopMetal2, spare and power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, the repeatability of both levels' flows, the base layers rebuilt byte for byte from the committed files, and CI. For release 1.3, `make signoff` ran from a clean clone that was moved on to two later commits during the run and held paused for 27 minutes (run clean_make7); it was not a run of one commit. Release 1.4's clean-checkout run is given in its section.
 
 Open:
 
-- The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row). Both were seen again in this release's runs (tile_release5 and top_release7 print the second as a note).
-- The compute skew across the hierarchy is 0.595 ns against 0.6 ns, 5 ps of margin. The eco's take-back found no set of buffers for the latest tile, and the finish stage's tile trims closed it (run record corr_top_spares).
-- The antenna passes of the top's repair round still run in the repair's session. In release 1.2 they rerouted a tile trunk and grew the skew by 0.048 ns (review row 34); in this release's repair round the skew did not move. A session of their own, which a replay showed to keep the trunk, is not in the flow.
-- The finish stage's slew-buffer step broke the router's connectivity check (DRT-0206) in a trial on an earlier eco database, for a cause not found; the released layout needed no slew buffer.
-- The metal-only ECO stage was tried on one change (the revision raised to 0x02) with `signoff --only frozen,structure`; its antenna repair by jumpers was reached by no trial, it writes no timing report of its own, and its full sign-off (timing, drc, lvs, equiv against a resynthesized netlist) was not run.
+- The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. Tried again on release 1.4's top: the sign-off's SPEF holds 347.19 pF of net capacitance against the flow's 366.31 pF with the fill, over the same 22,049 nets. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row); release 1.4's release run prints it again.
+- The sign-off's frozen figures count 2 cells added and 3 removed, against 0 of each in the metal-only stage's own count from the database, while its placement and base_layers items find every cell in its place. The figures count an instance as absent from a netlist when none of its pins is connected: the two spare revision ties that the change joined, and the two released revision ties and the synchronizer's holding tie that it left open. The revision is set as trial top_eco_trial1 set it, by the spare ties, so the figures cannot be 0 for this change.
+- The compute skew across the hierarchy is 0.595 ns against 0.6 ns, 5 ps of margin. The plan's timing budgets split it into the tile's own 0.399 ns and the top's 0.196 ns and give the balancing that the next full rebuild will use; this release has no rebuild.
+- The antenna passes of the top's repair round still run in the repair's session (release 1.2 grew the skew by 0.048 ns through them; release 1.3's did not move it).
+- The finish stage's slew-buffer step broke the router's connectivity check (DRT-0206) in a trial on an earlier eco database, for a cause not found. The metal-only stage's repair of antennas by jumpers was reached by no run either: release 1.4's route had no antenna and met no DRT-0206, so both stay unexercised.
 - The tile's utilization is 58.87%, 0.87 points over its target of 58% and within the check's tolerance of one point; the spares take 0.71 points.
-- Mutants that no port-level bench run can show remain as survivors at a release (top 1 of 30 and 3 of 20, tile 1 of 30 and 5 of 20), each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach. The clock-gate checks catch the tile's gate survivors and one of the top's, but only as extra benches, which a release does not count.
-- The interface says that ``overrun`` is not set for a frame that BIST cut off, and the RTL never sets it, but the model masks that bit, so the bench does not check it. The exact edge of the BIST outcome at an integration's end (A(m) + 131 against A(m) + 132) was found by scratch probes, not by a committed run.
-- Repeated code that the duplicates tool found and that was left so as not to rebuild the released stages: the resume block of the tile's eco and the top's, the listing of unrouted nets in the metal-only stage and the finish stage, and the two cell-making loops of the decap step.
+- Mutants that no port-level bench run can show remain as survivors at a release, each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach.
+- The BIST edge cases at A(m) + 131 and A(m) + 132 are part of the bist run and not a run of their own, because the sign-off takes at most twelve bench runs. `tests/run_bench.sh` takes 42 s for all twelve runs on this machine, against the sign-off's 27 s for the same runs and its limit of 40 s.
+- Stuck-at faults on the two synchronizer flops and the two read-path gates of release 1.4 are not reached by scan, since those flops are out of the chains; a functional STATUS read during BIST finds them.
+- Repeated code that the duplicates tool found and that was left so as not to change the released stages: the resume block of the tile's eco and the top's, the listing of unrouted nets in the metal-only stage and the finish stage, the two cell-making loops of the decap step, and the layer set-up of the two picture scripts.
+
+## Release 1.4
+
+Release 1.4 is the design of commit 5a5e017: the tile of run tile_spares1 and, at the top, release 1.3's base layers (run top_spares2) with the metal-only change of run top_eco5 (run record corr_top_release14). Against release 1.3 it adds:
+
+- STATUS bit 5 ``bist_active``, the macros' BIST_EN taken into the fabric domain by a two-stage synchronizer, 0 after a fabric reset, with its latency stated in the interface (F2, F3 and F4 after edge E + 2), and the revision 0x02 (ID 0x434F5202); an RTL change after the freeze, for this change request (review row 41);
+- the define ``CORR_RELEASE_1_3``, which the top's synthesis sets, so that the base layers are rebuilt from release 1.3's text byte for byte while rtl/ holds release 1.4 (plan, Release 1.4);
+- the edit list ``flow/corr_top/eco/release_1_4.edits``: the synchronizer from the two spare flops of the fabric synchronizers' cluster, the read path from a NAND2 and the MUX2 of the slave's cluster, and revision bits 0 and 1 moved to their spare ties; 6 spares used, 226 of 232 left;
+- the synchronizer's exception in ``constraints/corr_top_eco_func.sdc`` and ``corr_top_eco_shift.sdc``, and its ``[[crossing]]`` entry, the planted fault of the new bit and the current synthesis in ``signoff/corr_top_eco.toml``;
+- the metal-only stage's own timing report, setup at the slow corner and hold at the fast corner on its extraction with fill, which stops the stage on a negative slack (seen on a bad input, run top_eco_bad);
+- ``make signoff`` that builds the tile, the base layers, the change and its views, and signs off the tile and the change; the release's views in build/handoff come from the change;
+- the bist run with BIST rises at A(m) + 131 and A(m) + 132, bit 5 checked on every STATUS read and probed at each BIST edge, and ``overrun`` after a BIST cut modelled and compared (review rows 43 and 44); ``make worst-paths`` and ``make mask-layers`` (rows 45 and 47); the skew split and the next rebuild's balancing in the plan (row 46).
+
+The chip takes new masks for Metal1 to Metal5 and Via1 to Via4 alone, a LEF whose size, pins and antenna values are unchanged and whose obstructions differ in 45 rectangles on Metal4 and Metal5, and Liberty models whose AHB-Lite input setup grows by up to 0.117 ns (Glenwood-CORR integration, Release 1.4).
+
+| sign-off | verdict | run | commit |
+|---|---|---|---|
+| `signoff run signoff/corr_tile.toml --record`, `--release` | release 1.3's runs, SIGNOFF PASS (28 and 29 checks). They stand: the release's build holds tile_spares1's own files, and the clean checkout rebuilt a tile equal to them byte for byte in its database, DEF, netlist, LEF, Liberty and insertion tables, and in its GDS but for the dates of 53 records (``checks/gds_compare.py``), with its SPEF equal but its date line (clean_make8) | tile_signoff9, tile_release5 | 2a6179c, 3511786 |
+| `signoff run signoff/corr_top_eco.toml --record` | SIGNOFF PASS, 32 checks; frozen 10 of 10 (figures: cells added 2, removed 3, resized 0, moved 0, nets rerouted 21, see Open); equiv and rtl against release 1.4's RTL; density and extra rules run | eco_signoff2 | d35dae8 (record written at 5a5e017) |
+| `signoff run signoff/corr_top_eco.toml --release` | SIGNOFF PASS, 33 checks, the record compared (16 of 16); mutants 29/30 and 17/20, coverage 99.05% and 99.21%; density run, the extra rules left out by the release | eco_release1 | 5a5e017 |
+| `make own-checks` | every check passes on the change: flat timing with fill (+0.031 ns setup, +0.047 ns hold fast), skew 0.595 ns, utilization, TopMetal2, spares (6 used, named), power, scan shift of all fourteen chains, hand-off views | own_eco2 | 5a5e017 |
+| `make signoff` from a clean checkout | CLEAN_MAKE8_RESULT | clean_make8 | 5a5e017 |
 
 ## Release 1.3
 
@@ -112,13 +137,15 @@ Required tools: `signoff` (the machine's sign-off command, which judges every le
 |---|---|
 | `make ci` | the test command: case and model checks, X-check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of both levels through placement with its floorplan checks, and `signoff run --early` on both placed databases |
 | `make bench` | the twelve bench runs in Verilator |
-| `make tile-final`, `make top-final` | a level to its final database and GDS |
-| `make handoff` | GDS, LEF, late and early Liberty models at both corners, netlist, SPEF at both corners and SDC of both modes of the top in build/handoff/ |
+| `make tile-final`, `make top-final` | a level to its final database and GDS; the top's are release 1.3's base layers, synthesized with ``CORR_RELEASE_1_3`` |
+| `make handoff` | the release's GDS, LEF, late and early Liberty models at both corners, netlist, SPEF at both corners and SDC of both modes of the top, from the metal-only change, in build/handoff/ |
 | `make check-handoff` | the hand-off views held to their sources (Glenwood-CORR project checks, Hand-off views) |
 | `make check-spares` | every spare cell of both final layouts fixed, held by its ties and open at its outputs, with the spares' share and reach (Glenwood-CORR project checks, Spare cells) |
-| `make top-metal-eco TOP_ECO_EDITS=FILE TOP_ECO_BUILD=DIR` | a metal-only change of the released top from an edit list, in a build of its own, with its GDS, hand-off views and spare list; `signoff run signoff/corr_top_eco.toml -D eco=DIR` judges it (plan, Metal-only changes) |
+| `make top-metal-eco` | release 1.4: the edit list ``flow/corr_top/eco/release_1_4.edits`` on the base layers' final database, in ``build/corr_top_eco``, with its route, fill, extraction, timing report, GDS, the synthesis of the current RTL and the hand-off views; `TOP_ECO_EDITS=FILE TOP_ECO_BUILD=DIR` makes another change in a build of its own, and `signoff run signoff/corr_top_eco.toml -D eco=DIR` judges it (plan, Metal-only changes) |
+| `make mask-layers`, `make worst-paths` | the masks that the change differs in from the base layers; the three worst setup and hold paths of a top's build with their cells (Glenwood-CORR project checks) |
 | `make skew-trace SKEW_BEFORE=ROOT SKEW_AFTER=ROOT` | the compute sinks' arrivals in two eco rounds and what changed on the clock nets between them |
-| `make signoff` | both levels from a clean checkout to GDS with fill and the hand-off views, the sign-off command on each, then the project's own checks: layout, power, scan shift and hand-off views (Glenwood-CORR project checks) |
+| `make signoff` | from a clean checkout: the tile, the base layers of the top, the metal-only change and its hand-off views, the sign-off command on the tile and on the change (``signoff/corr_top_eco.toml``), then the project's own checks on the change: layout, power, scan shift and hand-off views (Glenwood-CORR project checks) |
+| `make doc-picture` | the two pictures above, from the change's GDS and the base layers' |
 
 build/ is not committed; it can be a link to a scratch folder.
 
