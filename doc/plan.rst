@@ -994,7 +994,7 @@ with one disconnect and connect for each load pin of ``u_ahb.u_revision.g_bit[1]
 
 The nets that the edits touch lose their wires inside an incremental global route, and the detailed router routes them again (20 iterations at most), with the retry of the closing notes for pins left without access (DRT-1231). Antennas are checked after the detailed route and repaired with jumpers alone, since diodes are cells, with two repairs at most. They are not repaired on the global route, because ``repair_antennas`` there left wires of its own on the two nets of a pin swap, which the global router had kept on their guides, and the detailed router took those nets for routed and left them open. The stage stops on a remaining antenna, a DRC marker, an unrouted net or any cell that was added, removed, moved or resized. After the extraction it times the change in four sessions of one corner and mode each, setup at the slow corner and hold at the fast corner in both modes, with the tiles' timing views and the change's constraints, and it stops on a negative slack, so that a bad edit shows before the sign-off (``reports/metal_eco_MODE_CORNER.rpt``, with the three worst paths of each). The metal fill of the start is taken off before the route and made again by ``flow/fill.py`` around the new wires, and the extraction, in a session of its own, sees it as grounded wires as in the finish stage. The Activ and GatPoly fill is that of the start, copied unchanged.
 
-The eco build holds ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` (with the fill), ``final_activ.gds``, ``final.gds`` and the hand-off views in ``handoff/``. ``reports/metal_eco.rpt`` lists the edits applied, the nets rerouted and removed, the nets whose wiring changed without being edited, the antenna nets and DRC markers, the cells added, removed, moved and resized (all 0), the worst slack of each timing session, the fill pieces of each layer that were kept, removed and added, and the time of each step. The target also synthesizes the current RTL into ``synth/1_synth.v`` of the eco build, for the equivalence check. The router may also move wires of neighbouring nets, which the report counts.
+The eco build holds ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` (with the fill), ``final_activ.gds``, ``final.gds`` and ``synth/1_synth.v``, and its hand-off views go to ``build/handoff`` for the release's build and to ``handoff/`` for any other. ``reports/metal_eco.rpt`` lists the edits applied, the nets rerouted and removed, the nets whose wiring changed without being edited, the antenna nets and DRC markers, the cells added, removed, moved and resized (all 0), the worst slack of each timing session, the fill pieces of each layer that were kept, removed and added, and the time of each step. The target also synthesizes the current RTL into ``synth/1_synth.v`` of the eco build, for the equivalence check. The router may also move wires of neighbouring nets, which the report counts.
 
 The eco build is signed off by ``signoff/corr_top_eco.toml``, which holds the checks of ``signoff/corr_top.toml`` and reads the eco build's files (``-D eco=DIR``, ``-D start=FILE`` and, after a functional change, ``-D synth=FILE`` with the netlist of the changed RTL for the equivalence check). It repeats the checks of ``signoff/corr_top.toml`` instead of including it, because an included file's values can't be set again, and that file's ``[files]`` name the release's build. Its ``[frozen]`` section compares the eco with the released database, and its modes read the change's constraints.
 
@@ -1020,7 +1020,7 @@ Release 1.4
 
 Release 1.4 adds STATUS bit 5 ``bist_active`` and raises the revision to 0x02 (Glenwood-CORR interface, Registers) by a metal-only change of release 1.3's top, whose base layers it keeps. The tile is that of release 1.3.
 
-In the RTL, ``u_bist_active_sync`` (``corr_sync``, two stages on ``fclk``, reset by the fabric's synchronized reset) takes the macros' BIST_EN from its register ``u_bist.en_delay[2]`` into the fabric domain, and the slave reads it into STATUS bit 5. The RTL holds release 1.4, and the define ``CORR_RELEASE_1_3`` gives release 1.3's function: without the synchronizer, the slave's ``bist_active`` port and the bit, and with revision 0x01. The top's synthesis settings set it (``base_defines``), so the base layers are synthesized from release 1.3's text, and their netlist, and with it every later stage of the flow, equals release 1.3's byte for byte. A top parameter was tried first, but an unused input port on the slave changed the order of Yosys's passes and gave another netlist of the same function (13,695 cells against 13,763). The change is proved against a synthesis of the RTL without the define (``SYNTH_CURRENT``).
+In the RTL, ``u_bist_active_sync`` (``corr_sync``, two stages on ``fclk``, reset by the fabric's synchronized reset) takes the macros' BIST_EN from its register ``u_bist.en_delay[2]`` into the fabric domain, and the slave reads it into STATUS bit 5. The RTL holds release 1.4, and the define ``CORR_RELEASE_1_3`` gives release 1.3's function: without the synchronizer, the slave's ``bist_active`` port and the bit, and with revision 0x01. The top's synthesis settings set it (``base_defines``), so the base layers are synthesized from release 1.3's text, and their netlist, and with it every later stage of the flow, equals release 1.3's byte for byte. A top parameter was tried first, but an unused input port on the slave changed the order of Yosys's passes and gave another netlist of the same function (13,695 cells against 13,763). The change is proved against a synthesis of the RTL without the define (``SYNTH_CURRENT``). ``signoff/corr_top_eco.toml`` signs off release 1.4. ``signoff/corr_top.toml`` stays the configuration of the base layers, whose full sign-off belongs to release 1.3's commit (6008f0d), since at a later commit its equivalence and RTL checks would hold release 1.3's layout to release 1.4's RTL; CI uses it only for the placed layout's early checks.
 
 The edit list (``flow/corr_top/eco/release_1_4.edits``) uses six spare cells:
 
@@ -1033,7 +1033,7 @@ The edit list (``flow/corr_top/eco/release_1_4.edits``) uses six spare cells:
      - connections
    * - synchronizer, first stage
      - ``spare_fabric_sync_dfr_0``
-     - D on ``g_lane[0].u_sram.bist_en``, the Q of ``u_bist.en_delay[2]``; clock on ``clknet_5_3_0_fclk_strip1``, the fclk leaf of ``u_running_sync``; reset on ``net7761``, a buffer of the fabric's synchronized reset
+     - D on ``g_lane[0].u_sram.bist_en``, the Q of ``u_bist.en_delay[2]``; clock on ``clknet_5_3_0_fclk_strip1``, the fclk leaf of ``u_running_sync``, whose nearest pin lies 31.6 um from the flops, the nearest of any fclk leaf; reset on ``net7761``, a buffer of the fabric's synchronized reset
    * - synchronizer, second stage
      - ``spare_fabric_sync_dfr_1``
      - D on the first stage's Q; the same clock; reset on ``net7760``, the buffer beside it, since each buffer takes one more load within the fanout limit of 8
