@@ -77,7 +77,7 @@ Release 1.4 is the design of commit 5a5e017: the tile of run tile_spares1 and, a
 - ``make signoff`` that builds the tile, the base layers, the change and its views, and signs off the tile and the change; the release's views in build/handoff come from the change;
 - the bist run with BIST rises at A(m) + 131 and A(m) + 132, bit 5 checked on every STATUS read and probed at each BIST edge, and ``overrun`` after a BIST cut modelled and compared (review rows 43 and 44); ``make worst-paths`` and ``make mask-layers`` (rows 45 and 47); the skew split and the next rebuild's balancing in the plan (row 46).
 
-The chip takes new masks for Metal1 to Metal5 and Via1 to Via4 alone, a LEF whose size, pins and antenna values are unchanged and whose obstructions differ in 45 rectangles on Metal4 and Metal5, and Liberty models whose AHB-Lite input setup grows by up to 0.117 ns (Glenwood-CORR integration, Release 1.4).
+Release 1.3 stays buildable from its own commit (6008f0d), and at this commit `make top-final` rebuilds its top, the base layers, byte for byte. The chip takes new masks for Metal1 to Metal5 and Via1 to Via4 alone, a LEF whose size, pins and antenna values are unchanged and whose obstructions differ in 45 rectangles on Metal4 and Metal5, and Liberty models whose AHB-Lite input setup grows by up to 0.117 ns (Glenwood-CORR integration, Release 1.4).
 
 | sign-off | verdict | run | commit |
 |---|---|---|---|
