@@ -1036,7 +1036,7 @@ The edit list (``flow/corr_top/eco/release_1_4.edits``) uses six spare cells:
      - D on ``g_lane[0].u_sram.bist_en``, the Q of ``u_bist.en_delay[2]``; clock on ``clknet_5_3_0_fclk_strip1``, the fclk leaf of ``u_running_sync``, whose nearest pin lies 31.6 um from the flops, the nearest of any fclk leaf; reset on ``net7761``, a buffer of the fabric's synchronized reset
    * - synchronizer, second stage
      - ``spare_fabric_sync_dfr_1``
-     - D on the first stage's Q; the same clock; reset on ``net7760``, the buffer beside it, since each buffer takes one more load within the fanout limit of 8
+     - D on the first stage's Q; the same clock; reset on ``net7760``, another buffer of the same reset 113 um west, since each buffer takes one more load alone within the fanout limit of 8
    * - STATUS read select
      - ``spare_ahb_nand2_0``
      - ``_04876_``, the decode of a legal STATUS read, and ``_01975_``, an accepted transfer with neither an INT_STEPS check nor the first cycle of an ERROR response
@@ -1047,6 +1047,6 @@ The edit list (``flow/corr_top/eco/release_1_4.edits``) uses six spare cells:
      - ``spare_revision_tielo_0``, ``spare_revision_tiehi_1``
      - the loads of each changed bit, as above
 
-The fabric synchronizers' cluster lies 180 um east of the source register and 440 um west of the slave, so the first stage's input crosses 180 um of the strip within its 7.5 ns bound, and the synchronized level reaches the slave's cluster at fclk. The two select nets were found by simulating the released netlist on random words biased to the slave's addresses and comparing each net of the read data register's input cone with the RTL's terms. The first list took the Q of ``u_ahb.ready_q$_DFF_PN1_`` as ready_q, but synthesis made that set flop a reset flop that holds ready_q inverted, and the sign-off's equivalence check failed ``u_ahb.HRDATA[5]``. The released list passes it.
+The fabric synchronizers' cluster lies 180 um east of the source register and 440 um west of the slave, so the first stage's input crosses 180 um of the strip within its 7.5 ns bound, and the synchronized level reaches the slave's cluster at fclk. The two select nets were found by simulating the released netlist on random words biased to the slave's addresses and comparing each net of the read data register's input cone with the RTL's terms, with scratch scripts that the project does not keep, and the sign-off's equivalence check proves the result. The first list took the Q of ``u_ahb.ready_q$_DFF_PN1_`` as ready_q, but synthesis made that set flop a reset flop that holds ready_q inverted, and the sign-off's equivalence check failed ``u_ahb.HRDATA[5]``. The released list passes it.
 
 ``constraints/corr_top_eco_func.sdc`` and ``constraints/corr_top_eco_shift.sdc`` read each mode's constraints and bound the new crossing as the others, ``set_max_delay 7.5 -ignore_clock_latency`` and ``set_false_path -hold`` to ``spare_fabric_sync_dfr_0/D``. The two flops are out of the scan chains, because a spare flop's scan enable and scan input stay on its holding ties. With them, 32 flops of the top are outside the chains: the two synchronizer stages, which scan neither loads nor observes, and the other 30 spare flops, which hold no function. The chains keep their 4,119 flops, and each tile's 38 spare flops are outside its chains as before.

@@ -13,7 +13,7 @@ Edit list
 
 ``flow/corr_top/eco/release_1_4.edits`` holds 34 edits: the synchronizer from the two spare flops of the fabric synchronizers' cluster, the STATUS read path from a NAND2 and the MUX2 of the slave's cluster, and the revision bits 0 and 1 moved to their spare ties as in trial top_eco_trial1.
 
-The read path needs the condition under which the RTL loads STATUS into HRDATA: a legal read of address 0x00C, accepted, with no INT_STEPS check waiting and not in the first cycle of an ERROR response. Synthesis kept no net of that name. The nets of the read data register's input cone were simulated on 4,096 random words biased to the slave's addresses, register outputs and ports taken as free, and each was compared with the RTL's terms. Every word agreed with a NAND of two nets: ``_04876_`` (the decode of a legal STATUS read, ahead of its buffer) and ``_01975_`` (an accepted transfer with neither ``steps_wait`` nor ``HRESP`` with ``ready_q`` low).
+The read path needs the condition under which the RTL loads STATUS into HRDATA: a legal read of address 0x00C, accepted, with no INT_STEPS check waiting and not in the first cycle of an ERROR response. Synthesis kept no net of that name. The nets of the read data register's input cone were simulated on 4,096 random words biased to the slave's addresses, register outputs and ports taken as free, and each was compared with the RTL's terms (scratch scripts, not kept). Every word agreed with a NAND of two nets: ``_04876_`` (the decode of a legal STATUS read, ahead of its buffer) and ``_01975_`` (an accepted transfer with neither ``steps_wait`` nor ``HRESP`` with ``ready_q`` low).
 
 The first list (run top_eco1) took the Q of ``u_ahb.ready_q$_DFF_PN1_`` as ``ready_q`` and built the term from five gates. Synthesis had made that set flop a reset flop holding ``ready_q`` inverted, so the simulation, which took the same flop at its face value, agreed with the wrong term. The sign-off's equivalence check (run eco_pre1) failed ``u_ahb.HRDATA[5]`` alone, of 4,121 registers. A comparison of the patched release netlist with the synthesis of the RTL, on the same random words, then showed 44 of 4,096 words apart, all with HRESP high. The same search with the flop inverted found the two-net form, which agrees with the synthesis on all words of three seeds and passed the equivalence check.
 
