@@ -219,6 +219,55 @@ The tile does not change in release 1.4, but the new synthesis script's text cha
 
 The stream writer puts the time of writing into those records, so no rebuilt GDS equals an older one byte for byte; with the dates set aside the streams are equal.
 
+Clean checkout
+--------------
+
+Run clean_make8 is ``make signoff`` in a clean clone of the release commit 5a5e017, with build/ a link to an empty folder, neither moved to another commit nor paused. It ran beside this record's other runs for its first 35 minutes (the release run, the second own checks and a CI trial), then alone. It exited 0 after 2 h 24 min 38 s of wall time, at most 5.9 GB resident in one process.
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS corr_top_eco: 33 passed; not applicable: rebuilt
+   CHECK flat_timing PASS 0.031 0.000
+   CHECK skew PASS 0.595 0.600
+   CHECK handoff_lef PASS 0 0
+   CHECK handoff_lib PASS 0.000 0.050
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 2:24:38
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - stage (from the times of their outputs)
+     - minutes
+   * - tile flow and views
+     - 16
+   * - tile sign-off
+     - 10
+   * - base top to its route
+     - 15
+   * - base top eco
+     - 51
+   * - finish stage and stream
+     - 9
+   * - metal-only change, its synthesis and hand-off views
+     - 5
+   * - sign-off of the change (drc 1,104 s)
+     - 30
+   * - own checks
+     - 11
+
+Its builds equal the project's release build:
+
+.. code-block:: text
+
+   same corr_top/final.odb, final.def, final.v        (the base layers, release 1.3's top)
+   same corr_top/1_synth.v ... 7_eco.odb, 7_eco.def, 7_eco.v
+   same corr_top_eco/final.odb, final.def, final.v, synth/1_synth.v
+   same handoff/corr_top.lef, .v, .sdc, _shift.sdc, the four Liberty models, both spare lists
+   GDS SAME 8249746 records, 245 of them dated and compared without their dates   (base top against release 1.3)
+   GDS SAME 8250167 records, 245 of them dated and compared without their dates   (change against top_eco5)
+
 Review findings of release 1.3
 ------------------------------
 

@@ -120,3 +120,5 @@ top_eco_bad,corr_top,eco,-16.972,,,,0,,,,0b71c2a,"released edit list with set_ma
 top_eco5,corr_top,eco,0.031,0.000,0.050,,0,,,,d35dae8,"released edit list after the stage gives its copies the time of writing: DEF and netlist equal to top_eco4 byte for byte, SPEF but its date; 16 nets rerouted, 3 removed, fill 198 pieces removed and 150 added on Metal2 to Metal5; 225 s (140 s detailed route); masks Metal1 to Metal5 and Via1 to Via4 (make mask-layers)",,,6 used,1.02 left
 eco_signoff2,corr_top,signoff,0.087,0.000,0.039,0,0,450332,,593,d35dae8,"signoff run --record on top_eco5, record written at 5a5e017: SIGNOFF PASS, 32 checks; setup +0.087 slow, +2.776 typ, +3.163 fast; hold +0.154, +0.102, +0.039 ns; shift +2.818 ns; equiv and rtl against release 1.4's RTL; frozen 10 of 10 (figures: added 2, removed 3, resized 0, moved 0, nets rerouted 21); drc with density and extra rules 964 s; IR 0.43%; clock slew 115 ps; port skew 0.159 ns; planted fault caught",,,,
 eco_release1,corr_top,release,0.087,0.000,0.039,0,0,450332,,593,5a5e017,"signoff run --release on top_eco5: SIGNOFF PASS, 33 checks, record 16 of 16; mutants 29/30 and 17/20 (survivors 7, 100, 103, 112, as release 1.3); coverage 99.05% lines, 99.21% branches; drc with density 814 s, the extra rules left out by the release; planted fault caught",,,,
+own_eco2,corr_top,checks,0.031,0.000,0.047,,,,50.50,,5a5e017,"make own-checks on top_eco5: all pass; flat +0.031 ns setup slow, +0.047 ns hold fast; skew 0.595 slow, 0.281 fast; utilization 58.87% and 50.50%; power idle 5.88%, partial 31.37% of 388.06 mW; spares 6 used (named), 226 of 232 left; scan shift of 14 chains, 32 plain flops in the top; hand-off LEF 0 mismatches, Liberty 0.000 ns",0.595,,6 used,1.02 left
+clean_make8,corr_top,final,0.087,0.000,0.039,0,0,450332,50.50,593,5a5e017,"make signoff from a clean clone of 5a5e017, one commit, not paused: 2:24:38 wall, at most 5.9 GB; corr_tile SIGNOFF PASS (29), corr_top_eco SIGNOFF PASS (33, record compared), every own check passing; base top equal to release 1.3 and the change and hand-off views equal to the release build byte for byte (GDS but dates), tile equal to tile_spares1 (GDS but dates, SPEF but its date line)",0.595,,6 used,1.02 left

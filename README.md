@@ -77,7 +77,7 @@ Release 1.4 is the design of commit 5a5e017: the tile of run tile_spares1 and, a
 - ``make signoff`` that builds the tile, the base layers, the change and its views, and signs off the tile and the change; the release's views in build/handoff come from the change;
 - the bist run with BIST rises at A(m) + 131 and A(m) + 132, bit 5 checked on every STATUS read and probed at each BIST edge, and ``overrun`` after a BIST cut modelled and compared (review rows 43 and 44); ``make worst-paths`` and ``make mask-layers`` (rows 45 and 47); the skew split and the next rebuild's balancing in the plan (row 46).
 
-Release 1.3 stays buildable from its own commit (6008f0d), and at this commit `make top-final` rebuilds its top, the base layers, byte for byte. The chip takes new masks for Metal1 to Metal5 and Via1 to Via4 alone, a LEF whose size, pins and antenna values are unchanged and whose obstructions differ in 45 rectangles on Metal4 and Metal5, and Liberty models whose AHB-Lite input setup grows by up to 0.117 ns (Glenwood-CORR integration, Release 1.4).
+`make signoff`, as the Use table gives it, ran from a clean clone of the release commit 5a5e017 (run clean_make8), neither moved to another commit nor paused, in 2 h 24 min 38 s of wall time and exited 0; it ran beside other runs for its first 35 minutes and alone after. The stages took 16 minutes for the tile's flow and views, 10 for the tile's sign-off, 15 for the base top to its route, 51 for the eco, 9 for the finish stage and stream, 5 for the metal-only change with its views and synthesis, 30 for the change's sign-off (drc 1,104 s) and 11 for the own checks. Its base top equals release 1.3's in every stage's database, DEF and netlist, and its change and hand-off views equal the release build's, GDS files but for their dates. Release 1.3 stays buildable from its own commit (6008f0d), and at this commit `make top-final` rebuilds its top, the base layers, byte for byte. The chip takes new masks for Metal1 to Metal5 and Via1 to Via4 alone, a LEF whose size, pins and antenna values are unchanged and whose obstructions differ in 45 rectangles on Metal4 and Metal5, and Liberty models whose AHB-Lite input setup grows by up to 0.117 ns (Glenwood-CORR integration, Release 1.4).
 
 | sign-off | verdict | run | commit |
 |---|---|---|---|
@@ -85,7 +85,7 @@ Release 1.3 stays buildable from its own commit (6008f0d), and at this commit `m
 | `signoff run signoff/corr_top_eco.toml --record` | SIGNOFF PASS, 32 checks; frozen 10 of 10 (figures: cells added 2, removed 3, resized 0, moved 0, nets rerouted 21, see Open); equiv and rtl against release 1.4's RTL; density and extra rules run | eco_signoff2 | d35dae8 (record written at 5a5e017) |
 | `signoff run signoff/corr_top_eco.toml --release` | SIGNOFF PASS, 33 checks, the record compared (16 of 16); mutants 29/30 and 17/20, coverage 99.05% and 99.21%; density run, the extra rules left out by the release | eco_release1 | 5a5e017 |
 | `make own-checks` | every check passes on the change: flat timing with fill (+0.031 ns setup, +0.047 ns hold fast), skew 0.595 ns, utilization, TopMetal2, spares (6 used, named), power, scan shift of all fourteen chains, hand-off views | own_eco2 | 5a5e017 |
-| `make signoff` from a clean checkout | CLEAN_MAKE8_RESULT | clean_make8 | 5a5e017 |
+| `make signoff` from a clean checkout | exit 0 after 2 h 24 min 38 s of wall time, at most 5.9 GB resident in one process, one commit throughout, not paused: corr_tile SIGNOFF PASS (29), corr_top_eco SIGNOFF PASS (33, the record compared), every own check passing; base layers, change and hand-off views equal to the release build | clean_make8 | 5a5e017 |
 
 ## Release 1.3
 
