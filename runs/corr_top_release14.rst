@@ -294,6 +294,6 @@ Not done or unchecked
 ---------------------
 
 - The jumper repair of the metal-only stage and the cause of the finish stage's DRT-0206 were not reached.
-- The frozen figures of the sign-off count 2 cells added and 3 removed, which are tie cells with no connected pin in one of the two netlists; the figures cannot be 0 while the revision is set by spare ties.
+- The frozen figures of the sign-off count 2 cells added and 3 removed, which are tie cells with no connected pin in one of the two netlists; the figures cannot be 0 while the revision is set by spare ties (an own 'tool:' row in signoff/pending).
 - The random-word search for the select nets is no proof; the sign-off's equivalence check is.
 - The two synchronizer flops and the two read-path gates are outside scan.

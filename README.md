@@ -55,7 +55,7 @@ Closed: specification, interface and review table (doc/), bit-exact model, the t
 Open:
 
 - The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. Tried again on release 1.4's top: the sign-off's SPEF holds 347.19 pF of net capacitance against the flow's 366.31 pF with the fill, over the same 22,049 nets. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row); release 1.4's release run prints it again.
-- The sign-off's frozen figures count 2 cells added and 3 removed, against 0 of each in the metal-only stage's own count from the database, while its placement and base_layers items find every cell in its place. The figures count an instance as absent from a netlist when none of its pins is connected: the two spare revision ties that the change joined, and the two released revision ties and the synchronizer's holding tie that it left open. The revision is set as trial top_eco_trial1 set it, by the spare ties, so the figures cannot be 0 for this change.
+- The sign-off's frozen figures count 2 cells added and 3 removed (an own 'tool:' row in signoff/pending), against 0 of each in the metal-only stage's own count from the database, while its placement and base_layers items find every cell in its place. The figures count an instance as absent from a netlist when none of its pins is connected: the two spare revision ties that the change joined, and the two released revision ties and the synchronizer's holding tie that it left open. The revision is set as trial top_eco_trial1 set it, by the spare ties, so the figures cannot be 0 for this change.
 - The compute skew across the hierarchy is 0.595 ns against 0.6 ns, 5 ps of margin. The plan's timing budgets split it into the tile's own 0.399 ns and the top's 0.196 ns and give the balancing that the next full rebuild will use; this release has no rebuild.
 - The antenna passes of the top's repair round still run in the repair's session (release 1.2 grew the skew by 0.048 ns through them; release 1.3's did not move it).
 - The finish stage's slew-buffer step broke the router's connectivity check (DRT-0206) in a trial on an earlier eco database, for a cause not found. The metal-only stage's repair of antennas by jumpers was reached by no run either: release 1.4's route had no antenna and met no DRT-0206, so both stay unexercised.
