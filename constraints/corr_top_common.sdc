@@ -61,9 +61,9 @@ set_false_path -hold -from [get_cells {u_cfg_xfer.held[*]*}] -to [get_cells {u_c
 set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_done_sync.u_sync.stage[0]*/D u_overrun_sync.u_sync.stage[0]*/D u_bist_sync.u_sync.stage[0]*/D}]
 set_false_path -hold -to [get_pins {u_done_sync.u_sync.stage[0]*/D u_overrun_sync.u_sync.stage[0]*/D u_bist_sync.u_sync.stage[0]*/D}]
 
-# status levels: run and delivering, read by the fabric as levels
-set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_running_sync.stage[0]*/D u_delivering_sync.stage[0]*/D}]
-set_false_path -hold -to [get_pins {u_running_sync.stage[0]*/D u_delivering_sync.stage[0]*/D}]
+# status levels: run, delivering and the macros' BIST_EN, read by the fabric as levels
+set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_running_sync.stage[0]*/D u_delivering_sync.stage[0]*/D u_bist_active_sync.stage[0]*/D}]
+set_false_path -hold -to [get_pins {u_running_sync.stage[0]*/D u_delivering_sync.stage[0]*/D u_bist_active_sync.stage[0]*/D}]
 
 # fifo pointers: gray coded, one bit changes a cycle, and the bound keeps the bits within one compute period of each other
 set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_fifo.g_wr_ptr_sync[*].u_sync.stage[0]*/D u_fifo.g_rd_ptr_sync[*].u_sync.stage[0]*/D}]

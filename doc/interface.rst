@@ -283,7 +283,7 @@ Every register is 32 bits wide at a word address. A transfer with HSIZE other th
    * - 0x018
      - ID
      - ro
-     - 0x434F5202
+     - 0x434F5203
      - bits 31:8 0x434F52, bits 7:0 revision
    * - 0x020
      - STREAM
@@ -303,7 +303,7 @@ Interrupt
    ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1. ``done`` is set by each integration-done event, ``overrun`` when a frame is abandoned or cut off, ``bist`` when BIST aborts an integration or frame.
 
 ID
-   Bits 31:8 are fixed at 0x434F52. Bits 7:0 are the revision, 0x02 in release 1.4 and 0x01 in release 1.3. Each of the eight revision bits is driven by a tie cell of its own, with a spare tie cell of the other value beside it, and can be changed by a metal-only change.
+   Bits 31:8 are fixed at 0x434F52. Bits 7:0 are the revision, 0x03 in release 1.5, 0x02 in release 1.4 and 0x01 in release 1.3. Each of the eight revision bits is driven by a tie cell of its own, with a spare tie cell of the other value beside it, and can be changed by a metal-only change.
 
 AHB-Lite behaviour
 ------------------

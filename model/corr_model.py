@@ -63,7 +63,7 @@ ADDR_STREAM = 0x020
 REGISTERS = (ADDR_CTRL, ADDR_INT_STEPS, ADDR_DELAY, ADDR_STATUS, ADDR_IRQ_STATUS,
              ADDR_IRQ_ENABLE, ADDR_ID, ADDR_STREAM)
 ID_FIXED = 0x434F52
-REVISION = 0x02
+REVISION = 0x03
 ID_VALUE = ID_FIXED << 8 | REVISION
 
 COMMANDS = ('crst', 'frst', 'seed', 'smp', 'blank', 'sync', 'bist', 'write', 'wrerr',

@@ -28,9 +28,7 @@ module corr_ahb
   input  logic        ev_done,
   input  logic        ev_overrun,
   input  logic        ev_bist,
-`ifndef CORR_RELEASE_1_3
   input  logic        bist_active,
-`endif
   output logic        fifo_rd_en,
   input  logic [32:0] fifo_rd_data,
   input  logic        fifo_rd_empty
@@ -176,13 +174,8 @@ module corr_ahb
 
   // busy also covers a configuration write in its data phase and its send,
   // which the handshake has not seen yet
-`ifdef CORR_RELEASE_1_3
-  assign status = {6'b0, index, 11'b0, irq_status_next[1], c_reset, delivering | ~fifo_rd_empty, running,
-                   cfg_busy | cfg_send | wr_ctrl | wr_delay};
-`else
   assign status = {6'b0, index, 10'b0, bist_active, irq_status_next[1], c_reset, delivering | ~fifo_rd_empty, running,
                    cfg_busy | cfg_send | wr_ctrl | wr_delay};
-`endif
 
   // read data
   always_comb begin

@@ -29,10 +29,28 @@ module corr_engine (
   logic       capture;
   logic       fetch;
 
+  // the dumped step's first flag and bank, copied beside the engine, since
+  // the timer's copies reach all six engines and their gate enables from the
+  // middle of the strip; the timer changes both only at its decision point,
+  // phase 252, three cycles before a dump window opens, so a copy one cycle
+  // late holds the same value wherever it is used
+  logic first;
+  logic bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+      bank  <= 1'b0;
+    end else begin
+      first <= dump_first;
+      bank  <= dump_bank;
+    end
+  end
+
   assign take    = dump_start | (busy & ~count[7]);
   assign word    = dump_start ? 7'd0 : count[6:0];
-  assign capture = take & dump_active & ~stop & (dump_valid | dump_first);
-  assign fetch   = take & dump_active & ~dump_first & dump_valid;
+  assign capture = take & dump_active & ~stop & (dump_valid | first);
+  assign fetch   = take & dump_active & ~first & dump_valid;
 
   // word counter, clocked in the dump window
   logic count_clk;
@@ -55,9 +73,7 @@ module corr_engine (
   end
 
   // add, with the upper 19 bits chosen from their neighbours, since a 13-bit
-  // addend moves them by one at most. The increment and decrement are written
-  // as prefix terms so that synthesis does not merge them into one adder
-  // behind the low carry.
+  // addend moves them by one at most
   logic [2:0]       stage_write;
   logic [2:0][12:0] stage_data;
   logic [12:0]      addend;
@@ -67,17 +83,60 @@ module corr_engine (
   logic [18:0]      zeros_below;
   logic [18:0]      high_sum;
 
-  assign addend  = stage_data[2];
-  assign low_sum = {1'b0, read_data[12:0]} + {1'b0, addend};
-  assign high    = read_data[31:13];
+  assign addend = stage_data[2];
+  assign high   = read_data[31:13];
 
-  assign ones_below[0]  = 1'b1;
-  assign zeros_below[0] = 1'b1;
+  // the low carry and the runs of ones and zeros above it are Kogge-Stone
+  // prefixes whose joins are kept, since ABC folded the plain add and
+  // reductions into one ripple of about 30 cells from the read register to
+  // the write data, the top's slowest path
+  logic [12:0]      propagate;
+  logic [4:0][12:0] group_generate;
+  logic [4:0][12:0] group_propagate;
+  logic [5:0][18:0] ones_run;
+  logic [5:0][18:0] zeros_run;
 
-  for (genvar i = 1; i < 19; i++) begin : g_below
-    assign ones_below[i]  = &high[i-1:0];
-    assign zeros_below[i] = ~|high[i-1:0];
+  assign propagate          = read_data[12:0] ^ addend;
+  assign group_generate[0]  = read_data[12:0] & addend;
+  assign group_propagate[0] = propagate;
+  assign ones_run[0]        = high;
+  assign zeros_run[0]       = ~high;
+
+  for (genvar level = 0; level < 5; level++) begin : g_prefix
+    for (genvar i = 0; i < 19; i++) begin : g_bit
+      if (i >= (1 << level)) begin : g_join
+        (* keep *) logic ones_node;
+        (* keep *) logic zeros_node;
+
+        assign ones_node              = ones_run[level][i] & ones_run[level][i-(1<<level)];
+        assign zeros_node             = zeros_run[level][i] & zeros_run[level][i-(1<<level)];
+        assign ones_run[level+1][i]   = ones_node;
+        assign zeros_run[level+1][i]  = zeros_node;
+      end else begin : g_pass
+        assign ones_run[level+1][i]  = ones_run[level][i];
+        assign zeros_run[level+1][i] = zeros_run[level][i];
+      end
+      if (level < 4 && i < 13) begin : g_carry
+        if (i >= (1 << level)) begin : g_join
+          (* keep *) logic generate_node;
+          (* keep *) logic propagate_node;
+
+          assign generate_node  = group_generate[level][i]
+                                | (group_propagate[level][i] & group_generate[level][i-(1<<level)]);
+          assign propagate_node = group_propagate[level][i] & group_propagate[level][i-(1<<level)];
+          assign group_generate[level+1][i]  = generate_node;
+          assign group_propagate[level+1][i] = propagate_node;
+        end else begin : g_pass
+          assign group_generate[level+1][i]  = group_generate[level][i];
+          assign group_propagate[level+1][i] = group_propagate[level][i];
+        end
+      end
+    end
   end
+
+  assign low_sum     = {group_generate[4][12], propagate ^ {group_generate[4][11:0], 1'b0}};
+  assign ones_below  = {ones_run[5][17:0], 1'b1};
+  assign zeros_below = {zeros_run[5][17:0], 1'b1};
 
   logic [1:0] carry_sign;
 
@@ -114,8 +173,8 @@ module corr_engine (
       stage_data  <= {stage_data[1:0], dump_valid ? dump_data : 13'd0};
 
       mem_wr_en   <= stage_write[2] & ~stop;
-      mem_wr_addr <= {dump_bank, 7'(count - 8'd3)};
-      mem_wr_data <= dump_first ? {{19{addend[12]}}, addend} : {high_sum, low_sum[12:0]};
+      mem_wr_addr <= {bank, 7'(count - 8'd3)};
+      mem_wr_data <= first ? {{19{addend[12]}}, addend} : {high_sum, low_sum[12:0]};
     end
   end
 
@@ -137,7 +196,7 @@ module corr_engine (
       reading     <= 1'b0;
     end else begin
       mem_rd_en   <= ~stop & (fetch | read_en);
-      mem_rd_addr <= fetch ? {dump_bank, word} : read_addr;
+      mem_rd_addr <= fetch ? {bank, word} : read_addr;
       reading     <= mem_rd_en;
     end
   end

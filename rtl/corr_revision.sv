@@ -4,11 +4,7 @@ module corr_revision (
   output logic [7:0] revision
 );
 
-`ifdef CORR_RELEASE_1_3
-  localparam logic [7:0] VALUE = 8'h01;
-`else
-  localparam logic [7:0] VALUE = 8'h02;
-`endif
+  localparam logic [7:0] VALUE = 8'h03;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
     if (VALUE[bit_index]) begin : g_high

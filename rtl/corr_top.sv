@@ -636,8 +636,6 @@ module corr_top (
   );
 
   // macros held by the BIST port, as the fabric sees it
-  // release 1.3, whose base layers release 1.4 keeps, had neither this synchronizer nor its STATUS bit
-`ifndef CORR_RELEASE_1_3
   logic bist_active_f;
 
   corr_sync #(.STAGES(2)) u_bist_active_sync (
@@ -646,7 +644,6 @@ module corr_top (
     .d     (mem_bist_en),
     .q     (bist_active_f)
   );
-`endif
 
   corr_event_sync u_bist_sync (
     .src_clk   (cclk),
@@ -689,9 +686,7 @@ module corr_top (
     .ev_done       (ev_done_f),
     .ev_overrun    (ev_overrun_f),
     .ev_bist       (ev_bist_f),
-`ifndef CORR_RELEASE_1_3
     .bist_active   (bist_active_f),
-`endif
     .fifo_rd_en    (fifo_rd_en),
     .fifo_rd_data  (fifo_rd_data),
     .fifo_rd_empty (fifo_rd_empty)

@@ -98,6 +98,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; functional mode holds scan_en and scan_mode low"
 
+# STATUS bit 5 read as 0: the bist run's probes around each BIST edge must catch it
+[[fault]]
+patch = "tests/faults/bist_status_stuck.patch"
+fails = "bench:run/test=bist"
+
 # the AHB-Lite slave takes HTRANS[1] alone and ignores HBURST and HPROT (Glenwood-CORR interface, AHB-Lite slave)
 [[allow]]
 what = "unread_input"
@@ -107,8 +112,8 @@ reason = "the slave treats BUSY as IDLE and needs neither burst nor protection i
 # clock-domain crossings between cclk and fclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_sync.toggle", "u_cfg_xfer.ack", "u_cfg_xfer.req", "u_done_sync.toggle", "u_fifo.rd_gray", "u_fifo.wr_gray", "u_overrun_sync.toggle", "u_readout.delivering", "u_timer.run"]
-reason = "two-stage synchronizers: event toggles, the configuration handshake, Gray FIFO pointers and the status levels"
+from = ["u_bist.en_delay", "u_bist_sync.toggle", "u_cfg_xfer.ack", "u_cfg_xfer.req", "u_done_sync.toggle", "u_fifo.rd_gray", "u_fifo.wr_gray", "u_overrun_sync.toggle", "u_readout.delivering", "u_timer.run"]
+reason = "two-stage synchronizers: event toggles, the configuration handshake, Gray FIFO pointers and the status levels, the macros' BIST_EN among them"
 
 [[crossing]]
 scheme = "reset"
