@@ -199,6 +199,15 @@ proc stage_parasitics {stage names} {
     }
 }
 
+# one cell of a decap run, placed at x in row y; gives the x after it
+proc run_cell {master name orient x y status} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    return [expr {$x + [$master getWidth]}]
+}
+
 # decap cells raise the Activ density of a level's rows; each stands in a run of fill with a one-site fill cell on
 # either side, since its Metal1 reaches the cell edge and breaks M1.b beside a cell with pins near its edge, and it
 # goes in before the wires, so that the router keeps clear of it
@@ -253,12 +262,8 @@ proc place_decaps {} {
             }
             lappend cells $guard
             foreach master $cells {
-                set inst [odb::dbInst_create $block $master decap_$made]
+                set x [run_cell $master decap_$made $orient $x $y FIRM]
                 incr made
-                $inst setOrient $orient
-                $inst setLocation $x $y
-                $inst setPlacementStatus FIRM
-                set x [expr {$x + [$master getWidth]}]
             }
             incr placed $count
 
@@ -269,12 +274,8 @@ proc place_decaps {} {
                     set master [$db findMaster $name]
                     if {$x + [$master getWidth] <= $end} break
                 }
-                set inst [odb::dbInst_create $block $master spacer_$made]
+                set x [run_cell $master spacer_$made $orient $x $y PLACED]
                 incr made
-                $inst setOrient $orient
-                $inst setLocation $x $y
-                $inst setPlacementStatus PLACED
-                set x [expr {$x + [$master getWidth]}]
             }
         }
     }

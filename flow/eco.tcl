@@ -3,16 +3,7 @@ source flow/fill.tcl
 
 # a repair round after the first runs in a session of its own, from the database and extraction saved at the round's
 # start (ECO_RESUME gives the round), since repair_timing in a session that has already routed did not repeat at the top
-if {[info exists ::env(ECO_RESUME)]} {
-    set first_round $::env(ECO_RESUME)
-    load_corners eco/round_$first_round $repair_corners
-} else {
-    set first_round 0
-    load_corners 6_route $repair_corners
-}
-source $platform_dir/setRC.tcl
-setup_routing
-set_dont_use $dont_use_cells
+source flow/eco_common.tcl
 
 set block [ord::get_db_block]
 set eco $build/eco
@@ -43,48 +34,6 @@ proc clean {figures} {
         }
     }
     return 1
-}
-
-proc snapshot {} {
-    set state [dict create]
-    foreach inst [$::block getInsts] {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                lappend nets [[$iterm getNet] getName]
-            }
-        }
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $nets]
-    }
-    return $state
-}
-
-# signal nets on every cell that the round added, moved, resized or removed
-proc touched_nets {before} {
-    set names {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                lappend names [[$iterm getNet] getName]
-            }
-        }
-    }
-    dict for {name state} $before {
-        if {[$::block findInst $name] eq "NULL"} {
-            lappend names {*}[lindex $state 4]
-        }
-    }
-    set nets {}
-    foreach name [lsort -unique $names] {
-        set net [$::block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
-    }
-    return $nets
 }
 
 set route_args [list -output_drc $reports/final_drc.rpt -verbose 1]

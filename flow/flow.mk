@@ -90,7 +90,7 @@ $(TILE)/6_route.odb: $(TILE_STAMPS)/6_route | $(TILE)/5_cts.odb
 
 # eco rounds on the routed database, each extracted with the fill that it would get, and the last round's fill
 $(TILE_STAMPS)/final: $(TILE_STAMPS)/6_route FORCE
-	$(call stamp,$@,$< flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/stream.py flow/strap_channels.tcl \
+	$(call stamp,$@,$< flow/eco.tcl flow/eco_common.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/stream.py flow/strap_channels.tcl \
 		$(TILE_COMMON) $(TILE_SDC))
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE_STAMPS)/final | $(TILE)/6_route.odb

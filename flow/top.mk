@@ -120,7 +120,7 @@ $(TOP)/6_route.odb: $(TOP_STAMPS)/6_route | $(TOP)/5_cts.odb
 
 # eco rounds on the routed database, each extracted with the fill that it would get, and the last round's fill
 $(TOP_STAMPS)/7_eco: $(TOP_STAMPS)/6_route FORCE
-	$(call stamp,$@,$< flow/corr_top/eco.tcl flow/corr_top/route_round.tcl flow/corr_top/corners.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl \
+	$(call stamp,$@,$< flow/corr_top/eco.tcl flow/eco_common.tcl flow/corr_top/route_round.tcl flow/corr_top/corners.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl \
 		flow/corr_top/stream.py $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_TABLES) $(TILE_GDS) $(SRAM_GDS) $(CELL_GDS))
 
 $(TOP)/7_eco.odb $(TOP)/7_eco.def $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/7_eco_activ.gds &: $(TOP_STAMPS)/7_eco | $(TOP)/6_route.odb
@@ -129,7 +129,7 @@ $(TOP)/7_eco.odb $(TOP)/7_eco.def $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/7_eco_
 # the last fixes on the eco's database: scan net names, clock-pin slew and antennas, then hold in a session of its own
 # and the fill again
 $(TOP_STAMPS)/final: $(TOP_STAMPS)/7_eco FORCE
-	$(call stamp,$@,$< flow/corr_top/finish.tcl flow/corr_top/finish_session.tcl flow/corr_top/finish_hold.tcl flow/corr_top/finish_slew.tcl flow/corr_top/finish_tiles.tcl flow/corr_top/route_round.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl \
+	$(call stamp,$@,$< flow/corr_top/finish.tcl flow/corr_top/finish_session.tcl flow/corr_top/finish_hold.tcl flow/corr_top/unrouted.tcl flow/corr_top/finish_slew.tcl flow/corr_top/finish_tiles.tcl flow/corr_top/route_round.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl \
 		flow/corr_top/stream.py $(TOP_COMMON) $(TOP_SDC) $(TILE_GDS) $(SRAM_GDS) $(CELL_GDS))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_activ.gds &: $(TOP_STAMPS)/final | $(TOP)/7_eco.odb
@@ -161,7 +161,7 @@ $(foreach stage,5_cts 6_route final,$(foreach mode,func shift,$(foreach corner,_
 
 # pictures
 $(TOP_STAMPS)/placed_picture: $(TOP_STAMPS)/4_place FORCE
-	$(call stamp,$@,$< flow/corr_top/picture.tcl flow/corr_top/picture.py $(TOP_COMMON))
+	$(call stamp,$@,$< flow/corr_top/picture.tcl flow/corr_top/picture.py flow/corr_top/picture_view.py $(TOP_COMMON))
 
 $(TOP)/reports/placed.png: $(TOP_STAMPS)/placed_picture | $(TOP)/4_place.odb
 	$(call openroad,flow/corr_top/picture.tcl,$(TOP)/logs/picture.log,$(TOP_ENV) STAGE=4_place KLAYOUT=$(KLAYOUT))
@@ -169,7 +169,7 @@ $(TOP)/reports/placed.png: $(TOP_STAMPS)/placed_picture | $(TOP)/4_place.odb
 # $(call routed_picture,BUILD,STAMPS): the routed picture of a build's GDS
 define routed_picture
 $(2)/routed_picture: $(2)/gds FORCE
-	$$(call stamp,$$@,$$< flow/corr_top/routed_picture.py)
+	$$(call stamp,$$@,$$< flow/corr_top/routed_picture.py flow/corr_top/picture_view.py)
 
 $(1)/reports/routed.png: $(2)/routed_picture | $(1)/final.gds
 	@echo "flow/corr_top/routed_picture.py -> $(1)/logs/routed_picture.log"
@@ -249,7 +249,7 @@ top-metal-eco-handoff: $(TOP_ECO_HANDOFF)/corr_top_spares.csv $(TOP_ECO_HANDOFF)
 
 $(TOP_ECO_STAMPS)/metal_eco: FORCE
 	$(if $(TOP_ECO_EDITS),,$(error TOP_ECO_EDITS names no edit list))
-	$(call stamp,$@,$(TOP_ECO_START) $(TOP_ECO_ACTIV) $(TOP_ECO_EDITS) flow/corr_top/metal_eco.tcl flow/corr_top/metal_eco_extract.tcl \
+	$(call stamp,$@,$(TOP_ECO_START) $(TOP_ECO_ACTIV) $(TOP_ECO_EDITS) flow/corr_top/metal_eco.tcl flow/corr_top/metal_eco_extract.tcl flow/corr_top/unrouted.tcl \
 		flow/corr_top/metal_eco_timing.tcl flow/corr_top/route_round.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl \
 		flow/corr_top/stream.py $(TOP_COMMON) $(TOP_ECO_INPUTS) $(TOP_TILE_VIEWS) $(TILE_GDS) $(SRAM_GDS) $(CELL_GDS))
 
@@ -312,7 +312,7 @@ $(eval $(call routed_picture,$(TOP_ECO_BUILD),$(TOP_ECO_STAMPS)))
 # the wiring that the change moved, against the start's stream
 TOP_ECO_START_GDS := $(dir $(TOP_ECO_START))final.gds
 $(TOP_ECO_STAMPS)/eco_picture: $(TOP_ECO_STAMPS)/gds FORCE
-	$(call stamp,$@,$< flow/corr_top/eco_picture.py $(TOP_ECO_START_GDS))
+	$(call stamp,$@,$< flow/corr_top/eco_picture.py flow/corr_top/picture_view.py $(TOP_ECO_START_GDS))
 
 $(TOP_ECO_BUILD)/reports/eco_change.png: $(TOP_ECO_STAMPS)/eco_picture | $(TOP_ECO_BUILD)/final.gds
 	@echo "flow/corr_top/eco_picture.py -> $(TOP_ECO_BUILD)/logs/eco_picture.log"

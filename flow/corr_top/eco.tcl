@@ -8,16 +8,7 @@ source flow/corr_top/corners.tcl
 # gave different router inputs in 2 of 8 runs, with the same repairs but five nets whose wires the incremental global
 # route inside repair_timing had taken in one run and not in the other, while the repair round alone in a fresh
 # session repeated byte for byte in every replay
-if {[info exists ::env(ECO_RESUME)]} {
-    set first_round $::env(ECO_RESUME)
-    load_corners eco/round_$first_round $repair_corners
-} else {
-    set first_round 0
-    load_corners 6_route $repair_corners
-}
-source $platform_dir/setRC.tcl
-setup_routing
-set_dont_use $dont_use_cells
+source flow/eco_common.tcl
 set_padding
 
 set block [ord::get_db_block]
@@ -59,49 +50,6 @@ proc clean {found} {
         }
     }
     return 1
-}
-
-# cell, place and nets of every instance, to find what a round changed
-proc snapshot {} {
-    set state [dict create]
-    foreach inst [$::block getInsts] {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                lappend nets [[$iterm getNet] getName]
-            }
-        }
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-            [$inst getPlacementStatus] $nets]
-    }
-    return $state
-}
-
-proc touched_nets {before} {
-    set names {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                lappend names [[$iterm getNet] getName]
-            }
-        }
-    }
-    dict for {name state} $before {
-        if {[$::block findInst $name] eq "NULL"} {
-            lappend names {*}[lindex $state 4]
-        }
-    }
-    set nets {}
-    foreach name [lsort -unique $names] {
-        set net [$::block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
-    }
-    return $nets
 }
 
 # the repair round's sizing reached +0.041 ns at the slow corner on run top_rebuild3, and its hold buffers and

@@ -1,6 +1,10 @@
 import os
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_view import add_layer, kit_view, plain, show_drawn  # noqa: E402
 
 # the wires that a metal-only change moved, in blue over the change's routing in grey, framed on the area that it touched
 signal = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
@@ -18,9 +22,7 @@ def wiring(layout, number):
 
 start = pya.Layout()
 start.read(before)
-view = pya.LayoutView()
-index = view.load_layout(gds, False)
-view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.lyp"))
+view, index = kit_view(gds)
 layout = view.cellview(index).layout()
 top = layout.cell("corr_top")
 
@@ -32,27 +34,11 @@ if changed.is_empty():
 marks = layout.layer(2000, 0)
 top.shapes(marks).insert(changed.sized(400))
 
-layers = view.begin_layers()
-while not layers.at_end():
-    properties = layers.current()
-    properties.visible = properties.source_layer in signal.values() and properties.source_datatype == 0
-    # the wiring around the change in grey, so that the change stands out
-    properties.frame_color = 0xc8c8c8
-    properties.fill_color = 0xc8c8c8
-    properties.dither_pattern = 1
-    view.set_layer_properties(layers, properties)
-    layers.next()
-properties = pya.LayerPropertiesNode()
-properties.source = f"2000/0@{index + 1}"
-properties.frame_color = 0x0030c0
-properties.fill_color = 0x0030c0
-properties.dither_pattern = 0
-properties.width = 2
-view.insert_layer(view.end_layers(), properties)
+# the wiring around the change in grey, so that the change stands out
+show_drawn(view, signal.values(), 0xc8c8c8)
+add_layer(view, f"2000/0@{index + 1}", 0x0030c0, 0x0030c0, 0, 2)
 
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+plain(view, "text")
 view.min_hier_levels = 0
 view.max_hier_levels = 1
 box = changed.bbox().enlarged(40000, 40000)

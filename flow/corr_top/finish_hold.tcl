@@ -2,6 +2,7 @@
 # the first part with its fill, in a session of its own; then the fill and extraction of the final database
 set finish_from eco/finish_routed
 source flow/corr_top/finish_session.tcl
+source flow/corr_top/unrouted.tcl
 
 set old_cells [dict create]
 foreach inst [$block getInsts] {
@@ -49,14 +50,7 @@ if {[check_antennas -report_file $reports/final_antennas.rpt]} {
 filler_placement $fill_cells
 global_connect
 if {![design_is_routed]} {
-    set open {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend open [$net getName]
-        }
-    }
-    error "unrouted nets remain: [lrange $open 0 9]"
+    error "unrouted nets remain: [lrange [unrouted_nets] 0 9]"
 }
 check_placement -verbose
 check_supplies

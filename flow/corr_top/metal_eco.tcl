@@ -40,6 +40,7 @@ if {[file normalize $build] eq [file normalize [file dirname $start]]} {
 source flow/common.tcl
 source flow/fill.tcl
 source flow/corr_top/route_round.tcl
+source flow/corr_top/unrouted.tcl
 set eco $build/eco
 file mkdir $eco $build/logs
 
@@ -299,14 +300,7 @@ if {$markers} {
     error "metal eco: $markers drc markers after the route, see $reports/metal_eco_drc.rpt"
 }
 if {![design_is_routed]} {
-    set open {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend open [$net getName]
-        }
-    }
-    error "metal eco: unrouted nets remain: [lrange $open 0 9]"
+    error "metal eco: unrouted nets remain: [lrange [unrouted_nets] 0 9]"
 }
 lap detailed_route
 

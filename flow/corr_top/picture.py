@@ -1,4 +1,10 @@
+import os
+import sys
+
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_view import add_layer, plain  # noqa: E402
 
 # kind: fill, frame, drawn filled
 styles = {
@@ -25,15 +31,9 @@ for line in open(boxes):
 view = pya.LayoutView()
 view.show_layout(layout, False)
 for kind, (fill, frame, filled) in styles.items():
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{layers[kind] + 1}/0"
-    properties.fill_color = int(fill[1:], 16)
-    properties.frame_color = int(frame[1:], 16)
-    properties.dither_pattern = 0 if filled else 1
-    view.insert_layer(view.end_layers(), properties)
+    add_layer(view, f"{layers[kind] + 1}/0", int(fill[1:], 16), int(frame[1:], 16), 0 if filled else 1)
 
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
+plain(view)
 view.max_hier()
 view.zoom_fit()
 view.save_image(image, 1400, 1600)

@@ -1,21 +1,16 @@
 import os
+import sys
 
-import pya
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_view import add_layer, kit_view, plain, show_drawn  # noqa: E402
 
 # the top's own wires and straps over the outlines of its macros, nothing inside a cell drawn
-view = pya.LayoutView()
-index = view.load_layout(gds, False)
-view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.lyp"))
+view, index = kit_view(gds)
 
 # drawn shapes of the routing stack only: the metal and Activ fill (datatype 22) would cover the strip and the macros
 # alike at this scale
 shown = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
-layers = view.begin_layers()
-while not layers.at_end():
-    properties = layers.current()
-    properties.visible = properties.source_layer in shown.values() and properties.source_datatype == 0
-    view.set_layer_properties(layers, properties)
-    layers.next()
+show_drawn(view, shown.values())
 
 # macro outlines on layers of their own, under the wires
 layout = view.cellview(index).layout()
@@ -26,18 +21,9 @@ for number, (name, color) in enumerate(outlines.items()):
     for instance in top.each_inst():
         if instance.cell.name == name:
             top.shapes(layer).insert(instance.bbox())
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{1000 + number}/0@{index + 1}"
-    properties.frame_color = color
-    properties.fill_color = color
-    properties.dither_pattern = 5
-    properties.width = 3
-    view.insert_layer(view.end_layers(), properties)
+    add_layer(view, f"{1000 + number}/0@{index + 1}", color, color, 5, 3)
 
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("inst-visible", "false")
+plain(view, "text", "inst")
 view.min_hier_levels = 0
 view.max_hier_levels = 1
 view.zoom_fit()
