@@ -47,7 +47,7 @@ signoff-function-tile:
 	$(SIGNOFF) run signoff/corr_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_tile
 
 signoff-function-top:
-	$(SIGNOFF) run signoff/corr_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/corr_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_top
 
 # sign-off command: constraints on the placed tile and top
 signoff-early: tile-place
@@ -67,14 +67,13 @@ ci-flow: xcheck tile-check
 	$(MAKE) TILE_VIEW_STAGE=4_place tile-views
 	$(MAKE) TILE_VIEW_STAGE=4_place top-check
 
-# full sign-off of the tile and of the release's top, the metal-only change on release 1.3's base layers, then the
-# project's own checks on the release
+# full sign-off of both levels, then the project's own checks on the release
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/corr_tile.toml -j $(THREADS) --out build/signoff/corr_tile
 
 signoff-top: signoff-tile top-final
-	$(MAKE) top-metal-eco handoff
-	$(SIGNOFF) run signoff/corr_top_eco.toml -j $(THREADS) --out build/signoff/corr_top_eco
+	$(MAKE) handoff
+	$(SIGNOFF) run signoff/corr_top.toml -j $(THREADS) --out build/signoff/corr_top
 
 signoff: signoff-top
 	$(MAKE) own-checks
@@ -82,9 +81,7 @@ signoff: signoff-top
 clean:
 	rm -rf build/corr_tile build/corr_top build/signoff build/bench build/handoff
 
-# layout picture of the README, made from the flow's picture
-# the release's top: the metal-only change on release 1.3's base layers
-doc-picture: $(TOP_ECO_BUILD)/reports/routed.png $(TOP_ECO_BUILD)/reports/eco_change.png
+# layout picture of the README, made from the release's GDS
+doc-picture: $(TOP)/reports/routed.png
 	@mkdir -p doc/images
-	convert $(TOP_ECO_BUILD)/reports/routed.png -resize 640x -colors 64 PNG8:doc/images/corr_top.png
-	convert $(TOP_ECO_BUILD)/reports/eco_change.png -colors 64 PNG8:doc/images/corr_top_eco_change.png
+	convert $(TOP)/reports/routed.png -resize 640x -colors 64 PNG8:doc/images/corr_top.png

@@ -5,11 +5,10 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # inputs and limits are read from the environment or the make command line, else from each script's defaults
 
-# the release's top is the metal-only change on release 1.3's base layers, with the constraints of the cells it joins
-RELEASE_TOP ?= build/corr_top_eco
+# the release's top, or a metal-only change of it (RELEASE_TOP=build/corr_top_eco)
+RELEASE_TOP ?= build/corr_top
 RELEASE_ENV = TOP_NETLIST=$(RELEASE_TOP)/final.v TOP_SPEF=$(RELEASE_TOP)/final.spef TOP_ODB=$(RELEASE_TOP)/final.odb \
-	TOP_GDS=$(RELEASE_TOP)/final.gds HANDOFF_DEF=$(RELEASE_TOP)/final.def \
-	ECO_SDC_FUNC=constraints/corr_top_eco_func.sdc ECO_SDC_SHIFT=constraints/corr_top_eco_shift.sdc
+	TOP_GDS=$(RELEASE_TOP)/final.gds HANDOFF_DEF=$(RELEASE_TOP)/final.def
 
 .PHONY: checks check-flat check-skew check-utilization check-tm2 check-spares skew-trace checks-selftest
 
@@ -75,8 +74,8 @@ worst-paths:
 
 # the mask layers that the release's metal-only change differs in from its base layers, shape by shape
 MASK_BEFORE ?= build/corr_top/final.gds
-MASK_AFTER ?= $(RELEASE_TOP)/final.gds
-MASK_REPORT ?= $(RELEASE_TOP)/reports/mask_layers.txt
+MASK_AFTER ?= $(TOP_ECO_BUILD)/final.gds
+MASK_REPORT ?= $(TOP_ECO_BUILD)/reports/mask_layers.txt
 .PHONY: mask-layers
 mask-layers:
 	$(KLAYOUT_PYTHON) checks/mask_layers.py --before $(MASK_BEFORE) --after $(MASK_AFTER) --out $(MASK_REPORT)

@@ -8,15 +8,15 @@ proc setting {name default} {
     return $default
 }
 
-# the specification's utilizations are targets: a figure may lie at most 3 points under its target or 1 point over it
+# the specification's utilizations are targets, held to 57.5 to 58.5% in the tile and 51 to 53% at the top
 set tile_target [setting TILE_UTILIZATION_TARGET 58.0]
 set top_target [setting TOP_UTILIZATION_TARGET 52.0]
-set under_target 3.0
-set over_target 1.0
+set tile_band 0.5
+set top_band 1.0
 set channel_limit [setting CHANNEL_LIMIT 40.0]
 
-proc off_target {figure target} {
-    return [expr {$figure < $target - $::under_target || $figure > $target + $::over_target}]
+proc off_target {figure target band} {
+    return [expr {abs($figure - $target) > $band}]
 }
 
 proc open_block {path} {
@@ -113,8 +113,7 @@ proc rows {master} {
     return [dict map {y boxes} $rows { lsort -integer -index 0 $boxes }]
 }
 
-set limit [format "tile=%g-%g+%g%%,top=%g-%g+%g%%,channel<=%gum" $tile_target $under_target $over_target \
-    $top_target $under_target $over_target $channel_limit]
+set limit [format "tile=%g+-%g%%,top=%g+-%g%%,channel<=%gum" $tile_target $tile_band $top_target $top_band $channel_limit]
 
 if {[catch {
     set failures {}
@@ -127,7 +126,7 @@ if {[catch {
     set cells [cell_area $tile]
     set tile_utilization [expr {100.0 * $cells / $core_area}]
     puts [format "    %.0f um2 of cells on %.0f um2 of core, %.2f%%, target %.1f%%" $cells $core_area $tile_utilization $tile_target]
-    if {[off_target $tile_utilization $tile_target]} {
+    if {[off_target $tile_utilization $tile_target $tile_band]} {
         lappend failures tile
     }
 
@@ -150,7 +149,7 @@ if {[catch {
     set top_utilization [expr {100.0 * $cells / $free}]
     puts [format "    core %.0f um2, %d macros with %.2f um halos, free %.0f um2" $core_area [llength $taken] $macro_halo $free]
     puts [format "    %.0f um2 of cells on %.0f um2 free, %.2f%%, target %.1f%%" $cells $free $top_utilization $top_target]
-    if {[off_target $top_utilization $top_target]} {
+    if {[off_target $top_utilization $top_target $top_band]} {
         lappend failures top
     }
 

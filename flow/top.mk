@@ -10,8 +10,7 @@ TOP_THREADS ?= 8
 $(TOP)/%: override THREADS = $(TOP_THREADS)
 TOP_STAMPS := $(TOP)/stamps
 HANDOFF := build/handoff
-# the base layers' own views; the release's views in build/handoff come from the metal-only change
-TOP_HANDOFF := $(TOP)/handoff
+TOP_HANDOFF := $(HANDOFF)
 TOP_SETTINGS ?= flow/corr_top/settings.tcl
 TOP_ENV = SETTINGS=$(TOP_SETTINGS)
 TOP_RTL := $(filter-out rtl/corr_tile.sv rtl/corr_lag.sv rtl/corr_dump.sv rtl/corr_delay_line.sv,$(wildcard rtl/corr_*.sv))
@@ -209,23 +208,25 @@ $(TOP_HANDOFF)/corr_top_$(1).lib $(TOP_HANDOFF)/corr_top_$(1)_early.lib $(TOP_HA
 endef
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_view,$(corner))))
 
-# the release's hand-off: the tile's spares and the views of the metal-only change
-handoff: $(HANDOFF)/corr_tile_spares.csv top-metal-eco-handoff
+# the release's hand-off: the top's views and both levels' spares
+handoff: $(HANDOFF)/corr_tile_spares.csv top-handoff
 
 # metal-only eco of a released top, in a build of its own
 # the start is read and never made here, since an eco is judged against the layout that was released
 TOP_ECO_START ?= $(TOP)/final.odb
 TOP_ECO_ACTIV ?= $(dir $(TOP_ECO_START))final_activ.gds
-# release 1.4 is release 1.3's base layers with the edits and constraints below, and its views are the hand-off
+# without an edit list of its own, the stage makes the trial change: the revision raised from 0x03 to 0x04 by the
+# spare ties, with the list written from the start's DEF
 TOP_ECO_BUILD ?= build/corr_top_eco
-TOP_ECO_EDITS ?= flow/corr_top/eco/release_1_4.edits
-TOP_ECO_SDC_FUNC ?= constraints/corr_top_eco_func.sdc
-TOP_ECO_SDC_SHIFT ?= constraints/corr_top_eco_shift.sdc
+TOP_ECO_TRIAL := $(TOP_ECO_BUILD)/revision_trial.edits
+TOP_ECO_EDITS ?= $(TOP_ECO_TRIAL)
+TOP_ECO_SDC_FUNC ?= constraints/corr_top_func.sdc
+TOP_ECO_SDC_SHIFT ?= constraints/corr_top_shift.sdc
 TOP_ECO_THREADS ?= 8
 $(TOP_ECO_BUILD)/%: override THREADS = $(TOP_ECO_THREADS)
 TOP_ECO_STAMPS := $(TOP_ECO_BUILD)/stamps
-TOP_ECO_HANDOFF := $(if $(filter build/corr_top_eco,$(TOP_ECO_BUILD)),$(HANDOFF),$(TOP_ECO_BUILD)/handoff)
-TOP_ECO_INPUTS := $(TOP_ECO_SDC_FUNC) $(TOP_ECO_SDC_SHIFT) $(TOP_SDC)
+TOP_ECO_HANDOFF := $(TOP_ECO_BUILD)/handoff
+TOP_ECO_INPUTS := $(sort $(TOP_ECO_SDC_FUNC) $(TOP_ECO_SDC_SHIFT) $(TOP_SDC))
 TOP_ECO_ENV = $(TOP_ENV) ECO_BUILD=$(TOP_ECO_BUILD) ECO_SDC_FUNC=$(TOP_ECO_SDC_FUNC) ECO_SDC_SHIFT=$(TOP_ECO_SDC_SHIFT)
 ifeq ($(abspath $(TOP_ECO_BUILD)),$(abspath $(TOP)))
 $(error TOP_ECO_BUILD is the release's build, and an eco writes into a build of its own)
@@ -247,7 +248,11 @@ top-metal-eco-handoff: $(TOP_ECO_HANDOFF)/corr_top_spares.csv $(TOP_ECO_HANDOFF)
 	$(foreach corner,$(TOP_CORNERS),$(TOP_ECO_HANDOFF)/corr_top_$(corner).lib $(TOP_ECO_HANDOFF)/corr_top_$(corner)_early.lib \
 		$(TOP_ECO_HANDOFF)/corr_top_$(corner).spef)
 
-$(TOP_ECO_STAMPS)/metal_eco: FORCE
+$(TOP_ECO_TRIAL): $(dir $(TOP_ECO_START))final.def runs/eco_trial/revision_edits.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) runs/eco_trial/revision_edits.py --def $< --old 0x03 --new 0x04 >$@
+
+$(TOP_ECO_STAMPS)/metal_eco: FORCE | $(TOP_ECO_EDITS)
 	$(if $(TOP_ECO_EDITS),,$(error TOP_ECO_EDITS names no edit list))
 	$(call stamp,$@,$(TOP_ECO_START) $(TOP_ECO_ACTIV) $(TOP_ECO_EDITS) flow/corr_top/metal_eco.tcl flow/corr_top/metal_eco_extract.tcl flow/corr_top/unrouted.tcl \
 		flow/corr_top/metal_eco_timing.tcl flow/corr_top/route_round.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl \

@@ -5,8 +5,8 @@ design = "designs/corr_top.json"
 # a 2.7 x 2.6 mm die with six hardened tiles: the layout checks run several times longer than on a block
 patience = 3
 
-# release 1.4: the metal-only change, the base layers of release 1.3 that it starts from, and the synthesis of the
-# current RTL for the equivalence check
+# a metal-only change, the released layout that it starts from, and the synthesis of the current RTL for the
+# equivalence check
 [vars]
 eco = "build/corr_top_eco"
 start = "build/corr_top/final.odb"
@@ -35,14 +35,13 @@ top = "corr_tb"
 files = ["tb/corr_tb_ahb_monitor.sv", "tb/corr_tb_bist.sv", "tb/corr_tb.sv", "tb/corr_tb_gates.sv"]
 plusargs = ["+test=idle"]
 
-# each mode's constraints with the exception of the synchronizer that the change joins
 [[mode]]
 name = "func"
-sdc = ["constraints/corr_top_eco_func.sdc"]
+sdc = ["constraints/corr_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/corr_top_eco_shift.sdc"]
+sdc = ["constraints/corr_top_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -129,15 +128,8 @@ reason = "the slave treats BUSY as IDLE and needs neither burst nor protection i
 # clock-domain crossings between cclk and fclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_sync.toggle", "u_cfg_xfer.ack", "u_cfg_xfer.req", "u_done_sync.toggle", "u_fifo.rd_gray", "u_fifo.wr_gray", "u_overrun_sync.toggle", "u_readout.delivering", "u_timer.run"]
-reason = "two-stage synchronizers: event toggles, the configuration handshake, Gray FIFO pointers and the status levels"
-
-# release 1.4's STATUS bit 5, from the spare flops of the fabric synchronizers' cluster
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bist.en_delay[2]"]
-to = ["spare_fabric_sync_dfr_0"]
-reason = "the macros' BIST_EN as a level into a two-stage fabric synchronizer, read in STATUS bit 5"
+from = ["u_bist.en_delay", "u_bist_sync.toggle", "u_cfg_xfer.ack", "u_cfg_xfer.req", "u_done_sync.toggle", "u_fifo.rd_gray", "u_fifo.wr_gray", "u_overrun_sync.toggle", "u_readout.delivering", "u_timer.run"]
+reason = "two-stage synchronizers: event toggles, the configuration handshake, Gray FIFO pointers and the status levels, the macros' BIST_EN among them"
 
 [[crossing]]
 scheme = "reset"

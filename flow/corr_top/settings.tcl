@@ -31,9 +31,6 @@ foreach file [lsort [glob rtl/corr_*.sv]] {
 set rtl_files [linsert [lsearch -all -inline -not $rtl_files rtl/corr_pkg.sv] 0 rtl/corr_pkg.sv]
 set synth_period_ps 7500
 
-# the base layers were laid for release 1.3, which had no BIST status bit and revision 0x01
-set base_defines {CORR_RELEASE_1_3}
-
 # constraints
 set sdc_func constraints/corr_top_func.sdc
 set sdc_shift constraints/corr_top_shift.sdc
@@ -51,8 +48,9 @@ set tile_channel 39.84
 # the space between tile and sram row is kept for those pins, since at 7.56 um, two halos, global routing overflowed at
 # the gaps' mouths
 set tile_sram_space 11.34
-# strip height for the specification's 52% of the free area, with the cells of the frozen netlist as routed
-set strip_height 317.52
+# strip height for the specification's 52% of the free area: release 1.4's routed cells took 50.50% of the free area
+# beside a strip of 317.52 um, and three rows less bring the same cells to 52.0%
+set strip_height 306.18
 set macro_halo 3.78
 set pin_layer Metal3
 set pin_sides {
