@@ -33,11 +33,12 @@ module corr_engine (
   // the timer's copies reach all six engines and their gate enables from the
   // middle of the strip; the timer changes both only at its decision point,
   // phase 252, three cycles before a dump window opens, so a copy one cycle
-  // late holds the same value wherever it is used
+  // late holds the same value wherever it is used; the copies are kept, since
+  // synthesis would otherwise merge the six into one
   logic first;
   logic bank;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first <= 1'b0;
       bank  <= 1'b0;
