@@ -71,19 +71,21 @@ module corr_lag
   assign yx_product = product(cross_bc_y, cross_tap_x, cross_valid);
 
   // sums including this cycle's product
+  // every product is odd, so bit 0 of a sum is the parity of the step's valid products, the same for xx and yy and
+  // for xy and yx; one flop of each pair holds it, which saves a flop that toggled at every valid product
   logic [SUM_BITS-1:0] xx_acc;
-  logic [SUM_BITS-1:0] yy_acc;
+  logic [SUM_BITS-1:1] yy_acc;
   logic [SUM_BITS-1:0] xy_acc;
-  logic [SUM_BITS-1:0] yx_acc;
+  logic [SUM_BITS-1:1] yx_acc;
   logic [SUM_BITS-1:0] xx_sum;
   logic [SUM_BITS-1:0] yy_sum;
   logic [SUM_BITS-1:0] xy_sum;
   logic [SUM_BITS-1:0] yx_sum;
 
   assign xx_sum = xx_acc + {{(SUM_BITS-5){xx_product[4]}}, xx_product};
-  assign yy_sum = yy_acc + {{(SUM_BITS-5){yy_product[4]}}, yy_product};
+  assign yy_sum = {yy_acc, xx_acc[0]} + {{(SUM_BITS-5){yy_product[4]}}, yy_product};
   assign xy_sum = xy_acc + {{(SUM_BITS-5){xy_product[4]}}, xy_product};
-  assign yx_sum = yx_acc + {{(SUM_BITS-5){yx_product[4]}}, yx_product};
+  assign yx_sum = {yx_acc, xy_acc[0]} + {{(SUM_BITS-5){yx_product[4]}}, yx_product};
 
   // lag gates
   logic auto_gclk;
@@ -113,7 +115,7 @@ module corr_lag
       yy_acc <= '0;
     end else begin
       xx_acc <= xx_sum;
-      yy_acc <= yy_sum;
+      yy_acc <= yy_sum[SUM_BITS-1:1];
     end
   end
 
@@ -126,7 +128,7 @@ module corr_lag
       yx_acc <= '0;
     end else begin
       xy_acc <= xy_sum;
-      yx_acc <= yx_sum;
+      yx_acc <= yx_sum[SUM_BITS-1:1];
     end
   end
 
