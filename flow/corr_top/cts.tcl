@@ -561,17 +561,14 @@ proc tail_trim {} {
             set ::tail_step [expr {max($::trim_step, [lindex [lsort -real $steps] [expr {int(0.9 * [llength $steps])}]])}]
         }
         set inserted {}
-        # a tile pin is a single load, so it takes the small buffer and steps of the group trim
+        # the tile pins are balanced after the tail, into the tile window
         dict for {site times} $leaves {
             lassign $times earliest last
-            set tile [expr {[[[[lindex $site 0] getInst] getMaster] getName] eq $::tile_master}]
-            set step [expr {$tile ? $::trim_step : $::tail_step}]
-            if {$earliest < $::reference - $::trim_window && $last + $step <= $::reference
+            if {[[[[lindex $site 0] getInst] getMaster] getName] eq $::tile_master} continue
+            if {$earliest < $::reference - $::trim_window && $last + $::tail_step <= $::reference
                     && ![dict exists $::trim_done $site]} {
-                insert_delay $site 1 [expr {$tile ? $::trim_buffer : $::tail_trim_buffer}]
-                if {!$tile} {
-                    dict set inserted $site $last
-                }
+                insert_delay $site 1 $::tail_trim_buffer
+                dict set inserted $site $last
             }
         }
         puts [format "tail trim round %d: latest %.3f ns at %s, reference %.3f ns, %.3f ns a buffer, %d undone, %d of %d leaves early" \
@@ -585,6 +582,15 @@ tail_trim
 puts "trim: [expr {$added - $taken_back}] buffers with the tail"
 
 global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# tile pins
+# on legalized buffers alone, since legalizing the tail trim moved the top's latest sinks by 0.16 ns; placement
+# estimates take the pins' wires through the sram gaps straight, so the eco balances the pins again once they are routed
+set tile_estimates 1
+set tile_trim_prefix clkbuf_tile
+balance_tile_pins
 detailed_placement
 estimate_parasitics -placement
 report_clock_latencies 5_cts_trim
@@ -610,6 +616,9 @@ detailed_placement
 # legalizing the repair moves clock buffers, so the tail is trimmed again and hold repaired once more
 estimate_parasitics -placement
 tail_trim
+detailed_placement
+estimate_parasitics -placement
+balance_tile_pins
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -56,13 +56,11 @@ proc clean {found} {
 # reroute took that to -0.024 ns, so setup is repaired with a margin
 set eco_setup_margin 0.1
 
-# the compute domain's skew across the hierarchy is held to 0.6 ns; the trim aims 0.15 ns inside it, since its
-# buffers are judged on pin loads until the next round's extraction, and the clock edits end two rounds before the
-# last, which leaves a round for the tile take-back and one for the repairs
+# the compute domain's skew across the hierarchy is held to 0.6 ns; the clocks are edited while it is over 0.45 ns,
+# since the edits are judged on pin loads until the next round's extraction, and the clock edits end two rounds before
+# the last, which leaves a round for the tile take-back and one for the repairs
 set skew_limit 0.6
 set skew_window 0.45
-# the take-back is judged on extracted parasitics and changes a few nets, so it aims 0.1 ns inside the limit
-set tile_window 0.5
 
 # clock repair
 # the tree builder hung the sixteen buffers of one fabric-tree level on one root (fanout 16 against the kit's 8),
@@ -164,22 +162,14 @@ proc clock_repair {limit span} {
         }
 
         # a tile clock pin
-        # the tile's view gives its insertion for a sharp edge, but behind the small trim buffers the edge at the pin
-        # took 0.55 to 0.77 ns at the slow corner, and the tile's registers were clocked 0.36 ns later than the view
-        # says (flat skew 1.178 ns against the round's 0.569 ns on the rebuilt top); the pin's driver takes the
-        # strongest clock buffer
+        # its driver is sized for the pin's edge by the tile balance after the trim, on the same parasitics
         set tile_pin 0
         foreach iterm $loads {
             if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
                 set tile_pin 1
             }
         }
-        if {$tile_pin && [[$driver getMaster] getName] ne [lindex $::cts_buffers end]} {
-            $driver swapMaster [[ord::get_db] findMaster [lindex $::cts_buffers end]]
-            $driver setPlacementStatus PLACED
-            incr resized
-            continue
-        }
+        if {$tile_pin} continue
 
         # small trim buffers on several pins
         if {$count > 1 && [[$driver getMaster] getName] eq $::trim_buffer && [string match clkbuf_trim_* [$driver getName]]} {
@@ -195,11 +185,12 @@ proc clock_repair {limit span} {
 
 # skew trim
 # the tree was balanced on placement estimates, and on the routed parasitics of run top_final2 the domain's sinks spread
-# 0.85 ns at the slow corner against a limit of 0.6 ns; a buffer can only delay, so each leaf or tile pin whose earliest
-# sink lies more than the window below the domain's latest sink gets one in front of its sinks, and gives it back if
-# that takes its latest sink past the latest of the domain. The new nets have no parasitics until the round's route, so
-# each step is judged on pin loads alone, and the next round's extraction shows what it came to
+# 0.85 ns at the slow corner against a limit of 0.6 ns; a buffer can only delay, so each leaf whose earliest sink lies
+# before the tile window gets one in front of its sinks, and gives it back if that takes its latest sink past the
+# window's end. The tile pins are balanced into the window afterwards. The new nets have no parasitics until the
+# round's route, so each step is judged on pin loads alone, and the next round's extraction shows what it came to
 set trim_count [expr {[info exists ::env(ECO_TRIM_COUNT)] ? $::env(ECO_TRIM_COUNT) : 0}]
+set tile_trim_prefix eco_tile
 proc trim_sites {} {
     sta::worst_slack_cmd max
     set sites [dict create]
@@ -234,17 +225,19 @@ proc trim_sites {} {
     return [list $latest $named]
 }
 
-proc skew_trim {window} {
-    lassign [trim_sites] reference sites
+proc skew_trim {} {
+    lassign [window_start slow] start - - spread
+    set reference [expr {$start + $spread}]
+    lassign [trim_sites] - sites
     set done {}
     set trims {}
     for {set pass 0} {$pass < 4} {incr pass} {
         set inserted {}
         dict for {key times} $sites {
             lassign $times first last pins
-            if {$first >= $reference - $window || [dict exists $done $key]} continue
             lassign $key kind name
-            set master [expr {$kind eq "tile" ? [lindex $::cts_buffers end] : [lindex $::cts_buffers 1]}]
+            if {$kind eq "tile" || $first >= $start || [dict exists $done $key]} continue
+            set master [lindex $::cts_buffers 1]
             set x 0
             set y 0
             foreach pin $pins {
@@ -303,127 +296,13 @@ proc skew_trim {window} {
 # earliest sink at 4.153 ns (0.622 ns against 0.6 ns), while lsb2's pin stood behind a chain of seven trim buffers. A
 # tile's registers spread 0.37 ns behind its pin, and every path across a tile edge had over 1.9 ns of setup slack and
 # 0.25 ns of hold slack at its corner, so a tile pin may move by a buffer's delay. On the extracted parasitics of the
-# last edit round, a tile whose latest register lies more than the window after the domain's earliest sink gives back
-# buffers of its own trim chain: those whose input and output nets clock that pin alone, never the pin's driver. Of
-# those, the set whose delays come closest to the middle of the allowed range goes: enough to bring the latest register
-# into the window, not so much that the tile's earliest comes before the domain's earliest. A buffer goes by joining its
-# loads to its input net, so only the joined nets are routed again, and every other clock net keeps its wires
-proc buffer_nets {inst} {
-    set in ""
-    set out ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            set in [$iterm getNet]
-        } elseif {[$iterm isOutputSignal]} {
-            set out [$iterm getNet]
-        }
-    }
-    return [list $in $out]
-}
-
-proc net_loads {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
-            incr loads
-        }
-    }
-    return $loads
-}
-
-# the trim buffers in front of a tile pin that clock it alone, nearest the pin first, without the pin's driver
-proc tile_chain {pin} {
-    set chain {}
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver_seen 0
-    while {$net ne "NULL" && [net_loads $net] == 1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {^(clkbuf_trim_|eco_trim_)} [$driver getName]]} break
-        lassign [buffer_nets $driver] in out
-        if {$in eq "" || [net_loads $in] != 1} break
-        if {$driver_seen} {
-            lappend chain $driver
-        }
-        set driver_seen 1
-        set net $in
-    }
-    return $chain
-}
-
-proc bypass_buffer {inst} {
-    lassign [buffer_nets $inst] in out
-    foreach iterm [$out getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $in
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out
-}
-
-proc tile_take_back {window} {
-    lassign [trim_sites] latest sites
-    set earliest [tcl::mathfunc::min {*}[lmap {key times} $sites {lindex $times 0}]]
-    set removed 0
-    dict for {key times} $sites {
-        lassign $key kind names
-        lassign $times first last pins
-        if {$kind ne "tile" || $last <= $earliest + $window} continue
-        set least [expr {$last - $earliest - $window}]
-        set most [expr {$first - $earliest}]
-        set chain [lrange [tile_chain [lindex $pins 0]] 0 11]
-        set delays {}
-        foreach inst $chain {
-            set arrivals {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-                    dict set arrivals [$iterm isOutputSignal] \
-                        [pin_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slow max]
-                }
-            }
-            lappend delays [expr {[dict get $arrivals 1] - [dict get $arrivals 0]}]
-        }
-        set best ""
-        set aim [expr {($least + $most) / 2.0}]
-        for {set mask 1} {$mask < (1 << [llength $chain])} {incr mask} {
-            set sum 0.0
-            for {set bit 0} {$bit < [llength $chain]} {incr bit} {
-                if {$mask & (1 << $bit)} {
-                    set sum [expr {$sum + [lindex $delays $bit]}]
-                }
-            }
-            if {$sum < $least || $sum > $most} continue
-            if {$best eq "" || abs($sum - $aim) < abs($best_sum - $aim)} {
-                set best $mask
-                set best_sum $sum
-            }
-        }
-        if {$best eq ""} {
-            puts [format "tile take-back: %s latest %.3f ns, no set of its %d chain buffers gives back %.3f to %.3f ns" \
-                $names $last [llength $chain] $least $most]
-            continue
-        }
-        set gone {}
-        for {set bit 0} {$bit < [llength $chain]} {incr bit} {
-            if {$best & (1 << $bit)} {
-                lappend gone [[lindex $chain $bit] getName]
-                bypass_buffer [lindex $chain $bit]
-                incr removed
-            }
-        }
-        puts [format "tile take-back: %s latest %.3f ns, earliest %.3f ns, %.3f ns given back by %s" $names $last $first \
-            $best_sum [join $gone ", "]]
-    }
-    lassign [trim_sites] latest sites
-    set earliest [tcl::mathfunc::min {*}[lmap {key times} $sites {lindex $times 0}]]
-    puts [format "tile take-back: %d buffers, spread %.3f ns (%.3f to %.3f ns) before the joined nets are routed" \
-        $removed [expr {$latest - $earliest}] $earliest $latest]
-    return $removed
+# last edit round every tile pin is balanced into the window once more, where a late pin also gives back trim buffers
+# ahead of its driver; a buffer goes by joining its loads to its input net, so only the joined and resized nets are
+# routed again, and every other clock net keeps its wires
+proc tile_take_back {} {
+    set before [llength $::tile_edits]
+    balance_tile_pins {insert remove size}
+    return [expr {[llength $::tile_edits] - $before}]
 }
 
 # slew and capacitance
@@ -570,7 +449,9 @@ for {set round $first_round} {1} {incr round} {
     set found [figures]
     puts $summary "round $round[expr {[info exists ::env(ECO_RESUME)] && $round == $first_round ? { again} : {}}]: $found"
     puts "eco round $round: $found"
-    if {[clean $found]} {
+    # a round within the limits still gets the tile take-back while the skew is over its window, since each edit
+    # round's full reroute moved the tile pins by up to 0.12 ns from what the round had judged
+    if {[clean $found] && ($taken_back || [dict get $found skew] <= $skew_window || $round >= $eco_rounds - 1)} {
         puts $summary [expr {$round == 0 ? "nothing to repair on the routed database" : "clean after $round rounds"}]
         break
     }
@@ -592,17 +473,21 @@ for {set round $first_round} {1} {incr round} {
     if {([dict get $found skew] > $skew_window || $electrical) && $round < $eco_rounds - 2} {
         set span [ord::microns_to_dbu [expr {15 * $cts_cluster_diameter}]]
         set repaired [clock_repair $cts_cluster_size $span]
-        set trimmed [skew_trim $skew_window]
+        set trimmed [skew_trim]
+        set tile_edits_before [llength $tile_edits]
+        balance_tile_pins {insert remove size}
+        set balanced [expr {[llength $tile_edits] - $tile_edits_before}]
         set driven [electrical_edits 1]
         puts $summary "  clock repair (fanout, spread, resized): $repaired"
         puts $summary "  skew trim: $trimmed buffers"
+        puts $summary "  tile pins: $balanced edits"
         puts $summary "  electrical repair (resized, buffered, left): $driven"
-        set edits [expr {[tcl::mathop::+ {*}$repaired] + $trimmed + [lindex $driven 0] + [lindex $driven 1]}]
+        set edits [expr {[tcl::mathop::+ {*}$repaired] + $trimmed + $balanced + [lindex $driven 0] + [lindex $driven 1]}]
     } elseif {!$taken_back && $round < $eco_rounds - 1} {
         # the take-back has a round of its own, between the last edit round and the repair round
-        set taken [tile_take_back $tile_window]
+        set taken [tile_take_back]
         set taken_back 1
-        puts $summary "  tile take-back: $taken buffers"
+        puts $summary "  tile take-back: $taken edits"
     }
 
     # repair_design split fanouts behind sg13g2_buf_1 cells, and with those kept from it behind delay cells, which

@@ -81,49 +81,60 @@ foreach name [split [string trim [exec cat $eco/finish_slew.pins]] "\n"] {
     incr count
 }
 
-# tile clock pins whose earliest register comes before every other sink of the domain at the slow corner: trim
-# buffers in front of the pin's driver, which stays the strongest buffer at the pin; on run top_spares2 the eco's
-# take-back found no set of buffers for the latest tile, and four tiles stood 15 to 73 ps before the other sinks, for a
-# flat skew of 0.667 ns. A trim adds at least trim_least and at most trim_most; enough trims for the shortfall go in,
-# and none where their most would take the tile past the domain's latest sink
-set trim_least 0.06
-set trim_most 0.12
+# tile clock pins
+# the slow corner's session balances each tile pin into the tile window and lists its edits, which are made here in
+# the same order; a buffer that the list inserts may have another name here, since the tool numbers the names it is
+# given
 set log $build/logs/final_finish_tiles.log
 if {[catch {exec env THREADS=$::env(THREADS) SETTINGS=$::env(SETTINGS) openroad -no_init -no_splash \
         -threads $::env(THREADS) -exit flow/corr_top/finish_tiles.tcl >$log 2>@1} message]} {
     error "finish: the tile session failed, see $log: $message"
 }
-foreach line [split [string trim [exec cat $eco/finish_tiles.pins]] "\n"] {
-    lassign $line name short room
-    set count [expr {int(ceil($short / $trim_least))}]
-    if {$count * $trim_most > $room} {
-        puts "finish: $name is $short ns early, and $count trims could take it $room ns past the latest sink"
-        continue
-    }
-    set pin [sta::sta_to_db_pin [get_pins $name]]
-    foreach iterm [[$pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+set names [dict create]
+foreach edit [split [string trim [exec cat $eco/finish_tiles.pins]] "\n"] {
+    lassign $edit kind name master pin
+    if {$kind eq "insert"} {
+        lassign [split $pin /] load port
+        if {[dict exists $names $load]} {
+            set load [dict get $names $load]
         }
-    }
-    set load [$driver findITerm A]
-    lassign [$driver getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $trim_buffer -load_pins [get_pins [[$load getInst] getName]/A] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name finish_trim
-        foreach iterm [[$load getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set buffer [$iterm getInst]
+        set iterm [[$block findInst $load] findITerm $port]
+        lassign [[$iterm getInst] getLocation] x y
+        insert_buffer -buffer_cell $master -load_pins [get_pins $load/$port] -buffer_name finish_trim \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set buffer ""
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                set buffer [$driver getInst]
             }
         }
-        if {[[$buffer getMaster] getName] ne $trim_buffer} {
-            error "finish: no $trim_buffer in front of [$driver getName] after the insertion"
+        if {$buffer eq "" || [[$buffer getMaster] getName] ne $master} {
+            error "finish: no $master ahead of $load/$port after the insertion"
         }
-        [$load getNet] setSigType CLOCK
+        [$iterm getNet] setSigType CLOCK
+        dict set names $name [$buffer getName]
         lappend resized $buffer
-        set load [$buffer findITerm A]
+        puts "finish: [$buffer getName] ($master) ahead of $load/$port"
+    } elseif {$kind eq "size"} {
+        if {[dict exists $names $name]} {
+            set name [dict get $names $name]
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "finish: no cell $name to resize"
+        }
+        puts "finish: $name [[$inst getMaster] getName] -> $master"
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        # a tree buffer is held in place, and a larger one has to move clear of its neighbours
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+        if {$inst ni $resized} {
+            lappend resized $inst
+        }
+    } else {
+        error "finish: unparsed tile edit: $edit"
     }
-    puts "finish: $name, $short ns early, gets $count trims ($trim_buffer) in front of [$driver getName]"
 }
 
 dict for {name master} $drivers {

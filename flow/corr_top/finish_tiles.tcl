@@ -1,5 +1,6 @@
-# the tile clock pins whose earliest register, by the tile's insertion table, comes before the earliest other sink
-# of the compute domain at the slow corner on the eco's parasitics, for the finish stage to delay by one buffer
+# the tile clock pins balanced into the tile window at the slow corner on the eco's parasitics: driver sizes for the
+# pins' edge, and sizes of, or buffers ahead of, each pin's driver; the edits are made and judged in this session and
+# listed in order for the finish stage, whose own session holds the typical and fast corners alone
 source flow/common.tcl
 source flow/corr_top/corners.tcl
 
@@ -10,34 +11,19 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 sta::worst_slack_cmd max
 
-set others {}
-set tiles {}
 foreach pin [domain_sinks] {
-    set late [pin_arrival $pin slow max]
-    if {$late eq ""} {
+    if {[pin_arrival $pin slow max] eq ""} {
         error "finish tiles: no arrival at [get_full_name $pin]"
     }
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $tile_master} {
-        lassign [tile_insertion slow [pin_transition $pin]] inside_min inside_max
-        lappend tiles [list [get_full_name $pin] [expr {$late + $inside_min}] [expr {$late + $inside_max}]]
-    } else {
-        lappend others $late
-    }
 }
-set floor [tcl::mathfunc::min {*}$others]
-set latest [tcl::mathfunc::max {*}$others {*}[lmap tile $tiles {lindex $tile 2}]]
 
-# each line: the pin, the delay that brings its earliest register to the other sinks, and the delay that would take
-# its latest register past the domain's latest
+# no buffer comes out here, since a removal would join two routed nets
+balance_tile_pins {insert size}
+
+# each line: insert, the new buffer, its cell and the pin that it goes ahead of; or size, the cell and its new size
 set out [open $build/eco/finish_tiles.pins w]
-foreach tile $tiles {
-    lassign $tile name earliest last
-    if {$earliest < $floor} {
-        puts $out [format "%s %.4f %.4f" $name [expr {$floor - $earliest}] [expr {$latest - $last}]]
-    }
-    puts [format "finish tiles: %s earliest %.3f ns, latest %.3f ns%s" $name $earliest $last \
-        [expr {$earliest < $floor ? [format ", %.3f ns before the other sinks" [expr {$floor - $earliest}]] : ""}]]
+foreach edit $tile_edits {
+    puts $out $edit
 }
 close $out
-puts [format "finish tiles: other sinks from %.3f ns, latest sink %.3f ns, flat skew %.3f ns" $floor $latest \
-    [expr {$latest - min($floor, [tcl::mathfunc::min {*}[lmap tile $tiles {lindex $tile 1}]])}]]
+puts "finish tiles: [llength $tile_edits] edits"

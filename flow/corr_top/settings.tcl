@@ -142,6 +142,18 @@ set trim_window 0.35
 set tail_trim_buffer sg13g2_buf_8
 set hold_margin 0.05
 set repair_corners {slow fast}
+# tile clock pins
+# the tile's insertion moves by 0.1 ns over the range of edges seen at its pins, so every pin is held to one edge at
+# the slow corner by the size of its own driver, and trimmed ahead of that driver in steps that leave the edge alone
+set tile_pin_transition 0.15
+set tile_pin_transition_margin 0.02
+set tile_pin_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tile_trim_buffer sg13g2_buf_2
+set tile_trim_delay 0.13
+# resizing the buffer next to a pin's driver moves the pin by 0.01 to 0.08 ns a size and its edge by 1 ps at most
+set tile_trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tile_trim_step 0.05
+set tile_trim_names {^(clkbuf_trim_|clkbuf_tile_|eco_trim_|eco_tile_|finish_trim|tile_trim_|tile_drive_)}
 
 # routing
 # the tile channels carry wires this far from the spine edge, past the delay-line pins
