@@ -1,5 +1,9 @@
-# the routed database, or the saved start of round ECO_RESUME
-if {[info exists ::env(ECO_RESUME)]} {
+# the routed database, the saved start of round ECO_RESUME, or the saved route of round ECO_ANTENNA, whose antenna
+# passes start the session
+if {[info exists ::env(ECO_ANTENNA)]} {
+    set first_round [expr {$::env(ECO_ANTENNA) + 1}]
+    load_corners eco/round_$::env(ECO_ANTENNA)_routed $repair_corners
+} elseif {[info exists ::env(ECO_RESUME)]} {
     set first_round $::env(ECO_RESUME)
     load_corners eco/round_$first_round $repair_corners
 } else {

@@ -424,12 +424,39 @@ proc antenna_rounds {} {
     puts "eco antennas: [check_antennas] nets left after $pass passes"
 }
 
+# the rest of the eco in a session of its own, which starts from the files that this session wrote
+proc continue_in_session {variable round what} {
+    puts $::summary "  $what in a session of its own"
+    close $::summary
+    set log $::build/logs/final_eco_round_${round}[dict get {ECO_RESUME {} ECO_ANTENNA _antennas} $variable].log
+    puts "eco round $round: $what in a session of its own, see $log"
+    if {[catch {exec env $variable=$round ECO_TAKEN_BACK=$::taken_back ECO_TRIM_COUNT=$::trim_count \
+            openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/corr_top/eco.tcl >$log 2>@1} message]} {
+        error "eco round $round failed, see $log: $message"
+    }
+    exit
+}
+
+proc refill {} {
+    clear_padding
+    filler_placement $::fill_cells
+    set_padding
+    global_connect
+}
+
 # a full detailed route of the round's changes still had 16 markers after the route stage's 12 iterations on the
 # database of run top_final2, so the round gets more
 set eco_route_iterations 20
 set route_args [list -output_drc $reports/final_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
 set summary [open $reports/final_eco.txt [expr {$first_round ? "a" : "w"}]]
 set taken_back [expr {[info exists ::env(ECO_TAKEN_BACK)] ? $::env(ECO_TAKEN_BACK) : 0}]
+
+# the antenna passes of the round before, in a session of their own as the repair is, since inside the repair's
+# session they moved the skew by 0.048 ns on release 1.2
+if {[info exists ::env(ECO_ANTENNA)]} {
+    antenna_rounds
+    refill
+}
 
 for {set round $first_round} {1} {incr round} {
     if {$round == $first_round && [info exists ::env(ECO_RESUME)]} {
@@ -495,15 +522,7 @@ for {set round $first_round} {1} {incr round} {
     # wire; setup is therefore repaired by sizing alone, on nets whose extracted parasitics stay valid
     if {!$edits && !$taken && $round != $first_round} {
         # the repair goes to a session of its own, which starts this round again from its saved database and extraction
-        puts $summary "  repair in a session of its own"
-        close $summary
-        set log $build/logs/final_eco_round_$round.log
-        puts "eco round $round: repair in a session of its own, see $log"
-        if {[catch {exec env ECO_RESUME=$round ECO_TAKEN_BACK=$taken_back ECO_TRIM_COUNT=$trim_count \
-                openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/corr_top/eco.tcl >$log 2>@1} message]} {
-            error "eco round $round failed, see $log: $message"
-        }
-        exit
+        continue_in_session ECO_RESUME $round repair
     }
     if {!$edits && !$taken} {
         puts $summary "  electrical repair by sizing (resized, buffered, left): [electrical_edits 0]"
@@ -561,12 +580,10 @@ for {set round $first_round} {1} {incr round} {
     route_round
     puts "eco round $round: detailed route took [expr {[clock seconds] - $start}] s"
     write_db $eco/round_${round}_routed.odb
-    antenna_rounds
-
-    clear_padding
-    filler_placement $fill_cells
-    set_padding
-    global_connect
+    if {[check_antennas]} {
+        continue_in_session ECO_ANTENNA $round "antenna passes"
+    }
+    refill
 }
 close $summary
 
