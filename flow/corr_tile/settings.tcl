@@ -33,6 +33,9 @@ set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 set place_density 0.65
 # placed timing reads optimistic against routed timing, so repair aims 0.3 ns above zero
 set setup_margin 0.3
+# nets of this many pins or more (reset, scan enable, the lags' load lines) get their leaf buffers by location
+# before repair_design
+set wide_net_pins 400
 
 # scan
 set scan_chains 4
@@ -49,12 +52,21 @@ set metal_bits {}
 
 # clock tree
 # the library's fanout limit of 8 holds on clock nets too
-# buf_4 in the trunks and buf_2 at the leaves keep the tree to about 9,000 um2, where the default buf_8 tree took 24,000
+# buf_2 throughout keeps the tree to about 6,500 um2, where buf_4 trunks took 9,000 and the default buf_8 tree 24,000
 set cts_cluster_size 8
 set cts_cluster_diameter 200
 set cts_buffer_distance 200
-set cts_buffers {sg13g2_buf_4}
+set cts_buffers {sg13g2_buf_2}
 set cts_leaf_buffer sg13g2_buf_2
+# subtrees that end more than the window before the latest register take delay buffers, one a round; routing and fill
+# widened the spread by about 0.14 ns over the placement estimate, so the window leaves that below the limit of 0.3 ns
+set cts_balance_window 0.15
+set cts_balance_rounds 5
+# a buf_1 in front of one pin adds up to 0.1 ns at the slow corner
+set cts_delay_buffer sg13g2_buf_1
+set cts_delay_step 0.10
+set cts_leaf_slew 0.18
+set cts_leaf_upsize sg13g2_buf_4
 
 # timing repair
 set repair_corners {slow fast}
