@@ -133,7 +133,7 @@ Tiles
 
 The delay line has one register a lag, carrying x, y and valid. Its first register is the input register of ``dly_in``, so the line crosses from one tile to the next through exactly one register, and lag j of tile t is lag 32 t + j of the sideband. The broadcast, ``step_load`` and ``cross_en`` are registered at the tile edge. Each broadcast stream feeds two of the four products at each of the 32 lags, 64 loads in all, so its input register is duplicated and kept through synthesis.
 
-A lag cell decodes its four products from the broadcast and its delay-line tap and adds them to four 13-bit accumulators in one cycle. The accumulators sit behind a gated enable (valid product or step load). At the last accumulate edge of a step the shift chain takes the sum of each accumulator, including the product of that edge, and the accumulator restarts at zero with no sample lost. The adder structure is chosen from placed timing. A ripple-carry adder is estimated at 5.7 ns of the 7.5 ns period with derate and uncertainty.
+A lag cell decodes its four products from the broadcast and its delay-line tap and adds them to four 13-bit accumulators in one cycle. The accumulators sit behind a gated enable (valid product or step load). Every product is odd (1, 3 or 9 with its sign), so bit 0 of a sum is the parity of the step's valid products, the same for XX and YY and for XY and YX, and one flop of each pair holds it. At the last accumulate edge of a step the shift chain takes the sum of each accumulator, including the product of that edge, and the accumulator restarts at zero with no sample lost. The adder structure is chosen from placed timing. A ripple-carry adder is estimated at 5.7 ns of the 7.5 ns period with derate and uncertainty.
 
 The shift chain has an auto half (XX of lags 0 to 31, then YY) and a cross half (XY, then YX), each of 64 words of 13 bits behind a separate root clock gate. The dump register presents one word a cycle for 128 cycles, auto half first, with ``dump_valid``. A half with no valid product in its step, or a cross half whose step had ``cross_en`` low, does not shift, keeps ``dump_valid`` low and presents 0.
 
@@ -170,7 +170,7 @@ Each engine adds the dump of its tile into the integrating half of its SRAM. Wor
 #. add,
 #. write through port B.
 
-These stages take 4 to 6 cycles, depending on which of them share a register, and the path from the dump register of the tile to the SRAM write must stay within 7 cycles. Each address is visited once a step and visits to one address are 256 cycles apart, so the pipeline needs no forwarding. The read data goes straight into a register at the macro pins with no logic in between, because the clock-to-output of the macro is 5.4 ns at the slow corner.
+These stages take 4 to 6 cycles, depending on which of them share a register, and the path from the dump register of the tile to the SRAM write must stay within 7 cycles. The engines use 5: the add takes one cycle from the read register to the write data register. Its low 13 bits are a Kogge-Stone carry prefix, and the 19 bits above are chosen from the runs of ones and zeros below each bit, also prefixes, with every join of both kept through synthesis, since ABC folded the plain add into a ripple of 30 cells, release 1.4's worst setup path. Each engine keeps its own copy of the dumped step's first flag and bank, one cycle behind the timer's. The timer changes both only at phase 252, three cycles before a dump window opens, so the copy holds the timer's value wherever it is used, and the timer's net no longer reaches the six engines' gate enables across the strip. Each address is visited once a step and visits to one address are 256 cycles apart, so the pipeline needs no forwarding. The read data goes straight into a register at the macro pins with no logic in between, because the clock-to-output of the macro is 5.4 ns at the slow corner.
 
 The first-step flag and the bank belong to the dumped step. They are latched at the ``step_load`` of that step and held through its dump window one step later. For the dump of the first step of an integration the engine writes without reading, and a word with ``dump_valid`` low is written as zero. No clearing pass is needed. In later steps a word with ``dump_valid`` low adds zero and its read and write are skipped.
 
@@ -343,12 +343,14 @@ The two clocks are asynchronous in both modes.
 Tile clock tree
 ~~~~~~~~~~~~~~~
 
-The ``clk`` pin of the tile is near the middle of its spine-facing edge. The five root gates (delay line, auto products, cross products, auto half and cross half of the shift chain) are placed beside the pin, ahead of any clock buffering, so that a closed gate stops its whole subtree. The input registers, the dump register and the control registers hang from the ungated root. Below each gate the tree is built with a fanout of at most 8 down to the lag-level gated enables and the registers. The insertion delay of the tile is taken from a table that the tile flow writes beside its timing views at each corner: the earliest and latest register clock arrival after the ``clk`` pin, with the late derate, for edges of 0.02 to 0.7 ns at the pin. The views themselves give one figure for a sharp edge and without the derate, 0.2 to 0.25 ns short of what flat timing finds at the slow corner.
+The ``clk`` pin of the tile is near the middle of its spine-facing edge. The five root gates (delay line, auto products, cross products, auto half and cross half of the shift chain) are placed beside the pin, ahead of any clock buffering, so that a closed gate stops its whole subtree. The input registers, the dump register and the control registers hang from the ungated root. Below each gate the tree is built of ``sg13g2_buf_2`` with a fanout of at most 8 down to the lag-level gated enables and the registers, and a tree buffer whose registers see an edge over 0.18 ns at the slow corner on placement estimates takes a ``sg13g2_buf_4``. The tree balances the sinks below each gate but not the gates' branches against each other or against the ungated registers, which left the registers 0.399 ns apart in release 1.4. The tree stage therefore puts a ``sg13g2_buf_1`` in front of every subtree, or register, that ends more than 0.15 ns before the latest register, the highest such subtree first, in up to five rounds, and routing and fill then widen the spread by about 0.14 ns. The insertion delay of the tile is taken from a table that the tile flow writes beside its timing views at each corner: the earliest and latest register clock arrival after the ``clk`` pin, with the late derate, for edges of 0.02 to 0.7 ns at the pin. The views themselves give one figure for a sharp edge and without the derate, 0.2 to 0.25 ns short of what flat timing finds at the slow corner.
 
 Top clock trees
 ~~~~~~~~~~~~~~~
 
 The compute tree starts at the ``cclk`` pin on the west edge and runs east along the engine strip, with a root of its own for each half of the strip. It balances the six tile ``clk`` pins, counted with the insertion delay of the tile from its table at the edge that the top gives each pin, against the SRAM clock pins (A_CLK, B_CLK and both BIST_CLK pins of each macro) and the registers of the top, from the feeders at the west end to the strobe and BIST registers at the east end. This balance sets the flat skew of 0.6 ns. The tree is balanced on placement estimates, so the eco stage balances it again on the routed parasitics, by putting buffers in front of the early leaves and tile pins. Every driver of a tile clock pin is the strongest clock buffer (``sg13g2_buf_8``): behind the small buffers of the tree stage's trim the edge at the pin took 0.55 to 0.77 ns, and the tiles' registers were clocked 0.36 ns later than their views give (run record corr_top_rebuild). On run top_rebuild2 the eco still balanced the tiles on the views' single figures, and flat timing clocked the tiles' registers 0.23 ns later than the eco reckoned, for a flat skew of 0.799 ns; so the tree stage and the eco count each tile by the table at its pin's edge, and the eco counts all four clock pins of each SRAM, since the BIST clock pins, which have no timing check of their own, are not register clock pins to the timer and one of them was the domain's earliest sink. Those buffers are judged on pin loads until the next round's extraction, and on run top_rebuild8 the routed tile pins came out 0.22 ns apart, for a flat skew of 0.622 ns; so after its edit rounds the eco takes trim buffers back from in front of the late tile pins, on extracted parasitics, and reroutes only the joined nets (0.457 ns on run top_rebuild10, run record corr_top_take_back). The balance also sets the hold margin of the delay line between tiles, a register-to-register path through two tile pins, and the skew among the port registers at both ends of the spine, from whose mean arrival the port budgets count.
+
+From release 1.5 the tile pins are balanced by one rule in the tree stage, in each edit round of the eco and in the finish stage. The window start ``s`` is set by the top's registers and SRAM clock pins, which it centres in a window as wide as the tile's own spread from its insertion table, or ends at the latest of them if they span more. Each tile pin has a driver of its own, sized from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` for an edge of 0.15 ns within 0.02 ns at the slow corner, so that every tile's insertion is read at the same edge. Whole ``sg13g2_buf_2`` buffers are added or taken back ahead of the driver, and the trim next to the driver is then sized (0.01 to 0.08 ns a size) to bring the tile's earliest register to ``s``. A pin within 25 ps of its target is left alone. The eco's skew trim moves only top leaves that start before ``s``, and the finish stage adds and sizes but removes nothing.
 
 The fabric tree starts at the ``fclk`` pin on the east edge and stays within the east end of the engine strip, where the AHB-Lite slave, the configuration registers, the FIFO read side and the fabric synchronizers are placed.
 

@@ -39,11 +39,12 @@ set drivers {}
 foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     if {[get_property $pin slew_max] <= $cts_leaf_slew} continue
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    dict set drivers [$inst getName] $inst
 }
 set resized 0
-foreach name [lsort -unique $drivers] {
-    set inst [$block findInst $name]
+foreach name [lsort [dict keys $drivers]] {
+    set inst [dict get $drivers $name]
     if {[[$inst getMaster] getName] ni $cts_buffers} continue
     $inst swapMaster [[ord::get_db] findMaster $cts_leaf_upsize]
     incr resized
