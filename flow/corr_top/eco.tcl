@@ -53,8 +53,9 @@ proc clean {found} {
 }
 
 # the repair round's sizing reached +0.041 ns at the slow corner on run top_rebuild3, and its hold buffers and
-# reroute took that to -0.024 ns, so setup is repaired with a margin
-set eco_setup_margin 0.1
+# reroute took that to -0.024 ns, so setup is repaired with a margin, which also keeps the 0.1 ns that the
+# specification's margin asks for after the hold buffers
+set eco_setup_margin 0.18
 
 # the compute domain's skew across the hierarchy is held to 0.6 ns; the clocks are edited while it is over 0.45 ns,
 # since the edits are judged on pin loads until the next round's extraction, and the clock edits end two rounds before
