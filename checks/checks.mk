@@ -15,7 +15,7 @@ RELEASE_ENV = TOP_NETLIST=$(RELEASE_TOP)/final.v TOP_SPEF=$(RELEASE_TOP)/final.s
 # every check runs, and the target fails after them if one has failed
 checks:
 	@failed=0; \
-	for target in check-flat check-skew check-utilization check-tm2 check-spares; do \
+	for target in check-flat check-skew check-utilization check-tm2 check-spares check-pin-order; do \
 		$(MAKE) --no-print-directory $$target $(RELEASE_ENV) || failed=1; \
 	done; \
 	exit $$failed
@@ -72,6 +72,13 @@ worst-paths:
 		WORST_PATHS_REPORT=$(WORST_PATHS_REPORT) THREADS=$(THREADS) \
 		$(STA) -no_init -no_splash -exit checks/worst_paths.tcl
 
+# the top's signal pins on the edges and in the order of release 1.4
+PIN_ORDER_REFERENCE ?= checks/pin_order_release14.txt
+PIN_ORDER_LEF ?= $(HANDOFF)/corr_top.lef
+.PHONY: check-pin-order
+check-pin-order:
+	$(PYTHON) checks/pin_order.py --reference $(PIN_ORDER_REFERENCE) --lef $(PIN_ORDER_LEF)
+
 # the mask layers that the release's metal-only change differs in from its base layers, shape by shape
 MASK_BEFORE ?= build/corr_top/final.gds
 MASK_AFTER ?= $(TOP_ECO_BUILD)/final.gds
@@ -97,4 +104,7 @@ checks-selftest:
 	@mkdir -p build/checks/selftest
 	sed '/^ *- spare_[a-z_0-9]*_dfr_0 /s/+ FIXED/+ PLACED/' $(SPARES_TOP_DEF) >build/checks/selftest/spares_moved.def
 	$(call fails,spares,check-spares SPARES_TOP_DEF=build/checks/selftest/spares_moved.def)
+	awk 'NR == 2 {held = $$0; next} NR == 3 {print; print held; next} {print}' $(PIN_ORDER_REFERENCE) \
+		>build/checks/selftest/pin_order_swapped.txt
+	$(call fails,pin_order,check-pin-order PIN_ORDER_REFERENCE=build/checks/selftest/pin_order_swapped.txt)
 	@echo "checks-selftest: every check failed on its bad input"

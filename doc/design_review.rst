@@ -316,3 +316,45 @@ Six further cases were found later by reading the plan. The first five were sett
      - The metal-only stage had no timing report, its jumper repair and the router's DRT-0206 were never reached, and no change was signed off in full.
      - The stage times its result and stops on a negative slack. Release 1.4 is signed off in full. Its route needed no jumper and met no DRT-0206, so both stay listed as not reached.
      - top_eco4, eco_signoff1, eco_release1
+   * - 48
+     - stale power figures
+     - medium
+     - The Power and low-flip checks document, section Standard-cell power, gave 369.5 mW, 3.4% and 29.4% from the top's synthesized netlist and named no run, while release 1.4's figures were 388.06 mW, 5.88% and 31.37% from the final netlists.
+     - The section gives release 1.5's figures from the final netlists of both levels with the run that made them, and the breakdown by unit and group before and after. The document's other tables were held to their runs.
+     - check-power and power-breakdown (own_rebuild11, power_rebuild11)
+   * - 49
+     - utilization check too kind
+     - medium
+     - The check passed 55 to 59% for the tile's 58% and 49 to 53% for the top's 52%.
+     - It holds the tile to 57.5 to 58.5% and the top to 51 to 53%, and fails on release 1.4's figures (58.87% and 50.50%).
+     - check-utilization (own_rebuild11); its run on release 1.4 (excerpt utilization_bands_release14)
+   * - 50
+     - worst setup paths in one adder
+     - medium
+     - The three worst setup paths of release 1.4 were the engines' read-modify-write adds, 30 cells from the read register to the write data, which repair kept upsizing.
+     - The low add and the runs above it are prefixes whose joins synthesis keeps (33 to 17 cells deep in the engine's own synthesis), and each engine copies the dump's first flag and bank beside itself, since the timer's net to the six engines' gate enables came next. An RTL change after the freeze, with the worst paths as its reason.
+     - worst-paths before and after (run record corr_top_release15), top_trial15a to top_trial15c
+   * - 51
+     - bench time near its limit
+     - low
+     - ``tests/run_bench.sh`` took 42 s for the twelve runs on the development machine, against the sign-off's 27 s and its limit of 40 s.
+     - Each sign-off run of this release records the sign-off's own bench time in the run record and in runs/runs.csv.
+     - tile_signoff11, top_signoff14, tile_release6, top_release8
+   * - 52
+     - release 1.4's rows
+     - low
+     - The frozen check's 'tool:' row and the unscanned synchronizer belonged to release 1.4's metal-only change.
+     - The row leaves signoff/pending, the synchronizer is ordinary logic in the scan chains, and release 1.4's history stays in its README section.
+     - scan-top (own_rebuild11), signoff/pending
+   * - 53
+     - release 1.5 change request
+     - medium
+     - Every mask changes in the full rebuild, so the revision must change, and the BIST status synchronizer that release 1.4 built from spare flops should be ordinary logic in the scan chains.
+     - Revision 0x03 (ID 0x434F5203) and ``u_bist_active_sync`` synthesized with the rest of the top; the define that gave release 1.3's text leaves the RTL. An RTL change after the freeze, for this change request.
+     - ahb_errors, bist and reset_compute runs (ID), scan-top (own_rebuild11)
+   * - 54
+     - lag register power
+     - medium
+     - Release 1.4's breakdown gave the tiles' lag registers 147.9 mW of 388.1 mW, and bit 0 of every sum toggled at every valid product.
+     - Every product is odd, so XX and YY, and XY and YX, share one flop for bit 0. A trial of gates of their own for the upper sum bits saved nothing (389.6 mW) and is not kept. An RTL change after the freeze, with the breakdown as its reason.
+     - power-breakdown (power_release14, power_upper_gates, power_parity, power_rebuild11), tile bench
