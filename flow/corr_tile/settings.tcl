@@ -59,9 +59,10 @@ set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_2}
 set cts_leaf_buffer sg13g2_buf_2
 # subtrees that end more than the window before the latest register take delay buffers, one a round; routing and fill
-# widened the spread by about 0.14 ns over the placement estimate, so the window leaves that below the limit of 0.3 ns
-set cts_balance_window 0.15
-set cts_balance_rounds 5
+# widened the spread by 0.14 to 0.21 ns over the placement estimate (0.352 ns after a window of 0.15 ns), so the
+# window leaves that below the limit of 0.3 ns
+set cts_balance_window 0.05
+set cts_balance_rounds 8
 # a buf_1 in front of one pin adds up to 0.1 ns at the slow corner
 set cts_delay_buffer sg13g2_buf_1
 set cts_delay_step 0.10
