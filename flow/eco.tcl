@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/fill.tcl
+source flow/antenna_passes.tcl
 
 # a repair round after the first runs in a session of its own, from the database and extraction saved at the round's
 # start (ECO_RESUME gives the round), since repair_timing in a session that has already routed did not repeat at the top
@@ -113,6 +114,8 @@ for {set round $first_round} {1} {incr round} {
     puts "eco round $round: [llength $nets] nets rerouted"
     global_route -end_incremental -congestion_report_file $reports/final_eco_congestion.rpt
     detailed_route {*}$route_args
+    # the repair's reroute left a scan-mode net of release 1.5's tile over its ratio (286 against 200 on Metal3)
+    antenna_passes
 
     filler_placement $fill_cells
     global_connect

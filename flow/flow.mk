@@ -83,14 +83,14 @@ $(TILE)/5_cts.odb: $(TILE_STAMPS)/5_cts | $(TILE)/4_place.odb
 	$(call openroad,flow/cts.tcl,$(TILE)/logs/5_cts.log,$(TILE_ENV))
 
 $(TILE_STAMPS)/6_route: $(TILE_STAMPS)/5_cts FORCE
-	$(call stamp,$@,$< flow/route.tcl $(TILE_COMMON) $(TILE_SDC))
+	$(call stamp,$@,$< flow/route.tcl flow/antenna_passes.tcl $(TILE_COMMON) $(TILE_SDC))
 
 $(TILE)/6_route.odb: $(TILE_STAMPS)/6_route | $(TILE)/5_cts.odb
 	$(call openroad,flow/route.tcl,$(TILE)/logs/6_route.log,$(TILE_ENV))
 
 # eco rounds on the routed database, each extracted with the fill that it would get, and the last round's fill
 $(TILE_STAMPS)/final: $(TILE_STAMPS)/6_route FORCE
-	$(call stamp,$@,$< flow/eco.tcl flow/eco_common.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/stream.py flow/strap_channels.tcl \
+	$(call stamp,$@,$< flow/eco.tcl flow/eco_common.tcl flow/antenna_passes.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/stream.py flow/strap_channels.tcl \
 		$(TILE_COMMON) $(TILE_SDC))
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE_STAMPS)/final | $(TILE)/6_route.odb

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/antenna_passes.tcl
 
 load_corners 5_cts $repair_corners
 source $platform_dir/setRC.tcl
@@ -57,14 +58,7 @@ set route_args [list -output_drc $reports/6_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 
-# diodes found after detailed route need another pass of the router
-for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-    remove_plain_fill
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-    filler_placement $fill_cells
-    global_connect
-    detailed_route {*}$route_args
-}
+antenna_passes
 check_antennas -report_file $reports/6_route_antennas.rpt
 
 if {![design_is_routed]} {
