@@ -53,7 +53,8 @@ set_false_path -hold -to [get_pins {u_c_reset_sync.stage[0]*/D u_f_reset_sync.st
 # configuration handshake: request and acknowledge are levels held until the other side answers
 set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_cfg_xfer.u_req_sync.stage[0]*/D u_cfg_xfer.u_ack_sync.stage[0]*/D}]
 set_false_path -hold -to [get_pins {u_cfg_xfer.u_req_sync.stage[0]*/D u_cfg_xfer.u_ack_sync.stage[0]*/D}]
-# configuration word: held stable from before the request until the acknowledge returns, captured on the synchronized request
+# configuration word: loaded only at a launch and never reset, so it stands from before the request until the acknowledge
+# returns, also through a fabric reset, and is captured on the synchronized request
 set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cfg_xfer.held[*]*}] -to [get_cells {u_cfg_xfer.cfg_c[*]*}]
 set_false_path -hold -from [get_cells {u_cfg_xfer.held[*]*}] -to [get_cells {u_cfg_xfer.cfg_c[*]*}]
 

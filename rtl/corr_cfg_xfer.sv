@@ -36,20 +36,17 @@ module corr_cfg_xfer #(
   assign launch = ~req & ~ack_f & (pending | send);
 
   // pending leaves reset set, and a compute reset sets it again, to resend the
-  // whole configuration. held resets to the register reset values because a
-  // capture that races a fabric reset must still deliver a legal configuration.
+  // whole configuration
   always_ff @(posedge fclk or negedge f_rst_n) begin
     if (!f_rst_n) begin
       pending <= 1'b1;
       req     <= 1'b0;
-      held    <= RESET_VALUE;
     end else if (c_reset_f) begin
       pending <= 1'b1;
       req     <= 1'b0;
     end else if (launch) begin
       pending <= 1'b0;
       req     <= 1'b1;
-      held    <= cfg_f;
     end else begin
       if (send) begin
         pending <= 1'b1;
@@ -57,6 +54,14 @@ module corr_cfg_xfer #(
       if (ack_f) begin
         req <= 1'b0;
       end
+    end
+  end
+
+  // held has no reset: a capture can still take it two cclk edges after a fabric reset
+  // has cleared req, and every capture follows a launch that loaded it
+  always_ff @(posedge fclk) begin
+    if (f_rst_n && !c_reset_f && launch) begin
+      held <= cfg_f;
     end
   end
 
@@ -87,5 +92,10 @@ module corr_cfg_xfer #(
       end
     end
   end
+
+  // the word taken by a capture has stood since before its request was first sampled
+  held_stable_at_capture: assert property (
+    @(posedge cclk) capture |-> $stable(held) && $past($stable(held))
+  );
 
 endmodule

@@ -117,9 +117,12 @@ module corr_timer (
   end
 
   // integration state of the decided step
+  // an integration stopped by a restart with run 0 leaves no frame, so the next start
+  // takes its half again instead of the half of a frame that may still be in delivery
   logic        first;
   logic        bank;
   logic        restarted;
+  logic        half_free;
   logic        cross_on;
   logic [19:0] steps;
   logic [19:0] int_steps;
@@ -161,6 +164,7 @@ module corr_timer (
       first     <= 1'b0;
       bank      <= 1'b1;
       restarted <= 1'b0;
+      half_free <= 1'b0;
       steps     <= '0;
       int_steps <= '0;
       lsb_en    <= 1'b0;
@@ -180,11 +184,13 @@ module corr_timer (
         cross_on  <= cfg[3];
         int_steps <= cfg[23:4];
         delay     <= cfg[39:24];
-        if (!restart) begin
+        half_free <= 1'b0;
+        if (!restart && !half_free) begin
           bank <= ~bank;
         end
       end else if (frame_end | restart) begin
-        run <= 1'b0;
+        run       <= 1'b0;
+        half_free <= restart;
       end else if (run) begin
         first <= 1'b0;
         steps <= steps_done;

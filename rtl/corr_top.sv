@@ -608,14 +608,28 @@ module corr_top (
     .q     (running_f)
   );
 
-  // seven stages, so delivering falls only after the last word has passed the
-  // FIFO's four pointer stages and its output register, with a cycle to spare
-  corr_sync #(.STAGES(7)) u_delivering_sync (
+  // delivering rises after two stages, before the done event that leaves the readout with it,
+  // and falls five cycles later than it would, after the last word has passed the FIFO's four
+  // pointer stages and its output register, with a cycle to spare
+  logic       delivering_sync;
+  logic [4:0] delivering_tail;
+
+  corr_sync #(.STAGES(2)) u_delivering_sync (
     .clk   (fclk),
     .rst_n (f_rst_n),
     .d     (delivering),
-    .q     (delivering_f)
+    .q     (delivering_sync)
   );
+
+  always_ff @(posedge fclk or negedge f_rst_n) begin
+    if (!f_rst_n) begin
+      delivering_tail <= '0;
+    end else begin
+      delivering_tail <= {delivering_tail[3:0], delivering_sync};
+    end
+  end
+
+  assign delivering_f = delivering_sync | (|delivering_tail);
 
   corr_event_sync u_done_sync (
     .src_clk   (cclk),

@@ -136,7 +136,7 @@ reason = "FIFO words are read only at entries that the synchronized Gray write p
 scheme = "qualified"
 from = ["u_cfg_xfer.held"]
 to = ["u_cfg_xfer.cfg_c"]
-reason = "the configuration is held while its request toggle crosses, and taken when the synchronized request arrives"
+reason = "the configuration word is loaded only when a request is launched and has no reset, so it stands while the request crosses, also through a fabric reset, and is taken when the synchronized request arrives"
 
 [[crossing]]
 scheme = "other"
