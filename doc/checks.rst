@@ -23,24 +23,29 @@ The sign-off command judges each level on its own, and times the top with the ti
      - ``make check-skew``
      - ``make check-skew SKEW_LIMIT=0.001``
    * - utilization and channels
-     - tile 58%, top 52%, each at most 3 points under and 1 point over, channels 40 um
-     - ``TILE_ODB`` and ``TOP_ODB`` (``build/corr_tile/final.odb``, ``build/corr_top_eco/final.odb``)
+     - tile 57.5 to 58.5%, top 51 to 53%, channels 40 um
+     - ``TILE_ODB`` and ``TOP_ODB`` (``build/corr_tile/final.odb``, ``build/corr_top/final.odb``)
      - ``make check-utilization``
      - ``make check-utilization TILE_UTILIZATION_TARGET=70 TOP_UTILIZATION_TARGET=30 CHANNEL_LIMIT=30``
    * - TopMetal2 spacing (TM2.bR)
      - 5 um beside a line over 5 um wide, for runs over 50 um
-     - ``TOP_GDS`` (``build/corr_top_eco/final.gds``), else the special wires of ``TOP_ODB``
+     - ``TOP_GDS`` (``build/corr_top/final.gds``), else the special wires of ``TOP_ODB``
      - ``make check-tm2``
      - ``make check-tm2 TM2_WIDE=3``
    * - spare cells
      - every spare fixed, its inputs on its cluster's holding ties and its outputs open, but those that a metal-only change of the top used, which are named; a spare tie of the other value within 10 um of each revision tie
-     - ``SPARES_TILE_DEF`` and ``SPARES_TOP_DEF`` (``build/corr_tile/final.def``, ``build/corr_top_eco/final.def``)
+     - ``SPARES_TILE_DEF`` and ``SPARES_TOP_DEF`` (``build/corr_tile/final.def``, ``build/corr_top/final.def``)
      - ``make check-spares``
      - one spare flop of the top left PLACED instead of FIXED
+   * - pin order
+     - every signal pin of the top on release 1.4's edge and in its order along the edge
+     - ``PIN_ORDER_LEF`` (``build/handoff/corr_top.lef``) against ``checks/pin_order_release14.txt``
+     - ``make check-pin-order``
+     - the reference list with two pins swapped
 
-``make checks`` runs the five checks, and ``make checks-selftest`` runs every bad input of the table. The self-test fails unless each check fails there with a measured figure, so a check that fails only for want of an input does not pass it. ``TM2_WIDE=3`` applies the rule to lines wider than 3 um, which takes in the 4 um rings 2 um apart. Inputs, SDCs and limits can be set by the same variables on the make command line.
+``make checks`` runs the six checks, and ``make checks-selftest`` runs every bad input of the table. The self-test fails unless each check fails there with a measured figure, so a check that fails only for want of an input does not pass it. ``TM2_WIDE=3`` applies the rule to lines wider than 3 um, which takes in the 4 um rings 2 um apart. Inputs, SDCs and limits can be set by the same variables on the make command line.
 
-The top that the checks read is the release's, ``RELEASE_TOP`` (``build/corr_top_eco``, release 1.4's metal-only change on release 1.3's base layers), and ``make checks`` and ``make own-checks`` hand its netlist, parasitics, database, stream, DEF and constraints to every check. The power, scan and hand-off checks read it too.
+The top that the checks read is the release's, ``RELEASE_TOP`` (``build/corr_top``; ``build/corr_top_eco`` for a metal-only change), and ``make checks`` and ``make own-checks`` hand its netlist, parasitics, database, stream, DEF and constraints to every check. The power, scan and hand-off checks read it too.
 
 Flat timing
 -----------
@@ -70,7 +75,7 @@ On the release's top the list runs with ``--used``: a spare that the metal-only 
 Utilization and channels
 ------------------------
 
-Cell area counts every core cell except those of class CORE SPACER (``sg13g2_fill_*`` and ``sg13g2_decap_*``) and CORE WELLTAP, of which the kit has none. Antenna diodes, ties, clock buffers and clock gates are counted, and the count of each class is printed. The tile's figure is over its core area. The top's free area is its core less the union of the macros grown by the halo of 3.78 um that cuts the rows. The keep-outs over the tile channels and beside the SRAMs are free area by this count, so the density on the rows outside them is printed but not judged. The specification's utilizations are targets, so a figure fails when it lies more than 3 points under its target or more than 1 point over it. The check failed on the top of run top_eco, whose cells filled 22.99% of its free area. Each channel between neighbouring tiles of a row must be at most 40 um wide.
+Cell area counts every core cell except those of class CORE SPACER (``sg13g2_fill_*`` and ``sg13g2_decap_*``) and CORE WELLTAP, of which the kit has none. Antenna diodes, ties, clock buffers and clock gates are counted, and the count of each class is printed. The tile's figure is over its core area. The top's free area is its core less the union of the macros grown by the halo of 3.78 um that cuts the rows. The keep-outs over the tile channels and beside the SRAMs are free area by this count, so the density on the rows outside them is printed but not judged. The specification's utilizations are targets, held to within 0.5 points in the tile and 1 point at the top. The check fails on release 1.4, whose tile holds 58.87% and whose top 50.50% (excerpt ``utilization_bands_release14.txt``). The reference list of the pin order check is written by ``checks/pin_order.py --write`` from release 1.4's hand-off LEF, and each edge's pins are compared in order along the edge. Each channel between neighbouring tiles of a row must be at most 40 um wide.
 
 TopMetal2 spacing
 -----------------

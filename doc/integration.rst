@@ -395,7 +395,7 @@ The block contains all of its crossings between ``cclk`` and ``fclk``, and the c
      - toggle, two-stage synchronizer, edge detect
    * - running, delivering
      - ``cclk`` to ``fclk``
-     - level, two and six stages
+     - level, two stages, and for delivering two stages to rise and seven to fall
    * - reset copies
      - both
      - two stages, asserted and released synchronously

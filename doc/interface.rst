@@ -1,7 +1,7 @@
 Glenwood-CORR interface
 =======================
 
-Glenwood-CORR is a four-stream XF lag correlator macro. It receives 2-bit samples of the X and Y polarizations of two sidebands on the compute clock ``cclk``, forms XX, YY, XY and YX at 96 lags of each sideband, and delivers one frame of 32-bit sums for each integration through a 32-bit AHB-Lite slave on the fabric clock ``fclk``. This document gives what is seen at the ports and registers of the top level ``corr_top`` and of the hardened tile ``corr_tile``. The reference model (``model/corr_model.py``) implements the same rules bit for bit.
+Glenwood-CORR is a four-stream XF lag correlator macro. It receives 2-bit samples of the X and Y polarizations of two sidebands on the compute clock ``cclk``, forms XX, YY, XY and YX at 96 lags of each sideband, and delivers one frame of 32-bit sums for each integration through a 32-bit AHB-Lite slave on the fabric clock ``fclk``. This document gives what is seen at the ports and registers of the top level ``corr_top`` and of the hardened tile ``corr_tile``. The reference model (``model/corr_model.py``) gives the frames bit for bit by the same rules. Where a register value depends on clock phase, it gives the values allowed, so some of its windows are wider than the bounds given here.
 
 Sample arithmetic
 -----------------
@@ -65,7 +65,7 @@ Start
    When no integration is running and the compute side holds run = 1, an integration starts at the first boundary A(m) with A(m) >= E + 32, where E is the later of the edge at which the compute side's run bit changed from 0 to 1 and the edge at which BIST ended (``bist_en`` sampled low). A configuration that arrives with run already 1 does not move E.
 
 tstb_sync
-   A sync event is an edge E at which ``tstb_sync`` is sampled high after being sampled low at E - 1. It acts at the first boundary A(m) with A(m) >= E + 32. If an integration is running there and has integrated 64 steps or more, it ends there early, with its real step count in its frame header and flag ``sync_end``, and the next integration starts at A(m). If it has integrated fewer than 64 steps, it restarts at A(m) in the same half: its steps count from zero again, no frame is produced, the previous frame stays readable, and the frame that the integration finally produces carries flag ``restart``. Pending settings are applied at a restart as at any integration start, so a restart with run = 0 pending stops the integration with no frame. A sync event that acts at a boundary where the integration ends by count anyway, or while no integration runs, has no effect.
+   A sync event is an edge E at which ``tstb_sync`` is sampled high after being sampled low at E - 1. It acts at the first boundary A(m) with A(m) >= E + 32. If an integration is running there and has integrated 64 steps or more, it ends there early, with its real step count in its frame header and flag ``sync_end``, and the next integration starts at A(m). If it has integrated fewer than 64 steps, it restarts at A(m) in the same half: its steps, sums and level counts start from zero again, no frame is produced, the previous frame stays readable, and the frame that the integration finally produces carries flag ``restart``. Pending settings are applied at a restart as at any integration start, so a restart with run = 0 pending stops the integration with no frame. A sync event that acts at a boundary where the integration ends by count anyway, or while no integration runs before A(m), has no effect, also where an integration starts at A(m).
 
 Frame
    Each finished integration gives a frame of 785 words, in this order:
@@ -106,10 +106,10 @@ Frame header
         - ``overrun``: one or more frames were abandoned or cut off since the previous header was pushed
 
 Readout and overrun
-   A frame becomes readable when the dump of its last step has been written, and the integration-done event is then sent to the fabric. Its words are pushed into a 16-word FIFO only in the pause windows of the steps that follow. A frame that has not been pushed completely when the first dump of the integration after next is about to write its half is abandoned: its remaining words are not pushed, and the next header carries ``overrun``. A frame cut off by a fabric reset, and a frame that becomes readable while the compute copy of the fabric reset is asserted, are handled the same way: they are not delivered and the next header carries ``overrun``.
+   A frame becomes readable when the dump of its last step has been written, and the integration-done event is then sent to the fabric. Its words are read from the SRAMs only in the pause windows of the steps that follow and pushed into a 16-word FIFO. A frame that has not been pushed completely when the first dump of the integration after next is about to write its half is abandoned: its remaining words are not pushed, and the next header carries ``overrun``. An integration stopped by a restart with run = 0 leaves its half to the next integration. A frame cut off by a fabric reset, and a frame that becomes readable while the compute copy of the fabric reset is asserted, are handled the same way: they are not delivered and the next header carries ``overrun``.
 
 BIST
-   While ``bist_en`` is high the macros belong to the BIST port. A rising ``bist_en`` aborts the running integration (no frame, no sequence number), the frame in delivery (its remaining words are not pushed) and a finished frame still waiting for delivery, since BIST overwrites its half. An integration that ends at boundary A(m) is aborted as running, with no integration-done event, by a rise first sampled at edge A(m) + 131 or earlier, because its last dump is complete only at edge A(m) + 132. A rise sampled at A(m) + 132 or later finds the frame finished, with its sequence number taken and its done event sent, and aborts it as a frame waiting for or in delivery. The time at which ``bist_en`` falls does not change either outcome. The flag is set only when something was aborted. The next header carries ``bist``, and ``overrun`` is not set for the frame that BIST cut off. After ``bist_en`` falls, an integration starts by the start rule above when run is 1.
+   While ``bist_en`` is high the macros belong to the BIST port. A rising ``bist_en`` aborts the running integration (no frame, no sequence number), the frame in delivery (its remaining words are not pushed) and a finished frame still waiting for delivery, since BIST overwrites its half. An integration aborted by a rise sampled at edge E presents valid samples up to accumulate edge E + 3. An integration that ends at boundary A(m) is aborted as running, with no integration-done event, by a rise first sampled at edge A(m) + 131 or earlier, because its last dump is complete only at edge A(m) + 132. A rise sampled at A(m) + 132 or later finds the frame finished, with its sequence number taken and its done event sent, and aborts it as a frame waiting for or in delivery. The time at which ``bist_en`` falls does not change either outcome. An integration due to start at A(m) does not start when the rise is first sampled at A(m) - 4 or earlier. It starts and is aborted as running when the rise is first sampled at A(m) - 3 or later. The flag is set only when something was aborted. The next header carries ``bist``, and ``overrun`` is not set for the frame that BIST cut off. After ``bist_en`` falls, an integration starts by the start rule above when run is 1.
 
 Top-level ports
 ---------------
@@ -295,9 +295,11 @@ INT_STEPS
    A write of a value outside 64 to 833,333 (all 32 bits compared) gets an ERROR response and leaves the register unchanged. Writes to INT_STEPS insert one wait state, in which the value is checked.
 
 STATUS
-   ``cfg_busy`` is 1 from a write to CTRL, INT_STEPS or DELAY until the compute side has received the latest contents. ``running`` is the compute side's integration state. ``delivering`` is 1 while a frame is in delivery (defined below). ``compute_reset`` is 1 while the compute domain is in reset as seen by the fabric. ``overrun`` is set when a frame is abandoned or cut off and cleared by writing 1 to IRQ_STATUS bit 1. The stream index is the position in the frame of the next STREAM word (0 is a header).
+   ``cfg_busy`` is 1 from a write to CTRL, INT_STEPS or DELAY until the compute side has received the latest contents. ``running`` is the compute side's integration state. It changes at edge A(m) - 3 of the boundary at which an integration starts or ends, and at E + 1 after a BIST rise sampled at E. ``delivering`` is 1 while a frame is in delivery (defined below). ``compute_reset`` is 1 while the compute domain is in reset as seen by the fabric. ``overrun`` is set when a frame is abandoned or cut off and cleared by writing 1 to IRQ_STATUS bit 1. The stream index is the position in the frame of the next STREAM word (0 is a header).
 
-   ``bist_active`` is 1 while the macros belong to the BIST port. It is the macros' BIST_EN, which changes after edge E + 2 when ``bist_en`` is sampled high or low at edge E, taken into the fabric domain by a two-stage synchronizer, and it is 0 after a fabric reset. Let F1, F2, F3 and F4 be the first four rising edges of ``fclk`` after edge E + 2. A STATUS read whose address phase is taken at F2 or earlier returns the value from before the change, one taken at F3 returns either value, and one taken at F4 or later returns the new value. A compute reset clears BIST_EN, and ``bist_active`` follows by the same bound counted from the fall of ``crst_n``. The bit is a level and sets no interrupt. IRQ_STATUS bit 2 is the event of an abort by BIST.
+   ``bist_active`` is 1 while the macros belong to the BIST port. It is the macros' BIST_EN, which changes after edge E + 2 when ``bist_en`` is sampled high or low at edge E, taken into the fabric domain by a two-stage synchronizer. Let F1, F2, F3 and F4 be the first four rising edges of ``fclk`` after edge E + 2. A STATUS read whose address phase is taken at F2 or earlier returns the value from before the change, one taken at F3 returns either value, and one taken at F4 or later returns the new value. A compute reset clears BIST_EN, and ``bist_active`` follows by the same bound counted from the fall of ``crst_n``. The bit is a level and sets no interrupt. IRQ_STATUS bit 2 is the event of an abort by BIST.
+
+   After a fabric reset, STATUS reads whose address phase is taken up to the fourth rising edge of ``fclk`` after ``frst_n`` rises show ``running`` 0, ``compute_reset`` 1 and ``bist_active`` 0.
 
 Interrupt
    ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1. ``done`` is set by each integration-done event, ``overrun`` when a frame is abandoned or cut off, ``bist`` when BIST aborts an integration or frame.
@@ -335,7 +337,7 @@ A frame is in delivery from the fabric's view when the FIFO holds a word or the 
 A waiting read lasts at most one dump window plus the write pointer's synchronizer, about 56 fclk cycles.
 
 Configuration transfer
-   CTRL, INT_STEPS and DELAY live in the fabric domain and reach the compute side by a request and acknowledge handshake. A write during a pending handshake updates the register at once. The compute side then receives the latest contents with the next handshake, so the last write wins. The compute side receives a write between 2 and 40 cclk cycles after the data phase of the write ends. After either reset ends, the fabric sends its whole configuration again. Where that window spans the decision point of a boundary (A(m) - 32), the setting can take effect at either of the two boundaries, so software that needs a given boundary writes at least 80 cclk cycles ahead of its decision point.
+   CTRL, INT_STEPS and DELAY live in the fabric domain and reach the compute side by a request and acknowledge handshake. A write during a pending handshake updates the register at once. The compute side then receives the latest contents with the next handshake, so the last write wins. The compute side receives a write between 2 and 40 cclk cycles after the data phase of the write ends. After either reset ends, the fabric sends its whole configuration again. Where that window spans the decision point of a boundary (A(m) - 4, or A(m) - 32 for a run bit that rises while no integration runs), the setting can take effect at either of the two boundaries, so software that needs a given boundary writes at least 80 cclk cycles ahead of its decision point.
 
 Resets
 ------
@@ -358,12 +360,12 @@ Both resets are asserted asynchronously and released through two-stage synchroni
      - 8 fclk cycles
      - everything
 
-Each reset's copy in the other domain is asserted and released synchronously through a two-stage synchronizer of that domain. The fabric's copy of the compute reset blocks FIFO reads and forces ERROR on STREAM reads. The FIFO write pointer reaches the fabric through two more fabric stages than the compute reset copy, so the fabric never sees a cleared write pointer against an old read pointer. The FIFO storage has no reset.
+Each reset's copy in the other domain is asserted and released synchronously through a two-stage synchronizer of that domain, from the synchronized reset of its own domain. The fabric's copy of the compute reset blocks FIFO reads and forces ERROR on STREAM reads. The FIFO write pointer reaches the fabric through two more fabric stages than the compute reset copy, so the fabric never sees a cleared write pointer against an old read pointer. The FIFO storage has no reset.
 
 BIST port
 ---------
 
-``bist_en`` and the other ``bist_*`` inputs are registered at the east edge. When the registered ``bist_en`` rises, the engines and readout drive MEN low for at least one cycle before BIST_EN reaches the macros, and the BIST MEN inputs are held low in the first cycle with BIST_EN high. When ``bist_en`` falls, the BIST MEN inputs are held low in the last cycle with BIST_EN high, and functional MEN stays low for at least one cycle after BIST_EN falls. BIST_CLK of every SRAM is ``cclk``. ``bist_a_dout`` and ``bist_b_dout`` carry the read data of SRAM ``bist_sel``. The data of a BIST read whose controls are sampled at edge P appear after edge P + 3, because the macro's read data are registered beside its pins and again at the east edge. Commands sampled in the first three edges with ``bist_en`` high, and at the edge where it is sampled low, are dropped. ``bist_sel`` 6 and 7 return 0.
+``bist_en`` and the other ``bist_*`` inputs are registered at the east edge. When the registered ``bist_en`` rises, the engines and readout drive MEN low for at least one cycle before BIST_EN reaches the macros, and the BIST MEN inputs are held low in the first cycle with BIST_EN high. When ``bist_en`` falls, the BIST MEN inputs are held low in the last cycle with BIST_EN high, and functional MEN stays low for at least one cycle after BIST_EN falls. BIST_CLK of every SRAM is ``cclk``. ``bist_a_dout`` and ``bist_b_dout`` carry the read data of SRAM ``bist_sel``. The data of a BIST read whose controls are sampled at edge P appear after edge P + 3, because the macro's read data are registered beside its pins and again at the east edge. Commands sampled in the first three edges with ``bist_en`` high, and at the edge where it is sampled low, are dropped. ``bist_sel`` 6 and 7 return 0. After a compute reset ``bist_en`` is first sampled at edge R + 2. A command sampled in the two edges before ``crst_n`` falls may be lost, and the words that it writes are then unknown.
 
 Tile ports
 ----------

@@ -207,7 +207,7 @@ Settings
    A change of the sideband enables, the cross-product enable, INT_STEPS or the alignment delays takes effect at the next integration start, including a restart, and applies from its first sample. Clearing run takes effect at the end of the running integration, after which none starts. The feeders switch their delay taps and valid rule two edges ahead of the first accumulate edge, and ``cross_en`` travels with its sample into the tile. The last step of the old integration is dumped and written with the old settings, and the first step of the new one is accumulated with the new settings.
 
 Sync
-   A rising ``tstb_sync`` acts at the first boundary at least 32 cycles after the edge that samples it. If the running integration has integrated 64 steps or more, it ends there with its real step count and flag ``sync_end``, and the next integration starts. If it has integrated fewer than 64 steps, it restarts in the same half. Its step count returns to zero, no frame is produced, the previous frame stays readable, and the frame that it finally produces carries flag ``restart``. A sync that acts at a boundary where the integration ends by count, or while no integration runs, has no effect.
+   A rising ``tstb_sync`` acts at the first boundary at least 32 cycles after the edge that samples it. If the running integration has integrated 64 steps or more, it ends there with its real step count and flag ``sync_end``, and the next integration starts. If it has integrated fewer than 64 steps, it restarts in the same half. Its steps, sums and level counts start from zero again, no frame is produced, the previous frame stays readable, and the frame that it finally produces carries flag ``restart``. A sync that acts at a boundary where the integration ends by count, or while no integration runs before that boundary, has no effect, also where an integration starts there.
 
 The restart rule keeps any integration that swaps the halves at least 64 steps long, which the readout budget relies on. Without it, a sync a few steps after an integration end would end a short integration and reuse the half of the previous frame before that frame could be read.
 
@@ -239,7 +239,7 @@ The readout engine reads the finished half of the six SRAMs through port A, in t
    * - slowest reader that keeps all frames at 64 steps
      - 785 / 64 = 12.3 words a step, one word every 7.8 fclk cycles
 
-The half that holds a frame is next written by the first dump of the integration after next. The restart rule keeps that at least 64 steps after the frame becomes readable, also after a sync.
+The half that holds a frame is next written by the first dump of the integration after next. An integration stopped by a restart with run = 0 leaves its half to the next integration. The restart rule keeps that at least 64 steps after the frame becomes readable, also after a sync.
 
 A frame that has not been pushed completely when its half is needed again is abandoned. Its remaining words are not pushed, STATUS shows the overrun and the index of the next stream word, and the next header carries ``overrun``. A frame cut off by a fabric reset is handled in the same way. A frame cut off by BIST is reported with flag ``bist`` (Glenwood-CORR interface, Compute timing).
 
@@ -375,7 +375,7 @@ Crossings
      - level, two stages (``corr_sync``)
    * - delivering
      - cclk to fclk
-     - level, six stages, so that it falls only after the write pointer of the last word is visible
+     - level, rising after two stages, before the done event that leaves the readout with it, and falling after seven, once the write pointer of the last word is visible
    * - compute reset copy
      - cclk to fclk
      - two stages, asserted and released synchronously
@@ -546,14 +546,14 @@ The architecture's first estimate was a tile of about 730 x 900 um, strips of ab
      - 460,375 / 0.52 at the 52% target
      - about 885,000 um2
    * - engine strip
-     - 885,000 less the tile channels, the row ends and gaps and the space between tile and SRAM rows, over 2,269.92 um, rounded to rows
-     - 317.52 um
+     - 885,000 less the tile channels, the row ends and gaps and the space between tile and SRAM rows, over 2,269.92 um, rounded to rows; from release 1.5 three rows less, since release 1.4's routed cells took 50.50% of the free area beside 317.52 um
+     - 306.18 um (317.52 um up to release 1.4)
    * - die width
      - 2,269.92 + 2 x 20.16 for the ring
      - 2,310.24 um
    * - die height
-     - a core of 2 x 975.24 + 2 x 136.97 + 2 x 11.34 + 317.52, rounded up to 679 rows (2,566.62 um), from 22.68 um (the first row above the 20.16 um ring) to 20.16 um below the top edge
-     - 2,609.46 um
+     - a core of 2 x 975.24 + 2 x 136.97 + 2 x 11.34 + 317.52, rounded up to 679 rows (2,566.62 um), from 22.68 um (the first row above the 20.16 um ring) to 20.16 um below the top edge; three rows less from release 1.5
+     - 2,609.46 um (2,598.12 um from release 1.5)
 
 The die is 6,028,479 um2, under the specification's 6,075,000 um2. The free area that the tiles, the SRAMs and their halos of 3.78 um leave is 891,803 um2, of which the tile channels, the SRAM row ends and gaps and the space between tile and SRAM rows are kept clear of cells. The top's own logic came out at 12,694 cells in the flow's synthesis of run top_rebuild3 (13,669 with buffers, 4,119 flops), against the estimate of 9,000. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops.
 
@@ -1016,6 +1016,21 @@ The eco build is signed off by ``signoff/corr_top_eco.toml``, which holds the ch
 The logic, netlist and clock tree are left free, since a functional change alters them. The check's figure ``cells_removed`` counts a tie whose output the change left open, because the netlist shows it with no connection, while ``placement`` and ``base_layers`` find it in its place.
 
 On release 1.2's top at four threads, a change of three edits (a flop's input moved from its high tie to a low tie, and a swap of a NAND's inputs) rerouted 3 nets, removed 1, and left 278,795 fill pieces, of which 8 were removed and 5 added on Metal2 to Metal4. The stage took 268 s, 188 s of them in the detailed route, 55 s in the fill and 15 s in the extraction, and the stream and hand-off views took 40 s more. Three runs gave the same DEF and netlist byte for byte. The Activ, GatPoly, contact, implant and well layers of its stream equalled those of the release, and the frozen check passed.
+
+Release 1.5
+-----------
+
+Release 1.5 is a full rebuild of both levels from release 1.4's function, with every mask new and the revision 0x03. The RTL holds the current release only: the define that gave release 1.3's text is gone, and releases 1.3 and 1.4 are built from their own commits (6008f0d and 5a5e017). The BIST status synchronizer ``u_bist_active_sync`` is synthesized, placed and scanned like every other synchronizer, with its exception in the common constraints.
+
+The rebuild's power, area and margin measures are these:
+
+- one flop for bit 0 of each pair of lag sums (Tiles), for the lag registers' 147.9 mW of release 1.4's 388.1 mW;
+- the engines' add as kept prefixes and their own copies of the dump flags (Read-modify-write engines), for release 1.4's worst setup paths;
+- the tile's tree of ``sg13g2_buf_2`` with its branch balance (Tile clock tree), for the tile's spread of 0.399 ns and its tree's power;
+- the tile pins' rule of one window start and one edge (Top clock trees), for the compute skew;
+- the engine strip three rows lower (Sizes), for the top's utilization of 52%.
+
+A gate of its own for the upper bits of each pair of sums was tried and dropped. It saved no power, since the lag registers' power follows their data, and the benches hold each tile to its 69 clock gates. The figures of each measure are in the run record corr_top_release15.
 
 Release 1.4
 -----------

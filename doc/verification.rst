@@ -146,15 +146,15 @@ Bus timing and resets are known only within bounds, and the model carries each e
 
 Where a decision depends on where an event falls in its window, the generator stops with the scenario line and the boundary concerned, so every committed case has one outcome. It refuses:
 
-- a configuration change received within 32 cycles before a boundary where it would apply, and run = 1 received across the start decision at A(m) - 32,
+- a configuration change received across the decision at A(m) - 4 of a boundary where it would apply, and run = 1 received across the start decision at A(m) - 32,
 - a compute reset within 220 cycles after an integration end,
 - a BIST entry within 16 cycles after an integration starts from idle or restarts,
 - a fabric reset while a frame becomes readable, and a transfer that overlaps a fabric reset,
-- a sync that acts where an integration starts from idle, and a restart while run is being cleared,
-- BIST shorter than 128 cycles or overlapping a compute reset,
+- a restart while run is being cleared,
+- BIST shorter than 128 cycles, overlapping a compute reset or rising before ``bist_en`` is first sampled at R + 2,
 - a STREAM ``rderr`` at a time when a frame may be in delivery, and an ``rdchk`` of STATUS or IRQ_STATUS whose value is not certain.
 
-A frame has ``must`` = 1 when the background reader runs at rate 0 from the integration end until the read is complete by the bound above, and no reset, BIST or run end falls in that time. A frame is known to be lost when fewer than 785 words could have been pushed by its deadline, reset or BIST (16 words in the FIFO and at most one read a ``fclk`` cycle at the reader's rate). The deadline is the first dump of the integration after next. Other frames are listed with ``must`` = 0 and are compared if they arrive.
+A frame has ``must`` = 1 when the background reader runs at rate 0 from the integration end until the read is complete by the bound above, and no reset, BIST or run end falls in that time. A frame is known to be lost when fewer than 785 words could have been pushed by its deadline, reset or BIST (16 words in the FIFO and at most one read a ``fclk`` cycle at the reader's rate). The deadline is the first dump of the integration that next takes the frame's half. Other frames are listed with ``must`` = 0 and are compared if they arrive.
 
 The header flags of a frame follow from the fate of the frame before it in the same epoch. ``overrun`` is 1 after a frame abandoned at its deadline or cut off by a fabric reset, and 0 after a delivered frame or a frame cut off by BIST, which sets no ``overrun`` in the header or in IRQ_STATUS. ``bist`` is 1 when a BIST entry since the previous frame surely aborted a running integration or a frame in delivery. A flag is masked where the previous frame may or may not have been delivered, where a fabric reset cut no frame, and after a BIST entry that aborted nothing. A flag still pending at a header that may not have been pushed is carried to the next header, which is then masked unless its own flag is surely 1.
 
@@ -217,7 +217,7 @@ Every run starts with both resets low at edge 0 and writes the configuration aft
      - blanking applied after the alignment delay
      - 23,354
    * - partial
-     - CTRL = run and LSB only, one integration, read while the next one runs. A strobe that acts at the end by count has no effect, and a second one that acts one step into the next integration restarts it in the same half while frame 0 is still read. The partial-load power workload.
+     - CTRL = run and LSB only, one integration, read while the next one runs. A strobe that acts at the end by count has no effect, and a second one that acts one step into the next integration restarts it in the same half while frame 0 is still read. That integration ends by count, and the next one is stopped by a strobe after two steps with run = 0, so the one after it takes the stopped half while frame 1 is still read. The partial-load power workload.
      - a sync just after an integration end discards a full integration
      - 23,354
    * - sync_phase

@@ -10,6 +10,7 @@ STEP_CYCLES = 256
 GRID_OFFSET = 16
 FEED_LATENCY = 3
 SYNC_LEAD = 32
+DECIDE_LEAD = 4
 MIN_STEPS = 64
 MAX_STEPS = 833333
 FRAME_WORDS = 1 + 2 * TILES * 4 * LAGS + 16
@@ -256,6 +257,7 @@ class Integration:
         self.config = config
         self.steady = steady
         self.restarted = False
+        self.stopped = False
         self.line = line
 
 
@@ -304,6 +306,7 @@ class BistWindow:
         self.fall = None
         self.fall_line = None
         self.aborted_integration = False
+        self.started_at = None
 
 
 class CorrRun:
@@ -466,6 +469,8 @@ class CorrRun:
             fall = window.fall if window.fall is not None else INFINITY
             if self.compute_in_reset(window.rise) or any(window.rise < e.start < fall for e in self.epochs):
                 raise ScenarioError(window.rise_line, 'BIST overlaps a compute reset')
+            if any(e.release is not None and e.release <= window.rise < e.release + 2 for e in self.epochs):
+                raise ScenarioError(window.rise_line, 'bist_en is first sampled at R + 2')
 
     def _syncs(self):
         lines = {c.cycle: c.line for c in self.commands if c.name == 'sync'}
@@ -582,9 +587,8 @@ class CorrRun:
         return [base] + [a.config for a in open_arrivals], [a.line for a in open_arrivals]
 
     def _settled(self, arrivals, edge, strict, what, line, ignore_run=False):
-        # Settings arriving in the last 32 cycles before a boundary are refused: the interface
-        # gives that lead for run = 1 only, so the design may latch them anywhere in that span.
-        configs, lines = self._candidates(arrivals, edge - SYNC_LEAD - 1, edge)
+        # settings are taken at A(m) - 4, so only an arrival that may straddle that edge is refused
+        configs, lines = self._candidates(arrivals, edge - DECIDE_LEAD - 1, edge - DECIDE_LEAD)
         if all(c.run == 0 for c in configs) and not ignore_run:
             return configs[0]
         keys = {c._replace(run=0) if ignore_run else c for c in configs}
@@ -612,6 +616,7 @@ class CorrRun:
         windows = [w for w in self.bist_windows if epoch.release <= w.rise < epoch.stop]
         for w in windows:
             w.aborted_integration = False
+            w.started_at = None
         window_index = 0
         running = None
         piece_start = None
@@ -631,6 +636,10 @@ class CorrRun:
                     pieces.append((piece_start, w.rise, running.config))
                     running = None
                     w.aborted_integration = True
+                elif w.rise >= a - 3 and self._start_due(windows, w, arrivals, a, strict):
+                    # the decision at A(m) - 3 has started it, and the rise aborts it as running
+                    w.aborted_integration = True
+                    w.started_at = a
             active = [w for w in windows if w.rise <= a and (w.fall is None or a < w.fall + SYNC_LEAD)]
             if active:
                 m += 1
@@ -651,8 +660,11 @@ class CorrRun:
                 pieces.append((piece_start, a, running.config))
                 if kind == 'restart':
                     config = self._settled(arrivals, a, strict, 'restart', sync_line)
-                    if config.run == 0 and strict:
-                        raise ScenarioError(sync_line, 'restart with run cleared is not covered')
+                    if config.run == 0:
+                        running.stopped = True
+                        running = None
+                        m += 1
+                        continue
                     running.config = config
                     running.start_step = m
                     running.restarted = True
@@ -689,8 +701,6 @@ class CorrRun:
                     continue
                 if len(runs) > 1 and strict:
                     raise ScenarioError(lines[0], 'run arrives too close to the start rule of edge %d' % a)
-                if m in acts and strict:
-                    raise ScenarioError(acts[m], 'sync acts at the boundary where an integration starts')
                 config = self._settled(arrivals, a, strict, 'integration start', lines[0] if lines else None,
                                        ignore_run=True)
                 config = config._replace(run=1)
@@ -705,6 +715,15 @@ class CorrRun:
                 and epoch.stop - DUMP_ZONE < last_end <= epoch.stop:
             raise ScenarioError(self.epochs[epoch.index].start_line,
                                 'compute reset too close to the integration end at edge %d' % last_end)
+
+    def _start_due(self, windows, window, arrivals, a, strict):
+        if any(w is not window and w.rise <= a and (w.fall is None or a < w.fall + SYNC_LEAD) for w in windows):
+            return False
+        configs, lines = self._candidates(arrivals, a - SYNC_LEAD, a - SYNC_LEAD)
+        runs = {c.run for c in configs}
+        if len(runs) > 1 and strict:
+            raise ScenarioError(lines[0], 'run arrives too close to the start rule of edge %d' % a)
+        return runs == {1}
 
     # readout
     def _deliver(self, strict):
@@ -725,9 +744,9 @@ class CorrRun:
                     if ready < w.rise < epoch.stop:
                         killers.append(('bist', w.rise, w.rise))
                         break
-                later = [g for g in epoch.integrations if g.first_step >= frame.end_step]
-                if len(later) >= 2:
-                    s = later[1].first_step
+                taker = self._half_taker(epoch, frame.integration)
+                if taker is not None:
+                    s = taker.first_step
                     killers.append(('deadline', epoch.boundary(s + 1), epoch.boundary(s + 2)))
                 killers.append(('end', self.length, self.length))
                 killer = min(killers, key=lambda k: k[1])
@@ -747,6 +766,21 @@ class CorrRun:
                 frame.must = {'delivered': 1, 'lost': 2}.get(frame.fate, 0)
                 frame.header_pushed = killer[1] > max(ready, previous_settle) + 2 * STEP_CYCLES
                 previous_settle = frame.settle
+
+    @staticmethod
+    def _half_taker(epoch, integration):
+        # the halves alternate at each start, except that an integration stopped by a restart with
+        # run 0 leaves its half to the next one
+        later = epoch.integrations[epoch.integrations.index(integration) + 1:]
+        same = True
+        previous = integration
+        for g in later:
+            if not previous.stopped:
+                same = not same
+            if same:
+                return g
+            previous = g
+        return None
 
     def _drain(self, killer):
         kind, lo, hi = killer
@@ -900,6 +934,9 @@ class CorrRun:
         for first, last in merged:
             running_sure.append(Window(first + 40, last - 16))
             running_maybe.append(Window(first - 16, last + (40 if last in cut else 300)))
+        for w in self.bist_windows:
+            if w.started_at is not None:
+                running_maybe.append(Window(w.started_at - 16, w.rise + 40))
 
         resets_sure = []
         resets_maybe = []
