@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
 .PHONY: all doc-picture ci ci-flow signoff-function-tile signoff-function-top cases cases-check model-check bench xcheck \
-	signoff-function signoff-early signoff signoff-tile signoff-top own-checks clean
+	signoff-function regress signoff-early signoff signoff-tile signoff-top own-checks clean
 
 all: top-place
 
@@ -36,6 +36,9 @@ bench:
 
 xcheck:
 	tests/xcheck/run.sh
+
+regress:
+	tests/regress/run.sh
 
 # sign-off command: function checks of both levels
 # one after the other: two sign-off runs side by side once failed to start a bench (ETXTBSY)

@@ -114,11 +114,11 @@ for {set round $first_round} {1} {incr round} {
     puts "eco round $round: [llength $nets] nets rerouted"
     global_route -end_incremental -congestion_report_file $reports/final_eco_congestion.rpt
     detailed_route {*}$route_args
-    # the repair's reroute left a scan-mode net of release 1.5's tile over its ratio (286 against 200 on Metal3)
-    antenna_passes
-
     filler_placement $fill_cells
     global_connect
+
+    # the repair's reroute left a scan-mode net of release 1.5's tile over its ratio (286 against 200 on Metal3)
+    antenna_passes
 }
 close $summary
 

@@ -19,6 +19,13 @@ top = "corr_tb"
 files = ["tb/corr_tb_ahb_monitor.sv", "tb/corr_tb_bist.sv", "tb/corr_tb.sv", "tb/corr_tb_gates.sv"]
 plusargs = ["+test=idle"]
 
+# a STREAM read in the cycle after done is seen, and a fabric reset in each cclk cycle around a configuration capture,
+# which need bus timing and reset times that the scenario bench's transfers and resets do not give
+[[extra_bench]]
+top = "corr_regress_tb"
+files = ["tb/corr_tb_ahb_monitor.sv", "tests/regress/corr_regress_tb.sv"]
+plusargs = ["+test=done_stream", "+test=xfer_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_top_func.sdc"]

@@ -454,9 +454,13 @@ set taken_back [expr {[info exists ::env(ECO_TAKEN_BACK)] ? $::env(ECO_TAKEN_BAC
 
 # the antenna passes of the round before, in a session of their own as the repair is, since inside the repair's
 # session they moved the skew by 0.048 ns on release 1.2
+# the next round then starts in a session of its own too: on run top_rebuild11 the round that followed the passes in
+# their session stopped with a segmentation fault in the detailed router's pin access (FlexPA::genPatternsGC)
 if {[info exists ::env(ECO_ANTENNA)]} {
     antenna_rounds
     refill
+    extract_copy round_$first_round
+    continue_in_session ECO_RESUME $first_round "round after the antenna passes"
 }
 
 for {set round $first_round} {1} {incr round} {
