@@ -372,6 +372,22 @@ The other gated clocks of the tile do not reach its ports. An accumulator clocke
 
 Every gate may clock while ``rst_n`` is low. A gated clock edge at any other time fails the run, and so does a gate cell that its instance name does not place among the tile's 69 gates. The check runs as an extra bench of the tile's sign-off, built from the tile bench and this file with the same three runs, because the sign-off's design check refuses ``bind`` in the design's bench as it refuses a reference into ``dut``, and gate simulation flattens each netlist into one module with no cell instances. An extra bench counts for coverage and mutants, but neither at a release nor in gate simulation. The mutant build keeps the gate cells and their instance names, and there the check fails every tile mutant of the release draws that holds a gate enable on (Mutants out of reach).
 
+Regression bench
+----------------
+
+The regression bench (``tests/regress/corr_regress_tb.sv``, ``make regress``) drives the top with bus timing and reset times that the scenario bench cannot place. It is an extra bench of the top's sign-off, written from the interface, with its own reference of the frame words, and it reaches nothing inside ``dut``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it checks
+   * - done_stream
+     - IRQ_ENABLE = 1, INT_STEPS = 64 and CTRL = 0x7, with no STREAM read while the frame's integration runs. IRQ_STATUS is read back to back, and a STREAM read is issued 0, 0, 1 and 3 cycles after the first read that returns done = 1, over four frames. The read must return the header after at most 56 wait states and never ERROR, and every frame must arrive whole and match the reference. The RTL before the mend of the delivering crossing fails at frame 0 with ERROR after one wait state.
+   * - xfer_reset
+     - a write of CTRL = 0xF after INT_STEPS = 128, with ``frst_n`` falling 1 ns after each ``cclk`` edge 0 to 44 after the write's data phase, which spans the capture. After each reset the registers must read their reset values and ``cfg_busy`` must clear in time. The assertion ``held_stable_at_capture`` in ``corr_cfg_xfer`` fails when the configuration word changes in the two ``cclk`` edges before a capture, and fails on the RTL before the holding register lost its reset.
+
 Mutants out of reach
 --------------------
 
@@ -411,7 +427,7 @@ With the ID register's revision in a module of its own (``corr_revision``), the 
 Limits
 ------
 
-All twelve runs take 390,280 ``cclk`` cycles together. An integration lasts at least 64 steps (16,384 cycles), and the first one starts 272 cycles after the compute reset is released. A frame has ``must`` = 1 only if the run lasts 26 steps (6,656 cycles) past its end, so a run with one checked frame takes at least 23,300 cycles. A reset, BIST entry or overrun that disturbs a frame in delivery needs a whole integration before it, and a checked frame after it costs a second one, about 40,300 cycles in all. To keep the bench short, only reset_compute, bist and overrun read a frame after the disturbed one. The two BIST entries at the end of an integration add two integrations to the bist run (33,792 cycles), because their outcomes show in the sequence number and header of the next frame. They are part of the bist run and not a run of their own, since the sign-off takes at most twelve runs. The other disturbed frames are followed by register reads alone:
+All twelve runs take 407,327 ``cclk`` cycles together. An integration lasts at least 64 steps (16,384 cycles), and the first one starts 272 cycles after the compute reset is released. A frame has ``must`` = 1 only if the run lasts 26 steps (6,656 cycles) past its end, so a run with one checked frame takes at least 23,300 cycles. A reset, BIST entry or overrun that disturbs a frame in delivery needs a whole integration before it, and a checked frame after it costs a second one, about 40,300 cycles in all. To keep the bench short, only reset_compute, bist and overrun read a frame after the disturbed one. The two BIST entries at the end of an integration add two integrations to the bist run (33,792 cycles), because their outcomes show in the sequence number and header of the next frame. They are part of the bist run and not a run of their own, since the sign-off takes at most twelve runs. The other disturbed frames are followed by register reads alone:
 
 - the frame cut off by ``frst_n`` in reset_fabric. The ``overrun`` flag of the next header, and the end of the running integration once ``run`` = 0 arrives, are not checked.
 - the frame cut off by the first compute reset of reset_xfer. The compute side's configuration after the sweeps that follow is seen only as ``cfg_busy`` and ``running`` in STATUS.
