@@ -1,16 +1,16 @@
 name,figure,value
-corr_tile,cell_area_um2,410435
+corr_tile,cell_area_um2,401429
 corr_tile,core_area_um2,697194
 corr_tile,die_area_um2,712003
 corr_tile,excepted_endpoints,0
 corr_tile,exceptions,2
-corr_tile,hold_slack_ns,0.036737
+corr_tile,hold_slack_ns,0.033411
 corr_tile,period_ns,7.5
-corr_tile,power_mw,29.8647
-corr_tile,setup_slack_ns,0.473607
-corr_tile,synth_cells,21200
-corr_tile,timed_endpoints,21622
-corr_tile,wire_length_um,804132
+corr_tile,power_mw,28.078
+corr_tile,setup_slack_ns,0.436863
+corr_tile,synth_cells,21159
+corr_tile,timed_endpoints,21238
+corr_tile,wire_length_um,823807
 corr_top,bench_macs_per_cycle,768
 corr_top,cell_area_um2,450332
 corr_top,core_area_um2,5.82602e+06
