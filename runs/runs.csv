@@ -122,3 +122,8 @@ eco_signoff2,corr_top,signoff,0.087,0.000,0.039,0,0,450332,,593,d35dae8,"signoff
 eco_release1,corr_top,release,0.087,0.000,0.039,0,0,450332,,593,5a5e017,"signoff run --release on top_eco5: SIGNOFF PASS, 33 checks, record 16 of 16; mutants 29/30 and 17/20 (survivors 7, 100, 103, 112, as release 1.3); coverage 99.05% lines, 99.21% branches; drc with density 814 s, the extra rules left out by the release; planted fault caught",,,,
 own_eco2,corr_top,checks,0.031,0.000,0.047,,,,50.50,,5a5e017,"make own-checks on top_eco5: all pass; flat +0.031 ns setup slow, +0.047 ns hold fast; skew 0.595 slow, 0.281 fast; utilization 58.87% and 50.50%; power idle 5.88%, partial 31.37% of 388.06 mW; spares 6 used (named), 226 of 232 left; scan shift of 14 chains, 32 plain flops in the top; hand-off LEF 0 mismatches, Liberty 0.000 ns",0.595,,6 used,1.02 left
 clean_make8,corr_top,final,0.087,0.000,0.039,0,0,450332,50.50,593,5a5e017,"make signoff from a clean clone of 5a5e017, one commit, not paused: 2:24:38 wall, at most 5.9 GB; corr_tile SIGNOFF PASS (29), corr_top_eco SIGNOFF PASS (33, record compared), every own check passing; base top equal to release 1.3 and the change and hand-off views equal to the release build byte for byte (GDS but dates), tile equal to tile_spares1 (GDS but dates, SPEF but its date line)",0.595,,6 used,1.02 left
+tile_rebuild2a,corr_tile,eco,0.186,0.000,0.053,,,,,,0055cf0,"first build of the mended RTL's commit: eco round 1's antenna pass placed fill and the round placed it again, DPL-0033 overlapping fill cells, eco stopped",,,,
+tile_rebuild2,corr_tile,final,0.190,0.000,0.060,,0,,,,1142a85,"fill placed before the antenna passes: eco clean after 2 rounds, 1 antenna violation after round 1's route, 0 after its pass; figures with fill, setup slow and hold fast",,,,
+tile_signoff12,corr_tile,signoff,0.437,0.000,0.033,0,0,401430,,,1142a85,"signoff run --record on tile_rebuild2: SIGNOFF PASS, 28 checks; antenna pass; drc with density and extra rules; sign-off SPEF 123.49 pF against the flow's 137.84 pF with fill over 23,182 nets",,,,
+tile_release6,corr_tile,release,0.437,0.000,0.033,0,0,401430,,,19efca7,"signoff run --release on tile_rebuild2: SIGNOFF PASS, 29 checks, record 14 of 14; mutants 29/30 and 14/20; coverage 100% and 100%; the extra rules left out by the release",,,,
+fn_top15,corr_top,function,,,,,,,,,1142a85,"signoff run --only lock,design,bench,coverage,mutants with the regression bench: PASS; bench 16 of 16 (runs 44 s); coverage 99.34% lines, 99.61% branches; mutants 29/30 and 18/20 (design bench alone 96.7% and 80%)",,,,

@@ -1,0 +1,203 @@
+Full rebuild of both levels for power, area and margin (release 1.5, in progress)
+===============================================================================
+
+Release 1.5 rebuilds the tile and the top from release 1.4's function with revision 0x03, to recover standard-cell power and area and to restore the skew and setup margins (plan, Release 1.5). This record covers the power breakdown of release 1.4, the RTL changes and their reasons, the tile's rebuild and the first build of the top. The top's eco stopped in the detailed router before its finish stage, so release 1.5 has no signed-off layout yet, and release 1.4 stays the release.
+
+Power breakdown of release 1.4
+------------------------------
+
+``make power-breakdown`` (``checks/power_breakdown.tcl``) classifies every cell of the six tiles and the top by unit and by group at the typical corner with the sustained run's activity, on release 1.4's final netlists and parasitics (run power_release14, excerpt ``power_breakdown_release14.txt``). Both splits sum to the total of every cell, 388.10 mW; check-power's 388.06 mW is that total added in single precision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - unit (mW)
+     - registers
+     - combinational
+     - clock network and gates
+     - total
+   * - tile lag cells
+     - 147.9
+     - 133.1
+     -
+     - 281.0
+   * - tile shift chain and dump control
+     - 23.6
+     - 1.6
+     -
+     - 25.2
+   * - tile clock tree and gates
+     -
+     -
+     - 38.0
+     - 38.0
+   * - tile delay line, broadcast copies, reset and scan, spares
+     - 12.6
+     - 2.4
+     -
+     - 15.0
+   * - top feeders, engines, SRAM ports, readout, timer and the rest
+     - 11.3
+     - 2.2
+     -
+     - 13.6
+   * - top clock tree and gates
+     -
+     -
+     - 15.1
+     - 15.1
+
+The lag cells' registers toggle with their data: in the sustained run bit 0 of every sum toggles at every valid product, bits 1 to 3 about every other cycle, and bits 8 to 12 0.04 times a cycle, mostly where a sum crosses zero.
+
+Power measures
+--------------
+
+Each measure was measured on its own where a run allowed, with the tile built by release 1.4's tile flow unless stated and release 1.4's top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 14 20
+
+   * - run
+     - measure
+     - sustained (mW)
+     - decision
+   * - power_release14
+     - release 1.4
+     - 388.10
+     - reference
+   * - power_upper_gates
+     - the lag cell with gates of its own for sum bits 5 to 12, opened on a carry or borrow out of bit 4 (one gate for XX and YY, one for XY and YX)
+     - 389.58
+     - not kept: registers -8.3 mW, but clock gates +5.2 mW and combinational +9.1 mW; the locked tile bench also counts exactly 69 clock gates in a tile, and the top's bench 6 x 69
+   * - power_parity
+     - one flop for bit 0 of each pair of sums (XX with YY, XY with YX), since every product is odd
+     - 378.93
+     - kept (-9.2 mW, -2.4%)
+   * - power_tile_rebuild1
+     - the same lag cell with release 1.5's tile flow: a tree of ``sg13g2_buf_2`` with scripted branch balance
+     - 375.84
+     - kept (tile clock tree 38.0 to 34.8 mW; -12.3 mW, -3.2% in all)
+
+The target of 349.3 mW (10% below release 1.4) is not reached. The lag cells' power follows their data, so a gate that stops the clock of bits that seldom change saves only their clock pins, and the benches fix the number of clock gates. Idle and partial load came to 6.02% and 31.39% of the sustained figure with the rebuilt tile.
+
+RTL changes
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - change
+     - reason
+     - commits
+   * - revision 0x03, ``u_bist_active_sync`` as ordinary logic, the release-1.3 define removed
+     - change request of release 1.5
+     - a458a96
+   * - engines: the low add and the runs of ones and zeros above it as Kogge-Stone prefixes with kept joins
+     - release 1.4's three worst setup paths, the read register to the write data through 30 cells in lanes 4, 1 and 0; in the engine's own synthesis the cone went from 33 to 17 cells deep
+     - a458a96
+   * - engines: copies of the dump's first flag and bank beside each engine, kept apart
+     - first routed trial of the new RTL (top_trial15a): u_timer.dump_first to the engines' gate enables, +0.043 ns after the route stage; Yosys merged the six copies into one until their process was kept (top_trial15b, +0.042 ns from g_lane[5] to g_lane[3])
+     - a458a96, 382f6fe
+   * - lag cells: one bit-0 flop for each pair of sums
+     - the breakdown above
+     - 7762f94
+
+The routed trials used release 1.4's tile and the top's flow of the time, in a scratch clone. After the route stage the worst setup paths of trial top_trial15c were the compute reset into the feeders' count gate (-0.034 ns), the feeders' level counters (+0.132 ns) and ``u_timer.dump_start`` into the engines' port gates (+0.196 ns); the engines' add no longer appears among them.
+
+Tile
+----
+
+Release 1.5's tile flow builds the tree from ``sg13g2_buf_2``, sizes up a tree buffer whose registers see more than 0.18 ns at the slow corner, and puts a ``sg13g2_buf_1`` in front of every subtree that ends more than a window before the latest register (plan, Tile clock tree). Leaf buffers of eight pins are placed by location on every net of 400 pins or more before repair_design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 24 26
+
+   * - figure
+     - release 1.4 (tile_spares1)
+     - window 0.15 ns (tile_try1)
+     - window 0.05 ns (tile_rebuild1)
+   * - register spread after ``clk``, slow, sharp edge
+     - 0.399 ns
+     - 0.352 ns
+     - 0.235 ns (2.769 to 3.004 ns)
+   * - delay buffers of the balance
+     -
+     - 63
+     - 269
+   * - setup slow / hold fast, flow's parasitics with fill
+     - +0.308 / +0.055 ns
+     - +0.060 (reset recovery) / +0.051 ns
+     - +0.186 / +0.053 ns
+   * - utilization
+     - 58.87%
+     - 57.57%
+     - 57.56%
+
+The sign-off of tile_rebuild1 (run tile_signoff11, ``--record``, excerpt ``corr_tile_signoff_rebuild1.txt``) passed 27 checks, setup +0.436 ns slow and hold +0.036 ns fast, clock slew among them, and failed antenna on one net: ``net1300``, a scan-mode net to the lag gates' SCE pins, at 286 against 200 on Metal3. The route stage had left no violation. The eco's repair round, which reroutes the nets that it touched, made it, and the tile's eco had no antenna pass. ``flow/antenna_passes.tcl`` now holds the route stage's passes, and the eco runs them after each round's route. Its record was not kept, and the tile is to be built and signed off again.
+
+Top
+---
+
+Run top_rebuild11 built the top from commit 4fb53ae on tile_rebuild1's views, with the engine strip at 306.18 um. The tree stage's balance put the six tile pins within 0.025 ns of one window start at edges of 0.037 to 0.041 ns on placement estimates, and the stage reported a flat skew of 0.425 ns at the slow corner. The eco's first two rounds ran (excerpt ``corr_top_rebuild11_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 34
+
+   * - round
+     - setup slow
+     - hold fast
+     - eco skew
+     - edits
+   * - 0
+     - -0.396 ns
+     - +0.030 ns
+     - 0.701 ns
+     - 1,091 trim buffers, 6 tile-pin edits, 46 electrical edits
+   * - 1
+     - -0.133 ns
+     - -0.037 ns
+     - 0.378 ns
+     - 23 trim buffers, 6 tile-pin edits, 6 electrical edits
+   * - 2
+     - -0.203 ns
+     - -0.042 ns
+     - 0.333 ns
+     - tile take-back, 12 nets rerouted
+
+The tile pins' edges were 0.153 to 0.166 ns at round 2, and the balance's own estimate on pin loads gave 0.279 ns. These are the eco's figures; no flat check-skew has run on this top. Each round's antenna passes ran in a session of their own (45 nets after round 0, 26 after round 1, none left after the passes). The session that ran round 1's passes went on with round 2, and its detailed route stopped with a segmentation fault in the router's pin access (``drt::FlexPA::genPatternsGC``, ``FlexGCWorker::initPA0``), so the eco failed and neither the repair round nor the finish stage ran. The cause was not traced: whether a route in a session that loaded a routed database and then ran the antenna passes meets this fault is not known, and no rerun was made.
+
+Functional faults and the second build
+--------------------------------------
+
+Three faults of the RTL at 4fb53ae were mended at their causes before the second build (commit 0055cf0). Each has a test that fails on the RTL before its mend and passes after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - fault
+     - mend
+     - test, and its failure before the mend
+   * - a frame abandoned after an integration stopped by a restart with run 0
+     - the timer keeps the bank through such a stop (``half_free``)
+     - partial run: ``BENCH FAIL cycle 40400: frame epoch 1 seq 1 never received``
+   * - STREAM ERROR in the cycle after done is seen
+     - the fabric copy of delivering rises after two stages and falls after seven
+     - regression bench, done_stream: ``frame 0: STREAM read after done got ERROR after 1 wait states``
+   * - the holding register of the configuration cleared by a fabric reset during a capture
+     - the register has no reset and is loaded only at a launch
+     - regression bench, xfer_reset: ``Assertion failed in corr_regress_tb.dut.u_cfg_xfer.held_stable_at_capture``
+
+The first tile build of this commit stopped in its eco with ``[ERROR DPL-0033] detailed placement checks failed``: the antenna passes placed fill, and the round placed it again over the first. With the fill placed before the passes, the eco ended clean after two rounds (setup +0.19 ns slow and hold +0.06 ns fast with fill); round 1's route left one antenna violation, and its pass left none. Its sign-off, run tile_signoff12 (``--record`` at 1142a85), passed 28 checks with setup +0.437 ns and hold +0.033 ns, antenna and drc with density and the extra rules among them. Run tile_release6 (``--release``) passed 29 checks with the record compared (14 of 14), mutants 29 of 30 and 14 of 20, coverage 100% of lines and branches.
+
+The top's eco now starts the round after each antenna pass in a session of its own, from the database and extraction saved after the pass, so that no detailed route runs in a session that has run repair_antennas.
+
+Not run
+-------
+
+The top's repair round, finish stage, hand-off views and sign-off; ``make check-skew``, check-flat, the own checks and ``make worst-paths`` on release 1.5; the tile's rebuild with the eco's antenna passes and its sign-off; the metal-only trial on release 1.5's database; the release runs; ``make signoff`` from a clean checkout.

@@ -10,7 +10,7 @@ The picture shows the routed top of release 1.4 (run top_eco5, drawn from its GD
 
 ## Targets and results
 
-Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. Release 1.4 is the tile of run tile_spares1 and, at the top, release 1.3's base layers (run top_spares2) with the metal-only change of run top_eco5 (run record corr_top_release14); the tile's figures are those of release 1.3. The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open).
+The table gives release 1.4, the last release that was signed off at every level. The current RTL is release 1.5's, which is laid out anew and is not yet signed off at the top (section Release 1.5); its tile is signed off (runs tile_signoff12 and tile_release6). Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. Release 1.4 is the tile of run tile_spares1 and, at the top, release 1.3's base layers (run top_spares2) with the metal-only change of run top_eco5 (run record corr_top_release14); the tile's figures are those of release 1.3. The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -22,8 +22,8 @@ Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.cs
 | throughput | 768 MAC a cycle | 768 | signoff goals (eco_signoff2) | 5a5e017 |
 | die area, top | 6,075,000 um2 | 6,028,479 um2 (2,310.24 x 2,609.46 um) | signoff goals (eco_signoff2) | 5a5e017 |
 | die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff9) | 2a6179c |
-| tile utilization | 58% (55 to 59%) | 58.87%, of which the spares 0.71 points | check-utilization (own_eco2) | 5a5e017 |
-| top utilization of free area | 52% (49 to 53%) | 50.50% | check-utilization (own_eco2) | 5a5e017 |
+| tile utilization | 58% (57.5 to 58.5%) | 58.87%, of which the spares 0.71 points; the band was 55 to 59% when it was measured, and the current check fails it | check-utilization (own_eco2) | 5a5e017 |
+| top utilization of free area | 52% (51 to 53%) | 50.50%; the band was 49 to 53% when it was measured, and the current check fails it | check-utilization (own_eco2) | 5a5e017 |
 | channels between tiles | 40 um | 39.84 um | check-utilization (own_eco2) | 5a5e017 |
 | nets across each SRAM row | as few as the floorplan allows | 72 and 73 after placement, of 672 tracks beside each row | placement check (top_fill1, the floorplan of every later build) | 0fdcd53 |
 | compute skew across the hierarchy | 0.6 ns | 0.595 ns slow, 0.281 ns fast over 25,331 sinks, with fill, as in release 1.3 | check-skew (own_eco2) | 5a5e017 |
@@ -48,22 +48,37 @@ Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.cs
 
 ## Status
 
-The RTL was frozen at 3b2310a and changed twice after: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged), and at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02. Release 1.4 makes that change by metal and via edits alone on release 1.3's top, and answers the review of release 1.3 (review table, rows 42 to 47; run record corr_top_release14).
+The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Release 1.4's sign-off does not cover any change from a458a96 on. The current RTL's tile is signed off (tile_signoff12, tile_release6); its top is not (section Release 1.5).
 
-Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, release 1.4's metal-only change with its own timing report, `signoff run --record` and `--release` of the change (SIGNOFF PASS) and of the tile (release 1.3's runs, which stand because the tile is unchanged), density and the kit's extra rules with no marker, the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy with fill, the utilization, TopMetal2, spare and power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, the repeatability of both levels' flows, the base layers rebuilt byte for byte from the committed files, and CI. For release 1.3, `make signoff` ran from a clean clone that was moved on to two later commits during the run and held paused for 27 minutes (run clean_make7); it was not a run of one commit. Release 1.4's clean-checkout run is given in its section.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, release 1.4's metal-only change with its own timing report and its `signoff run --record` and `--release` (SIGNOFF PASS), release 1.5's tile with `--record` and `--release` (SIGNOFF PASS), density and the kit's extra rules with no marker, the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy with fill, the utilization, TopMetal2, spare and power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, the repeatability of both levels' flows, and CI. Release 1.4's clean-checkout run is given in its section.
 
 Open:
 
 - The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. Tried again on release 1.4's top: the sign-off's SPEF holds 347.19 pF of net capacitance against the flow's 366.31 pF with the fill, over the same 22,049 nets. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row); release 1.4's release run prints it again.
-- The sign-off's frozen figures count 2 cells added and 3 removed (an own 'tool:' row in signoff/pending), against 0 of each in the metal-only stage's own count from the database, while its placement and base_layers items find every cell in its place. The figures count an instance as absent from a netlist when none of its pins is connected: the two spare revision ties that the change joined, and the two released revision ties and the synchronizer's holding tie that it left open. The revision is set as trial top_eco_trial1 set it, by the spare ties, so the figures cannot be 0 for this change.
-- The compute skew across the hierarchy is 0.595 ns against 0.6 ns, 5 ps of margin. The plan's timing budgets split it into the tile's own 0.399 ns and the top's 0.196 ns and give the balancing that the next full rebuild will use; this release has no rebuild.
-- The antenna passes of the top's repair round still run in the repair's session (release 1.2 grew the skew by 0.048 ns through them; release 1.3's did not move it).
+- The current RTL is not signed off at the top. Its tile is (tile_signoff12, tile_release6). The top's first build of release 1.5 (run top_rebuild11, before the three faults were mended) stopped with a segmentation fault in the detailed router's pin access in the session that had run the antenna passes, for a cause not traced; the eco now starts the round after the passes in a session of its own (section Release 1.5).
+- Release 1.5's power target is missed. The rebuilt tile under release 1.4's top gives 375.84 mW against the 349.3 mW asked for, after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69.
+- Release 1.4's frozen figures counted 2 cells added and 3 removed, where its own count from the database gave 0 of each, because the check counts a tie with no connected pin as absent. The 'tool:' row is dropped, since release 1.5 has no metal-only change.
+- The compute skew across the hierarchy of release 1.4 is 0.595 ns against 0.6 ns, 5 ps of margin. Release 1.5 carries the plan's balancing: its tile spreads 0.235 ns (was 0.399 ns), and its top's eco reported 0.333 ns in its third round before it stopped, a figure of the eco's own and not of ``make check-skew``.
 - The finish stage's slew-buffer step broke the router's connectivity check (DRT-0206) in a trial on an earlier eco database, for a cause not found. The metal-only stage's repair of antennas by jumpers was reached by no run either: release 1.4's route had no antenna and met no DRT-0206, so both stay unexercised.
-- The tile's utilization is 58.87%, 0.87 points over its target of 58% and within the check's tolerance of one point; the spares take 0.71 points.
+- Release 1.4's tile utilization is 58.87%, which the tightened check (57.5 to 58.5%) fails, as it fails the top's 50.50% (51 to 53%). Release 1.5's first tile was 57.56% (tile_rebuild1), 0.06 points inside the band; tile_rebuild2 has not been measured by the check.
 - Mutants that no port-level bench run can show remain as survivors at a release, each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach.
-- The BIST edge cases at A(m) + 131 and A(m) + 132 are part of the bist run and not a run of their own, because the sign-off takes at most twelve bench runs. `tests/run_bench.sh` takes 42 s for all twelve runs on this machine, against the sign-off's 27 s for the same runs and its limit of 40 s.
-- Stuck-at faults on the two synchronizer flops and the two read-path gates of release 1.4 are not reached by scan, since those flops are out of the chains; a functional STATUS read during BIST finds them.
-- Repeated code that the duplicates tool found and that was left so as not to change the released stages: the resume block of the tile's eco and the top's, the listing of unrouted nets in the metal-only stage and the finish stage, the two cell-making loops of the decap step, and the layer set-up of the two picture scripts.
+- The BIST edge cases at A(m) + 131 and A(m) + 132 are part of the bist run and not a run of their own, because the sign-off takes at most twelve bench runs. The top's sign-off notes 44 s for its sixteen runs (the twelve, the idle run's gate check and the two regression runs, run fn_top15), over its guide of 40 s for gate simulation and mutants.
+- Stuck-at faults on the two synchronizer flops and the two read-path gates of release 1.4 are not reached by scan, since those flops are out of the chains; a functional STATUS read during BIST finds them. In release 1.5 the synchronizer is in the chains.
+- The repeated code that release 1.4 left (the ecos' resume blocks, the unrouted-net listings, the decap loops and the pictures' layer set-up) is written once since 005b286, and the tile's eco and route stage, the top eco's first part and the pictures gave the same results byte for byte; the round loop's start and the placement lock around legalization are still alike in the two ecos.
+
+## Release 1.5 (in progress)
+
+Release 1.5 rebuilds both levels from release 1.4's function, with revision 0x03, to recover power and area and to restore the skew and setup margins, and mends three functional faults (run record corr_top_release15). What has landed:
+
+- RTL: revision 0x03 and the BIST status synchronizer as ordinary, scanned logic, the release-1.3 define removed (releases 1.3 and 1.4 build from 6008f0d and 5a5e017); the engines' add as kept Kogge-Stone prefixes and their own copies of the dump flags, for release 1.4's worst setup paths; one bit-0 flop for each pair of lag sums, for power.
+- RTL at 0055cf0, three faults mended at their causes, each with a test that fails before the mend: an integration stopped by a restart with run 0 leaves its half to the next integration (the partial run); the fabric copy of delivering rises after two stages and falls after seven (the regression bench's done_stream run); the configuration's holding register has no reset, and an assertion checks that it stands over the two ``cclk`` edges before each capture (the regression bench's xfer_reset run). The interface, plan, integration notes and model state the repaired rules.
+- The interface closes nine open outcomes: STATUS after a fabric reset, the edges at which ``running`` changes, the reset copies' source, the decision at A(m) - 4, a restart's sums and level counts, a sync where an integration starts from idle, the last valid sample of an aborted integration, a BIST rise just before a start, BIST commands around a compute reset, and the windows in which a frame's words are read. The model follows, and every committed case's expected frames stay as they were.
+- Tile: a tree of ``sg13g2_buf_2`` with its leaf edges held and a scripted branch balance, wide nets buffered by location, and antenna passes after each eco round. Run tile_rebuild2 at 1142a85 is signed off: tile_signoff12 (``--record``, 28 checks, setup +0.437 ns slow, hold +0.033 ns fast) and tile_release6 (``--release``, 29 checks, the record compared, mutants 29/30 and 14/20, coverage 100%).
+- Top flow: an engine strip of 306.18 um (a die of 2,310.24 x 2,598.12 um, 6,002,280 um2); the tile pins balanced to one window start (plan, Top clock trees); setup repaired to 0.18 ns in the eco; the antenna passes, and the round after them, in sessions of their own.
+- Checks: the utilization bands 57.5 to 58.5% and 51 to 53%, which release 1.4 fails; check-pin-order, which holds the top's pins to release 1.4's edges and order; ``make power-breakdown``.
+- Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
+
+Not done at this commit: the top of the current RTL laid out to its final database and signed off with ``--record`` and ``--release``, the own checks on it, its hand-off views and integration notes, the worst paths after the change, the metal-only trial on its database, and ``make signoff`` from a clean checkout. Until the top is signed off, the current RTL is not signed off, and release 1.4 stays the release.
 
 ## Release 1.4
 
@@ -137,15 +152,18 @@ Required tools: `signoff` (the machine's sign-off command, which judges every le
 |---|---|
 | `make ci` | the test command: case and model checks, X-check, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of both levels through placement with its floorplan checks, and `signoff run --early` on both placed databases |
 | `make bench` | the twelve bench runs in Verilator |
-| `make tile-final`, `make top-final` | a level to its final database and GDS; the top's are release 1.3's base layers, synthesized with ``CORR_RELEASE_1_3`` |
-| `make handoff` | the release's GDS, LEF, late and early Liberty models at both corners, netlist, SPEF at both corners and SDC of both modes of the top, from the metal-only change, in build/handoff/ |
+| `make regress` | the regression bench's two runs in Verilator (done_stream and xfer_reset), which the top's sign-off also runs as an extra bench |
+| `make tile-final`, `make top-final` | a level to its final database and GDS |
+| `make handoff` | the top's GDS, LEF, late and early Liberty models at both corners, netlist, SPEF at both corners and SDC of both modes, and both levels' spare lists, in build/handoff/ |
 | `make check-handoff` | the hand-off views held to their sources (Glenwood-CORR project checks, Hand-off views) |
 | `make check-spares` | every spare cell of both final layouts fixed, held by its ties and open at its outputs, with the spares' share and reach (Glenwood-CORR project checks, Spare cells) |
-| `make top-metal-eco` | release 1.4: the edit list ``flow/corr_top/eco/release_1_4.edits`` on the base layers' final database, in ``build/corr_top_eco``, with its route, fill, extraction, timing report, GDS, the synthesis of the current RTL and the hand-off views; `TOP_ECO_EDITS=FILE TOP_ECO_BUILD=DIR` makes another change in a build of its own, and `signoff run signoff/corr_top_eco.toml -D eco=DIR` judges it (plan, Metal-only changes) |
-| `make mask-layers`, `make worst-paths` | the masks that the change differs in from the base layers; the three worst setup and hold paths of a top's build with their cells (Glenwood-CORR project checks) |
+| `make top-metal-eco` | a metal-only change of the top's final database in ``build/corr_top_eco``, with its route, fill, extraction, timing report, GDS, the synthesis of the current RTL and its views; without `TOP_ECO_EDITS=FILE` it makes the trial that raises the revision to 0x04 by the spare ties; `signoff run signoff/corr_top_eco.toml -D eco=DIR` judges it (plan, Metal-only changes) |
+| `make mask-layers`, `make worst-paths` | the masks that a metal-only change differs in from the top's final layout; the three worst setup and hold paths of a top's build with their cells (Glenwood-CORR project checks) |
+| `make power-breakdown` | standard-cell power of the sustained run at the typical corner by unit and by group, each split summing to the total of every cell |
+| `make check-pin-order` | the top's signal pins on release 1.4's edges and in its order along each edge, from the hand-off LEF |
 | `make skew-trace SKEW_BEFORE=ROOT SKEW_AFTER=ROOT` | the compute sinks' arrivals in two eco rounds and what changed on the clock nets between them |
-| `make signoff` | from a clean checkout: the tile, the base layers of the top, the metal-only change and its hand-off views, the sign-off command on the tile and on the change (``signoff/corr_top_eco.toml``), then the project's own checks on the change: layout, power, scan shift and hand-off views (Glenwood-CORR project checks) |
-| `make doc-picture` | the two pictures above, from the change's GDS and the base layers' |
+| `make signoff` | from a clean checkout: both levels, the hand-off views, the sign-off command on the tile (``signoff/corr_tile.toml``) and the top (``signoff/corr_top.toml``), then the project's own checks: layout, power, scan shift and hand-off views (Glenwood-CORR project checks) |
+| `make doc-picture` | the routed picture of the top's GDS; the pictures above are release 1.4's, made by its commit |
 
 build/ is not committed; it can be a link to a scratch folder.
 
