@@ -6,13 +6,21 @@ out=build/bench/xcheck
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
-rtl=(rtl/corr_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/corr_pkg.sv ] || rtl+=("$file")
+# Icarus cannot parse the implication operator of a concurrent assertion, and it would skip the
+# assertion anyway (the Verilator benches evaluate them), so its copy of the RTL has none
+mkdir -p "$out/rtl"
+rtl=()
+for file in rtl/corr_pkg.sv $(ls rtl/*.sv | grep -v corr_pkg.sv); do
+  copy=$out/rtl/$(basename "$file")
+  perl -0pe 's/^[ \t]*\w+:\s*assert property \(.*?\n[ \t]*\);\n//gms' "$file" > "$copy"
+  rtl+=("$copy")
 done
+if grep -l 'assert property' "${rtl[@]}"; then
+  echo "XCHECK FAIL: an assertion is left in Icarus's copy of the RTL"
+  exit 1
+fi
 
-# Icarus skips the concurrent assertions of the RTL (the Verilator bench evaluates them) and
-# some timing forms of the kit's cell library, each with a warning that the log keeps
+# Icarus skips some timing forms of the kit's cell library, each with a warning that the log keeps
 if ! iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s corr_xcheck_tb -o "$out/xcheck.vvp" \
     "${rtl[@]}" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
