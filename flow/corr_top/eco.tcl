@@ -425,13 +425,14 @@ proc antenna_rounds {} {
     puts "eco antennas: [check_antennas] nets left after $pass passes"
 }
 
-# the rest of the eco in a session of its own, which starts from the files that this session wrote
+# the rest of the eco in a session of its own, which starts from the files that this session wrote; the child gets
+# only its own variable, since one inherited from an antenna session sent the child back to that session's start
 proc continue_in_session {variable round what} {
     puts $::summary "  $what in a session of its own"
     close $::summary
     set log $::build/logs/final_eco_round_${round}[dict get {ECO_RESUME {} ECO_ANTENNA _antennas} $variable].log
     puts "eco round $round: $what in a session of its own, see $log"
-    if {[catch {exec env $variable=$round ECO_TAKEN_BACK=$::taken_back ECO_TRIM_COUNT=$::trim_count \
+    if {[catch {exec env -u ECO_ANTENNA -u ECO_RESUME $variable=$round ECO_TAKEN_BACK=$::taken_back ECO_TRIM_COUNT=$::trim_count \
             openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/corr_top/eco.tcl >$log 2>@1} message]} {
         error "eco round $round failed, see $log: $message"
     }
