@@ -1,7 +1,7 @@
 Full rebuild of both levels for power, area and margin (release 1.5, in progress)
 ===============================================================================
 
-Release 1.5 rebuilds the tile and the top from release 1.4's function with revision 0x03, to recover standard-cell power and area and to restore the skew and setup margins (plan, Release 1.5). This record covers the power breakdown of release 1.4, the RTL changes and their reasons, the tile's rebuild and the first build of the top. The top's eco stopped in the detailed router before its finish stage, so release 1.5 has no signed-off layout yet, and release 1.4 stays the release.
+Release 1.5 rebuilds the tile and the top from release 1.4's function with revision 0x03, to recover standard-cell power and area and to restore the skew and setup margins (plan, Release 1.5). This record covers the power breakdown of release 1.4, the RTL changes and their reasons, the tile's rebuild and the first build of the top. It also covers three functional faults mended in the RTL, the tile's second build and sign-off, and the top's second build, whose finish stage stopped on the router's connectivity check. Release 1.5's top has no signed-off layout yet, and release 1.4 stays the release.
 
 Power breakdown of release 1.4
 ------------------------------
@@ -197,7 +197,50 @@ The first tile build of this commit stopped in its eco with ``[ERROR DPL-0033] d
 
 The top's eco now starts the round after each antenna pass in a session of its own, from the database and extraction saved after the pass, so that no detailed route runs in a session that has run repair_antennas.
 
+The first top build of the mended RTL, run top_rebuild12 (commit 1142a85), showed that a session started by ``continue_in_session`` kept the variable of the session that started it. The session for round 1, started from round 0's antenna session, still held ``ECO_ANTENNA=0``, so it loaded round 0's routed database, ran its antenna passes again and started another session for round 1, four sessions deep, until the build was stopped. The child now gets only its own variable (commit 30897f7). The build went on by hand from the round 1 database that the first antenna session had saved, with the same trim count (446), which is what the mended flow does, and the stage's stamp was brought up to the mended script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 14 40
+
+   * - round
+     - setup slow
+     - hold fast
+     - eco skew
+     - edits
+   * - 0
+     - -0.460 ns
+     - -0.049 ns
+     - 0.568 ns
+     - 446 trim buffers, 22 clock nets split, 86 trim buffers resized, 11 tile-pin edits, 39 electrical edits; 47 antenna nets, 1 left after three passes
+   * - 1
+     - -0.418 ns
+     - -0.054 ns
+     - 0.444 ns
+     - 466 trim buffers, 6 tile-pin edits, 6 electrical edits
+   * - 2
+     - -0.534 ns
+     - -0.085 ns
+     - 0.349 ns
+     - tile take-back, 6 edits
+   * - 3
+     - -0.535 ns
+     - -0.085 ns
+     - 0.375 ns
+     - setup repaired by sizing to 0.18 ns, hold to 0.05 ns; 1 driver resized, 3 slew violations left to sizing
+   * - 4
+     - +0.143 ns
+     - +0.051 ns
+     - 0.379 ns
+     - none: one data pin over its slew limit, so the eco ended with violations left after four rounds
+
+At round 1 the worst setup paths at the slow corner ended at the BIST read registers (``g_lane[1].u_sram.bist_pick`` to ``u_bist.bist_b_dout[13]``, -0.418 ns, through a ``sg13g2_nand4_1`` of 1.975 ns and a ``sg13g2_a22oi_1`` of 1.632 ns) and at the BIST port's clock gate (``u_crst_sync.stage[1]`` through six ``sg13g2_buf_1`` and a ``sg13g2_nand2_1`` of 1.305 ns, -0.362 ns). Both are weak cells on long wires, which the repair round's sizing is for.
+
+A clean checkout of e28c446 (run clean_make9) ran ``make signoff``: the tile's flow, views and sign-off took 44 min 11 s, and the sign-off failed on the record alone, since that commit held release 1.4's tile record (cell area, power and wire length outside their bounds). The clone was moved to 2730405 and then to 30897f7, which change no input of the tile's stages, and ``make signoff`` went on: the tile's sign-off passed 29 checks with the record compared, and the clone's tile equals tile_rebuild2 byte for byte in its final database, DEF and netlist. Its top had reached the route stage when it was stopped, to give the cores to the release build, so this clean-checkout run did not finish.
+
+The finish stage then stopped twice on the router's connectivity check (``[ERROR DRT-0206] checkConnectivity error``, ``Error: finish_slew_net_011418 1 pin not visited``). The one data pin over its slew limit at the slow corner was ``g_lane[2].u_sram.u_macro/A_BIST_ADDR[3]`` (0.6018 ns against 0.5952 ns), driven by the hold delay cell ``hold9343`` (``sg13g2_dlygate4sd3_1``) that the repair round added. The stage's slew step gives such a pin a ``sg13g2_buf_2`` of its own. With the buffer at the driver, as committed, the new net's route ended on Metal5 over the SRAM pin and was not seen to reach it. With the buffer halfway between driver and pin (a trial, not kept) the route came in from Metal3 through Metal4 to Metal5 and failed the same way. The same fault stopped the slew step in an earlier trial with the buffer at the SRAM pin. Every delay cell of the kit has the same output stage, so resizing the hold cell is no way out, and taking it out would undo the hold repair of that path. The cause in the router was not traced, and the top of the current RTL has no final database.
+
 Not run
 -------
 
-The top's repair round, finish stage, hand-off views and sign-off; ``make check-skew``, check-flat, the own checks and ``make worst-paths`` on release 1.5; the tile's rebuild with the eco's antenna passes and its sign-off; the metal-only trial on release 1.5's database; the release runs; ``make signoff`` from a clean checkout.
+The top's finish stage past the slew step, its hand-off views, its sign-off with ``--record`` and ``--release``, ``make check-skew``, check-flat, the own checks and ``make worst-paths`` on release 1.5, the metal-only trial on its database, the layout picture of release 1.5, and a ``make signoff`` from a clean checkout that reaches its end.

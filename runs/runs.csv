@@ -127,3 +127,5 @@ tile_rebuild2,corr_tile,final,0.190,0.000,0.060,,0,,,,1142a85,"fill placed befor
 tile_signoff12,corr_tile,signoff,0.437,0.000,0.033,0,0,401430,,,1142a85,"signoff run --record on tile_rebuild2: SIGNOFF PASS, 28 checks; antenna pass; drc with density and extra rules; sign-off SPEF 123.49 pF against the flow's 137.84 pF with fill over 23,182 nets",,,,
 tile_release6,corr_tile,release,0.437,0.000,0.033,0,0,401430,,,19efca7,"signoff run --release on tile_rebuild2: SIGNOFF PASS, 29 checks, record 14 of 14; mutants 29/30 and 14/20; coverage 100% and 100%; the extra rules left out by the release",,,,
 fn_top15,corr_top,function,,,,,,,,,1142a85,"signoff run --only lock,design,bench,coverage,mutants with the regression bench: PASS; bench 16 of 16 (runs 44 s); coverage 99.34% lines, 99.61% branches; mutants 29/30 and 18/20 (design bench alone 96.7% and 80%)",,,,
+top_rebuild12,corr_top,eco,0.143,0.000,0.051,,,,,,30897f7,"the mended RTL's top on tile_rebuild2: eco rounds 0 to 4 setup -0.460/-0.418/-0.534/-0.535/+0.143 ns slow, hold fast -0.049 to +0.051 ns, eco skew 0.568 to 0.379 ns; round 1's session inherited ECO_ANTENNA and looped until stopped, fixed in 30897f7 and resumed by hand from the saved round 1; one SRAM BIST address pin 6.6 ps over its slew limit behind a hold delay cell; the finish stage's slew buffer failed DRT-0206 twice (at the driver, and halfway in a trial), no final database",0.379,,,
+clean_make9,corr_top,route,,,,,,,,,30897f7,"make signoff from a clean clone of e28c446: tile flow, views and sign-off in 44 min 11 s, the sign-off failing on the record alone (e28c446 held release 1.4's tile record); moved to 2730405 and 30897f7, which change no tile stage input: tile sign-off SIGNOFF PASS (29, record compared), tile final odb, DEF and netlist equal to tile_rebuild2; stopped in the top's route stage to give the cores to the release build",,,,

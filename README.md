@@ -59,7 +59,7 @@ Open:
 - Release 1.5's power target is missed. The rebuilt tile under release 1.4's top gives 375.84 mW against the 349.3 mW asked for, after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69.
 - Release 1.4's frozen figures counted 2 cells added and 3 removed, where its own count from the database gave 0 of each, because the check counts a tie with no connected pin as absent. The 'tool:' row is dropped, since release 1.5 has no metal-only change.
 - The compute skew across the hierarchy of release 1.4 is 0.595 ns against 0.6 ns, 5 ps of margin. Release 1.5 carries the plan's balancing: its tile spreads 0.235 ns (was 0.399 ns), and its top's eco reported 0.333 ns in its third round before it stopped, a figure of the eco's own and not of ``make check-skew``.
-- The finish stage's slew-buffer step broke the router's connectivity check (DRT-0206) in a trial on an earlier eco database, for a cause not found. The metal-only stage's repair of antennas by jumpers was reached by no run either: release 1.4's route had no antenna and met no DRT-0206, so both stay unexercised.
+- The finish stage's slew-buffer step breaks the router's connectivity check (DRT-0206) on the top of the current RTL, for a cause not traced in the router (section Release 1.5). It is the one stage that keeps the current RTL from a final top. The metal-only stage's repair of antennas by jumpers was reached by no run.
 - Release 1.4's tile utilization is 58.87%, which the tightened check (57.5 to 58.5%) fails, as it fails the top's 50.50% (51 to 53%). Release 1.5's first tile was 57.56% (tile_rebuild1), 0.06 points inside the band; tile_rebuild2 has not been measured by the check.
 - Mutants that no port-level bench run can show remain as survivors at a release, each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach.
 - The BIST edge cases at A(m) + 131 and A(m) + 132 are part of the bist run and not a run of their own, because the sign-off takes at most twelve bench runs. The top's sign-off notes 44 s for its sixteen runs (the twelve, the idle run's gate check and the two regression runs, run fn_top15), over its guide of 40 s for gate simulation and mutants.
@@ -78,7 +78,9 @@ Release 1.5 rebuilds both levels from release 1.4's function, with revision 0x03
 - Checks: the utilization bands 57.5 to 58.5% and 51 to 53%, which release 1.4 fails; check-pin-order, which holds the top's pins to release 1.4's edges and order; ``make power-breakdown``.
 - Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
 
-Not done at this commit: the top of the current RTL laid out to its final database and signed off with ``--record`` and ``--release``, the own checks on it, its hand-off views and integration notes, the worst paths after the change, the metal-only trial on its database, and ``make signoff`` from a clean checkout. Until the top is signed off, the current RTL is not signed off, and release 1.4 stays the release.
+The top of the current RTL (run top_rebuild12, commit 30897f7) went through its eco: after four rounds setup is +0.143 ns at the slow corner and hold +0.051 ns at the fast corner on the flow's parasitics with fill, and the eco's skew figure is 0.379 ns, with one data pin left over its slew limit (an SRAM's BIST address pin, 0.6018 ns against 0.5952 ns, behind a hold delay cell). The finish stage's slew buffer for that pin then failed the router's connectivity check (DRT-0206), with the buffer at the driver and, in a trial, halfway to the pin, so the top has no final database (run record corr_top_release15). ``make signoff`` from a clean checkout (run clean_make9) rebuilt the tile equal to tile_rebuild2 byte for byte and signed it off (29 checks, the record compared), and was stopped in the top's route stage to give the cores to the release build; it was moved from e28c446 on to 30897f7, whose commits change no input of the tile's stages, after its first tile sign-off failed on the tile record that e28c446 still held.
+
+Not done at this commit: the top's final database, hand-off views, sign-off with ``--record`` and ``--release``, own checks, worst paths, metal-only trial and layout picture of release 1.5, its integration notes, and a clean-checkout ``make signoff`` to its end. The current RTL is therefore not signed off, and release 1.4 stays the release.
 
 ## Release 1.4
 
