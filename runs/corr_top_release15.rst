@@ -238,7 +238,7 @@ At round 1 the worst setup paths at the slow corner ended at the BIST read regis
 
 A clean checkout of e28c446 (run clean_make9) ran ``make signoff``: the tile's flow, views and sign-off took 44 min 11 s, and the sign-off failed on the record alone, since that commit held release 1.4's tile record (cell area, power and wire length outside their bounds). The clone was moved to 2730405 and then to 30897f7, which change no input of the tile's stages, and ``make signoff`` went on: the tile's sign-off passed 29 checks with the record compared, and the clone's tile equals tile_rebuild2 byte for byte in its final database, DEF and netlist. Its top had reached the route stage when it was stopped, to give the cores to the release build, so this clean-checkout run did not finish.
 
-The finish stage then stopped twice on the router's connectivity check (``[ERROR DRT-0206] checkConnectivity error``, ``Error: finish_slew_net_011418 1 pin not visited``). The one data pin over its slew limit at the slow corner was ``g_lane[2].u_sram.u_macro/A_BIST_ADDR[3]`` (0.6018 ns against 0.5952 ns), driven by the hold delay cell ``hold9343`` (``sg13g2_dlygate4sd3_1``) that the repair round added. The stage's slew step gives such a pin a ``sg13g2_buf_2`` of its own. With the buffer at the driver, as committed, the new net's route ended on Metal5 over the SRAM pin and was not seen to reach it. With the buffer halfway between driver and pin (a trial, not kept) the route came in from Metal3 through Metal4 to Metal5 and failed the same way. The same fault stopped the slew step in an earlier trial with the buffer at the SRAM pin. Every delay cell of the kit has the same output stage, so resizing the hold cell is no way out, and taking it out would undo the hold repair of that path. The cause in the router was not traced, and the top of the current RTL has no final database.
+The finish stage then stopped twice on the router's connectivity check (``[ERROR DRT-0206] checkConnectivity error``, ``Error: finish_slew_net_011418 1 pin not visited``). The one data pin over its slew limit at the slow corner was ``g_lane[2].u_sram.u_macro/A_BIST_ADDR[3]`` (0.6018 ns against 0.5952 ns), driven by the hold delay cell ``hold9343`` (``sg13g2_dlygate4sd3_1``) that the repair round added. The stage's slew step gives such a pin a ``sg13g2_buf_2`` of its own. With the buffer at the driver, as committed, the new net's route ended on Metal5 over the SRAM pin and was not seen to reach it. With the buffer halfway between driver and pin (a trial, not kept) the route came in from Metal3 through Metal4 to Metal5 and failed the same way, and so it did when the nets of the SRAM's pins within 5 um were routed again with it (a second trial, not kept). The pin is a Metal2 square of 0.26 um at the SRAM's edge, and each failing route ran on Metal5 to a point above it and did not come down. The same fault stopped the slew step in an earlier trial with the buffer at the SRAM pin. Every delay cell of the kit has the same output stage, so resizing the hold cell is no way out, and taking it out would undo the hold repair of that path. The cause in the router was not traced, and the top of the current RTL has no final database.
 
 Not run
 -------
