@@ -78,7 +78,7 @@ Release 1.5 rebuilds both levels from release 1.4's function, with revision 0x03
 - Checks: the utilization bands 57.5 to 58.5% and 51 to 53%, which release 1.4 fails; check-pin-order, which holds the top's pins to release 1.4's edges and order; ``make power-breakdown``.
 - Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
 
-The top of the current RTL (run top_rebuild12, commit 30897f7) went through its eco: after four rounds setup is +0.143 ns at the slow corner and hold +0.051 ns at the fast corner on the flow's parasitics with fill, and the eco's skew figure is 0.379 ns, with one data pin left over its slew limit (an SRAM's BIST address pin, 0.6018 ns against 0.5952 ns, behind a hold delay cell). The finish stage's slew buffer for that pin then failed the router's connectivity check (DRT-0206), with the buffer at the driver and, in a trial, halfway to the pin, so the top has no final database (run record corr_top_release15). ``make signoff`` from a clean checkout (run clean_make9) rebuilt the tile equal to tile_rebuild2 byte for byte and signed it off (29 checks, the record compared), and was stopped in the top's route stage to give the cores to the release build; it was moved from e28c446 on to 30897f7, whose commits change no input of the tile's stages, after its first tile sign-off failed on the tile record that e28c446 still held.
+The top of the current RTL (run top_rebuild12, commit 30897f7) went through its eco: after its last round (rounds 0 to 4) setup is +0.143 ns at the slow corner and hold +0.051 ns at the fast corner on the flow's parasitics with fill, and the eco's skew figure is 0.379 ns, with one data pin left over its slew limit (an SRAM's BIST address pin, 0.6018 ns against 0.5952 ns, behind a hold delay cell). The finish stage's slew buffer for that pin then failed the router's connectivity check (DRT-0206), with the buffer at the driver and, in two trials, halfway to the pin and with the pin's neighbour nets routed again, so the top has no final database (run record corr_top_release15). ``make signoff`` from a clean checkout (run clean_make9) rebuilt the tile equal to tile_rebuild2 byte for byte and signed it off (29 checks, the record compared), and was stopped in the top's route stage to give the cores to the release build; it was moved from e28c446 on to 30897f7, whose commits change no input of the tile's stages, after its first tile sign-off failed on the tile record that e28c446 still held.
 
 Not done at this commit: the top's final database, hand-off views, sign-off with ``--record`` and ``--release``, own checks, worst paths, metal-only trial and layout picture of release 1.5, its integration notes, and a clean-checkout ``make signoff`` to its end. The current RTL is therefore not signed off, and release 1.4 stays the release.
 
