@@ -43,42 +43,39 @@ global_route -start_incremental
 
 set resized {}
 
-# data pins over their slew limit at the slow corner, which this session does not load: a buffer takes each pin off
-# its net; on run top_spares1 a hold delay cell drove an SRAM's BIST address pin 2 ps over its limit
-set slew_buffer sg13g2_buf_2
+# data pins over their slew limit at the slow corner, which this session does not load: the pin's driver moves to
+# the centre of its loads, which shortens the wire that it drives; on run top_rebuild12 a hold delay cell drove an
+# SRAM's BIST address pin 6.6 ps over its limit across 170 um. A buffer that took the pin off its net, put at the
+# driver, halfway or at the pin, was never joined to the pin by the detailed router (DRT-0206), which was traced to
+# the antenna repair on the guides (see the route below); the move adds no cell and no net
 set log $build/logs/final_finish_slew.log
 if {[catch {exec env THREADS=$::env(THREADS) SETTINGS=$::env(SETTINGS) openroad -no_init -no_splash \
         -threads $::env(THREADS) -exit flow/corr_top/finish_slew.tcl >$log 2>@1} message]} {
     error "finish: the slew session failed, see $log: $message"
 }
-set count 0
 foreach name [split [string trim [exec cat $eco/finish_slew.pins]] "\n"] {
-    set pin [get_pins $name]
-
-    # the buffer stands at the old driver and drives the old route to the pin, since one put at an SRAM pin broke
-    # the router's connectivity check (DRT-0206) in a trial
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
+            set driver [$iterm getInst]
+        } else {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         }
     }
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    insert_buffer -buffer_cell $slew_buffer -load_pins $pin -location $location -buffer_name finish_slew_$count \
-        -net_name finish_slew_net_$count
-
-    # the tool adds a number to the name, so the buffer is found as the pin's new driver
-    set buffer ""
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set buffer [$iterm getInst]
-        }
+    if {$driver eq "" || [$driver getPlacementStatus] in {FIRM LOCKED COVER}} {
+        error "finish: the driver of $name cannot move"
     }
-    if {$buffer eq "" || [[$buffer getMaster] getName] ne $slew_buffer} {
-        error "finish: no $slew_buffer drives $name after the insertion"
-    }
-    lappend resized $buffer
-    puts "finish: $name buffered by [$buffer getName] ($slew_buffer)"
-    incr count
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $driver setLocation $x $y
+    lappend resized $driver
+    puts "finish: $name: its driver [$driver getName] moved to the centre of its loads,\
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 
 # tile clock pins
@@ -189,17 +186,35 @@ foreach name $nets {
 puts "finish: [llength $nets] nets rerouted: [lrange $nets 0 9]"
 global_route -end_incremental -allow_congestion
 
-# diodes first, then layer jumpers, each routed and checked
-foreach mode {{} -jumper_only} {
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_ratio_margin -allow_congestion {*}$mode
-    route_round
-    set left [check_antennas -report_file $reports/final_antennas.rpt]
-    puts "finish: $left antenna nets left after the repair [expr {$mode eq {} ? {with diodes} : {with jumpers}}]"
-    if {!$left} break
+# the nets are routed before any antenna repair: run on the guides of the rerouted nets beside the wires of all the
+# others, the repair's diode left the detailed router with about 600 markers and a net that it never joined to a pin
+# (DRT-0206), on run top_rebuild12 and in three more trials; with the repair left out, the same route ended with no
+# marker after three iterations
+# a repair with jumpers alone that inserted none still left the router 755 markers to start from, so no repair runs
+# before the route
+proc antenna_nets {} {
+    set left [check_antennas -report_file $::reports/final_antennas.rpt]
+    set names [regexp -all -inline -line {^Net:\s+\S+} [exec cat $::reports/final_antennas.rpt]]
+    puts "finish: $left antenna nets: [string map {{Net: } {}} $names]"
+    return $left
 }
-# a net that neither diodes nor jumpers mend gets a buffer halfway between its driver and its violating pins, which
-# splits its long wire in two; on run top_spares2 two nets kept a Metal3 ratio of 210 against 200 after both repairs
+route_round
+set left [antenna_nets]
+# then up to three passes of diodes, as the eco's antenna passes, and one of layer jumpers, each routed and checked;
+# each pass's route moves other nets at the tile pins, whose gates are small
+foreach mode {{} {} {} -jumper_only} {
+    if {!$left} break
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -allow_congestion {*}$mode
+    route_round
+    set left [antenna_nets]
+}
+# a net that neither diodes nor jumpers mend gets a buffer at its violating pins, which then see only the buffer's
+# short wire, while the long wire ends at the buffer's input beside the net's diodes; on run top_spares2 two nets kept
+# a Metal3 ratio of 210 against 200 after both repairs. A buffer halfway between the driver and the pins' cells,
+# whose origin is a tile's corner for a tile pin, left a tile input at a Metal4 ratio of 517 against 200 on the top
+# of the current RTL
 if {$left} {
+    set split_buffer sg13g2_buf_2
     set report [exec cat $reports/final_antennas.rpt]
     set old_cells [dict create]
     foreach inst [$block getInsts] {
@@ -217,19 +232,14 @@ if {$left} {
         }
         set xs {}
         set ys {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] driver_x driver_y
-            }
-        }
         foreach load $loads {
-            lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
+            set box [[sta::sta_to_db_pin [get_pins $load]] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         }
-        set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
-        set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
-        insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $loads] \
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $loads] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name finish_split
         set pin [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
         foreach iterm [[$pin getNet] getITerms] {
@@ -239,7 +249,7 @@ if {$left} {
         }
         lappend added $buffer
         lappend split_nets $name [[$pin getNet] getName]
-        puts "finish: $name split by [$buffer getName] ($slew_buffer) before [join $loads {, }]"
+        puts "finish: $name split by [$buffer getName] ($split_buffer) before [join $loads {, }]"
     }
     foreach inst [$block getInsts] {
         if {[dict exists $old_cells [$inst getName]]} {
