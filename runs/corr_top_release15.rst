@@ -238,9 +238,40 @@ At round 1 the worst setup paths at the slow corner ended at the BIST read regis
 
 A clean checkout of e28c446 (run clean_make9) ran ``make signoff``: the tile's flow, views and sign-off took 44 min 11 s, and the sign-off failed on the record alone, since that commit held release 1.4's tile record (cell area, power and wire length outside their bounds). The clone was moved to 2730405 and then to 30897f7, which change no input of the tile's stages, and ``make signoff`` went on: the tile's sign-off passed 29 checks with the record compared, and the clone's tile equals tile_rebuild2 byte for byte in its final database, DEF and netlist. Its top had reached the route stage when it was stopped, to give the cores to the release build, so this clean-checkout run did not finish.
 
-The finish stage then stopped twice on the router's connectivity check (``[ERROR DRT-0206] checkConnectivity error``, ``Error: finish_slew_net_011418 1 pin not visited``). The one data pin over its slew limit at the slow corner was ``g_lane[2].u_sram.u_macro/A_BIST_ADDR[3]`` (0.6018 ns against 0.5952 ns), driven by the hold delay cell ``hold9343`` (``sg13g2_dlygate4sd3_1``) that the repair round added. The stage's slew step gives such a pin a ``sg13g2_buf_2`` of its own. With the buffer at the driver, as committed, the new net's route ended on Metal5 over the SRAM pin and was not seen to reach it. With the buffer halfway between driver and pin (a trial, not kept) the route came in from Metal3 through Metal4 to Metal5 and failed the same way, and so it did when the nets of the SRAM's pins within 5 um were routed again with it (a second trial, not kept). The pin is a Metal2 square of 0.26 um at the SRAM's edge, and each failing route ran on Metal5 to a point above it and did not come down. The same fault stopped the slew step in an earlier trial with the buffer at the SRAM pin. Every delay cell of the kit has the same output stage, so resizing the hold cell is no way out, and taking it out would undo the hold repair of that path. The cause in the router was not traced, and the top of the current RTL has no final database.
+The finish stage then stopped twice on the router's connectivity check (``[ERROR DRT-0206] checkConnectivity error``, ``Error: finish_slew_net_011418 1 pin not visited``). The one data pin over its slew limit at the slow corner was ``g_lane[2].u_sram.u_macro/A_BIST_ADDR[3]`` (0.6018 ns against 0.5952 ns), driven by the hold delay cell ``hold9343`` (``sg13g2_dlygate4sd3_1``) that the repair round added, 170 um away, with a second load (``place7250``) beside the SRAM pin. The stage's slew step gave such a pin a ``sg13g2_buf_2`` of its own, at the driver as committed, and in trials halfway to the pin and with the nets of the SRAM's pins within 5 um routed again; each failed the same way. An earlier note in this record said that the failing routes ended on Metal5 above the pin; the log of the committed run shows the new net's Metal5 route ending at x = 2016.0 um, 66 um short of the pin at x = 1950.3 um, at a gcell edge.
+
+Trials on the eco's database in sessions of the stage's own set-up, each running the stage to its detailed route, traced the fault to the antenna repair that the stage ran on the guides of the rerouted nets before routing them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - trial
+     - result
+   * - slew buffer at the driver, guides of Metal2 to Metal4 added in the gcell outside the SRAM below the pin
+     - DRT-0206 on the same net; the guides were not the cause
+   * - hold cell moved to the centre of its loads (no buffer), repair (``-iterations 3``) before the route
+     - DRT-0206 on ``clknet_trim_536``, the net of a resized clock driver
+   * - the same, repair with ``-iterations 1``
+     - DRT-0206 on ``clknet_trim_536``; the repair inserted one diode
+   * - the same, no repair before the route
+     - the route ended with no marker after three iterations (52, 1, 0)
+   * - the same, repair with ``-jumper_only`` before the route, which inserted no jumper
+     - the route began at 755 markers and ended at 0, with three antenna nets
+   * - the same, repair written to a database and the route in a session of its own
+     - DRT-0206 on ``clknet_trim_536``
+
+Each failing net had its leftover route pieces at gcell centres, 7.2 um long. The stage now routes first and repairs antennas after the route (commit 4b0330c). The slew pin is mended by moving ``hold9343`` to the centre of its loads, which adds no cell and no net.
+
+With that, the stage's route left one antenna net, ``net7813`` (the tile inputs ``bc_valid`` and ``dly_in_valid``), which the eco's passes had also left. A diode pass mended it and left ``u_tile_usb0/cross_en`` (``net7583``) at a Metal3 ratio of 367 against 200; two more diode passes, a jumper pass and a split buffer did not mend it. The tile's input is a Metal2 pin on the tile's top edge, and between the tile row and the SRAM row lies an 11 um keep-out with no placement. The net's diodes, the route stage's ``antenna_tile_127`` among them, stand in the strip beyond the SRAM row (at y = 1,152.9 um against the pin's 997.9 um), and so did the split buffer's legal site, so each joined the net above the Metal3 run along the keep-out. The buffer halfway between driver and cells, the stage's earlier rule, had been put halfway to the tile's origin, its corner. The stage now places a ``sg13g2_antennanp`` fixed on the keep-out row's site grid at the pin and cuts the keep-out round it, since the placement check took the cell for one outside the rows (``DPL-0004``). After its route no antenna net was left (commit 22be4e5).
+
+The finish stage then ran to its end on run top_rebuild12: one hold buffer added, and the final database at the flow's parasitics with fill gives setup +0.144 ns and hold +0.160 ns at the slow corner, hold +0.051 ns at the fast corner, and shift setup +2.227 ns (``build/corr_top/reports/final_*.metrics``).
+
+``signoff run signoff/corr_top.toml --record -j 4`` on that database (run top_signoff14, 33 min 54 s) ended ``SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, record``. Its figures went to the record: setup +0.235 ns and hold +0.049 ns (its own extraction, without fill), 223.63 mW, 469,006 um2 of cells on a die of 6,002,280 um2, 15,482 synthesized cells. Its drc check took 1,462 s and its mutants check 1,974 s; the mutants left survivors 7 and 102 and 112 (``runs/excerpts/corr_top_signoff_release15.txt``).
+
+``make own-checks`` on the same database (run own15): skew 0.339 ns slow and 0.275 ns fast, TopMetal2 spacing, spares, pin order, power (378.38 mW sustained, idle 6.08%, partial 31.40%), scan chains of both levels and the hand-off views passed. Two failed. Flat timing gave hold -0.018 ns at the fast corner in both modes (TNS -0.079 ns), on the BIST inputs ``bist_bm[*]`` to ``u_bist.mem_bm[*]``; the flow's timing of the same database gives +0.051 ns there. The ports' budgets count from the register nearest the mean clock arrival, and the flat session counts the tiles' 21,054 registers, which at the fast corner are clocked up to 0.27 ns before the top's, while the flow and the sign-off see the tiles as blocks and count the top's registers alone; so the flat session's budget starts earlier. Utilization at the top was 54.15% against 51 to 53%: 469,006 um2 of cells, 594 of them antenna diodes, on 866,062 um2 outside the macros and halos. ``make worst-paths`` wrote the six worst paths (``runs/excerpts/corr_top_worst_paths_release15.txt``).
 
 Not run
 -------
 
-The top's finish stage past the slew step, its hand-off views, its sign-off with ``--record`` and ``--release``, ``make check-skew``, check-flat, the own checks and ``make worst-paths`` on release 1.5, the metal-only trial on its database, the layout picture of release 1.5, and a ``make signoff`` from a clean checkout that reaches its end.
+At the time of this paragraph: the top's sign-off with ``--release``, the metal-only trial on release 1.5's database, and a ``make signoff`` from a clean checkout that reaches its end (run clean_make10 reached the top's sign-off and was stopped by the end of its session).
