@@ -9,7 +9,24 @@ foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [$inst getPlacementStatus]
 }
 global_route -start_incremental
+# the ports' budgets count from the register nearest the mean clock arrival; this session sees the tiles as blocks
+# and counts the top's registers alone, while the flat view counts the tiles' registers too, which at the fast corner
+# are clocked before the top's, so its reference register is clocked earlier and the inputs timed against cclk have
+# less hold there; on run top_rebuild12 the flat view gave the inputs bist_bm[*] -0.018 ns of hold at the fast corner
+# where this session gave +0.051 ns. The repair holds those inputs to port_hold_margin more, and the constraints' own
+# figure is put back after it
+# the compute clock's inputs with a hold budget, as the constraints list them; the scan inputs of its chains have
+# one in both modes
+set cclk_input_ports {smp_* tstb_* bist_en bist_sel[*] bist_?_?en bist_?_addr[*] bist_din[*] bist_bm[*]}
+for {set chain 0} {$chain < 9} {incr chain} {
+    lappend cclk_input_ports scan_in\[$chain\]
+}
+set port_hold_margin 0.1
+set compute [at_mean_arrival cclk]
+set cclk_inputs [get_ports $cclk_input_ports]
+set_input_delay {*}$compute -min [expr {-$port_hold_margin}] $cclk_inputs
 repair_timing -hold -hold_margin $hold_margin
+set_input_delay {*}$compute -min 0.0 $cclk_inputs
 set added {}
 foreach inst [$block getInsts] {
     if {[dict exists $old_cells [$inst getName]]} {
@@ -43,7 +60,21 @@ global_route -end_incremental -allow_congestion
 if {[llength $added]} {
     route_round
 }
-if {[check_antennas -report_file $reports/final_antennas.rpt]} {
+# an input port's net has no diode of its own, and a hold buffer that legalization put up to 108 um from its port
+# left four BIST inputs over their ratio on Metal3 on the first run with the ports' margin; so up to three passes of
+# diodes follow, each routed and checked, as in the first part, and a pass that leaves the same nets ends them
+set left [check_antennas -report_file $reports/final_antennas.rpt]
+set last {}
+for {set pass 1} {$pass <= 3 && $left} {incr pass} {
+    set names [regexp -all -inline -line {^Net:\s+\S+} [exec cat $reports/final_antennas.rpt]]
+    puts "finish: antenna pass $pass on $left nets: [string map {{Net: } {}} $names]"
+    if {$names eq $last} break
+    set last $names
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -allow_congestion
+    route_round
+    set left [check_antennas -report_file $reports/final_antennas.rpt]
+}
+if {$left} {
     error "finish: antenna violations after the hold repair, see $reports/final_antennas.rpt"
 }
 
