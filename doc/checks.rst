@@ -14,7 +14,7 @@ The sign-off command judges each level on its own, and times the top with the ti
      - bad input
    * - flat timing
      - setup and hold WNS at least 0 ns
-     - ``TILE_NETLIST``, ``TOP_NETLIST``, ``TILE_SPEF`` and ``TOP_SPEF`` (``build/corr_tile/final.v``, the release's top ``build/corr_top_eco/final.v`` and their ``final.spef``, the flow's nominal parasitics with the fill), with ``constraints/corr_top_eco_func.sdc`` and ``corr_top_eco_shift.sdc``
+     - ``TILE_NETLIST``, ``TOP_NETLIST``, ``TILE_SPEF`` and ``TOP_SPEF`` (``build/corr_tile/final.v``, ``build/corr_top/final.v`` and their ``final.spef``, the flow's nominal parasitics with the fill), with ``SDC_FUNC`` and ``SDC_SHIFT`` (``constraints/corr_top_func.sdc`` and ``corr_top_shift.sdc``)
      - ``make check-flat``
      - ``make check-flat FLAT_SLACK_LIMIT=10``
    * - compute-domain skew
@@ -45,7 +45,7 @@ The sign-off command judges each level on its own, and times the top with the ti
 
 ``make checks`` runs the six checks, and ``make checks-selftest`` runs every bad input of the table. The self-test fails unless each check fails there with a measured figure, so a check that fails only for want of an input does not pass it. ``TM2_WIDE=3`` applies the rule to lines wider than 3 um, which takes in the 4 um rings 2 um apart. Inputs, SDCs and limits can be set by the same variables on the make command line.
 
-The top that the checks read is the release's, ``RELEASE_TOP`` (``build/corr_top``; ``build/corr_top_eco`` for a metal-only change), and ``make checks`` and ``make own-checks`` hand its netlist, parasitics, database, stream, DEF and constraints to every check. The power, scan and hand-off checks read it too.
+The top that the checks read is ``RELEASE_TOP`` (``build/corr_top``; ``build/corr_top_eco`` for a metal-only change), and ``make checks`` and ``make own-checks`` hand its netlist, parasitics, database, stream and DEF to every check. The constraints are the top's own unless ``SDC_FUNC`` and ``SDC_SHIFT`` name others. The power, scan and hand-off checks read it too.
 
 Flat timing
 -----------
@@ -64,7 +64,7 @@ Spare cells
 
 ``flow/spares_list.py`` reads the final DEF of each level and the cells' LEF. It lists every spare cell (instance names ``spare_CLUSTER_KIND_N``) and the revision ties, and fails on a spare that is not FIXED, an input of a spare that is not on a holding tie of its own cluster, an output of a spare that drives a net (a holding tie drives its cluster's net alone), a revision tie without its spare of the other value within 10 um, or a DEF without spares. Its summary gives the spares' share of the level's cells with and without the holding ties, and the median, 99th percentile and largest distance from a logic cell to the centre of the nearest cluster. The same script writes the hand-off lists (``make handoff``), and after a metal-only change it lists each joined spare with its nets instead of failing (``--used``).
 
-On the release's top the list runs with ``--used``: a spare that the metal-only change joined to other nets is listed with its connections and not taken as a fault, and the summary names it and gives the share of the level's cells that is left.
+``make check-spares`` runs the top's list with ``--used``: a spare that a metal-only change joined to other nets is listed with its connections and not taken as a fault, and the summary names it and gives the share of the level's cells that is left.
 
 ``make worst-paths`` and ``make mask-layers`` are no checks but reports for a change. The first names the three worst setup paths at the slow corner and the three worst hold paths at the fast corner of a top's build (``WORST_PATHS_TOP``), with every cell on each, from flat timing with the fill, and fails when a session finds no path or cannot read its inputs (seen with a missing SPEF and a missing SDC). The second compares two streams of the top layer by layer, the top cell's own shapes and its via cells by XOR and the cells below it by master and place, and lists the layers that differ (``MASK_BEFORE``, ``MASK_AFTER``).
 

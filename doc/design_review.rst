@@ -278,7 +278,7 @@ Six further cases were found later by reading the plan. The first five were sett
      - no fabric-side view of BIST
      - medium
      - A frame read while the BIST port holds the SRAMs returns nothing, and the fabric has no register that shows that BIST holds them.
-     - STATUS bit 5 ``bist_active``, the macros' BIST_EN through a two-stage fabric synchronizer, and revision 0x02, made on release 1.3's base layers by a metal-only change (plan, Release 1.4). An RTL change after the freeze, for this change request alone.
+     - STATUS bit 5 ``bist_active``, the macros' BIST_EN through a two-stage fabric synchronizer, and revision 0x02, made on release 1.3's base layers by a metal-only change (plan, Release 1.4). An RTL change after the freeze, for this change request alone. From release 1.5 the synchronizer is ordinary logic (row 53).
      - bist run (every STATUS read and probes at each BIST edge), planted fault ``tests/faults/bist_status_stuck.patch``; signoff of the change (eco_signoff1, eco_release1)
    * - 42
      - clean checkout not of one commit
@@ -308,7 +308,7 @@ Six further cases were found later by reading the plan. The first five were sett
      - skew margin of 5 ps
      - medium
      - The compute skew is 0.595 ns against 0.6 ns, and the plan did not say where it comes from or how to recover margin.
-     - The plan splits it into the tile's own 0.399 ns and the top's 0.196 ns and gives the balancing that the next full rebuild will use (plan, Timing budgets). No rebuild in this release.
+     - The plan splits it into the tile's own 0.399 ns and the top's 0.196 ns and gives the balancing for the next full rebuild (plan, Timing budgets), which release 1.5 builds (plan, Top clock trees). Release 1.4 had no rebuild.
      - check-skew (own_eco2), plan
    * - 47
      - metal-only stage gaps

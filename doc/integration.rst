@@ -393,7 +393,7 @@ The block contains all of its crossings between ``cclk`` and ``fclk``, and the c
    * - integration-done, overrun and BIST events
      - ``cclk`` to ``fclk``
      - toggle, two-stage synchronizer, edge detect
-   * - running, delivering
+   * - running, delivering, BIST status
      - ``cclk`` to ``fclk``
      - level, two stages, and for delivering two stages to rise and seven to fall
    * - reset copies
@@ -428,7 +428,7 @@ The hand-over protects the macro's rule that no operation takes place in the cyc
 Scan
 ----
 
-Every flop is a scan flop. The block has ten chains on its east edge, which hold every flop of the block but the spare flops (32 in the top, 38 in each tile) and, in release 1.4, the two stages of the BIST status synchronizer, which are two of the top's 32 spare flops. Scan neither loads nor observes those two, so a stuck-at fault on them, on the STATUS read select and on the read data's bit 5 multiplexer is found by a functional read of STATUS during BIST and not by scan. Chains 0 to 7 pass one chain of each of the three tiles of a sideband in series, from tile 0 to tile 2, and then 132 compute registers of the top each. Chain 8 holds the top's other compute registers and chain 9 its fabric registers. No chain crosses a domain, and none ends on a register that takes data from the other domain.
+Every flop is a scan flop. The block has ten chains on its east edge, which hold every flop of the block but the spare flops (32 in the top, 38 in each tile). In release 1.4 the two stages of the BIST status synchronizer were two of the top's spare flops and on no chain; from release 1.5 they are on a chain like every other synchronizer. Chains 0 to 7 pass one chain of each of the three tiles of a sideband in series, from tile 0 to tile 2, and then 132 compute registers of the top each. Chain 8 holds the top's other compute registers and chain 9 its fabric registers. No chain crosses a domain, and none ends on a register that takes data from the other domain.
 
 .. list-table::
    :header-rows: 1
@@ -487,12 +487,12 @@ Both levels carry spare cells for metal-only changes (Glenwood-CORR plan, Spare 
      - 361, 95 of them holding ties
      - each pair of lags, the dump port and both delay-line ports
 
-A metal-only change of the top, with ``make top-metal-eco``, keeps every cell, filler, pin and the top metals where the release has them, so the chip's base layers and the macro's size, pins and antenna values stay the same, while the abstract's obstructions follow the new wires. The ID register's bits 7:0 can be set to any revision in this way, one bit at a time. Release 1.4 uses six spares of the top (Release 1.4 above), which ``corr_top_spares.csv`` lists in its ``use`` column with their new connections.
+A metal-only change of the top, with ``make top-metal-eco``, keeps every cell, filler, pin and the top metals where the release has them, so the chip's base layers and the macro's size, pins and antenna values stay the same, while the abstract's obstructions follow the new wires. The ID register's bits 7:0 can be set to any revision in this way, one bit at a time. Release 1.4 used six spares of the top (Release 1.4 above), which its ``corr_top_spares.csv`` listed in a ``use`` column with their new connections. Release 1.5 is a full rebuild and uses none, and its list has no ``use`` column.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the release into ``build/handoff/``: in release 1.4 those of the metal-only change (``build/corr_top_eco``), which it makes from the base layers' final database (``build/corr_top``) with ``make top-metal-eco``. The base layers are built by ``make top-final``, which remakes every stage of the top whose scripts, constraints or inputs have changed in content, and their own views go to ``build/corr_top/handoff`` (``make top-handoff``). The top reads the tile's own views, which ``make tile-final tile-views`` builds, and without them it is built against a placeholder of the tile's size, so from a clean checkout the order is ``make tile-final tile-views`` and then ``make handoff``. The top's stages run at a fixed thread count (``TOP_THREADS``, 8), because placement, the clock tree and routing repeat exactly only at the count that they were made with.
+``make handoff`` writes the views of the top's build (``build/corr_top``, ``make top-handoff``) and the spare lists of both levels into ``build/handoff/``. The top is built by ``make top-final``, which remakes every stage of the top whose scripts, constraints or inputs have changed in content. A metal-only change (``make top-metal-eco``) writes its views into its own build's ``handoff/``, never into ``build/handoff/``. The top reads the tile's own views, which ``make tile-final tile-views`` builds, and without them it is built against a placeholder of the tile's size, so from a clean checkout the order is ``make tile-final tile-views`` and then ``make handoff``. The top's stages run at a fixed thread count (``TOP_THREADS``, 8), because placement, the clock tree and routing repeat exactly only at the count that they were made with.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +503,7 @@ Hand-off views
      - written by
    * - ``corr_top.gds``
      - the full layout, with the tile's, the SRAMs' and the standard cells' GDS merged in, and the metal and Activ fill of both levels
-     - ``flow/corr_top/stream.py`` from the final DEF, copied from ``build/corr_top_eco/final.gds``
+     - ``flow/corr_top/stream.py`` from the final DEF, copied from ``build/corr_top/final.gds``
    * - ``corr_top.lef``
      - abstract: outline, signal and supply pins, and the metal of each layer as drawn as obstructions, so that the chip's router reaches every pin
      - ``write_abstract_lef`` on the final database
@@ -518,7 +518,7 @@ Hand-off views
      - ``write_verilog``
    * - ``corr_top_slow_1p08V_125C.spef``, ``corr_top_fast_1p32V_m40C.spef``
      - the top's extracted parasitics, with the fill as grounded metal, scaled for the corner (capacitance x 1.12 slow, x 0.88 fast). The tiles' parasitics are ``build/corr_tile/final.spef``, also with their fill.
-     - the extraction of the metal-only change, with its new fill
+     - the finish stage's extraction of the top (``build/corr_top/final.spef``), with its fill
    * - ``corr_top_spares.csv``, ``corr_tile_spares.csv``
      - every spare cell and revision tie, with its cell, cluster and place
      - ``flow/spares_list.py`` from the final DEF of each level, which also checks that each spare is fixed, held by its ties and open at its outputs
@@ -526,9 +526,13 @@ Hand-off views
      - the func and shift modes' constraints as written by the timer, with port delays referred to the port registers' clock pins, each in a session of its own
      - ``write_sdc`` after the final parasitics are read
 
-The sources of both are ``constraints/corr_top_eco_func.sdc`` and ``constraints/corr_top_eco_shift.sdc``, which read ``constraints/corr_top_func.sdc`` and ``constraints/corr_top_shift.sdc`` (with their shared ``constraints/corr_top_common.sdc``) and add the exception of the BIST status synchronizer.
+The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr_top_shift.sdc``, with their shared ``constraints/corr_top_common.sdc``, which holds the exceptions of every crossing, the BIST status synchronizer's among them.
 
 Open items
 ----------
 
-The released layout is release 1.4: the tile of run tile_spares1 and release 1.3's top (run top_spares2) with the metal-only change of run top_eco5, with spare cells and metal fill in both levels. Every check of both sign-offs passes on it, density and the kit's extra rules included, and so does every target of the specification that the project's own checks measure: the compute skew across the hierarchy is 0.595 ns at the slow corner against 0.6 ns, and flat timing with the fill has +0.031 ns of setup slack at the slow corner and +0.047 ns of hold slack at the fast corner, the delay line between tiles included. The skew leaves 5 ps of margin against its limit. The sign-off's own timing reads the layout without fill, and its slack is larger (Metal fill above). The flow counts the fill as grounded metal, which overstates its capacitance somewhat.
+The last released layout is release 1.4, the design of commit 5a5e017: the tile of run tile_spares1 and release 1.3's top (run top_spares2) with the metal-only change of run top_eco5, with spare cells and metal fill in both levels. Every check of both sign-offs passed on it, density and the kit's extra rules included, and so did every target of the specification that the project's own checks measure: the compute skew across the hierarchy is 0.595 ns at the slow corner against 0.6 ns, and flat timing with the fill has +0.031 ns of setup slack at the slow corner and +0.047 ns of hold slack at the fast corner, the delay line between tiles included. The skew leaves 5 ps of margin against its limit.
+
+The views that ``make handoff`` writes at this commit are release 1.5's, from the full rebuild in ``build/corr_top``, which is not released. Its tile is signed off (runs tile_signoff12 and tile_release6). Its top's sign-off ran with ``--record`` (run top_signoff14, SIGNOFF PASS, 31 checks) and not with ``--release``, and two of the project's own checks failed on it (run own15): flat timing, with -0.018 ns of hold slack at the fast corner on the BIST inputs, and the top's utilization, 54.15% against 51 to 53% (run record corr_top_release15).
+
+The sign-off's own timing reads the layout without fill, and its slack is larger (Metal fill above). The flow counts the fill as grounded metal, which overstates its capacitance somewhat.

@@ -391,9 +391,9 @@ Crossings
    * - FIFO storage
      - cclk to fclk
      - 16 x 33 flops written on cclk, read on fclk qualified by the synchronized write pointer
-   * - BIST status (release 1.4)
+   * - BIST status (from release 1.4)
      - cclk to fclk
-     - level, two stages (``corr_sync``), built in the layout from the spare flops of the fabric synchronizers' cluster
+     - level, two stages (``corr_sync``)
    * - ``crst_n``, ``frst_n``
      - pin to its domain
      - asserted asynchronously, released by ``corr_rst_sync``
@@ -450,7 +450,7 @@ Modes and scan
      - ``scan_en`` = 1, ``scan_mode`` = 1
      - setup at the slow corner, hold at the slow and fast corners
 
-All flops are scan flops, and every flop is on a chain except the spare flops and, from release 1.4, the two stages of the BIST status synchronizer, which are made from spare flops (Release 1.4). A tile has four chains of about 900 flops on the tile scan ports, about 3,600 flops in all (160 in the delay line, 1,664 in the accumulators, 1,664 in the shift chain, and the input, dump and control registers). The top joins them into ten chains on the east edge.
+All flops are scan flops, and every flop is on a chain except the spare flops. A tile has four chains of about 900 flops on the tile scan ports, about 3,600 flops in all (160 in the delay line, 1,664 in the accumulators, 1,664 in the shift chain, and the input, dump and control registers). The top joins them into ten chains on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +753,7 @@ The compute skew across the hierarchy is budgeted at 0.6 ns. Release 1.3 has 0.5
      -
      - 4.227 to 4.314
 
-The top's tree balances each tile pin by the middle of its insertion against the mean arrival of the register groups, and the later trims look only at a tile's earliest and latest register. The six tile windows therefore start over 0.131 ns (4.174 to 4.305 ns), all after the top's earliest register. The pin transitions (0.134 to 0.240 ns) move the insertion by 0.052 ns, and the finish stage's trims before four tile pins are ``sg13g2_buf_2`` stages of about 0.12 ns where the pins needed 0.014 to 0.073 ns (``u_tile_usb2`` took two and ends 4 ps before the latest sink). The next full rebuild will change the following to bring the skew towards the tile's own 0.399 ns, about 0.18 ns of margin:
+The top's tree balances each tile pin by the middle of its insertion against the mean arrival of the register groups, and the later trims look only at a tile's earliest and latest register. The six tile windows therefore start over 0.131 ns (4.174 to 4.305 ns), all after the top's earliest register. The pin transitions (0.134 to 0.240 ns) move the insertion by 0.052 ns, and the finish stage's trims before four tile pins are ``sg13g2_buf_2`` stages of about 0.12 ns where the pins needed 0.014 to 0.073 ns (``u_tile_usb2`` took two and ends 4 ps before the latest sink). For the next full rebuild, release 1.5, the plan set out the following to bring the skew towards the tile's own 0.399 ns, about 0.18 ns of margin; the rules that release 1.5 builds are those of Tile clock tree and Top clock trees:
 
 - Each tile pin is balanced to one window start ``s`` less the table's earliest insertion at that pin's transition, with ``s`` between 4.005 and 4.109 ns on release 1.3, in place of the mean insertion.
 - The transition at every tile pin is held to 0.15 ns within 0.02 ns at the slow corner, which keeps the insertion differences within 0.02 ns.
@@ -926,11 +926,11 @@ A cluster is 19 cells with its holding ties. The spares are made by ``flow/spare
      - 2 at the west end, 6 along the strip, 8 at the east end
      - each feeder; the engine and SRAM port of each lane; the timer, the readout engine, the BIST port, the FIFO, the configuration handshake, the AHB-Lite slave, the stream read path (the slave's stream index and the FIFO's read side) and the fabric synchronizers
 
-The spares are 1.52% of the tile's 23,795 cells and 1.41% of the top's 22,051 own cells with their holding ties, and 1.12% and 1.05% without them, over a target of 1%: one cluster per two lags, so that a change inside the array finds a cluster within about two lags, and one per unit at the top. Every logic cell of the tile lies within 267 um of a cluster's centre (99% within 237 um), and every logic cell of the top within 518 um (99% within 326 um), on the released layouts (runs tile_spares1 and top_spares2, ``make check-spares``).
+The spares are 1.52% of the tile's 23,795 cells and 1.41% of the top's 22,051 own cells with their holding ties, and 1.12% and 1.05% without them, over a target of 1%: one cluster per two lags, so that a change inside the array finds a cluster within about two lags, and one per unit at the top. Every logic cell of the tile lies within 267 um of a cluster's centre (99% within 237 um), and every logic cell of the top within 518 um (99% within 326 um), on release 1.3's layouts (runs tile_spares1 and top_spares2, ``make check-spares``).
 
-The east end's clusters carry release 1.4, which adds a two-stage synchronizer of one compute-domain level into the fabric domain and one STATUS bit, and raises the revision (Release 1.4, below). It uses the two flops of the fabric synchronizers' cluster, five gates of the AHB-Lite slave's cluster and two revision ties, and leaves the other 14 flops and 75 gates of the east end for later changes.
+In release 1.4 the east end's clusters carried its metal-only change, which added a two-stage synchronizer of one compute-domain level into the fabric domain and one STATUS bit, and raised the revision (Release 1.4, below). It used the two flops of the fabric synchronizers' cluster, five gates of the AHB-Lite slave's cluster and two revision ties, and left the other 14 flops and 75 gates of the east end for later changes. Release 1.5 is a full rebuild and uses no spare.
 
-The ID register's revision field (bits 7:0, 0x01) comes from ``corr_revision``, which gives each bit a tie cell of its own (``u_ahb.u_revision.g_bit[i]``). The floorplan stage keeps these ties through the tie repair, and the placement stage puts a spare tie of the other value (``spare_revision_tiehi_i`` or ``spare_revision_tielo_i``) on the free site nearest to each, within 10 um, so that moving one bit's load pin from one tie to the other changes that bit in metal alone.
+The ID register's revision field (bits 7:0, 0x03) comes from ``corr_revision``, which gives each bit a tie cell of its own (``u_ahb.u_revision.g_bit[i]``). The floorplan stage keeps these ties through the tie repair, and the placement stage puts a spare tie of the other value (``spare_revision_tiehi_i`` or ``spare_revision_tielo_i``) on the free site nearest to each, within 10 um, so that moving one bit's load pin from one tie to the other changes that bit in metal alone.
 
 Metal-only changes
 ------------------
@@ -949,14 +949,14 @@ A metal-only change of the top rewires cells of a released layout, most often sp
      - default
      - meaning
    * - ``TOP_ECO_EDITS``
-     - ``flow/corr_top/eco/release_1_4.edits``
-     - the edit list
+     - ``revision_trial.edits`` in the eco's build
+     - the edit list. The default is a trial change that raises the revision from 0x03 to 0x04 by the spare ties, which ``runs/eco_trial/revision_edits.py`` writes from the start's DEF
    * - ``TOP_ECO_SDC_FUNC``, ``TOP_ECO_SDC_SHIFT``
-     - ``constraints/corr_top_eco_func.sdc``, ``constraints/corr_top_eco_shift.sdc``
-     - each mode's constraints after the change, which read the release's and add the exceptions of the cells that the change joins
+     - ``constraints/corr_top_func.sdc``, ``constraints/corr_top_shift.sdc``
+     - each mode's constraints after the change. A change that joins cells needing exceptions of their own names files that read the top's and add them
    * - ``TOP_ECO_BUILD``
      - ``build/corr_top_eco``
-     - the eco's build. It may not be the release's build or the folder of the start. The default build's hand-off views go to ``build/handoff``, another build's to its own ``handoff/``
+     - the eco's build. It may not be the top's build (``build/corr_top``) or the folder of the start. Its hand-off views go to its own ``handoff/``, never to ``build/handoff``
    * - ``TOP_ECO_START``
      - ``build/corr_top/final.odb``
      - the released database
@@ -984,21 +984,21 @@ The edit list holds one edit a line, and ``#`` starts a comment. Names may be wr
 
 The whole list is read before the database is loaded, and a list with a fault stops the stage before anything is changed, with every fault of the list in the message. A line that is not one of these edits is a fault, and ``add``, ``remove``, ``move`` and ``resize`` are refused, because they would change the base layers. Every instance, pin and net must exist, a new net's name must be free, and supply nets and pins are refused, since tie cells serve for constants. A connect needs an open pin, an output may join only a net that has no driver, and a net that the edits leave with loads and no driver is refused. A net left with its driver alone is removed, so that the driver's output is open as a spare's is. The spares, their holding ties and holding nets are dont_touch, which the database enforces on every connection, so the flag is lifted for the edits and set again after them.
 
-The revision field is raised by moving each changed bit's loads to the spare tie beside its tie, for example for bit 1:
+The revision field is raised by moving each changed bit's loads to the spare tie beside its tie, for example for bit 2, which the trial change raises from 0 to 1:
 
 .. code-block:: text
 
-   connect spare_revision_tiehi_1 L_HI new:revision_1_high
+   connect spare_revision_tiehi_2 L_HI new:revision_2_high
    disconnect LOAD PIN
-   connect LOAD PIN revision_1_high
+   connect LOAD PIN revision_2_high
 
-with one disconnect and connect for each load pin of ``u_ahb.u_revision.g_bit[1].g_low.u_tie``. That tie's output is then open, and it serves as the spare of the other value.
+with one disconnect and connect for each load pin of ``u_ahb.u_revision.g_bit[2].g_low.u_tie``. That tie's output is then open, and it serves as the spare of the other value.
 
 The nets that the edits touch lose their wires inside an incremental global route, and the detailed router routes them again (20 iterations at most), with the retry of the closing notes for pins left without access (DRT-1231). Antennas are checked after the detailed route and repaired with jumpers alone, since diodes are cells, with two repairs at most. They are not repaired on the global route, because ``repair_antennas`` there left wires of its own on the two nets of a pin swap, which the global router had kept on their guides, and the detailed router took those nets for routed and left them open. The stage stops on a remaining antenna, a DRC marker, an unrouted net or any cell that was added, removed, moved or resized. After the extraction it times the change in four sessions of one corner and mode each, setup at the slow corner and hold at the fast corner in both modes, with the tiles' timing views and the change's constraints, and it stops on a negative slack, so that a bad edit shows before the sign-off (``reports/metal_eco_MODE_CORNER.rpt``, with the three worst paths of each). The metal fill of the start is taken off before the route and made again by ``flow/fill.py`` around the new wires, and the extraction, in a session of its own, sees it as grounded wires as in the finish stage. The Activ and GatPoly fill is that of the start, copied unchanged.
 
-The eco build holds ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` (with the fill), ``final_activ.gds``, ``final.gds`` and ``synth/1_synth.v``, and its hand-off views go to ``build/handoff`` for the release's build and to ``handoff/`` for any other. ``reports/metal_eco.rpt`` lists the edits applied, the nets rerouted and removed, the nets whose wiring changed without being edited, the antenna nets and DRC markers, the cells added, removed, moved and resized (all 0), the worst slack of each timing session, the fill pieces of each layer that were kept, removed and added, and the time of each step. The target also synthesizes the current RTL into ``synth/1_synth.v`` of the eco build, for the equivalence check. The router may also move wires of neighbouring nets, which the report counts.
+The eco build holds ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` (with the fill), ``final_activ.gds``, ``final.gds`` and ``synth/1_synth.v``, and its hand-off views go to its ``handoff/``. ``reports/metal_eco.rpt`` lists the edits applied, the nets rerouted and removed, the nets whose wiring changed without being edited, the antenna nets and DRC markers, the cells added, removed, moved and resized (all 0), the worst slack of each timing session, the fill pieces of each layer that were kept, removed and added, and the time of each step. The target also synthesizes the current RTL into ``synth/1_synth.v`` of the eco build, for the equivalence check. The router may also move wires of neighbouring nets, which the report counts.
 
-The eco build is signed off by ``signoff/corr_top_eco.toml``, which holds the checks of ``signoff/corr_top.toml`` and reads the eco build's files (``-D eco=DIR``, ``-D start=FILE`` and, after a functional change, ``-D synth=FILE`` with the netlist of the changed RTL for the equivalence check). It repeats the checks of ``signoff/corr_top.toml`` instead of including it, because an included file's values can't be set again, and that file's ``[files]`` name the release's build. Its ``[frozen]`` section compares the eco with the released database, and its modes read the change's constraints.
+The eco build is signed off by ``signoff/corr_top_eco.toml``, which holds the checks of ``signoff/corr_top.toml`` and reads the eco build's files (``-D eco=DIR``, ``-D start=FILE`` and, after a functional change, ``-D synth=FILE`` with the netlist of the changed RTL for the equivalence check). It repeats the checks of ``signoff/corr_top.toml`` instead of including it, because an included file's values can't be set again, and that file's ``[files]`` name the top's build. Its ``[frozen]`` section compares the eco with the released database. Its modes read the top's own constraints (``constraints/corr_top_func.sdc`` and ``constraints/corr_top_shift.sdc``), so a change with exceptions of its own names its constraint files there as well as in ``TOP_ECO_SDC_FUNC`` and ``TOP_ECO_SDC_SHIFT``.
 
 .. list-table::
    :header-rows: 1
@@ -1035,11 +1035,11 @@ A gate of its own for the upper bits of each pair of sums was tried and dropped.
 Release 1.4
 -----------
 
-Release 1.4 adds STATUS bit 5 ``bist_active`` and raises the revision to 0x02 (Glenwood-CORR interface, Registers) by a metal-only change of release 1.3's top, whose base layers it keeps. The tile is that of release 1.3.
+Release 1.4 added STATUS bit 5 ``bist_active`` and raised the revision to 0x02 (Glenwood-CORR interface, Registers) by a metal-only change of release 1.3's top, whose base layers it kept. The tile is that of release 1.3.
 
-In the RTL, ``u_bist_active_sync`` (``corr_sync``, two stages on ``fclk``, reset by the fabric's synchronized reset) takes the macros' BIST_EN from its register ``u_bist.en_delay[2]`` into the fabric domain, and the slave reads it into STATUS bit 5. The RTL holds release 1.4, and the define ``CORR_RELEASE_1_3`` gives release 1.3's function: without the synchronizer, the slave's ``bist_active`` port and the bit, and with revision 0x01. The top's synthesis settings set it (``base_defines``), so the base layers are synthesized from release 1.3's text, and their netlist, and with it every later stage of the flow, equals release 1.3's byte for byte. A top parameter was tried first, but an unused input port on the slave changed the order of Yosys's passes and gave another netlist of the same function (13,695 cells against 13,763). The change is proved against a synthesis of the RTL without the define (``SYNTH_CURRENT``). ``signoff/corr_top_eco.toml`` signs off release 1.4. ``signoff/corr_top.toml`` stays the configuration of the base layers, whose full sign-off belongs to release 1.3's commit (6008f0d), since at a later commit its equivalence and RTL checks would hold release 1.3's layout to release 1.4's RTL; CI uses it only for the placed layout's early checks.
+In the RTL, ``u_bist_active_sync`` (``corr_sync``, two stages on ``fclk``, reset by the fabric's synchronized reset) took the macros' BIST_EN from its register ``u_bist.en_delay[2]`` into the fabric domain, and the slave read it into STATUS bit 5. At release 1.4's commit (5a5e017) the RTL held release 1.4, and the define ``CORR_RELEASE_1_3`` gave release 1.3's function: without the synchronizer, the slave's ``bist_active`` port and the bit, and with revision 0x01. The top's synthesis settings set it (``base_defines``), so the base layers were synthesized from release 1.3's text, and their netlist, and with it every later stage of the flow, equalled release 1.3's byte for byte. A top parameter was tried first, but an unused input port on the slave changed the order of Yosys's passes and gave another netlist of the same function (13,695 cells against 13,763). The change was proved against a synthesis of the RTL without the define (``SYNTH_CURRENT``). At that commit ``signoff/corr_top_eco.toml`` signed off release 1.4, and ``signoff/corr_top.toml`` was the configuration of the base layers, whose full sign-off belongs to release 1.3's commit (6008f0d), since at a later commit its equivalence and RTL checks would hold release 1.3's layout to release 1.4's RTL; CI used it only for the placed layout's early checks.
 
-The edit list (``flow/corr_top/eco/release_1_4.edits``) uses six spare cells:
+The edit list (``flow/corr_top/eco/release_1_4.edits`` at 5a5e017) used six spare cells:
 
 .. list-table::
    :header-rows: 1
@@ -1064,6 +1064,8 @@ The edit list (``flow/corr_top/eco/release_1_4.edits``) uses six spare cells:
      - ``spare_revision_tielo_0``, ``spare_revision_tiehi_1``
      - the loads of each changed bit, as above
 
-The fabric synchronizers' cluster lies 180 um east of the source register and 440 um west of the slave, so the first stage's input crosses 180 um of the strip within its 7.5 ns bound, and the synchronized level reaches the slave's cluster at fclk. The two select nets were found by simulating the released netlist on random words biased to the slave's addresses and comparing each net of the read data register's input cone with the RTL's terms, with scratch scripts that the project does not keep, and the sign-off's equivalence check proves the result. The first list took the Q of ``u_ahb.ready_q$_DFF_PN1_`` as ready_q, but synthesis made that set flop a reset flop that holds ready_q inverted, and the sign-off's equivalence check failed ``u_ahb.HRDATA[5]``. The released list passes it.
+The fabric synchronizers' cluster lies 180 um east of the source register and 440 um west of the slave, so the first stage's input crosses 180 um of the strip within its 7.5 ns bound, and the synchronized level reaches the slave's cluster at fclk. The two select nets were found by simulating the released netlist on random words biased to the slave's addresses and comparing each net of the read data register's input cone with the RTL's terms, with scratch scripts that the project does not keep, and the sign-off's equivalence check proves the result. The first list took the Q of ``u_ahb.ready_q$_DFF_PN1_`` as ready_q, but synthesis made that set flop a reset flop that holds ready_q inverted, and the sign-off's equivalence check failed ``u_ahb.HRDATA[5]``. The released list passed it.
 
-``constraints/corr_top_eco_func.sdc`` and ``constraints/corr_top_eco_shift.sdc`` read each mode's constraints and bound the new crossing as the others, ``set_max_delay 7.5 -ignore_clock_latency`` and ``set_false_path -hold`` to ``spare_fabric_sync_dfr_0/D``. The two flops are out of the scan chains, because a spare flop's scan enable and scan input stay on its holding ties. With them, 32 flops of the top are outside the chains: the two synchronizer stages, which scan neither loads nor observes, and the other 30 spare flops, which hold no function. The chains keep their 4,119 flops, and each tile's 38 spare flops are outside its chains as before.
+``constraints/corr_top_eco_func.sdc`` and ``constraints/corr_top_eco_shift.sdc`` (at 5a5e017) read each mode's constraints and bounded the new crossing as the others, ``set_max_delay 7.5 -ignore_clock_latency`` and ``set_false_path -hold`` to ``spare_fabric_sync_dfr_0/D``. The two flops were out of the scan chains, because a spare flop's scan enable and scan input stay on its holding ties. With them, 32 flops of the top were outside the chains: the two synchronizer stages, which scan neither loaded nor observed, and the other 30 spare flops, which hold no function. The chains kept their 4,119 flops, and each tile's 38 spare flops were outside its chains as before.
+
+The edit list and both constraint files are kept in ``runs/eco_release14/``, outside the build and CI, and run at commit 5a5e017.

@@ -434,4 +434,4 @@ All twelve runs take 407,327 ``cclk`` cycles together. An integration lasts at l
 
 The header that follows a frame carrying ``overrun`` is not checked for a cleared flag. Cross products and USB switched on between integrations are checked in the new frame only (overrun), since the old frame is lost there. The idle run checks zero sums in one SRAM half. No frame is read between the two resets of reset_both. IRQ_STATUS bits that are set are cleared by writing 1 in reset_compute (done) and bist (done and ``bist``), while ahb_errors writes 1 with nothing set.
 
-The bench runs on the RTL and, in the sign-off's gate simulation, on the final netlists, always in functional mode. Scan is checked apart, by shifting through every chain of the final netlists (``make scan-tile scan-top``). The chains hold every flop but the spare flops: 38 in each tile and 32 in the top, of which release 1.4 uses two as the stages of the BIST status synchronizer. Those two, and the NAND2 and MUX2 of the STATUS read path, are therefore reached by no scan pattern. The bist run's STATUS reads during BIST observe them functionally.
+The bench runs on the RTL and, in the sign-off's gate simulation, on the final netlists, always in functional mode. Scan is checked apart, by shifting through every chain of the final netlists (``make scan-tile scan-top``). The chains hold every flop but the spare flops, 38 in each tile and 32 in the top, which hold no function; the BIST status synchronizer is on a chain like every other synchronizer. In release 1.4 that synchronizer's two stages were spare flops outside the chains, and the bist run's STATUS reads during BIST observed them and the spare NAND2 and MUX2 of the STATUS read path functionally (Glenwood-CORR plan, Release 1.4).
