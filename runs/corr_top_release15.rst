@@ -267,9 +267,26 @@ With that, the stage's route left one antenna net, ``net7813`` (the tile inputs 
 
 The finish stage then ran to its end on run top_rebuild12: one hold buffer added, and the final database at the flow's parasitics with fill gives setup +0.144 ns and hold +0.160 ns at the slow corner, hold +0.051 ns at the fast corner, and shift setup +2.227 ns (``build/corr_top/reports/final_*.metrics``).
 
-``signoff run signoff/corr_top.toml --record -j 4`` on that database (run top_signoff14, 33 min 54 s) ended ``SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, record``. Its figures went to the record: setup +0.235 ns and hold +0.049 ns (its own extraction, without fill), 223.63 mW, 469,006 um2 of cells on a die of 6,002,280 um2, 15,482 synthesized cells. Its drc check took 1,462 s and its mutants check 1,974 s; the mutants left survivors 7 and 102 and 112 (``runs/excerpts/corr_top_signoff_release15.txt``).
+``signoff run signoff/corr_top.toml --record -j 4`` on that database (run top_signoff14, 33 min 54 s) ended ``SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, record``. Its figures went to the record: setup +0.235 ns and hold +0.049 ns (its own extraction, without fill), 223.63 mW, 469,006 um2 of cells on a die of 6,002,280 um2, 15,482 synthesized cells. Its drc check took 1,462 s and its mutants check 1,974 s; the mutants left survivors 7 and 102 and 112.
 
-``make own-checks`` on the same database (run own15): skew 0.339 ns slow and 0.275 ns fast, TopMetal2 spacing, spares, pin order, power (378.38 mW sustained, idle 6.08%, partial 31.40%), scan chains of both levels and the hand-off views passed. Two failed. Flat timing gave hold -0.018 ns at the fast corner in both modes (TNS -0.079 ns), on the BIST inputs ``bist_bm[*]`` to ``u_bist.mem_bm[*]``; the flow's timing of the same database gives +0.051 ns there. The ports' budgets count from the register nearest the mean clock arrival, and the flat session counts the tiles' 21,054 registers, which at the fast corner are clocked up to 0.27 ns before the top's, while the flow and the sign-off see the tiles as blocks and count the top's registers alone; so the flat session's budget starts earlier. Utilization at the top was 54.15% against 51 to 53%: 469,006 um2 of cells, 594 of them antenna diodes, on 866,062 um2 outside the macros and halos. ``make worst-paths`` wrote the six worst paths (``runs/excerpts/corr_top_worst_paths_release15.txt``).
+``make own-checks`` on the same database (run own15): skew 0.339 ns slow and 0.275 ns fast, TopMetal2 spacing, spares, pin order, power (378.38 mW sustained, idle 6.08%, partial 31.40%), scan chains of both levels and the hand-off views passed. Two failed. Flat timing gave hold -0.018 ns at the fast corner in both modes (TNS -0.079 ns), on the BIST inputs ``bist_bm[*]`` to ``u_bist.mem_bm[*]``; the flow's timing of the same database gives +0.051 ns there. The ports' budgets count from the register nearest the mean clock arrival, and the flat session counts the tiles' 21,054 registers, which at the fast corner are clocked up to 0.27 ns before the top's, while the flow and the sign-off see the tiles as blocks and count the top's registers alone; so the flat session's budget starts earlier. Utilization at the top was 54.15% against 51 to 53%: 469,006 um2 of cells, 594 of them antenna diodes, on 866,062 um2 outside the macros and halos.
+
+The flat session's reference register for the budgets of ``cclk`` was ``u_tile_lsb2/g_lag[0].u_lag.yy_out[5]$_DFF_PN0_/CLK``, a tile register, and the external delay of ``bist_bm[26]`` started at 1.748 ns at the fast corner; the path's capture clock reached ``u_bist.mem_bm[26]$_DFF_PN0_/CLK`` at 2.117 ns (``report_checks -format full_clock_expanded`` in a flat session of the check's set-up). The sign-off and the flow see each tile as a block, whose registers the sign-off's helper does not count, so their reference is a top register nearer the top's own mean. The finish stage's hold repair now holds the inputs of ``cclk`` that have a hold budget (``smp_*``, ``tstb_*``, the BIST inputs and ``scan_in[8:0]``) to 0.1 ns more, and puts the constraints' figure back after the repair (commit f091fd4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run of the finish stage
+     - result
+   * - margin on the BIST, sample and strobe inputs (run top_finish16)
+     - 24 hold buffers; legalization moved them by up to 108 um, and four BIST input nets (``bist_sel[1]``, ``bist_bm[7]``, ``bist_bm[13]``, ``bist_bm[10]``) were left over their antenna ratio on Metal3 (up to 1,026 against 200), since a port's net has no diode; the stage stopped on its antenna check
+   * - the same, with up to three diode passes after the hold buffers' route (run top_finish17)
+     - ended; 4 diodes in pass 1, 2 in pass 2 for an SRAM BIST net, no antenna net left; flat timing hold -0.005 ns at the fast corner, on ``scan_in[8]`` to ``u_bist.mem_pick[5]`` (scan data pin), an input left out of the margin
+   * - the margin on ``scan_in[8:0]`` too (run top_finish18, commit f091fd4)
+     - 25 hold buffers, 4 diodes in one pass; flow timing with fill: setup +0.145 ns slow, hold +0.160 ns slow and +0.051 ns fast, shift setup +2.226 ns; flat timing hold +0.031 ns at the fast corner and setup +0.048 ns at the slow corner (``make check-flat``)
+
+``signoff run signoff/corr_top.toml --record -j 4`` on top_finish18's database (run top_signoff15, 42 min 0 s, beside a clean-checkout build) ended ``SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, record``: setup +0.237 ns slow, +2.734 ns typical, +3.142 ns fast; hold +0.153 ns slow, +0.099 ns typical, +0.049 ns fast; shift setup +2.303 ns; recovery +0.845 ns; IR drop 0.40%; clock slew 135.7 ps; cclk port skew 0.148 ns; 223.63 mW; 469,420 um2 of cells; mutants 29 of 30 and 18 of 20 with survivors 7, 102 and 112 (Glenwood-CORR verification, Mutants out of reach); coverage 99.34% of lines and 99.61% of branches (``runs/excerpts/corr_top_signoff_release15.txt``). Its record replaced top_signoff14's in runs/signoff.csv. ``make own-checks`` (run own18) then passed every check but the top's utilization, 54.20% against 51 to 53% (``runs/excerpts/corr_top_own_checks_release15.txt``), and ``make worst-paths`` wrote the six worst paths (``runs/excerpts/corr_top_worst_paths_release15.txt``).
 
 Not run
 -------

@@ -129,3 +129,12 @@ tile_release6,corr_tile,release,0.437,0.000,0.033,0,0,401430,,,19efca7,"signoff 
 fn_top15,corr_top,function,,,,,,,,,1142a85,"signoff run --only lock,design,bench,coverage,mutants with the regression bench: PASS; bench 16 of 16 (runs 44 s); coverage 99.34% lines, 99.61% branches; mutants 29/30 and 18/20 (design bench alone 96.7% and 80%)",,,,
 top_rebuild12,corr_top,eco,0.143,0.000,0.051,,,,,,30897f7,"the mended RTL's top on tile_rebuild2: eco rounds 0 to 4 setup -0.460/-0.418/-0.534/-0.535/+0.143 ns slow, hold fast -0.049 to +0.051 ns, eco skew 0.568 to 0.379 ns; round 1's session inherited ECO_ANTENNA and looped until stopped, fixed in 30897f7 and resumed by hand from the saved round 1; one SRAM BIST address pin 6.6 ps over its slew limit behind a hold delay cell; the finish stage's slew buffer failed DRT-0206 twice (at the driver, and halfway in a trial), no final database",0.379,,,
 clean_make9,corr_top,route,,,,,,,,,30897f7,"make signoff from a clean clone of e28c446: tile flow, views and sign-off in 44 min 11 s, the sign-off failing on the record alone (e28c446 held release 1.4's tile record); moved to 2730405 and 30897f7, which change no tile stage input: tile sign-off SIGNOFF PASS (29, record compared), tile final odb, DEF and netlist equal to tile_rebuild2; stopped in the top's route stage to give the cores to the release build",,,,
+top_finish15,corr_top,final,0.144,0.000,0.051,,0,469006,54.15,,22be4e5,"finish stage of top_rebuild12 at 22be4e5 after the DRT-0206 trials: route before any antenna repair, hold9343 moved to its loads, a diode at the pin of u_tile_usb0/cross_en; 1 hold buffer; flow timing with fill setup +0.144 ns slow, hold +0.160 ns slow and +0.051 ns fast, shift setup +2.227 ns",,,,
+top_signoff14,corr_top,signoff,0.235,0.000,0.049,0,0,469006,,,22be4e5,"signoff run --record on top_finish15: SIGNOFF PASS, 31 checks, 33 min 54 s; record written at 26e5330 and replaced by top_signoff15's",,,,
+own15,corr_top,checks,0.048,0.000,-0.018,,,469006,54.15,,22be4e5,"make own-checks on top_finish15: flat timing fails (hold -0.018 ns fast func and shift, TNS -0.079 ns, on bist_bm[*] to u_bist.mem_bm[*]; the flat reference register is a tile register), utilization fails at the top (54.15%); skew 0.339 ns slow, 0.275 ns fast; the others pass",0.339,,,
+clean_make10,corr_top,signoff,,,,,,,,,4b0330c,"make signoff from a clean clone of 4b0330c, moved to 22be4e5 before the top's finish stage: tile SIGNOFF PASS (29, record compared); stopped by the end of its session in the top's sign-off, which compared a record that 22be4e5 did not yet hold",,,,
+top_finish16,corr_top,final,,,,,,,,,26e5330,"a trial of the edits that f091fd4 commits, on 26e5330: finish stage of top_rebuild12 with 0.1 ns more hold on the BIST, sample and strobe inputs: 24 hold buffers, moved by up to 108 um in legalization; four BIST input nets over their antenna ratio on Metal3 (up to 1,026 against 200), stage stopped on its antenna check",,,,
+top_finish17,corr_top,final,,,,,0,,,,26e5330,"a trial on 26e5330, the same with up to three diode passes after the hold buffers' route: 4 diodes, then 2; no antenna net; flat timing hold -0.005 ns fast on scan_in[8] to u_bist.mem_pick[5], an input without the margin",,,,
+top_finish18,corr_top,final,0.145,0.000,0.051,,0,469420,54.20,,f091fd4,"finish stage of top_rebuild12 at f091fd4, the margin on scan_in[8:0] too: 25 hold buffers, 4 diodes in one pass; flow timing with fill setup +0.145 ns slow, hold +0.160 ns slow and +0.051 ns fast, shift setup +2.226 ns; make check-flat: setup +0.048 ns slow, hold +0.031 ns fast",,,,
+own18,corr_top,checks,0.048,0.000,0.031,,,469420,54.20,,f091fd4,"make own-checks on top_finish18: flat timing, skew, TopMetal2, spares, pin order, power ratios, scan of both levels and hand-off views pass; utilization fails at the top (54.20% against 51 to 53%; tile 57.58%); power 378.38 mW sustained, idle 6.08%, partial 31.40%; scan 4 tile chains of 877 to 878, 10 top chains of 2,769 to 2,773 and 252; spares tile 361 in 19 clusters, top 312 in 16",0.339,,,
+top_signoff15,corr_top,signoff,0.237,0.000,0.049,0,0,469420,,,f091fd4,"signoff run --record on top_finish18: SIGNOFF PASS, 31 checks, 42 min 0 s; setup +0.237/+2.734/+3.142 ns slow/typ/fast, hold +0.153/+0.099/+0.049 ns, shift setup +2.303 ns; IR 0.40%; clock slew 135.7 ps; cclk port skew 0.148 ns; mutants 29/30 and 18/20 (survivors 7, 102, 112); coverage 99.34% and 99.61%",,,,
