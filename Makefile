@@ -74,7 +74,10 @@ ci-flow: xcheck tile-check
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/corr_tile.toml -j $(THREADS) --out build/signoff/corr_tile
 
-signoff-top: signoff-tile top-final
+# the top's rules read the tile's views by a wildcard when make starts, so the top is made by a make of its own
+# after the tile's views exist; made in the same make as the tile, it would be built on the tile's placeholder
+signoff-top: signoff-tile
+	$(MAKE) top-final
 	$(MAKE) handoff
 	$(SIGNOFF) run signoff/corr_top.toml -j $(THREADS) --out build/signoff/corr_top
 
