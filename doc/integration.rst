@@ -3,6 +3,30 @@ Glenwood-CORR integration
 
 ``corr_top`` is a hard macro in IHP SG13G2 that holds the whole correlator: six hardened ``corr_tile`` blocks, six two-port SRAMs and the top's own logic. It is placed by chip integration as one block with signal pins on its west and east edges and its supply on TopMetal2. It runs on two asynchronous clocks, ``cclk`` (133.3 MHz, from the sampler) and ``fclk`` (50 MHz, from the fabric), and has scan and BIST ports for test. Behaviour at the ports and registers is given in the Glenwood-CORR interface, and the floorplan, clocking and budgets are derived in the Glenwood-CORR plan. Both are referred to here by section.
 
+Release 1.5
+-----------
+
+Release 1.5 is a full rebuild of both levels, with every mask new, and reads revision 0x03 in the ID register (ID 0x434F5203). It keeps release 1.4's function and ports, STATUS bit 5 ``bist_active`` included, and mends three faults at the ports (Glenwood-CORR interface, Readout and overrun, and Registers):
+
+- an integration stopped by a restart with run = 0 leaves its half of the SRAMs to the next integration, so a frame in delivery is no longer abandoned after such a stop;
+- a STREAM read issued in the cycle after a read of IRQ_STATUS that returns done = 1 waits for the frame's header, where release 1.4 answered ERROR;
+- a configuration write that meets a fabric reset is taken by the compute side whole, as written or as the reset configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from release 1.4
+   * - outline
+     - 2,310.24 x 2,598.12 um (6,002,280 um2), 11.34 um less high than release 1.4's 2,609.46 um, with the same width, ring and edge band
+   * - pins
+     - the same 284 signal pins on the same edges and in the same order along each edge (``make check-pin-order``), at new positions; the supply pins on TopMetal2 as before
+   * - masks, LEF, Liberty, netlist, SPEF, SDC
+     - all new, written from this layout; the Liberty models' arcs were not compared with release 1.4's
+
+The chip must read the new LEF, Liberty models and GDS, and place the block in its new outline.
+
 Release 1.4
 -----------
 
@@ -37,9 +61,9 @@ The block is a rectangle with its origin at the lower left corner. The views des
    * - item
      - value
    * - die (LEF ``SIZE``)
-     - 2,310.24 x 2,609.46 um (6,028,479 um2)
+     - 2,310.24 x 2,598.12 um (6,002,280 um2)
    * - core
-     - (20.16, 22.68) to (2,290.08, 2,589.30) um
+     - (20.16, 22.68) to (2,290.08, 2,577.96) um
    * - edge band outside the core
      - 20.16 um west, east and north, 22.68 um south
    * - cell site and row height
@@ -62,18 +86,18 @@ The core holds, from south to north, the three USB tiles (MX), the USB SRAM row 
      - 1,146.23
    * - engine strip
      - 1,146.23
-     - 1,465.75
+     - 1,454.41
    * - LSB SRAM row
-     - 1,465.75
-     - 1,602.72
+     - 1,454.41
+     - 1,591.38
    * - LSB tiles
-     - 1,614.06
-     - 2,589.30
+     - 1,602.72
+     - 2,577.96
 
 Pins
 ~~~~
 
-Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.50 to 1,446.48 um on the west edge and 1,150.38 to 1,461.60 um on the east edge (the hand-off LEFs of runs top_rebuild8 and top_rebuild10, whose pins are the same).
+Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.08 to 1,435.56 um on the west edge and 1,150.38 to 1,450.26 um on the east edge (the hand-off LEF of run top_rebuild12).
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +188,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal. The SRAMs
    * - item
      - value
    * - TopMetal2 straps (pins)
-     - horizontal, 4.0 um wide, ``VSS`` and ``VDD`` alternating 25.2 um apart, 50.4 um pitch for each net, across the whole width from 6.16 um inside the west edge to 6.16 um inside the east edge
+     - horizontal, 4.0 um wide, ``VSS`` and ``VDD`` alternating 25.2 um apart, 50.4 um pitch for each net, from 6.16 um inside the west edge to 6.16 um inside the east edge, over the tile rows in pieces (below)
    * - lowest straps and count
-     - the lowest straps are ``VSS`` at 29.28 um and ``VDD`` at 54.48 um, 51 of each, and with the two sides of the ring each net has 53 pin shapes
+     - the lowest straps are ``VSS`` at 29.28 um and ``VDD`` at 54.48 um, 51 of each, and with the two sides of the ring each net has 53 pin lines. The straps over the SRAM rows and the strip (12 of each net) and the ``VDD`` sides of the ring run the whole width; the other lines are pins only in pieces in the edge bands and in the channels between the tiles, so the LEF gives 170 rectangles for ``VDD`` and 176 for ``VSS`` (hand-off LEF of run top_rebuild12)
    * - ring
      - 4.0 um wide, 2.0 um apart, 4.0 um outside the core, ``VDD`` outside and ``VSS`` inside. Its north and south sides are TopMetal2 and are pins, its west and east sides are TopMetal1.
    * - TopMetal1 columns (not pins)
@@ -191,15 +215,15 @@ The specification limits the static drop to 3% of the supply on each rail. Becau
      - source
    * - ``corr_tile``
      - 1.5%
-     - 0.065% (0.78 mV)
-     - sign-off of the tile, run tile_signoff8
+     - 0.063% (0.76 mV) on VDD, 0.049% on VSS
+     - sign-off of the tile, run tile_signoff12
    * - ``corr_top``
      - 1.5%
-     - 0.43% (5.12 mV) on VSS, 0.27% on VDD
-     - sign-off of the top on the final layout, run top_signoff12
+     - 0.40% (4.83 mV) on VSS, 0.25% (3.01 mV) on VDD
+     - sign-off of the top on the final layout, run top_signoff15
    * - left to the chip
      -
-     - 2.51%
+     - 2.53%
      - 3% less the two measured drops
 
 The top's TopMetal2 straps stop at the tiles, whose TopMetal2 is their own fill, so each tile is fed along its TopMetal1 columns from the straps beside it, and the worst drop lies in the middle tiles (0.058% in release 1.1, with straps over the tiles).
@@ -209,7 +233,7 @@ The drop in the chip's grid up to the block's pins is outside the block's figure
 Power figures
 ~~~~~~~~~~~~~
 
-The figures are the standard-cell power of the whole block (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and the flow's parasitics with the fill of run top_spares2, with activity from the testbench's sustained, idle and partial runs (``make check-power``). The SRAM macros' own power is not included.
+The figures are the standard-cell power of the whole block of release 1.5 (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and the flow's parasitics with the fill of runs tile_rebuild2 and top_finish18, with activity from the testbench's sustained, idle and partial runs (``make check-power``, run own18). The SRAM macros' own power is not included. Release 1.4 gave 388.06 mW at full load (run own_eco2).
 
 .. list-table::
    :header-rows: 1
@@ -221,16 +245,18 @@ The figures are the standard-cell power of the whole block (top and six tiles) a
      - of full load (limit)
    * - full load
      - sustained
-     - 388.1 mW
+     - 378.4 mW
      - 100%
    * - idle (all samples blanked, ``cclk`` running)
      - idle
-     - 22.8 mW
-     - 5.88% (15%)
+     - 23.0 mW
+     - 6.08% (15%)
    * - partial load (one sideband, autocorrelations only)
      - partial
-     - 121.7 mW
-     - 31.37% (40%)
+     - 118.8 mW
+     - 31.40% (40%)
+
+The top's sign-off reports 223.6 mW for the sustained run at the typical corner (run top_signoff15). That figure is of the sign-off's own method, which counts each tile with the 28.08 mW that the tile's own sign-off gives on the tile's bench (runs tile_signoff12 and tile_release6) and extracts the top without fill, and it is not the block's power given above. Release 1.5's change request asks 349.3 mW at full load, which the 378.4 mW above misses (Open items).
 
 Clocks
 ------
@@ -274,9 +300,9 @@ The two clocks are asynchronous in both modes and need no phase or frequency rel
    * - load on every output
      - 20 fF
    * - insertion delay of ``cclk`` to the mean arrival at its port registers
-     - 4.086 ns slow, 2.560 ns typical, 1.737 ns fast, the mean over its 173 port registers (sign-off of run top_signoff12, without fill)
+     - 4.591 ns slow, 2.878 ns typical, 1.957 ns fast, the mean over its 173 port registers, the farthest of them 0.148 ns from it at the slow corner (sign-off of run top_signoff15, without fill)
    * - insertion delay of ``fclk`` to the mean arrival at its port registers
-     - 0.721 ns slow, 0.447 ns typical, 0.295 ns fast, the mean over its 158 port registers (sign-off of run top_signoff12, without fill)
+     - 0.742 ns slow, 0.458 ns typical, 0.302 ns fast, the mean over its 158 port registers, the farthest of them 0.121 ns from it at the slow corner (sign-off of run top_signoff15, without fill)
 
 The chip's jitter on each clock must fit in the uncertainty. The Liberty views contain the insertion delay in every port arc, so the chip times its paths to and from the block against the clock at the block's clock pin. The chip's clock tree balances that pin, counted with the insertion delay above, against the registers that launch into the block and capture from it, and any skew that remains counts against the port budgets.
 
@@ -284,6 +310,8 @@ Port budgets
 ------------
 
 Every input on a clock is captured by a register at the port and every output leaves from a register. A budget is the external delay that the chip may take, counted from the mean clock arrival at the block's port registers. Minimum delays are 0 ns everywhere.
+
+The budgets count from the mean clock arrival over the block's own port registers, as the sign-off and the Liberty models see the block, with the tiles as blocks. A flat timing view that counts the tiles' registers as well takes its reference from a tile register, which at the fast corner is clocked earlier: on run top_rebuild12 at commit 22be4e5, flat timing gave -0.018 ns of hold slack on the ``bist_bm`` inputs where the flow gave +0.051 ns. The layout therefore repairs hold on the ``cclk`` inputs that have a hold budget (``smp_*``, ``tstb_*``, the BIST inputs and ``scan_in[8:0]``) with 0.1 ns more margin, and flat timing gives +0.031 ns of hold slack at the fast corner (the project's check ``make check-flat``, run own18).
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +456,7 @@ The hand-over protects the macro's rule that no operation takes place in the cyc
 Scan
 ----
 
-Every flop is a scan flop. The block has ten chains on its east edge, which hold every flop of the block but the spare flops (32 in the top, 38 in each tile). In release 1.4 the two stages of the BIST status synchronizer were two of the top's spare flops and on no chain; from release 1.5 they are on a chain like every other synchronizer. Chains 0 to 7 pass one chain of each of the three tiles of a sideband in series, from tile 0 to tile 2, and then 132 compute registers of the top each. Chain 8 holds the top's other compute registers and chain 9 its fabric registers. No chain crosses a domain, and none ends on a register that takes data from the other domain.
+Every flop is a scan flop. The block has ten chains on its east edge, which hold every flop of the block but the spare flops (32 in the top, 38 in each tile). In release 1.4 the two stages of the BIST status synchronizer were two of the top's spare flops and on no chain; from release 1.5 they are on a chain like every other synchronizer. Chains 0 to 7 pass one chain of each of the three tiles of a sideband in series, from tile 0 to tile 2, and then 139 compute registers of the top each. Chain 8 holds the top's other compute registers and chain 9 its fabric registers. No chain crosses a domain, and none ends on a register that takes data from the other domain.
 
 .. list-table::
    :header-rows: 1
@@ -440,35 +468,37 @@ Every flop is a scan flop. The block has ten chains on its east edge, which hold
      - flops
    * - 0 to 2
      - ``cclk``
-     - tile chain c of LSB tiles 0, 1 and 2, then 132 registers of the top
-     - 2,811
+     - tile chain c of LSB tiles 0, 1 and 2, then 139 registers of the top
+     - 2,770
    * - 3
      - ``cclk``
-     - tile chain 3 of LSB tiles 0, 1 and 2, then 132 registers of the top
-     - 2,814
+     - tile chain 3 of LSB tiles 0, 1 and 2, then 139 registers of the top
+     - 2,773
    * - 4 to 6
      - ``cclk``
-     - tile chain c - 4 of USB tiles 0, 1 and 2, then 132 registers of the top
-     - 2,811
+     - tile chain c - 4 of USB tiles 0, 1 and 2, then 139 registers of the top
+     - 2,770
    * - 7
      - ``cclk``
-     - tile chain 3 of USB tiles 0, 1 and 2, then 132 registers of the top
-     - 2,814
+     - tile chain 3 of USB tiles 0, 1 and 2, then 139 registers of the top
+     - 2,773
    * - 8
      - ``cclk``
      - the top's other compute registers
-     - 2,813
+     - 2,769
    * - 9
      - ``fclk``
      - the top's fabric registers
-     - 250
+     - 252
 
-A tile holds 3,573 scan flops in four chains of 893, 893, 893 and 894. For shift, ``scan_mode`` and ``scan_en`` are both held at 1 and both clocks run at 40 ns. ``scan_mode`` holds every reset inactive, the tiles' reset stage included, and opens every clock gate through its test enable. Only func and shift are timed modes, so a capture cycle (``scan_en`` low, ``scan_mode`` high) is not timed as a mode of its own. The project checks shift through every chain on the final netlists in simulation (``make scan-tile scan-top``) and delivers no test patterns.
+The chains of release 1.5 hold 4,133 scan flops of the top and the 3,509 of each tile (``make scan-tile scan-top``, run own18).
+
+A tile holds 3,509 scan flops in four chains of 877, 877, 877 and 878. For shift, ``scan_mode`` and ``scan_en`` are both held at 1 and both clocks run at 40 ns. ``scan_mode`` holds every reset inactive, the tiles' reset stage included, and opens every clock gate through its test enable. Only func and shift are timed modes, so a capture cycle (``scan_en`` low, ``scan_mode`` high) is not timed as a mode of its own. The project checks shift through every chain on the final netlists in simulation (``make scan-tile scan-top``; on release 1.5 every chain of both levels passes, run own18) and delivers no test patterns.
 
 Spare cells
 -----------
 
-Both levels carry spare cells for metal-only changes (Glenwood-CORR plan, Spare cells). ``make handoff`` lists them in ``build/handoff/corr_top_spares.csv`` and ``build/handoff/corr_tile_spares.csv``, one line a cell with its instance name, cell, cluster, kind and place in the level's own frame (um), and the revision ties of the ID register (cluster ``revision``, kind ``bit_i``). Every spare is fixed and dont_touch, its inputs are held by the tie cells of its cluster, and its outputs are open. A spare flop's reset is held high and its clock low, so it belongs to no clock tree and no scan chain.
+Both levels carry spare cells for metal-only changes (Glenwood-CORR plan, Spare cells). ``make handoff`` lists them in ``build/handoff/corr_top_spares.csv`` and ``build/handoff/corr_tile_spares.csv``, one line a cell with its instance name, cell, cluster, kind and place in the level's own frame (um), and the revision ties of the ID register (cluster ``revision``, kind ``bit_i``). Every spare is fixed and dont_touch, its inputs are held by the tie cells of its cluster, and its outputs are open. A spare flop's reset is held high and its clock low, so it belongs to no clock tree and no scan chain. The counts below are release 1.5's (``make check-spares``, run own18).
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +541,7 @@ Hand-off views
      - late timing models of the func mode, written without the ports' driving cell and load, one corner to a session: input setup and hold, and each output's latest arrival after its clock
      - ``write_timing_model`` on the final parasitics of that corner
    * - ``corr_top_slow_1p08V_125C_early.lib``, ``corr_top_fast_1p32V_m40C_early.lib``
-     - early timing models: the late model with each output's table moved by its earliest less its latest arrival, measured in the same session. Read them for the early (hold) side of the chip's analysis, as ``read_liberty -min`` (OpenSTA) or a minimum library, with the late model as the maximum. ``HREADYOUT``, the AND of two registers, changes up to 0.097 ns (slow) and 0.035 ns (fast) before its late table; every other output moves by less than 0.1 ps.
+     - early timing models: the late model with each output's table moved by its earliest less its latest arrival, measured in the same session. Read them for the early (hold) side of the chip's analysis, as ``read_liberty -min`` (OpenSTA) or a minimum library, with the late model as the maximum. ``HREADYOUT``, the AND of two registers, changes up to 0.333 ns (slow) and 0.130 ns (fast) before its late table; every other output moves by at most 0.2 ps (release 1.5's models, from the layout of run top_finish18).
      - ``flow/corr_top/handoff.tcl``, after ``write_timing_model``
    * - ``corr_top.v``
      - the top's netlist without filler cells. ``corr_tile`` and the SRAM appear as cells, and the tile's own netlist is ``build/corr_tile/final.v``.
@@ -531,8 +561,6 @@ The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr
 Open items
 ----------
 
-The last released layout is release 1.4, the design of commit 5a5e017: the tile of run tile_spares1 and release 1.3's top (run top_spares2) with the metal-only change of run top_eco5, with spare cells and metal fill in both levels. Every check of both sign-offs passed on it, density and the kit's extra rules included, and so did every target of the specification that the project's own checks measure: the compute skew across the hierarchy is 0.595 ns at the slow corner against 0.6 ns, and flat timing with the fill has +0.031 ns of setup slack at the slow corner and +0.047 ns of hold slack at the fast corner, the delay line between tiles included. The skew leaves 5 ps of margin against its limit.
+The released layout is release 1.5: the tile of run tile_rebuild2 and the top of run top_rebuild12 with its finish stage at commit f091fd4 (run top_finish18), with spare cells and metal fill in both levels, and the views that ``make handoff`` writes at this commit are its views. Both levels are signed off: the tile by runs tile_signoff12 (``--record``) and tile_release6 (``--release``), the top by runs top_signoff15 (``--record``, 31 checks, density and the kit's extra rules included) and top_release8 (``--release``, 32 checks, the record compared), each SIGNOFF PASS. The project's own checks pass on it (run own18) except the top's utilization, 54.20% against the specification's 52% (51 to 53%). Among those that pass, flat timing with the fill has +0.048 ns of setup slack at the slow corner and +0.031 ns of hold slack at the fast corner, and the compute skew across the hierarchy is 0.339 ns at the slow corner against 0.6 ns. Release 1.5's sustained power, 378.38 mW, misses the 349.3 mW that its change request asked (Power figures above). Both are listed as missed, with their figures and causes, in the project's pending list (``signoff/pending``). Release 1.4, the design of commit 5a5e017, stays buildable from its commit.
 
-The views that ``make handoff`` writes at this commit are release 1.5's, from the full rebuild in ``build/corr_top``, which is not released. Its tile is signed off (runs tile_signoff12 and tile_release6). Its top's sign-off ran with ``--record`` (run top_signoff14, SIGNOFF PASS, 31 checks) and not with ``--release``, and two of the project's own checks failed on it (run own15): flat timing, with -0.018 ns of hold slack at the fast corner on the BIST inputs, and the top's utilization, 54.15% against 51 to 53% (run record corr_top_release15).
-
-The sign-off's own timing reads the layout without fill, and its slack is larger (Metal fill above). The flow counts the fill as grounded metal, which overstates its capacitance somewhat.
+The sign-off's own timing reads the layout without fill (Metal fill above). Its setup slack is larger, +0.237 ns at the slow corner (run top_signoff15) against the flow's +0.145 ns with the fill (run top_finish18), while its hold slack at the fast corner, +0.049 ns, is close to the flow's +0.051 ns. The flow counts the fill as grounded metal, which overstates its capacitance somewhat.

@@ -1,5 +1,5 @@
-Full rebuild of both levels for power, area and margin (release 1.5, in progress)
-===============================================================================
+Full rebuild of both levels for power, area and margin (release 1.5)
+====================================================================
 
 Release 1.5 rebuilds the tile and the top from release 1.4's function with revision 0x03, to recover standard-cell power and area and to restore the skew and setup margins (plan, Release 1.5). This record covers the power breakdown of release 1.4, the RTL changes and their reasons, the tile's rebuild and the first build of the top. It also covers three functional faults mended in the RTL, the tile's second build and sign-off, and the top's second build, whose finish stage stopped on the router's connectivity check. Release 1.5's top has no signed-off layout yet, and release 1.4 stays the release.
 
@@ -288,7 +288,11 @@ The flat session's reference register for the budgets of ``cclk`` was ``u_tile_l
 
 ``signoff run signoff/corr_top.toml --record -j 4`` on top_finish18's database (run top_signoff15, 42 min 0 s, beside a clean-checkout build) ended ``SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, record``: setup +0.237 ns slow, +2.734 ns typical, +3.142 ns fast; hold +0.153 ns slow, +0.099 ns typical, +0.049 ns fast; shift setup +2.303 ns; recovery +0.845 ns; IR drop 0.40%; clock slew 135.7 ps; cclk port skew 0.148 ns; 223.63 mW; 469,420 um2 of cells; mutants 29 of 30 and 18 of 20 with survivors 7, 102 and 112 (Glenwood-CORR verification, Mutants out of reach); coverage 99.34% of lines and 99.61% of branches (``runs/excerpts/corr_top_signoff_release15.txt``). Its record replaced top_signoff14's in runs/signoff.csv. ``make own-checks`` (run own18) then passed every check but the top's utilization, 54.20% against 51 to 53% (``runs/excerpts/corr_top_own_checks_release15.txt``), and ``make worst-paths`` wrote the six worst paths (``runs/excerpts/corr_top_worst_paths_release15.txt``).
 
+``signoff run signoff/corr_top.toml --release -j 4`` (run top_release8, commit 93be652, 29 min 23 s) ended ``SIGNOFF PASS corr_top: 32 passed; not applicable: frozen, rebuilt``, with the record compared (16 of 16), mutants 29 of 30 and 17 of 20 (survivors 7, 99, 102 and 112), coverage 99.34% and 99.61%, and the note that the kit's extra rules were not run for a release of over 10,000 cells.
+
+A clean clone of 26e5330 (run clean_make11) ran ``make signoff``, moved on to 1b401de during its top's eco and to 93be652 before its top's finish stage. Its tile's flow, views and sign-off passed (29 checks, the record compared). Its top's flow ran to the final database on the tile's placeholder view: the top's rules take the tile's views by a wildcard when make starts, and at the start of a clean checkout there are none. The hand-off's own make then found every stage of the top changed and built the top again on the tile's views. Commit f8c12bb makes the top in a make of its own after the tile's views exist.
+
 Not run
 -------
 
-At the time of this paragraph: the top's sign-off with ``--release``, the metal-only trial on release 1.5's database, and a ``make signoff`` from a clean checkout that reaches its end (run clean_make10 reached the top's sign-off and was stopped by the end of its session).
+The metal-only trial on release 1.5's database, and a clean-checkout ``make signoff`` at f8c12bb or later. Run clean_make11's end is given in the README.

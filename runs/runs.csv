@@ -138,3 +138,4 @@ top_finish17,corr_top,final,,,,,0,,,,26e5330,"a trial on 26e5330, the same with 
 top_finish18,corr_top,final,0.145,0.000,0.051,,0,469420,54.20,,f091fd4,"finish stage of top_rebuild12 at f091fd4, the margin on scan_in[8:0] too: 25 hold buffers, 4 diodes in one pass; flow timing with fill setup +0.145 ns slow, hold +0.160 ns slow and +0.051 ns fast, shift setup +2.226 ns; make check-flat: setup +0.048 ns slow, hold +0.031 ns fast",,,,
 own18,corr_top,checks,0.048,0.000,0.031,,,469420,54.20,,f091fd4,"make own-checks on top_finish18: flat timing, skew, TopMetal2, spares, pin order, power ratios, scan of both levels and hand-off views pass; utilization fails at the top (54.20% against 51 to 53%; tile 57.58%); power 378.38 mW sustained, idle 6.08%, partial 31.40%; scan 4 tile chains of 877 to 878, 10 top chains of 2,769 to 2,773 and 252; spares tile 361 in 19 clusters, top 312 in 16",0.339,,,
 top_signoff15,corr_top,signoff,0.237,0.000,0.049,0,0,469420,,,f091fd4,"signoff run --record on top_finish18: SIGNOFF PASS, 31 checks, 42 min 0 s; setup +0.237/+2.734/+3.142 ns slow/typ/fast, hold +0.153/+0.099/+0.049 ns, shift setup +2.303 ns; IR 0.40%; clock slew 135.7 ps; cclk port skew 0.148 ns; mutants 29/30 and 18/20 (survivors 7, 102, 112); coverage 99.34% and 99.61%",,,,
+top_release8,corr_top,release,0.237,0.000,0.049,0,0,469420,,,93be652,"signoff run --release on top_finish18: SIGNOFF PASS, 32 checks, record 16 of 16, 29 min 23 s; mutants 29/30 and 17/20 (survivors 7, 99, 102, 112); coverage 99.34% and 99.61%; drc with density 1,297 s, the extra rules left out by the release",,,,

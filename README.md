@@ -4,83 +4,92 @@ Glenwood-CORR is the four-stream XF lag correlator of a limb sounder's spectrome
 
 ![routed top](doc/images/corr_top.png)
 
-The picture shows the routed top of release 1.4 (run top_eco5, drawn from its GDS by `make doc-picture`) with its metal and Activ fill left out: the six tiles (blue outlines) in two rows of three, each tile row with its row of three SRAMs (green outlines) on the side towards the middle of the die, and the engine strip between the two SRAM rows, which holds the top's own cells, its spares and most of its wiring. The tiles hold their own cells and fill and are drawn as outlines. Release 1.4 is release 1.3's layout with metal and via edits alone; the second picture shows the wiring that those edits moved (blue) over the strip's other wiring (grey), from the macros' BIST_EN register at the left through the synchronizer to the AHB-Lite slave and the revision ties at the right.
+The picture shows the routed top of release 1.5 (run top_rebuild12 with the finish stage of commit f091fd4, drawn from its GDS by `make doc-picture`) with its metal and Activ fill left out: the six tiles (blue outlines) in two rows of three, each tile row with its row of three SRAMs (green outlines) on the side towards the middle of the die, and the engine strip between the two SRAM rows, which holds the top's own cells, its spares and most of its wiring. The tiles hold their own cells and fill and are drawn as outlines. The second picture is release 1.4's: the wiring that its metal-only change moved (blue) over the strip's other wiring (grey), made at its commit.
 
 ![wiring moved by release 1.4](doc/images/corr_top_eco_change.png)
 
 ## Targets and results
 
-The table gives release 1.4, the last release that was signed off at every level. The current RTL is release 1.5's, which is laid out anew and is not yet signed off at the top (section Release 1.5); its tile is signed off (runs tile_signoff12 and tile_release6). Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. Release 1.4 is the tile of run tile_spares1 and, at the top, release 1.3's base layers (run top_spares2) with the metal-only change of run top_eco5 (run record corr_top_release14); the tile's figures are those of release 1.3. The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open).
+The table gives release 1.5, the current RTL (revision 0x03): the tile of run tile_rebuild2 (commit 1142a85) and the top of run top_rebuild12, whose eco ran at commit 30897f7 and whose finish stage ran at commit f091fd4 (run record corr_top_release15). Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open). Targets that are missed are marked **missed** and stay in signoff/pending with their figure and cause.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| compute clock, tile | 7.5 ns | sign-off: setup +0.474 ns, hold +0.037 ns fast; with fill: setup +0.308 ns, hold +0.055 ns fast | signoff corr_tile (tile_signoff9, tile_release5); eco of tile_spares1 | 2a6179c |
-| compute clock, top | 7.5 ns | sign-off: setup +0.087 ns slow, +2.776 ns typical, +3.163 ns fast; hold +0.154 ns slow, +0.102 ns typical, +0.039 ns fast; recovery +1.865 ns | signoff corr_top_eco (eco_signoff2) | 5a5e017 |
-| fabric clock, top | 20 ns | met at every corner; the change's own timing: setup +0.031 ns slow, hold +0.050 ns fast, with fill | signoff corr_top_eco (eco_signoff2); top_eco5 | 5a5e017 |
-| scan shift | 40 ns | tile +28.5 ns; top +2.818 ns slow, hold +0.039 ns fast | signoff corr_tile (tile_signoff9), signoff corr_top_eco (eco_signoff2) | 2a6179c, 5a5e017 |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | signoff corr_top_eco (eco_signoff2) | 5a5e017 |
-| throughput | 768 MAC a cycle | 768 | signoff goals (eco_signoff2) | 5a5e017 |
-| die area, top | 6,075,000 um2 | 6,028,479 um2 (2,310.24 x 2,609.46 um) | signoff goals (eco_signoff2) | 5a5e017 |
-| die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff9) | 2a6179c |
-| tile utilization | 58% (57.5 to 58.5%) | 58.87%, of which the spares 0.71 points; the band was 55 to 59% when it was measured, and the current check fails it | check-utilization (own_eco2) | 5a5e017 |
-| top utilization of free area | 52% (51 to 53%) | 50.50%; the band was 49 to 53% when it was measured, and the current check fails it | check-utilization (own_eco2) | 5a5e017 |
-| channels between tiles | 40 um | 39.84 um | check-utilization (own_eco2) | 5a5e017 |
-| nets across each SRAM row | as few as the floorplan allows | 72 and 73 after placement, of 672 tracks beside each row | placement check (top_fill1, the floorplan of every later build) | 0fdcd53 |
-| compute skew across the hierarchy | 0.6 ns | 0.595 ns slow, 0.281 ns fast over 25,331 sinks, with fill, as in release 1.3 | check-skew (own_eco2) | 5a5e017 |
-| flat timing across the hierarchy | 0 ns | with fill: setup +0.031 ns slow func, shift met; hold +0.151 ns slow, +0.047 ns fast | check-flat (own_eco2) | 5a5e017 |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.067%; top 0.43% (5.13 mV, VSS; the TopMetal2 straps stop at the tiles) | signoff corr_tile (tile_signoff9), signoff corr_top_eco (eco_signoff2) | 2a6179c, 5a5e017 |
-| idle power | 15% of full load | 5.88% (22.81 of 388.06 mW), with fill | check-power (own_eco2) | 5a5e017 |
-| partial-load power | 40% of full load | 31.37% (121.72 of 388.06 mW), with fill | check-power (own_eco2) | 5a5e017 |
-| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | within the kit's limits in both levels, no density marker; the change removed 198 and added 150 pieces of metal fill on Metal2 to Metal5 and kept the Activ and GatPoly fill (release 1.3: tile lowest Activ 36.71%, top lowest GatPoly 20.24%) | signoff drc with density (tile_signoff9, eco_signoff2); top_eco5 | 2a6179c, 5a5e017 |
-| DRC, main deck and the kit's extra rules | no marker | none in either level | signoff drc (tile_signoff9, eco_signoff2) | 2a6179c, 5a5e017 |
-| antennas | the kit's ratios | no violation; the top's check judges all 120 tile inputs by the tile's gate areas | signoff antenna (eco_signoff2) | 5a5e017 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (own_eco2) | 5a5e017 |
-| clock slew, compute tree | 150 ps at the typical corner | 115 ps, no pin over | signoff corr_top_eco (eco_signoff2) | 5a5e017 |
-| cclk port skew | 0.5 ns | 0.159 ns slow | signoff corr_top_eco (eco_signoff2) | 5a5e017 |
-| scan chain length | as even as the chains allow | 2,811 to 2,814 flops on the nine compute chains; 32 spare flops of the top out of the chains, two of them the BIST status synchronizer | scan-top (own_eco2) | 5a5e017 |
-| tile cells | 18,000 estimate | 19,902 cells in the flow's synthesis without buffers (21,200 with them, 3,573 flops) | tile synthesis (corr_tile_lags, the same in tile_fill1) | ae7c5e7 |
-| top's own cells | 9,000 estimate | base layers: 12,797 cells in the flow's synthesis without buffers (13,763 with them, 4,119 flops); release 1.4's RTL: 13,729 cells in the sign-off's count, 4,121 flops | top_spares2 synthesis; signoff size (eco_signoff2) | fc11872, 5a5e017 |
-| coverage | 90% lines and branches | top 99.05% / 99.21%, tile 100% / 100% | signoff coverage (eco_release1, tile_release5) | 5a5e017, 3511786 |
-| mutants | 85% all, 70% control | see Release 1.4 | signoff mutants (eco_release1, tile_release5) | 5a5e017, 3511786 |
-| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.000 ns (limit 0.05 ns) | check-handoff (own_eco2, views of top_eco5) | 5a5e017 |
-| spare cells | at least 1% of each level's cells | tile 361 cells in 19 clusters, 1.52% (1.12% without the holding ties); top 312 in 16 clusters, 1.41% (1.05%), of which release 1.4 uses 6 and leaves 226 of 232 usable (1.02%) | check-spares (own_eco2) | 5a5e017 |
-| metal-only change | base layers kept | 34 edits, 16 nets rerouted, no cell added, removed, moved or resized in the database; masks Metal1 to Metal5 and Via1 to Via4; frozen 10 of 10 | top_eco5, signoff frozen (eco_signoff2), mask-layers | 5a5e017 |
+| compute clock, tile | 7.5 ns | sign-off: setup +0.437 ns slow, +1.962 ns typical, +2.764 ns fast; hold +0.164 ns slow, +0.106 ns typical, +0.033 ns fast; with fill: setup +0.190 ns, hold +0.060 ns fast | signoff corr_tile (tile_signoff12, tile_release6); eco of tile_rebuild2 | 1142a85, 19efca7 |
+| compute clock, top | 7.5 ns | sign-off: setup +0.237 ns slow, +2.734 ns typical, +3.142 ns fast; hold +0.153 ns slow, +0.099 ns typical, +0.049 ns fast; recovery +0.845 ns; with fill (flow): setup +0.145 ns, hold +0.051 ns fast | signoff corr_top (top_signoff15); top_finish18 | f091fd4 |
+| fabric clock, top | 20 ns | met at every corner, within the slacks above | signoff corr_top (top_signoff15) | f091fd4 |
+| scan shift | 40 ns | tile +28.3 ns; top +2.303 ns slow, hold +0.049 ns fast | signoff corr_tile (tile_signoff12), signoff corr_top (top_signoff15) | 1142a85, f091fd4 |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner; the closest, an SRAM's BIST read enable, 0.577 ns against 0.595 ns at the slow corner | signoff corr_top (top_signoff15) | f091fd4 |
+| throughput | 768 MAC a cycle | 768 | signoff goals (top_signoff15) | f091fd4 |
+| die area, top | 6,075,000 um2 | 6,002,281 um2 (2,310.24 x 2,598.12 um) | signoff goals (top_signoff15) | f091fd4 |
+| die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff12) | 1142a85 |
+| tile utilization | 58% (57.5 to 58.5%) | 57.58% | check-utilization (own18) | f091fd4 |
+| top utilization of free area | 52% (51 to 53%) | **missed**: 54.20% (469,420 um2 of cells on 866,062 um2 outside the macros and halos); cause in signoff/pending | check-utilization (own18) | f091fd4 |
+| channels between tiles | 40 um | 39.84 um | check-utilization (own18) | f091fd4 |
+| nets across each SRAM row | as few as the floorplan allows | 77 and 73 after placement, of 672 tracks beside each row | placement check of top_rebuild12 (place_check18) | f091fd4 |
+| compute skew across the hierarchy | 0.6 ns | 0.339 ns slow, 0.275 ns fast over 24,959 sinks, with fill | check-skew (own18) | f091fd4 |
+| flat timing across the hierarchy | 0 ns | with fill: setup +0.048 ns slow func, shift +2.236 ns; hold +0.160 ns slow, +0.031 ns fast | check-flat (own18) | f091fd4 |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.063%; top 0.40% (4.83 mV, VSS) | signoff corr_tile (tile_signoff12), signoff corr_top (top_signoff15) | 1142a85, f091fd4 |
+| idle power | 15% of full load | 6.08% (23.01 of 378.38 mW), with fill | check-power (own18) | f091fd4 |
+| partial-load power | 40% of full load | 31.40% (118.82 of 378.38 mW), with fill | check-power (own18) | f091fd4 |
+| full-load power (release 1.5's change request) | 349.3 mW, 10% below release 1.4 | **missed**: 378.38 mW at the typical corner, with fill (release 1.4: 388.06 mW); cause in signoff/pending | check-power (own18) | f091fd4 |
+| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | no density marker in either level | signoff drc with density (tile_signoff12, top_signoff15) | 1142a85, f091fd4 |
+| DRC, main deck and the kit's extra rules | no marker | none in either level | signoff drc (tile_signoff12, top_signoff15) | 1142a85, f091fd4 |
+| antennas | the kit's ratios | no net over its ratio in either level | signoff antenna (tile_signoff12, top_signoff15) | 1142a85, f091fd4 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (own18) | f091fd4 |
+| clock slew, compute tree | 150 ps at the typical corner | top 135.7 ps, tile 115.9 ps, no pin over | signoff corr_top (top_signoff15), signoff corr_tile (tile_signoff12) | f091fd4, 1142a85 |
+| cclk port skew | 0.5 ns | 0.148 ns slow | signoff corr_top (top_signoff15) | f091fd4 |
+| scan chain length | as even as the chains allow | 2,769 to 2,773 flops on the nine compute chains, 252 on the fabric chain; tile chains of 877 to 878; 32 spare flops of the top and 38 of each tile out of the chains | scan-tile, scan-top (own18) | f091fd4 |
+| tile cells | 18,000 estimate | 19,797 cells in the sign-off's count (buffers and ties aside), 3,509 flops | signoff size (tile_signoff12) | 1142a85 |
+| top's own cells | 9,000 estimate | 14,409 cells in the sign-off's count (buffers and ties aside), 4,133 flops | signoff size (top_signoff15) | f091fd4 |
+| coverage | 90% lines and branches | top 99.34% / 99.61%, tile 100% / 100% | signoff coverage (top_signoff15, tile_release6) | f091fd4, 19efca7 |
+| mutants | 85% all, 70% control | top 29/30 and 17/20 at the release (survivors 7, 99, 102 and 112, each a kind listed in the Glenwood-CORR verification, Mutants out of reach); tile 29/30 and 14/20 | signoff mutants (top_release8, tile_release6) | 93be652, 19efca7 |
+| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (own18) | f091fd4 |
+| spare cells | at least 1% of each level's cells | tile 361 cells in 19 clusters, 1.54% (1.13% without the holding ties); top 312 in 16 clusters, 1.30% (0.96% without the holding ties, under 1%), none used | check-spares (own18) | f091fd4 |
 
 ## Status
 
-The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Release 1.4's sign-off does not cover any change from a458a96 on. The current RTL's tile is signed off (tile_signoff12, tile_release6); its top is not (section Release 1.5).
+The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL. Release 1.5 is signed off at both levels by `signoff run --record` (tile_signoff12, top_signoff15, SIGNOFF PASS) and `--release` (tile_release6 SIGNOFF PASS; top: top_release8, SIGNOFF PASS), with two of its targets missed and listed in signoff/pending: the top's utilization (54.20% against 52%) and release 1.5's full-load power (378.38 mW against 349.3 mW). A `make signoff` from a clean checkout of 93be652 (run clean_make11) had not reached its end at this commit; it found that `make signoff` built the top once on the tile's placeholder view before building it again on the tile's views, which commit f8c12bb mends.
 
-Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, release 1.4's metal-only change with its own timing report and its `signoff run --record` and `--release` (SIGNOFF PASS), release 1.5's tile with `--record` and `--release` (SIGNOFF PASS), density and the kit's extra rules with no marker, the compute skew across the hierarchy, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, flat timing across the hierarchy with fill, the utilization, TopMetal2, spare and power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, the repeatability of both levels' flows, and CI. Release 1.4's clean-checkout run is given in its section.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, release 1.5 at both levels with `signoff run --record` and `--release` (see Release 1.5), release 1.4's metal-only change with its own timing report, density and the kit's extra rules with no marker, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, the compute skew and flat timing across the hierarchy with fill, the TopMetal2, spare, idle and partial-load power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, and CI.
 
 Open:
 
-- The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. Tried again on release 1.4's top: the sign-off's SPEF holds 347.19 pF of net capacitance against the flow's 366.31 pF with the fill, over the same 22,049 nets. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row); release 1.4's release run prints it again.
-- The current RTL is not signed off at the top. Its tile is (tile_signoff12, tile_release6). The top's first build of release 1.5 (run top_rebuild11, before the three faults were mended) stopped with a segmentation fault in the detailed router's pin access in the session that had run the antenna passes, for a cause not traced; the eco now starts the round after the passes in a session of its own (section Release 1.5).
-- Release 1.5's power target is missed. The rebuilt tile under release 1.4's top gives 375.84 mW against the 349.3 mW asked for, after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69.
-- Release 1.4's frozen figures counted 2 cells added and 3 removed, where its own count from the database gave 0 of each, because the check counts a tie with no connected pin as absent. The 'tool:' row is dropped, since release 1.5 has no metal-only change.
-- The compute skew across the hierarchy of release 1.4 is 0.595 ns against 0.6 ns, 5 ps of margin. Release 1.5 carries the plan's balancing: its tile spreads 0.235 ns (was 0.399 ns), and its top's eco reported 0.333 ns in its third round before it stopped, a figure of the eco's own and not of ``make check-skew``.
-- The finish stage's slew-buffer step breaks the router's connectivity check (DRT-0206) on the top of the current RTL, for a cause not traced in the router (section Release 1.5). It is the one stage that keeps the current RTL from a final top. The metal-only stage's repair of antennas by jumpers was reached by no run.
-- Release 1.4's tile utilization is 58.87%, which the tightened check (57.5 to 58.5%) fails, as it fails the top's 50.50% (51 to 53%). Release 1.5's first tile was 57.56% (tile_rebuild1), 0.06 points inside the band; tile_rebuild2 has not been measured by the check.
-- Mutants that no port-level bench run can show remain as survivors at a release, each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach.
-- The BIST edge cases at A(m) + 131 and A(m) + 132 are part of the bist run and not a run of their own, because the sign-off takes at most twelve bench runs. The top's sign-off notes 44 s for its sixteen runs (the twelve, the idle run's gate check and the two regression runs, run fn_top15), over its guide of 40 s for gate simulation and mutants.
-- Stuck-at faults on the two synchronizer flops and the two read-path gates of release 1.4 are not reached by scan, since those flops are out of the chains; a functional STATUS read during BIST finds them. In release 1.5 the synchronizer is in the chains.
-- The repeated code that release 1.4 left (the ecos' resume blocks, the unrouted-net listings, the decap loops and the pictures' layer set-up) is written once since 005b286, and the tile's eco and route stage, the top eco's first part and the pictures gave the same results byte for byte; the round loop's start and the placement lock around legalization are still alike in the two ecos.
+- The top's utilization of its free area is 54.20% against the specification's 52% (51 to 53%), a miss listed in signoff/pending. The strip was sized three rows lower so that release 1.4's 450,332 um2 of routed cells would give 52.0%; release 1.5's top holds 469,420 um2. The placement stage's own check gave 45.44%; the clock tree, 1,426 hold delay cells, the eco's buffers and sizing and the antenna diodes added about 81,900 um2 after it, where the placement check allows 4 points. A die within the goal of 6,075,000 um2 could hold it, but takes a new layout of the top, which was not run.
+- Release 1.5's full-load power target is missed: 378.38 mW against the 349.3 mW asked for (10% below release 1.4's 388.06 mW), after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69 (signoff/pending).
+- The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row); the first was tried again on release 1.5's top (top_signoff15: 359.85 pF of net capacitance against the flow's 377.96 pF with the fill, over the same 23,560 nets).
+- The port budgets count from the register nearest the mean clock arrival of the block's own registers, with the tiles as blocks, as the sign-off's helper and the Liberty models see them. A flat view counts the tiles' registers too and takes an earlier reference at the fast corner; the finish stage therefore repairs hold on the inputs of ``cclk`` with 0.1 ns more margin (commit f091fd4), and flat timing gives +0.031 ns hold at the fast corner (run own18), where it gave -0.018 ns without the margin (own15).
+- The top's spares are 1.30% of its cells with their holding ties and 0.96% without them, under the plan's 1%, since the hold and clock buffers of release 1.5 raised the count of logic cells; the spare check passes on the share with ties.
+- Mutants that no port-level bench run can show remain as survivors at a release, each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach (release 1.5: 7, 102 and 112 at the top).
+- The BIST edge cases at A(m) + 131 and A(m) + 132 are part of the bist run and not a run of their own, because the sign-off takes at most twelve bench runs.
+- The compute skew across the hierarchy is 0.339 ns against 0.6 ns (own18), from release 1.4's 0.595 ns.
+- The repeated code that release 1.4 left is written once since 005b286; the round loop's start and the placement lock around legalization are still alike in the two ecos.
+- The metal-only stage (``make top-metal-eco``) was last run on release 1.3's base layers (release 1.4); it was not run on release 1.5's database.
 
-## Release 1.5 (in progress)
+## Release 1.5
 
-Release 1.5 rebuilds both levels from release 1.4's function, with revision 0x03, to recover power and area and to restore the skew and setup margins, and mends three functional faults (run record corr_top_release15). What has landed:
+Release 1.5 is the design of commit f091fd4 (its top's sign-off record written at 93be652): the tile of run tile_rebuild2 (commit 1142a85) and the top of run top_rebuild12, whose eco ran at 30897f7 and whose finish stage ran at f091fd4 (run top_finish18; run record corr_top_release15). It rebuilds both levels from release 1.4's function, with revision 0x03 and every mask new, to recover power and area and to restore the skew and setup margins, and mends three functional faults. Against release 1.4:
 
 - RTL: revision 0x03 and the BIST status synchronizer as ordinary, scanned logic, the release-1.3 define removed (releases 1.3 and 1.4 build from 6008f0d and 5a5e017); the engines' add as kept Kogge-Stone prefixes and their own copies of the dump flags, for release 1.4's worst setup paths; one bit-0 flop for each pair of lag sums, for power.
 - RTL at 0055cf0, three faults mended at their causes, each with a test that fails before the mend: an integration stopped by a restart with run 0 leaves its half to the next integration (the partial run); the fabric copy of delivering rises after two stages and falls after seven (the regression bench's done_stream run); the configuration's holding register has no reset, and an assertion checks that it stands over the two ``cclk`` edges before each capture (the regression bench's xfer_reset run). The interface, plan, integration notes and model state the repaired rules.
 - The interface closes nine open outcomes: STATUS after a fabric reset, the edges at which ``running`` changes, the reset copies' source, the decision at A(m) - 4, a restart's sums and level counts, a sync where an integration starts from idle, the last valid sample of an aborted integration, a BIST rise just before a start, BIST commands around a compute reset, and the windows in which a frame's words are read. The model follows, and every committed case's expected frames stay as they were.
 - Tile: a tree of ``sg13g2_buf_2`` with its leaf edges held and a scripted branch balance, wide nets buffered by location, and antenna passes after each eco round. Run tile_rebuild2 at 1142a85 is signed off: tile_signoff12 (``--record``, 28 checks, setup +0.437 ns slow, hold +0.033 ns fast) and tile_release6 (``--release``, 29 checks, the record compared, mutants 29/30 and 14/20, coverage 100%).
 - Top flow: an engine strip of 306.18 um (a die of 2,310.24 x 2,598.12 um, 6,002,280 um2); the tile pins balanced to one window start (plan, Top clock trees); setup repaired to 0.18 ns in the eco; the antenna passes, and the round after them, in sessions of their own.
-- Checks: the utilization bands 57.5 to 58.5% and 51 to 53%, which release 1.4 fails; check-pin-order, which holds the top's pins to release 1.4's edges and order; ``make power-breakdown``.
 - Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
+- Finish stage: the nets routed before any antenna repair (the repair on the guides had left the router's connectivity check failing, DRT-0206); a data pin over its slew limit mended by moving its driver to the centre of its loads; a tile input left over its antenna ratio given a diode in the keep-out at its pin; the inputs of ``cclk`` repaired for hold with 0.1 ns more margin, so that flat timing meets too, and diode passes after the hold buffers' route.
+- Checks: the utilization bands 57.5 to 58.5% and 51 to 53%; check-pin-order, which holds the top's pins to release 1.4's edges and order; ``make power-breakdown``.
 
-The top of the current RTL (run top_rebuild12, commit 30897f7) went through its eco: after its last round (rounds 0 to 4) setup is +0.143 ns at the slow corner and hold +0.051 ns at the fast corner on the flow's parasitics with fill, and the eco's skew figure is 0.379 ns, with one data pin left over its slew limit (an SRAM's BIST address pin, 0.6018 ns against 0.5952 ns, behind a hold delay cell). The finish stage's slew buffer for that pin then failed the router's connectivity check (DRT-0206), with the buffer at the driver and, in two trials, halfway to the pin and with the pin's neighbour nets routed again, so the top has no final database (run record corr_top_release15). ``make signoff`` from a clean checkout (run clean_make9) rebuilt the tile equal to tile_rebuild2 byte for byte and signed it off (29 checks, the record compared), and was stopped in the top's route stage to give the cores to the release build; it was moved from e28c446 on to 30897f7, whose commits change no input of the tile's stages, after its first tile sign-off failed on the tile record that e28c446 still held.
+The die is 11.34 um less high than release 1.4's, and the pins keep release 1.4's edges and order at new positions (Glenwood-CORR integration, Release 1.5).
 
-Not done at this commit: the top's final database, hand-off views, sign-off with ``--record`` and ``--release``, own checks, worst paths, metal-only trial and layout picture of release 1.5, its integration notes, and a clean-checkout ``make signoff`` to its end. The current RTL is therefore not signed off, and release 1.4 stays the release.
+| sign-off | verdict | run | commit |
+|---|---|---|---|
+| `signoff run signoff/corr_tile.toml --record` | SIGNOFF PASS, 28 checks; density and extra rules run | tile_signoff12 | 1142a85 |
+| `signoff run signoff/corr_tile.toml --release` | SIGNOFF PASS, 29 checks, the record compared (14 of 14); mutants 29/30 and 14/20, coverage 100% and 100%; the extra rules left out by the release | tile_release6 | 19efca7 |
+| `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 31 checks; density and extra rules run; mutants 29/30 and 18/20, coverage 99.34% and 99.61% | top_signoff15 | f091fd4 (record written at 93be652) |
+| `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 32 checks, the record compared (16 of 16); mutants 29/30 and 17/20 (survivors 7, 99, 102, 112), coverage 99.34% and 99.61%; density run, the extra rules left out by the release | top_release8 | 93be652 |
+| `make own-checks` | every check passes but the top's utilization (54.20%): flat timing with fill (+0.048 ns setup slow, +0.031 ns hold fast), skew 0.339 ns, TopMetal2, spares, pin order, power ratios (6.08% and 31.40% of 378.38 mW), scan shift of all fourteen chains, hand-off views | own18 | f091fd4 |
+| `make signoff` from a clean checkout | not finished at this commit: the tile's flow and sign-off (SIGNOFF PASS, 29 checks, the record compared) and the top's flow on the tile's placeholder, then the top again on the tile's views | clean_make11 | 26e5330, moved on to 1b401de and 93be652 |
+
+Release 1.5's first top (run top_rebuild11, before the three faults were mended) stopped with a segmentation fault in the detailed router's pin access in the session that had run the antenna passes, for a cause not traced; the eco now starts the round after the passes in a session of its own. Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
 
 ## Release 1.4
 
@@ -165,7 +174,8 @@ Required tools: `signoff` (the machine's sign-off command, which judges every le
 | `make check-pin-order` | the top's signal pins on release 1.4's edges and in its order along each edge, from the hand-off LEF |
 | `make skew-trace SKEW_BEFORE=ROOT SKEW_AFTER=ROOT` | the compute sinks' arrivals in two eco rounds and what changed on the clock nets between them |
 | `make signoff` | from a clean checkout: both levels, the hand-off views, the sign-off command on the tile (``signoff/corr_tile.toml``) and the top (``signoff/corr_top.toml``), then the project's own checks: layout, power, scan shift and hand-off views (Glenwood-CORR project checks) |
-| `make doc-picture` | the routed picture of the top's GDS; the pictures above are release 1.4's, made by its commit |
+| `make own-checks` | the project's own checks on both final layouts: flat timing and skew across the hierarchy, utilization, TopMetal2, spares, pin order, power, scan shift and hand-off views (Glenwood-CORR project checks); it runs every check and fails when any fails |
+| `make doc-picture` | the routed picture of the top's GDS; the first picture above is release 1.5's, the second release 1.4's, made by its commit |
 
 build/ is not committed; it can be a link to a scratch folder.
 
