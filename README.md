@@ -96,7 +96,7 @@ Release 1.5's first top (run top_rebuild11, before the three faults were mended)
 Release 1.4 is the design of commit 5a5e017: the tile of run tile_spares1 and, at the top, release 1.3's base layers (run top_spares2) with the metal-only change of run top_eco5 (run record corr_top_release14). Against release 1.3 it adds:
 
 - STATUS bit 5 ``bist_active``, the macros' BIST_EN taken into the fabric domain by a two-stage synchronizer, 0 after a fabric reset, with its latency stated in the interface (F2, F3 and F4 after edge E + 2), and the revision 0x02 (ID 0x434F5202); an RTL change after the freeze, for this change request (review row 41);
-- the define ``CORR_RELEASE_1_3`` (removed in release 1.5), which the top's synthesis set, so that the base layers are rebuilt from release 1.3's text byte for byte while rtl/ holds release 1.4 (plan, Release 1.4);
+- the define ``CORR_RELEASE_1_3`` (removed in release 1.5), which the top's synthesis set, so that the base layers were rebuilt from release 1.3's text byte for byte while rtl/ held release 1.4 (plan, Release 1.4);
 - the edit list ``flow/corr_top/eco/release_1_4.edits`` (kept in runs/eco_release14 since release 1.5): the synchronizer from the two spare flops of the fabric synchronizers' cluster, the read path from a NAND2 and the MUX2 of the slave's cluster, and revision bits 0 and 1 moved to their spare ties; 6 spares used, 226 of 232 left;
 - the synchronizer's exception in ``constraints/corr_top_eco_func.sdc`` and ``corr_top_eco_shift.sdc`` (both kept in runs/eco_release14), and its ``[[crossing]]`` entry, the planted fault of the new bit and the current synthesis in ``signoff/corr_top_eco.toml``;
 - the metal-only stage's own timing report, setup at the slow corner and hold at the fast corner on its extraction with fill, which stops the stage on a negative slack (seen on a bad input, run top_eco_bad);
