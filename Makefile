@@ -74,8 +74,9 @@ ci-flow: xcheck tile-check
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/corr_tile.toml -j $(THREADS) --out build/signoff/corr_tile
 
-# the top's rules read the tile's views by a wildcard when make starts, so the top is made by a make of its own
-# after the tile's views exist; made in the same make as the tile, it would be built on the tile's placeholder
+# the top's rules take the tile's views by a wildcard when make starts, so the top is made by a make of its own
+# after the tile's views exist; made in the same make as the tile, its stages' stamps would name the tile's
+# placeholder, and the hand-off's make would find them changed and build the top again
 signoff-top: signoff-tile
 	$(MAKE) top-final
 	$(MAKE) handoff

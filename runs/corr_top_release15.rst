@@ -290,7 +290,7 @@ The flat session's reference register for the budgets of ``cclk`` was ``u_tile_l
 
 ``signoff run signoff/corr_top.toml --release -j 4`` (run top_release8, commit 93be652, 29 min 23 s) ended ``SIGNOFF PASS corr_top: 32 passed; not applicable: frozen, rebuilt``, with the record compared (16 of 16), mutants 29 of 30 and 17 of 20 (survivors 7, 99, 102 and 112), coverage 99.34% and 99.61%, and the note that the kit's extra rules were not run for a release of over 10,000 cells.
 
-A clean clone of 26e5330 (run clean_make11) ran ``make signoff``, moved on to 1b401de during its top's eco and to 93be652 before its top's finish stage. Its tile's flow, views and sign-off passed (29 checks, the record compared). Its top's flow ran to the final database on the tile's placeholder view: the top's rules take the tile's views by a wildcard when make starts, and at the start of a clean checkout there are none. The hand-off's own make then found every stage of the top changed and built the top again on the tile's views. Commit f8c12bb makes the top in a make of its own after the tile's views exist.
+A clean clone of 26e5330 (run clean_make11) ran ``make signoff``, moved on to 1b401de during its top's eco and to 93be652 before its top's finish stage. Its tile's flow, views and sign-off passed (29 checks, the record compared). Its top's flow ran to the final database; its scripts read the tile's views, which existed by then (``flow/corr_top/settings.tcl``), and its eco's rounds gave the figures of top_rebuild12's (round 4: setup +0.143 ns slow, hold +0.051 ns fast, skew 0.379 ns). The rules of the top take the tile's views by a wildcard when make starts, and at the start of a clean checkout there are none, so the stages' stamps named the tile's placeholder; the hand-off's own make then found every stage's stamp changed and built the top again. Commit f8c12bb makes the top in a make of its own after the tile's views exist.
 
 Not run
 -------
