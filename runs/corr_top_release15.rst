@@ -292,7 +292,9 @@ The flat session's reference register for the budgets of ``cclk`` was ``u_tile_l
 
 A clean clone of 26e5330 (run clean_make11) ran ``make signoff``, moved on to 1b401de during its top's eco and to 93be652 before its top's finish stage. Its tile's flow, views and sign-off passed (29 checks, the record compared). Its top's flow ran to the final database; its scripts read the tile's views, which existed by then (``flow/corr_top/settings.tcl``), and its eco's rounds gave the figures of top_rebuild12's (round 4: setup +0.143 ns slow, hold +0.051 ns fast, skew 0.379 ns). The rules of the top take the tile's views by a wildcard when make starts, and at the start of a clean checkout there are none, so the stages' stamps named the tile's placeholder; the hand-off's own make then found every stage's stamp changed and built the top again. Commit f8c12bb makes the top in a make of its own after the tile's views exist.
 
+The second build and the rest of ``make signoff`` then ran to the end (5 h 36 min in all, at most 5.2 GB resident): the top's sign-off passed 32 checks with the record compared, the own checks passed but check-utilization (54.20%), and ``make`` exited 2. The clone's tile and top final databases, DEF files and netlists and its hand-off LEF equal the release build's byte for byte, and its top SPEF differs in the date line.
+
 Not run
 -------
 
-The metal-only trial on release 1.5's database, and a clean-checkout ``make signoff`` at f8c12bb or later. Run clean_make11's end is given in the README.
+The metal-only trial on release 1.5's database, and a clean-checkout ``make signoff`` at f8c12bb or later.

@@ -139,3 +139,4 @@ top_finish18,corr_top,final,0.145,0.000,0.051,,0,469420,54.20,,f091fd4,"finish s
 own18,corr_top,checks,0.048,0.000,0.031,,,469420,54.20,,f091fd4,"make own-checks on top_finish18: flat timing, skew, TopMetal2, spares, pin order, power ratios, scan of both levels and hand-off views pass; utilization fails at the top (54.20% against 51 to 53%; tile 57.58%); power 378.38 mW sustained, idle 6.08%, partial 31.40%; scan 4 tile chains of 877 to 878, 10 top chains of 2,769 to 2,773 and 252; spares tile 361 in 19 clusters, top 312 in 16",0.339,,,
 top_signoff15,corr_top,signoff,0.237,0.000,0.049,0,0,469420,,,f091fd4,"signoff run --record on top_finish18: SIGNOFF PASS, 31 checks, 42 min 0 s; setup +0.237/+2.734/+3.142 ns slow/typ/fast, hold +0.153/+0.099/+0.049 ns, shift setup +2.303 ns; IR 0.40%; clock slew 135.7 ps; cclk port skew 0.148 ns; mutants 29/30 and 18/20 (survivors 7, 102, 112); coverage 99.34% and 99.61%",,,,
 top_release8,corr_top,release,0.237,0.000,0.049,0,0,469420,,,93be652,"signoff run --release on top_finish18: SIGNOFF PASS, 32 checks, record 16 of 16, 29 min 23 s; mutants 29/30 and 17/20 (survivors 7, 99, 102, 112); coverage 99.34% and 99.61%; drc with density 1,297 s, the extra rules left out by the release",,,,
+clean_make11,corr_top,final,0.145,0.000,0.051,,0,469420,54.20,,93be652,"make signoff from a clean clone of 26e5330, moved on to 1b401de and 93be652 before the stages they change: 5 h 36 min, exit 2 on check-utilization alone; corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, record compared); the top built twice, its first stamps naming the tile placeholder (mended in f8c12bb); final odb, DEF, netlists and hand-off LEF equal to the release build byte for byte",0.339,,,

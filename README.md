@@ -48,7 +48,7 @@ The table gives release 1.5, the current RTL (revision 0x03): the tile of run ti
 
 ## Status
 
-The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL. Release 1.5 is signed off at both levels by `signoff run --record` (tile_signoff12, top_signoff15, SIGNOFF PASS) and `--release` (tile_release6 SIGNOFF PASS; top: top_release8, SIGNOFF PASS), with two of its targets missed and listed in signoff/pending: the top's utilization (54.20% against 52%) and release 1.5's full-load power (378.38 mW against 349.3 mW). A `make signoff` from a clean checkout of 93be652 (run clean_make11) had not reached its end at this commit; it found that `make signoff` built the top twice, since the first build's stamps named the tile's placeholder view, which commit f8c12bb mends.
+The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL. Release 1.5 is signed off at both levels by `signoff run --record` (tile_signoff12, top_signoff15, SIGNOFF PASS) and `--release` (tile_release6 SIGNOFF PASS; top: top_release8, SIGNOFF PASS), with two of its targets missed and listed in signoff/pending: the top's utilization (54.20% against 52%) and release 1.5's full-load power (378.38 mW against 349.3 mW). `make signoff` from a clean checkout of 26e5330, moved on to 1b401de and 93be652 before the stages that those commits change (run clean_make11), ran to its end in 5 h 36 min and exited 2 on the one failing own check, the top's utilization: corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, the record compared), every other own check passing, and the tile's and top's final databases, DEF files and netlists and the hand-off LEF equal to those signed off, byte for byte. It built the top twice, since the first build's stamps named the tile's placeholder view, which commit f8c12bb mends; no clean checkout ran at f8c12bb or later.
 
 Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, release 1.5 at both levels with `signoff run --record` and `--release` (see Release 1.5), release 1.4's metal-only change with its own timing report, density and the kit's extra rules with no marker, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, the compute skew and flat timing across the hierarchy with fill, the TopMetal2, spare, idle and partial-load power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, and CI.
 
@@ -87,7 +87,7 @@ The die is 11.34 um less high than release 1.4's, and the pins keep release 1.4'
 | `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 31 checks; density and extra rules run; mutants 29/30 and 18/20, coverage 99.34% and 99.61% | top_signoff15 | f091fd4 (record written at 93be652) |
 | `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 32 checks, the record compared (16 of 16); mutants 29/30 and 17/20 (survivors 7, 99, 102, 112), coverage 99.34% and 99.61%; density run, the extra rules left out by the release | top_release8 | 93be652 |
 | `make own-checks` | every check passes but the top's utilization (54.20%): flat timing with fill (+0.048 ns setup slow, +0.031 ns hold fast), skew 0.339 ns, TopMetal2, spares, pin order, power ratios (6.08% and 31.40% of 378.38 mW), scan shift of all fourteen chains, hand-off views | own18 | f091fd4 |
-| `make signoff` from a clean checkout | not finished at this commit: the tile's flow and sign-off (SIGNOFF PASS, 29 checks, the record compared) and the top's flow, whose stamps named the tile's placeholder view, then the top again | clean_make11 | 26e5330, moved on to 1b401de and 93be652 |
+| `make signoff` from a clean checkout | exit 2 after 5 h 36 min, on check-utilization alone (54.20%, a listed miss): corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, the record compared), every other own check passing; final databases, DEF, netlists and hand-off LEF equal to the release build byte for byte; the top built twice (mended in f8c12bb) | clean_make11 | 26e5330, moved on to 1b401de and 93be652 |
 
 Release 1.5's first top (run top_rebuild11, before the three faults were mended) stopped with a segmentation fault in the detailed router's pin access in the session that had run the antenna passes, for a cause not traced; the eco now starts the round after the passes in a session of its own. Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
 
