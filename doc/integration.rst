@@ -561,6 +561,6 @@ The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr
 Open items
 ----------
 
-The released layout is release 1.5: the tile of run tile_rebuild2 and the top of run top_rebuild12 with its finish stage at commit f091fd4 (run top_finish18), with spare cells and metal fill in both levels, and the views that ``make handoff`` writes at this commit are its views. Both levels are signed off: the tile by runs tile_signoff12 (``--record``) and tile_release6 (``--release``), the top by runs top_signoff15 (``--record``, 31 checks, density and the kit's extra rules included) and top_release8 (``--release``, 32 checks, the record compared), each SIGNOFF PASS. The project's own checks pass on it (run own18) except the top's utilization, 54.20% against the specification's 52% (51 to 53%). Among those that pass, flat timing with the fill has +0.048 ns of setup slack at the slow corner and +0.031 ns of hold slack at the fast corner, and the compute skew across the hierarchy is 0.339 ns at the slow corner against 0.6 ns. Release 1.5's sustained power, 378.38 mW, misses the 349.3 mW that its change request asked (Power figures above). Both are listed as missed, with their figures and causes, in the project's pending list (``signoff/pending``). Release 1.4, the design of commit 5a5e017, stays buildable from its commit.
+The current layout is release 1.5: the tile of run tile_rebuild2 and the top of run top_rebuild12 with its finish stage at commit f091fd4 (run top_finish18), with spare cells and metal fill in both levels, and the views that ``make handoff`` writes at this commit are its views. Release 1.5 is not signed off, since the top misses its utilization target (54.20% against the specification's 52%, 51 to 53%) and ``make signoff`` fails on it. The sign-off command passes at both levels: the tile in runs tile_signoff12 (``--record``) and tile_release6 (``--release``), the top in runs top_signoff15 (``--record``, 31 checks, density and the kit's extra rules included) and top_release8 (``--release``, 32 checks, the record compared), each SIGNOFF PASS. The project's other own checks pass on it (run own18). Among those that pass, flat timing with the fill has +0.048 ns of setup slack at the slow corner and +0.031 ns of hold slack at the fast corner, and the compute skew across the hierarchy is 0.339 ns at the slow corner against 0.6 ns. Release 1.5's sustained power, 378.38 mW, misses the 349.3 mW that its change request asked (Power figures above). Both are listed as missed, with their figures and causes, in the project's pending list (``signoff/pending``). Release 1.4, the design of commit 5a5e017, stays buildable from its commit.
 
 The sign-off's own timing reads the layout without fill (Metal fill above). Its setup slack is larger, +0.237 ns at the slow corner (run top_signoff15) against the flow's +0.145 ns with the fill (run top_finish18), while its hold slack at the fast corner, +0.049 ns, is close to the flow's +0.051 ns. The flow counts the fill as grounded metal, which overstates its capacitance somewhat.

@@ -1,7 +1,7 @@
 Full rebuild of both levels for power, area and margin (release 1.5)
 ====================================================================
 
-Release 1.5 rebuilds the tile and the top from release 1.4's function with revision 0x03, to recover standard-cell power and area and to restore the skew and setup margins (plan, Release 1.5). This record covers the power breakdown of release 1.4, the RTL changes and their reasons, the tile's rebuild and the first build of the top. It also covers three functional faults mended in the RTL, the tile's second build and sign-off, and the top's second build, whose finish stage stopped on the router's connectivity check. Release 1.5's top has no signed-off layout yet, and release 1.4 stays the release.
+Release 1.5 rebuilds the tile and the top from release 1.4's function with revision 0x03, to recover standard-cell power and area and to restore the skew and setup margins (plan, Release 1.5). This record covers the power breakdown of release 1.4, the RTL changes and their reasons, the tile's rebuild and the first build of the top. It also covers three functional faults mended in the RTL, the tile's second build and sign-off, and the top's second build with its finish stage, its sign-off runs and a clean-checkout ``make signoff``. The top is laid out and passes the sign-off command, and ``make signoff`` fails on the top's utilization.
 
 Power breakdown of release 1.4
 ------------------------------

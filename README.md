@@ -48,9 +48,9 @@ The table gives release 1.5, the current RTL (revision 0x03): the tile of run ti
 
 ## Status
 
-The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL. Release 1.5 is signed off at both levels by `signoff run --record` (tile_signoff12, top_signoff15, SIGNOFF PASS) and `--release` (tile_release6 SIGNOFF PASS; top: top_release8, SIGNOFF PASS), with two of its targets missed and listed in signoff/pending: the top's utilization (54.20% against 52%) and release 1.5's full-load power (378.38 mW against 349.3 mW). `make signoff` from a clean checkout of 26e5330, moved on to 1b401de and 93be652 before the stages that those commits change (run clean_make11), ran to its end in 5 h 36 min and exited 2 on the one failing own check, the top's utilization: corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, the record compared), every other own check passing, and the tile's and top's final databases, DEF files and netlists and the hand-off LEF equal to those signed off, byte for byte. It built the top twice, since the first build's stamps named the tile's placeholder view, which commit f8c12bb mends; no clean checkout ran at f8c12bb or later.
+The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL. Release 1.5 is not signed off: `make signoff` fails on the top's utilization (54.20% against 52%), a miss listed in signoff/pending, and release 1.5's full-load power (378.38 mW against 349.3 mW) is missed too. The sign-off command passes at both levels, with `signoff run --record` (tile_signoff12, top_signoff15, SIGNOFF PASS) and `--release` (tile_release6, top_release8, SIGNOFF PASS). `make signoff` from a clean checkout of 26e5330, moved on to 1b401de and 93be652 before the stages that those commits change (run clean_make11), ran to its end in 5 h 36 min and exited 2 on the one failing own check, the top's utilization: corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, the record compared), every other own check passing, and the tile's and top's final databases, DEF files and netlists and the hand-off LEF equal to the release build's, byte for byte. It built the top twice, since the first build's stamps named the tile's placeholder view, which commit f8c12bb mends; no clean checkout ran at f8c12bb or later.
 
-Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, release 1.5 at both levels with `signoff run --record` and `--release` (see Release 1.5), release 1.4's metal-only change with its own timing report, density and the kit's extra rules with no marker, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, the compute skew and flat timing across the hierarchy with fill, the TopMetal2, spare, idle and partial-load power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, and CI.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, passes of the sign-off command on release 1.5 at both levels with `signoff run --record` and `--release` (see Release 1.5), release 1.4's metal-only change with its own timing report, density and the kit's extra rules with no marker, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, the compute skew and flat timing across the hierarchy with fill, the TopMetal2, spare, idle and partial-load power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, and CI.
 
 Open:
 
@@ -72,7 +72,7 @@ Release 1.5 is the design of commit f091fd4 (its top's sign-off record written a
 - RTL: revision 0x03 and the BIST status synchronizer as ordinary, scanned logic, the release-1.3 define removed (releases 1.3 and 1.4 build from 6008f0d and 5a5e017); the engines' add as kept Kogge-Stone prefixes and their own copies of the dump flags, for release 1.4's worst setup paths; one bit-0 flop for each pair of lag sums, for power.
 - RTL at 0055cf0, three faults mended at their causes, each with a test that fails before the mend: an integration stopped by a restart with run 0 leaves its half to the next integration (the partial run); the fabric copy of delivering rises after two stages and falls after seven (the regression bench's done_stream run); the configuration's holding register has no reset, and an assertion checks that it stands over the two ``cclk`` edges before each capture (the regression bench's xfer_reset run). The interface, plan, integration notes and model state the repaired rules.
 - The interface closes nine open outcomes: STATUS after a fabric reset, the edges at which ``running`` changes, the reset copies' source, the decision at A(m) - 4, a restart's sums and level counts, a sync where an integration starts from idle, the last valid sample of an aborted integration, a BIST rise just before a start, BIST commands around a compute reset, and the windows in which a frame's words are read. The model follows, and every committed case's expected frames stay as they were.
-- Tile: a tree of ``sg13g2_buf_2`` with its leaf edges held and a scripted branch balance, wide nets buffered by location, and antenna passes after each eco round. Run tile_rebuild2 at 1142a85 is signed off: tile_signoff12 (``--record``, 28 checks, setup +0.437 ns slow, hold +0.033 ns fast) and tile_release6 (``--release``, 29 checks, the record compared, mutants 29/30 and 14/20, coverage 100%).
+- Tile: a tree of ``sg13g2_buf_2`` with its leaf edges held and a scripted branch balance, wide nets buffered by location, and antenna passes after each eco round. Run tile_rebuild2 at 1142a85 passes the sign-off command: tile_signoff12 (``--record``, 28 checks, setup +0.437 ns slow, hold +0.033 ns fast) and tile_release6 (``--release``, 29 checks, the record compared, mutants 29/30 and 14/20, coverage 100%).
 - Top flow: an engine strip of 306.18 um (a die of 2,310.24 x 2,598.12 um, 6,002,280 um2); the tile pins balanced to one window start (plan, Top clock trees); setup repaired to 0.18 ns in the eco; the antenna passes, and the round after them, in sessions of their own.
 - Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
 - Finish stage: the nets routed before any antenna repair (the repair on the guides had left the router's connectivity check failing, DRT-0206); a data pin over its slew limit mended by moving its driver to the centre of its loads; a tile input left over its antenna ratio given a diode in the keep-out at its pin; the inputs of ``cclk`` repaired for hold with 0.1 ns more margin, so that flat timing meets too, and diode passes after the hold buffers' route.
