@@ -48,9 +48,9 @@ set tile_channel 39.84
 # the space between tile and sram row is kept for those pins, since at 7.56 um, two halos, global routing overflowed at
 # the gaps' mouths
 set tile_sram_space 11.34
-# strip height for the specification's 52% of the free area: release 1.4's routed cells took 50.50% of the free area
-# beside a strip of 317.52 um, and three rows less bring the same cells to 52.0%
-set strip_height 306.18
+# strip height for the specification's 52% of the free area: release 1.5's routed cells (469,420 um2) took 54.20% of
+# the free area beside a strip of 306.18 um, and four rows more bring the same cells to 52.1%
+set strip_height 321.30
 set macro_halo 3.78
 set pin_layer Metal3
 set pin_sides {
