@@ -78,6 +78,33 @@ foreach name [split [string trim [exec cat $eco/finish_slew.pins]] "\n"] {
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 
+# drivers near their capacitance limit go up a size, to the next drive strength of the same function
+foreach entry [split [string trim [exec cat $eco/finish_capacitance.pins]] "\n"] {
+    if {$entry eq ""} continue
+    lassign $entry name master capacitance limit
+    set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+    set larger ""
+    if {[regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+        foreach next {2 4 8 16} {
+            set candidate [[ord::get_db] findMaster $family$next]
+            if {$next > $size && $candidate ne "NULL" && $family$next ni $dont_use_cells} {
+                set larger $candidate
+                break
+            }
+        }
+    }
+    if {$larger eq ""} {
+        puts "finish: $name ($master) has $capacitance pF of $limit pF and no larger size, and is left as it is"
+        continue
+    }
+    $inst swapMaster $larger
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+    lappend resized $inst
+    puts "finish: $name $master -> [$larger getName], $capacitance pF of $limit pF at the slow corner"
+}
+
 # tile clock pins
 # the slow corner's session balances each tile pin into the tile window and lists its edits, which are made here in
 # the same order; a buffer that the list inserts may have another name here, since the tool numbers the names it is
