@@ -87,7 +87,7 @@ foreach entry [split [string trim [exec cat $eco/finish_capacitance.pins]] "\n"]
     if {[regexp {^(.*_)([0-9]+)$} $master -> family size]} {
         foreach next {2 4 8 16} {
             set candidate [[ord::get_db] findMaster $family$next]
-            if {$next > $size && $candidate ne "NULL" && $family$next ni $dont_use_cells} {
+            if {$next > $size && $candidate ne "NULL" && [$candidate getName] ni $dont_use_cells} {
                 set larger $candidate
                 break
             }
