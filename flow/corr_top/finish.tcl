@@ -83,26 +83,26 @@ foreach entry [split [string trim [exec cat $eco/finish_capacitance.pins]] "\n"]
     if {$entry eq ""} continue
     lassign $entry name master capacitance limit
     set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
-    set larger ""
+    set stronger ""
     if {[regexp {^(.*_)([0-9]+)$} $master -> family size]} {
         foreach next {2 4 8 16} {
             set candidate [[ord::get_db] findMaster $family$next]
             if {$next > $size && $candidate ne "NULL" && [$candidate getName] ni $dont_use_cells} {
-                set larger $candidate
+                set stronger $candidate
                 break
             }
         }
     }
-    if {$larger eq ""} {
+    if {$stronger eq ""} {
         puts "finish: $name ($master) has $capacitance pF of $limit pF and no larger size, and is left as it is"
         continue
     }
-    $inst swapMaster $larger
+    $inst swapMaster $stronger
     if {[$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
     }
     lappend resized $inst
-    puts "finish: $name $master -> [$larger getName], $capacitance pF of $limit pF at the slow corner"
+    puts "finish: $name $master -> [$stronger getName], $capacitance pF of $limit pF at the slow corner"
 }
 
 # tile clock pins
