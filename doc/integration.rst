@@ -19,7 +19,7 @@ Release 1.5 is a full rebuild of both levels, with every mask new, and reads rev
    * - view
      - change from release 1.4
    * - outline
-     - 2,310.24 x 2,598.12 um (6,002,280 um2), 11.34 um less high than release 1.4's 2,609.46 um, with the same width, ring and edge band
+     - 2,310.24 x 2,613.24 um (6,037,212 um2), 3.78 um higher than release 1.4's 2,609.46 um, with the same width, ring and edge band
    * - pins
      - the same 284 signal pins on the same edges and in the same order along each edge (``make check-pin-order``), at new positions; the supply pins on TopMetal2 as before
    * - masks, LEF, Liberty, netlist, SPEF, SDC
@@ -61,9 +61,9 @@ The block is a rectangle with its origin at the lower left corner. The views des
    * - item
      - value
    * - die (LEF ``SIZE``)
-     - 2,310.24 x 2,598.12 um (6,002,280 um2)
+     - 2,310.24 x 2,613.24 um (6,037,212 um2)
    * - core
-     - (20.16, 22.68) to (2,290.08, 2,577.96) um
+     - (20.16, 22.68) to (2,290.08, 2,593.08) um
    * - edge band outside the core
      - 20.16 um west, east and north, 22.68 um south
    * - cell site and row height
@@ -86,18 +86,18 @@ The core holds, from south to north, the three USB tiles (MX), the USB SRAM row 
      - 1,146.23
    * - engine strip
      - 1,146.23
-     - 1,454.41
+     - 1,469.53
    * - LSB SRAM row
-     - 1,454.41
-     - 1,591.38
+     - 1,469.53
+     - 1,606.50
    * - LSB tiles
-     - 1,602.72
-     - 2,577.96
+     - 1,617.84
+     - 2,593.08
 
 Pins
 ~~~~
 
-Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.08 to 1,435.56 um on the west edge and 1,150.38 to 1,450.26 um on the east edge (the hand-off LEF of run top_rebuild12).
+Every signal pin is a Metal3 rectangle of 1.0 x 0.2 um on the die edge, on the 0.42 um track grid. Pins lie only on the west and east edges and within the height of the engine strip, so that no signal of the top runs over a tile. The north and south edges have no pins. The pins of an edge are spread evenly over the strip in the order below, from north to south. The exact coordinates are in the LEF, and the pin centres span 1,165.92 to 1,449.84 um on the west edge and 1,150.38 to 1,465.38 um on the east edge (the hand-off LEF of run top_rebuild13).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal. The SRAMs
    * - TopMetal2 straps (pins)
      - horizontal, 4.0 um wide, ``VSS`` and ``VDD`` alternating 25.2 um apart, 50.4 um pitch for each net, from 6.16 um inside the west edge to 6.16 um inside the east edge, over the tile rows in pieces (below)
    * - lowest straps and count
-     - the lowest straps are ``VSS`` at 29.28 um and ``VDD`` at 54.48 um, 51 of each, and with the two sides of the ring each net has 53 pin lines. The straps over the SRAM rows and the strip (12 of each net) and the ``VDD`` sides of the ring run the whole width; the other lines are pins only in pieces in the edge bands and in the channels between the tiles, so the LEF gives 170 rectangles for ``VDD`` and 176 for ``VSS`` (hand-off LEF of run top_rebuild12)
+     - the lowest straps are ``VSS`` at 29.28 um and ``VDD`` at 54.48 um, 51 of each, and with the two sides of the ring each net has 53 pin lines. The straps over the SRAM rows and the strip (12 of each net) and the ``VDD`` sides of the ring run the whole width; the other lines are pins only in pieces in the edge bands and in the channels between the tiles, so the LEF gives 170 rectangles for ``VDD`` and 176 for ``VSS`` (hand-off LEF of run top_rebuild13)
    * - ring
      - 4.0 um wide, 2.0 um apart, 4.0 um outside the core, ``VDD`` outside and ``VSS`` inside. Its north and south sides are TopMetal2 and are pins, its west and east sides are TopMetal1.
    * - TopMetal1 columns (not pins)
@@ -219,8 +219,8 @@ The specification limits the static drop to 3% of the supply on each rail. Becau
      - sign-off of the tile, run tile_signoff12
    * - ``corr_top``
      - 1.5%
-     - 0.40% (4.83 mV) on VSS, 0.25% (3.01 mV) on VDD
-     - sign-off of the top on the final layout, run top_signoff15
+     - 0.40% (4.83 mV) on VSS, 0.26% (3.06 mV) on VDD
+     - sign-off of the top on the final layout, run top_signoff17
    * - left to the chip
      -
      - 2.53%
@@ -233,7 +233,7 @@ The drop in the chip's grid up to the block's pins is outside the block's figure
 Power figures
 ~~~~~~~~~~~~~
 
-The figures are the standard-cell power of the whole block of release 1.5 (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and the flow's parasitics with the fill of runs tile_rebuild2 and top_finish18, with activity from the testbench's sustained, idle and partial runs (``make check-power``, run own18). The SRAM macros' own power is not included. Release 1.4 gave 388.06 mW at full load (run own_eco2).
+The figures are the standard-cell power of the whole block of release 1.5 (top and six tiles) at the typical corner (1.20 V, 25 C), on the final netlists and the flow's parasitics with the fill of runs tile_rebuild2 and top_finish20, with activity from the testbench's sustained, idle and partial runs (``make check-power``, run own20). The SRAM macros' own power is not included. Release 1.4 gave 388.06 mW at full load (run own_eco2).
 
 .. list-table::
    :header-rows: 1
@@ -245,18 +245,18 @@ The figures are the standard-cell power of the whole block of release 1.5 (top a
      - of full load (limit)
    * - full load
      - sustained
-     - 378.4 mW
+     - 379.0 mW
      - 100%
    * - idle (all samples blanked, ``cclk`` running)
      - idle
-     - 23.0 mW
-     - 6.08% (15%)
+     - 24.0 mW
+     - 6.34% (15%)
    * - partial load (one sideband, autocorrelations only)
      - partial
-     - 118.8 mW
-     - 31.40% (40%)
+     - 120.2 mW
+     - 31.72% (40%)
 
-The top's sign-off reports 223.6 mW for the sustained run at the typical corner (run top_signoff15). That figure is of the sign-off's own method, which counts each tile with the 28.08 mW that the tile's own sign-off gives on the tile's bench (runs tile_signoff12 and tile_release6) and extracts the top without fill, and it is not the block's power given above. Release 1.5's change request asks 349.3 mW at full load, which the 378.4 mW above misses (Open items).
+The top's sign-off reports 224.2 mW for the sustained run at the typical corner (run top_signoff17). That figure is of the sign-off's own method, which counts each tile with the 28.08 mW that the tile's own sign-off gives on the tile's bench (runs tile_signoff12 and tile_release6) and extracts the top without fill, and it is not the block's power given above. Release 1.5's change request asks 349.3 mW at full load, which the 379.0 mW above misses (Open items).
 
 Clocks
 ------
@@ -300,9 +300,9 @@ The two clocks are asynchronous in both modes and need no phase or frequency rel
    * - load on every output
      - 20 fF
    * - insertion delay of ``cclk`` to the mean arrival at its port registers
-     - 4.591 ns slow, 2.878 ns typical, 1.957 ns fast, the mean over its 173 port registers, the farthest of them 0.148 ns from it at the slow corner (sign-off of run top_signoff15, without fill)
+     - 4.733 ns slow, 2.963 ns typical, 2.012 ns fast, the mean over its 173 port registers, the farthest of them 0.107 ns from it at the slow corner (sign-off of run top_signoff17, without fill)
    * - insertion delay of ``fclk`` to the mean arrival at its port registers
-     - 0.742 ns slow, 0.458 ns typical, 0.302 ns fast, the mean over its 158 port registers, the farthest of them 0.121 ns from it at the slow corner (sign-off of run top_signoff15, without fill)
+     - 0.745 ns slow, 0.461 ns typical, 0.304 ns fast, the mean over its 158 port registers, the farthest of them 0.120 ns from it at the slow corner (sign-off of run top_signoff17, without fill)
 
 The chip's jitter on each clock must fit in the uncertainty. The Liberty views contain the insertion delay in every port arc, so the chip times its paths to and from the block against the clock at the block's clock pin. The chip's clock tree balances that pin, counted with the insertion delay above, against the registers that launch into the block and capture from it, and any skew that remains counts against the port budgets.
 
@@ -311,7 +311,7 @@ Port budgets
 
 Every input on a clock is captured by a register at the port and every output leaves from a register. A budget is the external delay that the chip may take, counted from the mean clock arrival at the block's port registers. Minimum delays are 0 ns everywhere.
 
-The budgets count from the mean clock arrival over the block's own port registers, as the sign-off and the Liberty models see the block, with the tiles as blocks. A flat timing view that counts the tiles' registers as well takes its reference from a tile register, which at the fast corner is clocked earlier: on run top_rebuild12 at commit 22be4e5, flat timing gave -0.018 ns of hold slack on the ``bist_bm`` inputs where the flow gave +0.051 ns. The layout therefore repairs hold on the ``cclk`` inputs that have a hold budget (``smp_*``, ``tstb_*``, the BIST inputs and ``scan_in[8:0]``) with 0.1 ns more margin, and flat timing gives +0.031 ns of hold slack at the fast corner (the project's check ``make check-flat``, run own18).
+The budgets count from the mean clock arrival over the block's own port registers, as the sign-off and the Liberty models see the block, with the tiles as blocks. A flat timing view that counts the tiles' registers as well takes its reference from a tile register, which at the fast corner is clocked earlier: on run top_rebuild12 at commit 22be4e5, flat timing gave -0.018 ns of hold slack on the ``bist_bm`` inputs where the flow gave +0.051 ns. The layout therefore repairs hold on the ``cclk`` inputs that have a hold budget (``smp_*``, ``tstb_*``, the BIST inputs and ``scan_in[8:0]``) with 0.1 ns more margin, and flat timing gives +0.039 ns of hold slack at the fast corner (the project's check ``make check-flat``, run own20).
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +491,7 @@ Every flop is a scan flop. The block has ten chains on its east edge, which hold
      - the top's fabric registers
      - 252
 
-The chains of release 1.5 hold 4,133 scan flops of the top and the 3,509 of each tile (``make scan-tile scan-top``, run own18).
+The chains of release 1.5 hold 4,133 scan flops of the top and the 3,509 of each tile (``make scan-tile scan-top``, run own20).
 
 A tile holds 3,509 scan flops in four chains of 877, 877, 877 and 878. For shift, ``scan_mode`` and ``scan_en`` are both held at 1 and both clocks run at 40 ns. ``scan_mode`` holds every reset inactive, the tiles' reset stage included, and opens every clock gate through its test enable. Only func and shift are timed modes, so a capture cycle (``scan_en`` low, ``scan_mode`` high) is not timed as a mode of its own. The project checks shift through every chain on the final netlists in simulation (``make scan-tile scan-top``; on release 1.5 every chain of both levels passes, run own18) and delivers no test patterns.
 
@@ -561,6 +561,6 @@ The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr
 Open items
 ----------
 
-The current layout is release 1.5: the tile of run tile_rebuild2 and the top of run top_rebuild12 with its finish stage at commit f091fd4 (run top_finish18), with spare cells and metal fill in both levels, and the views that ``make handoff`` writes at this commit are its views. Release 1.5 is not signed off, since the top misses its utilization target (54.20% against the specification's 52%, 51 to 53%) and ``make signoff`` fails on it. The sign-off command passes at both levels: the tile in runs tile_signoff12 (``--record``) and tile_release6 (``--release``), the top in runs top_signoff15 (``--record``, 31 checks, density and the kit's extra rules included) and top_release8 (``--release``, 32 checks, the record compared), each SIGNOFF PASS. The project's other own checks pass on it (run own18). Among those that pass, flat timing with the fill has +0.048 ns of setup slack at the slow corner and +0.031 ns of hold slack at the fast corner, and the compute skew across the hierarchy is 0.339 ns at the slow corner against 0.6 ns. Release 1.5's sustained power, 378.38 mW, misses the 349.3 mW that its change request asked (Power figures above). Both are listed as missed, with their figures and causes, in the project's pending list (``signoff/pending``). Release 1.4, the design of commit 5a5e017, stays buildable from its commit.
+The current layout is release 1.5: the tile of run tile_rebuild2 and the top of run top_rebuild13 with its finish stage at commit 453c26e (run top_finish20), with spare cells and metal fill in both levels, and the views that ``make handoff`` writes at this commit are its views. ``make signoff`` from a clean checkout (run clean_make12) passes: the sign-off command gives SIGNOFF PASS at both levels and every project check passes, the top's utilization at 52.90% of its free area. The sign-off command also passes in runs tile_signoff12 (``--record``) and tile_release6 (``--release``) for the tile and top_signoff17 (``--record``, 31 checks, density and the kit's extra rules included) and top_release9 (``--release``, the record compared) for the top. Flat timing with the fill has +0.120 ns of setup slack at the slow corner and +0.039 ns of hold slack at the fast corner, and the compute skew across the hierarchy is 0.333 ns at the slow corner against 0.6 ns (run own20). Release 1.5's sustained power, 378.97 mW, misses the 349.3 mW that its change request asked (Power figures above), a miss listed with its figure and cause in the project's pending list (``signoff/pending``), so release 1.5 is not signed off against its change request. Release 1.4, the design of commit 5a5e017, stays buildable from its commit.
 
-The sign-off's own timing reads the layout without fill (Metal fill above). Its setup slack is larger, +0.237 ns at the slow corner (run top_signoff15) against the flow's +0.145 ns with the fill (run top_finish18), while its hold slack at the fast corner, +0.049 ns, is close to the flow's +0.051 ns. The flow counts the fill as grounded metal, which overstates its capacitance somewhat.
+The sign-off's own timing reads the layout without fill (Metal fill above). Its setup slack is larger, +0.269 ns at the slow corner (run top_signoff17) against the flow's +0.120 ns with the fill (run top_finish20), while its hold slack at the fast corner, +0.046 ns, is close to the flow's +0.050 ns. The flow counts the fill as grounded metal, which overstates its capacitance somewhat.

@@ -399,7 +399,7 @@ The tile's release run on the layout of release 1.3 (tile_release5) caught 29 of
 
 The top's release run of release 1.4 (eco_release1, commit 5a5e017) drew the same mutants as release 1.3's (top_release7), none of them in the new STATUS bit, and the design's bench caught 29 of 30 and 17 of 20 with the same survivors (7, 100, 103 and 112). Coverage is 99.05% of lines and 99.21% of branches. The new bit is held by the sign-off's planted fault instead (``tests/faults/bist_status_stuck.patch``, the bit read as 0), which fails the bist run in every sign-off run of the change.
 
-The top's record run of release 1.5 (top_signoff15, commit f091fd4) drew 30 and 20 mutants of its RTL, and the design's bench caught 29 of 30 and 18 of 20, with coverage of 99.34% of lines and 99.61% of branches. Its survivors are kinds in the table below: bit 27 of a level counter's next value (7), the reset of a tile's dump counter (102) and BIST no longer holding ``dump_first`` (112). The release run (top_release8, commit 93be652) caught 29 of 30 and 17 of 20, with survivor 99, the reset term of an engine's port-register clock gate, besides those three.
+The top's record run of release 1.5 (top_signoff15, commit f091fd4) drew 30 and 20 mutants of its RTL, and the design's bench caught 29 of 30 and 18 of 20, with coverage of 99.34% of lines and 99.61% of branches. Its survivors are kinds in the table below: bit 27 of a level counter's next value (7), the reset of a tile's dump counter (102) and BIST no longer holding ``dump_first`` (112). The release run (top_release8, commit 93be652) caught 29 of 30 and 17 of 20, with survivor 99, the reset term of an engine's port-register clock gate, besides those three. The layout with the taller engine strip gave the same counts and survivors in its record run (top_signoff17, commit 453c26e) and its release run (top_release9, commit 53ac99a).
 
 With the ID register's revision in a module of its own (``corr_revision``), the top's draw changes in one mutant, a bit of the slave's read multiplexer that moves from bit 3 to bit 6 of the read value and is still caught by ahb_errors. No mutant falls in ``corr_revision``, which holds tie cells alone, and coverage stays at 731 of 738 lines and 250 of 252 branches. The top's function run then catches 29 of 30 and 18 of 20 with the gate check, and 29 of 30 and 16 of 20 with the design's bench alone. Only the gate check catches two of those 20, the reset term of the engine's port-register gate (below) and a tile's auto-product gate enable held on. A release run sets the second aside by rule and draws another.
 

@@ -294,7 +294,91 @@ A clean clone of 26e5330 (run clean_make11) ran ``make signoff``, moved on to 1b
 
 The second build and the rest of ``make signoff`` then ran to the end (5 h 36 min in all, at most 5.2 GB resident): the top's sign-off passed 32 checks with the record compared, the own checks passed but check-utilization (54.20%), and ``make`` exited 2. The clone's tile and top final databases, DEF files and netlists and its hand-off LEF equal the release build's byte for byte, and its top SPEF differs in the date line.
 
+Taller engine strip
+-------------------
+
+The top's utilization missed its band by 1.2 points on run top_rebuild12 (54.20%). The engine strip was sized on release 1.4's routed cells, and release 1.5's top holds 469,420 um2 of them. Four rows more (15.12 um) give 8,580 um2 a row of free area, so the strip went from 306.18 um to 321.30 um (commit 4ee85e4), a die of 2,310.24 x 2,613.24 um (6,037,212 um2, under the goal of 6,075,000 um2). Everything else was left as it was, and run top_rebuild13 rebuilt the top from synthesis on tile_rebuild2's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - top_rebuild12 (306.18 um)
+     - top_rebuild13 (321.30 um)
+   * - cells after placement, of the free area
+     - 387,530 um2, 45.44%
+     - 388,512 um2, 43.79%
+   * - nets across the north and south SRAM rows
+     - 77 and 73
+     - 73 and 72
+   * - flat skew of the tile pins after the tree, slow
+     - 0.415 ns
+     - 0.325 ns
+   * - global-route overflow
+     - 0
+     - 0
+   * - eco round 0, setup slow / hold fast / skew
+     - -0.460 / -0.049 / 0.568 ns
+     - -0.579 / -0.000 / 0.589 ns
+   * - eco round 4, setup slow / hold fast / skew
+     - +0.143 / +0.051 / 0.379 ns
+     - +0.122 / +0.050 / 0.364 ns
+
+The eco ended after four rounds as on top_rebuild12 (1,239 trim buffers in round 0's three passes), and the finish stage added 11 hold buffers and one diode. The final layout at the flow's parasitics with fill gave setup +0.095 ns slow, hold +0.050 ns fast and shift setup +2.061 ns. ``make own-checks`` on it (run own19) passed every check, utilization included: 476,240 um2 of cells on 900,383 um2, 52.89%.
+
+``signoff run signoff/corr_top.toml --record -j 4`` on it (run top_signoff16, 48 min) failed one check, electrical, with 30 passed:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 434 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place7856/X 613.5 fF (at most 600)
+
+``place7856`` is a ``sg13g2_buf_2`` that drives three tile inputs and 28 antenna diodes. At the end of the eco it drove 23 diodes and 0.591 pF at the slow corner (with fill), under its limit of 0.6 pF, and the finish stage's diode passes, which come after the eco's electrical repair, added five and rerouted the net (0.640 pF with fill, 613.5 fF in the sign-off's extraction without fill). The finish stage's slow-corner session now also lists every driver over 90% of its cell's capacitance limit on the eco's parasitics, and the stage sizes each up to the next drive strength of its function before its route (commits 541ee79 to 453c26e). On top_rebuild13 that took three ``sg13g2_buf_2`` to ``sg13g2_buf_4`` (0.591, 0.584 and 0.542 pF) and one scan flop from ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2`` (0.278 of 0.3 pF). The first trial of the step stopped on a Tcl error, and the second reused the name of the stage's clock-driver size table, so that one trim buffer was left unsized; both were stopped in the finish stage and mended before its run.
+
+The finish stage with the step (run top_finish20) added 13 hold buffers and one diode, and the final layout at the flow's parasitics with fill gave setup +0.120 ns slow, hold +0.050 ns fast and shift setup +2.061 ns, with no pin over its capacitance limit. ``signoff run signoff/corr_top.toml --record -j 4`` (run top_signoff17, 43 min 30 s) ended ``SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, record`` (``runs/excerpts/corr_top_signoff_strip.txt``), and its record replaced top_signoff15's in runs/signoff.csv. ``make own-checks`` (run own20, ``runs/excerpts/corr_top_own_checks_strip.txt``) passed every check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - top_rebuild12 (top_finish18)
+     - top_rebuild13 (top_finish20)
+   * - die
+     - 2,310.24 x 2,598.12 um
+     - 2,310.24 x 2,613.24 um
+   * - top utilization of the free area
+     - 54.20% (469,420 um2), missed
+     - 52.90% (476,324 um2)
+   * - sign-off setup slow, hold fast
+     - +0.237 ns, +0.049 ns
+     - +0.269 ns, +0.046 ns
+   * - flow with fill, setup slow, hold fast
+     - +0.145 ns, +0.051 ns
+     - +0.120 ns, +0.050 ns
+   * - flat timing with fill, setup slow, hold fast
+     - +0.048 ns, +0.031 ns
+     - +0.120 ns, +0.039 ns
+   * - compute skew across the hierarchy, slow
+     - 0.339 ns
+     - 0.333 ns
+   * - ``cclk`` port skew, slow
+     - 0.148 ns
+     - 0.107 ns
+   * - clock slew, typical
+     - 135.7 ps
+     - 133.4 ps
+   * - sustained power with fill, idle, partial
+     - 378.38 mW, 6.08%, 31.40%
+     - 378.97 mW, 6.34%, 31.72%
+   * - top spares with ties, without
+     - 1.30%, 0.96%
+     - 1.27%, 0.94%
+
+A clean clone of 4ee85e4 (run clean_make12) ran ``make signoff`` beside the release build. It was moved on to 541ee79, b10e48f and 453c26e during its top's eco, whose inputs those commits do not change. Its top's first build ran the finish stage of 4ee85e4, and its hand-off make, which found the stage's stamp changed, ran the stage of 453c26e. ``make`` exited 0 after 4 h 30 min (at most 5.7 GB resident in one process): corr_tile ``SIGNOFF PASS`` (29 checks), corr_top ``SIGNOFF PASS corr_top: 32 passed; not applicable: frozen, rebuilt``, with the record compared against top_signoff15's figures, which the clone held, and every own check passing, utilization at 52.90%. The clone's tile and top final databases, DEF files and netlists, and its hand-off LEF and netlist, equal the release build's byte for byte, and its top SPEF differs in the date line.
+
 Not run
 -------
 
-The metal-only trial on release 1.5's database, and a clean-checkout ``make signoff`` at f8c12bb or later.
+The metal-only trial on release 1.5's database.

@@ -140,3 +140,12 @@ own18,corr_top,checks,0.048,0.000,0.031,,,469420,54.20,,f091fd4,"make own-checks
 top_signoff15,corr_top,signoff,0.237,0.000,0.049,0,0,469420,,,f091fd4,"signoff run --record on top_finish18: SIGNOFF PASS, 31 checks, 42 min 0 s; setup +0.237/+2.734/+3.142 ns slow/typ/fast, hold +0.153/+0.099/+0.049 ns, shift setup +2.303 ns; IR 0.40%; clock slew 135.7 ps; cclk port skew 0.148 ns; mutants 29/30 and 18/20 (survivors 7, 102, 112); coverage 99.34% and 99.61%",,,,
 top_release8,corr_top,release,0.237,0.000,0.049,0,0,469420,,,93be652,"signoff run --release on top_finish18: SIGNOFF PASS, 32 checks, record 16 of 16, 29 min 23 s; mutants 29/30 and 17/20 (survivors 7, 99, 102, 112); coverage 99.34% and 99.61%; drc with density 1,297 s, the extra rules left out by the release",,,,
 clean_make11,corr_top,final,0.145,0.000,0.051,,0,469420,54.20,,93be652,"make signoff from a clean clone of 26e5330, moved on to 1b401de and 93be652 before the stages they change: 5 h 36 min, exit 2 on check-utilization alone; corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, record compared); the top built twice, its first stamps naming the tile placeholder (mended in f8c12bb); final odb, DEF, netlists and hand-off LEF equal to the release build byte for byte",0.339,,,
+top_rebuild13,corr_top,eco,0.122,0.000,0.050,0.0000,0,388512,43.79,,4ee85e4,"the top again with an engine strip four rows taller (321.30 um, die 2,310.24 x 2,613.24 um): placement check 43.79% of 887,162 um2, nets across the SRAM rows 73 and 72; tile-pin flat skew 0.325 ns after the tree; no global-route overflow; eco rounds 0 to 4 setup -0.579/-0.275/-0.256/-0.254/+0.122 ns slow, hold fast -0.000 to +0.050 ns, eco skew 0.589 to 0.364 ns",,,,
+top_finish19,corr_top,final,0.095,0.000,0.050,,0,476240,52.89,,4ee85e4,"finish stage of top_rebuild13 at 4ee85e4: 11 hold buffers, 1 diode; flow timing with fill setup +0.095 ns slow, hold +0.050 ns fast, shift +2.061 ns; place7856/X (buf_2, three tile inputs and 28 diodes) at 0.64 pF against 0.6 pF, five diodes more than after the eco",,,,
+own19,corr_top,checks,0.095,0.000,0.034,,,476240,52.89,,4ee85e4,"make own-checks on top_finish19: every check passes; utilization top 52.89% (476,240 um2 on 900,383 um2), tile 57.58%; flat timing hold +0.034 ns fast; skew 0.333 ns slow, 0.282 ns fast; power 378.95 mW sustained, idle 6.34%, partial 31.72%",0.333,,,
+top_signoff16,corr_top,signoff,0.269,0.000,0.046,0,0,476240,,,4ee85e4,"signoff run --record on top_finish19: SIGNOFF FAIL, 30 passed, failed electrical: capacitance place7856/X 613.5 fF against 600 fF at the slow corner, func and shift; mended by the finish stage's capacitance step (541ee79 to 453c26e)",,,,
+top_finish20,corr_top,final,0.120,0.000,0.050,,0,476324,52.90,,453c26e,"finish stage of top_rebuild13 with the capacitance step: three sg13g2_buf_2 to buf_4 and one scan flop to sdfrbpq_2 (drivers over 90% of their limit at the slow corner), 13 hold buffers, 1 diode; flow timing with fill setup +0.120 ns slow, hold +0.050 ns fast, shift +2.061 ns; no pin over its capacitance limit",,,,
+top_signoff17,corr_top,signoff,0.269,0.000,0.046,0,0,476324,,,453c26e,"signoff run --record on top_finish20: SIGNOFF PASS, 31 checks, 43 min 30 s; setup +0.269/+2.756/+3.144 ns slow/typ/fast, hold +0.163/+0.099/+0.046 ns, shift setup +2.177 ns; recovery +1.078 ns; IR 0.40%; clock slew 133.4 ps; cclk port skew 0.107 ns; 224.23 mW; mutants 29/30 and 18/20 (survivors 7, 102, 112); coverage 99.34% and 99.61%; record written at 53ac99a",,,,
+own20,corr_top,checks,0.120,0.000,0.039,,,476324,52.90,,453c26e,"make own-checks on top_finish20: every check passes; utilization top 52.90% (476,324 um2 on 900,383 um2), tile 57.58%; flat timing setup +0.120 ns slow, hold +0.039 ns fast; skew 0.333 ns slow, 0.271 ns fast; power 378.97 mW sustained, idle 6.34%, partial 31.72%; spares top 1.27% (0.94% without ties)",0.333,,,
+clean_make12,corr_top,final,0.120,0.000,0.050,,0,476324,52.90,,453c26e,"make signoff from a clean clone of 4ee85e4, moved on to 541ee79, b10e48f and 453c26e during its top's eco: exit 0 after 4 h 30 min; corr_tile SIGNOFF PASS (29, record compared), corr_top SIGNOFF PASS (32, record compared with top_signoff15's figures); every own check passes, utilization 52.90%; final odb, DEF, netlists and hand-off LEF equal to the release build byte for byte",0.333,,,
+top_release9,corr_top,release,0.269,0.000,0.046,0,0,476324,,,53ac99a,"signoff run --release on top_finish20: SIGNOFF PASS, 32 checks, record 16 of 16, 29 min 43 s; mutants 29/30 and 17/20 (survivors 7, 99, 102, 112); coverage 99.34% and 99.61%; drc with density 979 s, the extra rules left out by the release",,,,

@@ -4,90 +4,91 @@ Glenwood-CORR is the four-stream XF lag correlator of a limb sounder's spectrome
 
 ![routed top](doc/images/corr_top.png)
 
-The picture shows the routed top of release 1.5 (run top_rebuild12 with the finish stage of commit f091fd4, drawn from its GDS by `make doc-picture`) with its metal and Activ fill left out: the six tiles (blue outlines) in two rows of three, each tile row with its row of three SRAMs (green outlines) on the side towards the middle of the die, and the engine strip between the two SRAM rows, which holds the top's own cells, its spares and most of its wiring. The tiles hold their own cells and fill and are drawn as outlines. The second picture is release 1.4's: the wiring that its metal-only change moved (blue) over the strip's other wiring (grey), made at its commit.
+The picture shows the routed top of release 1.5 (run top_rebuild13 with the finish stage of commit 453c26e, drawn from its GDS by `make doc-picture`) with its metal and Activ fill left out: the six tiles (blue outlines) in two rows of three, each tile row with its row of three SRAMs (green outlines) on the side towards the middle of the die, and the engine strip between the two SRAM rows, which holds the top's own cells, its spares and most of its wiring. The tiles hold their own cells and fill and are drawn as outlines. The second picture is release 1.4's: the wiring that its metal-only change moved (blue) over the strip's other wiring (grey), made at its commit.
 
 ![wiring moved by release 1.4](doc/images/corr_top_eco_change.png)
 
 ## Targets and results
 
-The table gives release 1.5, the current RTL (revision 0x03): the tile of run tile_rebuild2 (commit 1142a85) and the top of run top_rebuild12, whose eco ran at commit 30897f7 and whose finish stage ran at commit f091fd4 (run record corr_top_release15). Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open). Targets that are missed are marked **missed** and stay in signoff/pending with their figure and cause.
+The table gives release 1.5, the current RTL (revision 0x03): the tile of run tile_rebuild2 (commit 1142a85) and the top of run top_rebuild13 (commit 4ee85e4), whose finish stage ran at commit 453c26e (run top_finish20, run record corr_top_release15). Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open). Targets that are missed are marked **missed** and stay in signoff/pending with their figure and cause.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | compute clock, tile | 7.5 ns | sign-off: setup +0.437 ns slow, +1.962 ns typical, +2.764 ns fast; hold +0.164 ns slow, +0.106 ns typical, +0.033 ns fast; with fill: setup +0.190 ns, hold +0.060 ns fast | signoff corr_tile (tile_signoff12, tile_release6); eco of tile_rebuild2 | 1142a85, 19efca7 |
-| compute clock, top | 7.5 ns | sign-off: setup +0.237 ns slow, +2.734 ns typical, +3.142 ns fast; hold +0.153 ns slow, +0.099 ns typical, +0.049 ns fast; recovery +0.845 ns; with fill (flow): setup +0.145 ns, hold +0.051 ns fast | signoff corr_top (top_signoff15); top_finish18 | f091fd4 |
-| fabric clock, top | 20 ns | met at every corner, within the slacks above | signoff corr_top (top_signoff15) | f091fd4 |
-| scan shift | 40 ns | tile +28.3 ns; top +2.303 ns slow, hold +0.049 ns fast | signoff corr_tile (tile_signoff12), signoff corr_top (top_signoff15) | 1142a85, f091fd4 |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner; the closest, an SRAM's BIST read enable, 0.577 ns against 0.595 ns at the slow corner | signoff corr_top (top_signoff15) | f091fd4 |
-| throughput | 768 MAC a cycle | 768 | signoff goals (top_signoff15) | f091fd4 |
-| die area, top | 6,075,000 um2 | 6,002,281 um2 (2,310.24 x 2,598.12 um) | signoff goals (top_signoff15) | f091fd4 |
+| compute clock, top | 7.5 ns | sign-off: setup +0.269 ns slow, +2.756 ns typical, +3.144 ns fast; hold +0.163 ns slow, +0.099 ns typical, +0.046 ns fast; recovery +1.078 ns; with fill (flow): setup +0.120 ns, hold +0.050 ns fast | signoff corr_top (top_signoff17); top_finish20 | 453c26e |
+| fabric clock, top | 20 ns | met at every corner, within the slacks above | signoff corr_top (top_signoff17) | 453c26e |
+| scan shift | 40 ns | tile +28.3 ns; top +2.177 ns slow, hold +0.046 ns fast | signoff corr_tile (tile_signoff12), signoff corr_top (top_signoff17) | 1142a85, 453c26e |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner; the closest, an SRAM's BIST address pin, 0.561 ns against 0.595 ns at the slow corner | signoff corr_top (top_signoff17) | 453c26e |
+| throughput | 768 MAC a cycle | 768 | signoff goals (top_signoff17) | 453c26e |
+| die area, top | 6,075,000 um2 | 6,037,212 um2 (2,310.24 x 2,613.24 um) | signoff goals (top_signoff17) | 453c26e |
 | die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff12) | 1142a85 |
-| tile utilization | 58% (57.5 to 58.5%) | 57.58% | check-utilization (own18) | f091fd4 |
-| top utilization of free area | 52% (51 to 53%) | **missed**: 54.20% (469,420 um2 of cells on 866,062 um2 outside the macros and halos); cause in signoff/pending | check-utilization (own18) | f091fd4 |
-| channels between tiles | 40 um | 39.84 um | check-utilization (own18) | f091fd4 |
-| nets across each SRAM row | as few as the floorplan allows | 77 and 73 after placement, of 672 tracks beside each row | placement check of top_rebuild12 (place_check18) | f091fd4 |
-| compute skew across the hierarchy | 0.6 ns | 0.339 ns slow, 0.275 ns fast over 24,959 sinks, with fill | check-skew (own18) | f091fd4 |
-| flat timing across the hierarchy | 0 ns | with fill: setup +0.048 ns slow func, shift +2.236 ns; hold +0.160 ns slow, +0.031 ns fast | check-flat (own18) | f091fd4 |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.063%; top 0.40% (4.83 mV, VSS) | signoff corr_tile (tile_signoff12), signoff corr_top (top_signoff15) | 1142a85, f091fd4 |
-| idle power | 15% of full load | 6.08% (23.01 of 378.38 mW), with fill | check-power (own18) | f091fd4 |
-| partial-load power | 40% of full load | 31.40% (118.82 of 378.38 mW), with fill | check-power (own18) | f091fd4 |
-| full-load power (release 1.5's change request) | 349.3 mW, 10% below release 1.4 | **missed**: 378.38 mW at the typical corner, with fill (release 1.4: 388.06 mW); cause in signoff/pending | check-power (own18) | f091fd4 |
-| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | no density marker in either level | signoff drc with density (tile_signoff12, top_signoff15) | 1142a85, f091fd4 |
-| DRC, main deck and the kit's extra rules | no marker | none in either level | signoff drc (tile_signoff12, top_signoff15) | 1142a85, f091fd4 |
-| antennas | the kit's ratios | no net over its ratio in either level | signoff antenna (tile_signoff12, top_signoff15) | 1142a85, f091fd4 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (own18) | f091fd4 |
-| clock slew, compute tree | 150 ps at the typical corner | top 135.7 ps, tile 115.9 ps, no pin over | signoff corr_top (top_signoff15), signoff corr_tile (tile_signoff12) | f091fd4, 1142a85 |
-| cclk port skew | 0.5 ns | 0.148 ns slow | signoff corr_top (top_signoff15) | f091fd4 |
-| scan chain length | as even as the chains allow | 2,769 to 2,773 flops on the nine compute chains, 252 on the fabric chain; tile chains of 877 to 878; 32 spare flops of the top and 38 of each tile out of the chains | scan-tile, scan-top (own18) | f091fd4 |
+| tile utilization | 58% (57.5 to 58.5%) | 57.58% | check-utilization (own20) | 453c26e |
+| top utilization of free area | 52% (51 to 53%) | 52.90% (476,324 um2 of cells on 900,383 um2 outside the macros and halos) | check-utilization (own20) | 453c26e |
+| channels between tiles | 40 um | 39.84 um | check-utilization (own20) | 453c26e |
+| nets across each SRAM row | as few as the floorplan allows | 73 and 72 after placement, of 672 tracks beside each row | placement check of top_rebuild13 | 4ee85e4 |
+| compute skew across the hierarchy | 0.6 ns | 0.333 ns slow, 0.271 ns fast over 24,959 sinks, with fill | check-skew (own20) | 453c26e |
+| flat timing across the hierarchy | 0 ns | with fill: setup +0.120 ns slow func, shift +2.066 ns; hold +0.160 ns slow, +0.039 ns fast | check-flat (own20) | 453c26e |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.063%; top 0.40% (4.83 mV, VSS) | signoff corr_tile (tile_signoff12), signoff corr_top (top_signoff17) | 1142a85, 453c26e |
+| idle power | 15% of full load | 6.34% (24.04 of 378.97 mW), with fill | check-power (own20) | 453c26e |
+| partial-load power | 40% of full load | 31.72% (120.20 of 378.97 mW), with fill | check-power (own20) | 453c26e |
+| full-load power (release 1.5's change request) | 349.3 mW, 10% below release 1.4 | **missed**: 378.97 mW at the typical corner, with fill (release 1.4: 388.06 mW); cause in signoff/pending | check-power (own20) | 453c26e |
+| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | no density marker in either level | signoff drc with density (tile_signoff12, top_signoff17) | 1142a85, 453c26e |
+| DRC, main deck and the kit's extra rules | no marker | none in either level | signoff drc (tile_signoff12, top_signoff17) | 1142a85, 453c26e |
+| antennas | the kit's ratios | no net over its ratio in either level | signoff antenna (tile_signoff12, top_signoff17) | 1142a85, 453c26e |
+| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (own20) | 453c26e |
+| clock slew, compute tree | 150 ps at the typical corner | top 133.4 ps, tile 115.9 ps, no pin over | signoff corr_top (top_signoff17), signoff corr_tile (tile_signoff12) | 453c26e, 1142a85 |
+| cclk port skew | 0.5 ns | 0.107 ns slow | signoff corr_top (top_signoff17) | 453c26e |
+| scan chain length | as even as the chains allow | 2,769 to 2,773 flops on the nine compute chains, 252 on the fabric chain; tile chains of 877 to 878; 32 spare flops of the top and 38 of each tile out of the chains | scan-tile, scan-top (own20) | 453c26e |
 | tile cells | 18,000 estimate | 19,797 cells in the sign-off's count (buffers and ties aside), 3,509 flops | signoff size (tile_signoff12) | 1142a85 |
-| top's own cells | 9,000 estimate | 14,409 cells in the sign-off's count (buffers and ties aside), 4,133 flops | signoff size (top_signoff15) | f091fd4 |
-| coverage | 90% lines and branches | top 99.34% / 99.61%, tile 100% / 100% | signoff coverage (top_signoff15, tile_release6) | f091fd4, 19efca7 |
-| mutants | 85% all, 70% control | top 29/30 and 17/20 at the release (survivors 7, 99, 102 and 112, each a kind listed in the Glenwood-CORR verification, Mutants out of reach); tile 29/30 and 14/20 | signoff mutants (top_release8, tile_release6) | 93be652, 19efca7 |
-| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (own18) | f091fd4 |
-| spare cells | at least 1% of each level's cells | tile 361 cells in 19 clusters, 1.54% (1.13% without the holding ties); top 312 in 16 clusters, 1.30% (0.96% without the holding ties, under 1%), none used | check-spares (own18) | f091fd4 |
+| top's own cells | 9,000 estimate | 14,409 cells in the sign-off's count (buffers and ties aside), 4,133 flops | signoff size (top_signoff17) | 453c26e |
+| coverage | 90% lines and branches | top 99.34% / 99.61%, tile 100% / 100% | signoff coverage (top_signoff17, tile_release6) | 453c26e, 19efca7 |
+| mutants | 85% all, 70% control | top 29/30 and 17/20 at the release (survivors 7, 99, 102 and 112, each a kind listed in the Glenwood-CORR verification, Mutants out of reach); tile 29/30 and 14/20 | signoff mutants (top_release9, tile_release6) | 53ac99a, 19efca7 |
+| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (own20) | 453c26e |
+| spare cells | at least 1% of each level's cells | tile 361 cells in 19 clusters, 1.54% (1.13% without the holding ties); top 312 in 16 clusters, 1.27% (0.94% without the holding ties, under 1%), none used | check-spares (own20) | 453c26e |
 
 ## Status
 
-The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL. Release 1.5 is not signed off: `make signoff` fails on the top's utilization (54.20% against 52%), a miss listed in signoff/pending, and release 1.5's full-load power (378.38 mW against 349.3 mW) is missed too. The sign-off command passes at both levels, with `signoff run --record` (tile_signoff12, top_signoff15, SIGNOFF PASS) and `--release` (tile_release6, top_release8, SIGNOFF PASS). `make signoff` from a clean checkout of 26e5330, moved on to 1b401de and 93be652 before the stages that those commits change (run clean_make11), ran to its end in 5 h 36 min and exited 2 on the one failing own check, the top's utilization: corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, the record compared), every other own check passing, and the tile's and top's final databases, DEF files and netlists and the hand-off LEF equal to the release build's, byte for byte. It built the top twice, since the first build's stamps named the tile's placeholder view, which commit f8c12bb mends; no clean checkout ran at f8c12bb or later.
+The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL, the top with an engine strip four rows taller than in release 1.5's first layout, so that its utilization meets its band. `make signoff` from a clean checkout (run clean_make12, a clone of 4ee85e4 moved on to 453c26e during its top's eco, before the stages that those commits change) exited 0: corr_tile SIGNOFF PASS (29 checks), corr_top SIGNOFF PASS (32 checks, the record compared with top_signoff15's figures, which the clone held) and every own check passing, with the tile's and top's final databases, DEF files and netlists equal to the release build's byte for byte. By the specification's definition the design is signed off. Release 1.5's change request also asks for 349.3 mW at full load, which is missed (378.97 mW, listed in signoff/pending), so release 1.5 is not signed off against its change request. The sign-off command also passes with `signoff run --record` (tile_signoff12, top_signoff17) and `--release` (tile_release6, top_release9).
 
-Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, passes of the sign-off command on release 1.5 at both levels with `signoff run --record` and `--release` (see Release 1.5), release 1.4's metal-only change with its own timing report, density and the kit's extra rules with no marker, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, the compute skew and flat timing across the hierarchy with fill, the TopMetal2, spare, idle and partial-load power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, and CI.
+Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, release 1.5 at both levels, with `make signoff` from a clean checkout and `signoff run --record` and `--release` (see Release 1.5), release 1.4's metal-only change with its own timing report, density and the kit's extra rules with no marker, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, antennas with the tile inputs judged, routing, clocks, IR drop, goals and levels of the top, the compute skew and flat timing across the hierarchy with fill, the TopMetal2, spare, idle and partial-load power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, and CI.
 
 Open:
 
-- The top's utilization of its free area is 54.20% against the specification's 52% (51 to 53%), a miss listed in signoff/pending. The strip was sized three rows lower so that release 1.4's 450,332 um2 of routed cells would give 52.0%; release 1.5's top holds 469,420 um2. The placement stage's own check gave 45.44%; the clock tree, 1,426 hold delay cells, the eco's buffers and sizing and the antenna diodes added about 81,900 um2 after it, where the placement check allows 4 points. A die within the goal of 6,075,000 um2 could hold it, but takes a new layout of the top, which was not run.
-- Release 1.5's full-load power target is missed: 378.38 mW against the 349.3 mW asked for (10% below release 1.4's 388.06 mW), after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69 (signoff/pending).
+- Release 1.5's full-load power target is missed: 378.97 mW (run own20) against the 349.3 mW asked for (10% below release 1.4's 388.06 mW), after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69 (signoff/pending).
 - The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row); the first was tried again on release 1.5's top (top_signoff15: 359.85 pF of net capacitance against the flow's 377.96 pF with the fill, over the same 23,560 nets).
-- The port budgets count from the register nearest the mean clock arrival of the block's own registers, with the tiles as blocks, as the sign-off's helper and the Liberty models see them. A flat view counts the tiles' registers too and takes an earlier reference at the fast corner; the finish stage therefore repairs hold on the inputs of ``cclk`` with 0.1 ns more margin (commit f091fd4), and flat timing gives +0.031 ns hold at the fast corner (run own18), where it gave -0.018 ns without the margin (own15).
-- The top's spares are 1.30% of its cells with their holding ties and 0.96% without them, under the plan's 1%, since the hold and clock buffers of release 1.5 raised the count of logic cells; the spare check passes on the share with ties.
-- Mutants that no port-level bench run can show remain as survivors at a release, each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach (release 1.5: 7, 102 and 112 at the top).
+- The port budgets count from the register nearest the mean clock arrival of the block's own registers, with the tiles as blocks, as the sign-off's helper and the Liberty models see them. A flat view counts the tiles' registers too and takes an earlier reference at the fast corner; the finish stage therefore repairs hold on the inputs of ``cclk`` with 0.1 ns more margin (commit f091fd4), and flat timing gives +0.039 ns hold at the fast corner (run own20).
+- The top's spares are 1.27% of its cells with their holding ties and 0.94% without them, under the plan's 1%, since the hold and clock buffers of release 1.5 raised the count of logic cells; the spare check passes on the share with ties.
+- Mutants that no port-level bench run can show remain as survivors at a release, each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach (release 1.5: 7, 99, 102 and 112 at the top in its release run).
 - The BIST edge cases at A(m) + 131 and A(m) + 132 are part of the bist run and not a run of their own, because the sign-off takes at most twelve bench runs.
-- The compute skew across the hierarchy is 0.339 ns against 0.6 ns (own18), from release 1.4's 0.595 ns.
+- The compute skew across the hierarchy is 0.333 ns against 0.6 ns (own20), from release 1.4's 0.595 ns.
 - The repeated code that release 1.4 left is written once since 005b286; the round loop's start and the placement lock around legalization are still alike in the two ecos.
 - The metal-only stage (``make top-metal-eco``) was last run on release 1.3's base layers (release 1.4); it was not run on release 1.5's database.
 
 ## Release 1.5
 
-Release 1.5 is the design of commit f091fd4 (its top's sign-off record written at 93be652): the tile of run tile_rebuild2 (commit 1142a85) and the top of run top_rebuild12, whose eco ran at 30897f7 and whose finish stage ran at f091fd4 (run top_finish18; run record corr_top_release15). It rebuilds both levels from release 1.4's function, with revision 0x03 and every mask new, to recover power and area and to restore the skew and setup margins, and mends three functional faults. Against release 1.4:
+Release 1.5 is the design of commit 453c26e (its top's sign-off record written at 53ac99a): the tile of run tile_rebuild2 (commit 1142a85) and the top of run top_rebuild13 (commit 4ee85e4), whose finish stage ran at 453c26e (run top_finish20; run record corr_top_release15). It rebuilds both levels from release 1.4's function, with revision 0x03 and every mask new, to recover power and area and to restore the skew and setup margins, and mends three functional faults. Against release 1.4:
 
 - RTL: revision 0x03 and the BIST status synchronizer as ordinary, scanned logic, the release-1.3 define removed (releases 1.3 and 1.4 build from 6008f0d and 5a5e017); the engines' add as kept Kogge-Stone prefixes and their own copies of the dump flags, for release 1.4's worst setup paths; one bit-0 flop for each pair of lag sums, for power.
 - RTL at 0055cf0, three faults mended at their causes, each with a test that fails before the mend: an integration stopped by a restart with run 0 leaves its half to the next integration (the partial run); the fabric copy of delivering rises after two stages and falls after seven (the regression bench's done_stream run); the configuration's holding register has no reset, and an assertion checks that it stands over the two ``cclk`` edges before each capture (the regression bench's xfer_reset run). The interface, plan, integration notes and model state the repaired rules.
 - The interface closes nine open outcomes: STATUS after a fabric reset, the edges at which ``running`` changes, the reset copies' source, the decision at A(m) - 4, a restart's sums and level counts, a sync where an integration starts from idle, the last valid sample of an aborted integration, a BIST rise just before a start, BIST commands around a compute reset, and the windows in which a frame's words are read. The model follows, and every committed case's expected frames stay as they were.
 - Tile: a tree of ``sg13g2_buf_2`` with its leaf edges held and a scripted branch balance, wide nets buffered by location, and antenna passes after each eco round. Run tile_rebuild2 at 1142a85 passes the sign-off command: tile_signoff12 (``--record``, 28 checks, setup +0.437 ns slow, hold +0.033 ns fast) and tile_release6 (``--release``, 29 checks, the record compared, mutants 29/30 and 14/20, coverage 100%).
-- Top flow: an engine strip of 306.18 um (a die of 2,310.24 x 2,598.12 um, 6,002,280 um2); the tile pins balanced to one window start (plan, Top clock trees); setup repaired to 0.18 ns in the eco; the antenna passes, and the round after them, in sessions of their own.
+- Top flow: an engine strip of 321.30 um (a die of 2,310.24 x 2,613.24 um, 6,037,212 um2), four rows more than release 1.5's first layout, so that the routed cells take 52.89% of the free area; the tile pins balanced to one window start (plan, Top clock trees); setup repaired to 0.18 ns in the eco; the antenna passes, and the round after them, in sessions of their own.
 - Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
-- Finish stage: the nets routed before any antenna repair (the repair on the guides had left the router's connectivity check failing, DRT-0206); a data pin over its slew limit mended by moving its driver to the centre of its loads; a tile input left over its antenna ratio given a diode in the keep-out at its pin; the inputs of ``cclk`` repaired for hold with 0.1 ns more margin, so that flat timing meets too, and diode passes after the hold buffers' route.
+- Finish stage: the nets routed before any antenna repair (the repair on the guides had left the router's connectivity check failing, DRT-0206); a data pin over its slew limit mended by moving its driver to the centre of its loads; a tile input left over its antenna ratio given a diode in the keep-out at its pin; the inputs of ``cclk`` repaired for hold with 0.1 ns more margin, so that flat timing meets too, and diode passes after the hold buffers' route; drivers over 90% of their capacitance limit at the slow corner sized up before the stage's route, since its diode passes come after the eco's electrical repair.
 - Checks: the utilization bands 57.5 to 58.5% and 51 to 53%; check-pin-order, which holds the top's pins to release 1.4's edges and order; ``make power-breakdown``.
 
-The die is 11.34 um less high than release 1.4's, and the pins keep release 1.4's edges and order at new positions (Glenwood-CORR integration, Release 1.5).
+The die is 3.78 um higher than release 1.4's, and the pins keep release 1.4's edges and order at new positions (Glenwood-CORR integration, Release 1.5).
 
 | sign-off | verdict | run | commit |
 |---|---|---|---|
 | `signoff run signoff/corr_tile.toml --record` | SIGNOFF PASS, 28 checks; density and extra rules run | tile_signoff12 | 1142a85 |
 | `signoff run signoff/corr_tile.toml --release` | SIGNOFF PASS, 29 checks, the record compared (14 of 14); mutants 29/30 and 14/20, coverage 100% and 100%; the extra rules left out by the release | tile_release6 | 19efca7 |
-| `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 31 checks; density and extra rules run; mutants 29/30 and 18/20, coverage 99.34% and 99.61% | top_signoff15 | f091fd4 (record written at 93be652) |
-| `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 32 checks, the record compared (16 of 16); mutants 29/30 and 17/20 (survivors 7, 99, 102, 112), coverage 99.34% and 99.61%; density run, the extra rules left out by the release | top_release8 | 93be652 |
-| `make own-checks` | every check passes but the top's utilization (54.20%): flat timing with fill (+0.048 ns setup slow, +0.031 ns hold fast), skew 0.339 ns, TopMetal2, spares, pin order, power ratios (6.08% and 31.40% of 378.38 mW), scan shift of all fourteen chains, hand-off views | own18 | f091fd4 |
-| `make signoff` from a clean checkout | exit 2 after 5 h 36 min, on check-utilization alone (54.20%, a listed miss): corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, the record compared), every other own check passing; final databases, DEF, netlists and hand-off LEF equal to the release build byte for byte; the top built twice (mended in f8c12bb) | clean_make11 | 26e5330, moved on to 1b401de and 93be652 |
+| `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 31 checks; density and extra rules run; mutants 29/30 and 18/20, coverage 99.34% and 99.61% | top_signoff17 | 453c26e (record written at 53ac99a) |
+| `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 32 checks, the record compared (16 of 16); mutants 29/30 and 17/20 (survivors 7, 99, 102, 112), coverage 99.34% and 99.61%; density run, the extra rules left out by the release; 29 min 43 s | top_release9 | 53ac99a |
+| `make own-checks` | every check passes: utilization 52.90% at the top and 57.58% in the tile, flat timing with fill (+0.120 ns setup slow, +0.039 ns hold fast), skew 0.333 ns, TopMetal2, spares, pin order, power ratios (6.34% and 31.72% of 378.97 mW), scan shift of all fourteen chains, hand-off views | own20 | 453c26e |
+| `make signoff` from a clean checkout | exit 0 after 4 h 30 min, at most 5.7 GB resident in one process: corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, the record compared with top_signoff15's figures, which the clone held), every own check passing, utilization 52.90%; final databases, DEF files, netlists and hand-off LEF equal to the release build's byte for byte | clean_make12 | 4ee85e4, moved on to 453c26e |
+
+Release 1.5's first top layout, run top_rebuild12 with an engine strip of 306.18 um, passed the sign-off command (top_signoff15, top_release8) but missed the utilization band at 54.20%, and `make signoff` from a clean checkout of it (clean_make11) exited 2 on that check. Run top_rebuild13 replaced it.
 
 Release 1.5's first top (run top_rebuild11, before the three faults were mended) stopped with a segmentation fault in the detailed router's pin access in the session that had run the antenna passes, for a cause not traced; the eco now starts the round after the passes in a session of its own. Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
 
