@@ -72,7 +72,7 @@ Release 1.5 is the design of commit 453c26e (its top's sign-off record written a
 - RTL at 0055cf0, three faults mended at their causes, each with a test that fails before the mend: an integration stopped by a restart with run 0 leaves its half to the next integration (the partial run); the fabric copy of delivering rises after two stages and falls after seven (the regression bench's done_stream run); the configuration's holding register has no reset, and an assertion checks that it stands over the two ``cclk`` edges before each capture (the regression bench's xfer_reset run). The interface, plan, integration notes and model state the repaired rules.
 - The interface closes nine open outcomes: STATUS after a fabric reset, the edges at which ``running`` changes, the reset copies' source, the decision at A(m) - 4, a restart's sums and level counts, a sync where an integration starts from idle, the last valid sample of an aborted integration, a BIST rise just before a start, BIST commands around a compute reset, and the windows in which a frame's words are read. The model follows, and every committed case's expected frames stay as they were.
 - Tile: a tree of ``sg13g2_buf_2`` with its leaf edges held and a scripted branch balance, wide nets buffered by location, and antenna passes after each eco round. Run tile_rebuild2 at 1142a85 passes the sign-off command: tile_signoff12 (``--record``, 28 checks, setup +0.437 ns slow, hold +0.033 ns fast) and tile_release6 (``--release``, 29 checks, the record compared, mutants 29/30 and 14/20, coverage 100%).
-- Top flow: an engine strip of 321.30 um (a die of 2,310.24 x 2,613.24 um, 6,037,212 um2), four rows more than release 1.5's first layout, so that the routed cells take 52.89% of the free area; the tile pins balanced to one window start (plan, Top clock trees); setup repaired to 0.18 ns in the eco; the antenna passes, and the round after them, in sessions of their own.
+- Top flow: an engine strip of 321.30 um (a die of 2,310.24 x 2,613.24 um, 6,037,212 um2), four rows more than release 1.5's first layout, so that the routed cells take 52.90% of the free area; the tile pins balanced to one window start (plan, Top clock trees); setup repaired to 0.18 ns in the eco; the antenna passes, and the round after them, in sessions of their own.
 - Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
 - Finish stage: the nets routed before any antenna repair (the repair on the guides had left the router's connectivity check failing, DRT-0206); a data pin over its slew limit mended by moving its driver to the centre of its loads; a tile input left over its antenna ratio given a diode in the keep-out at its pin; the inputs of ``cclk`` repaired for hold with 0.1 ns more margin, so that flat timing meets too, and diode passes after the hold buffers' route; drivers over 90% of their capacitance limit at the slow corner sized up before the stage's route, since its diode passes come after the eco's electrical repair.
 - Checks: the utilization bands 57.5 to 58.5% and 51 to 53%; check-pin-order, which holds the top's pins to release 1.4's edges and order; ``make power-breakdown``.
@@ -88,7 +88,7 @@ The die is 3.78 um higher than release 1.4's, and the pins keep release 1.4's ed
 | `make own-checks` | every check passes: utilization 52.90% at the top and 57.58% in the tile, flat timing with fill (+0.120 ns setup slow, +0.039 ns hold fast), skew 0.333 ns, TopMetal2, spares, pin order, power ratios (6.34% and 31.72% of 378.97 mW), scan shift of all fourteen chains, hand-off views | own20 | 453c26e |
 | `make signoff` from a clean checkout | exit 0 after 4 h 30 min, at most 5.7 GB resident in one process: corr_tile SIGNOFF PASS (29), corr_top SIGNOFF PASS (32, the record compared with top_signoff15's figures, which the clone held), every own check passing, utilization 52.90%; final databases, DEF files, netlists and hand-off LEF equal to the release build's byte for byte | clean_make12 | 4ee85e4, moved on to 453c26e |
 
-Release 1.5's first top layout, run top_rebuild12 with an engine strip of 306.18 um, passed the sign-off command (top_signoff15, top_release8) but missed the utilization band at 54.20%, and `make signoff` from a clean checkout of it (clean_make11) exited 2 on that check. Run top_rebuild13 replaced it.
+The layout before it, run top_rebuild12 with an engine strip of 306.18 um, passed the sign-off command (top_signoff15, top_release8) but missed the utilization band at 54.20%, and `make signoff` from a clean checkout of it (clean_make11) exited 2 on that check. Run top_rebuild13 replaced it.
 
 Release 1.5's first top (run top_rebuild11, before the three faults were mended) stopped with a segmentation fault in the detailed router's pin access in the session that had run the antenna passes, for a cause not traced; the eco now starts the round after the passes in a session of its own. Release 1.4's edit list and its two exception files are kept in runs/eco_release14, outside the build and CI; they run at 5a5e017.
 
