@@ -45,6 +45,13 @@ proc write_fill_keepouts {file} {
             foreach layer [dict get $::fill_macro_layers $name] {
                 keepout_line $out $layer [$inst getBBox] 1.0
             }
+            # a macro's own fill comes within 1 um of its outline, so the top metals keep the whole fill space
+            # (TM1Fil.b, TM2Fil.b) outside it
+            if {"*" in [dict get $::fill_macro_layers $name]} {
+                foreach layer {TopMetal1 TopMetal2} {
+                    keepout_line $out $layer [$inst getBBox] 3.0
+                }
+            }
         }
     }
 

@@ -112,7 +112,7 @@ $(TOP)/5_cts.odb: $(TOP_STAMPS)/5_cts | $(TOP)/4_place.odb
 	$(call openroad,flow/corr_top/shift_hold.tcl,$(TOP)/logs/5_2_shift_hold.log,$(TOP_ENV))
 
 $(TOP_STAMPS)/6_route: $(TOP_STAMPS)/5_cts FORCE
-	$(call stamp,$@,$< flow/corr_top/route.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$@,$< flow/corr_top/route.tcl flow/corr_top/pin_diodes.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/6_route.odb: $(TOP_STAMPS)/6_route | $(TOP)/5_cts.odb
 	$(call openroad,flow/corr_top/route.tcl,$(TOP)/logs/6_route.log,$(TOP_ENV))
@@ -128,7 +128,7 @@ $(TOP)/7_eco.odb $(TOP)/7_eco.def $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/7_eco_
 # the last fixes on the eco's database: scan net names, clock-pin slew and antennas, then hold in a session of its own
 # and the fill again
 $(TOP_STAMPS)/final: $(TOP_STAMPS)/7_eco FORCE
-	$(call stamp,$@,$< flow/corr_top/finish.tcl flow/corr_top/finish_session.tcl flow/corr_top/finish_hold.tcl flow/corr_top/unrouted.tcl flow/corr_top/finish_slew.tcl flow/corr_top/finish_tiles.tcl flow/corr_top/route_round.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl \
+	$(call stamp,$@,$< flow/corr_top/finish.tcl flow/corr_top/pin_diodes.tcl flow/corr_top/finish_session.tcl flow/corr_top/finish_hold.tcl flow/corr_top/unrouted.tcl flow/corr_top/finish_slew.tcl flow/corr_top/finish_tiles.tcl flow/corr_top/route_round.tcl flow/extract.tcl flow/fill.tcl flow/fill.py flow/strap_channels.tcl \
 		flow/corr_top/stream.py $(TOP_COMMON) $(TOP_SDC) $(TILE_GDS) $(SRAM_GDS) $(CELL_GDS))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_activ.gds &: $(TOP_STAMPS)/final | $(TOP)/7_eco.odb

@@ -4,6 +4,7 @@
 # repeat in the eco's replays
 set finish_from 7_eco
 source flow/corr_top/finish_session.tcl
+source flow/corr_top/pin_diodes.tcl
 
 # scan net names
 # the placement stage moves each tile chain's scan output to the chain's last flop of the top, and the net out of
@@ -241,96 +242,23 @@ foreach mode {{} {} {} -jumper_only} {
     route_round
     set left [antenna_nets]
 }
-# a tile input that the passes leave over its ratio gets a diode of its own in the keep-out row between its tile and
-# the SRAM row, at the pin: the repair's diodes stand in the strip, beyond the SRAM row, and the route stage's
-# ``antenna_tile`` diodes too, so each joins the net above the layer that the pin's wire runs on along the keep-out
-# (u_tile_usb0/cross_en kept a Metal3 ratio of 367 against 200 after three passes, a jumper and a split buffer,
-# whose legal site was also in the strip). The diode is fixed in place, on the row's site grid, where no cell stands
+# a macro input that the passes leave over its ratio gets one more diode fixed beside its pin, since the repair's
+# diodes stand where the legalizer finds room, for a tile's spine pin in the strip beyond the SRAM row, and join the
+# net above the layer that the pin's wire runs on
 if {$left} {
     set report [exec cat $reports/final_antennas.rpt]
     global_route -start_incremental
     set diode_nets {}
-    set diode_master [[ord::get_db] findMaster $antenna_diode]
-    set diode_width [$diode_master getWidth]
     foreach chunk [lrange [split [regsub -all {\nNet:} "\n$report" "\x01"] "\x01"] 1 end] {
         regexp {^\s*(\S+)} $chunk -> name
         set net [$block findNet $name]
         foreach load [lsort -unique [regexp -all -inline {[^\s]+/[^\s]+(?= \()} $chunk]] {
             set pin [sta::sta_to_db_pin [get_pins $load]]
             if {![[[$pin getInst] getMaster] isBlock]} continue
-            set box [$pin getBBox]
-            set px [expr {([$box xMin] + [$box xMax]) / 2}]
-            set py [expr {([$box yMin] + [$box yMax]) / 2}]
-            # the nearest row that spans the pin, and the nearest free place on its site grid
-            set best ""
-            foreach row [$block getRows] {
-                set rb [$row getBBox]
-                if {$px < [$rb xMin] || $px > [$rb xMax] - $diode_width} continue
-                set distance [expr {abs(([$rb yMin] + [$rb yMax]) / 2 - $py)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $row
-                    set best_distance $distance
-                }
-            }
-            if {$best eq ""} {
-                error "finish: no row beside $load for its diode"
-            }
-            set rb [$best getBBox]
-            set site [[$best getSite] getWidth]
-            set placed 0
-            foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
-                set x [expr {[$rb xMin] + (($px - [$rb xMin]) / $site + $step) * $site}]
-                set free 1
-                foreach inst [$block getInsts] {
-                    set ib [$inst getBBox]
-                    if {[$ib xMin] < $x + $diode_width && [$ib xMax] > $x && [$ib yMin] < [$rb yMax] && [$ib yMax] > [$rb yMin]} {
-                        set free 0
-                        break
-                    }
-                }
-                if {$free} {
-                    set placed 1
-                    break
-                }
-            }
-            if {!$placed} {
-                error "finish: no free place beside $load for its diode"
-            }
-            set diode [odb::dbInst_create $block $diode_master finish_pin_diode_[llength $diode_nets]]
-            $diode setOrient [$best getOrient]
-            $diode setLocation $x [$rb yMin]
-            $diode setPlacementStatus FIRM
-            [$diode findITerm $antenna_diode_pin] connect $net
+            set diode [place_pin_diode $net $pin finish_pin_diode_[llength $diode_nets]]
             lappend diode_nets $name
-            puts "finish: $load gets [$diode getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns [$rb yMin]]"
-            # the keep-out loses the diode's place, since the placement check takes a cell in a keep-out for one
-            # outside the rows (DPL-0004)
-            set db [$diode getBBox]
-            foreach blockage [$block getBlockages] {
-                set bb [$blockage getBBox]
-                if {[$bb xMin] >= [$db xMax] || [$bb xMax] <= [$db xMin] || [$bb yMin] >= [$db yMax] || [$bb yMax] <= [$db yMin]} {
-                    continue
-                }
-                set pieces [list \
-                    [list [$bb xMin] [$bb yMin] [$db xMin] [$bb yMax]] \
-                    [list [$db xMax] [$bb yMin] [$bb xMax] [$bb yMax]] \
-                    [list [$db xMin] [$bb yMin] [$db xMax] [$db yMin]] \
-                    [list [$db xMin] [$db yMax] [$db xMax] [$bb yMax]]]
-                set soft [$blockage isSoft]
-                set density [$blockage getMaxDensity]
-                odb::dbBlockage_destroy $blockage
-                foreach piece $pieces {
-                    lassign $piece x0 y0 x1 y1
-                    if {$x1 <= $x0 || $y1 <= $y0} continue
-                    set new [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-                    if {$soft} {
-                        $new setSoft
-                    }
-                    $new setMaxDensity $density
-                }
-                puts "finish: the keep-out [ord::dbu_to_microns [$bb xMin]] [ord::dbu_to_microns [$bb yMin]]\
-                    [ord::dbu_to_microns [$bb xMax]] [ord::dbu_to_microns [$bb yMax]] leaves the diode's place"
-            }
+            lassign [$diode getLocation] x y
+            puts "finish: $load gets [$diode getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
         }
     }
     foreach name [lsort -unique $diode_nets] {

@@ -14,37 +14,37 @@ set_dont_use $dont_use_cells
 set_padding
 set block [ord::get_db_block]
 
-# antenna diodes at the tiles
-# the tile's abstract gives the gate area behind each input and the diffusion behind each output, but the antenna
-# checker ignores the metal inside the tile that its lef also gives, so a diode still goes beside each tile input and
-# beside each gate that a tile output drives, and the repair below judges the rest
+# antenna diodes at the macros
+# the abstracts of the tiles and SRAMs give the gate area behind each input and the diffusion behind each output, but
+# the antenna checker ignores the metal inside them, and a diode protects a gate only from the layer that joins it to
+# the gate's wire, so a diode is fixed beside each macro input and placed beside each gate that a macro output drives,
+# and the repair below judges the rest. The tile clock pins keep their balanced drivers alone.
+source flow/corr_top/pin_diodes.tcl
 set diode [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
-proc add_diode {net x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] $::diode antenna_tile_$::diodes]
-    [$inst findITerm $::antenna_diode_pin] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr ::diodes
-}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK" && [$master getName] eq $tile_master} continue
         if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] - x y
-            add_diode $net $x $y
+            place_pin_diode $net $iterm antenna_macro_$diodes
+            incr diodes
         } elseif {[$iterm isOutputSignal]} {
             foreach sink [$net getITerms] {
                 if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
-                lassign [[$sink getInst] getLocation] x y
-                add_diode $net $x $y
+                set sink_diode [odb::dbInst_create $block $diode antenna_macro_$diodes]
+                [$sink_diode findITerm $antenna_diode_pin] connect $net
+                $sink_diode setLocation {*}[[$sink getInst] getLocation]
+                $sink_diode setPlacementStatus PLACED
+                incr diodes
             }
         }
     }
 }
-puts "antenna: $diodes diodes at the tiles"
+puts "antenna: $diodes diodes at the macros"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -48,9 +48,10 @@ set tile_channel 39.84
 # the space between tile and sram row is kept for those pins, since at 7.56 um, two halos, global routing overflowed at
 # the gaps' mouths
 set tile_sram_space 11.34
-# strip height for the specification's 52% of the free area: release 1.5's routed cells (469,420 um2) took 54.20% of
-# the free area beside a strip of 306.18 um, and four rows more bring the same cells to 52.1%
-set strip_height 321.30
+# strip height for the specification's 52% of the free area: the routed cells of run top_rebuild13 (476,324 um2) and
+# a diode beside each macro input (about 2,100 diodes, 11,400 um2) would take 54.2% beside a strip of 321.30 um, and
+# four rows more bring them to about 52.2% in a die of 6,072,137 um2
+set strip_height 336.42
 set macro_halo 3.78
 set pin_layer Metal3
 set pin_sides {
