@@ -49,8 +49,8 @@ set tile_channel 39.84
 # the gaps' mouths
 set tile_sram_space 11.34
 # strip height for the specification's 52% of the free area: the routed cells of run top_rebuild13 (476,324 um2) and
-# a diode beside each macro input (about 2,100 diodes, 11,400 um2) would take 54.2% beside a strip of 321.30 um, and
-# four rows more bring them to about 52.2% in a die of 6,072,137 um2
+# the diodes at the macros (2,594 in placement trial top_diodes1, 14,120 um2) would take 54.5% beside a strip of
+# 321.30 um, and four rows more bring them to about 52.5% in a die of 6,072,137 um2
 set strip_height 336.42
 set macro_halo 3.78
 set pin_layer Metal3
