@@ -4,13 +4,18 @@
 # keep-outs included, and the keep-out gives up the diode's place, since the placement check takes a cell in a
 # keep-out for one outside the rows (DPL-0004)
 
-# cells on the rows, as x intervals by the row's lower edge
+# cells on the rows, as x intervals by the row's lower edge, with the buffers' placement padding
 proc pin_diode_taken {} {
     set taken {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set pad 0
+        if {[$master getName] in $::cts_buffers} {
+            set pad [expr {$::clock_padding * [[$master getSite] getWidth]}]
+        }
         set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        dict lappend taken [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
     }
     return $taken
 }
@@ -55,7 +60,7 @@ proc pin_diode_cut_keepouts {box} {
     }
 }
 
-# a fixed diode on the net at the free site nearest the pin's centre, searched over the three nearest rows
+# a fixed diode on the net at the free site nearest the pin's centre, searched over the nearest rows
 proc place_pin_diode {net pin name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::antenna_diode]
@@ -79,8 +84,9 @@ proc place_pin_diode {net pin name} {
         lappend near [list [expr {abs(($y0 + $y1) / 2 - $py) + abs($cx - $px)}] {*}$entry]
     }
     set best ""
-    foreach entry [lrange [lsort -integer -index 0 $near] 0 2] {
-        lassign $entry - row x0 y0 x1 y1 site
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 39] {
+        lassign $entry reach row x0 y0 x1 y1 site
+        if {$best ne "" && $reach >= $best_distance} break
         set last [expr {($x1 - $x0 - $width) / $site}]
         set start [expr {min(max(($px - $x0) / $site, 0), $last)}]
         for {set step 0} {$step <= 120} {incr step} {
