@@ -10,12 +10,14 @@ RELEASE_TOP ?= build/corr_top
 RELEASE_ENV = TOP_NETLIST=$(RELEASE_TOP)/final.v TOP_SPEF=$(RELEASE_TOP)/final.spef TOP_ODB=$(RELEASE_TOP)/final.odb \
 	TOP_GDS=$(RELEASE_TOP)/final.gds HANDOFF_DEF=$(RELEASE_TOP)/final.def
 
-.PHONY: checks check-flat check-skew check-utilization check-tm2 check-spares skew-trace checks-selftest
+.PHONY: checks check-flat check-skew check-utilization check-tm2 check-spares check-drc-windows check-antenna-strict \
+	skew-trace checks-selftest
 
 # every check runs, and the target fails after them if one has failed
 checks:
 	@failed=0; \
-	for target in check-flat check-skew check-utilization check-tm2 check-spares check-pin-order; do \
+	for target in check-flat check-skew check-utilization check-tm2 check-spares check-pin-order check-drc-windows \
+		check-antenna-strict; do \
 		$(MAKE) --no-print-directory $$target $(RELEASE_ENV) || failed=1; \
 	done; \
 	exit $$failed
@@ -40,6 +42,17 @@ check-utilization:
 
 check-tm2:
 	$(KLAYOUT_PYTHON) checks/tm2_spacing.py
+
+# the kit's main and extra decks on windows cut around every macro outline and along the die edge, since the
+# sign-off leaves the extra decks out on the top
+DRC_WINDOWS_TOP ?= corr_top
+check-drc-windows:
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --top $(DRC_WINDOWS_TOP) --jobs $(THREADS)
+
+# the kit's antenna deck, made stricter at run time to count a diode only from the metal that joins it
+ANTENNA_TOP ?= corr_top
+check-antenna-strict:
+	$(KLAYOUT_PYTHON) checks/antenna_strict.py --top $(ANTENNA_TOP) --threads $(THREADS)
 
 # every spare where the placement put it, fixed, with its inputs on its cluster's holding ties and its outputs open
 SPARES_TILE_DEF ?= build/corr_tile/final.def
@@ -96,6 +109,10 @@ fails = @mkdir -p build/checks/selftest; \
 	grep -q '^CHECK $(1) FAIL [^n]' build/checks/selftest/$(1).log || \
 		{ echo "$(1) failed without a figure, see build/checks/selftest/$(1).log"; exit 1; }
 
+# the bad layouts are made from the tile's, on which the layout checks run in minutes rather than hours
+BAD_LAYOUT_GDS ?= build/corr_tile/final.gds
+BAD_LAYOUT_TOP ?= corr_tile
+
 checks-selftest:
 	$(call fails,flat_timing,check-flat FLAT_SLACK_LIMIT=10)
 	$(call fails,skew,check-skew SKEW_LIMIT=0.001)
@@ -107,4 +124,12 @@ checks-selftest:
 	awk 'NR == 2 {held = $$0; next} NR == 3 {print; print held; next} {print}' $(PIN_ORDER_REFERENCE) \
 		>build/checks/selftest/pin_order_swapped.txt
 	$(call fails,pin_order,check-pin-order PIN_ORDER_REFERENCE=build/checks/selftest/pin_order_swapped.txt)
+	$(KLAYOUT_PYTHON) checks/bad_layout.py fill --gds $(BAD_LAYOUT_GDS) --top $(BAD_LAYOUT_TOP) \
+		--out build/checks/selftest/fill_close.gds
+	$(call fails,drc_windows,check-drc-windows TOP_GDS=build/checks/selftest/fill_close.gds \
+		DRC_WINDOWS_TOP=$(BAD_LAYOUT_TOP) DRC_WINDOWS_WORK=build/checks/selftest/drc_windows)
+	$(KLAYOUT_PYTHON) checks/bad_layout.py antenna --gds $(BAD_LAYOUT_GDS) --top $(BAD_LAYOUT_TOP) \
+		--out build/checks/selftest/antenna_wire.gds
+	$(call fails,antenna_strict,check-antenna-strict TOP_GDS=build/checks/selftest/antenna_wire.gds \
+		ANTENNA_TOP=$(BAD_LAYOUT_TOP) ANTENNA_WORK=build/checks/selftest/antenna_strict)
 	@echo "checks-selftest: every check failed on its bad input"
