@@ -71,14 +71,14 @@ def find_outlines(layout, top):
     return outlines
 
 
-def make_windows(layout, top, outlines, name, work):
+def make_windows(layout, top, outlines, name, work, edges=range(4)):
     dbu = layout.dbu
     half = round((args.reach + args.margin) / dbu)
     strips = kdb.Region()
     for _, box in outlines:
         corners = [kdb.Point(box.left, box.bottom), kdb.Point(box.right, box.bottom),
                    kdb.Point(box.right, box.top), kdb.Point(box.left, box.top)]
-        for i in range(4):
+        for i in edges:
             strips.insert(kdb.Box(corners[i], corners[(i + 1) % 4]).enlarged(half, half))
     strips.merge()
 
@@ -164,7 +164,7 @@ def run_decks(union, groups):
               "disable_extra_rules": "false", "no_offgrid": "false", "no_angle": "false",
               "density_sanity": "false", "density": "false", "no_recommended": "false"}
 
-    # the extra deck runs on one core whatever it is given, so each outline's windows get a run of their own
+    # the extra deck runs on one core whatever it is given, so each outline edge's windows get a run of their own
     jobs = []
     for group in groups:
         jobs.append(("sg13g2_maximal", maximal_deck, {**common, "input": group["gds"], "topcell": group["top"].name},
@@ -315,7 +315,8 @@ def check():
         print(f"outline {name}: {box.to_dtype(layout.dbu)}")
 
     union = make_windows(layout, top, outlines, "union", work)
-    groups = [make_windows(layout, top, [outline], f"outline_{index}", work) for index, outline in enumerate(outlines)]
+    groups = [make_windows(layout, top, [outline], f"outline_{index}_edge_{edge}", work, [edge])
+              for index, outline in enumerate(outlines) for edge in range(4)]
     print(f"windows: {args.reach + args.margin:.2f} um either side of every outline edge; markers within "
           f"{args.margin:.2f} um of a cut edge are not counted, so every marker within {args.reach:.2f} um of an "
           f"outline is")

@@ -1,7 +1,7 @@
 Glenwood-CORR project checks
 ============================
 
-The sign-off command judges each level on its own, and times the top with the tile as its Liberty view. The scripts in ``checks/`` measure the targets of the specification that it leaves out: timing and skew across the hierarchy, utilization and channel widths, and the wide-line spacing on TopMetal2. They read the final layout of both levels, and the timing checks read the netlists and parasitics that the sign-off runs of both levels write. Every check is run from the project's root by its make target, prints one line ``CHECK name PASS|FAIL figure limit`` and exits nonzero on a miss. A check that cannot run, for a missing file, a crash or a result that is not found, prints the figure ``none`` and fails.
+The sign-off command judges each level on its own, and times the top with the tile as its Liberty view. The scripts in ``checks/`` measure the targets of the specification that it leaves out: timing and skew across the hierarchy, utilization and channel widths, the wide-line spacing on TopMetal2, the kit's extra DRC rules where a macro meets the top, and antenna ratios that count the metal and gates inside the macros. They read the final layout of both levels, and the timing checks read the netlists and parasitics that the sign-off runs of both levels write. Every check is run from the project's root by its make target, prints one line ``CHECK name PASS|FAIL figure limit`` and exits nonzero on a miss. A check that cannot run, for a missing file, a crash or a result that is not found, prints the figure ``none`` and fails.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,18 @@ The sign-off command judges each level on its own, and times the top with the ti
      - ``PIN_ORDER_LEF`` (``build/handoff/corr_top.lef``) against ``checks/pin_order_release14.txt``
      - ``make check-pin-order``
      - the reference list with two pins swapped
+   * - DRC at the macro outlines
+     - no marker of the kit's main deck or of its extra rules, density rules left out
+     - ``TOP_GDS`` (``build/corr_top/final.gds``) and ``DRC_WINDOWS_TOP`` (``corr_top``)
+     - ``make check-drc-windows``
+     - the tile's layout with one TopMetal2 fill piece added 2 um from another (``checks/bad_layout.py fill``)
+   * - antennas with the macros' metal
+     - no ratio over 110% of the kit's limit (220 on the metal layers, 22 on the vias), and every marker between the limit and that figure listed as standing
+     - ``TOP_GDS`` and ``ANTENNA_TOP`` (``corr_top``)
+     - ``make check-antenna-strict``
+     - the tile's layout with an inverter whose input carries 800 um2 of Metal2 and no diode (``checks/bad_layout.py antenna``)
 
-``make checks`` runs the six checks, and ``make checks-selftest`` runs every bad input of the table. The self-test fails unless each check fails there with a measured figure, so a check that fails only for want of an input does not pass it. ``TM2_WIDE=3`` applies the rule to lines wider than 3 um, which takes in the 4 um rings 2 um apart. Inputs, SDCs and limits can be set by the same variables on the make command line.
+``make checks`` runs the eight checks, and ``make checks-selftest`` runs every bad input of the table. The self-test fails unless each check fails there with a measured figure, so a check that fails only for want of an input does not pass it. ``TM2_WIDE=3`` applies the rule to lines wider than 3 um, which takes in the 4 um rings 2 um apart. Inputs, SDCs and limits can be set by the same variables on the make command line.
 
 The top that the checks read is ``RELEASE_TOP`` (``build/corr_top``; ``build/corr_top_eco`` for a metal-only change), and ``make checks`` and ``make own-checks`` hand its netlist, parasitics, database, stream and DEF to every check. The constraints are the top's own unless ``SDC_FUNC`` and ``SDC_SHIFT`` name others. The power, scan and hand-off checks read it too.
 
@@ -81,6 +91,16 @@ TopMetal2 spacing
 -----------------
 
 The rule values are read from the kit's DRC settings (``TM2_bR``, ``TM2_bR_w``, ``TM2_bR_cr``) and the layer from the kit's ``sg13g2.map`` (134/0). The TopMetal2 shapes are merged, and the parts wider than 5 um are found by an opening of half that width. Every space under 5 um with a projection over 50 um is taken on the merged metal and kept where one side belongs to a wide part, in straps and rings alike. The kit's deck instead separates the metal from its own wide parts, and two wide lines side by side then shield each other and go unreported. Until the GDS exists, the database's special wires are written to DEF and read in its place, which leaves out any TopMetal2 inside the macros.
+
+DRC at the macro outlines
+-------------------------
+
+The sign-off leaves the kit's extra-rules deck (``sg13g2_maximal.drc``) out on a design of the top's size, and a fault of that deck lies where the top's fill meets a tile's own fill (TM2Fil.b, fill pieces on TopMetal2 at least 3 um apart). The check cuts windows from the top's GDS, 25 um either side of every edge of the six tiles, the six SRAMs and the die, keeping the hierarchy, and runs both of the kit's decks on them in deep mode with the switches of the kit's runner. The main deck runs one table at a time on the union of the windows. The extra-rules deck uses one core whatever it is given, so it runs once for each outline edge, ``THREADS`` runs at a time. A cut makes false width, space and enclosure markers along the window's border, so a marker counts only when it lies more than 5 um inside its window, and every marker within 20 um of an outline is counted in at least one window. A marker that two windows both count is counted once. Density rules mean nothing on windows and are not run. A deck that stops, runs over its time (4 h a run), or writes no report fails the check.
+
+Antennas with the macros' metal
+-------------------------------
+
+The sign-off's antenna check and the flow's ``check_antennas`` read each macro as its abstract and see neither the metal nor the gates inside it, and the kit's ``antenna.drc`` counts a diode that only a higher metal joins. The check makes a stricter copy of the kit's deck at run time in ``build/checks/antenna_strict`` (the diode flag dropped, and a layer's ratio left out only where that layer's metal already joins a diode, by a ``sed`` of three substitutions that the script checks it made), runs it on the flat GDS of the top, and reads the cumulative ratio of each marker from the report. A ratio up to 110% of the rule's limit (220 on the metal layers) is allowed to stand and is listed with its figure. A marker over that, or one without a ratio, fails the check.
 
 Clock-path slew
 ---------------
