@@ -561,6 +561,8 @@ The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr
 Open items
 ----------
 
-The current layout is release 1.5: the tile of run tile_rebuild2 and the top of run top_rebuild13 with its finish stage at commit 453c26e (run top_finish20), with spare cells and metal fill in both levels, and the views that ``make handoff`` writes at this commit are its views. ``make signoff`` from a clean checkout (run clean_make12) passes: the sign-off command gives SIGNOFF PASS at both levels and every project check passes, the top's utilization at 52.90% of its free area. The sign-off command also passes in runs tile_signoff12 (``--record``) and tile_release6 (``--release``) for the tile and top_signoff17 (``--record``, 31 checks, density and the kit's extra rules included) and top_release9 (``--release``, the record compared) for the top. Flat timing with the fill has +0.120 ns of setup slack at the slow corner and +0.039 ns of hold slack at the fast corner, and the compute skew across the hierarchy is 0.333 ns at the slow corner against 0.6 ns (run own20). Release 1.5's sustained power, 378.97 mW, misses the 349.3 mW that its change request asked (Power figures above), a miss listed with its figure and cause in the project's pending list (``signoff/pending``), so release 1.5 is not signed off against its change request. Release 1.4, the design of commit 5a5e017, stays buildable from its commit.
+The views that were delivered for release 1.5 are those of the tile of run tile_rebuild2 and the top of run top_rebuild13 with its finish stage at commit 453c26e (run top_finish20). That top breaks two rules of the kit that its sign-off runs did not report, and it is not signed off. Its TopMetal2 fill comes within 2 um of the tiles' own fill at the tile outlines, against the 3.00 um of TM2Fil.b, and counted with the metal and gates inside the macros, three nets into SRAM BIST address pins are over the antenna ratio of 200 (236, 227 and 221). The flow at the current commit mends both and builds a new top, run top_rebuild14, whose die is 2,310.24 x 2,628.36 um (6,072,137 um2), 15.12 um higher than release 1.5's, with the same width and the pins on the same edges in the same order. That build has not reached its final database, so ``make handoff`` at this commit writes views that are neither release 1.5's nor signed off, and the chip must not take them. Each open item is listed with its figure in the project's pending list (``signoff/pending``). Release 1.5's sustained power, 378.97 mW, misses the 349.3 mW that its change request asked (Power figures above). Release 1.4, the design of commit 5a5e017, stays buildable from its commit.
+
+The block's own metal fill stands 1 um inside its outline on every layer, so the chip's fill on TopMetal1 and TopMetal2 must keep at least 2 um from the outline to meet TM1Fil.b and TM2Fil.b (3.00 um).
 
 The sign-off's own timing reads the layout without fill (Metal fill above). Its setup slack is larger, +0.269 ns at the slow corner (run top_signoff17) against the flow's +0.120 ns with the fill (run top_finish20), while its hold slack at the fast corner, +0.046 ns, is close to the flow's +0.050 ns. The flow counts the fill as grounded metal, which overstates its capacitance somewhat.

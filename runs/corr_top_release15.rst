@@ -378,7 +378,54 @@ The finish stage with the step (run top_finish20) added 13 hold buffers and one 
 
 A clean clone of 4ee85e4 (run clean_make12) ran ``make signoff`` beside the release build. It was moved on to 541ee79, b10e48f and 453c26e during its top's eco, whose inputs those commits do not change. Its top's first build ran the finish stage of 4ee85e4, and its hand-off make, which found the stage's stamp changed, ran the stage of 453c26e. ``make`` exited 0 after 4 h 30 min (at most 5.7 GB resident in one process): corr_tile ``SIGNOFF PASS`` (29 checks), corr_top ``SIGNOFF PASS corr_top: 32 passed; not applicable: frozen, rebuilt``, with the record compared against top_signoff15's figures, which the clone held, and every own check passing, utilization at 52.90%. The clone's tile and top final databases, DEF files and netlists, and its hand-off LEF and netlist, equal the release build's byte for byte, and its top SPEF differs in the date line.
 
+Fill at the tile outlines and diodes at the macro pins
+------------------------------------------------------
+
+Release 1.5's top (top_rebuild13) breaks two of the kit's rules that its sign-off runs did not report. Reported on a build from a clean checkout of c8c9fe2, with the kit's ``ihp-sg13g2.drc`` and ``sg13g2_maximal.drc`` on the area cut out of the GDS, and with the kit's antenna deck changed to count a diode only from the metal that joins it (these figures were not measured again here, since that build no longer exists here):
+
+::
+
+    TM2Fil.b: Min. TopMetal2:filler space = 3.00. At (20.160, 1827.920); (20.160, 1959.010); (790.080, 627.618) um
+    g_lane[3].u_sram.u_macro/B_BIST_ADDR[5] (net7227): 236 on Metal3, against 200
+    g_lane[5].u_sram.u_macro/A_BIST_ADDR[1] (net7296): 227 on Metal2, against 200
+    g_lane[3].u_sram.u_macro/B_BIST_ADDR[7] (net7217): 221 on Metal2, against 200
+
+The fill fault lies on the west edges of tiles (x = 20.16 and 790.08 um). Each level makes its fill 1 um inside its own outline, and the top kept its fill 1 um outside the tiles on every layer, so pieces of the two levels stood 2 um apart, enough for the 0.42 um of MFil.b on Metal1 to Metal5 but not for the 3.00 um of TM1Fil.b and TM2Fil.b. The top's TopMetal1 and TopMetal2 fill now keeps 3 um outside each tile (``flow/fill.tcl``), and the tile's fill is unchanged.
+
+The antenna faults are at SRAM inputs. The flow's ``check_antennas`` reads an SRAM as its abstract, whose gate area it counts but not the SRAM's own wire (up to 41% of the limit), and the route stage had diodes beside the tile inputs only. The legalizer also put a tile input's diode in the strip beyond the SRAM row, over 140 um from the pin, where it joins the net above the pin's wire. The route stage now fixes a diode at the nearest free site of the nearest rows beside every input of the tiles and SRAMs, keep-outs included, with the keep-out cut round it and the buffers' placement padding kept, and places one beside every gate that a tile or SRAM output drives (``flow/corr_top/pin_diodes.tcl``). The finish stage places its own extra pin diodes by the same procedure. The tile clock pins keep their balanced drivers alone.
+
+The diodes take about 14,000 um2, which would put the routed cells at about 54.5% of the free area, over the band of 51 to 53%. The engine strip grew four rows, from 321.30 um to 336.42 um, a die of 2,310.24 x 2,628.36 um (6,072,137 um2, under the goal of 6,075,000 um2). A placement trial on the tile's placeholder (top_diodes1) gave 2,594 diodes, 1,962 of them fixed, in 33 s, at a median of 10.8 um from their pins (95% within 15.0 um), with no legalization failure.
+
+Run top_rebuild14 rebuilt the top from synthesis on a tile rebuilt from the same scripts (its eco rounds gave tile_rebuild2's figures, setup +0.186 ns slow and hold +0.053 ns fast after round 1). Its route stage first stopped with no free site within three rows of an SRAM clock pin, and then on the placement check (``DPL-0011``, padding) beside clock buffers; the procedure now searches the nearest 40 rows and keeps the padding. The third try placed 2,630 diodes (1,962 fixed, median 14.3 um and 95% within 53.4 um of their pins after the tree's buffers), and global and detailed routing ended without overflow or marker. In eco round 1's fill no TopMetal1 or TopMetal2 fill piece of the tiles and the top stands within 3 um of another (19,059 pieces on TopMetal1, 23,350 on TopMetal2, measured on the round's stream and fill file).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - top_rebuild13
+     - top_rebuild14
+   * - die
+     - 2,310.24 x 2,613.24 um
+     - 2,310.24 x 2,628.36 um
+   * - cells after placement, of the free area
+     - 388,512 um2, 43.79%
+     - 359,307 um2 at the floorplan check, 38.99% of 921,483 um2
+   * - diodes from the route stage
+     - at the tile inputs and the gates behind the tile outputs, placed by the legalizer
+     - 2,630, of which 1,962 fixed beside the macro inputs
+   * - eco round 0, setup slow / hold fast / skew
+     - -0.579 / -0.000 / 0.589 ns
+     - -0.288 / +0.001 / 0.637 ns
+   * - eco round 1, setup slow / hold fast / skew
+     - -0.275 / not recorded / not recorded
+     - -0.219 / -0.053 / 0.343 ns
+
+Two own checks now judge these rules on the top's GDS (Glenwood-CORR project checks). check-drc-windows runs both decks on windows cut 25 um either side of every macro outline and the die edge; on a copy of the tile's layout with one TopMetal2 fill piece 2 um from another it fails with the one marker (``rule TM2Fil.b: 1 markers``, 264 s at four runs), and on the tile's own layout it passes (one run for the whole outline, 11 min). check-antenna-strict fails on a copy of the tile's layout with an inverter on 800 um2 of Metal2 (12 markers at a ratio of 3,309.6) and passes on the tile's own layout (7 min 26 s).
+
 Not run
 -------
+
+The eco of run top_rebuild14 past round 1, its finish stage, stream and hand-off views, the sign-off runs, ``make own-checks``, check-drc-windows and check-antenna-strict on its final GDS, and ``make signoff`` from a clean checkout. The tile of the current scripts was not signed off again.
 
 The metal-only trial on release 1.5's database.
