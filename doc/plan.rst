@@ -546,16 +546,16 @@ The architecture's first estimate was a tile of about 730 x 900 um, strips of ab
      - 460,375 / 0.52 at the 52% target
      - about 885,000 um2
    * - engine strip
-     - 885,000 less the tile channels, the row ends and gaps and the space between tile and SRAM rows, over 2,269.92 um, rounded to rows; from release 1.5 one row more, since release 1.5's routed cells took 54.20% of the free area beside a strip of 306.18 um and four rows more bring them to about 52%
-     - 321.30 um (317.52 um up to release 1.4)
+     - 885,000 less the tile channels, the row ends and gaps and the space between tile and SRAM rows, over 2,269.92 um, rounded to rows; from release 1.5 one row more, since release 1.5's routed cells took 54.20% of the free area beside a strip of 306.18 um and four rows more bring them to about 52%; four rows more again since release 1.5, for the diodes beside the macro pins (about 14,000 um2), which would have put release 1.5's routed cells at about 54.5%
+     - 336.42 um (317.52 um up to release 1.4, 321.30 um in release 1.5)
    * - die width
      - 2,269.92 + 2 x 20.16 for the ring
      - 2,310.24 um
    * - die height
      - a core of 2 x 975.24 + 2 x 136.97 + 2 x 11.34 + 317.52, rounded up to 679 rows (2,566.62 um), from 22.68 um (the first row above the 20.16 um ring) to 20.16 um below the top edge; one row more from release 1.5 (680 rows)
-     - 2,609.46 um (2,613.24 um from release 1.5)
+     - 2,609.46 um (2,613.24 um in release 1.5, 2,628.36 um since, 684 rows)
 
-The die is 6,028,479 um2 up to release 1.4 and 6,037,212 um2 from release 1.5, under the specification's 6,075,000 um2. The free area that the tiles, the SRAMs and their halos of 3.78 um leave is 891,803 um2 up to release 1.4 and 900,383 um2 from release 1.5, of which the tile channels, the SRAM row ends and gaps and the space between tile and SRAM rows are kept clear of cells. The top's own logic came out at 12,694 cells in the flow's synthesis of run top_rebuild3 (13,669 with buffers, 4,119 flops), against the estimate of 9,000. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops.
+The die is 6,028,479 um2 up to release 1.4, 6,037,212 um2 in release 1.5 and 6,072,137 um2 since, under the specification's 6,075,000 um2. The free area that the tiles, the SRAMs and their halos of 3.78 um leave is 891,803 um2 up to release 1.4 and 900,383 um2 from release 1.5, of which the tile channels, the SRAM row ends and gaps and the space between tile and SRAM rows are kept clear of cells. The top's own logic came out at 12,694 cells in the flow's synthesis of run top_rebuild3 (13,669 with buffers, 4,119 flops), against the estimate of 9,000. An area-oriented generic synthesis of the same RTL gave 9,823 cells, so part of the difference is the flow's delay-oriented mapping. The rest is register-heavy logic that the estimate left out: the two level-count copies (896 flops), the BIST read registers beside the SRAMs (384 flops) and the FIFO's 528 storage flops.
 
 Earlier floorplans put a centre strip for the timer, readout and FIFO between two SRAM rows, with an engine strip on each side. That made 600 to 800 nets cross each SRAM row, and the core had to reach 201.6 um past the tile rows at both ends to route them, which left the top's cells at 23% of the free area (run records corr_top_spine_ends and corr_top_route). A trial with the SRAM rows back to back between two engine strips still left over 500 nets crossing the rows and 8,266 gcells of global-route overflow, because the timer, readout and BIST serve both strips (run record corr_top_floorplan).
 
