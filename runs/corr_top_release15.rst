@@ -421,6 +421,34 @@ Run top_rebuild14 rebuilt the top from synthesis on a tile rebuilt from the same
      - -0.275 / not recorded / not recorded
      - -0.219 / -0.053 / 0.343 ns
 
+check-antenna-strict on a GDS streamed from the route stage's database (before the eco, without fill; 1,407 s at three threads) found no marker at any macro, and 58 markers over 220 on seven standard-cell gates in the strip, on Metal3 and every layer above (excerpt ``corr_top_rebuild14_route_antenna_strict.txt``). The route stage's own ``check_antennas`` had left no net over its ratio, so the flow's check and the strict deck disagree on the top's own nets, for a cause not traced. The eco reroutes nets and runs antenna passes after each round, and whether they mend these gates is not known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - gate
+     - worst ratio
+     - net
+   * - ``place6155/A`` (``sg13g2_buf_1``)
+     - 679.8
+     - ``net6155``, from ``place6156/X`` alone
+   * - ``_10293_`` (``sg13g2_nand2_1``)
+     - 549.4
+     - ``g_lane[5].u_engine.high[18]`` or ``net7889``
+   * - ``place6049/A`` (``sg13g2_buf_1``)
+     - 526.4
+     - ``g_lane[0].u_sram.u_bist_gate.enable``, with two diodes
+   * - ``_10700_`` (``sg13g2_a22oi_1``)
+     - 358.4
+     - one of its four inputs
+   * - ``place7938/A`` (``sg13g2_buf_2``)
+     - 256.0
+     - ``net7940``, with four diodes
+   * - ``g_lane[2].u_sram.u_bist_gate.u_gate`` (``sg13g2_slgcp_1``)
+     - 246.5
+     - ``net6048`` or ``net10433``
+
 Two own checks now judge these rules on the top's GDS (Glenwood-CORR project checks). check-drc-windows runs both decks on windows cut 25 um either side of every macro outline and the die edge; on a copy of the tile's layout with one TopMetal2 fill piece 2 um from another it fails with the one marker (``rule TM2Fil.b: 1 markers``, 264 s at four runs), and on the tile's own layout it passes (one run for the whole outline, 11 min). check-antenna-strict fails on a copy of the tile's layout with an inverter on 800 um2 of Metal2 (12 markers at a ratio of 3,309.6) and passes on the tile's own layout (7 min 26 s).
 
 Not run

@@ -54,7 +54,7 @@ Closed: specification, interface and review table (doc/), bit-exact model, the t
 
 Open:
 
-- The top of the current flow, run top_rebuild14, is not finished. Its route stage placed 2,630 diodes at the macros (1,962 fixed beside the tile and SRAM inputs) and routed without overflow or marker, and its eco had reached round 2 when work stopped (round 0: setup -0.288 ns slow, hold +0.001 ns fast; round 1: -0.219 ns and -0.053 ns). No final database, GDS, sign-off run, own check or `make signoff` exists for it, and the sign-off record in runs/signoff.csv is still top_signoff17's, of release 1.5's layout. check-drc-windows and check-antenna-strict have run on bad layouts of the tile only; check-antenna-strict ran on the route stage's GDS of top_rebuild14, without fill (see Release 1.5, and signoff/pending).
+- The top of the current flow, run top_rebuild14, is not finished. Its route stage placed 2,630 diodes at the macros (1,962 fixed beside the tile and SRAM inputs) and routed without overflow or marker, and its eco had reached round 2 when work stopped (round 0: setup -0.288 ns slow, hold +0.001 ns fast; round 1: -0.219 ns and -0.053 ns). No final database, GDS, sign-off run, own check or `make signoff` exists for it, and the sign-off record in runs/signoff.csv is still top_signoff17's, of release 1.5's layout. check-antenna-strict on the route stage's GDS of top_rebuild14 (before the eco, without fill) found no marker at any macro, and failed on seven standard-cell gates in the strip at ratios of 256 to 680 on Metal3 and above (58 markers over 220, the worst at ``place6155/A`` on a two-buffer net), which the flow's ``check_antennas`` passes; whether the eco's antenna passes mend them is not known (runs/excerpts/corr_top_rebuild14_route_antenna_strict.txt). check-drc-windows has run on bad layouts of the tile only.
 - Release 1.5's full-load power target is missed: 378.97 mW (run own20) against the 349.3 mW asked for (10% below release 1.4's 388.06 mW), after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69 (signoff/pending).
 - The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row); the first was tried again on release 1.5's top (top_signoff15: 359.85 pF of net capacitance against the flow's 377.96 pF with the fill, over the same 23,560 nets).
 - The port budgets count from the register nearest the mean clock arrival of the block's own registers, with the tiles as blocks, as the sign-off's helper and the Liberty models see them. A flat view counts the tiles' registers too and takes an earlier reference at the fast corner; the finish stage therefore repairs hold on the inputs of ``cclk`` with 0.1 ns more margin (commit f091fd4), and flat timing gives +0.039 ns hold at the fast corner (run own20).
