@@ -439,9 +439,9 @@ check-antenna-strict on a GDS streamed from the route stage's database (before t
    * - ``place6049/A`` (``sg13g2_buf_1``)
      - 526.4
      - ``g_lane[0].u_sram.u_bist_gate.enable``, with two diodes
-   * - ``_10700_`` (``sg13g2_a22oi_1``)
+   * - ``_10700_`` (``sg13g2_a22oi_1``), two gates at x = 943.7 and 944.3 um
      - 358.4
-     - one of its four inputs
+     - two of its four inputs, or one of them and a neighbour's
    * - ``place7938/A`` (``sg13g2_buf_2``)
      - 256.0
      - ``net7940``, with four diodes
