@@ -24,6 +24,7 @@ parser.add_argument("--timeout", type=float, default=float(os.environ.get("DRC_W
                     help="seconds for one deck run")
 parser.add_argument("--work", default=os.environ.get("DRC_WINDOWS_WORK", "build/checks/drc_windows"))
 parser.add_argument("--shown", type=int, default=5, help="locations listed for each rule")
+parser.add_argument("--reuse", action="store_true", help="read the reports of an earlier run on the same windows")
 args = parser.parse_args()
 
 drc_dir = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.tech/klayout/tech/drc"
@@ -131,6 +132,10 @@ def run_deck(name, deck, variables, windows):
     report = (work / f"{name}.lyrdb").resolve()
     log = work / f"{name}.log"
     deck_log = (work / f"{name}_deck.log").resolve()
+    if args.reuse:
+        if not report.exists():
+            raise RuntimeError(f"no report {report} to reuse")
+        return name, report, 0.0, windows
     report.unlink(missing_ok=True)
     deck_log.unlink(missing_ok=True)
     command = ["klayout", "-b", "-r", str(deck)]
@@ -191,6 +196,9 @@ def run_decks(union, groups):
                 for process in list(running):
                     process.kill()
                 raise
+    if args.reuse:
+        print(f"reports of an earlier run read from {groups[0]['folder'].parent}")
+        return sorted(reports, key=lambda entry: (entry[3]["name"], entry[0]))
     slowest = sorted(reports, key=lambda entry: -entry[2])[:3]
     print(f"decks ran in {time.time() - started:.0f} s; longest: " +
           ", ".join(f"{windows['name']} {name} {seconds:.0f} s" for name, _, seconds, windows in slowest))
@@ -214,9 +222,20 @@ def occurrences(windows, windows_top, names):
     return found
 
 
+def report_placements(database, cell, top_name):
+    # a context variant stands where the report's references put it, chained up to the windows' top
+    if cell.name() == top_name:
+        return [kdb.DCplxTrans()]
+    found = []
+    for reference in cell.each_reference():
+        parent = database.cell_by_id(reference.parent_cell_id)
+        found += [trans * reference.trans for trans in report_placements(database, parent, top_name)]
+    return found
+
+
 def variant_matches(variant, trans):
-    # the deep mode keeps a cell's variants apart by orientation or magnification; any other kind is not placed
-    key = kdb.DCplxTrans.from_s(variant)
+    # the deep mode keeps a cell's variants apart by orientation (r0 to r270, m0 to m135) or magnification
+    key = kdb.DCplxTrans.from_s(f"{variant} *1 0,0" if variant[:1] in "rm" else variant)
     if key.disp != kdb.DVector():
         raise RuntimeError(f"cell variant '{variant}' has a displacement, and its placements are not known")
     if key.is_mirror() != trans.is_mirror() or abs(key.angle - trans.angle) > 1e-6:
@@ -259,11 +278,13 @@ def collect(reports):
             found.append((rule, category.description, database.cell_by_id(item.cell_id()), marker_box(item, rule)))
 
         # markers of the deep mode sit in the cell they were found in, and count once for each placement
-        names = {cell.name() for _, _, cell, _ in found if cell.name() != windows_top.name}
+        names = {cell.name() for _, _, cell, _ in found if cell.name() != windows_top.name and not cell.variant().isdigit()}
         placed = occurrences(windows, windows_top, names)
         for rule, description, cell, box in found:
             if cell.name() == windows_top.name:
                 transforms = [kdb.DCplxTrans()]
+            elif cell.variant().isdigit():
+                transforms = report_placements(database, cell, windows_top.name)
             else:
                 transforms = [trans for trans in placed[cell.name()]
                               if not cell.variant() or variant_matches(cell.variant(), trans)]
