@@ -418,8 +418,20 @@ Run top_rebuild14 rebuilt the top from synthesis on a tile rebuilt from the same
      - -0.579 / -0.000 / 0.589 ns
      - -0.288 / +0.001 / 0.637 ns
    * - eco round 1, setup slow / hold fast / skew
-     - -0.275 / not recorded / not recorded
+     - -0.275 ns / not in the record / not in the record
      - -0.219 / -0.053 / 0.343 ns
+   * - eco round 4, setup slow / hold fast / skew
+     - +0.122 / +0.050 / 0.364 ns
+     - +0.134 / +0.050 / 0.514 ns
+   * - finish stage
+     - top_finish20: 13 hold buffers, one diode
+     - top_finish21: 21 hold buffers, no antenna net left, no driver over 90% of its capacitance limit
+   * - flow with fill, setup slow / hold fast / shift setup
+     - +0.120 / +0.050 / +2.061 ns
+     - +0.136 / +0.050 / +1.952 ns
+   * - top utilization of the free area
+     - 52.90% (476,324 on 900,383 um2)
+     - 53.10% (496,335 on 934,704 um2), **missed**
 
 check-antenna-strict on a GDS streamed from the route stage's database (before the eco, without fill; 1,407 s at three threads) found no marker at any macro, and 58 markers over 220 on seven standard-cell gates in the strip, on Metal3 and every layer above (excerpt ``corr_top_rebuild14_route_antenna_strict.txt``). The route stage's own ``check_antennas`` had left no net over its ratio, so the flow's check and the strict deck disagree on the top's own nets, for a cause not traced. The eco reroutes nets and runs antenna passes after each round, and whether they mend these gates is not known.
 
@@ -451,9 +463,32 @@ check-antenna-strict on a GDS streamed from the route stage's database (before t
 
 Two own checks now judge these rules on the top's GDS (Glenwood-CORR project checks). check-drc-windows runs both decks on windows cut 25 um either side of every macro outline and the die edge; on a copy of the tile's layout with one TopMetal2 fill piece 2 um from another it fails with the one marker (``rule TM2Fil.b: 1 markers``, 264 s at four runs), and on the tile's own layout it passes (one run for the whole outline, 11 min). check-antenna-strict fails on a copy of the tile's layout with an inverter on 800 um2 of Metal2 (12 markers at a ratio of 3,309.6) and passes on the tile's own layout (7 min 26 s).
 
+The eco ended after round 4 and the finish stage (run top_finish21) added 21 hold buffers and left no antenna net. The final layout holds 2,850 ``sg13g2_antennanp`` and misses the utilization band by 0.10 point: 496,335 um2 of cells on 934,704 um2, 53.10% (check-utilization). The diodes and the eco's buffers took 20,011 um2 more than release 1.5's routed cells against the 14,120 um2 that the strip was sized for, and the die cannot take another row under its 6,075,000 um2. The miss stands in signoff/pending with its figure.
+
+On the final GDS check-antenna-strict found no antenna marker at all (1,201 s at five threads, excerpt ``corr_top_rebuild14_antenna_strict.txt``), so the seven gates that the route stage's layout showed were mended by the eco's rerouting and passes. check-drc-windows found no marker of the kit's main deck or its extra-rules deck away from the cut edges (1,855 s at seven runs, excerpt ``corr_top_rebuild14_drc_windows.txt``). The project's checks that ran on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result on top_finish21
+   * - check-antenna-strict
+     - pass, no marker
+   * - check-drc-windows
+     - pass, no marker counted
+   * - check-flat
+     - pass, setup +0.136 ns slow func, +1.826 ns slow shift, hold +0.050 ns fast
+   * - check-skew
+     - pass, 0.486 ns
+   * - check-tm2, check-spares
+     - pass; top spares 1.14% of its cells, 0.85% without the holding ties
+   * - check-utilization
+     - **fail**, 53.10%
+
 Not run
 -------
 
-The eco of run top_rebuild14 past round 1, its finish stage, stream and hand-off views, the sign-off runs, ``make own-checks``, check-drc-windows and check-antenna-strict on its final GDS, and ``make signoff`` from a clean checkout. The tile of the current scripts was not signed off again.
+The sign-off runs on run top_rebuild14, and of ``make own-checks`` check-pin-order, check-power, the scan shift and the hand-off checks, and ``make signoff`` from a clean checkout. The tile of the current scripts was not signed off again.
 
 The metal-only trial on release 1.5's database.

@@ -150,4 +150,6 @@ own20,corr_top,checks,0.120,0.000,0.039,,,476324,52.90,,453c26e,"make own-checks
 clean_make12,corr_top,final,0.120,0.000,0.050,,0,476324,52.90,,453c26e,"make signoff from a clean clone of 4ee85e4, moved on to 541ee79, b10e48f and 453c26e during its top's eco: exit 0 after 4 h 30 min; corr_tile SIGNOFF PASS (29, record compared), corr_top SIGNOFF PASS (32, record compared with top_signoff15's figures); every own check passes, utilization 52.90%; final odb, DEF, netlists and hand-off LEF equal to the release build byte for byte",0.333,,,
 top_release9,corr_top,release,0.269,0.000,0.046,0,0,476324,,,53ac99a,"signoff run --release on top_finish20: SIGNOFF PASS, 32 checks, record 16 of 16, 29 min 43 s; mutants 29/30 and 17/20 (survivors 7, 99, 102, 112); coverage 99.34% and 99.61%; drc with density 979 s, the extra rules left out by the release",,,,
 top_diodes1,corr_top,place,,,,,,389519,42.27,,ada5a43,"placement trial on the tile's placeholder with the engine strip of 336.42 um, and the route stage's macro diodes placed on its database by a script outside the flow: 2,594 diodes, 1,962 fixed beside macro inputs in 33 s, median 10.8 um and 95% within 15.0 um of their pins; detailed placement and its check passed",,,,
-top_rebuild14,corr_top,eco,-0.219,,-0.053,0.0000,0,,,,be71efd,"the top with a diode beside every macro input and gate behind a macro output, the top metals' fill 3 um outside the tiles and an engine strip of 336.42 um (die 2,310.24 x 2,628.36 um), on a tile rebuilt from the same scripts: floorplan check 38.99% of 921,483 um2; route stage 2,630 diodes (1,962 fixed), no global-route overflow, 0 detailed-route markers; eco round 0 setup -0.288 ns slow, hold +0.001 ns fast, skew 0.637 ns; round 1 setup -0.219 ns, hold -0.053 ns, skew 0.343 ns; no TopMetal1 or TopMetal2 fill within 3 um of another in round 1; not finished when work stopped",,,,
+top_rebuild14,corr_top,eco,0.134,0.000,0.050,0.0000,0,,,,be71efd,"the top with a diode beside every macro input and gate behind a macro output, the top metals' fill 3 um outside the tiles and an engine strip of 336.42 um (die 2,310.24 x 2,628.36 um), on a tile rebuilt from the same scripts: floorplan check 38.99% of 921,483 um2; route stage 2,630 diodes (1,962 fixed), no global-route overflow, 0 detailed-route markers; eco round 0 setup -0.288 ns slow, hold +0.001 ns fast, skew 0.637 ns; round 1 setup -0.219 ns, hold -0.053 ns, skew 0.343 ns; round 4 setup +0.134 ns, hold +0.050 ns, skew 0.514 ns; no TopMetal1 or TopMetal2 fill within 3 um of another in round 1",,,,
+top_finish21,corr_top,final,0.136,0.000,0.050,,0,496335,53.10,,be71efd,"finish stage of top_rebuild14: 21 hold buffers, no antenna net left, no driver over 90% of its capacitance limit; 2,850 antenna diodes in the final layout; flow timing with fill setup +0.136 ns slow, hold +0.050 ns fast, shift setup +1.952 ns; check-utilization 53.10% (496,335 um2 on 934,704 um2), over the band of 51 to 53%",,,,
+own21,corr_top,checks,0.136,0.000,0.050,,0,496335,53.10,,3cb31ea,"own checks on top_finish21, not make own-checks: check-antenna-strict pass (no marker, 1,201 s), check-drc-windows pass (no marker counted, 1,855 s at seven runs), check-flat pass (+0.136 ns setup slow, +0.050 ns hold fast), check-skew pass (0.486 ns), check-tm2 pass, check-spares pass (top 1.14%, 0.85% without ties), check-utilization fail (53.10%); check-power, scan and hand-off checks not run",0.486,,,

@@ -23,7 +23,7 @@ The table gives release 1.5, the current RTL (revision 0x03): the tile of run ti
 | die area, top | 6,075,000 um2 | 6,037,212 um2 (2,310.24 x 2,613.24 um) | signoff goals (top_signoff17) | 453c26e |
 | die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff12) | 1142a85 |
 | tile utilization | 58% (57.5 to 58.5%) | 57.58% | check-utilization (own20) | 453c26e |
-| top utilization of free area | 52% (51 to 53%) | 52.90% (476,324 um2 of cells on 900,383 um2 outside the macros and halos) | check-utilization (own20) | 453c26e |
+| top utilization of free area | 52% (51 to 53%) | 52.90% (476,324 um2 of cells on 900,383 um2 outside the macros and halos); **missed** by the current flow's top (top_finish21): 53.10% (496,335 um2 on 934,704 um2) | check-utilization (own20) | 453c26e |
 | channels between tiles | 40 um | 39.84 um | check-utilization (own20) | 453c26e |
 | nets across each SRAM row | as few as the floorplan allows | 73 and 72 after placement, of 672 tracks beside each row | placement check of top_rebuild13 | 4ee85e4 |
 | compute skew across the hierarchy | 0.6 ns | 0.333 ns slow, 0.271 ns fast over 24,959 sinks, with fill | check-skew (own20) | 453c26e |
@@ -33,8 +33,8 @@ The table gives release 1.5, the current RTL (revision 0x03): the tile of run ti
 | partial-load power | 40% of full load | 31.72% (120.20 of 378.97 mW), with fill | check-power (own20) | 453c26e |
 | full-load power (release 1.5's change request) | 349.3 mW, 10% below release 1.4 | **missed**: 378.97 mW at the typical corner, with fill (release 1.4: 388.06 mW); cause in signoff/pending | check-power (own20) | 453c26e |
 | density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | no density marker in either level | signoff drc with density (tile_signoff12, top_signoff17) | 1142a85, 453c26e |
-| DRC, main deck and the kit's extra rules | no marker | **missed** on release 1.5's top: TopMetal2 fill 2 um apart at the tile outlines (TM2Fil.b, 3.00 um), reported on a clean-checkout build of c8c9fe2 that the sign-off's drc passed (tile_signoff12, top_signoff17); the flow now keeps 3 um, and check-drc-windows has not run on a top | signoff drc; check-drc-windows | 1142a85, 453c26e |
-| antennas | the kit's ratios | the sign-off: no net over its ratio in either level (tile_signoff12, top_signoff17); **missed** with the macros' metal and gates counted and a diode only from the metal that joins it: three SRAM BIST address nets at 236, 227 and 221 against 200, reported on a clean-checkout build of c8c9fe2; the flow now puts a diode beside every macro input | signoff antenna; check-antenna-strict | 1142a85, 453c26e |
+| DRC, main deck and the kit's extra rules | no marker | **missed** on release 1.5's top: TopMetal2 fill 2 um apart at the tile outlines (TM2Fil.b, 3.00 um), reported on a clean-checkout build of c8c9fe2 that the sign-off's drc passed (tile_signoff12, top_signoff17); the flow now keeps 3 um, and check-drc-windows passes on the current flow's top (top_finish21) | signoff drc; check-drc-windows | 1142a85, 453c26e |
+| antennas | the kit's ratios | the sign-off: no net over its ratio in either level (tile_signoff12, top_signoff17); **missed** with the macros' metal and gates counted and a diode only from the metal that joins it: three SRAM BIST address nets at 236, 227 and 221 against 200, reported on a clean-checkout build of c8c9fe2; the flow now puts a diode beside every macro input, and check-antenna-strict passes on the current flow's top (top_finish21) | signoff antenna; check-antenna-strict | 1142a85, 453c26e |
 | TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (own20) | 453c26e |
 | clock slew, compute tree | 150 ps at the typical corner | top 133.4 ps, tile 115.9 ps, no pin over | signoff corr_top (top_signoff17), signoff corr_tile (tile_signoff12) | 453c26e, 1142a85 |
 | cclk port skew | 0.5 ns | 0.107 ns slow | signoff corr_top (top_signoff17) | 453c26e |
@@ -48,13 +48,13 @@ The table gives release 1.5, the current RTL (revision 0x03): the tile of run ti
 
 ## Status
 
-The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL, the top with an engine strip four rows taller than in release 1.5's first layout, so that its utilization meets its band. `make signoff` from a clean checkout (run clean_make12, a clone of 4ee85e4 moved on to 453c26e during its top's eco, before the stages that those commits change) exited 0: corr_tile SIGNOFF PASS (29 checks), corr_top SIGNOFF PASS (32 checks, the record compared with top_signoff15's figures, which the clone held) and every own check passing, with the tile's and top's final databases, DEF files and netlists equal to the release build's byte for byte. That layout is not signed off after all: its top breaks two of the kit's rules that its sign-off runs did not report. Its TopMetal2 fill stands 1 um outside each tile outline and the tile's own fill 1 um inside, so pieces 2 um apart break TM2Fil.b (3.00 um), at (20.160, 1827.920), (20.160, 1959.010) and (790.080, 627.618) um among others. Counted on the GDS with the metal and gates inside the macros, and with a diode counted only from the metal that joins it, three nets into SRAM BIST address pins are over the ratio of 200: 236 on Metal3, 227 and 221 on Metal2. These figures come from the kit's decks on a clean-checkout build of c8c9fe2 and were not measured again here. The flow at the current commit mends both: the top's TopMetal1 and TopMetal2 fill keeps 3 um outside the tile outlines, a diode is fixed beside every input of the tiles and SRAMs and one placed beside every gate that a macro output drives, and the engine strip is four rows taller (336.42 um, a die of 2,310.24 x 2,628.36 um) so that the diodes' area leaves the utilization in its band. Two own checks judge these rules on the GDS: check-drc-windows (the kit's main and extra-rules decks on windows cut around every macro outline and the die edge) and check-antenna-strict. The new top, run top_rebuild14, had not reached its final database when work stopped (see Open), so the design is not signed off. Release 1.5's change request also asks for 349.3 mW at full load, which is missed (378.97 mW, listed in signoff/pending), so release 1.5 is not signed off against its change request. The sign-off command passed on release 1.5's layout with `signoff run --record` (tile_signoff12, top_signoff17) and `--release` (tile_release6, top_release9).
+The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL, the top with an engine strip four rows taller than in release 1.5's first layout, so that its utilization meets its band. `make signoff` from a clean checkout (run clean_make12, a clone of 4ee85e4 moved on to 453c26e during its top's eco, before the stages that those commits change) exited 0: corr_tile SIGNOFF PASS (29 checks), corr_top SIGNOFF PASS (32 checks, the record compared with top_signoff15's figures, which the clone held) and every own check passing, with the tile's and top's final databases, DEF files and netlists equal to the release build's byte for byte. That layout is not signed off after all: its top breaks two of the kit's rules that its sign-off runs did not report. Its TopMetal2 fill stands 1 um outside each tile outline and the tile's own fill 1 um inside, so pieces 2 um apart break TM2Fil.b (3.00 um), at (20.160, 1827.920), (20.160, 1959.010) and (790.080, 627.618) um among others. Counted on the GDS with the metal and gates inside the macros, and with a diode counted only from the metal that joins it, three nets into SRAM BIST address pins are over the ratio of 200: 236 on Metal3, 227 and 221 on Metal2. These figures come from the kit's decks on a clean-checkout build of c8c9fe2 and were not measured again here. The flow at the current commit mends both: the top's TopMetal1 and TopMetal2 fill keeps 3 um outside the tile outlines, a diode is fixed beside every input of the tiles and SRAMs and one placed beside every gate that a macro output drives, and the engine strip is four rows taller (336.42 um, a die of 2,310.24 x 2,628.36 um) so that the diodes' area leaves the utilization in its band. Two own checks judge these rules on the GDS: check-drc-windows (the kit's main and extra-rules decks on windows cut around every macro outline and the die edge) and check-antenna-strict. The new top, run top_rebuild14, reached its final database but misses the utilization band at 53.10% and has no sign-off run (see Open), so the design is not signed off. Release 1.5's change request also asks for 349.3 mW at full load, which is missed (378.97 mW, listed in signoff/pending), so release 1.5 is not signed off against its change request. The sign-off command passed on release 1.5's layout with `signoff run --record` (tile_signoff12, top_signoff17) and `--release` (tile_release6, top_release9).
 
 Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, the tile of release 1.5, release 1.4's metal-only change with its own timing report, density with no marker, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, routing, clocks, IR drop, goals and levels of the top, the compute skew and flat timing across the hierarchy with fill, the TopMetal2, spare, idle and partial-load power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, and CI.
 
 Open:
 
-- The top of the current flow, run top_rebuild14, is not finished. Its route stage placed 2,630 diodes at the macros (1,962 fixed beside the tile and SRAM inputs) and routed without overflow or marker, and its eco had reached round 2 when work stopped (round 0: setup -0.288 ns slow, hold +0.001 ns fast; round 1: -0.219 ns and -0.053 ns). No final database, GDS, sign-off run, own check or `make signoff` exists for it, and the sign-off record in runs/signoff.csv is still top_signoff17's, of release 1.5's layout. check-antenna-strict on the route stage's GDS of top_rebuild14 (before the eco, without fill) found no marker at any macro, and failed on seven standard-cell gates in the strip at ratios of 256 to 680 on Metal3 and above (58 markers over 220, the worst at ``place6155/A`` on a two-buffer net), which the flow's ``check_antennas`` passes; whether the eco's antenna passes mend them is not known (runs/excerpts/corr_top_rebuild14_route_antenna_strict.txt). check-drc-windows has run on bad layouts of the tile only.
+- The top of the current flow, run top_rebuild14, is built to its final database and GDS but not signed off. Its route stage placed 2,630 diodes at the macros (1,962 fixed beside the tile and SRAM inputs) and routed without overflow or marker, its eco ended after round 4 (setup +0.134 ns slow, hold +0.050 ns fast, skew 0.514 ns), and its finish stage (run top_finish21) added 21 hold buffers and left no antenna net and no driver over 90% of its capacitance limit. The flow's timing with fill gives setup +0.136 ns slow, hold +0.050 ns fast and shift setup +1.952 ns. Its utilization misses the band: 496,335 um2 of cells on 934,704 um2, **53.10%** against 51 to 53% (check-utilization), since the diodes and the eco's buffers took 20,011 um2 more than release 1.5's cells and the die can grow no further under its 6,075,000 um2. No sign-off run, `make own-checks` or `make signoff` has run on it, and the sign-off record in runs/signoff.csv is still top_signoff17's, of release 1.5's layout. check-antenna-strict on the route stage's GDS (before the eco, without fill) found no marker at any macro, and 58 markers over 220 on seven standard-cell gates in the strip (ratios 256 to 680 on Metal3 and above, the worst at ``place6155/A`` on a two-buffer net), which the flow's ``check_antennas`` passes (runs/excerpts/corr_top_rebuild14_route_antenna_strict.txt). check-drc-windows passed on the route stage's GDS (runs/excerpts/corr_top_rebuild14_route_drc_windows.txt). On its final GDS, check-antenna-strict passes with no antenna marker at all (1,201 s) and check-drc-windows passes with no marker of the kit's main or extra-rules deck away from the cut edges (1,855 s), so both faults of release 1.5 are mended there (runs/excerpts/corr_top_rebuild14_antenna_strict.txt, corr_top_rebuild14_drc_windows.txt). check-flat (+0.136 ns setup slow, +0.050 ns hold fast), check-skew (0.486 ns), check-tm2 and check-spares (top 1.14% of its cells, 0.85% without the holding ties) pass on it; check-power, the scan shift, the pin order and the hand-off checks did not run.
 - Release 1.5's full-load power target is missed: 378.97 mW (run own20) against the 349.3 mW asked for (10% below release 1.4's 388.06 mW), after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69 (signoff/pending).
 - The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row); the first was tried again on release 1.5's top (top_signoff15: 359.85 pF of net capacitance against the flow's 377.96 pF with the fill, over the same 23,560 nets).
 - The port budgets count from the register nearest the mean clock arrival of the block's own registers, with the tiles as blocks, as the sign-off's helper and the Liberty models see them. A flat view counts the tiles' registers too and takes an earlier reference at the fast corner; the finish stage therefore repairs hold on the inputs of ``cclk`` with 0.1 ns more margin (commit f091fd4), and flat timing gives +0.039 ns hold at the fast corner (run own20).
