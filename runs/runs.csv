@@ -153,3 +153,5 @@ top_diodes1,corr_top,place,,,,,,389519,42.27,,ada5a43,"placement trial on the ti
 top_rebuild14,corr_top,eco,0.134,0.000,0.050,0.0000,0,,,,be71efd,"the top with a diode beside every macro input and gate behind a macro output, the top metals' fill 3 um outside the tiles and an engine strip of 336.42 um (die 2,310.24 x 2,628.36 um), on a tile rebuilt from the same scripts: floorplan check 38.99% of 921,483 um2; route stage 2,630 diodes (1,962 fixed), no global-route overflow, 0 detailed-route markers; eco round 0 setup -0.288 ns slow, hold +0.001 ns fast, skew 0.637 ns; round 1 setup -0.219 ns, hold -0.053 ns, skew 0.343 ns; round 4 setup +0.134 ns, hold +0.050 ns, skew 0.514 ns; no TopMetal1 or TopMetal2 fill within 3 um of another in round 1",,,,
 top_finish21,corr_top,final,0.136,0.000,0.050,,0,496335,53.10,,be71efd,"finish stage of top_rebuild14: 21 hold buffers, no antenna net left, no driver over 90% of its capacitance limit; 2,850 antenna diodes in the final layout; flow timing with fill setup +0.136 ns slow, hold +0.050 ns fast, shift setup +1.952 ns; check-utilization 53.10% (496,335 um2 on 934,704 um2), over the band of 51 to 53%",,,,
 own21,corr_top,checks,0.136,0.000,0.050,,0,496335,53.10,,3cb31ea,"own checks on top_finish21, not make own-checks: check-antenna-strict pass (no marker, 1,201 s), check-drc-windows pass (no marker counted, 1,855 s at seven runs), check-flat pass (+0.136 ns setup slow, +0.050 ns hold fast), check-skew pass (0.486 ns), check-tm2 pass, check-spares pass (top 1.14%, 0.85% without ties), check-utilization fail (53.10%); check-power, scan and hand-off checks not run",0.486,,,
+tile_release7,corr_tile,release,0.437,0.000,0.033,0,0,401430,,,5528671,"signoff run --release on the tile that the flow rebuilt for top_rebuild14 (its eco figures equal tile_rebuild2's): SIGNOFF PASS, 29 checks, record 14 of 14 compared with tile_signoff12's; mutants 29/30 and 14/20; coverage 3 of 3; the extra rules left out by the release; 11 min 40 s at 4 jobs",,,,
+top_finish22,corr_top,final,0.136,0.000,0.051,,0,492971,52.74,,5528671,"finish stage of top_rebuild14 with shared register ties: 579 of 593 ties that each held one register pin now shared by 111 ties (468 removed, 3,397 um2), 130 nets rerouted, 23 hold buffers, no antenna net, no router marker; 2,850 antenna diodes; flow timing with fill setup +0.136 ns slow, hold +0.051 ns fast, shift setup +1.952 ns; check-utilization 52.74% (492,971 um2 on 934,704 um2) within 51 to 53%",0.492,,,

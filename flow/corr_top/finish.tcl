@@ -173,6 +173,63 @@ dict for {name master} $drivers {
     puts "finish: $name $master -> [dict get $larger $master]"
 }
 
+# shared ties
+# the floorplan's tie repair gives every constant input a tie cell of its own, and 593 of them each hold one pin of a
+# register (the reset of a register without one, mostly in the FIFO's words): 4,304 um2 of the 496,335 um2 of cells of
+# run top_rebuild14, whose utilization was 53.10% against the specification's 52% (band 51 to 53%). Ties of one value
+# whose register pins lie within tie_share_reach of the first tie's pin, in both directions, share that tie, up to the
+# library's fanout of eight, and the others go; the spares' and the revision's ties, and every tie of an SRAM or tile
+# pin, which has its own diode and keep-out, are left as they are
+set tie_share_reach 20.0
+set tie_share_fanout 8
+set tie_candidates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni [list [lindex $tie_high 0] [lindex $tie_low 0]]} continue
+    if {[string match spare_* [$inst getName]] || [string match *u_revision.* [$inst getName]]} continue
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set output [$inst findITerm [expr {$master eq [lindex $tie_high 0] ? [lindex $tie_high 1] : [lindex $tie_low 1]}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} continue
+    lassign [[lindex $loads 0] getAvgXY] - x y
+    lappend tie_candidates [list $x $y [$inst getName] $master $net [lindex $loads 0]]
+}
+set tie_candidates [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $tie_candidates]]]
+set reach [ord::microns_to_dbu $tie_share_reach]
+set taken [dict create]
+set tie_nets {}
+set tie_removed 0
+for {set i 0} {$i < [llength $tie_candidates]} {incr i} {
+    lassign [lindex $tie_candidates $i] x y name master net
+    if {[dict exists $taken $name]} continue
+    dict set taken $name 1
+    set fanout 1
+    for {set j [expr {$i + 1}]} {$j < [llength $tie_candidates] && $fanout < $tie_share_fanout} {incr j} {
+        lassign [lindex $tie_candidates $j] x2 y2 name2 master2 net2 load2
+        if {$x2 - $x > $reach} break
+        if {[dict exists $taken $name2] || $master2 ne $master || abs($y2 - $y) > $reach} continue
+        dict set taken $name2 1
+        $load2 disconnect
+        $load2 connect $net
+        odb::dbInst_destroy [$block findInst $name2]
+        odb::dbNet_destroy $net2
+        incr fanout
+        incr tie_removed
+    }
+    if {$fanout > 1} {
+        lappend tie_nets [$net getName]
+    }
+}
+puts [format "finish: %d of %d register ties shared by %d ties, %d removed" \
+    [expr {$tie_removed + [llength $tie_nets]}] [llength $tie_candidates] [llength $tie_nets] $tie_removed]
+
 # only the resized cells move
 foreach inst [$block getInsts] {
     if {$inst ni $resized} {
@@ -197,6 +254,7 @@ foreach inst $resized {
         }
     }
 }
+lappend nets {*}$tie_nets
 check_antennas -report_file $reports/finish_antennas.rpt
 foreach {- name} [regexp -all -inline -line {^Net:\s+(\S+)} [exec cat $reports/finish_antennas.rpt]] {
     lappend nets $name
