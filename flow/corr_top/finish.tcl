@@ -175,11 +175,12 @@ dict for {name master} $drivers {
 
 # shared ties
 # the floorplan's tie repair gives every constant input a tie cell of its own, and 593 of them each hold one pin of a
-# register (the reset of a register without one, mostly in the FIFO's words): 4,304 um2 of the 496,335 um2 of cells of
-# run top_rebuild14, whose utilization was 53.10% against the specification's 52% (band 51 to 53%). Ties of one value
-# whose register pins lie within tie_share_reach of the first tie's pin, in both directions, share that tie, up to the
-# library's fanout of eight, and the others go; the spares' and the revision's ties, and every tie of an SRAM or tile
-# pin, which has its own diode and keep-out, are left as they are
+# register: the reset of 584 registers that have none in the RTL, 528 of them in the FIFO's words, and the data input of
+# nine reset and synchronizer stages; 4,304 um2 of the 496,335 um2 of cells of run top_rebuild14, whose utilization was
+# 53.10% against the specification's 52% (band 51 to 53%). Ties of one value whose register pins lie within
+# tie_share_reach of the first tie's pin, in both directions, share that tie, up to the library's fanout of eight, and
+# the others go; the spares' and the revision's ties, and every tie of an SRAM or tile pin, which has its own diode and
+# keep-out, are left as they are
 set tie_share_reach 20.0
 set tie_share_fanout 8
 set tie_candidates {}
@@ -409,6 +410,13 @@ if {[catch {exec env ODB=$eco/finish_routed.odb SPEF=$eco/finish_routed.spef FIL
         THREADS=$::env(THREADS) SETTINGS=$::env(SETTINGS) openroad -no_init -no_splash -threads $::env(THREADS) -exit \
         flow/extract.tcl >$log 2>@1} message]} {
     error "extraction of finish_routed failed, see $log: $message"
+}
+# and without the fill, as the sign-off extracts it, since its hold repair runs on both
+set log $build/logs/final_finish_routed_bare.extract.log
+if {[catch {exec env ODB=$eco/finish_routed.odb SPEF=$eco/finish_routed_bare.spef \
+        THREADS=$::env(THREADS) SETTINGS=$::env(SETTINGS) openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+        flow/extract.tcl >$log 2>@1} message]} {
+    error "extraction of finish_routed without fill failed, see $log: $message"
 }
 set log $build/logs/final_finish_hold.log
 puts "finish: hold repair in a session of its own, see $log"

@@ -26,6 +26,14 @@ set compute [at_mean_arrival cclk]
 set cclk_inputs [get_ports $cclk_input_ports]
 set_input_delay {*}$compute -min [expr {-$port_hold_margin}] $cclk_inputs
 repair_timing -hold -hold_margin $hold_margin
+# the sign-off extracts the layout without its fill, which takes capacitance off data and clock nets alike: on run
+# top_finish22 (signoff run top_signoff18) the BIST data pin g_lane[4].u_sram.u_macro/B_BIST_DIN[22] had +0.055 ns of
+# hold at the fast corner with the fill and -0.007 ns without it, and 25 endpoints were under the margin without it.
+# So hold is repaired again, to the same margin, on the extraction without fill. The first repair's buffers and
+# their new nets are in neither extraction, and a net that it split is read with the wires of the whole net, until
+# the stage's own extraction at its end
+read_routed_parasitics $eco/finish_routed_bare.spef {typ fast}
+repair_timing -hold -hold_margin $hold_margin
 set_input_delay {*}$compute -min 0.0 $cclk_inputs
 set added {}
 foreach inst [$block getInsts] {
