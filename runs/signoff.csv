@@ -12,19 +12,19 @@ corr_tile,synth_cells,21159
 corr_tile,timed_endpoints,21238
 corr_tile,wire_length_um,823807
 corr_top,bench_macs_per_cycle,768
-corr_top,cell_area_um2,476324
-corr_top,core_area_um2,5.8346e+06
-corr_top,die_area_um2,6.03721e+06
+corr_top,cell_area_um2,493314
+corr_top,core_area_um2,5.86892e+06
+corr_top,die_area_um2,6.07214e+06
 corr_top,excepted_endpoints,382
 corr_top,exceptions,20
-corr_top,hold_slack_ns,0.046109
+corr_top,hold_slack_ns,0.043735
 corr_top,max_delays_ns,7.5
 corr_top,period_ns,7.5
-corr_top,power_mw,224.235
-corr_top,setup_slack_ns,0.268921
+corr_top,power_mw,225.64
+corr_top,setup_slack_ns,0.226848
 corr_top,synth_cells,15482
 corr_top,timed_endpoints,23022
-corr_top,wire_length_um,1.94072e+06
+corr_top,wire_length_um,1.9661e+06
 corr_top_eco,bench_macs_per_cycle,768
 corr_top_eco,cell_area_um2,450332
 corr_top_eco,core_area_um2,5.82602e+06
