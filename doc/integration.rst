@@ -561,7 +561,7 @@ The sources of both are ``constraints/corr_top_func.sdc`` and ``constraints/corr
 Open items
 ----------
 
-The views that were delivered for release 1.5 are those of the tile of run tile_rebuild2 and the top of run top_rebuild13 with its finish stage at commit 453c26e (run top_finish20). That top breaks two rules of the kit that its sign-off runs did not report, and it is not signed off. Its TopMetal2 fill comes within 2 um of the tiles' own fill at the tile outlines, against the 3.00 um of TM2Fil.b, and counted with the metal and gates inside the macros, three nets into SRAM BIST address pins are over the antenna ratio of 200 (236, 227 and 221). The flow at the current commit mends both and builds a new top, run top_rebuild14, whose die is 2,310.24 x 2,628.36 um (6,072,137 um2), 15.12 um higher than release 1.5's, with the same width and the pins on the same edges in the same order. That build reached its final database, but its cells take 53.10% of the free area against the band of 51 to 53% and no sign-off run has judged it, so the views that ``make handoff`` writes at this commit are neither release 1.5's nor signed off, and the chip must not take them. Each open item is listed with its figure in the project's pending list (``signoff/pending``). Release 1.5's sustained power, 378.97 mW, misses the 349.3 mW that its change request asked (Power figures above). Release 1.4, the design of commit 5a5e017, stays buildable from its commit.
+The views that were delivered for release 1.5 are those of the tile of run tile_rebuild2 and the top of run top_rebuild13 with its finish stage at commit 453c26e (run top_finish20). That top breaks two rules of the kit that its sign-off runs did not report, and the chip must not take it. Its TopMetal2 fill comes within 2 um of the tiles' own fill at the tile outlines, against the 3.00 um of TM2Fil.b, and counted with the metal and gates inside the macros, three nets into SRAM BIST address pins are over the antenna ratio of 200 (236, 227 and 221). The flow at the current commit mends both and builds a new top, run top_rebuild14, whose die is 2,310.24 x 2,628.36 um (6,072,137 um2), 15.12 um higher than release 1.5's, with the same width and the pins on the same edges in the same order. With its finish stage top_finish23 (commit ae570f8), whose cells take 52.78% of the free area, it passes the sign-off command (runs top_signoff19 and top_release10) and every own check, the hand-off views' checks among them; the views that ``make handoff`` writes at this commit are that layout's. ``make signoff`` from a clean checkout was not run on it. Each open item is listed with its figure in the project's pending list (``signoff/pending``). Release 1.5's sustained power, 378.97 mW on its first layout and 380.41 mW on the current one, misses the 349.3 mW that its change request asked (Power figures above). Release 1.4, the design of commit 5a5e017, stays buildable from its commit.
 
 The block's own metal fill stands 1 um inside its outline on every layer, so the chip's fill on TopMetal1 and TopMetal2 must keep at least 2 um from the outline to meet TM1Fil.b and TM2Fil.b (3.00 um).
 

@@ -1,7 +1,7 @@
 Full rebuild of both levels for power, area and margin (release 1.5)
 ====================================================================
 
-Release 1.5 rebuilds the tile and the top from release 1.4's function with revision 0x03, to recover standard-cell power and area and to restore the skew and setup margins (plan, Release 1.5). This record covers the power breakdown of release 1.4, the RTL changes and their reasons, the tile's rebuild and the first build of the top. It also covers three functional faults mended in the RTL, the tile's second build and sign-off, and the top's second build with its finish stage, its sign-off runs and a clean-checkout ``make signoff``. The top is laid out and passes the sign-off command, and ``make signoff`` fails on the top's utilization.
+Release 1.5 rebuilds the tile and the top from release 1.4's function with revision 0x03, to recover standard-cell power and area and to restore the skew and setup margins (plan, Release 1.5). This record covers the power breakdown of release 1.4, the RTL changes and their reasons, the tile's rebuild and the first build of the top. It also covers three functional faults mended in the RTL, the tile's second build and sign-off, the top's later builds with their finish stages, sign-off runs and clean-checkout ``make signoff`` runs, and the top's build of run top_rebuild14, which mends two faults of release 1.5's layout (TopMetal2 fill too near the tile outlines, antenna ratios with the macros' metal counted), with its finish stages top_finish21 to top_finish23. The top of top_finish23 passes the sign-off command and every own check; ``make signoff`` from a clean checkout was not run on it.
 
 Power breakdown of release 1.4
 ------------------------------
@@ -463,7 +463,7 @@ check-antenna-strict on a GDS streamed from the route stage's database (before t
 
 Two own checks now judge these rules on the top's GDS (Glenwood-CORR project checks). check-drc-windows runs both decks on windows cut 25 um either side of every macro outline and the die edge; on a copy of the tile's layout with one TopMetal2 fill piece 2 um from another it fails with the one marker (``rule TM2Fil.b: 1 markers``, 264 s at four runs), and on the tile's own layout it passes (one run for the whole outline, 11 min). check-antenna-strict fails on a copy of the tile's layout with an inverter on 800 um2 of Metal2 (12 markers at a ratio of 3,309.6) and passes on the tile's own layout (7 min 26 s).
 
-The eco ended after round 4 and the finish stage (run top_finish21) added 21 hold buffers and left no antenna net. The final layout holds 2,850 ``sg13g2_antennanp`` and misses the utilization band by 0.10 point: 496,335 um2 of cells on 934,704 um2, 53.10% (check-utilization). The diodes and the eco's buffers took 20,011 um2 more than release 1.5's routed cells against the 14,120 um2 that the strip was sized for, and the die cannot take another row under its 6,075,000 um2. The miss stands in signoff/pending with its figure.
+The eco ended after round 4 and the finish stage (run top_finish21) added 21 hold buffers and left no antenna net. The final layout holds 2,850 ``sg13g2_antennanp`` and misses the utilization band by 0.10 point: 496,335 um2 of cells on 934,704 um2, 53.10% (check-utilization). The diodes and the eco's buffers took 20,011 um2 more than release 1.5's routed cells against the 14,120 um2 that the strip was sized for, and the die cannot take another row under its 6,075,000 um2. The shared ties of the finish stage (below) bring it back into the band.
 
 On the final GDS check-antenna-strict found no antenna marker at all (1,201 s at five threads, excerpt ``corr_top_rebuild14_antenna_strict.txt``), so the seven gates that the route stage's layout showed were mended by the eco's rerouting and passes. check-drc-windows found no marker of the kit's main deck or its extra-rules deck away from the cut edges (1,855 s at seven runs, excerpt ``corr_top_rebuild14_drc_windows.txt``). The project's checks that ran on it:
 
@@ -486,9 +486,56 @@ On the final GDS check-antenna-strict found no antenna marker at all (1,201 s at
    * - check-utilization
      - **fail**, 53.10%
 
+Shared ties and hold without fill
+---------------------------------
+
+The floorplan stage's tie repair gives every constant input a tie cell of its own. In top_finish21, 593 ties each held one pin of a register: the reset of 584 registers that have none in the RTL (528 of them in the FIFO's words, 40 in the configuration's holding register, 16 in the slave's held address and size) and the data input of nine reset and synchronizer stages, 4,304 um2 in all. The finish stage now lets ties of one value whose register pins lie within 20 um of the first tie's pin, in x and in y, share that tie, up to eight pins, the library's fanout limit as the plan gives it (Glenwood-CORR plan, Spare cells); the spares' and the revision's ties and the ties of SRAM pins, each of which has a diode, stay as they are. Its finish stage on top_rebuild14's eco database (run top_finish22) put 579 of the 593 pins on 111 shared ties and removed 468 ties (3,397 um2), rerouted 130 nets, added 23 hold buffers and left no antenna net and no router marker; check-utilization gave 52.74% (492,971 um2 on 934,704 um2), inside its band, with the flow's timing unchanged (setup +0.136 ns slow, hold +0.051 ns fast). check-antenna-strict (1,338 s at four threads) and check-drc-windows (2,479 s at five runs) found no marker on its GDS, and check-power gave 380.41 mW sustained.
+
+``signoff run signoff/corr_top.toml --record -j 4`` on it (run top_signoff18, 66 min) failed one check, slack (excerpt ``corr_top_signoff18.txt``)::
+
+    FAIL  slack        34 of 36 items passed, 538 s
+            fail hold/func/fast_1p32V_m40C: -0.006666 ns (at least 0), u_bist.mem_din[22]$_DFF_PN0_/Q to g_lane[4].u_sram.u_macro/B_BIST_DIN[22]; 2 of 9611 endpoints miss, by 0.01319 ns in all
+
+The flow's extraction with the fill gave that pin +0.055 ns at the fast corner; the sign-off's own SPEF, read into the flow's session, gave -0.0067 ns, and 25 endpoints under the 0.05 ns margin. The fill adds capacitance to data and clock nets alike; on this path it made 0.062 ns of hold, for a cause not traced further. Every other check passed. Its record was not kept. The finish stage now extracts its routed layout without the fill too and repairs hold a second time, to the same margin, on that extraction (``flow/corr_top/finish_hold.tcl``).
+
+With it (run top_finish23) the hold repair added 23 buffers on the extraction with fill and 21 on the one without, and the final layout gives setup +0.136 ns slow and hold +0.051 ns fast with the fill, and hold +0.044 ns fast on the flow's own extraction without fill, where the BIST pin has +0.258 ns. Its utilization is 52.78% (493,314 um2 on 934,704 um2).
+
+``signoff run signoff/corr_top.toml --record -j 6`` on top_finish23 (run top_signoff19, 47 min) ended ``SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, record``, with setup +0.227 ns slow and hold +0.044 ns fast in its own extraction, drc with density and the extra rules, antenna, mutants at 96.7% (all) and 80.0% (control) with survivors 7, 102 and 112, coverage 99.3% of lines and 99.6% of branches, 225.64 mW and 493,314 um2 of cells (excerpt ``corr_top_signoff19.txt``). Its record replaced top_signoff17's in runs/signoff.csv. Its typical SPEF holds 361.20 pF of net capacitance, the flow's with the fill 380.71 pF, over the same 24,222 nets.
+
+``signoff run signoff/corr_top.toml --release -j 8`` (run top_release10, commit 57b37d1) then ended ``SIGNOFF PASS corr_top: 32 passed; not applicable: frozen, rebuilt``, with the record compared (16 of 16); setup +0.227 ns slow, +2.436 ns typical, +2.938 ns fast; hold +0.193 ns slow, +0.111 ns typical, +0.044 ns fast; shift setup +2.117 ns; recovery +1.414 ns; IR drop 0.41%; clock slew 127.4 ps; mutants 29 of 30 and 17 of 20 (survivors 7, 99, 102 and 112); coverage 99.3% and 99.6%; and the note that the kit's extra rules were not run for a release of over 10,000 cells (excerpt ``corr_top_release10.txt``).
+
+The checks of ``make own-checks`` were run one by one on top_finish23 (run own22), not by ``make own-checks`` itself, and each passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result on top_finish23
+   * - check-antenna-strict
+     - pass, no marker (1,295 s at four threads; excerpt ``corr_top_finish23_antenna_strict.txt``)
+   * - check-drc-windows
+     - pass, no marker away from the cut edges (2,908 s at four runs; excerpt ``corr_top_finish23_drc_windows.txt``)
+   * - check-utilization
+     - pass, top 52.78%, tile 57.58%, channels 39.84 um
+   * - check-flat
+     - pass, setup +0.136 ns slow func and +1.830 ns slow shift, hold +0.051 ns fast
+   * - check-skew
+     - pass, 0.492 ns slow, 0.255 ns fast
+   * - check-tm2, check-spares, check-pin-order
+     - pass; top spares 1.16% of its cells, 0.86% without the holding ties; 284 pins
+   * - check-power
+     - pass, 380.41 mW sustained, idle 6.58%, partial 31.84% (excerpt ``corr_top_finish23_power.txt``)
+   * - scan-tile, scan-top
+     - pass, 4 and 10 chains
+   * - check-handoff
+     - pass, LEF 0 mismatches, Liberty within 0.001 ns
+
+The tile that the flow rebuilt for top_rebuild14, whose eco figures equal tile_rebuild2's, passed ``signoff run signoff/corr_tile.toml --release -j 4`` (run tile_release7, 11 min 40 s): 29 checks, the record compared (14 of 14) with tile_signoff12's (excerpt ``corr_tile_release7.txt``).
+
 Not run
 -------
 
-The sign-off runs on run top_rebuild14, and of ``make own-checks`` check-pin-order, check-power, the scan shift and the hand-off checks, and ``make signoff`` from a clean checkout. The tile of the current scripts was not signed off again.
+``make signoff`` from a clean checkout of the current commit, and ``make own-checks`` as one command (its checks ran one by one, run own22). The sign-off and the power, scan, pin-order and hand-off checks on top_finish21, which was replaced.
 
 The metal-only trial on release 1.5's database.

@@ -4,66 +4,81 @@ Glenwood-CORR is the four-stream XF lag correlator of a limb sounder's spectrome
 
 ![routed top](doc/images/corr_top.png)
 
-The picture shows the routed top of release 1.5 (run top_rebuild13 with the finish stage of commit 453c26e, drawn from its GDS by `make doc-picture`) with its metal and Activ fill left out: the six tiles (blue outlines) in two rows of three, each tile row with its row of three SRAMs (green outlines) on the side towards the middle of the die, and the engine strip between the two SRAM rows, which holds the top's own cells, its spares and most of its wiring. The tiles hold their own cells and fill and are drawn as outlines. The second picture is release 1.4's: the wiring that its metal-only change moved (blue) over the strip's other wiring (grey), made at its commit.
+The picture shows the routed top of the current layout (run top_rebuild14 with its finish stage top_finish23 at commit ae570f8, drawn from its GDS by `make doc-picture`) with its metal and Activ fill left out: the six tiles (blue outlines) in two rows of three, each tile row with its row of three SRAMs (green outlines) on the side towards the middle of the die, and the engine strip between the two SRAM rows, which holds the top's own cells, its spares and most of its wiring. The tiles hold their own cells and fill and are drawn as outlines. The second picture is release 1.4's: the wiring that its metal-only change moved (blue) over the strip's other wiring (grey), made at its commit.
 
 ![wiring moved by release 1.4](doc/images/corr_top_eco_change.png)
 
 ## Targets and results
 
-The table gives release 1.5, the current RTL (revision 0x03): the tile of run tile_rebuild2 (commit 1142a85) and the top of run top_rebuild13 (commit 4ee85e4), whose finish stage ran at commit 453c26e (run top_finish20, run record corr_top_release15). Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open). Targets that are missed are marked **missed** and stay in signoff/pending with their figure and cause.
+The table gives the current design: release 1.5's RTL (revision 0x03), the tile of release 1.5's scripts (rebuilt with tile_rebuild2's figures and passed again by tile_release7) and the top of run top_rebuild14 with its finish stage top_finish23 at commit ae570f8 (run record corr_top_release15), which mends two faults of release 1.5's top layout (see Status). Figures come from the runs named, recorded in [runs/](runs/) (table runs/runs.csv, one record each), at the commit given. Timing is at the slow corner (1.08 V, 125 C) unless stated. The sign-off command extracts without fill, so its timing figures are those of the layout without fill; the project's flat timing, skew and power checks read the flow's parasitics, which hold the fill as grounded metal (see Open). Targets that are missed are marked **missed** and stay in signoff/pending with their figure and cause.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | compute clock, tile | 7.5 ns | sign-off: setup +0.437 ns slow, +1.962 ns typical, +2.764 ns fast; hold +0.164 ns slow, +0.106 ns typical, +0.033 ns fast; with fill: setup +0.190 ns, hold +0.060 ns fast | signoff corr_tile (tile_signoff12, tile_release6); eco of tile_rebuild2 | 1142a85, 19efca7 |
-| compute clock, top | 7.5 ns | sign-off: setup +0.269 ns slow, +2.756 ns typical, +3.144 ns fast; hold +0.163 ns slow, +0.099 ns typical, +0.046 ns fast; recovery +1.078 ns; with fill (flow): setup +0.120 ns, hold +0.050 ns fast | signoff corr_top (top_signoff17); top_finish20 | 453c26e |
-| fabric clock, top | 20 ns | met at every corner, within the slacks above | signoff corr_top (top_signoff17) | 453c26e |
-| scan shift | 40 ns | tile +28.3 ns; top +2.177 ns slow, hold +0.046 ns fast | signoff corr_tile (tile_signoff12), signoff corr_top (top_signoff17) | 1142a85, 453c26e |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner; the closest, an SRAM's BIST address pin, 0.561 ns against 0.595 ns at the slow corner | signoff corr_top (top_signoff17) | 453c26e |
-| throughput | 768 MAC a cycle | 768 | signoff goals (top_signoff17) | 453c26e |
-| die area, top | 6,075,000 um2 | 6,037,212 um2 (2,310.24 x 2,613.24 um) | signoff goals (top_signoff17) | 453c26e |
+| compute clock, top | 7.5 ns | sign-off: setup +0.227 ns slow, +2.436 ns typical, +2.938 ns fast; hold +0.193 ns slow, +0.111 ns typical, +0.044 ns fast; recovery +1.414 ns; with fill (flow): setup +0.136 ns, hold +0.051 ns fast | signoff corr_top (top_signoff19, top_release10); top_finish23 | ae570f8 |
+| fabric clock, top | 20 ns | met at every corner, within the slacks above | signoff corr_top (top_release10) | ae570f8 |
+| scan shift | 40 ns | tile +28.3 ns; top +2.117 ns slow, hold +0.044 ns fast | signoff corr_tile (tile_signoff12), signoff corr_top (top_release10) | 1142a85, ae570f8 |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner (antenna diodes count as capacitance and not as fanout) | signoff electrical (top_release10) | ae570f8 |
+| throughput | 768 MAC a cycle | 768 | signoff goals (top_release10) | ae570f8 |
+| die area, top | 6,075,000 um2 | 6,072,137 um2 (2,310.24 x 2,628.36 um) | signoff goals (top_signoff19) | ae570f8 |
 | die area, tile | 712,100 um2 | 712,003 um2 (730.08 x 975.24 um) | signoff goals (tile_signoff12) | 1142a85 |
-| tile utilization | 58% (57.5 to 58.5%) | 57.58% | check-utilization (own20) | 453c26e |
-| top utilization of free area | 52% (51 to 53%) | 52.90% (476,324 um2 of cells on 900,383 um2 outside the macros and halos); **missed** by the current flow's top (top_finish21): 53.10% (496,335 um2 on 934,704 um2) | check-utilization (own20) | 453c26e |
-| channels between tiles | 40 um | 39.84 um | check-utilization (own20) | 453c26e |
+| tile utilization | 58% (57.5 to 58.5%) | 57.58% | check-utilization (own22) | ae570f8 |
+| top utilization of free area | 52% (51 to 53%) | 52.78% (493,314 um2 of cells on 934,704 um2 outside the macros and halos) | check-utilization (own22) | ae570f8 |
+| channels between tiles | 40 um | 39.84 um | check-utilization (own22) | ae570f8 |
 | nets across each SRAM row | as few as the floorplan allows | 73 and 72 after placement, of 672 tracks beside each row | placement check of top_rebuild13 | 4ee85e4 |
-| compute skew across the hierarchy | 0.6 ns | 0.333 ns slow, 0.271 ns fast over 24,959 sinks, with fill | check-skew (own20) | 453c26e |
-| flat timing across the hierarchy | 0 ns | with fill: setup +0.120 ns slow func, shift +2.066 ns; hold +0.160 ns slow, +0.039 ns fast | check-flat (own20) | 453c26e |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.063%; top 0.40% (4.83 mV, VSS) | signoff corr_tile (tile_signoff12), signoff corr_top (top_signoff17) | 1142a85, 453c26e |
-| idle power | 15% of full load | 6.34% (24.04 of 378.97 mW), with fill | check-power (own20) | 453c26e |
-| partial-load power | 40% of full load | 31.72% (120.20 of 378.97 mW), with fill | check-power (own20) | 453c26e |
-| full-load power (release 1.5's change request) | 349.3 mW, 10% below release 1.4 | **missed**: 378.97 mW at the typical corner, with fill (release 1.4: 388.06 mW); cause in signoff/pending | check-power (own20) | 453c26e |
-| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | no density marker in either level | signoff drc with density (tile_signoff12, top_signoff17) | 1142a85, 453c26e |
-| DRC, main deck and the kit's extra rules | no marker | **missed** on release 1.5's top: TopMetal2 fill 2 um apart at the tile outlines (TM2Fil.b, 3.00 um), reported on a clean-checkout build of c8c9fe2 that the sign-off's drc passed (tile_signoff12, top_signoff17); the flow now keeps 3 um, and check-drc-windows passes on the current flow's top (top_finish21) | signoff drc; check-drc-windows | 1142a85, 453c26e |
-| antennas | the kit's ratios | the sign-off: no net over its ratio in either level (tile_signoff12, top_signoff17); **missed** with the macros' metal and gates counted and a diode only from the metal that joins it: three SRAM BIST address nets at 236, 227 and 221 against 200, reported on a clean-checkout build of c8c9fe2; the flow now puts a diode beside every macro input, and check-antenna-strict passes on the current flow's top (top_finish21) | signoff antenna; check-antenna-strict | 1142a85, 453c26e |
-| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (own20) | 453c26e |
-| clock slew, compute tree | 150 ps at the typical corner | top 133.4 ps, tile 115.9 ps, no pin over | signoff corr_top (top_signoff17), signoff corr_tile (tile_signoff12) | 453c26e, 1142a85 |
-| cclk port skew | 0.5 ns | 0.107 ns slow | signoff corr_top (top_signoff17) | 453c26e |
-| scan chain length | as even as the chains allow | 2,769 to 2,773 flops on the nine compute chains, 252 on the fabric chain; tile chains of 877 to 878; 32 spare flops of the top and 38 of each tile out of the chains | scan-tile, scan-top (own20) | 453c26e |
+| compute skew across the hierarchy | 0.6 ns | 0.492 ns slow, 0.255 ns fast over 24,959 sinks, with fill | check-skew (own22) | ae570f8 |
+| flat timing across the hierarchy | 0 ns | with fill: setup +0.136 ns slow func, shift +1.830 ns; hold +0.160 ns slow, +0.051 ns fast | check-flat (own22) | ae570f8 |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.063%; top 0.41% (4.89 mV, VSS) | signoff corr_tile (tile_signoff12), signoff corr_top (top_release10) | 1142a85, ae570f8 |
+| idle power | 15% of full load | 6.58% (25.03 of 380.41 mW), with fill | check-power (own22) | ae570f8 |
+| partial-load power | 40% of full load | 31.84% (121.13 of 380.41 mW), with fill | check-power (own22) | ae570f8 |
+| full-load power (release 1.5's change request) | 349.3 mW, 10% below release 1.4 | **missed**: 380.41 mW at the typical corner, with fill (release 1.4: 388.06 mW; release 1.5's first layout: 378.97 mW); cause in signoff/pending | check-power (own22) | ae570f8 |
+| density (the kit's rules) | Metal1 to Metal5 35 to 60%, TopMetal 25 to 70%, Activ 35 to 55%, GatPoly 15% | no density marker in either level | signoff drc with density (tile_signoff12, top_signoff19) | 1142a85, ae570f8 |
+| DRC, main deck and the kit's extra rules | no marker | no marker in the sign-off's drc with the extra rules (tile_signoff12, top_signoff19), nor in check-drc-windows, which runs both decks on windows cut around every macro outline and the die edge and would show the TM2Fil.b fault of release 1.5's first layout | signoff drc; check-drc-windows (own22) | 1142a85, ae570f8 |
+| antennas | the kit's ratios | the sign-off: no net over its ratio (tile_signoff12, top_signoff19); with the macros' metal and gates counted and a diode counted only from the metal that joins it, no marker (check-antenna-strict) | signoff antenna; check-antenna-strict (own22) | 1142a85, ae570f8 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no TopMetal2 line over 5 um wide | check-tm2 (own22) | ae570f8 |
+| clock slew, compute tree | 150 ps at the typical corner | top 127.4 ps, tile 115.9 ps, no pin over | signoff corr_top (top_release10), signoff corr_tile (tile_signoff12) | ae570f8, 1142a85 |
+| cclk port skew | 0.5 ns | 0.121 ns slow | signoff corr_top (top_release10) | ae570f8 |
+| scan chain length | as even as the chains allow | 2,769 to 2,773 flops on the nine compute chains, 252 on the fabric chain; tile chains of 877 to 878; 32 spare flops of the top and 38 of each tile out of the chains | scan-tile, scan-top (own22) | ae570f8 |
 | tile cells | 18,000 estimate | 19,797 cells in the sign-off's count (buffers and ties aside), 3,509 flops | signoff size (tile_signoff12) | 1142a85 |
-| top's own cells | 9,000 estimate | 14,409 cells in the sign-off's count (buffers and ties aside), 4,133 flops | signoff size (top_signoff17) | 453c26e |
-| coverage | 90% lines and branches | top 99.34% / 99.61%, tile 100% / 100% | signoff coverage (top_signoff17, tile_release6) | 453c26e, 19efca7 |
-| mutants | 85% all, 70% control | top 29/30 and 17/20 at the release (survivors 7, 99, 102 and 112, each a kind listed in the Glenwood-CORR verification, Mutants out of reach); tile 29/30 and 14/20 | signoff mutants (top_release9, tile_release6) | 53ac99a, 19efca7 |
-| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (own20) | 453c26e |
-| spare cells | at least 1% of each level's cells | tile 361 cells in 19 clusters, 1.54% (1.13% without the holding ties); top 312 in 16 clusters, 1.27% (0.94% without the holding ties, under 1%), none used | check-spares (own20) | 453c26e |
+| top's own cells | 9,000 estimate | 14,409 cells in the sign-off's count (buffers and ties aside), 4,133 flops | signoff size (top_release10) | ae570f8 |
+| coverage | 90% lines and branches | top 99.3% / 99.6%, tile 100% / 100% | signoff coverage (top_release10, tile_release7) | ae570f8, 5528671 |
+| mutants | 85% all, 70% control | top 29/30 and 17/20 at the release (survivors 7, 99, 102 and 112, each a kind listed in the Glenwood-CORR verification, Mutants out of reach); tile 29/30 and 14/20 | signoff mutants (top_release10, tile_release7) | ae570f8, 5528671 |
+| hand-off views | each true to its source | LEF 0 mismatches, antenna values included; Liberty, late and early models, within 0.001 ns (limit 0.05 ns) | check-handoff (own22) | ae570f8 |
+| spare cells | at least 1% of each level's cells | tile 361 cells in 19 clusters, 1.54% (1.13% without the holding ties); top 312 in 16 clusters, 1.16% (0.86% without the holding ties, under 1%), none used | check-spares (own22) | ae570f8 |
 
 ## Status
 
-The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL, the top with an engine strip four rows taller than in release 1.5's first layout, so that its utilization meets its band. `make signoff` from a clean checkout (run clean_make12, a clone of 4ee85e4 moved on to 453c26e during its top's eco, before the stages that those commits change) exited 0: corr_tile SIGNOFF PASS (29 checks), corr_top SIGNOFF PASS (32 checks, the record compared with top_signoff15's figures, which the clone held) and every own check passing, with the tile's and top's final databases, DEF files and netlists equal to the release build's byte for byte. That layout is not signed off after all: its top breaks two of the kit's rules that its sign-off runs did not report. Its TopMetal2 fill stands 1 um outside each tile outline and the tile's own fill 1 um inside, so pieces 2 um apart break TM2Fil.b (3.00 um), at (20.160, 1827.920), (20.160, 1959.010) and (790.080, 627.618) um among others. Counted on the GDS with the metal and gates inside the macros, and with a diode counted only from the metal that joins it, three nets into SRAM BIST address pins are over the ratio of 200: 236 on Metal3, 227 and 221 on Metal2. These figures come from the kit's decks on a clean-checkout build of c8c9fe2 and were not measured again here. The flow at the current commit mends both: the top's TopMetal1 and TopMetal2 fill keeps 3 um outside the tile outlines, a diode is fixed beside every input of the tiles and SRAMs and one placed beside every gate that a macro output drives, and the engine strip is four rows taller (336.42 um, a die of 2,310.24 x 2,628.36 um) so that the diodes' area leaves the utilization in its band. Two own checks judge these rules on the GDS: check-drc-windows (the kit's main and extra-rules decks on windows cut around every macro outline and the die edge) and check-antenna-strict. The new top, run top_rebuild14, reached its final database but misses the utilization band at 53.10% and has no sign-off run (see Open), so the design is not signed off. Release 1.5's change request also asks for 349.3 mW at full load, which is missed (378.97 mW, listed in signoff/pending), so release 1.5 is not signed off against its change request. The sign-off command passed on release 1.5's layout with `signoff run --record` (tile_signoff12, top_signoff17) and `--release` (tile_release6, top_release9).
+The RTL was frozen at 3b2310a and has changed six times since: at 5a81507 for review finding 33 (the ID register's revision field from one tie cell per bit, value unchanged); at 600d6f5 for release 1.4's change request (review row 41), which adds STATUS bit 5 ``bist_active`` and revision 0x02; at a458a96 for release 1.5's change request (revision 0x03, the BIST status synchronizer as ordinary logic, review row 53) and for release 1.4's worst setup paths (the engines' add and their copies of the dump flags, row 50); at 382f6fe, which keeps the engines' copies apart; at 7762f94 inside the tile, for power (one bit-0 flop for each pair of lag sums, row 54); and at 0055cf0 for three functional faults (a frame abandoned after an integration stopped by a restart with run 0, a STREAM read answered ERROR in the cycle after done is seen, and the configuration's holding register cleared by a fabric reset while the compute side could take it). Both levels are laid out from that RTL, the top with an engine strip four rows taller than in release 1.5's first layout, so that its utilization meets its band. `make signoff` from a clean checkout (run clean_make12, a clone of 4ee85e4 moved on to 453c26e during its top's eco, before the stages that those commits change) exited 0: corr_tile SIGNOFF PASS (29 checks), corr_top SIGNOFF PASS (32 checks, the record compared with top_signoff15's figures, which the clone held) and every own check passing, with the tile's and top's final databases, DEF files and netlists equal to the release build's byte for byte. That layout broke two of the kit's rules that its sign-off runs did not report: its TopMetal2 fill stood 1 um outside each tile outline and the tile's own fill 1 um inside, so pieces 2 um apart broke TM2Fil.b (3.00 um), at (20.160, 1827.920), (20.160, 1959.010) and (790.080, 627.618) um among others; and, counted on the GDS with the metal and gates inside the macros and a diode counted only from the metal that joins it, three nets into SRAM BIST address pins were over the ratio of 200 (236 on Metal3, 227 and 221 on Metal2). These figures come from the kit's decks on a clean-checkout build of c8c9fe2 and were not measured again here. The current top (run top_rebuild14, finish stage top_finish23) mends both: the top's TopMetal1 and TopMetal2 fill keeps 3 um outside the tile outlines, a diode is fixed beside every input of the tiles and SRAMs and one placed beside every gate that a macro output drives, and the engine strip is four rows taller (336.42 um, a die of 2,310.24 x 2,628.36 um). For the diodes' area the finish stage lets register ties within 20 um share one tie (468 ties fewer), which brings the utilization to 52.78%, and it repairs hold on the layout's extraction without fill as well as with it, since the sign-off extracts without fill (run top_signoff18 failed hold by 0.007 ns on an SRAM BIST pin before that). Two own checks judge the two rules on the GDS, check-drc-windows (the kit's main and extra-rules decks on windows cut around every macro outline and the die edge) and check-antenna-strict; both find no marker on top_finish23. `signoff run signoff/corr_top.toml` passes on it with `--record` (top_signoff19, 31 checks) and `--release` (top_release10, 32 checks, the record compared, 16 of 16), the tile passes `--release` again (tile_release7, 29 checks, the record compared), and every own check passes (run own22, run one by one). `make signoff` from a clean checkout was not run on this layout (see Open). Release 1.5's change request also asks for 349.3 mW at full load, which is missed (380.41 mW on the current layout, listed in signoff/pending), so release 1.5 is not signed off against its change request.
 
 Closed: specification, interface and review table (doc/), bit-exact model, the twelve-run self-checking bench, the regression bench and the tile bench with their clock-gate checks, RTL of both levels, constraints by mode, both levels to GDS with fill and spare cells, the tile of release 1.5, release 1.4's metal-only change with its own timing report, density with no marker, setup, hold, slew, capacitance and fanout at every corner, drc, lvs, routing, clocks, IR drop, goals and levels of the top, the compute skew and flat timing across the hierarchy with fill, the TopMetal2, spare, idle and partial-load power checks, the scan shift through all fourteen chains, the hand-off views with the spare lists and both of their checks, the integration notes, the low-flip analysis, and CI.
 
 Open:
 
-- The top of the current flow, run top_rebuild14, is built to its final database and GDS but not signed off. Its route stage placed 2,630 diodes at the macros (1,962 fixed beside the tile and SRAM inputs) and routed without overflow or marker, its eco ended after round 4 (setup +0.134 ns slow, hold +0.050 ns fast, skew 0.514 ns), and its finish stage (run top_finish21) added 21 hold buffers and left no antenna net and no driver over 90% of its capacitance limit. The flow's timing with fill gives setup +0.136 ns slow, hold +0.050 ns fast and shift setup +1.952 ns. Its utilization misses the band: 496,335 um2 of cells on 934,704 um2, **53.10%** against 51 to 53% (check-utilization), since the diodes and the eco's buffers took 20,011 um2 more than release 1.5's cells and the die can grow no further under its 6,075,000 um2. No sign-off run, `make own-checks` or `make signoff` has run on it, and the sign-off record in runs/signoff.csv is still top_signoff17's, of release 1.5's layout. check-antenna-strict on the route stage's GDS (before the eco, without fill) found no marker at any macro, and 58 markers over 220 on seven standard-cell gates in the strip (ratios 256 to 680 on Metal3 and above, the worst at ``place6155/A`` on a two-buffer net), which the flow's ``check_antennas`` passes (runs/excerpts/corr_top_rebuild14_route_antenna_strict.txt). check-drc-windows passed on the route stage's GDS (runs/excerpts/corr_top_rebuild14_route_drc_windows.txt). On its final GDS, check-antenna-strict passes with no antenna marker at all (1,201 s) and check-drc-windows passes with no marker of the kit's main or extra-rules deck away from the cut edges (1,855 s), so both faults of release 1.5 are mended there (runs/excerpts/corr_top_rebuild14_antenna_strict.txt, corr_top_rebuild14_drc_windows.txt). check-flat (+0.136 ns setup slow, +0.050 ns hold fast), check-skew (0.486 ns), check-tm2 and check-spares (top 1.14% of its cells, 0.85% without the holding ties) pass on it; check-power, the scan shift, the pin order and the hand-off checks did not run.
-- Release 1.5's full-load power target is missed: 378.97 mW (run own20) against the 349.3 mW asked for (10% below release 1.4's 388.06 mW), after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69 (signoff/pending).
+- `make signoff` from a clean checkout has not run on the current top (top_rebuild14 with top_finish23); its figures come from the build in which it was made, stage by stage (run record corr_top_release15). The checks of `make own-checks` ran one by one on it (own22), not as that one command.
+- On the route stage's GDS of top_rebuild14 (before the eco, without fill), check-antenna-strict found 58 markers over 220 on seven standard-cell gates in the strip (ratios 256 to 680 on Metal3 and above, the worst at ``place6155/A``) that the flow's ``check_antennas`` passes, for a cause not traced (runs/excerpts/corr_top_rebuild14_route_antenna_strict.txt). The final layout has none, but the flow does not hold that rule itself; only check-antenna-strict on the final GDS shows it (signoff/pending).
+- Release 1.5's full-load power target is missed: 380.41 mW on the current layout (run own22; 378.97 mW on release 1.5's first layout, own20) against the 349.3 mW asked for (10% below release 1.4's 388.06 mW), after three measures: gates of their own for the upper sum bits (no gain, not kept), one bit-0 flop for each pair of sums (-9.2 mW) and the tile's tree of ``sg13g2_buf_2`` (-3.2 mW). The lag cells' power follows their data, and the locked benches fix each tile's clock gates at 69 (signoff/pending).
 - The sign-off's own extraction reads no fill, so its timing is that of the layout without fill (signoff/pending, a 'tool:' row). The project's flat timing, skew and power checks, which read the flow's parasitics with the fill, stand in. `signoff run --release` leaves the kit's extra rules out for a design of over 10,000 cells whatever the configuration says, so they run in the recorded sign-off runs only (a second 'tool:' row); the first was tried again on release 1.5's top (top_signoff15: 359.85 pF of net capacitance against the flow's 377.96 pF with the fill, over the same 23,560 nets).
-- The port budgets count from the register nearest the mean clock arrival of the block's own registers, with the tiles as blocks, as the sign-off's helper and the Liberty models see them. A flat view counts the tiles' registers too and takes an earlier reference at the fast corner; the finish stage therefore repairs hold on the inputs of ``cclk`` with 0.1 ns more margin (commit f091fd4), and flat timing gives +0.039 ns hold at the fast corner (run own20).
-- The top's spares are 1.27% of its cells with their holding ties and 0.94% without them, under the plan's 1%, since the hold and clock buffers of release 1.5 raised the count of logic cells; the spare check passes on the share with ties.
-- Mutants that no port-level bench run can show remain as survivors at a release, each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach (release 1.5: 7, 99, 102 and 112 at the top in its release run).
+- The port budgets count from the register nearest the mean clock arrival of the block's own registers, with the tiles as blocks, as the sign-off's helper and the Liberty models see them. A flat view counts the tiles' registers too and takes an earlier reference at the fast corner; the finish stage therefore repairs hold on the inputs of ``cclk`` with 0.1 ns more margin (commit f091fd4), and flat timing gives +0.051 ns hold at the fast corner on the current layout (run own22).
+- The top's spares are 1.16% of its cells with their holding ties and 0.86% without them on the current layout (own22), under the plan's 1%, since the hold and clock buffers and the diodes raised the count of logic cells; the spare check passes on the share with ties.
+- Mutants that no port-level bench run can show remain as survivors at a release, each listed with its reason in the Glenwood-CORR verification, section Mutants out of reach (7, 99, 102 and 112 at the top in the release runs of release 1.5 and of the current layout).
 - The BIST edge cases at A(m) + 131 and A(m) + 132 are part of the bist run and not a run of their own, because the sign-off takes at most twelve bench runs.
-- The compute skew across the hierarchy is 0.333 ns against 0.6 ns (own20), from release 1.4's 0.595 ns.
+- The compute skew across the hierarchy is 0.492 ns against 0.6 ns on the current layout (own22); it was 0.333 ns on release 1.5's first layout (own20) and 0.595 ns in release 1.4.
 - The repeated code that release 1.4 left is written once since 005b286; the round loop's start and the placement lock around legalization are still alike in the two ecos.
 - The metal-only stage (``make top-metal-eco``) was last run on release 1.3's base layers (release 1.4); it was not run on release 1.5's database.
+
+## Current top layout
+
+The current top is release 1.5's RTL on a new layout (run top_rebuild14 at be71efd, finish stage top_finish23 at ae570f8; run record corr_top_release15): diodes beside every macro input and every gate behind a macro output, the top metals' fill 3 um clear of the tile outlines, an engine strip of 336.42 um (die 2,310.24 x 2,628.36 um, 6,072,137 um2), register ties shared within 20 um, and hold repaired on the extraction with and without fill. The tile is release 1.5's, rebuilt by the same scripts.
+
+| sign-off | verdict | run | commit |
+|---|---|---|---|
+| `signoff run signoff/corr_tile.toml --release` | SIGNOFF PASS, 29 checks, the record compared (14 of 14) with tile_signoff12's; mutants 29/30 and 14/20; the extra rules left out by the release; 11 min 40 s | tile_release7 | 5528671 |
+| `signoff run signoff/corr_top.toml --record` | SIGNOFF PASS, 31 checks; density and extra rules run; setup +0.227 ns slow, hold +0.044 ns fast; 47 min | top_signoff19 | ae570f8 (record written at 57b37d1) |
+| `signoff run signoff/corr_top.toml --release` | SIGNOFF PASS, 32 checks, the record compared (16 of 16); mutants 29/30 and 17/20 (survivors 7, 99, 102, 112); coverage 99.3% and 99.6%; density run, the extra rules left out by the release | top_release10 | 57b37d1 |
+| the checks of `make own-checks`, one by one | every check passes: utilization 52.78% top and 57.58% tile, flat timing with fill (+0.136 ns setup slow, +0.051 ns hold fast), skew 0.492 ns, TopMetal2, spares, pin order, drc windows and strict antenna with no marker, power ratios (6.58% and 31.84% of 380.41 mW), scan shift of all fourteen chains, hand-off views | own22 | ae570f8 |
+| `signoff run signoff/corr_top.toml --record` on finish stage top_finish22 | SIGNOFF FAIL, slack: hold -0.007 ns at the fast corner on ``g_lane[4].u_sram.u_macro/B_BIST_DIN[22]`` (+0.055 ns in the flow's extraction with fill); record not kept | top_signoff18 | 94832c2 |
+
+`make signoff` from a clean checkout was not run on this layout.
 
 ## Release 1.5
 
@@ -78,7 +93,7 @@ Release 1.5 is the design of commit 453c26e (its top's sign-off record written a
 - Finish stage: the nets routed before any antenna repair (the repair on the guides had left the router's connectivity check failing, DRT-0206); a data pin over its slew limit mended by moving its driver to the centre of its loads; a tile input left over its antenna ratio given a diode in the keep-out at its pin; the inputs of ``cclk`` repaired for hold with 0.1 ns more margin, so that flat timing meets too, and diode passes after the hold buffers' route; drivers over 90% of their capacitance limit at the slow corner sized up before the stage's route, since its diode passes come after the eco's electrical repair.
 - Checks: the utilization bands 57.5 to 58.5% and 51 to 53%; check-pin-order, which holds the top's pins to release 1.4's edges and order; ``make power-breakdown``.
 
-The die is 3.78 um higher than release 1.4's, and the pins keep release 1.4's edges and order at new positions (Glenwood-CORR integration, Release 1.5). Its top breaks TM2Fil.b at the tile outlines and, with the macros' metal counted, the antenna ratio on three SRAM inputs, so it is not signed off (see Status).
+The die is 3.78 um higher than release 1.4's, and the pins keep release 1.4's edges and order at new positions (Glenwood-CORR integration, Release 1.5). Its top broke TM2Fil.b at the tile outlines and, with the macros' metal counted, the antenna ratio on three SRAM inputs; the current top mends both (see Status and Current top layout).
 
 | sign-off | verdict | run | commit |
 |---|---|---|---|
@@ -178,7 +193,7 @@ Required tools: `signoff` (the machine's sign-off command, which judges every le
 | `make skew-trace SKEW_BEFORE=ROOT SKEW_AFTER=ROOT` | the compute sinks' arrivals in two eco rounds and what changed on the clock nets between them |
 | `make signoff` | from a clean checkout: both levels, the hand-off views, the sign-off command on the tile (``signoff/corr_tile.toml``) and the top (``signoff/corr_top.toml``), then the project's own checks: layout, power, scan shift and hand-off views (Glenwood-CORR project checks) |
 | `make own-checks` | the project's own checks on both final layouts: flat timing and skew across the hierarchy, utilization, TopMetal2, spares, pin order, power, scan shift and hand-off views (Glenwood-CORR project checks); it runs every check and fails when any fails |
-| `make doc-picture` | the routed picture of the top's GDS; the first picture above is release 1.5's, the second release 1.4's, made by its commit |
+| `make doc-picture` | the routed picture of the top's GDS; the first picture above is the current layout's, the second release 1.4's, made by its commit |
 
 build/ is not committed; it can be a link to a scratch folder.
 
